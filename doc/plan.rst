@@ -114,7 +114,7 @@ macro's inputs come from flops of its own region through at most a bank
 select. The macros are single-port without a bit mask, so changing one field
 of a stored word is a read-modify-write.
 
-Shared formats
+Common formats
 --------------
 
 The field positions below are in ``txs_pkg``.
@@ -364,7 +364,367 @@ Memories
    * - Total
      -
      - 47
-     - 155 mW
+     - 157 mW
 
 The macros' Liberty is typical only, so they are timed with a 10% derate
 and every figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1 with its long side east-west. Payload
+enters on the south edge under the staging array in the east half, rises
+through the four banks and leaves on the north edge through the transmit
+band. The scheduler and its memories sit in the west half, beside the
+``cmd_`` and ``sts_`` pins on the south edge and the ``crd_`` pins on the
+north edge, so no path of the fairness loop crosses the die. The two
+pass-through stages sit in narrow strips along the west and east edges.
+
+The boxes below are those of the first outline, 352 x 252 um. The floorplan
+script sizes each box from its unit's synthesized area, with no region above
+65% local density, and the outline itself is frozen at RTL freeze from the
+measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Contents
+   * - West strip
+     - x 0 to 6
+     - pass-through stage 1, ``pt_in``, ``fab_clk`` and ``fab_rst_n`` pins
+   * - East strip
+     - x 346 to 352
+     - pass-through stage 2, ``pt_out`` pins
+   * - Staging array
+     - x 148 to 340, y 36 to 214
+     - 32 x 256x64 in 8 columns, one for each 64-bit slice of a beat, with
+       banks 0 to 3 stacked from south to north
+   * - Staging south band
+     - x 148 to 346, y 0 to 36
+     - payload input stage, write buffers, allocator, ``pay_`` pins
+   * - Transmit north band
+     - x 148 to 346, y 214 to 252
+     - read registers, header build and merge, ``tx_`` output stage and
+       pins
+   * - South logic band
+     - x 6 to 148, y 0 to 16
+     - intake, configuration and statistics, ``cmd_``, ``sts_`` and
+       ``scan_`` pins
+   * - Queue-state row
+     - x 6 to 148, y 16 to 62
+     - 4 x 256x64 and 2 x 256x32 in three pairs, with the queue-state and
+       calendar pipelines in their channels
+   * - Context array
+     - x 50 to 148, y 62 to 240
+     - 8 x 256x128 in two rows of four columns, in two pairs
+   * - Scheduler core
+     - x 6 to 50, y 62 to 206, and x 28 to 50, y 206 to 252
+     - active-flow table, calendar search and prefetch, credit balances
+   * - Credit corner
+     - x 6 to 28, y 206 to 252
+     - 1 x 256x64 in MY with its pins facing the scheduler core, ``crd_``
+       pins above it
+
+Macro arrays. Each of the kit's macros has its signal pins on M4 along one
+vertical edge, the west edge in R0 and the east edge in MY. Macros are
+therefore placed only in R0 or MY, on the row grid with a 2 um halo, and in
+pairs (MY on the left, R0 on the right) whose pin edges face a common
+channel 12 um wide. The channel holds the wrapper's input flops and read
+register, so every macro pin reaches its flop within a few microns. In the
+staging array the channels also hold the read muxes and the hold buffers.
+The pairs of the staging array are 45.44 um wide, and four of them with
+their halos give the array's 192 um. Four banks of 42 um with their halos
+give its 178 um.
+
+Layers. Signals are routed on M2 to M7. The macros' obstructions end at M4,
+so M5 to M7 pass over them. The staging buses (payload up from the south
+band, read data up to the transmit band) run north-south on M5 and M7. The
+pass-through bus runs east-west on M6 straight across the array, so the two
+cross at right angles on different layers and never share a track. Pins on
+the north and south edges are on M5 or M7, and pins on the west and east
+edges are on M4 or M6. The edge and layer of each port group are given in
+the integration notes (Tumbes-TXS integration notes, Pins).
+
+Supply. The mesh is M8 horizontal and M9 vertical straps over the whole
+core. Via stacks join the M8 straps to the M1 and M2 cell rails and to the
+macros' M4 supply stripes. No strap lies on M3 to M7, which are left to the
+signals. For the static drop analysis each net is fed at points on its own
+M9 straps that lie on a 40 um grid, as a flip-chip bump array of that pitch
+would feed it. This gives about 54 feed points for each net on the first
+outline (9 by 6).
+
+Sizes and margins
+-----------------
+
+Credit threshold
+~~~~~~~~~~~~~~~~
+
+A connection must hold enough credit for the largest command before it is
+granted, because the whole command is debited in the update step. The
+largest is 16 KB sent at 512-byte PDUs. Each PDU is 24 + 512 = 536 bytes,
+which takes 9 beats, so the 32 PDUs take 288 beats and the response one
+more, 289 in all. Larger PDUs need fewer beats (259 at 8 KB), so the
+threshold is 289 beats and no balance can go below zero.
+
+Staging
+~~~~~~~
+
+A beat is 64 bytes, and one bank is eight 256x64 macros side by side, one
+for each 64-bit slice, so a bank holds 256 beats. Four banks give 1,024
+beats, or 64 KB. The allocation unit is one row across the four banks
+(4 beats, 256 bytes), so there are 256 units, numbered by the 8-bit first
+unit field of the context word. The largest command takes 64 units, so four
+of them fill the buffer, and the buffer covers 1,024 cycles (890 ns) of the
+transmit stream at full rate.
+
+Beat i of a command lies in bank (u + i) mod 4, so a payload write and a
+transmit read step through the banks at the same rate. When the two meet on
+a bank the read goes first and the write waits one cycle in its bank's
+buffer. The following writes then trail the reads by one bank and meet them
+no more, so one buffered beat for each bank sustains both streams. The
+second beat takes the write that arrives in the cycle after a buffer fills,
+because ``pay_tready`` comes from a flop and falls one cycle late.
+
+Calendar bucket width
+~~~~~~~~~~~~~~~~~~~~~
+
+A new start tag lies at most 2^20 (the largest tag increment) past V. With
+buckets W wide it lands at most ceil(2^20 / W) buckets past V's bucket, and
+it must not reach the 512th, which is V's own bucket again. The condition
+is 511 W >= 2^20. W = 2^11 gives 1,046,528, short of 1,048,576, so W = 2^12
+and a new tag lies at most 256 buckets ahead. The calendar spans 2^21 of
+tag space.
+
+Tag window and age step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tags are 24 bits and two tags compare correctly by their signed difference
+while they lie within 2^23 of each other. Tags in the table and the
+calendar lie between V and V + 2^20, and a tag that V has passed compares as
+V, so they are always inside that window. A stored finish tag F is at most
+V_s + 2^20, where V_s is V when it was stored. A grant moves V by at most
+2^20, so V crosses at most one multiple of 2^21 in one step.
+
+While a queue's age is below 2, V has crossed at most one multiple of 2^21
+since F was stored, so V - V_s is below 2^22 and V - F lies between -2^20
+and 2^22. That is well inside 2^23, and max(V, F) is exact. When the age
+reaches 2, V has crossed two multiples, so V - V_s exceeds 2^21 and V is
+beyond F. The queue then returns with S = V, which is what max(V, F) would
+give if the comparison could still see it.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C, 5% OCV) a ``sched_clk`` cycle leaves
+869.5 - 26 = 843.5 ps before clock skew. The kit's macros give read data
+218 ps after the clock in their typical-only Liberty, and with the 10%
+derate we take 240 ps (an estimate). The read data therefore goes straight
+into the wrapper's read register in the channel beside the macro's pins,
+which leaves about 600 ps for that short wire and the flop's setup. The
+macros' input setup is 50 ps, or 55 ps derated, and their inputs come from
+flops through at most a bank select.
+
+A ``fab_clk`` cycle leaves 800 - 24 = 776 ps for the pass-through path from
+the west strip to the east strip, about 340 um of M6. With the kit's stock
+layer RC (an estimate until this block's extraction) that wire is about
+4.0 kohm and 60 fF, and its delay is near 0.4 RC, or 90 ps. Any repeater
+needed for slew goes in a staging channel. The port budgets are given in
+the integration notes (Tumbes-TXS integration notes, Port budgets).
+
+First outline
+~~~~~~~~~~~~~
+
+The 47 macros cover 37,900 um2 (8 x 16.72 x 84, 37 x 16.72 x 42 and
+2 x 8.36 x 42). The first estimate of placed cells was about 17,000 um2,
+from some 23,000 scan flops (``SDFHx1``, 0.3645 um2 each) with the other
+logic, the clock tree and repair. At 62% utilization that needs
+88,600 um2 of core, which at 1.4:1 is 352 x 252 um (88,704 um2, 61.9%).
+
+Counting the storage that the specification places in each unit gives
+about 42,000 flops, nearly twice the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Main storage
+     - Flops
+   * - ``txs_passthrough``
+     - two stages of 544
+     - 1,088
+   * - ``txs_intake``
+     - input register and two-entry skid buffer, 3 x 129
+     - 390
+   * - ``txs_config``
+     - nine 64-bit counters, ``CONTROL``, ``MAX_PDU``, read snapshot,
+       ``sts_`` output
+     - 740
+   * - ``txs_context_store``
+     - 8 read registers of 128, write data, bank addresses, update hold
+     - 1,400
+   * - ``txs_staging``
+     - 2,048 staged flags, 32 read registers of 64, 8 write buffer beats of
+       520, unit link table and free-unit FIFO of 256 x 8 each, input
+       stage
+     - 12,950
+   * - ``txs_queue_state``
+     - 1,024 two-bit ages, 4 read registers of 64, pipeline and forwarding
+     - 2,700
+   * - ``txs_calendar``
+     - 512-bit occupancy map, 2 read registers of 32, prefetch FIFO of 4
+       entries of 149
+     - 1,270
+   * - ``txs_active_flow_table``
+     - 64 entries of 151 bits, order matrix of 64 x 63 / 2, V
+     - 11,850
+   * - ``txs_credit``
+     - 256 balances of 16 bits, 256 eligibility bits, 256 low counter parts
+       of 8 bits, read register
+     - 6,580
+   * - ``txs_transmit``
+     - output register and skid buffer (2 x 586), 24-byte carry, header
+       build, next command's context and first beat, grant queue
+     - 2,860
+   * - ``txs_sync``
+     - two synchronizers of 3
+     - 6
+   * - Total
+     -
+     - 41,834
+
+A table entry holds the queue (10 bits), connection (8), start tag (24), a
+valid bit and two state bits, and for each of two commands the slot (11),
+tag increment (21), beat count (9), PDU size code (3), first unit (8) and a
+valid bit.
+
+The flops alone are 15,300 um2. With the same allowance for the other logic
+as before (8,600 um2), the placed cells come to about 23,900 um2 and the
+core to about 99,600 um2, some 373 x 267 um. The scheduler core is the
+tightest region. Its units hold some 19,000 flops (6,900 um2) before any
+logic, while its first box of 7,350 um2 allows 4,800 um2 of cells at 65%
+density. The first outline and its boxes therefore serve only the trial
+placement, and trial synthesis sets the outline and the boxes before RTL
+freeze.
+
+Scan chains. The ``sched_clk`` flops, about 40,700, make chains 0 to 13
+about 2,910 flops long, so one load takes about 29 us at 100 MHz. Chains 14
+and 15 hold 544 flops each.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of the supply on each net. That is 18.9 mV at the slow
+corner's 0.63 V and 21 mV at the kit's nominal 0.7 V. The sign-off run
+judges the static drop at the typical corner, against 21 mV, and we size the
+mesh for 18.9 mV so that it also holds at the slow corner's supply. The
+macros are assumed to draw 157 mW (see Memories), which is 224 mA at 0.7 V,
+or about 4 mA at each of the 54 feed points of a net. The cells' current is
+added from the workload run's activity once it has been measured.
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come before the RTL. The
+self-checking testbench is written from the specification by someone other
+than the RTL's author. It checks every byte of every transmit packet, the
+header fields, offset order, the response after the last data PDU, each
+credit balance and, where the run allows it, the exact grant order of the
+reference model. Grant to first beat is measured on every grant and fails
+above 8 cycles. The testbench frees a slot only when it sees the slot's
+release word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - Sustained random traffic on many queues and connections. It prints
+       ``FIGURE tx_beats_per_kcycle N`` and ``FIGURE grants_per_kcycle N``
+       over a window of 8,192 cycles, shows no transmit bubble while
+       payload and transmit both stream, and gives the activity for power.
+   * - ``single_queue``
+     - One queue of one-beat commands with responses keeps winning and
+       gets 500 grants per 1,000 cycles, with every ``tx_`` cycle used.
+   * - ``exact_order``
+     - Queues are loaded with the scheduler disabled and then enabled. The
+       grant order matches the reference model exactly.
+   * - ``split_read``
+     - The later parts of split reads land first. Offsets leave in order,
+       the response leaves last, and ``ORDER_COUNT`` counts each breach.
+   * - ``aging``
+     - One queue idles and another is parked while V moves more than 2^23.
+       Both come back in the model's order.
+   * - ``credit_parking``
+     - Balances of 289 to 300 beats with back-to-back grants, and no
+       balance below zero. Queues of different weights park on one
+       connection and keep their service ratio. Parked queues return while
+       a queue with increment 2^20 runs on another connection, and V never
+       decreases. Parking runs at the full grant rate, and
+       ``CONN_TX_BEATS`` is read back at the end.
+   * - ``max_pdu``
+     - ``MAX_PDU`` changes in mid-traffic. Each command keeps the size it
+       was loaded with, and every balance returns to its start value.
+   * - ``staging_full_config``
+     - Staging fills and ``pay_tready`` holds the data mover back.
+       Configuration writes and reads and statistics reads run during
+       traffic, with release words between the halves of an answer. One
+       connection loses its credit while the data mover keeps its quota.
+       The same case without the quota stops the port and is kept as a
+       known miss.
+   * - ``calendar``
+     - 128 backlogged queues on a 64-entry table, and tags near
+       V + 2^20. Grants keep one every two cycles, and the order holds to
+       within one bucket.
+   * - ``resets``
+     - Each reset alone and both together, in mid-traffic, at the minimum
+       length, from a random start state, and with an access in the first
+       cycle after each reset ends. Credit returns in the reset and in the
+       recovery time are dropped, and the bench's transport engine is
+       reset with the block.
+
+No signal passes between the two clocks, so there is no transfer between
+clocks for the resets to interrupt.
+
+Protocol models. The credit, parking and ordering rules and the table's
+reinsertion pipeline are checked in Murphi before their RTL is written, at
+the smallest sizes at which requests collide. The message model exchanges
+grants, debits, credit returns, parking, returning and release words, and
+treats any message that a state does not expect as an error. The pipeline
+model steps the two-cycle loop cycle by cycle with the table, the calendar
+prefetch and the parked lists, and with only the stalls and bypasses that
+this specification states. Both check that no balance goes below zero, that
+no ineligible connection is granted, that each queue's commands leave in
+order, that V never decreases, and that nothing deadlocks. ``make model``
+runs them outside CI. Each counterexample becomes a bench case, and a model
+that runs past five minutes is cut down, with what it leaves out written
+here.
+
+Gate-level runs. The testbench also runs on the synthesized and the routed
+netlists as part of the sign-off run.
+
+Scan shift. A simulation of the routed netlist in ``shift`` mode shifts a
+pattern through each of the 16 chains and checks it at ``scan_out``, with
+the lengths and inversions taken from the chain list that the layout flow
+writes. It is part of ``make signoff``.
+
+Four-state reset. A short simulation starts with every flop unknown,
+applies both resets for their minimum length and checks that ``cmd_ready``,
+``pay_tready``, ``tx_tvalid``, ``sts_valid`` and ``pt_out`` are known after
+reset and stay at their reset values until the block is ready.
+
+Floorplan check. A script in CI holds the placed design to the floorplan
+and scan targets: utilization, macro orientation, halos, overlaps, region
+fit and local density, pin edges and layers, signal layers M2 to M7 and
+supply on M8 and M9, and chains (16, balanced to within 5%, no mixed clocks,
+none ending on a synchronizer's first stage).
+
+Trial synthesis. After every synthesis a script counts cells and flops by
+unit against the planned 82,000 instances and the sign-off capacity of
+about 110,000 cells, and gives the area by unit that sizes the regions.
+
+Equivalence. The last netlist of the CI flow is proved equal to the RTL,
+with ``scan_en`` held at 0 and the scan outputs removed from both. Only a
+proof counts as a pass.

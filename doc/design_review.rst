@@ -1,0 +1,214 @@
+Tumbes-TXS design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through it and recomputed its budgets, and
+every finding below comes with the case that fails. Findings 1 to 12 came
+from the first review. Findings 13 to 18 came from a second review of the
+revised plan. Every fix is written into the specification (Tumbes-TXS
+specification and Tumbes-TXS interface), and each finding names the
+testbench run, model or script that must show it closed. The runs and
+models are described under Verification plan in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The plan gave each SRAM read one clock edge and read the context
+       before it knew the staging address, so the first beat left 9 cycles
+       after its grant, against the limit of 8.
+     - high
+     - Every table entry carries the command's first staging unit. The
+       context and the first staging beat are read in parallel and the
+       header is merged into the output flop, which gives 4 cycles, or 6
+       when the refill holds the context bank.
+     - Grant to first beat is measured on every grant of every run
+       (workload, single_queue).
+     - not run yet
+   * - 2
+     - A connection at 300 beats has a queue with two 289-beat commands. The
+       debit waited for a context read, the next search granted again, and
+       the balance went to -278.
+     - high
+     - Beat counts travel in the table entry. The debit and the eligibility
+       bit are updated in the loop's update step, before the next search,
+       and the threshold is 289 beats.
+     - credit_parking (balances of 289 to 300 beats, back-to-back grants,
+       an assertion that no balance goes below zero), message model
+     - not run yet
+   * - 3
+     - ``max_pdu`` changes while a command waits. Debited at 512-byte PDUs
+       (289 beats), it leaves at 8 KB PDUs (259 beats), and 30 beats of
+       credit are lost each time until the connection is never eligible.
+     - high
+     - The PDU size is latched when the command enters the table, and the
+       debit and the segmentation both use it.
+     - max_pdu (balances return to their start value)
+     - not run yet
+   * - 4
+     - An idle queue's finish tag stays behind while V moves by
+       2^23 + 2,000. The signed comparison then puts it ahead of V, and the
+       queue starves. A parked queue's tag ages in the same way.
+     - high
+     - A two-bit age for each queue advances each time V crosses a
+       multiple of 2^21 and saturates at 2. A queue of age 2 comes back with
+       S = V, and every tag entering the table is clamped to max(V, T).
+     - aging
+     - not run yet
+   * - 5
+     - With buckets 128 units wide and increments up to 65,535, a tag of
+       V + 65,500 falls in V's own bucket and is served before V + 100.
+     - medium
+     - The bucket width is the smallest power of two W with 511 W at least
+       the largest increment, which is 4,096 for 2^20.
+     - calendar (tags near V + 2^20)
+     - not run yet
+   * - 6
+     - A 40 KB read is split into A, B and C, with the response on C. C's
+       payload lands first, and its response leaves before offsets 0 to
+       32 KB.
+     - high
+     - Commands join their queue's list at intake in arrival order, and a
+       queue is backlogged only while its head is staged. The data mover
+       keeps one queue's payload in command order, and the block counts
+       breaches in ``ORDER_COUNT``.
+     - split_read
+     - not run yet
+   * - 7
+     - A single queue of one-beat commands waits for each link read before
+       the next refill, so it gets 250 grants per 1,000 cycles instead of
+       500.
+     - high
+     - The refill chain drives the next context address straight from the
+       registered read data, one link every two cycles, with priority over
+       every other context reader.
+     - single_queue (500 grants per 1,000 cycles)
+     - not run yet
+   * - 8
+     - Queues A (weight 4) and B (weight 1) park on one connection. B
+       returns first and is granted alone, so it takes A's share.
+     - high
+     - The connection stays ineligible until its whole parked list has
+       returned, and the returned queues then compete by tag.
+     - credit_parking (service ratio of two weights), message model
+     - not run yet
+   * - 9
+     - About 23,000 flops and their logic need about 17,000 um2 of cells,
+       where the plan had 11,000, and the scheduler box of 6,006 um2 could
+       not hold its 9,184 flops with their logic.
+     - high
+     - The first outline is 352 x 252 um. The floorplan script sizes every
+       region from its unit's synthesized area at no more than 65% local
+       density. A count of each unit's storage now gives about 42,000
+       flops (Tumbes-TXS specification, Sizes and margins), so the outline
+       is expected to grow when it is frozen.
+     - trial synthesis area by unit, floorplan check (density)
+     - not run yet
+   * - 10
+     - The macro regions did not fit. The queue-state macros needed pins
+       facing north, which R0 and MY cannot give. The credit corner was
+       39 x 38 um for a 16.72 x 42 um macro, and the staging box was
+       185 x 172 um for 192 x 178 um of macros, channels and halos.
+     - high
+     - The queue-state macros are paired MY and R0 around 12 um channels
+       with a 16 um logic band south of them. The credit macro has a
+       22 x 46 um slot and the staging box is 192 x 178 um.
+     - floorplan check (orientation, halos, overlaps, region fit)
+     - not run yet
+   * - 11
+     - Write buffers of four beats a bank cost 8,192 flops, where one
+       buffered beat a bank is enough while reads stream.
+     - medium
+     - Two beats a bank. A bank conflict stalls only ``pay_tready``.
+     - workload (no transmit bubble, input stalls counted)
+     - not run yet
+   * - 12
+     - The locked size limit of 164,000 cells is twice the planned 82,000
+       instances, so a netlist far above the plan would still pass it.
+     - medium
+     - No change. The limit is a ceiling against a runaway netlist, because
+       synthesis settings alone move the count by half. The planned size is
+       held by the project's own cell count after every synthesis, which
+       also flags the sign-off capacity of about 110,000 cells.
+     - trial synthesis cell count
+     - not run yet
+   * - 13
+     - Connection 7 has 288 beats of credit and a peer that has stopped
+       reading. The data mover sends four 16 KB commands for it, which take
+       all 256 units. Its queue parks, nothing can leave staging, and
+       connection 8 stops although it has credit.
+     - high
+     - Open. The integration notes require the data mover to keep each
+       connection's staged, unreleased payload under a quota, counted from
+       its own sends and the release words. Reserving credit before the
+       payload is fetched, and announcing it to the data mover, is open
+       work.
+     - staging_full_config (one blocked connection, quota kept; without
+       the quota the port stops, which is a known miss)
+     - open, not run yet
+   * - 14
+     - Six queues park on connection A and queue Z on connection B has
+       increment 2^20. While A's list is walked Z wins about five grants,
+       and V reaches V0 + 5 x 2^20. A's first queue still holds V0, wins,
+       and pulls V back. With ten parked queues the gap passes 2^23. A
+       returned queue could also be parked again, so the list never
+       emptied.
+     - high
+     - V never decreases. An entry whose tag V has passed compares as V,
+       and a queue that is returning from parking is not parked again.
+     - credit_parking (V checked against the model on every grant),
+       pipeline model
+     - not run yet
+   * - 15
+     - Connection 3 has spent 150 of its 400-beat window when
+       ``sched_rst_n`` alone is asserted. The returns that arrive in the
+       reset are dropped, and the balance never reaches 289 again.
+     - high
+     - Balances reset to zero and credit returns are dropped until the
+       recovery time. The transport engine must be reset with the block and
+       send its initial window after the recovery time, as the integration
+       notes require.
+     - resets (scheduler reset in mid-traffic, with the bench's transport
+       engine reset alongside)
+     - not run yet
+   * - 16
+     - 128 equal-weight queues on a 64-entry table. Every grant moves the
+       served queue to the calendar and needs a new calendar head, which
+       takes 4 to 6 cycles of queue-state and context reads with one
+       prefetched head, against the 2 cycles of the loop.
+     - high
+     - The calendar keeps a prefetch FIFO of four complete entries, filled
+       at one entry every two cycles.
+     - calendar (more backlogged queues than table entries, grants per
+       1,000 cycles)
+     - not run yet
+   * - 17
+     - The sender chooses slots, but no output said when a slot was free.
+       Reusing slot 5 while its old command was parked overwrote its
+       context, so wrong data was sent or the rest of its queue was lost.
+     - high
+     - A release word goes out on ``sts_`` after the command's last beat,
+       with priority over read answers. Reuse before the release is not
+       allowed.
+     - workload (the bench reuses a slot only after its release word),
+       staging_full_config (releases between the halves of read answers)
+     - not run yet
+   * - 18
+     - Per-connection transmit counters and parked lists share one
+       single-port macro. At one grant every two cycles on changing
+       connections the counters' read-modify-writes take every cycle, so
+       parking either waits or costs counts and grants.
+     - high
+     - The low 8 bits of each counter are flops and the macro is written
+       only on their carry, at most once in 256 beats. Parked-list accesses
+       take priority.
+     - credit_parking (parking at the full grant rate, ``CONN_TX_BEATS``
+       read back)
+     - not run yet
