@@ -1,0 +1,40 @@
+# Placement of tumbes_txs: global placement, pins, scan chains, timing-driven placement, legalization
+
+set from_stage floorplan
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# First placement, for pin order and scan order
+global_placement -skip_io -density $place_density
+source $flow_dir/pins.tcl
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+# Timing-driven placement with the chains in
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Every cell on the grid, repair buffers too
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Placed timing: worst of both corners, then the slow corner's paths
+estimate_parasitics -placement
+set report [open $layout_dir/place_timing.rpt w]
+puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $report "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $layout_dir/place_timing.rpt
+report_checks -path_delay max -corner slow >> $layout_dir/place_timing.rpt
+report_design_area
+puts [exec cat $layout_dir/place_timing.rpt]
+
+write_db $layout_dir/place.odb
+write_def $layout_dir/place.def
