@@ -473,7 +473,7 @@ and the credit taken for it, use that size.
 
 Latency. With the block idle and every resource free, the first beat of a
 command leaves on ``tx_`` no more than 8 cycles after its grant, and no more
-than 16 cycles after the last beat of its payload is transferred on
+than 24 cycles after the last beat of its payload is transferred on
 ``pay_`` when its queue was empty, its connection eligible and scheduling
 enabled.
 
