@@ -132,7 +132,10 @@ Read command (type 0)
      - 0
 
 The tag increment is the queue's weight already turned into virtual time
-(length over weight) by the sender. A slot is busy from the transfer of its
+(length over weight) by the sender. A submission queue belongs to one
+connection, so every read command of a queue must carry the same connection;
+the outcome of a queue's commands naming different connections is
+undefined. A slot is busy from the transfer of its
 read command until the block sends the slot's release word on ``sts_``. A
 read command for a busy slot must not be sent; the outcome of one is
 undefined.

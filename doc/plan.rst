@@ -198,7 +198,9 @@ staging unit presents ``stg_done_valid`` with ``stg_done_slot`` and
 ``stg_done_ready``. The queue state takes it only in a cycle in which its
 ``CTX_FIELD_UNIT`` update of that slot is accepted. The slot's staged flag
 is set by that transfer, so any context read that sees the flag set also
-sees the unit. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
+sees the unit. ``stg_done_valid`` is not raised before the slot's context
+write has been accepted, because the intake's write has the lowest bank
+priority and could otherwise land after the update and undo it. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
 cycle c + 1 (the flag as it stood at the end of cycle c). The transmit unit
 clears a slot's flag when it starts reading the command.
 

@@ -1,0 +1,32 @@
+// Receive block's host-write bus, two register stages on fab_clk
+module txs_passthrough (
+  input  logic         fab_clk,
+  input  logic         fab_rst_q,
+  input  logic [543:0] pt_in,
+  output logic [543:0] pt_out
+);
+
+  logic [543:0] stage1_q;
+  logic [543:0] stage2_q;
+
+  // west strip
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_q) begin
+      stage1_q <= '0;
+    end else begin
+      stage1_q <= pt_in;
+    end
+  end
+
+  // east strip
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_q) begin
+      stage2_q <= '0;
+    end else begin
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign pt_out = stage2_q;
+
+endmodule
