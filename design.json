@@ -9,6 +9,7 @@
     "rtl/txs_config.sv",
     "rtl/txs_context_store.sv",
     "rtl/txs_credit.sv",
+    "rtl/txs_first_set.sv",
     "rtl/txs_intake.sv",
     "rtl/txs_passthrough.sv",
     "rtl/txs_queue_state.sv",
@@ -68,8 +69,9 @@
       "+test=max_pdu",
       "+test=registers",
       "+test=calendar",
-      "+test=resets",
-      "+test=mixed"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,4 +1,4 @@
-// Field positions shared by the units
+// Field positions and constants common to the units
 package txs_pkg;
 
   // command link packet types
@@ -50,5 +50,29 @@ package txs_pkg;
 
   // a connection is eligible from this balance, the largest command's beats
   localparam int ELIGIBLE_BEATS = 289;
+
+  // command as held in the scheduler
+  localparam int SCMD_SLOT_LSB = 0;
+  localparam int SCMD_INC_LSB = 11;
+  localparam int SCMD_BEATS_LSB = 32;
+  localparam int SCMD_PDU_LSB = 41;
+  localparam int SCMD_UNIT_LSB = 44;
+  localparam int SCMD_BITS = 52;
+
+  // complete entry for the active-flow table
+  localparam int ENTRY_C1_LSB = 0;
+  localparam int ENTRY_C2_LSB = 52;
+  localparam int ENTRY_C2_VALID_BIT = 104;
+  localparam int ENTRY_LINK_LSB = 105;
+  localparam int ENTRY_LINK_VALID_BIT = 116;
+  localparam int ENTRY_TAG_LSB = 117;
+  localparam int ENTRY_QUEUE_LSB = 141;
+  localparam int ENTRY_CONN_LSB = 151;
+  localparam int ENTRY_BITS = 159;
+
+  // kinds of queue leaving the table
+  localparam logic [1:0] LEAVE_IDLE = 2'd0;
+  localparam logic [1:0] LEAVE_CALENDAR = 2'd1;
+  localparam logic [1:0] LEAVE_PARK = 2'd2;
 
 endpackage

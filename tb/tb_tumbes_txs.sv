@@ -1,0 +1,2226 @@
+// Self-checking top-level testbench of Tumbes-TXS
+module tb_tumbes_txs;
+  import txs_tb_pkg::*;
+
+  // command life
+  localparam byte ST_NEW = 0;
+  localparam byte ST_POSTED = 1;
+  localparam byte ST_ACCEPTED = 2;
+  localparam byte ST_STAGED = 3;
+  localparam byte ST_STARTED = 4;
+  localparam byte ST_DONE = 5;
+  localparam byte ST_RELEASED = 6;
+  localparam byte ST_DROPPED = 7;
+
+  // counters in register order 0x010 to 0x018
+  localparam int CNT_CMD = 0;
+  localparam int CNT_GRANT = 1;
+  localparam int CNT_TX_BEAT = 2;
+  localparam int CNT_PAY_BEAT = 3;
+  localparam int CNT_PDU = 4;
+  localparam int CNT_RESP = 5;
+  localparam int CNT_ORDER = 6;
+  localparam int CNT_ILLEGAL = 7;
+  localparam int CNT_CREDIT = 8;
+  localparam int HISTORY = 16;
+
+  // run selection
+  string test_name;
+  int seed;
+  bit trace;
+  real period_ns;
+  longint max_cycles;
+
+  // clocks and resets
+  logic sched_clk;
+  logic fab_clk;
+  logic sched_rst_n;
+  logic fab_rst_n;
+
+  // design ports
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_data;
+  logic         sts_valid;
+  logic [63:0]  sts_data;
+  logic         pay_tvalid;
+  logic         pay_tready;
+  logic [511:0] pay_tdata;
+  logic [63:0]  pay_tkeep;
+  logic         pay_tlast;
+  logic [10:0]  pay_tuser;
+  logic         tx_tvalid;
+  logic         tx_tready;
+  logic [511:0] tx_tdata;
+  logic [63:0]  tx_tkeep;
+  logic         tx_tlast;
+  logic [7:0]   tx_tuser;
+  logic         crd_valid;
+  logic [31:0]  crd_data;
+  logic [543:0] pt_in;
+  logic [543:0] pt_out;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  tumbes_txs dut (
+    .sched_clk   (sched_clk),
+    .sched_rst_n (sched_rst_n),
+    .fab_clk     (fab_clk),
+    .fab_rst_n   (fab_rst_n),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .sts_valid   (sts_valid),
+    .sts_data    (sts_data),
+    .pay_tvalid  (pay_tvalid),
+    .pay_tready  (pay_tready),
+    .pay_tdata   (pay_tdata),
+    .pay_tkeep   (pay_tkeep),
+    .pay_tlast   (pay_tlast),
+    .pay_tuser   (pay_tuser),
+    .tx_tvalid   (tx_tvalid),
+    .tx_tready   (tx_tready),
+    .tx_tdata    (tx_tdata),
+    .tx_tkeep    (tx_tkeep),
+    .tx_tlast    (tx_tlast),
+    .tx_tuser    (tx_tuser),
+    .crd_valid   (crd_valid),
+    .crd_data    (crd_data),
+    .pt_in       (pt_in),
+    .pt_out      (pt_out),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // pass-through, checked in every run
+  logic [63:0] pt_seed;
+  int pt_errors;
+  longint pt_checked;
+
+  txs_passthrough_check u_passthrough_check (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .seed      (pt_seed),
+    .pt_out    (pt_out),
+    .pt_in     (pt_in),
+    .errors    (pt_errors),
+    .checked   (pt_checked)
+  );
+
+  // bench state
+  longint cycle;
+  int errors;
+  logic [63:0] rng_state;
+
+  // reset tracking
+  bit sched_in_reset;
+  bit recovering;
+  bit block_ready;
+  bit cmd_ready_seen;
+  bit pay_ready_seen;
+  longint sched_low_edge;
+  longint sched_high_edge;
+
+  // commands
+  int n_commands;
+  int n_live;
+  int c_queue [MAX_COMMANDS];
+  int c_conn [MAX_COMMANDS];
+  int c_length [MAX_COMMANDS];
+  int c_inc [MAX_COMMANDS];
+  int c_slot [MAX_COMMANDS];
+  int c_cid [MAX_COMMANDS];
+  int c_beats [MAX_COMMANDS];
+  int c_tag_index [MAX_COMMANDS];
+  bit c_resp [MAX_COMMANDS];
+  bit c_latency_check [MAX_COMMANDS];
+  logic [31:0] c_offset [MAX_COMMANDS];
+  byte c_state [MAX_COMMANDS];
+  longint c_t_accept [MAX_COMMANDS];
+  longint c_t_staged [MAX_COMMANDS];
+  longint c_t_first [MAX_COMMANDS];
+  longint c_pay_at [MAX_COMMANDS];
+
+  bit slot_busy [SLOTS];
+  int slots_free;
+  int next_cid;
+  int queue_list [QUEUES][$];
+  int queue_outstanding [QUEUES];
+  int queue_sent [QUEUES];
+  int queue_conn [QUEUES];
+  int by_key [longint];
+  bit conn_used [CONNS];
+
+  // command link
+  logic [127:0] cmd_fifo [$];
+  int cmd_fifo_id [$];
+  bit cmd_busy;
+  logic [127:0] cmd_current;
+  int cmd_current_id;
+  int cmd_gap_permille;
+
+  // payload
+  int pay_fifo [$];
+  int pay_id;
+  int pay_beat;
+  int pay_gap_permille;
+
+  // credit returns and the transport engine
+  logic [31:0] crd_fifo [$];
+  int te_owed [CONNS];
+  longint te_due [$];
+  int te_conn [$];
+  int te_beats [$];
+  bit te_hold;
+  int te_latency;
+  int te_ready_permille;
+  int balance [CONNS];
+  int window [CONNS];
+
+  // registers as the bench expects them
+  bit control_enable;
+  int max_pdu_code;
+  longint control_write_cycle;
+  longint pdu_write_cycle [$];
+  int pdu_write_code [$];
+  longint counter [9];
+  longint counter_history [HISTORY][9];
+  longint staged_total;
+  longint conn_tx_beats [CONNS];
+  int aft_entries;
+
+  // configuration reads
+  int read_tag_fifo [$];
+  int read_addr_fifo [$];
+  bit read_high_seen;
+  logic [31:0] read_high;
+  int next_read_tag;
+  bit read_done [256];
+  bit read_lost [256];
+  logic [63:0] read_value [256];
+  longint read_low_bound [256];
+  longint read_high_bound [256];
+
+  // transmit monitor
+  int tx_cmd;
+  int tx_pdu_index;
+  int tx_pdu_count;
+  int tx_pdu_size;
+  int tx_beat;
+  bit tx_in_response;
+  bit tx_skip;
+  int release_fifo [$];
+  longint grants_started;
+
+  // grant order expected from the model
+  bit expect_on;
+  bit expect_free;
+  int expect_order [$];
+  bit expect_set [int];
+
+  // calendar run
+  bit bucket_check;
+  int bucket_highest;
+  int queue_inc [QUEUES];
+  longint queue_grants_at_start [QUEUES];
+  longint c_grants_at_staged [MAX_COMMANDS];
+
+  // ---------------------------------------------------------------
+  // utilities
+
+  function automatic logic [31:0] random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return (random32() % 1000) < permille;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    errors += pt_errors;
+    $display("run %s seed %0d: %0d cycles, %0d commands, %0d pass-through edges checked, %0d errors",
+             test_name, seed, cycle, n_commands, pt_checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge sched_clk);
+  endtask
+
+  // ---------------------------------------------------------------
+  // clocks, watchdog
+
+  initial begin
+    period_ns = 0.8695;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    sched_clk = 0;
+    fab_clk = 0;
+    fork
+      forever #(period_ns / 2.0) sched_clk = ~sched_clk;
+      forever #(0.4) fab_clk = ~fab_clk;
+    join_none
+  end
+
+  initial begin
+    wait (max_cycles > 0);
+    wait (cycle >= max_cycles);
+    fail($sformatf("watchdog: run %s not finished after %0d cycles", test_name, max_cycles));
+    $display("  %0d commands outstanding, %0d payloads waiting, %0d grants expected", n_live,
+             pay_fifo.size() + (pay_id >= 0), expect_order.size() + expect_set.size());
+    report_outstanding();
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------
+  // state at start and after a scheduler reset
+
+  task automatic clear_state();
+    for (int i = 0; i < n_commands; i++) begin
+      if (c_state[i] < ST_RELEASED) begin
+        c_state[i] = ST_DROPPED;
+      end
+    end
+    n_live = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = 0;
+    end
+    slots_free = SLOTS;
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_list[q].delete();
+      queue_outstanding[q] = 0;
+      queue_sent[q] = 0;
+    end
+    by_key.delete();
+    cmd_fifo.delete();
+    cmd_fifo_id.delete();
+    cmd_busy = 0;
+    pay_fifo.delete();
+    pay_id = -1;
+    pay_beat = 0;
+    crd_fifo.delete();
+    te_due.delete();
+    te_conn.delete();
+    te_beats.delete();
+    for (int c = 0; c < CONNS; c++) begin
+      te_owed[c] = 0;
+      balance[c] = 0;
+      conn_tx_beats[c] = 0;
+    end
+    control_enable = 0;
+    max_pdu_code = 0;
+    control_write_cycle = 0;
+    pdu_write_cycle.delete();
+    pdu_write_code.delete();
+    pdu_write_cycle.push_back(0);
+    pdu_write_code.push_back(0);
+    for (int k = 0; k < 9; k++) begin
+      counter[k] = 0;
+      for (int h = 0; h < HISTORY; h++) begin
+        counter_history[h][k] = 0;
+      end
+    end
+    staged_total = 0;
+    read_tag_fifo.delete();
+    read_addr_fifo.delete();
+    read_high_seen = 0;
+    for (int t = 0; t < 256; t++) begin
+      read_lost[t] = !read_done[t];
+      read_done[t] = 1;
+    end
+    tx_cmd = -1;
+    tx_skip = 0;
+    release_fifo.delete();
+    expect_order.delete();
+    expect_set.delete();
+    bucket_highest = 0;
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    max_cycles = 0;
+    n_commands = 0;
+    next_cid = 1;
+    next_read_tag = 0;
+    cmd_gap_permille = 0;
+    pay_gap_permille = 0;
+    te_hold = 0;
+    te_latency = 24;
+    te_ready_permille = 1000;
+    sched_in_reset = 0;
+    recovering = 0;
+    block_ready = 0;
+    grants_started = 0;
+    expect_on = 0;
+    expect_free = 0;
+    bucket_check = 0;
+    aft_entries = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      window[c] = 0;
+      conn_used[c] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_inc[q] = 0;
+      queue_grants_at_start[q] = 0;
+      queue_conn[q] = -1;
+    end
+    clear_state();
+    cmd_valid = 0;
+    cmd_data = '0;
+    pay_tvalid = 0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    pay_tlast = 0;
+    pay_tuser = '0;
+    tx_tready = 0;
+    crd_valid = 0;
+    crd_data = '0;
+    scan_en = 0;
+    scan_in = '0;
+    sched_rst_n = 0;
+    fab_rst_n = 0;
+  end
+
+  // ---------------------------------------------------------------
+  // issuing commands and register packets
+
+  task automatic make_command(input int queue, input int conn, input int length, input int inc,
+                              input bit resp, output int id);
+    while (slots_free == 0 || sched_in_reset) begin
+      @(posedge sched_clk);
+    end
+    make_command_now(queue, conn, length, inc, resp, id);
+  endtask
+
+  task automatic make_command_now(input int queue, input int conn, input int length, input int inc,
+                                  input bit resp, output int id);
+    int slot;
+
+    // a submission queue belongs to one connection
+    if (queue_conn[queue] < 0) begin
+      queue_conn[queue] = conn;
+    end else if (queue_conn[queue] != conn) begin
+      fail($sformatf("bench error: queue %0d used on connections %0d and %0d", queue, queue_conn[queue], conn));
+    end
+    slot = urange(0, SLOTS - 1);
+    while (slot_busy[slot]) begin
+      slot = (slot + 1) % SLOTS;
+    end
+    slot_busy[slot] = 1;
+    slots_free--;
+    id = n_commands++;
+    if (n_commands >= MAX_COMMANDS) begin
+      fail("bench command table full");
+      finish_run();
+    end
+    c_queue[id] = queue;
+    c_conn[id] = conn;
+    c_length[id] = length;
+    c_inc[id] = inc;
+    c_resp[id] = resp;
+    c_slot[id] = slot;
+    c_cid[id] = next_cid;
+    next_cid = (next_cid + 1) % 65536;
+    c_offset[id] = random32();
+    c_state[id] = ST_NEW;
+    c_beats[id] = 0;
+    c_latency_check[id] = 0;
+    c_tag_index[id] = queue_sent[queue]++;
+    c_t_accept[id] = 0;
+    c_t_staged[id] = 0;
+    c_t_first[id] = 0;
+    c_pay_at[id] = 0;
+    queue_outstanding[queue]++;
+    conn_used[conn] = 1;
+    n_live++;
+  endtask
+
+  task automatic post_read(int id);
+    c_state[id] = ST_POSTED;
+    cmd_fifo.push_back(read_packet(c_slot[id], c_queue[id], c_conn[id], c_length[id], c_inc[id],
+                                   c_resp[id], c_cid[id], c_offset[id]));
+    cmd_fifo_id.push_back(id);
+  endtask
+
+  task automatic stage(int id);
+    pay_fifo.push_back(id);
+  endtask
+
+  task automatic send_command(input int queue, input int conn, input int length, input int inc,
+                              input bit resp, output int id);
+    make_command(queue, conn, length, inc, resp, id);
+    post_read(id);
+    stage(id);
+  endtask
+
+  task automatic send_packet(logic [127:0] packet);
+    cmd_fifo.push_back(packet);
+    cmd_fifo_id.push_back(-1);
+  endtask
+
+  task automatic cfg_write(int addr, logic [63:0] value);
+    send_packet(write_packet(addr, value));
+  endtask
+
+  task automatic cfg_write_wait(int addr, logic [63:0] value);
+    cfg_write(addr, value);
+    wait (cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(6);
+  endtask
+
+  task automatic cfg_read(input int addr, output logic [63:0] value, output longint low, output longint high);
+    int tag;
+    longint start;
+    tag = next_read_tag;
+    next_read_tag = (next_read_tag + 1) % 256;
+    read_done[tag] = 0;
+    read_lost[tag] = 0;
+    send_packet(config_read_packet(addr, tag));
+    start = cycle;
+    while (!read_done[tag]) begin
+      @(posedge sched_clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("no answer to the read of register %03x", addr));
+        break;
+      end
+    end
+    value = read_value[tag];
+    low = read_low_bound[tag];
+    high = read_high_bound[tag];
+
+    // a reset in between drops the read, so any value passes
+    if (read_lost[tag]) begin
+      value = 0;
+      low = 0;
+      high = 0;
+    end
+  endtask
+
+  // value must lie between the bench's counts at the read and at its answer
+  task automatic cfg_check(int addr);
+    logic [63:0] value;
+    longint low;
+    longint high;
+    cfg_read(addr, value, low, high);
+    if (longint'(value) < low || longint'(value) > high) begin
+      if (low == high) begin
+        fail($sformatf("register %03x reads %0d, expected %0d", addr, value, low));
+      end else begin
+        fail($sformatf("register %03x reads %0d, expected %0d to %0d", addr, value, low, high));
+      end
+    end
+  endtask
+
+  task automatic cfg_check_value(int addr, logic [63:0] mask, logic [63:0] expected);
+    logic [63:0] value;
+    longint low;
+    longint high;
+    cfg_read(addr, value, low, high);
+    if ((value & mask) != expected && !read_lost[(next_read_tag + 255) % 256]) begin
+      fail($sformatf("register %03x reads %016x, expected %016x", addr, value & mask, expected));
+    end
+  endtask
+
+  // bench's own value of a register now; `lagging` takes counters some cycles back
+  function automatic longint register_value(int addr, bit lagging, bit upper);
+    int k;
+    if (addr == REG_CONTROL) begin
+      return longint'(control_enable);
+    end
+    if (addr == REG_MAX_PDU) begin
+      return max_pdu_code;
+    end
+    if (addr >= REG_CMD_COUNT && addr <= REG_CREDIT_COUNT) begin
+      k = addr - REG_CMD_COUNT;
+      if (k == CNT_GRANT && upper) begin
+        return staged_total;
+      end
+      if (lagging && k != CNT_CMD && k != CNT_ILLEGAL) begin
+        return counter_history[(cycle + 1) % HISTORY][k];
+      end
+      return counter[k];
+    end
+    if (addr >= REG_BALANCE && addr < REG_BALANCE + CONNS) begin
+      return balance[addr - REG_BALANCE] | ((balance[addr - REG_BALANCE] >= ELIGIBLE_BEATS) ? 32'h1_0000 : 0);
+    end
+    if (addr >= REG_CONN_TX_BEATS && addr < REG_CONN_TX_BEATS + CONNS) begin
+      return conn_tx_beats[addr - REG_CONN_TX_BEATS];
+    end
+    return 0;
+  endfunction
+
+  task automatic credit(int conn, int beats);
+    window[conn] += beats;
+    conn_used[conn] = 1;
+    crd_fifo.push_back({8'h00, beats[15:0], conn[7:0]});
+  endtask
+
+  // ---------------------------------------------------------------
+  // per-cycle drivers and monitors
+
+  always @(posedge sched_clk) begin
+    cycle++;
+    track_reset();
+    if (block_ready && !sched_in_reset) begin
+      monitor_status();
+      monitor_transmit();
+    end
+    drive_command();
+    drive_payload();
+    drive_credit();
+    drive_transport();
+    for (int k = 0; k < 9; k++) begin
+      counter_history[cycle % HISTORY][k] = counter[k];
+    end
+  end
+
+  task automatic track_reset();
+    if (!sched_rst_n) begin
+      if (!sched_in_reset) begin
+        sched_in_reset = 1;
+        sched_low_edge = cycle;
+        recovering = 0;
+        block_ready = 0;
+        clear_state();
+      end
+    end else if (sched_in_reset) begin
+      sched_in_reset = 0;
+      sched_high_edge = cycle;
+      recovering = 1;
+      cmd_ready_seen = 0;
+      pay_ready_seen = 0;
+    end
+
+    // outputs held low from the third edge of the reset
+    if (sched_in_reset && cycle >= sched_low_edge + 4 && sched_low_edge > 0) begin
+      if (cmd_ready || pay_tready || tx_tvalid || sts_valid) begin
+        fail($sformatf("ready or valid high in reset (cmd_ready %0d pay_tready %0d tx_tvalid %0d sts_valid %0d)",
+                       cmd_ready, pay_tready, tx_tvalid, sts_valid));
+      end
+    end
+
+    // recovery: no ready while the memories clear, both up by 270 cycles
+    if (recovering) begin
+      if (tx_tvalid || sts_valid) begin
+        fail("tx_tvalid or sts_valid high before the block is ready");
+      end
+      if (cycle <= sched_high_edge + CLEAR_CYCLES && (cmd_ready || pay_tready)) begin
+        fail($sformatf("ready %0d cycles after reset release, while the memories clear", cycle - sched_high_edge));
+      end
+      cmd_ready_seen |= cmd_ready;
+      pay_ready_seen |= pay_tready;
+      if (cmd_ready_seen && pay_ready_seen) begin
+        recovering = 0;
+        block_ready = 1;
+      end else if (cycle > sched_high_edge + RECOVERY_CYCLES + 1) begin
+        fail($sformatf("cmd_ready %0d pay_tready %0d still low %0d cycles after reset release",
+                       cmd_ready_seen, pay_ready_seen, cycle - sched_high_edge));
+        recovering = 0;
+        block_ready = 1;
+      end
+    end
+  endtask
+
+  task automatic drive_command();
+    if (sched_in_reset) begin
+      cmd_valid <= 0;
+      return;
+    end
+    if (cmd_busy && cmd_ready) begin
+      cmd_busy = 0;
+      on_command_transfer(cmd_current, cmd_current_id);
+    end
+    if (!cmd_busy && cmd_fifo.size() > 0 && !chance(cmd_gap_permille)) begin
+      cmd_current = cmd_fifo.pop_front();
+      cmd_current_id = cmd_fifo_id.pop_front();
+      cmd_busy = 1;
+    end
+    cmd_valid <= cmd_busy;
+    cmd_data <= cmd_busy ? cmd_current : '0;
+  endtask
+
+  task automatic on_command_transfer(logic [127:0] packet, int id);
+    int addr;
+    logic [63:0] value;
+    addr = packet[11:0];
+    case (packet[127:126])
+      2'd0: begin
+        c_state[id] = ST_ACCEPTED;
+        c_t_accept[id] = cycle;
+        queue_list[c_queue[id]].push_back(id);
+        by_key[{c_cid[id][15:0], c_offset[id]}] = id;
+        counter[CNT_CMD]++;
+        if (trace) begin
+          $display("%0d: command %0d queue %0d accepted", cycle, id, c_queue[id]);
+        end
+      end
+      2'd1: begin
+        value = packet[75:12];
+        if (addr == REG_CONTROL) begin
+          control_enable = value[0];
+          control_write_cycle = cycle;
+        end else if (addr == REG_MAX_PDU) begin
+          max_pdu_code = (value[2:0] > 4) ? 4 : value[2:0];
+          pdu_write_cycle.push_back(cycle);
+          pdu_write_code.push_back(max_pdu_code);
+        end
+      end
+      2'd2: begin
+        if (read_tag_fifo.size() > 0) begin
+          fail("a second configuration read was accepted before the first was answered");
+        end
+        read_tag_fifo.push_back(packet[19:12]);
+        read_addr_fifo.push_back(addr);
+        read_low_bound[packet[19:12]] = register_value(addr, 1, 0);
+      end
+      default: begin
+        counter[CNT_ILLEGAL]++;
+      end
+    endcase
+  endtask
+
+  task automatic drive_payload();
+    int id;
+    int beats;
+    if (sched_in_reset) begin
+      pay_tvalid <= 0;
+      pay_id = -1;
+      return;
+    end
+    if (pay_tvalid && pay_tready && pay_id >= 0) begin
+      counter[CNT_PAY_BEAT]++;
+      beats = ceil_div(c_length[pay_id], 64);
+      if (pay_beat == beats - 1) begin
+        on_staged(pay_id);
+        pay_id = -1;
+      end else begin
+        pay_beat++;
+      end
+      if (chance(pay_gap_permille)) begin
+        pay_tvalid <= 0;
+        return;
+      end
+    end else if (pay_tvalid) begin
+      // hold the beat until it is taken
+      return;
+    end
+    if (pay_id < 0 && pay_fifo.size() > 0) begin
+      id = pay_fifo[0];
+      if (c_state[id] >= ST_ACCEPTED && c_state[id] != ST_DROPPED && c_t_accept[id] < cycle &&
+          c_pay_at[id] <= cycle) begin
+        pay_id = pay_fifo.pop_front();
+        pay_beat = 0;
+      end else if (c_state[id] == ST_DROPPED) begin
+        void'(pay_fifo.pop_front());
+      end
+    end
+    if (pay_id >= 0) begin
+      beats = ceil_div(c_length[pay_id], 64);
+      pay_tvalid <= 1;
+      pay_tdata <= payload_beat(c_slot[pay_id], c_cid[pay_id], c_length[pay_id], pay_beat);
+      pay_tkeep <= (pay_beat == beats - 1) ? keep_of(c_length[pay_id] - 64 * pay_beat) : '1;
+      pay_tlast <= (pay_beat == beats - 1);
+      pay_tuser <= c_slot[pay_id][10:0];
+    end else begin
+      pay_tvalid <= 0;
+    end
+  endtask
+
+  task automatic on_staged(int id);
+    int queue;
+    queue = c_queue[id];
+    c_state[id] = ST_STAGED;
+    c_t_staged[id] = cycle;
+    c_grants_at_staged[id] = grants_started;
+    staged_total++;
+
+    // the data mover's ordering rule, counted in ORDER_COUNT
+    for (int i = 0; i < queue_list[queue].size(); i++) begin
+      if (queue_list[queue][i] == id) begin
+        break;
+      end
+      if (c_state[queue_list[queue][i]] < ST_STAGED) begin
+        counter[CNT_ORDER]++;
+        if (trace) begin
+          $display("%0d: command %0d staged before command %0d of queue %0d", cycle, id, queue_list[queue][i], queue);
+        end
+        break;
+      end
+    end
+  endtask
+
+  task automatic drive_credit();
+    int conn;
+    int beats;
+    if (crd_valid && block_ready && !sched_in_reset) begin
+      conn = crd_data[7:0];
+      beats = crd_data[23:8];
+      balance[conn] = (balance[conn] + beats > BALANCE_MAX) ? BALANCE_MAX : balance[conn] + beats;
+      counter[CNT_CREDIT]++;
+      if (trace) begin
+        $display("%0d: credit %0d to connection %0d, bench balance %0d", cycle, beats, conn, balance[conn]);
+      end
+    end
+    if (crd_fifo.size() > 0) begin
+      crd_valid <= 1;
+      crd_data <= crd_fifo.pop_front();
+    end else begin
+      crd_valid <= 0;
+    end
+  endtask
+
+  task automatic drive_transport();
+    tx_tready <= chance(te_ready_permille);
+    while (!te_hold && te_due.size() > 0 && te_due[0] <= cycle) begin
+      void'(te_due.pop_front());
+      crd_fifo.push_back({8'h00, te_beats[0][15:0], te_conn[0][7:0]});
+      void'(te_conn.pop_front());
+      void'(te_beats.pop_front());
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // status words: releases and read answers
+
+  task automatic monitor_status();
+    int id;
+    int tag;
+    int addr;
+    logic [63:0] value;
+    if (!sts_valid) begin
+      return;
+    end
+    case (sts_data[63:60])
+      4'd1: begin
+        if (sts_data[59:11] != 0) begin
+          fail($sformatf("release word %016x has unused bits set", sts_data));
+        end
+        if (release_fifo.size() == 0) begin
+          fail($sformatf("release of slot %0d, but no command has left", sts_data[10:0]));
+        end else begin
+          id = release_fifo.pop_front();
+          if (c_slot[id] != sts_data[10:0]) begin
+            fail($sformatf("release of slot %0d, expected slot %0d (command %0d)", sts_data[10:0], c_slot[id], id));
+          end
+          if (trace) begin
+            $display("%0d: command %0d slot %0d released", cycle, id, c_slot[id]);
+          end
+          c_state[id] = ST_RELEASED;
+          slot_busy[c_slot[id]] = 0;
+          slots_free++;
+          queue_outstanding[c_queue[id]]--;
+          n_live--;
+        end
+      end
+      4'd2, 4'd3: begin
+        tag = sts_data[59:52];
+        addr = sts_data[51:40];
+        if (sts_data[39:32] != 0) begin
+          fail($sformatf("read answer %016x has unused bits set", sts_data));
+        end
+        if (read_tag_fifo.size() == 0) begin
+          fail($sformatf("read answer %016x with no read outstanding", sts_data));
+        end else if (tag != read_tag_fifo[0] || addr != read_addr_fifo[0]) begin
+          fail($sformatf("read answer for tag %0d address %03x, expected tag %0d address %03x",
+                         tag, addr, read_tag_fifo[0], read_addr_fifo[0]));
+        end else if (sts_data[63:60] == 4'd2) begin
+          if (read_high_seen) begin
+            fail("two high answer words for one read");
+          end
+          read_high_seen = 1;
+          read_high = sts_data[31:0];
+          read_high_bound[tag] = register_value(addr, 0, 1);
+        end else begin
+          if (!read_high_seen) begin
+            fail("low answer word before the high word");
+          end
+          read_high_seen = 0;
+          read_value[tag] = {read_high, sts_data[31:0]};
+          if (trace) begin
+            $display("%0d: register %03x reads %016x", cycle, addr, read_value[tag]);
+          end
+          read_done[tag] = 1;
+          void'(read_tag_fifo.pop_front());
+          void'(read_addr_fifo.pop_front());
+        end
+      end
+      default: begin
+        fail($sformatf("status word %016x of unknown kind", sts_data));
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------
+  // transmit stream
+
+  // the MAX_PDU sizes in effect at some moment from staging to first beat
+  function automatic bit pdu_allowed(int id, int size);
+    int code;
+    code = pdu_write_code[0];
+    for (int i = 0; i < pdu_write_code.size(); i++) begin
+      if (pdu_write_cycle[i] <= c_t_staged[id] - 4) begin
+        code = pdu_write_code[i];
+      end else if (pdu_write_cycle[i] < cycle && pdu_bytes(pdu_write_code[i]) == size) begin
+        return 1;
+      end
+    end
+    return pdu_bytes(code) == size;
+  endfunction
+
+  task automatic start_command(int id, int first_length);
+    int queue;
+    int conn;
+    int size;
+    int tag;
+    queue = c_queue[id];
+    conn = c_conn[id];
+    if (c_state[id] != ST_STAGED) begin
+      fail($sformatf("command %0d (slot %0d) left before its payload was staged", id, c_slot[id]));
+    end
+    if (queue_list[queue].size() == 0 || queue_list[queue][0] != id) begin
+      fail($sformatf("command %0d left out of arrival order on queue %0d", id, queue));
+      for (int i = 0; i < queue_list[queue].size(); i++) begin
+        if (queue_list[queue][i] == id) begin
+          queue_list[queue].delete(i);
+          break;
+        end
+      end
+    end else begin
+      void'(queue_list[queue].pop_front());
+    end
+    by_key.delete({c_cid[id][15:0], c_offset[id]});
+
+    // PDU size, one of those in effect between staging and grant
+    size = 0;
+    if (first_length <= 0 || first_length > c_length[id]) begin
+      fail($sformatf("command %0d: first PDU carries %0d of %0d bytes", id, first_length, c_length[id]));
+      size = pdu_bytes(max_pdu_code);
+    end else if (first_length < c_length[id]) begin
+      size = first_length;
+      if (!pdu_allowed(id, size)) begin
+        fail($sformatf("command %0d: PDU size %0d was not in MAX_PDU from staging to grant", id, size));
+      end
+    end else begin
+      for (int code = 4; code >= 0; code--) begin
+        if (size == 0 && pdu_bytes(code) >= c_length[id] && pdu_allowed(id, pdu_bytes(code))) begin
+          size = pdu_bytes(code);
+        end
+      end
+      if (size == 0) begin
+        fail($sformatf("command %0d: one PDU of %0d bytes, larger than MAX_PDU allowed", id, first_length));
+        size = 8192;
+      end
+    end
+    c_beats[id] = command_beats(c_length[id], size, c_resp[id]);
+
+    // credit: the connection was eligible before this grant's debit
+    if (balance[conn] < ELIGIBLE_BEATS) begin
+      fail($sformatf("command %0d granted on connection %0d with at most %0d beats of credit",
+                     id, conn, balance[conn]));
+    end
+    balance[conn] -= c_beats[id];
+
+    if (!control_enable && c_t_staged[id] > control_write_cycle + 4) begin
+      fail($sformatf("command %0d granted while CONTROL disables the scheduler", id));
+    end
+    if (c_latency_check[id] && cycle - c_t_staged[id] > 24) begin
+      fail($sformatf("command %0d: first beat %0d cycles after its last payload beat", id, cycle - c_t_staged[id]));
+    end
+
+    // grant order of the model
+    if (expect_on) begin
+      if (expect_free) begin
+        if (!expect_set.exists(id)) begin
+          fail($sformatf("command %0d (queue %0d) granted, not among the expected grants", id, queue));
+        end else begin
+          expect_set.delete(id);
+        end
+      end else if (expect_order.size() == 0) begin
+        fail($sformatf("command %0d (queue %0d) granted, no grant expected", id, queue));
+      end else if (expect_order[0] != id) begin
+        fail($sformatf("grant order: command %0d (queue %0d) left, model expects %0d (queue %0d)",
+                       id, queue, expect_order[0], c_queue[expect_order[0]]));
+        void'(expect_order.pop_front());
+      end else begin
+        void'(expect_order.pop_front());
+      end
+    end
+
+    // calendar order: never back by a whole bucket
+    if (bucket_check) begin
+      tag = c_tag_index[id] * queue_inc[queue] / BUCKET_WIDTH;
+      if (tag < bucket_highest) begin
+        fail($sformatf("queue %0d granted at bucket %0d after bucket %0d (command %0d of the queue, staged at %0d)",
+                       queue, tag, bucket_highest, c_tag_index[id], c_t_staged[id]));
+      end
+      bucket_highest = (tag > bucket_highest) ? tag : bucket_highest;
+    end
+
+    if (trace) begin
+      $display("%0d: command %0d queue %0d conn %0d slot %0d starts, %0d beats, PDU %0d", cycle, id, queue, conn,
+               c_slot[id], c_beats[id], size);
+    end
+    c_state[id] = ST_STARTED;
+    c_t_first[id] = cycle;
+    queue_grants_at_start[queue] = grants_started + 1;
+    counter[CNT_GRANT]++;
+    grants_started++;
+    tx_cmd = id;
+    tx_pdu_index = 0;
+    tx_pdu_size = size;
+    tx_pdu_count = ceil_div(c_length[id], size);
+    tx_beat = 0;
+    tx_in_response = 0;
+  endtask
+
+  task automatic monitor_transmit();
+    int id;
+    int n;
+    int beats;
+    logic [511:0] data;
+    logic [63:0] keep;
+    bit last;
+    longint key;
+    if (!(tx_tvalid && tx_tready)) begin
+      return;
+    end
+    counter[CNT_TX_BEAT]++;
+
+    // rest of a packet that matched no command
+    if (tx_skip) begin
+      tx_skip = !tx_tlast;
+      return;
+    end
+
+    // first beat of a command: find it by CID and data offset
+    if (tx_cmd < 0) begin
+      key = {tx_tdata[79:64], tx_tdata[127:96]};
+      if (tx_tdata[7:0] != 8'h07 || !by_key.exists(key)) begin
+        fail($sformatf("tx packet (type %02x, CID %04x, offset %08x) belongs to no staged command",
+                       tx_tdata[7:0], tx_tdata[79:64], tx_tdata[127:96]));
+        tx_skip = !tx_tlast;
+        return;
+      end
+      start_command(by_key[key], tx_tdata[159:128]);
+    end
+    id = tx_cmd;
+    te_owed[c_conn[id]]++;
+    conn_tx_beats[c_conn[id]]++;
+    if (tx_tuser != c_conn[id][7:0]) begin
+      fail($sformatf("command %0d: tx_tuser %0d, connection %0d", id, tx_tuser, c_conn[id]));
+    end
+
+    if (!tx_in_response) begin
+      n = c_length[id] - tx_pdu_index * tx_pdu_size;
+      n = (n > tx_pdu_size) ? tx_pdu_size : n;
+      beats = packet_beats(n);
+      last = tx_beat == beats - 1;
+      data = data_pdu_beat(c_slot[id], c_cid[id], c_offset[id], tx_pdu_index * tx_pdu_size, n,
+                           tx_pdu_index == tx_pdu_count - 1, tx_beat);
+      keep = last ? keep_of(24 + n - 64 * tx_beat) : '1;
+    end else begin
+      last = 1;
+      data = response_beat(c_queue[id], c_cid[id]);
+      keep = 64'h0000_0000_00FF_FFFF;
+    end
+    if (tx_tdata != data || tx_tkeep != keep || tx_tlast != last) begin
+      for (int x = 0; x < 64; x++) begin
+        if (tx_tdata[8*x +: 8] != data[8*x +: 8]) begin
+          fail($sformatf("command %0d %s %0d beat %0d: byte %0d is %02x, expected %02x", id,
+                         tx_in_response ? "response" : "PDU", tx_pdu_index, tx_beat, x,
+                         tx_tdata[8*x +: 8], data[8*x +: 8]));
+          break;
+        end
+      end
+      if (errors <= 3) begin
+        $display("  seen     %0128x", tx_tdata);
+        $display("  expected %0128x", data);
+      end
+      if (tx_tkeep != keep || tx_tlast != last) begin
+        fail($sformatf("command %0d %s %0d beat %0d: tkeep %016x tlast %0d, expected %016x %0d", id,
+                       tx_in_response ? "response" : "PDU", tx_pdu_index, tx_beat, tx_tkeep, tx_tlast, keep, last));
+      end
+    end
+
+    if (!last) begin
+      tx_beat++;
+      return;
+    end
+
+    // end of a packet
+    te_due.push_back(cycle + te_latency);
+    te_conn.push_back(c_conn[id]);
+    te_beats.push_back(te_owed[c_conn[id]]);
+    te_owed[c_conn[id]] = 0;
+    tx_beat = 0;
+    if (tx_in_response) begin
+      counter[CNT_RESP]++;
+      complete_command(id);
+    end else begin
+      counter[CNT_PDU]++;
+      tx_pdu_index++;
+      if (tx_pdu_index == tx_pdu_count) begin
+        if (c_resp[id]) begin
+          tx_in_response = 1;
+        end else begin
+          complete_command(id);
+        end
+      end
+    end
+  endtask
+
+  task automatic complete_command(int id);
+    c_state[id] = ST_DONE;
+    release_fifo.push_back(id);
+    tx_cmd = -1;
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets and start-up
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!block_ready) begin
+      @(posedge sched_clk);
+      if (cycle - start > 2000) begin
+        fail("block never became ready");
+        finish_run();
+      end
+    end
+  endtask
+
+  // resets change a little after an edge, so every flop sees them at the next one
+  task automatic sched_reset(int length);
+    @(posedge sched_clk);
+    #(0.05) sched_rst_n = 0;
+    wait_cycles(length);
+    #(0.05) sched_rst_n = 1;
+  endtask
+
+  task automatic fab_reset(int length);
+    @(posedge fab_clk);
+    #(0.05) fab_rst_n = 0;
+    repeat (length) @(posedge fab_clk);
+    #(0.05) fab_rst_n = 1;
+  endtask
+
+  task automatic start_up();
+    rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    pt_seed = rng_state ^ 64'h1234_5678;
+    sched_rst_n = 0;
+    fab_rst_n = 0;
+    fork
+      begin
+        wait_cycles(8);
+        #(0.05) sched_rst_n = 1;
+      end
+      begin
+        repeat (8) @(posedge fab_clk);
+        #(0.05) fab_rst_n = 1;
+      end
+    join
+    wait_ready();
+  endtask
+
+  // the transport engine's initial windows, once the block is ready
+  task automatic open_windows(int first, int count, int beats);
+    for (int c = first; c < first + count; c++) begin
+      credit(c, beats);
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    longint start;
+    start = cycle;
+    while (cmd_fifo.size() > 0 || cmd_busy || pay_fifo.size() > 0 || pay_id >= 0 || n_live > 0 ||
+           crd_fifo.size() > 0 || (!te_hold && te_due.size() > 0) || read_tag_fifo.size() > 0) begin
+      @(posedge sched_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("not quiet after %0d cycles: %0d commands outstanding", limit, n_live));
+        report_outstanding();
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic report_outstanding();
+    int shown;
+    shown = 0;
+    for (int i = 0; i < n_commands && shown < 8; i++) begin
+      if (c_state[i] < ST_RELEASED) begin
+        $display("  command %0d queue %0d conn %0d length %0d state %0d staged at %0d", i, c_queue[i], c_conn[i],
+                 c_length[i], c_state[i], c_t_staged[i]);
+        shown++;
+      end
+    end
+  endtask
+
+  // every counter and the registers of the connections in use
+  task automatic check_statistics();
+    for (int a = REG_CMD_COUNT; a <= REG_CREDIT_COUNT; a++) begin
+      cfg_check(a);
+    end
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_used[c]) begin
+        cfg_check(REG_BALANCE + c);
+        cfg_check(REG_CONN_TX_BEATS + c);
+        if (balance[c] != window[c]) begin
+          fail($sformatf("connection %0d: balance %0d after every return, window %0d", c, balance[c], window[c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic final_checks();
+    te_hold = 0;
+    wait_quiet(40000);
+    check_statistics();
+  endtask
+
+  // ---------------------------------------------------------------
+  // the bench's packet builder against the model's beats
+
+  logic [63:0] golden [0:8191];
+
+  task automatic check_golden();
+    int w;
+    int slot;
+    int cid;
+    int length;
+    int code;
+    int queue;
+    int beats;
+    int size;
+    int pdus;
+    int k;
+    int b;
+    int n;
+    int start;
+    bit resp;
+    bit in_response;
+    logic [31:0] offset;
+    logic [511:0] data;
+    logic [63:0] keep;
+    bit last;
+    for (int i = 0; i < 8192; i++) begin
+      golden[i] = '1;
+    end
+    $readmemh("tests/cases/tx_golden.hex", golden);
+    w = 0;
+    while (golden[w] != '1) begin
+      slot = golden[w][10:0];
+      cid = golden[w][26:11];
+      length = golden[w][41:27];
+      resp = golden[w][42];
+      code = golden[w][45:43];
+      queue = golden[w][55:46];
+      offset = golden[w + 1][31:0];
+      beats = golden[w + 1][47:32];
+      w += 2;
+      size = pdu_bytes(code);
+      pdus = ceil_div(length, size);
+      if (beats != command_beats(length, size, resp)) begin
+        fail($sformatf("golden command at slot %0d: %0d beats, bench counts %0d", slot, beats,
+                       command_beats(length, size, resp)));
+      end
+      k = 0;
+      b = 0;
+      in_response = 0;
+      for (int i = 0; i < beats; i++) begin
+        for (int x = 0; x < 8; x++) begin
+          data[64*x +: 64] = golden[w + x];
+        end
+        keep = golden[w + 8];
+        last = golden[w + 9][0];
+        w += 10;
+        if (!in_response) begin
+          start = k * size;
+          n = (length - start > size) ? size : length - start;
+          if (data != data_pdu_beat(slot, cid, offset, start, n, k == pdus - 1, b) ||
+              keep != ((b == packet_beats(n) - 1) ? keep_of(24 + n - 64 * b) : '1) ||
+              last != (b == packet_beats(n) - 1)) begin
+            fail($sformatf("bench builds golden slot %0d PDU %0d beat %0d differently", slot, k, b));
+          end
+          b++;
+          if (last) begin
+            b = 0;
+            k++;
+            in_response = k == pdus;
+          end
+        end else if (data != response_beat(queue, cid) || keep != 64'hFF_FFFF || !last) begin
+          fail($sformatf("bench builds golden slot %0d response differently", slot));
+        end
+      end
+    end
+    if (w == 0) begin
+      fail("tests/cases/tx_golden.hex not read");
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // scenario files from the model
+
+  logic [63:0] scenario [0:8191];
+  int scenario_id [0:8191];
+
+  task automatic run_scenario(string file);
+    int w;
+    int count;
+    int id;
+    int grants;
+    logic [63:0] record;
+    int phase [$];
+    longint start;
+    for (int i = 0; i < 8192; i++) begin
+      scenario[i] = '1;
+    end
+    $readmemh(file, scenario);
+    if (scenario[0] == '1) begin
+      fail($sformatf("%s not read", file));
+      return;
+    end
+    w = 0;
+    count = 0;
+    expect_on = 1;
+    forever begin
+      record = scenario[w++];
+      case (int'(record[63:60]))
+        REC_END: begin
+          break;
+        end
+        REC_COMMAND: begin
+          make_command(record[9:0], record[17:10], record[32:18], record[53:33], record[54], id);
+          post_read(id);
+          scenario_id[count++] = id;
+          phase.push_back(id);
+        end
+        REC_CREDIT: begin
+          credit(record[7:0], record[23:8]);
+        end
+        REC_MAX_PDU: begin
+          cfg_write_wait(REG_MAX_PDU, record[2:0]);
+        end
+        REC_HOLD: begin
+          te_hold = record[0];
+        end
+        REC_BALANCE: begin
+          wait_balance_quiet();
+          cfg_check_value(REG_BALANCE + record[7:0], 64'h1_FFFF, {record[24], record[23:8]});
+          cfg_check(REG_BALANCE + record[7:0]);
+        end
+        REC_RUN: begin
+          grants = record[15:0];
+          expect_free = record[16];
+
+          // stage everything with the scheduler disabled
+          foreach (phase[i]) begin
+            stage(phase[i]);
+          end
+          start = cycle;
+          while (!all_staged(phase)) begin
+            @(posedge sched_clk);
+            if (cycle - start > 20000) begin
+              fail("payload of the phase never staged");
+              break;
+            end
+          end
+          phase.delete();
+          wait_cycles(100);
+
+          for (int g = 0; g < grants; g++) begin
+            record = scenario[w++];
+            if (expect_free) begin
+              expect_set[scenario_id[record[15:0]]] = 1;
+            end else begin
+              expect_order.push_back(scenario_id[record[15:0]]);
+            end
+          end
+          cfg_write_wait(REG_CONTROL, 1);
+          start = cycle;
+          while (expect_order.size() > 0 || expect_set.size() > 0 || tx_cmd >= 0 || release_fifo.size() > 0) begin
+            @(posedge sched_clk);
+            if (cycle - start > 60000) begin
+              fail($sformatf("%0d expected grants missing", expect_order.size() + expect_set.size()));
+              expect_order.delete();
+              expect_set.delete();
+              break;
+            end
+          end
+          wait_cycles(60);
+          cfg_write_wait(REG_CONTROL, 0);
+          wait_cycles(10);
+        end
+        default: begin
+          fail($sformatf("%s: record %0d of unknown kind", file, w - 1));
+          break;
+        end
+      endcase
+    end
+    expect_on = 0;
+  endtask
+
+  function automatic bit all_staged(int ids [$]);
+    foreach (ids[i]) begin
+      if (c_state[ids[i]] < ST_STAGED) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_balance_quiet();
+    longint start;
+    start = cycle;
+    while (crd_fifo.size() > 0 || (!te_hold && te_due.size() > 0) || tx_cmd >= 0 || release_fifo.size() > 0 ||
+           cmd_fifo.size() > 0 || cmd_busy) begin
+      @(posedge sched_clk);
+      if (cycle - start > 20000) begin
+        fail("credit returns never settled");
+        break;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // ---------------------------------------------------------------
+  // sustained traffic
+
+  bit feed_on;
+  int feed_queues [$];
+  int feed_depth;
+  int feed_min_length;
+  int feed_max_length;
+  int feed_resp_permille;
+  int feed_conns;
+  int feed_first_conn;
+
+  // keeps `feed_depth` commands outstanding on each queue of feed_queues
+  task automatic feeder();
+    int queue;
+    int pick;
+    int id;
+    while (feed_on) begin
+      @(posedge sched_clk);
+      if (!block_ready || sched_in_reset || cmd_fifo.size() > 2 || feed_queues.size() == 0) begin
+        continue;
+      end
+      pick = urange(0, feed_queues.size() - 1);
+      for (int i = 0; i < feed_queues.size(); i++) begin
+        queue = feed_queues[(pick + i) % feed_queues.size()];
+        if (queue_outstanding[queue] < feed_depth) begin
+          send_command(queue, feed_first_conn + queue % feed_conns, urange(feed_min_length, feed_max_length),
+                       (queue_inc[queue] > 0) ? queue_inc[queue] : urange(1, 1 << 20),
+                       chance(feed_resp_permille), id);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic start_feeder(int queues [$], int depth, int min_length, int max_length, int resp_permille,
+                              int first_conn, int conns);
+    feed_queues = queues;
+    feed_depth = depth;
+    feed_min_length = min_length;
+    feed_max_length = max_length;
+    feed_resp_permille = resp_permille;
+    feed_first_conn = first_conn;
+    feed_conns = conns;
+    feed_on = 1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  task automatic stop_feeder();
+    feed_on = 0;
+    wait_cycles(2);
+  endtask
+
+  function automatic int rounded_rate(longint count, longint cycles);
+    return int'((count * 1000 + cycles / 2) / cycles);
+  endfunction
+
+  function automatic longint starts_between(longint first, longint last);
+    longint count;
+    count = 0;
+    for (int i = 0; i < n_commands; i++) begin
+      if (c_state[i] >= ST_STARTED && c_state[i] != ST_DROPPED && c_t_first[i] >= first && c_t_first[i] < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic pick_queues(output int queues [$], input int count);
+    int q;
+    bit used [QUEUES];
+    queues.delete();
+    for (int i = 0; i < QUEUES; i++) begin
+      used[i] = 0;
+    end
+    while (queues.size() < count) begin
+      q = urange(0, QUEUES - 1);
+      if (!used[q]) begin
+        used[q] = 1;
+        queues.push_back(q);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // protocol model counterexamples
+
+  // a queue's second payload lands in each cycle around its first grant
+  task automatic staged_notice_sweep();
+    int first;
+    int second;
+    int queue;
+    for (int delay = 1; delay <= 24; delay++) begin
+      wait_quiet(3000);
+      queue = urange(0, 1023);
+      make_command(queue, queue % 2, urange(1, 40), urange(1, 5000), 1, first);
+      post_read(first);
+      make_command(queue, queue % 2, urange(1, 40), urange(1, 5000), 1, second);
+      post_read(second);
+      stage(first);
+      wait (c_state[first] >= ST_STAGED);
+      c_pay_at[second] = c_t_staged[first] + delay;
+      stage(second);
+    end
+    wait_quiet(3000);
+  endtask
+
+  // credit comes back `delay` cycles after the first payload lands, around
+  // the grant that parks the queue's second command
+  task automatic park_crossing(input int conn, input int length, input int start_window, input int delay,
+                               output int latency);
+    int first;
+    int second;
+    credit(conn, start_window);
+    wait_cycles(8);
+    make_command(300 + conn, conn, length, 1000, 1, first);
+    post_read(first);
+    make_command(300 + conn, conn, urange(1, 40), 1000, 1, second);
+    post_read(second);
+    stage(first);
+    wait (c_state[first] >= ST_STAGED);
+    c_pay_at[second] = cycle + 1;
+    stage(second);
+    wait_cycles(delay);
+    credit(conn, ELIGIBLE_BEATS);
+    wait_quiet(4000);
+    latency = c_t_first[first] - c_t_staged[first];
+  endtask
+
+  task automatic park_crossing_sweep();
+    int latency;
+    for (int delay = 0; delay < 16; delay++) begin
+      park_crossing(100 + delay, 40, ELIGIBLE_BEATS + 1, delay, latency);
+    end
+
+    // a 289-beat grant leaves 11 beats; credit just before, at and after the grant
+    park_crossing(130, 16384, 300, 40, latency);
+    for (int i = 0; i < 3; i++) begin
+      park_crossing(131 + i, 16384, 300, latency - 9 + 3 * i, latency);
+    end
+  endtask
+
+  function automatic int unused_queue(int from);
+    for (int q = from; q < from + QUEUES; q++) begin
+      if (queue_conn[q % QUEUES] < 0) begin
+        return q % QUEUES;
+      end
+    end
+    return from;
+  endfunction
+
+  // more single-command queues than entries, all backlogged at once
+  task automatic stranded_calendar_head(int extra);
+    int id;
+    int queue;
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int i = 0; i < aft_entries + extra; i++) begin
+      queue = 400 + i;
+      send_command(queue, i % 4, urange(1, 40), 4096, 1, id);
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(100);
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(6000);
+  endtask
+
+  // a blocked calendar head behind a winner that moves past it
+  task automatic blocked_calendar_head();
+    int id;
+    int blocked;
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int i = 0; i < aft_entries; i++) begin
+      send_command(600 + i, i % 4, urange(1, 40), 4096, 1, id);
+    end
+    blocked = unused_queue(590);
+    send_command(blocked, 200, 1, 4096, 1, id);
+    blocked = id;
+    for (int i = 0; i < 6; i++) begin
+      send_command(598, 598 % 4, urange(1, 40), 300000, 1, id);
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(100);
+    cfg_write(REG_CONTROL, 1);
+    while (n_live > 1) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(100);
+    if (c_state[blocked] != ST_STAGED) begin
+      fail("queue of a connection without credit was granted");
+    end
+    credit(200, 400);
+    wait_quiet(3000);
+  endtask
+
+  // a new queue takes an entry while the winner's refill lands in it
+  task automatic reused_entry(int offset);
+    int id;
+    int late;
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int i = 0; i < aft_entries - 1; i++) begin
+      send_command(700 + i, i % 4, urange(1, 40), 1 << 20, 1, id);
+    end
+    for (int i = 0; i < 5; i++) begin
+      send_command(699, 699 % 4, urange(1, 40), 1 << 20, 1, id);
+    end
+    make_command(698, 698 % 4, urange(1, 40), 100, 1, late);
+    post_read(late);
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(100);
+    cfg_write(REG_CONTROL, 1);
+    wait (!cmd_busy && cmd_fifo.size() == 0);
+    c_pay_at[late] = cycle + offset;
+    stage(late);
+    wait_quiet(6000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // runs
+
+  // one-beat data commands with responses on 16 queues and 4 connections
+  task automatic test_workload();
+    int queues [$];
+    longint first;
+    longint beats;
+    longint grants;
+    max_cycles = 14000;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 4, 1024);
+    pick_queues(queues, 16);
+    foreach (queues[i]) begin
+      queue_inc[queues[i]] = urange(200, 3000);
+    end
+    start_feeder(queues, 4, 1, 40, 1000, 0, 4);
+    wait_cycles(800);
+    first = cycle;
+    beats = counter[CNT_TX_BEAT];
+    wait_cycles(8192);
+    beats = counter[CNT_TX_BEAT] - beats;
+    grants = starts_between(first, first + 8192);
+    $display("FIGURE tx_beats_per_kcycle %0d", rounded_rate(beats, 8192));
+    $display("FIGURE grants_per_kcycle %0d", rounded_rate(grants, 8192));
+    stop_feeder();
+  endtask
+
+  // latency from payload to first beat, then a single queue at full rate
+  task automatic test_single_queue();
+    int queues [$];
+    int lengths [8];
+    int id;
+    int queue;
+    longint first;
+    longint grants;
+    longint beats;
+    max_cycles = 16000;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 2, 4096);
+    lengths = '{1, 40, 64, 100, 512, 1000, 4096, 16384};
+    foreach (lengths[i]) begin
+      wait_quiet(5000);
+      queue = urange(0, 1023);
+      make_command(queue, queue % 2, lengths[i], urange(1, 1 << 20), chance(500), id);
+      c_latency_check[id] = 1;
+      post_read(id);
+      stage(id);
+    end
+    staged_notice_sweep();
+
+    queues.push_back(urange(0, 1023));
+    queue_inc[queues[0]] = urange(1, 1 << 20);
+    start_feeder(queues, 32, 1, 40, 1000, 0, 1);
+    wait_cycles(400);
+    first = cycle;
+    beats = counter[CNT_TX_BEAT];
+    wait_cycles(2048);
+    grants = starts_between(first, first + 2048);
+    beats = counter[CNT_TX_BEAT] - beats;
+    $display("single queue: %0d grants and %0d beats per 1000 cycles", rounded_rate(grants, 2048),
+             rounded_rate(beats, 2048));
+    if (rounded_rate(grants, 2048) < 500) begin
+      fail($sformatf("single queue: %0d grants per 1000 cycles, at least 500 expected", rounded_rate(grants, 2048)));
+    end
+    stop_feeder();
+  endtask
+
+  task automatic test_exact_order();
+    max_cycles = 16000;
+    te_ready_permille = 800;
+    run_scenario("tests/cases/exact_order.hex");
+  endtask
+
+  task automatic test_stale_tags();
+    max_cycles = 8000;
+    run_scenario("tests/cases/stale_tags.hex");
+  endtask
+
+  // split reads whose later parts land first, with in-order traffic beside them
+  task automatic test_split_reads();
+    int queues [$];
+    int parts [$];
+    int order [$];
+    int id;
+    int queue;
+    int conn;
+    int total;
+    int part;
+    int cid;
+    logic [31:0] offset;
+    max_cycles = 14000;
+    te_ready_permille = 850;
+    pay_gap_permille = 100;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 8, 2048);
+
+    // the 40 KB read: 16 KB, 16 KB and 8 KB, payload in the order C, B, A
+    queue = urange(0, 1023);
+    offset = random32();
+    cid = urange(0, 65535);
+    for (int p = 0; p < 3; p++) begin
+      make_command(queue, queue % 4, (p < 2) ? 16384 : 8192, 5000, p == 2, id);
+      c_cid[id] = cid;
+      c_offset[id] = offset + p * 16384;
+      post_read(id);
+      parts.push_back(id);
+    end
+    stage(parts[2]);
+    stage(parts[1]);
+    stage(parts[0]);
+    wait_quiet(20000);
+
+    // several split reads at once, parts of up to 8 KB landing in random order
+    pick_queues(queues, 6);
+    foreach (queues[i]) begin
+      queue_inc[queues[i]] = urange(100, 20000);
+    end
+    feed_queues.push_back(queues[5]);
+    start_feeder(feed_queues, 3, 1, 3000, 800, 4, 2);
+    for (int r = 0; r < 10; r++) begin
+      queue = queues[urange(0, 4)];
+      conn = queue % 4;
+      cid = urange(0, 65535);
+      offset = random32();
+      total = 0;
+      parts.delete();
+      for (int p = urange(2, 4); p > 0; p--) begin
+        part = urange(1, 128) * 64;
+        part = (p == 1) ? urange(1, 8192) : part;
+        make_command(queue, conn, part, urange(100, 9000), p == 1, id);
+        c_cid[id] = cid;
+        c_offset[id] = offset + total;
+        total += part;
+        post_read(id);
+        parts.push_back(id);
+      end
+      order = parts;
+      order.shuffle();
+      if (r % 3 == 0) begin
+        order = parts;
+        order.reverse();
+      end
+      foreach (order[i]) begin
+        stage(order[i]);
+      end
+      while (n_live > 12) begin
+        @(posedge sched_clk);
+      end
+    end
+    stop_feeder();
+  endtask
+
+  // balances at the boundary, then two weights parked on one connection
+  task automatic test_credit();
+    int a;
+    int b;
+    int id;
+    int granted_a;
+    int granted_b;
+    int diff;
+    max_cycles = 20000;
+    run_scenario("tests/cases/credit_boundary.hex");
+    wait_quiet(20000);
+
+    // parking against returning credit, small commands and one of 289 beats
+    cfg_write_wait(REG_MAX_PDU, 0);
+    cfg_write_wait(REG_CONTROL, 1);
+    park_crossing_sweep();
+    cfg_write_wait(REG_CONTROL, 0);
+
+    // queues of weights 4 and 1 on a connection with a window of 300 beats
+    a = 200;
+    b = 201;
+    credit(20, 300);
+    te_latency = 24;
+    wait_cycles(50);
+    for (int i = 0; i < 8; i++) begin
+      send_command(a, 20, 512, 250, 1, id);
+      send_command(b, 20, 512, 1000, 1, id);
+    end
+    wait_cycles(100);
+    cfg_write(REG_CONTROL, 1);
+    granted_a = 0;
+    granted_b = 0;
+    while (granted_a + granted_b < 100) begin
+      @(posedge sched_clk);
+      granted_a = queue_sent[a] - queue_outstanding[a];
+      granted_b = queue_sent[b] - queue_outstanding[b];
+      if (queue_outstanding[a] < 8) begin
+        send_command(a, 20, 512, 250, 1, id);
+      end
+      if (queue_outstanding[b] < 8) begin
+        send_command(b, 20, 512, 1000, 1, id);
+      end
+    end
+    diff = granted_a - 4 * granted_b;
+    $display("parking: weights 4:1 served %0d:%0d", granted_a, granted_b);
+    if (diff > 6 || diff < -6) begin
+      fail($sformatf("parking: service %0d:%0d is not 4:1", granted_a, granted_b));
+    end
+  endtask
+
+  // MAX_PDU changes in mid-traffic, then a full staging buffer
+  task automatic test_max_pdu();
+    int queues [$];
+    int id;
+    int beats;
+    int units;
+    int need;
+    longint accepted;
+    max_cycles = 20000;
+    te_ready_permille = 900;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 4, 3000);
+    pick_queues(queues, 8);
+    start_feeder(queues, 2, 1, 8000, 600, 0, 4);
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(urange(50, 500));
+      cfg_write(REG_MAX_PDU, urange(0, 7));
+    end
+    stop_feeder();
+    wait_quiet(30000);
+    check_statistics();
+
+    // fill staging with the scheduler disabled
+    cfg_write_wait(REG_CONTROL, 0);
+    te_ready_permille = 1000;
+    pay_gap_permille = 0;
+    units = STAGING_UNITS;
+    need = 0;
+    for (int i = 0; i < 6; i++) begin
+      make_command(queues[i % 3], queues[i % 3] % 4, (i == 1) ? 16384 - 100 : 16384, 1000, 1, id);
+      post_read(id);
+      stage(id);
+
+      beats = ceil_div(c_length[id], 64);
+      if (units > 0) begin
+        need += (ceil_div(c_length[id], 256) <= units) ? beats : 4 * units;
+        units -= (ceil_div(c_length[id], 256) <= units) ? ceil_div(c_length[id], 256) : units;
+      end
+    end
+    accepted = counter[CNT_PAY_BEAT];
+    wait_cycles(2000);
+    accepted = counter[CNT_PAY_BEAT] - accepted;
+    if (accepted != need) begin
+      fail($sformatf("full staging: %0d beats taken with the scheduler disabled, room for %0d", accepted, need));
+    end
+    for (int i = 0; i < 50; i++) begin
+      @(posedge sched_clk);
+      if (pay_tready) begin
+        fail("pay_tready high with the staging buffer full");
+        break;
+      end
+    end
+    cfg_write(REG_CONTROL, 1);
+  endtask
+
+  // every register, counters during traffic, one read outstanding
+  task automatic test_registers();
+    int queues [$];
+    logic [63:0] value;
+    longint low;
+    longint high;
+    int id;
+    int unmapped [$];
+    max_cycles = 16000;
+
+    // values after reset
+    cfg_read(REG_VERSION, value, low, high);
+    aft_entries = value[39:32];
+    if (value[31:0] != VERSION_ID || aft_entries < 16 || aft_entries > 80) begin
+      fail($sformatf("VERSION reads %016x", value));
+    end
+    cfg_check(REG_CONTROL);
+    cfg_check(REG_MAX_PDU);
+    for (int c = 0; c < CONNS; c += 51) begin
+      cfg_check(REG_BALANCE + c);
+      cfg_check(REG_CONN_TX_BEATS + c);
+    end
+    for (int a = REG_CMD_COUNT; a <= REG_CREDIT_COUNT; a++) begin
+      cfg_check(a);
+    end
+    unmapped = '{12'h003, 12'h004, 12'h00F, 12'h019, 12'h01F, 12'h0FF, 12'h300, 12'h7FF, 12'hFFF};
+    foreach (unmapped[i]) begin
+      cfg_check_value(unmapped[i], '1, '0);
+    end
+
+    // writes: stored bits only, read-only and unmapped addresses ignored
+    cfg_write(REG_CONTROL, '1);
+    cfg_check_value(REG_CONTROL, '1, 64'h1);
+    cfg_write(REG_CONTROL, 64'hFFFF_FFFF_FFFF_FFFE);
+    cfg_check_value(REG_CONTROL, '1, 64'h0);
+    for (int code = 0; code < 8; code++) begin
+      cfg_write(REG_MAX_PDU, {61'h1FFF_FFFF_FFFF_FFF0, 3'(code)});
+      cfg_check_value(REG_MAX_PDU, '1, (code > 4) ? 4 : code);
+    end
+    cfg_write(REG_VERSION, 64'h0);
+    cfg_write(REG_CMD_COUNT, 64'h55);
+    cfg_write(REG_BALANCE + 3, 64'h1_0123);
+    cfg_write(REG_CONN_TX_BEATS + 3, 64'h99);
+    cfg_write(12'h003, 64'h77);
+    cfg_check_value(REG_VERSION, 64'hFF_FFFF_FFFF, {8'(aft_entries), VERSION_ID});
+    cfg_check(REG_CMD_COUNT);
+    cfg_check(REG_BALANCE + 3);
+    cfg_check(REG_CONN_TX_BEATS + 3);
+    cfg_check_value(12'h003, '1, '0);
+
+    // reserved packets
+    for (int i = 0; i < 3; i++) begin
+      send_packet({2'd3, 126'(random32()) << 40 | 126'(random32())});
+    end
+    cfg_check(REG_ILLEGAL_COUNT);
+
+    // balances and saturation
+    open_windows(0, 8, 1500);
+    credit(250, 40000);
+    credit(250, 30000);
+    window[250] = BALANCE_MAX;
+    wait_cycles(20);
+    cfg_check(REG_CREDIT_COUNT);
+    cfg_check_value(REG_BALANCE + 250, 64'h1_FFFF, 64'h1_FFFF);
+    cfg_check(REG_BALANCE + 0);
+
+    // reads in heavy traffic: releases come every other cycle
+    cfg_write(REG_MAX_PDU, 0);
+    cfg_write(REG_CONTROL, 1);
+    pick_queues(queues, 8);
+    start_feeder(queues, 6, 1, 200, 700, 0, 8);
+    for (int i = 0; i < 150; i++) begin
+      cfg_check(REG_CMD_COUNT + urange(0, 8));
+      if (i % 10 == 0) begin
+        make_command(queues[0], queues[0] % 8, 64, 100, 1, id);
+        post_read(id);
+        stage(id);
+        cfg_check(REG_CMD_COUNT);
+      end
+      if (i % 25 == 0) begin
+        cfg_write(REG_MAX_PDU, urange(0, 4));
+        cfg_check(REG_MAX_PDU);
+      end
+    end
+
+    // back to back, the second read waits for the first answer
+    for (int i = 0; i < 20; i++) begin
+      send_packet(config_read_packet(REG_TX_BEAT_COUNT, next_read_tag));
+      next_read_tag = (next_read_tag + 1) % 256;
+    end
+    stop_feeder();
+    wait (read_tag_fifo.size() == 0 && cmd_fifo.size() == 0 && !cmd_busy);
+    wait_quiet(20000);
+    for (int c = 0; c < CONNS; c++) begin
+      cfg_check(REG_BALANCE + c);
+      cfg_check(REG_CONN_TX_BEATS + c);
+    end
+
+    // counters are not cleared by a read
+    cfg_check(REG_TX_BEAT_COUNT);
+    cfg_check(REG_TX_BEAT_COUNT);
+  endtask
+
+  // more backlogged queues than the active-flow table holds
+  logic [63:0] calendar_file [0:255];
+
+  task automatic test_calendar();
+    logic [63:0] value;
+    longint low;
+    longint high;
+    int queues [$];
+    int count;
+    int id;
+    int queue;
+    int head;
+    int staged_commands;
+    longint first;
+    longint grants;
+    longint waited;
+    longint limit;
+    real per_bucket;
+    max_cycles = 16000;
+    cfg_read(REG_VERSION, value, low, high);
+    aft_entries = value[39:32];
+    count = aft_entries + 32;
+    count = (count > 128) ? 128 : count;
+    for (int i = 0; i < 256; i++) begin
+      calendar_file[i] = '1;
+    end
+    $readmemh("tests/cases/calendar.hex", calendar_file);
+    per_bucket = 0;
+    for (int i = 0; i < count; i++) begin
+      if (calendar_file[i] == '1) begin
+        fail("tests/cases/calendar.hex too short");
+        return;
+      end
+      queue = calendar_file[i][41:32];
+      queues.push_back(queue);
+      queue_inc[queue] = calendar_file[i][20:0];
+      per_bucket += real'(BUCKET_WIDTH) / real'(queue_inc[queue]);
+    end
+    $display("calendar: %0d queues against %0d table entries", count, aft_entries);
+    open_windows(0, 4, 2048);
+
+    // all staged before the scheduler starts: tags are known, buckets in order
+    staged_commands = 0;
+    foreach (queues[i]) begin
+      for (int j = 0; j < 3; j++) begin
+        if (j < 2 || (queue_inc[queues[i]] == BUCKET_WIDTH && staged_commands < STAGING_UNITS - 8)) begin
+          send_command(queues[i], queues[i] % 4, urange(1, 40), queue_inc[queues[i]], 1, id);
+          staged_commands++;
+        end
+      end
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(200);
+    bucket_check = 1;
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(8000);
+    bucket_check = 0;
+
+    // kept busy by refills: rate, and no queue waits beyond its share
+    start_feeder(queues, 2, 1, 40, 1000, 0, 4);
+    wait_cycles(400);
+    first = cycle;
+    while (cycle < first + 2048) begin
+      @(posedge sched_clk);
+      foreach (queues[i]) begin
+        queue = queues[i];
+        if (queue_list[queue].size() == 0 || queue_inc[queue] > 64 * BUCKET_WIDTH) begin
+          continue;
+        end
+        head = queue_list[queue][0];
+        if (c_state[head] != ST_STAGED) begin
+          continue;
+        end
+        waited = grants_started - ((queue_grants_at_start[queue] > c_grants_at_staged[head]) ?
+                                   queue_grants_at_start[queue] : c_grants_at_staged[head]);
+        limit = longint'((real'(queue_inc[queue]) / BUCKET_WIDTH + 2.0) * per_bucket) + 16;
+        if (waited > limit) begin
+          fail($sformatf("queue %0d waited %0d grants with a staged command, its share allows %0d", queue, waited, limit));
+          queue_grants_at_start[queue] = grants_started;
+        end
+      end
+    end
+    grants = starts_between(first, first + 2048);
+    $display("calendar: %0d grants per 1000 cycles", rounded_rate(grants, 2048));
+    if (rounded_rate(grants, 2048) < 490) begin
+      fail($sformatf("calendar: %0d grants per 1000 cycles with more queues than table entries",
+                     rounded_rate(grants, 2048)));
+    end
+    stop_feeder();
+    wait_quiet(20000);
+    stranded_calendar_head(1);
+    blocked_calendar_head();
+    for (int offset = 0; offset < 8; offset += 3) begin
+      reused_entry(offset);
+    end
+  endtask
+
+  // each reset alone, both together, at minimum length, in mid-traffic
+  task automatic recover_after_reset();
+    int id;
+    int queue;
+    int lost_conn;
+
+    // a command from the first cycle after release, credit dropped in recovery
+    lost_conn = 9;
+    queue = urange(0, 1023);
+    wait (sched_in_reset);
+    crd_fifo.push_back({8'h00, 16'd500, 8'(lost_conn)});
+    make_command_now(queue, queue % 4, urange(1, 3000), 700, 1, id);
+    post_read(id);
+    stage(id);
+    wait (!sched_in_reset);
+    wait_cycles(100);
+    crd_fifo.push_back({8'h00, 16'd700, 8'(lost_conn)});
+    wait_ready();
+    if (c_state[id] < ST_ACCEPTED) begin
+      wait_cycles(4);
+    end
+    if (c_state[id] < ST_ACCEPTED || c_t_accept[id] > sched_high_edge + RECOVERY_CYCLES + 2) begin
+      fail("command presented from the first cycle after reset not taken by the recovery time");
+    end
+    for (int c = 0; c < CONNS; c++) begin
+      window[c] = 0;
+    end
+    open_windows(0, 4, 1200);
+    conn_used[lost_conn] = 1;
+    cfg_write(REG_CONTROL, 1);
+    cfg_check(REG_BALANCE + lost_conn);
+    cfg_check(REG_CREDIT_COUNT);
+    cfg_check(REG_GRANT_COUNT);
+  endtask
+
+  task automatic test_resets();
+    int queues [$];
+    int where;
+    max_cycles = 12000;
+    te_ready_permille = 900;
+    pay_gap_permille = 50;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 4, 1200);
+    pick_queues(queues, 12);
+    start_feeder(queues, 3, 1, 2000, 700, 0, 4);
+    wait_cycles(urange(200, 500));
+
+    // the scheduler reset alone at its minimum length
+    fork
+      sched_reset(8);
+      recover_after_reset();
+    join
+    wait_cycles(urange(200, 500));
+
+    // the pass-through reset alone, scheduler traffic goes on
+    fab_reset(8);
+    wait_cycles(urange(100, 300));
+
+    // both together, then the scheduler reset at points inside a packet
+    fork
+      sched_reset(8);
+      begin
+        repeat (urange(0, 3)) @(posedge fab_clk);
+        fab_reset(8);
+      end
+      recover_after_reset();
+    join
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(urange(100, 300));
+      where = urange(1, 6);
+      for (int t = 0; t < 3000 && !(tx_cmd >= 0 && tx_beat == where); t++) begin
+        @(posedge sched_clk);
+      end
+      fork
+        sched_reset(8 + ((i == 2) ? urange(0, 30) : 0));
+        recover_after_reset();
+      join
+    end
+    wait_cycles(urange(100, 300));
+    fab_reset(8 + urange(0, 20));
+    wait_cycles(200);
+    stop_feeder();
+  endtask
+
+  // random traffic: lengths, responses, sizes, stalls, gaps and reads
+  task automatic test_mixed();
+    int queues [$];
+    max_cycles = 14000;
+    te_ready_permille = urange(600, 1000);
+    pay_gap_permille = urange(0, 200);
+    cmd_gap_permille = urange(0, 300);
+    te_latency = urange(4, 80);
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 6, urange(400, 1500));
+    pick_queues(queues, urange(3, 24));
+    start_feeder(queues, urange(1, 4), 1, 6000, 500, 0, 6);
+    for (int i = 0; i < 9; i++) begin
+      wait_cycles(urange(100, 400));
+      case (urange(0, 3))
+        0: cfg_write(REG_MAX_PDU, urange(0, 7));
+        1: cfg_check(REG_CMD_COUNT + urange(0, 8));
+        2: te_ready_permille = urange(300, 1000);
+        default: begin
+          cfg_write_wait(REG_CONTROL, 0);
+          wait_cycles(urange(10, 300));
+          cfg_write(REG_CONTROL, 1);
+        end
+      endcase
+    end
+    stop_feeder();
+  endtask
+
+  // ---------------------------------------------------------------
+
+  initial begin
+    wait (period_ns > 0.0);
+    #0.01;
+    start_up();
+    check_golden();
+    case (test_name)
+      "workload": test_workload();
+      "single_queue": test_single_queue();
+      "exact_order": test_exact_order();
+      "stale_tags": test_stale_tags();
+      "split_reads": test_split_reads();
+      "credit": test_credit();
+      "max_pdu": test_max_pdu();
+      "registers": test_registers();
+      "calendar": test_calendar();
+      "resets": test_resets();
+      "mixed": test_mixed();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
