@@ -1,0 +1,330 @@
+// Calendar: 512 buckets of 2^12 tag units, each a list of queues in the
+// order they entered it, with head and tail in two 256x32 banks (bucket b in
+// bank b[0], row b[8:1]) and the links in the queue words. A 512-bit
+// occupancy map finds the lowest bucket, counted from 255 buckets behind
+// V's bucket so that queues V has passed come first. The head of the lowest
+// bucket is popped into a FIFO of complete entries for the table.
+module txs_calendar
+  import txs_pkg::*;
+(
+  input  logic                  sched_clk,
+  input  logic                  sched_rst_q,
+  input  logic                  scan_en,
+  input  logic [23:0]           vtime,
+
+  // inserts
+  input  logic                  cal_ins_valid,
+  output logic                  cal_ins_ready,
+  input  logic [9:0]            cal_ins_queue,
+  input  logic [23:0]           cal_ins_tag,
+
+  // queue-word service
+  output logic                  cal_qsv_valid,
+  input  logic                  cal_qsv_ready,
+  output logic                  cal_qsv_pop,
+  output logic [9:0]            cal_qsv_queue,
+  output logic [9:0]            cal_qsv_link,
+  input  logic                  cal_qsv_rvalid,
+  input  logic [9:0]            cal_qsv_rlink,
+
+  // complete entries
+  input  logic                  cal_pf_valid,
+  output logic                  cal_pf_ready,
+  input  logic [ENTRY_BITS-1:0] cal_pf_entry,
+
+  // prefetch head for the table
+  output logic                  pf_valid,
+  output logic [ENTRY_BITS-1:0] pf_entry,
+  input  logic                  pf_pop,
+  output logic                  cal_low_valid,
+  output logic [8:0]            cal_low_bucket
+);
+
+  localparam int PF_DEPTH = 4;
+
+  function automatic logic [8:0] bucket_rank(
+    input logic [8:0]  bucket,
+    input logic [23:0] now
+  );
+    return bucket - now[20:12] + 9'd255;
+  endfunction
+
+  // occupancy map and lowest bucket
+  logic [511:0] occ_q;
+  logic [8:0]   base;
+  logic [511:0] ahead;
+  logic [8:0]   low_ahead;
+  logic [8:0]   low_any;
+  logic         any_ahead;
+  logic         any_occ;
+  logic [8:0]   map_low_q;
+  logic         map_any_q;
+
+  assign base = vtime[20:12] - 9'd255;
+
+  always_comb begin
+    for (int b = 0; b < 512; b++) begin
+      ahead[b] = occ_q[b] & (9'(b) >= base);
+    end
+  end
+
+  txs_first_set #(
+    .WIDTH (512)
+  ) u_ahead_pick (
+    .bits  (ahead),
+    .any   (any_ahead),
+    .index (low_ahead)
+  );
+
+  txs_first_set #(
+    .WIDTH (512)
+  ) u_any_pick (
+    .bits  (occ_q),
+    .any   (any_occ),
+    .index (low_any)
+  );
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      map_any_q <= 1'b0;
+      map_low_q <= '0;
+    end else begin
+      map_any_q <= any_occ;
+      map_low_q <= any_ahead ? low_ahead : low_any;
+    end
+  end
+
+  // prefetch FIFO
+  logic [2:0] pf_count;
+  logic [2:0] pops_q;
+
+  txs_sched_fifo #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (PF_DEPTH)
+  ) u_prefetch (
+    .clk       (sched_clk),
+    .rst_q     (sched_rst_q),
+    .push      (cal_pf_valid),
+    .push_data (cal_pf_entry),
+    .pop       (pf_pop),
+    .not_empty (pf_valid),
+    .head      (pf_entry),
+    .count     (pf_count)
+  );
+
+  // space was reserved when the pop was asked for
+  assign cal_pf_ready = 1'b1;
+
+  // bucket operations, one at a time
+  localparam logic [2:0] S_IDLE = 3'd0;
+  localparam logic [2:0] S_WAIT = 3'd1;
+  localparam logic [2:0] S_DATA = 3'd2;
+  localparam logic [2:0] S_LINK = 3'd3;
+  localparam logic [2:0] S_POP = 3'd4;
+  localparam logic [2:0] S_REPLY = 3'd5;
+
+  logic [2:0]  state_q;
+  logic        is_pop_q;
+  logic        prefer_pop_q;
+  logic [8:0]  bucket_q;
+  logic [9:0]  queue_q;
+  logic [9:0]  head_q;
+  logic [9:0]  tail_q;
+
+  logic [31:0] bucket_rdata [2];
+  logic [31:0] word;
+  logic        start_ins;
+  logic        start_pop;
+  logic        pop_ok;
+  logic [8:0]  ins_bucket;
+
+  assign ins_bucket = cal_ins_tag[20:12];
+  assign pop_ok = map_any_q & occ_q[map_low_q] & ((pf_count + pops_q) < 3'(PF_DEPTH));
+  assign start_pop = (state_q == S_IDLE) & pop_ok & (prefer_pop_q | ~cal_ins_valid);
+  assign start_ins = (state_q == S_IDLE) & cal_ins_valid & ~start_pop;
+  assign cal_ins_ready = start_ins;
+  assign word = bucket_rdata[bucket_q[0]];
+
+  // bank access
+  logic [1:0]  bank_ce;
+  logic [1:0]  bank_we;
+  logic [7:0]  bank_addr;
+  logic [31:0] bank_wdata;
+  logic        wr_now;
+  logic [8:0]  wr_bucket;
+  logic [31:0] wr_word;
+  logic        rd_now;
+  logic [8:0]  rd_bucket;
+
+  always_comb begin
+    wr_now = 1'b0;
+    wr_bucket = bucket_q;
+    wr_word = {12'd0, tail_q, head_q};
+    rd_now = 1'b0;
+    rd_bucket = bucket_q;
+    if (start_ins && !occ_q[ins_bucket]) begin
+      wr_now = 1'b1;
+      wr_bucket = ins_bucket;
+      wr_word = {12'd0, cal_ins_queue, cal_ins_queue};
+    end else if (start_ins) begin
+      rd_now = 1'b1;
+      rd_bucket = ins_bucket;
+    end else if (start_pop) begin
+      rd_now = 1'b1;
+      rd_bucket = map_low_q;
+    end else if (state_q == S_DATA && !is_pop_q) begin
+      wr_now = 1'b1;
+      wr_word = {12'd0, queue_q, word[9:0]};
+    end else if (state_q == S_REPLY && cal_qsv_rvalid && head_q != tail_q) begin
+      wr_now = 1'b1;
+      wr_word = {12'd0, tail_q, cal_qsv_rlink};
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      bank_ce[m] = 1'b0;
+      bank_we[m] = 1'b0;
+      if (wr_now && wr_bucket[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+        bank_we[m] = 1'b1;
+      end
+      if (rd_now && rd_bucket[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+      end
+    end
+    bank_addr = wr_now ? wr_bucket[8:1] : rd_bucket[8:1];
+    bank_wdata = wr_word;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_bank
+    txs_sram_256x32 u_ram (
+      .clk   (sched_clk),
+      .ce    (bank_ce[m]),
+      .we    (bank_we[m]),
+      .addr  (bank_addr),
+      .wdata (bank_wdata),
+      .rdata (bucket_rdata[m])
+    );
+  end
+
+  // operation state
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      state_q <= S_IDLE;
+      prefer_pop_q <= 1'b0;
+      pops_q <= '0;
+      occ_q <= '0;
+    end else begin
+      pops_q <= pops_q + 3'(state_q == S_POP && cal_qsv_ready) - 3'(cal_pf_valid);
+      case (state_q)
+        S_IDLE: begin
+          if (start_ins && !occ_q[ins_bucket]) begin
+            occ_q[ins_bucket] <= 1'b1;
+            prefer_pop_q <= 1'b1;
+          end else if (start_ins) begin
+            state_q <= S_WAIT;
+            prefer_pop_q <= 1'b1;
+          end else if (start_pop) begin
+            state_q <= S_WAIT;
+            prefer_pop_q <= 1'b0;
+          end
+        end
+        S_WAIT: begin
+          state_q <= S_DATA;
+        end
+        S_DATA: begin
+          state_q <= is_pop_q ? S_POP : S_LINK;
+        end
+        S_LINK: begin
+          if (cal_qsv_ready) begin
+            state_q <= S_IDLE;
+          end
+        end
+        S_POP: begin
+          if (cal_qsv_ready) begin
+            state_q <= S_REPLY;
+          end
+        end
+        S_REPLY: begin
+          if (cal_qsv_rvalid) begin
+            state_q <= S_IDLE;
+            if (head_q == tail_q) begin
+              occ_q[bucket_q] <= 1'b0;
+            end
+          end
+        end
+        default: begin
+          state_q <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (start_ins) begin
+      is_pop_q <= 1'b0;
+      bucket_q <= ins_bucket;
+      queue_q <= cal_ins_queue;
+    end else if (start_pop) begin
+      is_pop_q <= 1'b1;
+      bucket_q <= map_low_q;
+    end
+    if (state_q == S_DATA) begin
+      head_q <= word[9:0];
+      tail_q <= word[19:10];
+    end
+  end
+
+  assign cal_qsv_valid = (state_q == S_LINK) | (state_q == S_POP);
+  assign cal_qsv_pop = state_q == S_POP;
+  assign cal_qsv_queue = (state_q == S_POP) ? head_q : tail_q;
+  assign cal_qsv_link = queue_q;
+
+  // lowest bucket over the map, the pop in progress and the FIFO head
+  logic       low_valid_q;
+  logic [8:0] low_bucket_q;
+  logic       cand_map;
+  logic       cand_pop;
+  logic       cand_pf;
+  logic [8:0] pf_bucket;
+  logic [8:0] best;
+  logic       best_valid;
+
+  assign pf_bucket = pf_entry[ENTRY_TAG_LSB + 12 +: 9];
+  assign cand_map = map_any_q;
+  assign cand_pop = is_pop_q & (state_q != S_IDLE);
+  assign cand_pf = pf_valid;
+
+  always_comb begin
+    best_valid = cand_map | cand_pop | cand_pf;
+    best = map_low_q;
+    if (cand_pop && (!cand_map || bucket_rank(bucket_q, vtime) < bucket_rank(map_low_q, vtime))) begin
+      best = bucket_q;
+    end
+    if (cand_pf && (!(cand_map || cand_pop) || bucket_rank(pf_bucket, vtime) < bucket_rank(best, vtime))) begin
+      best = pf_bucket;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      low_valid_q <= 1'b0;
+      low_bucket_q <= '0;
+    end else begin
+      low_valid_q <= best_valid;
+      low_bucket_q <= best;
+    end
+  end
+
+  assign cal_low_valid = low_valid_q;
+  assign cal_low_bucket = low_bucket_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (sched_rst_q) begin
+      assert (!(cal_pf_valid && pf_count == 3'(PF_DEPTH) && !pf_pop))
+        else $error("calendar prefetch overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+// Small register FIFO for the scheduler's request queues
+module txs_sched_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_q,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic                       not_empty,
+  output logic [WIDTH-1:0]           head,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int AW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0] store_q [DEPTH];
+  logic [AW-1:0]    rd_ptr_q;
+  logic [AW-1:0]    wr_ptr_q;
+  logic [CW-1:0]    count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      rd_ptr_q <= '0;
+      wr_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        wr_ptr_q <= (wr_ptr_q == AW'(DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
+      end
+      if (pop) begin
+        rd_ptr_q <= (rd_ptr_q == AW'(DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
+      end
+      count_q <= count_q + CW'(push) - CW'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store_q[wr_ptr_q] <= push_data;
+    end
+  end
+
+  assign not_empty = count_q != '0;
+  assign head = store_q[rd_ptr_q];
+  assign count = count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert (!(push && !pop && count_q == CW'(DEPTH)))
+        else $error("scheduler fifo overflow");
+      assert (!(pop && count_q == '0))
+        else $error("scheduler fifo underflow");
+    end
+  end
+
+endmodule
