@@ -9,6 +9,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pending import settle  # noqa: E402
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 CELL = re.compile(r"^(?P<base>[A-Za-z0-9]+?)(?:x\w*)?_ASAP7_75t_(?P<vt>L|SL|R|SRAM)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -177,7 +180,7 @@ def main():
         arguments.json.parent.mkdir(parents=True, exist_ok=True)
         arguments.json.write_text(json.dumps(figures, indent=2) + "\n")
     print(report, end="")
-    sys.exit(1 if misses else 0)
+    sys.exit(settle("cell_count", misses))
 
 
 if __name__ == "__main__":
