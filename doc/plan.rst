@@ -315,8 +315,10 @@ Grant to first beat, with no contention:
    * - 4
      - header merge into the ``tx_`` output flop, ``tx_tvalid``
 
-The transmit unit prefetches the next command's context and first beat while
-the current command streams, so commands follow each other without a gap.
+The transmit unit reads payload beats in output order into a four-beat
+buffer ahead of the output register, reading the next command's context and
+first beat while the current command streams, so commands follow each other
+without a gap.
 Output beat j of a data PDU holds the last 24 bytes of payload beat j - 1
 and the first 40 bytes of payload beat j; a 24-byte carry register holds
 the former.
@@ -324,7 +326,8 @@ the former.
 Staging addresses. A command's beats fill its units in order, four beats a
 unit, and beat i lies in bank (u + i) mod 4, where u is its first unit, in
 the row of the unit that holds it. Each unit's successor is held in a
-256-entry link table in flops; free units are in a 256-entry FIFO. Reads
+256-entry link table in flops; free units are marked in a 256-bit map,
+and the lowest free unit is taken first. Reads
 have priority; each bank's two-beat write buffer absorbs the conflicts.
 
 Pass-through

@@ -3,9 +3,9 @@
 // read, the write half of an update, the read half of an update, intake
 // write. An update holds its slot in one of four hold entries from the cycle
 // it is accepted until its modified word is written back, and a read that
-// hits a held slot returns the held word instead of the macro's. Only one
-// update of a slot is held at a time, and an intake write of a held slot
-// waits until the held word is written back.
+// hits a held slot returns the held word instead of the macro's. Held words
+// go back one a cycle. Only one update of a slot is held at a time, and an
+// intake write of a held slot waits until the held word is written back.
 module txs_context_store
   import txs_pkg::*;
 (
@@ -71,7 +71,10 @@ module txs_context_store
   logic [BANKS-1:0] upd_hit;
   logic [BANKS-1:0] wr_hit;
   logic [BANKS-1:0] wb_pending;
-  logic [1:0]       wb_entry [BANKS];
+  logic             wb_any;
+  logic [1:0]       wb_sel;
+  logic [2:0]       wb_bank;
+  logic [127:0]     wb_word;
   logic [BANKS-1:0] wb_go;
   logic [BANKS-1:0] upd_go;
   logic [BANKS-1:0] wr_go;
@@ -138,19 +141,30 @@ module txs_context_store
     end
   end
 
-  // pending write-back for each bank, lowest entry first
+  // Write-backs share one lane, the lowest ready entry, chosen from flops
+  // alone so that the lane's data select stays off the read request paths. A
+  // bank with any ready entry still counts as busy for updates and intake
+  // writes.
   always_comb begin
+    wb_sel = 2'd0;
+    for (int e = HOLDS - 1; e >= 0; e--) begin
+      if (hold_ready_q[e]) begin
+        wb_sel = 2'(e);
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
       wb_pending[b] = 1'b0;
-      wb_entry[b] = 2'd0;
-      for (int e = HOLDS - 1; e >= 0; e--) begin
+      for (int e = 0; e < HOLDS; e++) begin
         if (hold_ready_q[e] & (hold_slot_q[e][2:0] == 3'(b))) begin
           wb_pending[b] = 1'b1;
-          wb_entry[b] = 2'(e);
         end
       end
     end
   end
+
+  assign wb_any = hold_ready_q != '0;
+  assign wb_bank = hold_slot_q[wb_sel][2:0];
+  assign wb_word = hold_word_q[wb_sel];
 
   // bank arbitration
   always_comb begin
@@ -159,7 +173,7 @@ module txs_context_store
       tx_hit[b] = ctx_tx_valid & (tx_bank == 3'(b));
       upd_hit[b] = ctx_upd_valid & (upd_bank == 3'(b));
       wr_hit[b] = ctx_wr_valid & (wr_bank == 3'(b));
-      wb_go[b] = wb_pending[b] & !rf_hit[b] & !tx_hit[b];
+      wb_go[b] = wb_any & (wb_bank == 3'(b)) & !rf_hit[b] & !tx_hit[b];
       upd_go[b] = upd_hit[b] & ctx_upd_ready;
       wr_go[b] = wr_hit[b] & !rf_hit[b] & !tx_hit[b] & !wb_pending[b] & !upd_go[b] & (wr_match == '0);
     end
@@ -186,14 +200,14 @@ module txs_context_store
         bank_addr[b] = ctx_rf_slot[10:3];
       end else if (tx_hit[b]) begin
         bank_addr[b] = ctx_tx_slot[10:3];
-      end else if (wb_pending[b]) begin
-        bank_addr[b] = hold_slot_q[wb_entry[b]][10:3];
+      end else if (wb_go[b]) begin
+        bank_addr[b] = hold_slot_q[wb_sel][10:3];
       end else if (upd_go[b]) begin
         bank_addr[b] = ctx_upd_slot[10:3];
       end else begin
         bank_addr[b] = ctx_wr_slot[10:3];
       end
-      bank_wdata[b] = wb_pending[b] ? hold_word_q[wb_entry[b]] : ctx_wr_data;
+      bank_wdata[b] = (wb_any & (wb_bank == 3'(b))) ? wb_word : ctx_wr_data;
     end
   end
 
@@ -211,7 +225,7 @@ module txs_context_store
   // hold entries
   always_comb begin
     for (int e = 0; e < HOLDS; e++) begin
-      hold_release[e] = wb_go[hold_slot_q[e][2:0]] & (wb_entry[hold_slot_q[e][2:0]] == 2'(e)) & hold_ready_q[e];
+      hold_release[e] = wb_go[wb_bank] & (wb_sel == 2'(e)) & hold_ready_q[e];
     end
   end
 

@@ -1,9 +1,9 @@
 // Transmit unit: turns granted commands into data PDUs and response capsules.
-// Grants wait in a four-entry queue. For each one we read the context and the
-// first payload beat as early as possible (on the grant itself when we are
-// idle), the remaining beats once the length is known, and assemble output
-// beats from the header, a 24-byte carry and the payload. The output register
-// has a skid register behind it, so tx_tready only loads flops.
+// Grants wait in an eight-entry queue that also keeps each command's context.
+// A reader walks the queued commands and requests their payload beats in
+// output order, each first beat straight from the grant when we are idle.
+// The beats land in a four-beat buffer, and the assembler builds every
+// output beat from the header, a 24-byte carry and the payload.
 module txs_transmit
   import txs_pkg::*;
 (
@@ -59,42 +59,30 @@ module txs_transmit
 
   localparam int QUEUE_DEPTH = 8;
   localparam int INDEX_BITS = 3;
-  localparam int FIRST_DEPTH = 2;
-  localparam int CONT_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 4;
   localparam int SIDE_BITS = 14;
 
-  // grant queue, written at the grant
-  logic [10:0] gq_slot_q [QUEUE_DEPTH];
-  logic [7:0]  gq_unit_q [QUEUE_DEPTH];
-  logic [9:0]  gq_queue_q [QUEUE_DEPTH];
-  logic [2:0]  gq_pdu_q [QUEUE_DEPTH];
-
-  // grant queue, written when the context arrives
+  // grant queue, written at the grant and when the context arrives
+  logic [10:0] gq_slot [QUEUE_DEPTH];
+  logic [7:0]  gq_unit [QUEUE_DEPTH];
+  logic [9:0]  gq_queue [QUEUE_DEPTH];
+  logic [2:0]  gq_pdu [QUEUE_DEPTH];
+  logic [15:0] gq_cid [QUEUE_DEPTH];
+  logic [7:0]  gq_conn [QUEUE_DEPTH];
+  logic [31:0] gq_offset [QUEUE_DEPTH];
+  logic [14:0] gq_length [QUEUE_DEPTH];
+  logic        gq_resp [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] gq_known_q;
-  logic [15:0] gq_cid_q [QUEUE_DEPTH];
-  logic [7:0]  gq_conn_q [QUEUE_DEPTH];
-  logic [31:0] gq_offset_q [QUEUE_DEPTH];
-  logic [14:0] gq_length_q [QUEUE_DEPTH];
-  logic        gq_resp_q [QUEUE_DEPTH];
-  logic [8:0]  gq_beats_q [QUEUE_DEPTH];
-  logic [13:0] gq_size_q [QUEUE_DEPTH];
-  logic [7:0]  gq_out_beats_q [QUEUE_DEPTH];
-  logic [7:0]  gq_data_beats_q [QUEUE_DEPTH];
-  logic [5:0]  gq_last_bytes_q [QUEUE_DEPTH];
-  logic        gq_last_pdu_q [QUEUE_DEPTH];
 
   // queue pointers, one bit wider than the index
   logic [INDEX_BITS:0] tail_q;
   logic [INDEX_BITS:0] ctx_ptr_q;
-  logic [INDEX_BITS:0] first_ptr_q;
-  logic [INDEX_BITS:0] read_ptr_q;
+  logic [INDEX_BITS:0] rd_ptr_q;
   logic [INDEX_BITS:0] asm_ptr_q;
   logic [INDEX_BITS:0] free_ptr_q;
   logic [INDEX_BITS:0] tail_next;
   logic [INDEX_BITS:0] free_next;
-  logic       free_advance;
-  logic [INDEX_BITS:0] asm_ptr_next;
-  logic [INDEX_BITS:0] read_ptr_next;
+  logic                free_advance;
 
   // context reads
   logic        ctx_pending;
@@ -102,62 +90,68 @@ module txs_transmit
   logic [INDEX_BITS-1:0] ctx_entry_q1;
   logic [INDEX_BITS-1:0] ctx_entry_q2;
   logic [INDEX_BITS-1:0] land;
-  logic [14:0] land_length;
-  logic [13:0] land_pdu_bytes;
-  logic [13:0] land_size;
+
+  // reader position, one beat past the request register
+  logic [INDEX_BITS-1:0] rd;
+  logic [8:0]  rd_beat_q;
+  logic [7:0]  rd_unit_q;
+  logic [1:0]  rd_base_q;
+  logic        rd_exists;
+  logic        rd_known;
+  logic [8:0]  rd_last_beat;
+  logic        rd_first;
+  logic        rd_over;
+  logic        rd_slot_free;
+  logic        rd_gen;
+  logic        rd_drop;
+  logic [INDEX_BITS-1:0] after;
+  logic        after_exists;
+  logic        rd_land;
+  logic        after_land;
+  logic        after_known;
+  logic [14:0] rd_length;
+  logic [14:0] after_length;
+  logic        go_first;
+  logic [8:0]  go_beat;
+  logic        go_exists;
+  logic        go_known;
+  logic        go_last;
+  logic [7:0]  go_unit;
+  logic [10:0] go_slot;
 
   // read requests
-  logic        first_pending;
-  logic        first_bypass;
-  logic        first_go;
-  logic [2:0]  first_out_q;
-  logic [2:0]  first_out_base;
   logic        req_valid_q;
-  logic        req_first_q;
   logic [1:0]  req_bank_q;
   logic [7:0]  req_row_q;
   logic        req_free_q;
-  logic [7:0]  req_free_unit_q;
+  logic        req_clear_q;
+  logic [10:0] req_slot_q;
+  logic        fire;
+  logic        bypass;
+  logic [2:0]  credit_q;
+  logic        credit_ok;
+  logic        free_q;
+  logic [7:0]  free_unit_q;
   logic        clear_q;
   logic [10:0] clear_slot_q;
-  logic        read_first;
-  logic        land_first_q1;
-  logic        land_first_q2;
 
-  // reader of the remaining beats
-  logic [INDEX_BITS-1:0] rd;
-  logic        rd_has;
-  logic        rd_single;
-  logic [8:0]  rd_beat_q;
-  logic        rd_fresh_q;
-  logic [7:0]  rd_unit_q;
-  logic [7:0]  rd_current;
-  logic [1:0]  rd_bank;
-  logic [7:0]  rd_row;
-  logic        rd_last;
-  logic        rd_free;
-  logic        cont_go;
-  logic [2:0]  cont_out_q;
-  logic [2:0]  cont_out_base;
+  // landed beats
+  logic [511:0] beat_data_q [BUFFER_DEPTH];
+  logic [1:0]   buf_wr_ptr_q;
+  logic [1:0]   buf_rd_ptr_q;
+  logic [2:0]   buf_count_q;
+  logic         buf_pop;
+  logic [511:0] payload;
 
-  // beat buffers
-  logic [511:0] first_data [FIRST_DEPTH];
-  logic         first_wr_ptr_q;
-  logic         first_rd_ptr_q;
-  logic [1:0]   first_count_q;
-  logic         first_push;
-  logic         first_pop;
-  logic [511:0] cont_data [CONT_DEPTH];
-  logic [1:0]   cont_wr_ptr_q;
-  logic [1:0]   cont_rd_ptr_q;
-  logic [2:0]   cont_count_q;
-  logic         cont_push;
-  logic         cont_pop;
-
-  // assembler
-  logic [INDEX_BITS-1:0] h;
-  logic         asm_open_q;
+  // command and PDU being assembled
+  logic         asm_valid_q;
   logic         asm_resp_q;
+  logic [10:0]  asm_slot_q;
+  logic [15:0]  asm_cid_q;
+  logic [9:0]   asm_queue_q;
+  logic [7:0]   asm_conn_q;
+  logic         asm_resp_flag_q;
+  logic [13:0]  asm_pdu_bytes_q;
   logic [7:0]   asm_beat_q;
   logic [13:0]  asm_size_q;
   logic [7:0]   asm_out_beats_q;
@@ -166,31 +160,36 @@ module txs_transmit
   logic         asm_last_pdu_q;
   logic [31:0]  asm_offset_q;
   logic [14:0]  asm_remain_q;
-  logic [191:0] carry_q;
-  logic         first;
-  logic [7:0]   a_beat;
-  logic [13:0]  a_size;
-  logic [7:0]   a_out_beats;
-  logic [7:0]   a_data_beats;
-  logic [5:0]   a_last_bytes;
-  logic         a_last_pdu;
-  logic [31:0]  a_offset;
-  logic         is_resp;
-  logic         use_first;
-  logic         use_cont;
-  logic         payload_ready;
-  logic         emit;
-  logic         pdu_end;
-  logic         cmd_end;
-  logic         to_resp;
-  logic         next_pdu;
-  logic [511:0] payload;
-  logic [13:0]  asm_pdu_bytes_q;
   logic [14:0]  next_remain_q;
   logic [13:0]  next_size_q;
   logic         next_last_q;
   logic [31:0]  next_offset_q;
   logic [14:0]  remain_after;
+  logic [191:0] carry_q;
+
+  // next command for the assembler
+  logic [INDEX_BITS:0]   load_ptr;
+  logic [INDEX_BITS-1:0] ld;
+  logic         load_landing;
+  logic         load_ready;
+  logic         load;
+  logic [14:0]  ld_length;
+  logic [15:0]  ld_cid;
+  logic [7:0]   ld_conn;
+  logic [31:0]  ld_offset;
+  logic         ld_resp;
+  logic [13:0]  ld_pdu_bytes;
+  logic [13:0]  ld_size;
+  logic [13:0]  pdu_size;
+
+  // output beat
+  logic         is_resp;
+  logic         use_payload;
+  logic         emit;
+  logic         pdu_end;
+  logic         cmd_end;
+  logic         to_resp;
+  logic         next_pdu;
   logic [191:0] header;
   logic [191:0] capsule;
   logic [191:0] front;
@@ -199,35 +198,13 @@ module txs_transmit
   logic [511:0] byte_mask;
   logic [511:0] beat_data;
   logic [SIDE_BITS-1:0] beat_side;
-
-  // output register and skid
-  logic         m_free;
-  logic         m_load;
-  logic         s_load;
-  logic         s_valid_q;
-  logic [511:0] s_data_q;
-  logic [63:0]  s_keep_q;
-  logic         s_last_q;
-  logic [7:0]   s_user_q;
-  logic [SIDE_BITS-1:0] s_side_q;
-  logic [SIDE_BITS-1:0] m_side_q;
+  logic [SIDE_BITS-1:0] side_q;
   logic         xfer;
-  logic         m_clk;
-  logic         s_clk;
 
   // grant queue
   assign tail_next = tail_q + {{INDEX_BITS{1'b0}}, gnt_valid};
-  assign free_advance = (free_ptr_q != asm_ptr_q) & (free_ptr_q != read_ptr_q);
+  assign free_advance = (free_ptr_q != asm_ptr_q) & (free_ptr_q != rd_ptr_q);
   assign free_next = free_ptr_q + {{INDEX_BITS{1'b0}}, free_advance};
-
-  always_ff @(posedge sched_clk) begin
-    if (gnt_valid) begin
-      gq_slot_q[tail_q[INDEX_BITS-1:0]] <= gnt_slot;
-      gq_unit_q[tail_q[INDEX_BITS-1:0]] <= gnt_unit;
-      gq_queue_q[tail_q[INDEX_BITS-1:0]] <= gnt_queue;
-      gq_pdu_q[tail_q[INDEX_BITS-1:0]] <= gnt_pdu;
-    end
-  end
 
   // A grant may follow any cycle in which gnt_space was high, so the flop
   // keeps room for two. The count ignores this cycle's release to keep the
@@ -247,7 +224,7 @@ module txs_transmit
   // context reads, straight from the grant when nothing older waits
   assign ctx_pending = ctx_ptr_q != tail_q;
   assign ctx_tx_valid = ctx_pending | gnt_valid;
-  assign ctx_tx_slot = ctx_pending ? gq_slot_q[ctx_ptr_q[INDEX_BITS-1:0]] : gnt_slot;
+  assign ctx_tx_slot = ctx_pending ? gq_slot[ctx_ptr_q[INDEX_BITS-1:0]] : gnt_slot;
   assign ctx_take = ctx_tx_valid & ctx_tx_ready;
 
   always_ff @(posedge sched_clk) begin
@@ -263,11 +240,7 @@ module txs_transmit
     ctx_entry_q2 <= ctx_entry_q1;
   end
 
-  // command sizes from the context
   assign land = ctx_entry_q2;
-  assign land_length = ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS];
-  assign land_pdu_bytes = 14'd512 << gq_pdu_q[land];
-  assign land_size = (land_length > {1'b0, land_pdu_bytes}) ? land_pdu_bytes : land_length[13:0];
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -283,279 +256,345 @@ module txs_transmit
     end
   end
 
-  always_ff @(posedge sched_clk) begin
-    if (ctx_tx_rvalid) begin
-      gq_cid_q[land] <= ctx_tx_rdata[CTX_CID_LSB +: 16];
-      gq_conn_q[land] <= ctx_tx_rdata[CTX_CONN_LSB +: CONN_BITS];
-      gq_offset_q[land] <= ctx_tx_rdata[CTX_OFFSET_LSB +: 32];
-      gq_length_q[land] <= land_length;
-      gq_resp_q[land] <= ctx_tx_rdata[CTX_RESP_BIT];
-      gq_beats_q[land] <= 9'((16'(land_length) + 16'd63) >> 6);
-      gq_size_q[land] <= land_size;
-      gq_out_beats_q[land] <= 8'((land_size + 14'd87) >> 6);
-      gq_data_beats_q[land] <= 8'((land_size + 14'd63) >> 6);
-      gq_last_bytes_q[land] <= 6'(land_size + 14'd24);
-      gq_last_pdu_q[land] <= land_length <= {1'b0, land_pdu_bytes};
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic grant_clk;
+    logic context_clk;
+
+    txs_clock_gate u_gate_grant (
+      .clk         (sched_clk),
+      .enable      (gnt_valid & (tail_q[INDEX_BITS-1:0] == INDEX_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
+
+    txs_clock_gate u_gate_context (
+      .clk         (sched_clk),
+      .enable      (ctx_tx_rvalid & (land == INDEX_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    logic [10:0] slot_q;
+    logic [7:0]  unit_q;
+    logic [9:0]  queue_q;
+    logic [2:0]  pdu_q;
+    logic [15:0] cid_q;
+    logic [7:0]  conn_q;
+    logic [31:0] offset_q;
+    logic [14:0] length_q;
+    logic        resp_q;
+
+    always_ff @(posedge grant_clk) begin
+      slot_q <= gnt_slot;
+      unit_q <= gnt_unit;
+      queue_q <= gnt_queue;
+      pdu_q <= gnt_pdu;
+    end
+
+    always_ff @(posedge context_clk) begin
+      cid_q <= ctx_tx_rdata[CTX_CID_LSB +: 16];
+      conn_q <= ctx_tx_rdata[CTX_CONN_LSB +: CONN_BITS];
+      offset_q <= ctx_tx_rdata[CTX_OFFSET_LSB +: 32];
+      length_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS];
+      resp_q <= ctx_tx_rdata[CTX_RESP_BIT];
+    end
+
+    assign gq_slot[e] = slot_q;
+    assign gq_unit[e] = unit_q;
+    assign gq_queue[e] = queue_q;
+    assign gq_pdu[e] = pdu_q;
+    assign gq_cid[e] = cid_q;
+    assign gq_conn[e] = conn_q;
+    assign gq_offset[e] = offset_q;
+    assign gq_length[e] = length_q;
+    assign gq_resp[e] = resp_q;
+  end
+
+  // Reader. It fills the request register one beat ahead of the read, so
+  // the macro ports see only flops and the bank select. A beat is read once
+  // the buffer has room for it and every beat before it, which holds a
+  // credit from the read until the beat leaves the buffer.
+  assign credit_ok = credit_q != 3'd0;
+  assign fire = req_valid_q & credit_ok;
+  assign bypass = gnt_valid & !rd_exists & !req_valid_q & credit_ok;
+  assign rd_slot_free = !req_valid_q | fire;
+
+  // The reader's entry and the one after it. A length is known from the
+  // cycle in which its context lands.
+  assign rd = rd_ptr_q[INDEX_BITS-1:0];
+  assign after = rd + INDEX_BITS'(1);
+  assign rd_exists = rd_ptr_q != tail_q;
+  assign after_exists = (rd_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1}) != tail_q;
+  assign rd_land = ctx_tx_rvalid & (land == rd);
+  assign after_land = ctx_tx_rvalid & (land == after);
+  assign rd_known = gq_known_q[rd] | rd_land;
+  assign after_known = after_exists & (gq_known_q[after] | after_land);
+  assign rd_length = rd_land ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[rd];
+  assign after_length = after_land ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[after];
+  assign rd_last_beat = 9'((rd_length - 15'd1) >> 6);
+  assign rd_first = rd_beat_q == 9'd0;
+
+  // A first beat requested before the length was known may have been the
+  // only one. Its unit is then freed without a read, once that request has
+  // gone to the macro, and the next entry is taken up in the same cycle,
+  // from the grant itself if it is being granted now.
+  assign rd_over = rd_exists & (rd_beat_q == 9'd1) & rd_known & (rd_length <= 15'd64);
+  assign rd_drop = rd_over & rd_slot_free;
+
+  always_comb begin
+    if (rd_over) begin
+      go_first = 1'b1;
+      go_beat = 9'd0;
+      go_exists = after_exists | gnt_valid;
+      go_known = after_known;
+      go_last = after_known & (after_length <= 15'd64);
+      go_unit = after_exists ? gq_unit[after] : gnt_unit;
+      go_slot = after_exists ? gq_slot[after] : gnt_slot;
+    end else begin
+      go_first = rd_first;
+      go_beat = rd_beat_q;
+      go_exists = rd_exists;
+      go_known = rd_known;
+      go_last = rd_known & (rd_beat_q == rd_last_beat);
+      go_unit = rd_first ? gq_unit[rd] : rd_unit_q;
+      go_slot = gq_slot[rd];
     end
   end
 
-  // First beats are read ahead, from the grant itself when the read port
-  // and the queue are idle, so that commands follow each other without a gap.
-  assign first_pending = first_ptr_q != tail_q;
-  assign first_bypass = gnt_valid & !first_pending & !req_valid_q & (first_out_q < 3'(FIRST_DEPTH));
-  assign first_out_base = first_out_q + {2'd0, first_bypass} - {2'd0, first_pop};
-  assign first_go = first_pending & (first_out_base < 3'(FIRST_DEPTH));
-
-  // remaining beats of the oldest command whose first beat is on its way
-  assign rd = read_ptr_q[INDEX_BITS-1:0];
-  assign rd_has = (read_ptr_q != first_ptr_q) & gq_known_q[rd];
-  assign rd_single = gq_beats_q[rd] <= 9'd1;
-  assign rd_current = rd_fresh_q ? gq_unit_q[rd] : rd_unit_q;
-  assign rd_bank = gq_unit_q[rd][1:0] + rd_beat_q[1:0];
-  assign rd_row = (rd_beat_q[1:0] == 2'd0) ? stg_link_next : rd_current;
-  assign rd_last = rd_beat_q == gq_beats_q[rd] - 9'd1;
-  assign rd_free = (rd_beat_q[1:0] == 2'd3) | rd_last;
-  assign cont_out_base = cont_out_q - {2'd0, cont_pop};
-  assign cont_go = rd_has & !rd_single & !first_go & (cont_out_base < 3'(CONT_DEPTH));
-  assign stg_link_unit = rd_current;
-  assign read_ptr_next = read_ptr_q + {{INDEX_BITS{1'b0}}, (rd_has & rd_single) | (cont_go & rd_last)};
+  assign rd_gen = go_exists & (go_first | go_known) & rd_slot_free;
+  assign stg_link_unit = rd_unit_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      first_ptr_q <= '0;
-      read_ptr_q <= '0;
-      rd_beat_q <= 9'd1;
-      rd_fresh_q <= 1'b1;
-      first_out_q <= 3'd0;
-      cont_out_q <= 3'd0;
+      rd_ptr_q <= '0;
+      rd_beat_q <= 9'd0;
       req_valid_q <= 1'b0;
       req_free_q <= 1'b0;
+      req_clear_q <= 1'b0;
+      credit_q <= 3'(BUFFER_DEPTH);
+    end else begin
+      rd_ptr_q <= rd_ptr_q + {{INDEX_BITS-1{1'b0}}, rd_drop & rd_gen & go_last, rd_drop ^ (rd_gen & go_last)};
+      if (rd_gen) begin
+        rd_beat_q <= go_last ? 9'd0 : go_beat + 9'd1;
+      end else if (rd_drop) begin
+        rd_beat_q <= 9'd0;
+      end else if (bypass) begin
+        rd_beat_q <= 9'd1;
+      end
+      if (rd_gen) begin
+        req_valid_q <= 1'b1;
+        req_free_q <= go_last | (go_beat[1:0] == 2'd3);
+        req_clear_q <= go_first;
+      end else if (fire) begin
+        req_valid_q <= 1'b0;
+      end
+      credit_q <= credit_q - {2'd0, fire | bypass} + {2'd0, buf_pop};
+    end
+  end
+
+  // The unit register moves on to the link when the last beat of a unit is
+  // requested, so a freed unit's link is never read again.
+  always_ff @(posedge sched_clk) begin
+    if (bypass) begin
+      rd_unit_q <= gnt_unit;
+      rd_base_q <= gnt_unit[1:0];
+    end else if (rd_gen) begin
+      rd_unit_q <= (go_beat[1:0] == 2'd3) ? stg_link_next : go_unit;
+      if (go_first) begin
+        rd_base_q <= go_unit[1:0];
+      end
+    end
+    if (rd_gen) begin
+      req_bank_q <= go_first ? go_unit[1:0] : rd_base_q + go_beat[1:0];
+      req_row_q <= go_unit;
+      req_slot_q <= go_slot;
+    end
+  end
+
+  assign stg_rd_valid = fire | bypass;
+  assign stg_rd_bank = req_valid_q ? req_bank_q : gnt_unit[1:0];
+  assign stg_rd_row = req_valid_q ? req_row_q : gnt_unit;
+
+  // units are freed and flags cleared once the read has gone to the macro
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      free_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      first_ptr_q <= first_ptr_q + {{INDEX_BITS{1'b0}}, first_bypass | first_go};
-      first_out_q <= first_out_base + {2'd0, first_go};
-      cont_out_q <= cont_out_base + {2'd0, cont_go};
-      req_valid_q <= first_go | cont_go;
-      req_free_q <= cont_go ? rd_free : (rd_has & rd_single);
-      clear_q <= first_bypass | first_go;
-      read_ptr_q <= read_ptr_next;
-      if (cont_go) begin
-        rd_fresh_q <= rd_last;
-        rd_beat_q <= rd_last ? 9'd1 : rd_beat_q + 9'd1;
-      end
+      free_q <= (fire & req_free_q) | rd_drop;
+      clear_q <= (fire & req_clear_q) | bypass;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (cont_go) begin
-      rd_unit_q <= rd_row;
-    end
-    if (first_go) begin
-      req_first_q <= 1'b1;
-      req_bank_q <= gq_unit_q[first_ptr_q[INDEX_BITS-1:0]][1:0];
-      req_row_q <= gq_unit_q[first_ptr_q[INDEX_BITS-1:0]];
-      clear_slot_q <= gq_slot_q[first_ptr_q[INDEX_BITS-1:0]];
-    end else begin
-      req_first_q <= 1'b0;
-      req_bank_q <= rd_bank;
-      req_row_q <= rd_row;
-      clear_slot_q <= gnt_slot;
-    end
-    req_free_unit_q <= cont_go ? rd_row : gq_unit_q[rd];
+    free_unit_q <= rd_drop ? rd_unit_q : req_row_q;
+    clear_slot_q <= bypass ? gnt_slot : req_slot_q;
   end
 
-  assign stg_rd_valid = req_valid_q | first_bypass;
-  assign stg_rd_bank = req_valid_q ? req_bank_q : gnt_unit[1:0];
-  assign stg_rd_row = req_valid_q ? req_row_q : gnt_unit;
-  assign read_first = !req_valid_q | req_first_q;
-  assign stg_free_valid = req_free_q;
-  assign stg_free_unit = req_free_unit_q;
+  assign stg_free_valid = free_q;
+  assign stg_free_unit = free_unit_q;
   assign stg_clear_valid = clear_q;
   assign stg_clear_slot = clear_slot_q;
 
-  // landing of payload beats
-  always_ff @(posedge sched_clk) begin
-    land_first_q1 <= read_first;
-    land_first_q2 <= land_first_q1;
-  end
-
-  assign first_push = stg_rd_rvalid & land_first_q2;
-  assign cont_push = stg_rd_rvalid & !land_first_q2;
-
+  // landed beats
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      first_wr_ptr_q <= 1'b0;
-      first_rd_ptr_q <= 1'b0;
-      first_count_q <= 2'd0;
-      cont_wr_ptr_q <= 2'd0;
-      cont_rd_ptr_q <= 2'd0;
-      cont_count_q <= 3'd0;
+      buf_wr_ptr_q <= 2'd0;
+      buf_rd_ptr_q <= 2'd0;
+      buf_count_q <= 3'd0;
     end else begin
-      first_wr_ptr_q <= first_wr_ptr_q ^ first_push;
-      first_rd_ptr_q <= first_rd_ptr_q ^ first_pop;
-      first_count_q <= first_count_q + {1'b0, first_push} - {1'b0, first_pop};
-      cont_wr_ptr_q <= cont_wr_ptr_q + {1'b0, cont_push};
-      cont_rd_ptr_q <= cont_rd_ptr_q + {1'b0, cont_pop};
-      cont_count_q <= cont_count_q + {2'd0, cont_push} - {2'd0, cont_pop};
+      buf_wr_ptr_q <= buf_wr_ptr_q + {1'b0, stg_rd_rvalid};
+      buf_rd_ptr_q <= buf_rd_ptr_q + {1'b0, buf_pop};
+      buf_count_q <= buf_count_q + {2'd0, stg_rd_rvalid} - {2'd0, buf_pop};
     end
   end
 
-  for (genvar e = 0; e < FIRST_DEPTH; e++) begin : g_first
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_beat
     logic gated_clk;
+    logic [511:0] data_q;
 
     txs_clock_gate u_gate (
       .clk         (sched_clk),
-      .enable      (first_push & (first_wr_ptr_q == 1'(e))),
+      .enable      (stg_rd_rvalid & (buf_wr_ptr_q == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
-
-    logic [511:0] data_q;
 
     always_ff @(posedge gated_clk) begin
       data_q <= stg_rd_data;
     end
 
-    assign first_data[e] = data_q;
+    assign beat_data_q[e] = data_q;
   end
 
-  for (genvar e = 0; e < CONT_DEPTH; e++) begin : g_cont
-    logic gated_clk;
+  assign payload = beat_data_q[buf_rd_ptr_q];
 
-    txs_clock_gate u_gate (
-      .clk         (sched_clk),
-      .enable      (cont_push & (cont_wr_ptr_q == 2'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+  // Assembler. Its registers always describe the PDU being sent; a command's
+  // first PDU is loaded from the queue entry, or from the context read data
+  // when it lands in that cycle, as the previous command ends.
+  assign is_resp = asm_resp_q;
+  assign use_payload = !is_resp & (asm_beat_q < asm_data_beats_q);
+  assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & (!tx_tvalid | tx_tready);
+  assign buf_pop = emit & use_payload;
 
-    logic [511:0] data_q;
+  assign pdu_end = !is_resp & (asm_beat_q == asm_out_beats_q - 8'd1);
+  assign to_resp = pdu_end & asm_last_pdu_q & asm_resp_flag_q;
+  assign cmd_end = is_resp | (pdu_end & asm_last_pdu_q & !asm_resp_flag_q);
+  assign next_pdu = pdu_end & !asm_last_pdu_q;
 
-    always_ff @(posedge gated_clk) begin
-      data_q <= stg_rd_data;
-    end
+  assign load_ptr = asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q;
+  assign ld = load_ptr[INDEX_BITS-1:0];
+  assign load_landing = ctx_tx_rvalid & (land == ld);
+  assign load_ready = (load_ptr != tail_q) & (gq_known_q[ld] | load_landing);
+  assign load = load_ready & (!asm_valid_q | (emit & cmd_end));
 
-    assign cont_data[e] = data_q;
-  end
-
-  // assembler: the first beat of a command takes its sizes from the queue
-  // entry, later beats from the registers loaded then
-  assign h = asm_ptr_q[INDEX_BITS-1:0];
-  assign first = !asm_open_q;
-  assign a_beat = first ? 8'd0 : asm_beat_q;
-  assign a_size = first ? gq_size_q[h] : asm_size_q;
-  assign a_out_beats = first ? gq_out_beats_q[h] : asm_out_beats_q;
-  assign a_data_beats = first ? gq_data_beats_q[h] : asm_data_beats_q;
-  assign a_last_bytes = first ? gq_last_bytes_q[h] : asm_last_bytes_q;
-  assign a_last_pdu = first ? gq_last_pdu_q[h] : asm_last_pdu_q;
-  assign a_offset = first ? gq_offset_q[h] : asm_offset_q;
-  assign is_resp = !first & asm_resp_q;
-
-  assign use_first = first;
-  assign use_cont = !first & !is_resp & (a_beat < a_data_beats);
-  assign payload_ready = use_first ? (first_count_q != 2'd0) : !use_cont | (cont_count_q != 3'd0);
-  assign emit = (asm_ptr_q != tail_q) & gq_known_q[h] & !s_valid_q & payload_ready;
-  assign first_pop = emit & use_first;
-  assign cont_pop = emit & use_cont;
-  assign payload = use_first ? first_data[first_rd_ptr_q] : cont_data[cont_rd_ptr_q];
-
-  assign pdu_end = !is_resp & (a_beat == a_out_beats - 8'd1);
-  assign to_resp = pdu_end & a_last_pdu & gq_resp_q[h];
-  assign cmd_end = is_resp | (pdu_end & a_last_pdu & !gq_resp_q[h]);
-  assign next_pdu = pdu_end & !a_last_pdu;
-  assign asm_ptr_next = asm_ptr_q + {{INDEX_BITS{1'b0}}, emit & cmd_end};
-
-  assign remain_after = asm_remain_q - {1'b0, asm_pdu_bytes_q};
-
-  // Sizes of the next PDU are prepared a cycle ahead, which is safe because
-  // a PDU that is not the last one lasts at least nine beats.
-  always_ff @(posedge sched_clk) begin
-    if (emit & first) begin
-      asm_pdu_bytes_q <= 14'd512 << gq_pdu_q[h];
-    end
-    next_remain_q <= remain_after;
-    next_size_q <= (remain_after > {1'b0, asm_pdu_bytes_q}) ? asm_pdu_bytes_q : remain_after[13:0];
-    next_last_q <= remain_after <= {1'b0, asm_pdu_bytes_q};
-    next_offset_q <= asm_offset_q + {18'd0, asm_pdu_bytes_q};
-  end
+  assign ld_length = load_landing ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[ld];
+  assign ld_cid = load_landing ? ctx_tx_rdata[CTX_CID_LSB +: 16] : gq_cid[ld];
+  assign ld_conn = load_landing ? ctx_tx_rdata[CTX_CONN_LSB +: CONN_BITS] : gq_conn[ld];
+  assign ld_offset = load_landing ? ctx_tx_rdata[CTX_OFFSET_LSB +: 32] : gq_offset[ld];
+  assign ld_resp = load_landing ? ctx_tx_rdata[CTX_RESP_BIT] : gq_resp[ld];
+  assign ld_pdu_bytes = 14'd512 << gq_pdu[ld];
+  assign ld_size = (ld_length > {1'b0, ld_pdu_bytes}) ? ld_pdu_bytes : ld_length[13:0];
+  assign pdu_size = load ? ld_size : next_size_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       asm_ptr_q <= '0;
-      asm_open_q <= 1'b0;
+      asm_valid_q <= 1'b0;
       asm_resp_q <= 1'b0;
     end else begin
-      asm_ptr_q <= asm_ptr_next;
-      if (emit) begin
-        asm_open_q <= !cmd_end;
+      asm_ptr_q <= asm_ptr_q + {{INDEX_BITS{1'b0}}, emit & cmd_end};
+      if (load) begin
+        asm_valid_q <= 1'b1;
+        asm_resp_q <= 1'b0;
+      end else if (emit) begin
+        asm_valid_q <= !cmd_end;
         asm_resp_q <= to_resp;
       end
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (emit) begin
-      if (next_pdu) begin
-        asm_beat_q <= 8'd0;
-        asm_size_q <= next_size_q;
-        asm_out_beats_q <= 8'((next_size_q + 14'd87) >> 6);
-        asm_data_beats_q <= 8'((next_size_q + 14'd63) >> 6);
-        asm_last_bytes_q <= 6'(next_size_q + 14'd24);
-        asm_last_pdu_q <= next_last_q;
-        asm_offset_q <= next_offset_q;
-        asm_remain_q <= next_remain_q;
-      end else begin
-        asm_beat_q <= a_beat + 8'd1;
-        asm_size_q <= a_size;
-        asm_out_beats_q <= a_out_beats;
-        asm_data_beats_q <= a_data_beats;
-        asm_last_bytes_q <= a_last_bytes;
-        asm_last_pdu_q <= a_last_pdu;
-        asm_offset_q <= a_offset;
-        asm_remain_q <= first ? gq_length_q[h] : asm_remain_q;
-      end
+    if (load) begin
+      asm_slot_q <= gq_slot[ld];
+      asm_cid_q <= ld_cid;
+      asm_queue_q <= gq_queue[ld];
+      asm_conn_q <= ld_conn;
+      asm_resp_flag_q <= ld_resp;
+      asm_pdu_bytes_q <= ld_pdu_bytes;
+    end
+    if (load | (emit & next_pdu)) begin
+      asm_beat_q <= 8'd0;
+      asm_size_q <= pdu_size;
+      asm_out_beats_q <= 8'((pdu_size + 14'd87) >> 6);
+      asm_data_beats_q <= 8'((pdu_size + 14'd63) >> 6);
+      asm_last_bytes_q <= 6'(pdu_size + 14'd24);
+      asm_last_pdu_q <= load ? (ld_length <= {1'b0, ld_pdu_bytes}) : next_last_q;
+      asm_offset_q <= load ? ld_offset : next_offset_q;
+      asm_remain_q <= load ? ld_length : next_remain_q;
+    end else if (emit) begin
+      asm_beat_q <= asm_beat_q + 8'd1;
     end
   end
 
+  // Sizes of the next PDU are prepared a cycle ahead, which is safe because
+  // a PDU that is not the last one lasts at least nine beats.
+  assign remain_after = asm_remain_q - {1'b0, asm_pdu_bytes_q};
+
   always_ff @(posedge sched_clk) begin
-    if (first_pop | cont_pop) begin
-      carry_q <= payload[511:320];
-    end
+    next_remain_q <= remain_after;
+    next_size_q <= (remain_after > {1'b0, asm_pdu_bytes_q}) ? asm_pdu_bytes_q : remain_after[13:0];
+    next_last_q <= remain_after <= {1'b0, asm_pdu_bytes_q};
+    next_offset_q <= asm_offset_q + {18'd0, asm_pdu_bytes_q};
+  end
+
+  // carry of the last 24 bytes of each payload beat
+  logic carry_clk;
+
+  txs_clock_gate u_gate_carry (
+    .clk         (sched_clk),
+    .enable      (buf_pop),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_q <= payload[511:320];
   end
 
   // header and capsule
   always_comb begin
     header = '0;
     header[7:0] = 8'h07;
-    header[15:8] = a_last_pdu ? 8'h04 : 8'h00;
+    header[15:8] = asm_last_pdu_q ? 8'h04 : 8'h00;
     header[23:16] = 8'd24;
     header[31:24] = 8'd24;
-    header[63:32] = 32'(a_size) + 32'd24;
-    header[79:64] = gq_cid_q[h];
-    header[127:96] = a_offset;
-    header[159:128] = 32'(a_size);
+    header[63:32] = 32'(asm_size_q) + 32'd24;
+    header[79:64] = asm_cid_q;
+    header[127:96] = asm_offset_q;
+    header[159:128] = 32'(asm_size_q);
     capsule = '0;
     capsule[7:0] = 8'h05;
     capsule[23:16] = 8'd24;
     capsule[63:32] = 32'd24;
-    capsule[159:144] = 16'(gq_queue_q[h]);
-    capsule[175:160] = gq_cid_q[h];
+    capsule[159:144] = 16'(asm_queue_q);
+    capsule[175:160] = asm_cid_q;
   end
 
   // output beat
   always_comb begin
     if (is_resp) begin
       front = capsule;
-    end else if (a_beat == 8'd0) begin
+    end else if (asm_beat_q == 8'd0) begin
       front = header;
     end else begin
       front = carry_q;
     end
-    body = (use_first | use_cont) ? payload[319:0] : '0;
+    body = use_payload ? payload[319:0] : '0;
     if (is_resp) begin
       keep = 64'h0000_0000_00ff_ffff;
-    end else if (pdu_end & (a_last_bytes != 6'd0)) begin
-      keep = (64'd1 << a_last_bytes) - 64'd1;
+    end else if (pdu_end & (asm_last_bytes_q != 6'd0)) begin
+      keep = (64'd1 << asm_last_bytes_q) - 64'd1;
     end else begin
       keep = '1;
     end
@@ -563,65 +602,35 @@ module txs_transmit
       byte_mask[8*i +: 8] = {8{keep[i]}};
     end
     beat_data = {body, front} & byte_mask;
-    beat_side = {cmd_end, gq_slot_q[h], pdu_end & !is_resp, is_resp};
+    beat_side = {cmd_end, asm_slot_q, pdu_end & !is_resp, is_resp};
   end
 
-  // output register with its skid
+  // output register
   assign xfer = tx_tvalid & tx_tready;
-  assign m_free = !tx_tvalid | tx_tready;
-  assign m_load = m_free & (s_valid_q | emit);
-  assign s_load = !m_free & emit;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       tx_tvalid <= 1'b0;
-      s_valid_q <= 1'b0;
     end else begin
-      if (m_free) begin
-        tx_tvalid <= s_valid_q | emit;
-        s_valid_q <= 1'b0;
-      end else if (emit) begin
-        s_valid_q <= 1'b1;
-      end
+      tx_tvalid <= emit | (tx_tvalid & !tx_tready);
     end
   end
 
-  txs_clock_gate u_gate_m (
+  logic out_clk;
+
+  txs_clock_gate u_gate_out (
     .clk         (sched_clk),
-    .enable      (m_load),
+    .enable      (emit),
     .test_enable (scan_en),
-    .gated_clk   (m_clk)
+    .gated_clk   (out_clk)
   );
 
-  txs_clock_gate u_gate_s (
-    .clk         (sched_clk),
-    .enable      (s_load),
-    .test_enable (scan_en),
-    .gated_clk   (s_clk)
-  );
-
-  always_ff @(posedge m_clk) begin
-    if (s_valid_q) begin
-      tx_tdata <= s_data_q;
-      tx_tkeep <= s_keep_q;
-      tx_tlast <= s_last_q;
-      tx_tuser <= s_user_q;
-      m_side_q <= s_side_q;
-    end else begin
-      tx_tdata <= beat_data;
-      tx_tkeep <= keep;
-      tx_tlast <= pdu_end | is_resp;
-      tx_tuser <= gq_conn_q[h];
-      m_side_q <= beat_side;
-    end
-  end
-
-  always_ff @(posedge s_clk) begin
-    s_data_q <= beat_data;
-    s_keep_q <= keep;
-    s_last_q <= pdu_end | is_resp;
-    s_user_q <= gq_conn_q[h];
-    s_side_q <= beat_side;
+  always_ff @(posedge out_clk) begin
+    tx_tdata <= beat_data;
+    tx_tkeep <= keep;
+    tx_tlast <= pdu_end | is_resp;
+    tx_tuser <= asm_conn_q;
+    side_q <= beat_side;
   end
 
   // events of a transferred beat
@@ -635,16 +644,16 @@ module txs_transmit
     end else begin
       txc_valid <= xfer;
       cnt_tx_beat <= xfer;
-      cnt_pdu <= xfer & m_side_q[1];
-      cnt_resp <= xfer & m_side_q[0];
-      rel_valid <= xfer & m_side_q[13];
+      cnt_pdu <= xfer & side_q[1];
+      cnt_resp <= xfer & side_q[0];
+      rel_valid <= xfer & side_q[13];
     end
   end
 
   always_ff @(posedge sched_clk) begin
     if (xfer) begin
       txc_conn <= tx_tuser;
-      rel_slot <= m_side_q[12:2];
+      rel_slot <= side_q[12:2];
     end
   end
 
@@ -652,8 +661,10 @@ module txs_transmit
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
       assert (!gnt_valid | ((tail_q - free_ptr_q) < (INDEX_BITS+1)'(QUEUE_DEPTH)));
-      assert (!first_push | (first_count_q != 2'(FIRST_DEPTH)) | first_pop);
-      assert (!cont_push | (cont_count_q != 3'(CONT_DEPTH)) | cont_pop);
+      assert (!stg_rd_rvalid | (buf_count_q != 3'(BUFFER_DEPTH)) | buf_pop);
+      assert (credit_q <= 3'(BUFFER_DEPTH));
+      assert (!(fire & bypass));
+      assert (!(fire & req_free_q & rd_drop));
     end
   end
 
