@@ -1,11 +1,10 @@
-// Credit: per-connection balance and eligibility in flops, the parked-queue
-// lists and the transmit beat counters in one 256x64 bank. A debit and a
-// credit return are each read in one cycle and written in the next, with
-// forwarding between the two. When a debited connection might fall below
-// 289 beats, the table is told to skip the next search until the new
-// eligibility is known. A connection with parked queues is walked one queue
-// at a time once its balance reaches 289 and stays ineligible until every
-// queue of its list is back in the scheduler.
+// Credit: balances, eligibility, parked-queue lists and transmit beat
+// counters of the 256 connections. Balance rows are gated flops that we read
+// through two lanes (the grant's debit and a credit return) and write a cycle
+// later, and a row's eligibility bit is recomputed only when a lane writes it.
+// The low 8 bits of each beat counter are gated flops behind one shared
+// incrementer, and a wrap leaves a pending carry that the list engine adds to
+// the high bits in the 256x64 bank, next to the parked lists.
 module txs_credit
   import txs_pkg::*;
 (
@@ -80,16 +79,16 @@ module txs_credit
 
   logic [15:0]  bal_q   [256];
   logic [255:0] ge_q;
-  logic [255:0] rich_q;
-  logic [255:0] retn_q;
   logic [255:0] parked_q;
+  logic [255:0] carry_q;
   logic [7:0]   low_q   [256];
-  logic [1:0]   carry_q [256];
 
   logic [3:0]   state_q;
   logic [7:0]   clear_row_q;
   logic         clearing;
 
+  // Every row is cleared while the engine clears the bank, which starts
+  // with the reset itself.
   assign clearing = state_q == E_CLEAR;
 
   // register read request; a balance read borrows the debit lane
@@ -125,11 +124,12 @@ module txs_credit
   logic [15:0] w_give_old_q;
   logic [17:0] w_take_delta_q;
   logic [15:0] w_give_amount_q;
-  logic        w_read_q;
   logic [17:0] w_take_sum;
   logic [16:0] w_give_sum;
   logic [15:0] take_new;
   logic [15:0] give_new;
+  logic        take_ge;
+  logic        give_ge;
 
   assign take = gnt_valid;
   assign give = crd_valid & sched_ready;
@@ -162,11 +162,9 @@ module txs_credit
     if (!sched_rst_q) begin
       w_take_q <= 1'b0;
       w_give_q <= 1'b0;
-      w_read_q <= 1'b0;
     end else begin
       w_take_q <= take;
       w_give_q <= give & ~same;
-      w_read_q <= rd_balance;
     end
   end
 
@@ -184,39 +182,59 @@ module txs_credit
   assign w_give_sum = {1'b0, w_give_old_q} + {1'b0, w_give_amount_q};
   assign take_new = (!w_take_sum[17] && w_take_sum[16]) ? 16'hffff : w_take_sum[15:0];
   assign give_new = w_give_sum[16] ? 16'hffff : w_give_sum[15:0];
+  assign take_ge = take_new >= 16'(ELIGIBLE_BEATS);
+  assign give_ge = give_new >= 16'(ELIGIBLE_BEATS);
 
-  always_ff @(posedge sched_clk) begin
-    if (clearing) begin
-      bal_q[clear_row_q] <= '0;
-    end else begin
-      if (w_give_q) begin
-        bal_q[w_give_conn_q] <= give_new;
-      end
-      if (w_take_q) begin
-        bal_q[w_take_conn_q] <= take_new;
-      end
+  // row writes
+  logic [255:0] take_row;
+  logic [255:0] give_row;
+
+  always_comb begin
+    for (int k = 0; k < 256; k++) begin
+      take_row[k] = w_take_q & (w_take_conn_q == 8'(k));
+      give_row[k] = w_give_q & (w_give_conn_q == 8'(k));
     end
   end
 
-  always_ff @(posedge sched_clk) begin
-    if (!sched_rst_q) begin
-      ge_q <= '0;
-      rich_q <= '0;
-    end else begin
-      if (w_give_q) begin
-        ge_q[w_give_conn_q] <= give_new >= 16'(ELIGIBLE_BEATS);
-        rich_q[w_give_conn_q] <= give_new >= 16'(2 * ELIGIBLE_BEATS);
-      end
-      if (w_take_q) begin
-        ge_q[w_take_conn_q] <= take_new >= 16'(ELIGIBLE_BEATS);
-        rich_q[w_take_conn_q] <= take_new >= 16'(2 * ELIGIBLE_BEATS);
-      end
+  // Rows are gated, and a cleared row takes zero from both lanes.
+  logic [15:0] take_bus;
+  logic [15:0] give_bus;
+  logic        take_ge_bus;
+  logic        give_ge_bus;
+
+  assign take_bus = clearing ? 16'd0 : take_new;
+  assign give_bus = clearing ? 16'd0 : give_new;
+  assign take_ge_bus = ~clearing & take_ge;
+  assign give_ge_bus = ~clearing & give_ge;
+
+  for (genvar k = 0; k < 256; k++) begin : g_bal
+    logic        gated_clk;
+    logic [15:0] row_q;
+    logic        row_ge_q;
+
+    txs_clock_gate u_gate (
+      .clk         (sched_clk),
+      .enable      (clearing | take_row[k] | give_row[k]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row_q <= take_row[k] ? take_bus : give_bus;
+      row_ge_q <= take_row[k] ? take_ge_bus : give_ge_bus;
     end
+
+    assign bal_q[k] = row_q;
+    assign ge_q[k] = row_ge_q;
   end
 
   // A connection with at least twice 289 beats stays eligible after any
   // command, so the next search may go ahead; otherwise it waits a cycle.
-  assign elig_hold = take & ~(rich_q[gnt_conn] & ~(w_take_q & w_take_conn_q == gnt_conn) & ~(w_give_q & w_give_conn_q == gnt_conn));
+  // A balance that a write lane is changing counts as poor.
+  logic take_rich;
+
+  assign take_rich = take_read >= 16'(2 * ELIGIBLE_BEATS);
+  assign elig_hold = take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn) & ~(w_give_q & w_give_conn_q == gnt_conn));
 
   logic cnt_credit_q;
 
@@ -231,6 +249,35 @@ module txs_credit
   assign cnt_credit = cnt_credit_q;
 
   // ------------------------------------------------------------------
+  // transmit beat counters, low 8 bits in gated flops
+
+  logic [7:0] low_now;
+  logic [7:0] low_next;
+  logic       low_wrap;
+
+  assign low_now = low_q[txc_conn];
+  assign low_next = clearing ? 8'd0 : low_now + 8'd1;
+  assign low_wrap = txc_valid & (low_now == 8'hff);
+
+  for (genvar k = 0; k < 256; k++) begin : g_low
+    logic       gated_clk;
+    logic [7:0] count_q;
+
+    txs_clock_gate u_gate (
+      .clk         (sched_clk),
+      .enable      (clearing | (txc_valid & (txc_conn == 8'(k)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      count_q <= low_next;
+    end
+
+    assign low_q[k] = count_q;
+  end
+
+  // ------------------------------------------------------------------
   // list engine and counter bank
 
   logic [1:0]  kind_q;
@@ -243,7 +290,6 @@ module txs_credit
 
   // work to pick in the idle state, chosen a cycle ahead
   logic [255:0] start_cand;
-  logic [255:0] carry_cand;
   logic         start_found;
   logic         carry_found;
   logic [7:0]   start_index;
@@ -254,13 +300,15 @@ module txs_credit
   logic         carry_pick_q;
   logic [7:0]   start_pick_q;
   logic [7:0]   carry_pick_idx_q;
+  logic         carry_done;
+  logic         carry_done_q;
+  logic [6:0]   carry_wait_q;
+  logic         carry_urgent;
+  logic         drop_q;
+  logic [7:0]   drop_conn_q;
 
-  always_comb begin
-    for (int k = 0; k < 256; k++) begin
-      start_cand[k] = parked_q[k] & ge_q[k] & ~retn_q[k];
-      carry_cand[k] = carry_q[k] != 2'd0;
-    end
-  end
+  // Only the walking connection returns, and no walk starts while one runs.
+  assign start_cand = parked_q & ge_q;
 
   txs_first_set #(
     .WIDTH (256)
@@ -273,7 +321,7 @@ module txs_credit
   txs_first_set #(
     .WIDTH (256)
   ) u_carry_pick (
-    .bits  (carry_cand),
+    .bits  (carry_q),
     .any   (carry_found),
     .index (carry_index)
   );
@@ -282,21 +330,41 @@ module txs_credit
     if (!sched_rst_q) begin
       start_q <= 1'b0;
       carry_pick_q <= 1'b0;
+      carry_done_q <= 1'b0;
+      carry_wait_q <= '0;
     end else begin
       start_q <= start_found;
       carry_pick_q <= carry_found;
+      carry_done_q <= carry_done;
+      if (!carry_found) begin
+        carry_wait_q <= '0;
+      end else if (!carry_urgent) begin
+        carry_wait_q <= carry_wait_q + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge sched_clk) begin
     start_pick_q <= start_index;
     carry_pick_idx_q <= carry_index;
+    drop_q <= w_take_q & ~take_ge;
+    drop_conn_q <= w_take_conn_q;
   end
 
-  assign start_any = start_q & start_cand[start_pick_q];
-  assign carry_any = carry_pick_q & carry_cand[carry_pick_idx_q];
+  // A pick stays good for the next cycle unless a debit took its row below
+  // 289; a credit cannot, and parked flags only clear during a walk. A carry
+  // pick made while the engine finished a carry may name the row it just
+  // cleared, so it waits a cycle for a fresh pick.
+  assign start_any = start_q & ~(drop_q & (drop_conn_q == start_pick_q));
+  assign carry_any = carry_pick_q & ~carry_done_q;
+
+  // List work goes first, but a carry that has waited 64 cycles goes ahead
+  // of the next list step. A long walk or a run of inserts could otherwise
+  // hold it back until its counter wraps again, and a row has one carry bit.
+  assign carry_urgent = carry_wait_q[6];
 
   logic go_read;
+  logic go_urgent;
   logic go_step;
   logic go_insert;
   logic go_start;
@@ -306,10 +374,11 @@ module txs_credit
 
   assign idle = state_q == E_IDLE;
   assign go_read = idle & rd_busy_q & rd_counter_q;
-  assign go_step = idle & ~go_read & walk_q;
-  assign go_insert = idle & ~go_read & ~walk_q & park_ins_valid;
-  assign go_start = idle & ~go_read & ~walk_q & ~park_ins_valid & start_any;
-  assign go_carry = idle & ~go_read & ~walk_q & ~park_ins_valid & ~start_any & carry_any;
+  assign go_urgent = idle & ~go_read & carry_urgent & carry_any;
+  assign go_step = idle & ~go_read & ~go_urgent & walk_q;
+  assign go_insert = idle & ~go_read & ~go_urgent & ~walk_q & park_ins_valid;
+  assign go_start = idle & ~go_read & ~go_urgent & ~walk_q & ~park_ins_valid & start_any;
+  assign go_carry = go_urgent | (idle & ~go_read & ~walk_q & ~park_ins_valid & ~start_any & carry_any);
   assign go_any = go_read | go_step | go_insert | go_carry;
   assign park_ins_ready = go_insert;
 
@@ -333,15 +402,17 @@ module txs_credit
   end
 
   // list word: [9:0] head, [19:10] tail, [63:20] high bits of the counter
-  logic [HIGH_BITS-1:0] high_plus;
-  logic [1:0]           carry_now;
+  logic [HIGH_BITS-1:0] high_carried;
+  logic [HIGH_BITS-1:0] high_read;
+  logic                 conn_parked_q;
   logic                 wr_data;
   logic                 wr_reply;
   logic                 list_end;
   logic [63:0]          data_word;
 
-  assign carry_now = carry_q[conn_q];
-  assign high_plus = bank_rdata[63:20] + HIGH_BITS'(carry_now);
+  assign carry_done = (state_q == E_DATA) & (kind_q == K_CARRY);
+  assign high_carried = bank_rdata[63:20] + 1'b1;
+  assign high_read = bank_rdata[63:20] + HIGH_BITS'(carry_q[conn_q]);
   assign list_end = word_q[9:0] == word_q[19:10];
 
   always_comb begin
@@ -350,12 +421,12 @@ module txs_credit
     if (state_q == E_DATA && kind_q == K_INSERT) begin
       wr_data = 1'b1;
       data_word[19:10] = queue_q;
-      if (!parked_q[conn_q]) begin
+      if (!conn_parked_q) begin
         data_word[9:0] = queue_q;
       end
-    end else if (state_q == E_DATA && kind_q == K_CARRY) begin
+    end else if (carry_done) begin
       wr_data = 1'b1;
-      data_word[63:20] = high_plus;
+      data_word[63:20] = high_carried;
     end
   end
 
@@ -400,27 +471,37 @@ module txs_credit
   logic       eng_retn;
   logic       eng_parked;
 
+  // An insert never meets a walk, and a walk drains only after its list
+  // ran empty, so the returning and parked flags of each case are known.
   always_comb begin
     eng_change = 1'b0;
     eng_conn = conn_q;
-    eng_retn = retn_q[conn_q];
-    eng_parked = parked_q[conn_q];
+    eng_retn = 1'b0;
+    eng_parked = 1'b0;
     if (go_start) begin
       eng_change = 1'b1;
       eng_conn = start_pick_q;
       eng_retn = 1'b1;
       eng_parked = 1'b1;
-    end else if (state_q == E_DATA && kind_q == K_INSERT && !parked_q[conn_q]) begin
+    end else if (state_q == E_DATA && kind_q == K_INSERT && !conn_parked_q) begin
       eng_change = 1'b1;
       eng_parked = 1'b1;
     end else if (state_q == E_REPLY && park_qsv_rvalid && list_end) begin
       eng_change = 1'b1;
-      eng_parked = 1'b0;
+      eng_retn = 1'b1;
     end else if (state_q == E_DRAIN && !return_pending) begin
       eng_change = 1'b1;
       eng_conn = walk_conn_q;
-      eng_retn = 1'b0;
-      eng_parked = parked_q[walk_conn_q];
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    for (int k = 0; k < 256; k++) begin
+      if (clearing) begin
+        parked_q[k] <= 1'b0;
+      end else if (eng_change && eng_conn == 8'(k)) begin
+        parked_q[k] <= eng_parked;
+      end
     end
   end
 
@@ -430,13 +511,7 @@ module txs_credit
       clear_row_q <= '0;
       clear_done_q <= 1'b0;
       walk_q <= 1'b0;
-      retn_q <= '0;
-      parked_q <= '0;
     end else begin
-      if (eng_change) begin
-        retn_q[eng_conn] <= eng_retn;
-        parked_q[eng_conn] <= eng_parked;
-      end
       case (state_q)
         E_CLEAR: begin
           clear_row_q <= clear_row_q + 1'b1;
@@ -459,7 +534,7 @@ module txs_credit
         E_DATA: begin
           if (kind_q == K_STEP) begin
             state_q <= E_POP;
-          end else if (kind_q == K_INSERT && parked_q[conn_q]) begin
+          end else if (kind_q == K_INSERT && conn_parked_q) begin
             state_q <= E_LINK;
           end else begin
             state_q <= E_IDLE;
@@ -502,6 +577,9 @@ module txs_credit
     if (go_start) begin
       walk_conn_q <= start_pick_q;
     end
+    if (state_q == E_WAIT) begin
+      conn_parked_q <= parked_q[conn_q];
+    end
     if (state_q == E_DATA) begin
       word_q <= bank_rdata;
     end
@@ -514,29 +592,15 @@ module txs_credit
   assign park_qsv_queue = (state_q == E_POP) ? word_q[9:0] : word_q[19:10];
   assign park_qsv_link = queue_q;
 
-  // ------------------------------------------------------------------
-  // transmit beat counters, low 8 bits in flops
-
-  logic [7:0] low_now;
-  logic       carry_taken;
-
-  assign low_now = low_q[txc_conn];
-  assign carry_taken = (state_q == E_DATA) & (kind_q == K_CARRY);
-
-  always_ff @(posedge sched_clk) begin
-    if (clearing) begin
-      low_q[clear_row_q] <= '0;
-    end else if (txc_valid) begin
-      low_q[txc_conn] <= low_now + 1'b1;
-    end
-  end
-
+  // pending carries, set by a wrap and cleared when the bank has it
   always_ff @(posedge sched_clk) begin
     for (int k = 0; k < 256; k++) begin
-      if (clearing && clear_row_q == 8'(k)) begin
-        carry_q[k] <= '0;
-      end else begin
-        carry_q[k] <= carry_q[k] + 2'(txc_valid && txc_conn == 8'(k) && low_now == 8'hff) - ((carry_taken && conn_q == 8'(k)) ? carry_now : 2'd0);
+      if (clearing) begin
+        carry_q[k] <= 1'b0;
+      end else if (low_wrap && txc_conn == 8'(k)) begin
+        carry_q[k] <= 1'b1;
+      end else if (carry_done && conn_q == 8'(k)) begin
+        carry_q[k] <= 1'b0;
       end
     end
   end
@@ -545,7 +609,12 @@ module txs_credit
   // register reads
 
   logic        rvalid_q;
-  logic [63:0] rdata_q;
+  logic [51:0] rdata_q;
+  logic        rd_eligible;
+
+  // The balance comes through the debit lane, and the eligible bit is taken
+  // from the same row before this cycle's writes, as the flags are.
+  assign rd_eligible = (take_read >= 16'(ELIGIBLE_BEATS)) & ~parked_q[take_conn] & ~(walk_q & walk_conn_q == rd_conn_q);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -571,20 +640,28 @@ module txs_credit
       rd_conn_q <= crd_rd_addr[7:0];
     end
     if (rd_balance) begin
-      rdata_q <= {47'd0, conn_eligible[rd_conn_q], take_old};
+      rdata_q <= {35'd0, rd_eligible, take_old};
     end else if (state_q == E_DATA && kind_q == K_READ) begin
-      rdata_q <= {12'd0, high_plus, low_q[conn_q]};
+      rdata_q <= {high_read, low_q[conn_q]};
     end
   end
 
   assign crd_rd_rvalid = rvalid_q;
-  assign crd_rd_rdata = rdata_q;
+  assign crd_rd_rdata = {12'd0, rdata_q};
 
   // ------------------------------------------------------------------
   // eligibility
 
-  assign conn_eligible = ge_q & ~retn_q & ~parked_q;
-  assign conn_returning = retn_q;
+  logic [255:0] returning;
+
+  always_comb begin
+    for (int k = 0; k < 256; k++) begin
+      returning[k] = walk_q & (walk_conn_q == 8'(k));
+    end
+  end
+
+  assign conn_eligible = ge_q & ~returning & ~parked_q;
+  assign conn_returning = returning;
 
   // Changes go to the table as events for the debited connection, the
   // credited one and the one whose list changed, each with its next state.
@@ -592,29 +669,53 @@ module txs_credit
   logic       take_parked;
   logic       give_retn;
   logic       give_parked;
-  logic       eng_ge;
+  logic       walk_ge;
+  logic       w_take_parked_q;
+  logic       w_give_parked_q;
+  logic       walk_ge_q;
+  logic       walk_ge_next;
   logic [1:0] take_state;
   logic [1:0] give_state;
   logic [1:0] eng_state;
 
-  assign take_retn = (eng_change && eng_conn == w_take_conn_q) ? eng_retn : retn_q[w_take_conn_q];
-  assign take_parked = (eng_change && eng_conn == w_take_conn_q) ? eng_parked : parked_q[w_take_conn_q];
-  assign give_retn = (eng_change && eng_conn == w_give_conn_q) ? eng_retn : retn_q[w_give_conn_q];
-  assign give_parked = (eng_change && eng_conn == w_give_conn_q) ? eng_parked : parked_q[w_give_conn_q];
+  // The lanes take their rows' parked flags along with the balances, and
+  // the drain takes the eligibility of the walking row a cycle ahead; a
+  // drain comes at least four cycles after its walk starts.
+  always_ff @(posedge sched_clk) begin
+    w_take_parked_q <= (eng_change && eng_conn == take_conn) ? eng_parked : parked_q[take_conn];
+    w_give_parked_q <= (eng_change && eng_conn == give_conn) ? eng_parked : parked_q[give_conn];
+    walk_ge_q <= walk_ge_next;
+  end
 
+  assign take_retn = (eng_change && eng_conn == w_take_conn_q) ? eng_retn : (walk_q & walk_conn_q == w_take_conn_q);
+  assign take_parked = (eng_change && eng_conn == w_take_conn_q) ? eng_parked : w_take_parked_q;
+  assign give_retn = (eng_change && eng_conn == w_give_conn_q) ? eng_retn : (walk_q & walk_conn_q == w_give_conn_q);
+  assign give_parked = (eng_change && eng_conn == w_give_conn_q) ? eng_parked : w_give_parked_q;
+
+  // only a drained walk makes its connection eligible again
   always_comb begin
-    eng_ge = ge_q[eng_conn];
-    if (w_give_q && w_give_conn_q == eng_conn) begin
-      eng_ge = give_new >= 16'(ELIGIBLE_BEATS);
+    walk_ge_next = ge_q[walk_conn_q];
+    if (w_give_q && w_give_conn_q == walk_conn_q) begin
+      walk_ge_next = give_ge;
     end
-    if (w_take_q && w_take_conn_q == eng_conn) begin
-      eng_ge = take_new >= 16'(ELIGIBLE_BEATS);
+    if (w_take_q && w_take_conn_q == walk_conn_q) begin
+      walk_ge_next = take_ge;
     end
   end
 
-  assign take_state = {take_retn, (take_new >= 16'(ELIGIBLE_BEATS)) & ~take_retn & ~take_parked};
-  assign give_state = {give_retn, (give_new >= 16'(ELIGIBLE_BEATS)) & ~give_retn & ~give_parked};
-  assign eng_state = {eng_retn, eng_ge & ~eng_retn & ~eng_parked};
+  always_comb begin
+    walk_ge = walk_ge_q;
+    if (w_give_q && w_give_conn_q == walk_conn_q) begin
+      walk_ge = give_ge;
+    end
+    if (w_take_q && w_take_conn_q == walk_conn_q) begin
+      walk_ge = take_ge;
+    end
+  end
+
+  assign take_state = {take_retn, take_ge & ~take_retn & ~take_parked};
+  assign give_state = {give_retn, give_ge & ~give_retn & ~give_parked};
+  assign eng_state = {eng_retn, walk_ge & ~eng_retn & ~eng_parked};
 
   assign elig_upd_valid = {eng_change, w_give_q, w_take_q};
   assign elig_upd_conn = {eng_conn, w_give_conn_q, w_take_conn_q};
@@ -627,6 +728,10 @@ module txs_credit
       if (w_take_q) begin
         assert (!w_take_sum[17])
           else $error("credit balance below zero");
+      end
+      if (low_wrap) begin
+        assert (!carry_q[txc_conn] || (carry_done && conn_q == txc_conn))
+          else $error("beat counter wrapped twice before its carry was stored");
       end
     end
   end
