@@ -608,11 +608,16 @@ module txs_transmit
   // output register
   assign xfer = tx_tvalid & tx_tready;
 
+  // tx_tlast is framing, so it is reset with tx_tvalid and kept off the gated clock
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       tx_tvalid <= 1'b0;
+      tx_tlast <= 1'b0;
     end else begin
       tx_tvalid <= emit | (tx_tvalid & !tx_tready);
+      if (emit) begin
+        tx_tlast <= pdu_end | is_resp;
+      end
     end
   end
 
@@ -628,7 +633,6 @@ module txs_transmit
   always_ff @(posedge out_clk) begin
     tx_tdata <= beat_data;
     tx_tkeep <= keep;
-    tx_tlast <= pdu_end | is_resp;
     tx_tuser <= asm_conn_q;
     side_q <= beat_side;
   end
