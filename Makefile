@@ -19,7 +19,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tumbes_txs_common.tcl
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth bench early model test check-scripts FORCE
+.PHONY: all tech synth bench early model test check-scripts route-gate FORCE
 
 all: synth
 
@@ -65,6 +65,8 @@ synth: $(SYNTH_DIR)/tumbes_txs.v
 LAYOUT_STAGES := floorplan place cts route final gds
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/route.mk
+include flow/checks.mk
 else
 .PHONY: $(LAYOUT_STAGES)
 $(LAYOUT_STAGES):
@@ -73,7 +75,11 @@ $(LAYOUT_STAGES):
 endif
 
 # CI runs the layout stages that have their script in flow/, in order.
-CI_STAGES = $(foreach stage,floorplan place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage)))
+CI_STAGES = $(foreach stage,floorplan place cts route final,$(if $(wildcard flow/$(stage).tcl),$(stage)))
+
+# The routed stage fails on negative slack or router DRC markers that signoff/pending does not list.
+route-gate: $(LAYOUT_DIR)/route.odb
+	$(PYTHON) scripts/route_gate.py $(LAYOUT_DIR)/route_timing.rpt $(LAYOUT_DIR)/route_drc.rpt
 
 # checks
 bench:

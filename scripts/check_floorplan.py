@@ -9,6 +9,10 @@ import argparse
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pending import own_rows  # noqa: E402
 
 
 class CannotRun(Exception):
@@ -217,8 +221,13 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.listed = own_rows()
 
     def fail(self, rule, message):
+        key = f"floorplan_{rule}"
+        if key in self.listed:
+            print(f"OPEN {rule}: {message} (listed in signoff/pending as {key})")
+            return
         self.failures += 1
         print(f"FAIL {rule}: {message}")
 

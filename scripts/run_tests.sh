@@ -22,6 +22,8 @@ step() {
 }
 
 step scripts make check-scripts
+step floorplan-selftest make check-floorplan-selftest
+step checks-selftest make reset-x-selftest correlation-selftest targets-selftest THREADS="$THREADS"
 step signoff "${SIGNOFF:-signoff}" run "$SIGNOFF_CONFIG" --only lock,design,bench --out build/signoff_ci -j "$THREADS"
 step synth make synth THREADS="$THREADS"
 
@@ -35,6 +37,13 @@ for stage in ${CI_STAGES:-}; do
     fi
     step "$stage" make "$stage" THREADS="$THREADS" || stopped=$stage
 done
+
+if [ -z "$stopped" ]; then
+    step route-gate make route-gate THREADS="$THREADS"
+    step check-floorplan make check-floorplan THREADS="$THREADS"
+    step early make early EARLY_DESIGN=build/layout/place.def THREADS="$THREADS"
+    step equiv make equiv THREADS="$THREADS"
+fi
 
 if [ -z "${CI_STAGES:-}" ]; then
     echo "== layout: no stage script in flow/ yet, so the flow ends at synthesis"

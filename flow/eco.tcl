@@ -1,0 +1,113 @@
+# Timing ECO on the routed tumbes_txs: repair on extracted parasitics, then an incremental route
+
+set ::clock_tree_built 1
+set from_stage route
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+source $flow_dir/slvt_cap.tcl
+source $flow_dir/modes.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2-M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# Routed parasitics, and the port budgets again from the routed trees
+read_spef $layout_dir/route.spef
+source $flow_dir/modes.tcl
+report_stage_timing eco_start
+
+# Each cell's master, place and nets before the repair
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    list [[$inst getMaster] getName] [$inst getLocation] $nets
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+
+# Repair on extracted parasitics
+# Small margins, because sign-off extracts these wires again and reads the same timing.
+set setup_margin 5
+set hold_margin 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+hold_slvt_cap
+repair_timing -hold -hold_margin $hold_margin
+hold_slvt_cap
+
+# Cells that the repair left alone stay where they are while the new and resized ones are legalized
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+    dict unset before $name
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every net at a new, resized, moved, rewired or removed cell loses its wires and is routed again.
+# What is left in before are the removed cells, whose nets are found by name.
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name state} $before {
+    foreach net_name [lindex $state 2] {
+        if {$net_name ne ""} {
+            dict set touched $net_name 1
+        }
+    }
+}
+set rewired 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco: [llength $changed] cells new or changed, [dict size $before] removed, $rewired nets to route again"
+global_route -end_incremental
+
+# Incremental detailed route and antennas
+detailed_route -output_drc $layout_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $layout_dir/eco_antenna.rpt]
+
+write_db $layout_dir/eco.odb
+write_def $layout_dir/eco.def
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $tech_rcx_rules
+write_spef $layout_dir/eco.spef
+read_spef $layout_dir/eco.spef
+source $flow_dir/modes.tcl
+report_stage_timing eco
+puts "eco: $violations router violations, $antennas antenna violations"
