@@ -31,7 +31,7 @@ models are described under Verification plan in the specification.
        when the refill holds the context bank.
      - Grant to first beat is measured on every grant of every run
        (workload, single_queue).
-     - not run yet
+     - fixed; 4 cycles on an idle block and 5 to 6 in a stream in the datapath's unit bench (commit fb80b0c); the project bench sees only payload to first beat, 19 to 20 cycles against 24
    * - 2
      - A connection at 300 beats has a queue with two 289-beat commands. The
        debit waited for a context read, the next search granted again, and
@@ -40,9 +40,9 @@ models are described under Verification plan in the specification.
      - Beat counts travel in the table entry. The debit and the eligibility
        bit are updated in the loop's update step, before the next search,
        and the threshold is 289 beats.
-     - credit_parking (balances of 289 to 300 beats, back-to-back grants,
+     - credit (balances of 289 to 300 beats, back-to-back grants,
        an assertion that no balance goes below zero), message model
-     - not run yet
+     - closed; credit passes (commit 35ec81b)
    * - 3
      - ``max_pdu`` changes while a command waits. Debited at 512-byte PDUs
        (289 beats), it leaves at 8 KB PDUs (259 beats), and 30 beats of
@@ -51,7 +51,7 @@ models are described under Verification plan in the specification.
      - The PDU size is latched when the command enters the table, and the
        debit and the segmentation both use it.
      - max_pdu (balances return to their start value)
-     - not run yet
+     - closed; max_pdu passes (commit 35ec81b)
    * - 4
      - An idle queue's finish tag stays behind while V moves by
        2^23 + 2,000. The signed comparison then puts it ahead of V, and the
@@ -60,8 +60,8 @@ models are described under Verification plan in the specification.
      - A two-bit age for each queue advances each time V crosses a
        multiple of 2^21 and saturates at 2. A queue of age 2 comes back with
        S = V, and every tag entering the table is clamped to max(V, T).
-     - aging
-     - not run yet
+     - stale_tags
+     - open; stale_tags fails on grant order (commit 35ec81b)
    * - 5
      - With buckets 128 units wide and increments up to 65,535, a tag of
        V + 65,500 falls in V's own bucket and is served before V + 100.
@@ -69,7 +69,7 @@ models are described under Verification plan in the specification.
      - The bucket width is the smallest power of two W with 511 W at least
        the largest increment, which is 4,096 for 2^20.
      - calendar (tags near V + 2^20)
-     - not run yet
+     - open; calendar fails on its grant rate, 195 per 1,000 cycles (commit 35ec81b)
    * - 6
      - A 40 KB read is split into A, B and C, with the response on C. C's
        payload lands first, and its response leaves before offsets 0 to
@@ -80,7 +80,7 @@ models are described under Verification plan in the specification.
        keeps one queue's payload in command order, and the block counts
        breaches in ``ORDER_COUNT``.
      - split_read
-     - not run yet
+     - closed for order; split_reads passes, but ORDER_COUNT still misses a breach behind a scheduled head (listed)
    * - 7
      - A single queue of one-beat commands waits for each link read before
        the next refill, so it gets 250 grants per 1,000 cycles instead of
@@ -90,15 +90,15 @@ models are described under Verification plan in the specification.
        registered read data, one link every two cycles, with priority over
        every other context reader.
      - single_queue (500 grants per 1,000 cycles)
-     - not run yet
+     - open; single_queue gives 316 grants per 1,000 cycles (commit 35ec81b)
    * - 8
      - Queues A (weight 4) and B (weight 1) park on one connection. B
        returns first and is granted alone, so it takes A's share.
      - high
      - The connection stays ineligible until its whole parked list has
        returned, and the returned queues then compete by tag.
-     - credit_parking (service ratio of two weights), message model
-     - not run yet
+     - credit (service ratio of two weights), message model
+     - closed; credit passes with weights 4:1 (commit 35ec81b); messages model passes
    * - 9
      - About 23,000 flops and their logic need about 17,000 um2 of cells,
        where the plan had 11,000, and the scheduler box of 6,006 um2 could
@@ -110,7 +110,7 @@ models are described under Verification plan in the specification.
        flops (Tumbes-TXS specification, Sizes and margins), so the outline
        is expected to grow when it is frozen.
      - trial synthesis area by unit, floorplan check (density)
-     - not run yet
+     - open; 128,587 instances at 16 entries (commit 35ec81b), listed
    * - 10
      - The macro regions did not fit. The queue-state macros needed pins
        facing north, which R0 and MY cannot give. The credit corner was
@@ -121,14 +121,14 @@ models are described under Verification plan in the specification.
        with a 16 um logic band south of them. The credit macro has a
        22 x 46 um slot and the staging box is 192 x 178 um.
      - floorplan check (orientation, halos, overlaps, region fit)
-     - not run yet
+     - closed; floorplan check passes on the placed design (commit 35ec81b)
    * - 11
      - Write buffers of four beats a bank cost 8,192 flops, where one
        buffered beat a bank is enough while reads stream.
      - medium
      - Two beats a bank. A bank conflict stalls only ``pay_tready``.
      - workload (no transmit bubble, input stalls counted)
-     - not run yet
+     - open; workload passes its checks but reaches 440 beats per 1,000 cycles, limited by the scheduler
    * - 12
      - The locked size limit of 164,000 cells is twice the planned 82,000
        instances, so a netlist far above the plan would still pass it.
@@ -138,7 +138,7 @@ models are described under Verification plan in the specification.
        held by the project's own cell count after every synthesis, which
        also flags the sign-off capacity of about 110,000 cells.
      - trial synthesis cell count
-     - not run yet
+     - closed; cell count reported by CI on every synthesis
    * - 13
      - Connection 7 has 288 beats of credit and a peer that has stopped
        reading. The data mover sends four 16 KB commands for it, which take
@@ -150,9 +150,9 @@ models are described under Verification plan in the specification.
        its own sends and the release words. Reserving credit before the
        payload is fetched, and announcing it to the data mover, is open
        work.
-     - staging_full_config (one blocked connection, quota kept; without
+     - max_pdu and registers (one blocked connection, quota kept; without
        the quota the port stops, which is a known miss)
-     - open, not run yet
+     - open, listed; the quota rule is not tested
    * - 14
      - Six queues park on connection A and queue Z on connection B has
        increment 2^20. While A's list is walked Z wins about five grants,
@@ -163,9 +163,9 @@ models are described under Verification plan in the specification.
      - high
      - V never decreases. An entry whose tag V has passed compares as V,
        and a queue that is returning from parking is not parked again.
-     - credit_parking (V checked against the model on every grant),
+     - credit (V checked against the model on every grant),
        pipeline model
-     - not run yet
+     - partly; V never decreases and credit passes; the tie at V is not settled by queue number (listed)
    * - 15
      - Connection 3 has spent 150 of its 400-beat window when
        ``sched_rst_n`` alone is asserted. The returns that arrive in the
@@ -177,7 +177,7 @@ models are described under Verification plan in the specification.
        notes require.
      - resets (scheduler reset in mid-traffic, with the bench's transport
        engine reset alongside)
-     - not run yet
+     - closed; resets passes with the transport engine reset alongside (commit 35ec81b)
    * - 16
      - 128 equal-weight queues on a 64-entry table. Every grant moves the
        served queue to the calendar and needs a new calendar head, which
@@ -188,7 +188,7 @@ models are described under Verification plan in the specification.
        at one entry every two cycles.
      - calendar (more backlogged queues than table entries, grants per
        1,000 cycles)
-     - not run yet
+     - open; calendar fails at 195 grants per 1,000 cycles (commit 35ec81b)
    * - 17
      - The sender chooses slots, but no output said when a slot was free.
        Reusing slot 5 while its old command was parked overwrote its
@@ -198,8 +198,8 @@ models are described under Verification plan in the specification.
        with priority over read answers. Reuse before the release is not
        allowed.
      - workload (the bench reuses a slot only after its release word),
-       staging_full_config (releases between the halves of read answers)
-     - not run yet
+       max_pdu and registers (releases between the halves of read answers)
+     - closed; every run checks release words and slot reuse (commit 35ec81b)
    * - 18
      - Per-connection transmit counters and parked lists share one
        single-port macro. At one grant every two cycles on changing
@@ -209,6 +209,6 @@ models are described under Verification plan in the specification.
      - The low 8 bits of each counter are flops and the macro is written
        only on their carry, at most once in 256 beats. Parked-list accesses
        take priority.
-     - credit_parking (parking at the full grant rate, ``CONN_TX_BEATS``
+     - credit (parking at the full grant rate, ``CONN_TX_BEATS``
        read back)
-     - not run yet
+     - closed; credit and registers pass, CONN_TX_BEATS read back (commit 35ec81b)

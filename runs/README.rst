@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run that decided something, with the commit of the RTL and
+scripts that made it. WNS and TNS are sched_clk setup at the slow corner
+(SS, 0.63 V, 100 C, 5% OCV), hold is the worst hold slack at the corner
+named, and area is the standard-cell area with the instance count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - trial synthesis, 64 entries
+     - before 9c52567
+     - synthesis
+     - not placed
+     -
+     -
+     -
+     -
+     - 34,551 um2, 238,120 instances
+   * - trial synthesis, 16 entries
+     - 9c52567
+     - synthesis
+     - not placed
+     -
+     -
+     -
+     -
+     - 25,936 um2, 176,987 instances
+   * - first placement
+     - 9c52567 (RTL of 22:00)
+     - placement
+     - -1,741.7
+     - -15,500
+     - -15.7 (slow)
+     - 0.096 (placement)
+     -
+     - 264,512 instances, 53.4% utilization
+   * - first route
+     - 9c52567 (RTL of 22:00)
+     - detailed route
+     - -1,272.8
+     - -7,907
+     - +0.2 (fast)
+     - 0
+     - 0
+     - 264,512 instances
+   * - placement after the size work
+     - 889450f
+     - placement
+     - -305.2
+     - -302.6
+     - -15.8 (slow)
+     -
+     -
+     - 128,587 instances, 58.7% utilization
+   * - first full-size route in CI form
+     - 35ec81b
+     - final (through detailed route)
+     - -122.6
+     - -25.0
+     - +4.4 (fast)
+     - 0
+     - 0
+     - 20,529 um2, 128,587 instances
+
+The records beside this table give the cause and the fix of each decision:
+`trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
+flow from placement to a routed database), `placement_889450f.rst` (the long
+paths left after the size work), `route_35ec81b.rst` (the first route of
+the current design, made by the CI flow).

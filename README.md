@@ -1,0 +1,84 @@
+# Tumbes-TXS
+
+Tumbes-TXS is the read-data transmit scheduler of an NVMe-over-Fabrics target
+controller, one instance for each 400GbE port. It takes parsed read commands,
+stages each command's payload from the back-end data mover in a 64 KB buffer,
+picks the next command by start-time fair queuing over 1,024 submission
+queues, and sends the command's data PDUs and response capsule to the
+transport engine. It also carries the neighbouring receive block's 544-bit
+host-write bus across the die in two `fab_clk` register stages. The block is
+one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
+
+![layout](runs/layout.png)
+
+**Status: not signed off.** The RTL, testbench, constraints and the flow to a
+routed database are in place and run from one make command, but the scheduler
+still misses its grant rate and grant order in four bench runs, the design is
+larger than planned, and no whole sign-off run has been made on it yet. Every
+known miss is listed in `signoff/pending`.
+
+## Targets and results
+
+The figures come from commit 35ec81b: the bench from `signoff run --only
+lock,design,bench`, the layout from the CI flow's final routed database
+(router estimates at SS 0.63 V 100 C and FF with 5% OCV, not a sign-off
+extraction). The records are in [runs/](runs/).
+
+| Target | Specification | Measured | Met |
+|---|---|---|---|
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | WNS -122.6 ps, TNS -25.0 ns (final) | no |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +114.6 ps (final) | yes, estimate |
+| Scan shift, both clocks | 10 ns | setup +460 ps (final) | yes, estimate |
+| Hold, both corners | 8 ps uncertainty | +19.1 ps slow, +4.4 ps fast (final) | yes, estimate |
+| Transmit beats per 1,000 cycles | at least 1000 | 440 (workload run) | no |
+| Grants per 1,000 cycles | at least 500 | 220 (workload run), 316 (one queue) | no |
+| Grant to first beat | at most 8 cycles | 4 cycles idle, 5 to 6 in a stream (datapath unit bench) | yes |
+| Size | about 82,000 instances, 47 macros | 128,587 instances, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 7.8% after synthesis | yes |
+| Utilization | 62% at RTL freeze | 58.7% after placement, outline not frozen | open |
+| Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
+| Router DRC | none | 0 markers | yes |
+| Static IR drop | at most 3% per rail | not run | open |
+| DRC and LVS of the GDS | no error beyond a stock block's | not run | open |
+| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | not measured: no whole sign-off run yet | open |
+
+Bench runs: workload, split_reads, credit, max_pdu, registers, resets (two
+seeds) and mixed pass; single_queue, exact_order, stale_tags and calendar
+fail on scheduler faults and are listed in `signoff/pending`. Flat timing
+across levels has nothing to add, because the block is one flat level.
+
+## Building
+
+Everything is rebuilt from the committed files with make; results go to
+`build/`, which may be a link to a cache folder.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test command: script self-tests, `signoff run --only lock,design,bench`, synthesis, and the layout stages through detailed routing |
+| `make synth` | technology setup and synthesis, with the cell count |
+| `make floorplan place cts route eco final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets |
+| `make model` | the Murphi protocol models (needs the `rumur` package; not run in CI) |
+| `make signoff` | the whole sign-off run and the own checks |
+
+Stages rerun only when the content of their inputs changes. Thread counts are
+pinned by `THREADS` (4 by default) so that runs repeat exactly.
+
+## Tools
+
+The sign-off command `signoff` is the project's sign-off; the configuration is
+`signoff/tumbes_txs.toml`, which includes the locked limits
+`signoff/tumbes_txs.limits.toml`. Synthesis, layout, simulation and
+equivalence use the installed tools named in [tools/README.rst](tools/README.rst).
+OpenROAD and OpenSTA, KLayout, Verilator and Python 3 (standard library only)
+do the rest. The ASAP7 platform is used as installed from
+`$FLOW_HOME/platforms/asap7`.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with units, pipelines, memories, floorplan, sizes and margins.
+- [doc/interface.rst](doc/interface.rst): ports, packets, registers, scheduling rules and resets, as seen at the ports.
+- [doc/integration.rst](doc/integration.rst): what chip integration needs.
+- [doc/design_review.rst](doc/design_review.rst): the review findings with their fixes and tests.
+- [runs/](runs/): the run table and the records of the runs that decided something.
