@@ -61,7 +61,7 @@ models are described under Verification plan in the specification.
        multiple of 2^21 and saturates at 2. A queue of age 2 comes back with
        S = V, and every tag entering the table is clamped to max(V, T).
      - stale_tags
-     - open; stale_tags fails on grant order (commit 35ec81b)
+     - closed; stale_tags passes with the grant order of the model (scheduler commit after d4e81d0)
    * - 5
      - With buckets 128 units wide and increments up to 65,535, a tag of
        V + 65,500 falls in V's own bucket and is served before V + 100.
@@ -69,7 +69,7 @@ models are described under Verification plan in the specification.
      - The bucket width is the smallest power of two W with 511 W at least
        the largest increment, which is 4,096 for 2^20.
      - calendar (tags near V + 2^20)
-     - open; calendar fails on its grant rate, 195 per 1,000 cycles (commit 35ec81b)
+     - open; calendar orders by bucket correctly but reaches 127 grants per 1,000 cycles (listed)
    * - 6
      - A 40 KB read is split into A, B and C, with the response on C. C's
        payload lands first, and its response leaves before offsets 0 to
@@ -80,7 +80,7 @@ models are described under Verification plan in the specification.
        keeps one queue's payload in command order, and the block counts
        breaches in ``ORDER_COUNT``.
      - split_read
-     - closed for order; split_reads passes, but ORDER_COUNT still misses a breach behind a scheduled head (listed)
+     - closed; split_reads passes; ORDER_COUNT is exact while at most 16 queues have unstaged commands (listed)
    * - 7
      - A single queue of one-beat commands waits for each link read before
        the next refill, so it gets 250 grants per 1,000 cycles instead of
@@ -90,7 +90,7 @@ models are described under Verification plan in the specification.
        registered read data, one link every two cycles, with priority over
        every other context reader.
      - single_queue (500 grants per 1,000 cycles)
-     - open; single_queue gives 316 grants per 1,000 cycles (commit 35ec81b)
+     - open; single_queue gives 333 grants per 1,000 cycles (listed)
    * - 8
      - Queues A (weight 4) and B (weight 1) park on one connection. B
        returns first and is granted alone, so it takes A's share.
@@ -128,7 +128,7 @@ models are described under Verification plan in the specification.
      - medium
      - Two beats a bank. A bank conflict stalls only ``pay_tready``.
      - workload (no transmit bubble, input stalls counted)
-     - open; workload passes its checks but reaches 440 beats per 1,000 cycles, limited by the scheduler
+     - open; workload passes its checks but reaches 674 beats per 1,000 cycles, limited by the scheduler
    * - 12
      - The locked size limit of 164,000 cells is twice the planned 82,000
        instances, so a netlist far above the plan would still pass it.
@@ -188,7 +188,7 @@ models are described under Verification plan in the specification.
        at one entry every two cycles.
      - calendar (more backlogged queues than table entries, grants per
        1,000 cycles)
-     - open; calendar fails at 195 grants per 1,000 cycles (commit 35ec81b)
+     - open; calendar reaches 127 grants per 1,000 cycles (listed)
    * - 17
      - The sender chooses slots, but no output said when a slot was free.
        Reusing slot 5 while its old command was parked overwrote its

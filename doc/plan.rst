@@ -243,9 +243,15 @@ scheduler (table, calendar, prefetch or parked list), and the link of the
 parked list it is on. An append reads the queue's word and either starts
 the list or sets the old tail's next link by a context update. A queue
 becomes backlogged when its head is staged: either the append finds the
-slot already staged, or the staged event of the head arrives. The staged
-event's update returns the slot's context, whose queue field leads to the
-queue state word.
+slot already staged, or the staged event of the head arrives. Staged events
+do not pass the queue-word pipeline. A 16-entry pending table keeps, for
+each queue that has an unstaged command, its first unstaged command; it
+counts ``ORDER_COUNT``, starts idle queues and decides when a served queue
+leaves. A queue that finds the table full is marked untracked in its word,
+and its landings then read the word, so ``ORDER_COUNT`` is exact only while
+at most 16 queues have unstaged commands at once. A winner whose second
+command is not yet loaded keeps its entry and re-reads its successor
+instead of leaving the table.
 
 Active-flow table. Each entry holds the queue, connection, start tag, and
 for the queue's first two commands the slot, tag increment, beat count, PDU

@@ -357,10 +357,10 @@ module txs_active_flow_table
   assign beyond = cal_low_valid & (bucket_rank(f_tag[20:12], vtime_q) > bucket_rank(cal_low_bucket, vtime_q));
   assign stay = grant & have_next & ~beyond;
   assign leave_cal = grant & have_next & beyond;
-  assign wait_read = grant & ~have_next & (w_pend | ~next_linkv | ~next_blocked);
+  assign wait_read = grant & ~have_next;
   assign probe = grant & ~have_next & ~w_pend & ~next_linkv;
-  assign fill = grant & ~have_next & ~w_pend & next_linkv & ~next_blocked;
-  assign leave_idle = grant & ~have_next & ~w_pend & next_linkv & next_blocked;
+  assign fill = grant & ~have_next & ~w_pend & next_linkv;
+  assign leave_idle = 1'b0;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -441,11 +441,6 @@ module txs_active_flow_table
   logic         out_now;
 
   assign parkable = valid_q & c1v_q & ~elig_q & ~retn_q;
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      retiring[i] = retire_cnt_q[i] != 2'd0;
-    end
-  end
 
   assign dead = valid_q & ~c1v_q & ~pend_q & (~linkv_q | blocked_q) & ~retiring;
   assign out_want = (parkable | dead) & ~out_onehot_q;
@@ -717,13 +712,24 @@ module txs_active_flow_table
   end
 
   // Answers still owed for leaves without a known successor. An entry that
-  // is freed while one is owed is not reused until it has come.
+  // is freed while one is owed is not reused until it has come. A flag
+  // beside each count says whether any is owed.
+  logic [1:0] retire_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      retire_next[i] = retire_cnt_q[i] + 2'({(upd_q & w_onehot_q[i] & probe) | (out_now & out_onehot_q[i] & ~out_park_q & ~linkv_q[i])}) - 2'({rt_valid && rt_entry == IW'(i)});
+    end
+  end
+
   always_ff @(posedge sched_clk) begin
     for (int i = 0; i < N; i++) begin
       if (!sched_rst_q) begin
         retire_cnt_q[i] <= '0;
+        retiring[i] <= 1'b0;
       end else begin
-        retire_cnt_q[i] <= retire_cnt_q[i] + 2'({(upd_q & w_onehot_q[i] & probe) | (out_now & out_onehot_q[i] & ~out_park_q & ~linkv_q[i])}) - 2'({rt_valid && rt_entry == IW'(i)});
+        retire_cnt_q[i] <= retire_next[i];
+        retiring[i] <= retire_next[i] != 2'd0;
       end
     end
   end
@@ -768,41 +774,91 @@ module txs_active_flow_table
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      land_c1[i] = rf_hit[i] & ~rf_probe & rf_staged & ~c1v_q[i] & ~(upd_q & w_onehot_q[i]);
-      wr_c1[i] = (rf_hit[i] & ~rf_probe & rf_staged & (~c1v_q[i] | (upd_q & w_onehot_q[i]))) | (load_now & free_pick[i]);
-      wr_c2[i] = (rf_hit[i] & ~rf_probe & rf_staged & c1v_q[i] & ~(upd_q & w_onehot_q[i])) | (load_now & free_pick[i]);
+      land_c1[i] = rf_hit[i] & ~rf_probe & rf_staged & ~c1v_q[i] & ~(grant & w_onehot_q[i]);
+      wr_c1[i] = (rf_hit[i] & ~rf_probe & rf_staged & (~c1v_q[i] | (grant & w_onehot_q[i]))) | (load_now & free_pick[i]);
+      wr_c2[i] = (rf_hit[i] & ~rf_probe & rf_staged & c1v_q[i] & ~(grant & w_onehot_q[i])) | (load_now & free_pick[i]);
       wr_link[i] = (rf_hit[i] & (rf_probe | rf_staged)) | (load_now & free_pick[i]);
       wr_ftag[i] = (upd_q & w_onehot_q[i] & (stay | w_passed_q)) | (load_now & free_pick[i]);
     end
   end
 
-  always_ff @(posedge sched_clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (shift[i]) begin
-        c1_q[i] <= c2_q[i];
-      end else if (wr_c1[i]) begin
-        c1_q[i] <= bus_c1;
-      end
-      if (wr_c2[i]) begin
-        c2_q[i] <= bus_c2;
-      end
-      if (wr_link[i] && !(rf_hit[i] && rf_probe && !rf_link_valid)) begin
-        link_q[i] <= bus_link;
-      end else if (note_hit[i]) begin
-        link_q[i] <= note_slot;
-      end
-      if (key_row[i]) begin
-        tag_q[i] <= key_tag;
-      end
-      if (wr_ftag[i]) begin
-        ftag_q[i] <= bus_ftag;
-      end else if (land_c1[i]) begin
-        ftag_q[i] <= land_ftag;
-      end
-      if (load_now && free_pick[i]) begin
-        queue_q[i] <= load_queue;
-        conn_q[i] <= load_conn;
-      end
+  // Each entry's fields are clocked only when written.
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic c1_clk;
+    logic c2_clk;
+    logic link_clk;
+    logic tag_clk;
+    logic ftag_clk;
+    logic id_clk;
+    logic link_en;
+
+    assign link_en = (wr_link[i] & ~(rf_hit[i] & rf_probe & ~rf_link_valid)) | note_hit[i];
+
+    txs_clock_gate u_c1_gate (
+      .clk         (sched_clk),
+      .enable      (shift[i] | wr_c1[i]),
+      .test_enable (scan_en),
+      .gated_clk   (c1_clk)
+    );
+
+    txs_clock_gate u_c2_gate (
+      .clk         (sched_clk),
+      .enable      (wr_c2[i]),
+      .test_enable (scan_en),
+      .gated_clk   (c2_clk)
+    );
+
+    txs_clock_gate u_link_gate (
+      .clk         (sched_clk),
+      .enable      (link_en),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    txs_clock_gate u_tag_gate (
+      .clk         (sched_clk),
+      .enable      (key_row[i]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    txs_clock_gate u_ftag_gate (
+      .clk         (sched_clk),
+      .enable      (wr_ftag[i] | land_c1[i]),
+      .test_enable (scan_en),
+      .gated_clk   (ftag_clk)
+    );
+
+    txs_clock_gate u_id_gate (
+      .clk         (sched_clk),
+      .enable      (load_now & free_pick[i]),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge c1_clk) begin
+      c1_q[i] <= shift[i] ? c2_q[i] : bus_c1;
+    end
+
+    always_ff @(posedge c2_clk) begin
+      c2_q[i] <= bus_c2;
+    end
+
+    always_ff @(posedge link_clk) begin
+      link_q[i] <= (wr_link[i] & ~(rf_hit[i] & rf_probe & ~rf_link_valid)) ? bus_link : note_slot;
+    end
+
+    always_ff @(posedge tag_clk) begin
+      tag_q[i] <= key_tag;
+    end
+
+    always_ff @(posedge ftag_clk) begin
+      ftag_q[i] <= wr_ftag[i] ? bus_ftag : land_ftag;
+    end
+
+    always_ff @(posedge id_clk) begin
+      queue_q[i] <= load_queue;
+      conn_q[i] <= load_conn;
     end
   end
 

@@ -49,48 +49,83 @@ module txs_calendar
     return bucket - now[20:12] + 9'd255;
   endfunction
 
-  // occupancy map and lowest bucket
+  // Occupancy map and lowest bucket, searched in 32 groups of 16 buckets
+  // from the base bucket, 255 behind V's, with a wrap. Three searches run
+  // side by side: the base group's buckets at or after the base, the first
+  // occupied group after it, and the first occupied group of all. The group
+  // summary is registered, so it lags the map by a cycle, and a bucket that
+  // it shows but that has just emptied is not popped.
   logic [511:0] occ_q;
+  logic [31:0]  group_any_q;
   logic [8:0]   base;
-  logic [511:0] ahead;
-  logic [8:0]   low_ahead;
-  logic [8:0]   low_any;
-  logic         any_ahead;
-  logic         any_occ;
+  logic [4:0]   base_group;
+  logic [15:0]  base_from;
+  logic [31:0]  group_after;
+  logic [15:0]  base_bits;
+  logic         base_any;
+  logic [3:0]   base_bit;
+  logic         after_any;
+  logic [4:0]   after_group;
+  logic         wrap_any;
+  logic [4:0]   wrap_group;
+  logic [4:0]   low_group;
+  logic [15:0]  low_bits;
+  logic [3:0]   low_bit;
   logic [8:0]   map_low_q;
   logic         map_any_q;
 
-  assign base = vtime[20:12] - 9'd255;
+  function automatic logic [3:0] lowest_bit(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (bits[b]) begin
+        index = 4'(b);
+      end
+    end
+    return index;
+  endfunction
 
-  always_comb begin
-    for (int b = 0; b < 512; b++) begin
-      ahead[b] = occ_q[b] & (9'(b) >= base);
+  always_ff @(posedge sched_clk) begin
+    for (int g = 0; g < 32; g++) begin
+      group_any_q[g] <= |occ_q[g*16 +: 16];
     end
   end
 
+  assign base = vtime[20:12] - 9'd255;
+  assign base_group = base[8:4];
+  assign base_from = ~((16'd1 << base[3:0]) - 16'd1);
+  assign group_after = ~((32'd2 << base_group) - 32'd1);
+  assign base_bits = occ_q[base_group*16 +: 16] & base_from;
+  assign base_any = |base_bits;
+  assign base_bit = lowest_bit(base_bits);
+
   txs_first_set #(
-    .WIDTH (512)
-  ) u_ahead_pick (
-    .bits  (ahead),
-    .any   (any_ahead),
-    .index (low_ahead)
+    .WIDTH (32)
+  ) u_after_pick (
+    .bits  (group_any_q & group_after),
+    .any   (after_any),
+    .index (after_group)
   );
 
   txs_first_set #(
-    .WIDTH (512)
-  ) u_any_pick (
-    .bits  (occ_q),
-    .any   (any_occ),
-    .index (low_any)
+    .WIDTH (32)
+  ) u_wrap_pick (
+    .bits  (group_any_q),
+    .any   (wrap_any),
+    .index (wrap_group)
   );
+
+  assign low_group = after_any ? after_group : wrap_group;
+  assign low_bits = occ_q[low_group*16 +: 16];
+  assign low_bit = lowest_bit(low_bits);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       map_any_q <= 1'b0;
       map_low_q <= '0;
     end else begin
-      map_any_q <= any_occ;
-      map_low_q <= any_ahead ? low_ahead : low_any;
+      map_any_q <= base_any | wrap_any;
+      map_low_q <= base_any ? {base_group, base_bit} : {low_group, low_bit};
     end
   end
 
@@ -104,6 +139,7 @@ module txs_calendar
   ) u_prefetch (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (cal_pf_valid),
     .push_data (cal_pf_entry),
     .pop       (pf_pop),

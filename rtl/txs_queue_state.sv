@@ -1,10 +1,12 @@
 // Queue state: per-queue words in four 256x64 banks (queue q in bank q[1:0],
 // row q[9:2]), the command lists, backlog detection, tag ages and every
-// context read of the scheduler. All changes to queue words go through one
-// in-order read-modify-write pipeline with forwarding, so appends, staged
-// events, queues leaving the table and the list services see each other's
-// results in order. Complete table entries are built from context reads in
-// cycles that the table's own reads leave free.
+// context read of the scheduler. Changes to queue words go through one
+// in-order read-modify-write pipeline with forwarding. Staged events do not
+// use it: a small table of the queues that have unstaged commands holds each
+// one's first unstaged command, so a landing payload is checked against it
+// for order and starts a queue only when it is the head of an idle one.
+// Complete table entries are built from context reads in cycles that the
+// table's own reads leave free.
 module txs_queue_state
   import txs_pkg::*;
 (
@@ -138,10 +140,11 @@ module txs_queue_state
   localparam int QW_NONEMPTY_BIT = 46;
   localparam int QW_HELD_BIT = 47;
   localparam int QW_LINK_LSB = 48;
+  localparam int QW_UNTRACKED_BIT = 58;
 
-  // pipeline operations
+  // word operations
   localparam logic [3:0] OP_APPEND = 4'd0;
-  localparam logic [3:0] OP_STAGED = 4'd1;
+  localparam logic [3:0] OP_ACT = 4'd1;
   localparam logic [3:0] OP_LV_IDLE = 4'd2;
   localparam logic [3:0] OP_LV_CAL = 4'd3;
   localparam logic [3:0] OP_LV_PARK = 4'd4;
@@ -149,25 +152,44 @@ module txs_queue_state
   localparam logic [3:0] OP_PARK_LINK = 4'd6;
   localparam logic [3:0] OP_CAL_POP = 4'd7;
   localparam logic [3:0] OP_PARK_POP = 4'd8;
+  localparam logic [3:0] OP_STAGED = 4'd9;
+
+  // queues with unstaged commands
+  localparam int PENDING = 16;
+  localparam int PW = $clog2(PENDING);
+  localparam int EARLY_BITS = 5;
 
   typedef struct packed {
-    logic [3:0]  kind;
+    logic [3:0]    kind;
+    logic [9:0]    queue;
+    logic [10:0]   slot;
+    logic          linkv;
+    logic [10:0]   link;
+    logic [23:0]   tag;
+    logic [7:0]    conn;
+    logic [9:0]    qlink;
+    logic [6:0]    entry;
+    logic          breach;
+  } qop_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
     logic [9:0]  queue;
     logic [10:0] slot;
     logic        linkv;
     logic [10:0] link;
     logic [23:0] tag;
     logic [7:0]  conn;
-    logic [9:0]  qlink;
     logic [6:0]  entry;
-  } qop_t;
+  } leave_t;
 
-  localparam int QOP_BITS = $bits(qop_t);
+  localparam int LEAVE_BITS = $bits(leave_t);
 
   // context reads in flight
   localparam logic [1:0] RD_REFILL = 2'd0;
   localparam logic [1:0] RD_HEAD = 2'd1;
   localparam logic [1:0] RD_SECOND = 2'd2;
+  localparam logic [1:0] RD_WALK = 2'd3;
 
   // build requests
   typedef struct packed {
@@ -179,7 +201,8 @@ module txs_queue_state
   } build_t;
 
   localparam int BUILD_BITS = $bits(build_t);
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 2;
+  localparam int BW = $clog2(SLOTS);
 
   function automatic logic [8:0] beat_count(
     input logic [14:0] length,
@@ -235,63 +258,104 @@ module txs_queue_state
   // request queues
 
   logic       lv_fifo_valid;
-  qop_t       lv_fifo_head;
+  leave_t     lv_fifo_head;
   logic [3:0] lv_fifo_count;
   logic       lv_fifo_pop;
-  qop_t       lv_op_in;
+  leave_t     lv_in;
   logic       lv_space_q;
 
-  always_comb begin
-    lv_op_in = '0;
-    lv_op_in.kind = (lv_kind == LEAVE_CALENDAR) ? OP_LV_CAL : (lv_kind == LEAVE_PARK) ? OP_LV_PARK : OP_LV_IDLE;
-    lv_op_in.queue = lv_queue;
-    lv_op_in.slot = lv_slot;
-    lv_op_in.linkv = lv_link_valid;
-    lv_op_in.link = lv_link;
-    lv_op_in.tag = lv_tag;
-    lv_op_in.conn = lv_conn;
-    lv_op_in.entry = lv_entry;
-  end
+  assign lv_in.kind = lv_kind;
+  assign lv_in.queue = lv_queue;
+  assign lv_in.slot = lv_slot;
+  assign lv_in.linkv = lv_link_valid;
+  assign lv_in.link = lv_link;
+  assign lv_in.tag = lv_tag;
+  assign lv_in.conn = lv_conn;
+  assign lv_in.entry = lv_entry;
 
   txs_sched_fifo #(
-    .WIDTH (QOP_BITS),
+    .WIDTH (LEAVE_BITS),
     .DEPTH (8)
   ) u_leave_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (lv_valid),
-    .push_data (lv_op_in),
+    .push_data (lv_in),
     .pop       (lv_fifo_pop),
     .not_empty (lv_fifo_valid),
     .head      (lv_fifo_head),
     .count     (lv_fifo_count)
   );
 
-  // the table checks this before each decision that can leave a queue
+  // The table checks this before each decision that can leave a queue,
+  // and two such decisions can be on their way when it falls.
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       lv_space_q <= 1'b0;
     end else begin
-      lv_space_q <= (lv_fifo_count + 4'(lv_valid) - 4'(lv_fifo_pop)) <= 4'd4;
+      lv_space_q <= (lv_fifo_count + 4'(lv_valid) - 4'(lv_fifo_pop)) <= 4'd5;
     end
   end
 
   assign lv_space = lv_space_q;
 
-  // staged events, by queue and slot
-  logic        stg_fifo_valid;
-  logic [20:0] stg_fifo_head;
-  logic [2:0]  stg_fifo_count;
-  logic        stg_fifo_pop;
-  logic        stg_fifo_push;
-  logic [20:0] stg_fifo_in;
+  // A leave without a known successor compares the granted slot with the
+  // tail. Appends wait while one is queued, because a slot that has been
+  // released can come back as a new tail.
+  logic [3:0] probe_leaves_q;
+  logic       probe_leave_in;
+  logic       probe_leave_out;
+
+  assign probe_leave_in = lv_valid & (lv_kind == LEAVE_IDLE) & ~lv_link_valid;
+  assign probe_leave_out = lv_fifo_pop & (lv_fifo_head.kind == LEAVE_IDLE) & ~lv_fifo_head.linkv;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      probe_leaves_q <= '0;
+    end else begin
+      probe_leaves_q <= probe_leaves_q + 4'(probe_leave_in) - 4'(probe_leave_out);
+    end
+  end
+
+  // activations decided by the pending table
+  logic        act_fifo_valid;
+  logic [20:0] act_fifo_head;
+  logic [2:0]  act_fifo_count;
+  logic        act_fifo_pop;
+  logic        act_fifo_push;
+  logic [20:0] act_fifo_in;
 
   txs_sched_fifo #(
     .WIDTH (21),
     .DEPTH (4)
+  ) u_act_fifo (
+    .clk       (sched_clk),
+    .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
+    .push      (act_fifo_push),
+    .push_data (act_fifo_in),
+    .pop       (act_fifo_pop),
+    .not_empty (act_fifo_valid),
+    .head      (act_fifo_head),
+    .count     (act_fifo_count)
+  );
+
+  // landings in queues without a pending entry, for the word lane
+  logic        stg_fifo_valid;
+  logic [21:0] stg_fifo_head;
+  logic [2:0]  stg_fifo_count;
+  logic        stg_fifo_pop;
+  logic        stg_fifo_push;
+  logic [21:0] stg_fifo_in;
+
+  txs_sched_fifo #(
+    .WIDTH (22),
+    .DEPTH (4)
   ) u_staged_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (stg_fifo_push),
     .push_data (stg_fifo_in),
     .pop       (stg_fifo_pop),
@@ -314,6 +378,7 @@ module txs_queue_state
   ) u_build_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (build_fifo_push),
     .push_data (build_in),
     .pop       (build_fifo_pop),
@@ -335,6 +400,7 @@ module txs_queue_state
   ) u_calins_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (calins_fifo_push),
     .push_data (calins_in),
     .pop       (cal_ins_valid & cal_ins_ready),
@@ -360,6 +426,7 @@ module txs_queue_state
   ) u_parkins_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
     .push      (parkins_fifo_push),
     .push_data (parkins_in),
     .pop       (park_ins_valid & park_ins_ready),
@@ -372,65 +439,117 @@ module txs_queue_state
   assign park_ins_queue = parkins_fifo_head[17:8];
   assign park_ins_conn = parkins_fifo_head[7:0];
 
-  // List links wait here for the context update port. Reads compare their
-  // slot against these entries, so a link that is not yet written is seen.
-  logic [3:0]  lk_valid_q;
-  logic [10:0] lk_slot_q  [4];
-  logic [10:0] lk_value_q [4];
-  logic        lk_push;
-  logic [10:0] lk_push_slot;
-  logic [10:0] lk_push_value;
-  logic        lk_pop;
-  logic [2:0]  lk_count;
-  logic [1:0]  lk_push_at;
+  // List links wait here for the context update port. Reads and staged
+  // events compare their slot against these entries, so a link that is not
+  // yet written is seen.
+  localparam int LINKS = 8;
+
+  logic [LINKS-1:0] lk_valid_q;
+  logic [10:0]      lk_slot_q  [LINKS];
+  logic [10:0]      lk_value_q [LINKS];
+  logic             lk_push;
+  logic [10:0]      lk_push_slot;
+  logic [10:0]      lk_push_value;
+  logic             lk_pop;
+  logic [2:0]       lk_pop_at;
+  logic [3:0]       lk_count;
+  logic [2:0]       lk_push_at;
 
   always_comb begin
     lk_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      lk_count = lk_count + 3'(lk_valid_q[k]);
+    for (int k = 0; k < LINKS; k++) begin
+      lk_count = lk_count + 4'(lk_valid_q[k]);
     end
   end
 
-  assign lk_push_at = 2'(lk_count - 3'(lk_pop));
+  // Links may be written in any order. An entry stays in place until its
+  // link is written, and a new link takes the lowest free entry, so only
+  // the valid bits see the update port's answer.
+  always_comb begin
+    lk_push_at = '0;
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      if (!lk_valid_q[k]) begin
+        lk_push_at = 3'(k);
+      end
+    end
+  end
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       lk_valid_q <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (lk_pop) begin
-          lk_valid_q[k] <= (k < 3) ? lk_valid_q[(k + 1) % 4] : 1'b0;
+      for (int k = 0; k < LINKS; k++) begin
+        if (lk_push && lk_push_at == 3'(k)) begin
+          lk_valid_q[k] <= 1'b1;
+        end else if (lk_pop && lk_pop_at == 3'(k)) begin
+          lk_valid_q[k] <= 1'b0;
         end
-      end
-      if (lk_push) begin
-        lk_valid_q[lk_push_at] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (lk_pop && k < 3) begin
-        lk_slot_q[k] <= lk_slot_q[(k + 1) % 4];
-        lk_value_q[k] <= lk_value_q[(k + 1) % 4];
+    for (int k = 0; k < LINKS; k++) begin
+      if (lk_push && lk_push_at == 3'(k)) begin
+        lk_slot_q[k] <= lk_push_slot;
+        lk_value_q[k] <= lk_push_value;
       end
-    end
-    if (lk_push) begin
-      lk_slot_q[lk_push_at] <= lk_push_slot;
-      lk_value_q[lk_push_at] <= lk_push_value;
     end
   end
 
   // ------------------------------------------------------------------
-  // queue-word pipeline: P0 selects and reads, P1 takes the staged flag,
-  // P2 modifies, P3 writes
+  // pending table: one entry for each queue with an unstaged command in its
+  // list, holding the first such command, the count of later commands that
+  // landed early, and whether the queue is idle (its head is that command)
+
+  logic [PENDING-1:0]  pnd_valid_q;
+  logic [9:0]          pnd_queue_q [PENDING];
+  logic [10:0]         pnd_first_q [PENDING];
+  logic [PENDING-1:0]  pnd_fv_q;
+  logic [EARLY_BITS-1:0] pnd_early_q [PENDING];
+  logic [PENDING-1:0]  pnd_idle_q;
+
+  // Slots whose payload landed before their append. Only the command at the
+  // head of the intake's append queue is put here, so a few entries do.
+  logic [3:0]  ps_valid_q;
+  logic [10:0] ps_slot_q  [4];
+
+  function automatic logic [PW:0] pnd_find(
+    input logic [PENDING-1:0] valid,
+    input logic [9:0]         queues [PENDING],
+    input logic [9:0]         queue
+  );
+    logic [PW:0] found;
+    found = '0;
+    for (int e = 0; e < PENDING; e++) begin
+      if (valid[e] && queues[e] == queue) begin
+        found = {1'b1, PW'(e)};
+      end
+    end
+    return found;
+  endfunction
+
+  logic          pnd_free_any;
+  logic [PW-1:0] pnd_free_idx;
+
+  always_comb begin
+    pnd_free_any = 1'b0;
+    pnd_free_idx = '0;
+    for (int e = PENDING - 1; e >= 0; e--) begin
+      if (!pnd_valid_q[e]) begin
+        pnd_free_any = 1'b1;
+        pnd_free_idx = PW'(e);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // queue-word pipeline: P0 selects and reads, P2 modifies, P3 writes
 
   logic        p1_valid_q;
   qop_t        p1_op_q;
-  logic        p1_query_q;
   logic        p2_valid_q;
   qop_t        p2_op_q;
-  logic        p2_staged_q;
   logic        p3_valid_q;
   logic        p3_write_q;
   logic [9:0]  p3_queue_q;
@@ -443,7 +562,7 @@ module txs_queue_state
   logic [63:0] h2_word_q;
 
   // sources, highest priority first
-  localparam int NSRC = 5;
+  localparam int NSRC = 6;
 
   qop_t            src_op [NSRC];
   logic [NSRC-1:0] src_valid;
@@ -453,7 +572,11 @@ module txs_queue_state
   logic [NSRC-1:0] src_conflict;
   logic            issue;
   qop_t            issue_op;
-  logic            query_busy;
+  logic            walk_busy_q;
+  logic            lv_query;
+  logic            query_free;
+  logic            walk_ask_q;
+  logic            any2;
 
   always_comb begin
     src_op[0] = '0;
@@ -464,25 +587,77 @@ module txs_queue_state
     src_op[1].kind = park_qsv_pop ? OP_PARK_POP : OP_PARK_LINK;
     src_op[1].queue = park_qsv_queue;
     src_op[1].qlink = park_qsv_link;
-    src_op[2] = lv_fifo_head;
+    src_op[2] = '0;
+    src_op[2].kind = (lv_fifo_head.kind == LEAVE_CALENDAR) ? OP_LV_CAL : (lv_fifo_head.kind == LEAVE_PARK) ? OP_LV_PARK : OP_LV_IDLE;
+    src_op[2].queue = lv_fifo_head.queue;
+    src_op[2].slot = lv_fifo_head.slot;
+    src_op[2].linkv = lv_fifo_head.linkv;
+    src_op[2].link = lv_fifo_head.link;
+    src_op[2].tag = lv_fifo_head.tag;
+    src_op[2].entry = lv_fifo_head.entry;
+    src_op[2].conn = lv_fifo_head.conn;
     src_op[3] = '0;
     src_op[3].kind = OP_STAGED;
-    src_op[3].queue = stg_fifo_head[20:11];
-    src_op[3].slot = stg_fifo_head[10:0];
+    src_op[3].queue = stg_fifo_head[21:12];
+    src_op[3].slot = stg_fifo_head[11:1];
+    src_op[3].breach = stg_fifo_head[0];
     src_op[4] = '0;
-    src_op[4].kind = OP_APPEND;
-    src_op[4].queue = app_queue;
-    src_op[4].slot = app_slot;
+    src_op[4].kind = OP_ACT;
+    src_op[4].queue = act_fifo_head[20:11];
+    src_op[4].slot = act_fifo_head[10:0];
+    src_op[5] = '0;
+    src_op[5].kind = OP_APPEND;
+    src_op[5].queue = app_queue;
+    src_op[5].slot = app_slot;
   end
+
+  // A leave with a known successor decides by the pending table, so it
+  // waits until every landing taken before it reached the head of the leave
+  // queue has been through the table. It also asks for the successor's
+  // staged flag, for an untracked queue, in a cycle in which no context read
+  // needs the staged flags.
+  logic       lv_sync;
+  logic       lv_synced;
+  logic [2:0] ev_count;
+  logic       ev_any;
+  logic [1:0] up_unit_q;
+  logic [1:0] up_wb_q;
+  logic [2:0] up_wb_bank_q [2];
+
+  assign lv_sync = lv_fifo_valid & (lv_fifo_head.kind == LEAVE_IDLE) & lv_fifo_head.linkv;
+  logic       lv_armed_q;
+  logic [3:0] lv_wait_q;
+  logic [3:0] lv_wait_next;
+  logic       ev_take;
+
+  always_comb begin
+    if (lv_armed_q) begin
+      lv_wait_next = lv_wait_q - 4'(ev_take & (lv_wait_q != '0));
+    end else begin
+      lv_wait_next = 4'(ev_count) + 4'(up_unit_q[0]) + 4'(up_unit_q[1]) - 4'(ev_take);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      lv_armed_q <= 1'b0;
+      lv_wait_q <= '0;
+    end else begin
+      lv_armed_q <= lv_sync & ~lv_fifo_pop;
+      lv_wait_q <= lv_wait_next;
+    end
+  end
+
+  assign lv_synced = lv_armed_q & (lv_wait_q == '0);
+  assign query_free = ~rd_valid_q[0];
+  assign lv_query = src_pick[2] & (lv_fifo_head.kind == LEAVE_IDLE) & lv_fifo_head.linkv;
 
   assign src_valid[0] = cal_qsv_valid;
   assign src_valid[1] = park_qsv_valid;
-  assign src_valid[2] = lv_fifo_valid;
+  assign src_valid[2] = lv_fifo_valid & ~walk_busy_q & (~lv_sync | (query_free & lv_synced));
   assign src_valid[3] = stg_fifo_valid;
-  assign src_valid[4] = app_valid;
-
-  // An append waits for every pending leave, so a slot that was granted
-  // and sent again is never appended before its grant is accounted for.
+  assign src_valid[4] = act_fifo_valid;
+  assign src_valid[5] = app_valid & ~walk_busy_q & (probe_leaves_q == '0) & ~probe_leave_in;
 
   // room downstream for everything that the operations ahead may push
   logic build_room;
@@ -493,50 +668,51 @@ module txs_queue_state
   assign build_room = build_fifo_count <= 4'd4;
   assign calins_room = calins_fifo_count <= 3'd1;
   assign parkins_room = parkins_fifo_count <= 3'd1;
-  assign link_room = lk_count <= 3'd1;
-
-  function automatic logic op_needs_build(input logic [3:0] kind);
-    return kind == OP_APPEND || kind == OP_STAGED || kind == OP_LV_IDLE || kind == OP_CAL_POP || kind == OP_PARK_POP;
-  endfunction
-
-  function automatic logic op_needs_calins(input logic [3:0] kind);
-    return kind == OP_APPEND || kind == OP_STAGED || kind == OP_LV_IDLE || kind == OP_LV_CAL || kind == OP_PARK_POP;
-  endfunction
-
-  function automatic logic op_needs_query(input qop_t op);
-    return op.kind == OP_APPEND || (op.kind == OP_LV_IDLE && op.linkv);
-  endfunction
+  assign link_room = lk_count <= 4'd4;
 
   always_comb begin
     for (int s = 0; s < NSRC; s++) begin
       src_fwd[s] = (p1_valid_q & (p1_op_q.queue == src_op[s].queue)) | (p2_valid_q & (p2_op_q.queue == src_op[s].queue)) | (p3_valid_q & (p3_queue_q == src_op[s].queue));
       src_conflict[s] = ~src_fwd[s] & p3_valid_q & p3_write_q & (p3_queue_q[1:0] == src_op[s].queue[1:0]);
       src_ok[s] = src_valid[s] & ~src_conflict[s] & ~clearing_q;
-      if (op_needs_build(src_op[s].kind) && !build_room) begin
-        src_ok[s] = 1'b0;
-      end
-      if (op_needs_calins(src_op[s].kind) && !calins_room) begin
-        src_ok[s] = 1'b0;
-      end
-      if (src_op[s].kind == OP_LV_PARK && !parkins_room) begin
-        src_ok[s] = 1'b0;
-      end
-      if (src_op[s].kind == OP_APPEND && (!link_room || lv_fifo_valid || lv_valid)) begin
-        src_ok[s] = 1'b0;
-      end
-      if (op_needs_query(src_op[s]) && query_busy) begin
-        src_ok[s] = 1'b0;
-      end
+    end
+    if (!build_room) begin
+      src_ok[0] = src_ok[0] & ~cal_qsv_pop;
+    end
+    if (!build_room || !calins_room) begin
+      src_ok[1] = src_ok[1] & ~park_qsv_pop;
+      src_ok[2] = src_ok[2] & ~(lv_fifo_head.kind == LEAVE_IDLE);
+      src_ok[3] = 1'b0;
+      src_ok[4] = 1'b0;
+      src_ok[5] = 1'b0;
+    end
+    if (!calins_room) begin
+      src_ok[2] = src_ok[2] & ~(lv_fifo_head.kind == LEAVE_CALENDAR);
+    end
+    if (!parkins_room) begin
+      src_ok[2] = src_ok[2] & ~(lv_fifo_head.kind == LEAVE_PARK);
+    end
+    if (!link_room) begin
+      src_ok[5] = 1'b0;
     end
   end
 
+  // The lists' services go first, then appends, because landings wait
+  // while an append does.
   always_comb begin
     src_pick = '0;
-    for (int s = NSRC - 1; s >= 0; s--) begin
-      if (src_ok[s]) begin
-        src_pick = '0;
-        src_pick[s] = 1'b1;
-      end
+    if (src_ok[0]) begin
+      src_pick[0] = 1'b1;
+    end else if (src_ok[1]) begin
+      src_pick[1] = 1'b1;
+    end else if (src_ok[5]) begin
+      src_pick[5] = 1'b1;
+    end else if (src_ok[2]) begin
+      src_pick[2] = 1'b1;
+    end else if (src_ok[3]) begin
+      src_pick[3] = 1'b1;
+    end else if (src_ok[4]) begin
+      src_pick[4] = 1'b1;
     end
   end
 
@@ -551,19 +727,19 @@ module txs_queue_state
     end
   end
 
+  logic app_take;
+
   assign cal_qsv_ready = src_pick[0];
   assign park_qsv_ready = src_pick[1];
   assign lv_fifo_pop = src_pick[2];
   assign stg_fifo_pop = src_pick[3];
-  assign app_ready = src_pick[4];
+  assign act_fifo_pop = src_pick[4];
+  assign app_take = src_pick[5];
+  assign app_ready = app_take;
 
-  logic        issue_read;
-  logic        issue_query;
-  logic [10:0] issue_query_slot;
+  logic issue_read;
 
   assign issue_read = issue & ~(|(src_pick & src_fwd));
-  assign issue_query = issue & op_needs_query(issue_op);
-  assign issue_query_slot = (issue_op.kind == OP_APPEND) ? issue_op.slot : issue_op.link;
 
   // queue-state banks
   logic [3:0]  bank_ce;
@@ -614,10 +790,13 @@ module txs_queue_state
     end
   end
 
+  logic p1_query_q;
+  logic p2_staged_q;
+
   always_ff @(posedge sched_clk) begin
     p1_op_q <= issue_op;
-    p1_query_q <= issue_query;
     p2_op_q <= p1_op_q;
+    p1_query_q <= lv_query;
     p2_staged_q <= p1_query_q & stg_query_staged;
   end
 
@@ -637,15 +816,35 @@ module txs_queue_state
     end
   end
 
-  // tag ages
-  logic [1:0] age_q [1024];
-  logic       v_bit21_q;
-  logic       age_tick;
-  logic [1:0] p2_age;
-  logic       age_clear;
+  // Tag ages, with one shared advance and one decoded clear. Bit 0 is set
+  // once V has crossed a multiple of 2^21 since the tag was stored and bit 1
+  // once it has crossed two, which makes the tag stale. The clear sweep
+  // after reset clears them four at a time with the queue words. A store
+  // clears its queue's age a cycle later, from registers, and a crossing in
+  // that cycle still counts.
+  logic [1:0]    age_q [1024];
+  logic          v_bit21_q;
+  logic          age_tick;
+  logic          p2_stale;
+  logic          age_clear;
+  logic          age_clear_q;
+  logic [9:0]    age_queue_q;
+  logic [1023:0] age_keep;
 
   assign age_tick = vtime[21] ^ v_bit21_q;
-  assign p2_age = age_q[p2_op_q.queue];
+  assign p2_stale = age_q[p2_op_q.queue][1] & ~(age_clear_q & (age_queue_q == p2_op_q.queue));
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      age_clear_q <= 1'b0;
+    end else begin
+      age_clear_q <= age_clear;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    age_queue_q <= p2_op_q.queue;
+  end
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -655,19 +854,19 @@ module txs_queue_state
     end
   end
 
+  always_comb begin
+    for (int q = 0; q < 1024; q++) begin
+      age_keep[q] = ~(clearing_q & (clear_row_q == 8'(q >> 2)));
+    end
+    if (age_clear_q) begin
+      age_keep[age_queue_q] = 1'b0;
+    end
+  end
+
   always_ff @(posedge sched_clk) begin
-    if (!sched_rst_q) begin
-      for (int q = 0; q < 1024; q++) begin
-        age_q[q] <= 2'd0;
-      end
-    end else begin
-      for (int q = 0; q < 1024; q++) begin
-        if (age_clear && p2_op_q.queue == 10'(q)) begin
-          age_q[q] <= 2'd0;
-        end else if (age_tick && age_q[q] != 2'd2) begin
-          age_q[q] <= age_q[q] + 2'd1;
-        end
-      end
+    for (int q = 0; q < 1024; q++) begin
+      age_q[q][0] <= (age_keep[q] & age_q[q][0]) | age_tick;
+      age_q[q][1] <= age_keep[q] & (age_q[q][1] | (age_q[q][0] & age_tick));
     end
   end
 
@@ -685,6 +884,37 @@ module txs_queue_state
   assign w_nonempty = word[QW_NONEMPTY_BIT];
   assign w_held = word[QW_HELD_BIT];
   assign w_link = word[QW_LINK_LSB +: QUEUE_BITS];
+
+  logic        w_untracked;
+
+  assign w_untracked = word[QW_UNTRACKED_BIT];
+
+  // the pending entry of the queue in P2, and a pre-staged slot
+  logic [PW:0]   p2_find;
+  logic          p2_hit;
+  logic [PW-1:0] p2_idx;
+  logic          p2_next_unstaged;
+  logic          p2_pre;
+  logic [1:0]    p2_pre_at;
+
+  assign p2_find = pnd_find(pnd_valid_q, pnd_queue_q, p2_op_q.queue);
+  assign p2_hit = p2_find[PW];
+  assign p2_idx = p2_find[PW-1:0];
+
+  // An untracked queue's successor is unstaged by its staged flag, read
+  // when the leave was issued; a tracked one's by its pending entry.
+  assign p2_next_unstaged = w_untracked ? ~p2_staged_q : (p2_hit & pnd_fv_q[p2_idx] & (pnd_first_q[p2_idx] == p2_op_q.link));
+
+  always_comb begin
+    p2_pre = 1'b0;
+    p2_pre_at = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (ps_valid_q[k] && ps_slot_q[k] == p2_op_q.slot) begin
+        p2_pre = 1'b1;
+        p2_pre_at = 2'(k);
+      end
+    end
+  end
 
   // A queue that becomes backlogged goes to the table if it has room and
   // the tag is not beyond the calendar's lowest bucket, else to the
@@ -706,21 +936,25 @@ module txs_queue_state
 
   logic [63:0] new_word;
   logic        p2_write;
-  logic        order_hit;
   logic        pop_reply;
   logic        cal_build;
   logic        retire_reply;
   logic        retire_keep;
+  logic        p2_alloc;
+  logic        p2_alloc_idle;
+  logic        p2_early;
+  logic        p2_idle;
+  logic        p2_ps_pop;
+  logic        p2_breach;
 
   always_comb begin
     new_word = word;
     p2_write = 1'b1;
     act = 1'b0;
     act_tag = w_tag;
-    act_stale = p2_age == 2'd2;
+    act_stale = p2_stale;
     act_head = w_head;
     age_clear = 1'b0;
-    order_hit = 1'b0;
     pop_reply = 1'b0;
     cal_build = 1'b0;
     retire_reply = 1'b0;
@@ -730,40 +964,75 @@ module txs_queue_state
     parkins_in = {p2_op_q.queue, p2_op_q.conn};
     calins_fifo_push = 1'b0;
     calins_in = {p2_op_q.queue, p2_op_q.tag};
+    p2_alloc = 1'b0;
+    p2_alloc_idle = 1'b0;
+    p2_early = 1'b0;
+    p2_idle = 1'b0;
+    p2_ps_pop = 1'b0;
+    p2_breach = 1'b0;
 
     case (p2_op_q.kind)
+      // An append to an empty list makes the queue idle on its new head,
+      // unless that head has already landed, which starts the queue. A new
+      // unstaged command opens a pending entry when its queue has none, or
+      // leaves the queue untracked when the table is full.
       OP_APPEND: begin
+        p2_ps_pop = p2_pre;
         if (!w_nonempty) begin
           new_word[QW_HEAD_LSB +: SLOT_BITS] = p2_op_q.slot;
           new_word[QW_TAIL_LSB +: SLOT_BITS] = p2_op_q.slot;
           new_word[QW_NONEMPTY_BIT] = 1'b1;
-          if (p2_staged_q && !w_held) begin
+          new_word[QW_UNTRACKED_BIT] = ~p2_pre & ~pnd_free_any;
+          if (p2_pre) begin
             new_word[QW_HELD_BIT] = 1'b1;
             act = 1'b1;
             act_head = p2_op_q.slot;
+          end else begin
+            p2_alloc = pnd_free_any;
+            p2_alloc_idle = 1'b1;
           end
         end else begin
           new_word[QW_TAIL_LSB +: SLOT_BITS] = p2_op_q.slot;
           lk_push = 1'b1;
-        end
-      end
-
-      OP_STAGED: begin
-        p2_write = 1'b0;
-        if (w_nonempty && !w_held) begin
-          if (w_head == p2_op_q.slot) begin
-            new_word[QW_HELD_BIT] = 1'b1;
-            p2_write = 1'b1;
-            act = 1'b1;
-          end else begin
-            order_hit = 1'b1;
+          if (!w_untracked) begin
+            if (p2_pre) begin
+              p2_early = p2_hit & pnd_fv_q[p2_idx];
+            end else if (!p2_hit) begin
+              p2_alloc = pnd_free_any;
+              new_word[QW_UNTRACKED_BIT] = ~pnd_free_any;
+            end
           end
         end
       end
 
-      // A granted command with a known successor makes that the head. One
-      // without is the tail if nothing was appended behind it; otherwise
-      // the table was told of the append and the entry stays.
+      // the head of an idle queue has landed
+      OP_ACT: begin
+        new_word[QW_HELD_BIT] = 1'b1;
+        act = 1'b1;
+        act_head = p2_op_q.slot;
+      end
+
+      // A landing in a queue without a pending entry. In an untracked queue
+      // it starts the queue if it is the head of an idle one, and it is a
+      // breach when the head is unstaged. Otherwise its append is still to
+      // come and the pending table has already judged it.
+      OP_STAGED: begin
+        p2_write = 1'b0;
+        p2_breach = p2_op_q.breach;
+        if (w_untracked && w_nonempty) begin
+          p2_breach = ~w_held & (w_head != p2_op_q.slot);
+          if (!w_held && w_head == p2_op_q.slot) begin
+            new_word[QW_HELD_BIT] = 1'b1;
+            p2_write = 1'b1;
+            act = 1'b1;
+          end
+        end
+      end
+
+      // A granted command with a known successor makes that the head, and
+      // the queue goes on if the successor has landed. One without is the
+      // tail if nothing was appended behind it; otherwise the table was told
+      // of the append and the entry stays.
       OP_LV_IDLE: begin
         act_tag = p2_op_q.tag;
         act_stale = 1'b0;
@@ -773,15 +1042,17 @@ module txs_queue_state
           new_word[QW_TAG_LSB +: TAG_BITS] = p2_op_q.tag;
           new_word[QW_HEAD_LSB +: SLOT_BITS] = p2_op_q.link;
           age_clear = 1'b1;
-          if (p2_staged_q) begin
-            act = 1'b1;
-          end else begin
+          if (p2_next_unstaged) begin
             new_word[QW_HELD_BIT] = 1'b0;
+            p2_idle = ~w_untracked;
+          end else begin
+            act = 1'b1;
           end
         end else if (w_tail == p2_op_q.slot) begin
           new_word[QW_TAG_LSB +: TAG_BITS] = p2_op_q.tag;
           new_word[QW_NONEMPTY_BIT] = 1'b0;
           new_word[QW_HELD_BIT] = 1'b0;
+          new_word[QW_UNTRACKED_BIT] = 1'b0;
           age_clear = 1'b1;
         end else begin
           p2_write = 1'b0;
@@ -837,7 +1108,6 @@ module txs_queue_state
     if (!p2_valid_q) begin
       p2_write = 1'b0;
       age_clear = 1'b0;
-      order_hit = 1'b0;
       pop_reply = 1'b0;
       cal_build = 1'b0;
       retire_reply = 1'b0;
@@ -845,6 +1115,11 @@ module txs_queue_state
       lk_push = 1'b0;
       parkins_fifo_push = 1'b0;
       calins_fifo_push = 1'b0;
+      p2_alloc = 1'b0;
+      p2_early = 1'b0;
+      p2_idle = 1'b0;
+      p2_ps_pop = 1'b0;
+      p2_breach = 1'b0;
     end
   end
 
@@ -890,11 +1165,10 @@ module txs_queue_state
     h2_word_q <= h1_word_q;
   end
 
-  // replies, notes and statistics
+  // replies and notes
   logic        cal_reply_q;
   logic        park_reply_q;
   logic [9:0]  reply_link_q;
-  logic        order_q;
   logic        rt_valid_q;
   logic        rt_keep_q;
   logic [6:0]  rt_entry_q;
@@ -907,13 +1181,11 @@ module txs_queue_state
     if (!sched_rst_q) begin
       cal_reply_q <= 1'b0;
       park_reply_q <= 1'b0;
-      order_q <= 1'b0;
       rt_valid_q <= 1'b0;
       note_q <= 1'b0;
     end else begin
       cal_reply_q <= pop_reply & (p2_op_q.kind == OP_CAL_POP);
       park_reply_q <= pop_reply & (p2_op_q.kind == OP_PARK_POP);
-      order_q <= order_hit;
       rt_valid_q <= retire_reply;
       note_q <= lk_push & w_held;
     end
@@ -932,7 +1204,6 @@ module txs_queue_state
   assign cal_qsv_rlink = reply_link_q;
   assign park_qsv_rvalid = park_reply_q;
   assign park_qsv_rlink = reply_link_q;
-  assign cnt_order = order_q;
   assign rt_valid = rt_valid_q;
   assign rt_keep = rt_keep_q;
   assign rt_entry = rt_entry_q;
@@ -942,22 +1213,93 @@ module txs_queue_state
   assign note_slot = note_slot_q;
 
   // ------------------------------------------------------------------
-  // context update port: list links first, then staged units
+  // context update port: links and staged units take turns
 
   logic        upd_link;
   logic        upd_unit;
+  logic        unit_want;
+  logic        unit_turn_q;
   logic [1:0]  up_valid_q;
-  logic [1:0]  up_unit_q;
   logic [10:0] up_slot_q  [2];
   logic [10:0] up_value_q [2];
+  logic [2:0]  up_bank_q  [2];
+  logic        unit_room;
+  logic [7:0]  bank_busy;
+  logic        unit_clear;
+  logic [LINKS-1:0] link_clear;
+  logic        link_any_clear;
+  logic [2:0]  link_clear_at;
 
-  assign upd_link = lk_valid_q[0];
-  assign upd_unit = ~lk_valid_q[0] & stg_done_valid & ~clearing_q & ((stg_fifo_count + 3'(up_unit_q[0]) + 3'(up_unit_q[1])) < 3'd4);
+  // A landing is taken only with room for its staged event, and not while
+  // a walk needs the staged flags to stand still. Nor is it taken while the
+  // intake's next append waits, so a command that lands before its append
+  // is always the one at the head of the intake when its event arrives.
+  assign unit_room = (ev_count + 3'(up_unit_q[0]) + 3'(up_unit_q[1])) < 3'd4;
+  assign unit_want = stg_done_valid & ~clearing_q & unit_room & ~walk_busy_q & ~(app_valid & ~app_take);
+
+  // The context store refuses an update on a bank that still holds an
+  // earlier update for write-back, which is usually one taken two to four
+  // cycles before. Requests on other banks go first.
+  always_comb begin
+    bank_busy = '0;
+    if (up_valid_q[1]) begin
+      bank_busy[up_bank_q[1]] = 1'b1;
+    end
+    if (up_wb_q[0]) begin
+      bank_busy[up_wb_bank_q[0]] = 1'b1;
+    end
+    if (up_wb_q[1]) begin
+      bank_busy[up_wb_bank_q[1]] = 1'b1;
+    end
+  end
+
+  assign unit_clear = ~bank_busy[stg_done_slot[2:0]];
+
+  always_comb begin
+    link_any_clear = 1'b0;
+    link_clear_at = '0;
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      link_clear[k] = lk_valid_q[k] & ~bank_busy[lk_slot_q[k][2:0]];
+      if (link_clear[k]) begin
+        link_any_clear = 1'b1;
+        link_clear_at = 3'(k);
+      end
+    end
+  end
+
+  logic       lk_any;
+  logic [2:0] lk_first_at;
+
+  always_comb begin
+    lk_any = |lk_valid_q;
+    lk_first_at = '0;
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      if (lk_valid_q[k]) begin
+        lk_first_at = 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    upd_unit = 1'b0;
+    upd_link = 1'b0;
+    lk_pop_at = lk_first_at;
+    if (unit_want && unit_clear && (unit_turn_q || !link_any_clear)) begin
+      upd_unit = 1'b1;
+    end else if (link_any_clear) begin
+      upd_link = 1'b1;
+      lk_pop_at = link_clear_at;
+    end else if (unit_want && (unit_turn_q || !lk_any)) begin
+      upd_unit = 1'b1;
+    end else if (lk_any) begin
+      upd_link = 1'b1;
+    end
+  end
 
   assign ctx_upd_valid = upd_link | upd_unit;
-  assign ctx_upd_slot = upd_link ? lk_slot_q[0] : stg_done_slot;
+  assign ctx_upd_slot = upd_link ? lk_slot_q[lk_pop_at] : stg_done_slot;
   assign ctx_upd_field = upd_link ? CTX_FIELD_NEXT : CTX_FIELD_UNIT;
-  assign ctx_upd_value = upd_link ? lk_value_q[0] : {3'b000, stg_done_unit};
+  assign ctx_upd_value = upd_link ? lk_value_q[lk_pop_at] : {3'b000, stg_done_unit};
   assign lk_pop = upd_link & ctx_upd_ready;
   assign stg_done_ready = upd_unit & ctx_upd_ready;
 
@@ -965,9 +1307,15 @@ module txs_queue_state
     if (!sched_rst_q) begin
       up_valid_q <= '0;
       up_unit_q <= '0;
+      up_wb_q <= '0;
+      unit_turn_q <= 1'b0;
     end else begin
       up_valid_q <= {up_valid_q[0], ctx_upd_valid & ctx_upd_ready};
       up_unit_q <= {up_unit_q[0], upd_unit & ctx_upd_ready};
+      up_wb_q <= {up_wb_q[0], up_valid_q[1]};
+      if (ctx_upd_valid && ctx_upd_ready) begin
+        unit_turn_q <= upd_link;
+      end
     end
   end
 
@@ -976,13 +1324,369 @@ module txs_queue_state
     up_slot_q[1] <= up_slot_q[0];
     up_value_q[0] <= ctx_upd_value;
     up_value_q[1] <= up_value_q[0];
+    up_bank_q[0] <= ctx_upd_slot[2:0];
+    up_bank_q[1] <= up_bank_q[0];
+    up_wb_bank_q[0] <= up_bank_q[1];
+    up_wb_bank_q[1] <= up_wb_bank_q[0];
   end
 
-  assign stg_fifo_push = up_valid_q[1] & up_unit_q[1];
-  assign stg_fifo_in = {ctx_upd_rdata[CTX_QUEUE_LSB +: QUEUE_BITS], up_slot_q[1]};
+  // ------------------------------------------------------------------
+  // staged events: the landed slot, its queue and its successor, which is
+  // filled in from links that are written after the update read the word
+
+  logic [3:0]  ev_valid_q;
+  logic [10:0] ev_slot_q  [4];
+  logic [9:0]  ev_queue_q [4];
+  logic        ev_nv_q    [4];
+  logic [10:0] ev_next_q  [4];
+  logic [2:0]  ev_count_q;
+  logic [2:0]  ev_push_at;
+  logic        ev_push;
+  logic [10:0] ev_in_slot;
+  logic [9:0]  ev_in_queue;
+  logic        ev_in_nv;
+  logic [10:0] ev_in_next;
+  logic        snoop;
+  logic        ev_nv_s   [5];
+  logic [10:0] ev_next_s [5];
+
+  assign ev_count = ev_count_q;
+  assign ev_any = ev_valid_q[0];
+  assign ev_push = up_valid_q[1] & up_unit_q[1];
+  assign ev_push_at = ev_count_q - 3'(ev_take);
+  assign ev_in_slot = up_slot_q[1];
+  assign ev_in_queue = ctx_upd_rdata[CTX_QUEUE_LSB +: QUEUE_BITS];
+  assign snoop = p2_valid_q & (p2_op_q.kind == OP_APPEND) & w_nonempty;
+
+  always_comb begin
+    ev_in_nv = ctx_upd_rdata[CTX_NEXT_VALID_BIT];
+    ev_in_next = ctx_upd_rdata[CTX_NEXT_LSB +: SLOT_BITS];
+    for (int k = 0; k < LINKS; k++) begin
+      if (lk_valid_q[k] && lk_slot_q[k] == ev_in_slot) begin
+        ev_in_nv = 1'b1;
+        ev_in_next = lk_value_q[k];
+      end
+    end
+  end
+
+  // successors with this cycle's link filled in
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ev_nv_s[k] = ev_nv_q[k];
+      ev_next_s[k] = ev_next_q[k];
+      if (snoop && ev_slot_q[k] == w_tail) begin
+        ev_nv_s[k] = 1'b1;
+        ev_next_s[k] = p2_op_q.slot;
+      end
+    end
+    ev_nv_s[4] = 1'b0;
+    ev_next_s[4] = '0;
+  end
+
+  // the head is always entry 0
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      ev_valid_q <= '0;
+      ev_count_q <= '0;
+    end else begin
+      ev_count_q <= ev_count_q + 3'(ev_push) - 3'(ev_take);
+      for (int k = 0; k < 4; k++) begin
+        if (ev_push && ev_push_at == 3'(k)) begin
+          ev_valid_q[k] <= 1'b1;
+        end else if (ev_take) begin
+          ev_valid_q[k] <= (k < 3) ? ev_valid_q[(k + 1) % 4] : 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (ev_push && ev_push_at == 3'(k)) begin
+        ev_slot_q[k] <= ev_in_slot;
+        ev_queue_q[k] <= ev_in_queue;
+        ev_nv_q[k] <= ev_in_nv | (snoop & (w_tail == ev_in_slot));
+        ev_next_q[k] <= (snoop & (w_tail == ev_in_slot)) ? p2_op_q.slot : ev_in_next;
+      end else if (ev_take && k < 3) begin
+        ev_slot_q[k] <= ev_slot_q[(k + 1) % 4];
+        ev_queue_q[k] <= ev_queue_q[(k + 1) % 4];
+        ev_nv_q[k] <= ev_nv_s[k + 1];
+        ev_next_q[k] <= ev_next_s[k + 1];
+      end else begin
+        ev_nv_q[k] <= ev_nv_s[k];
+        ev_next_q[k] <= ev_next_s[k];
+      end
+    end
+  end
+
+  // the event at the head of the queue
+  logic [10:0]   ev_slot;
+  logic [9:0]    ev_queue;
+  logic          ev_nv;
+  logic [10:0]   ev_next;
+  logic [PW:0]   ev_find;
+  logic          ev_hit;
+  logic [PW-1:0] ev_idx;
+  logic          ev_first;
+  logic          ev_early;
+  logic          ev_stall;
+  logic          ev_act;
+  logic          ev_walk;
+  logic          ev_breach;
+  logic          ev_at_intake;
+  logic          ev_ps_push;
+  logic          ps_free;
+  logic [1:0]    ps_free_at;
+  logic          intake_pre;
+  logic          p12_append;
+
+  assign ev_slot = ev_slot_q[0];
+  assign ev_queue = ev_queue_q[0];
+  assign ev_find = pnd_find(pnd_valid_q, pnd_queue_q, ev_queue);
+  assign ev_hit = ev_find[PW];
+  assign ev_idx = ev_find[PW-1:0];
+  assign ev_first = ev_hit & pnd_fv_q[ev_idx] & (pnd_first_q[ev_idx] == ev_slot);
+  assign ev_early = pnd_early_q[ev_idx] != '0;
+  assign ev_act = ev_first & pnd_idle_q[ev_idx];
+  assign ev_walk = ev_first & ev_early & ev_nv;
+
+  always_comb begin
+    ps_free = 1'b0;
+    ps_free_at = '0;
+    intake_pre = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!ps_valid_q[k]) begin
+        ps_free = 1'b1;
+        ps_free_at = 2'(k);
+      end
+      if (ps_valid_q[k] && ps_slot_q[k] == app_slot) begin
+        intake_pre = 1'b1;
+      end
+    end
+  end
+
+  // The successor of the landed command: its link if known, else the
+  // oldest later append of its queue still in the pipeline.
+  always_comb begin
+    ev_nv = ev_nv_s[0];
+    ev_next = ev_next_s[0];
+    if (!ev_nv && p2_valid_q && p2_op_q.kind == OP_APPEND && p2_op_q.queue == ev_queue && p2_op_q.slot != ev_slot) begin
+      ev_nv = 1'b1;
+      ev_next = p2_op_q.slot;
+    end else if (!ev_nv && p1_valid_q && p1_op_q.kind == OP_APPEND && p1_op_q.queue == ev_queue && p1_op_q.slot != ev_slot) begin
+      ev_nv = 1'b1;
+      ev_next = p1_op_q.slot;
+    end
+  end
+
+  // A command still waiting at the head of the intake has not been
+  // appended, so its landing is recorded for the append.
+  assign ev_at_intake = app_valid & ~app_take & (app_slot == ev_slot);
+  assign ev_ps_push = ev_at_intake & ~(ev_hit & pnd_fv_q[ev_idx] & ev_first);
+
+  // A landing is a breach of the data mover's order while an earlier
+  // command of the queue is unstaged: the first unstaged one, or the
+  // command waiting at the head of the intake.
+  assign ev_breach = (ev_hit & pnd_fv_q[ev_idx] & ~ev_first)
+                   | (~(ev_hit & pnd_fv_q[ev_idx]) & app_valid & ~app_take & (app_queue == ev_queue) & (app_slot != ev_slot) & ~intake_pre);
+
+  assign p12_append = (p1_valid_q & (p1_op_q.kind == OP_APPEND) & (p1_op_q.queue == ev_queue))
+                    | (p2_valid_q & (p2_op_q.kind == OP_APPEND) & (p2_op_q.queue == ev_queue));
+
+  assign ev_stall = walk_busy_q
+                  | (app_take & (app_queue == ev_queue))
+                  | (~(ev_hit & pnd_fv_q[ev_idx]) & p12_append)
+                  | (p1_valid_q & (p1_op_q.kind == OP_LV_IDLE) & (p1_op_q.queue == ev_queue))
+                  | (p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & (p2_op_q.queue == ev_queue))
+                  | (ev_act & (act_fifo_count == 3'd4))
+                  | (~ev_hit & (stg_fifo_count == 3'd4))
+                  | (ev_ps_push & ~ps_free);
+
+  assign ev_take = ev_any & ~ev_stall;
+
+  // landings without a pending entry read their queue word
+  assign stg_fifo_push = ev_take & ~ev_hit;
+  assign stg_fifo_in = {ev_queue, ev_slot, ev_breach};
+
+  // breaches are counted one a cycle
+  logic [1:0] order_owed_q;
+  logic       order_q;
+  logic       order_lane;
+
+  logic       order_lane_q;
+  logic       order_word_q;
+
+  assign order_lane = ev_take & ev_hit & ev_breach;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      order_lane_q <= 1'b0;
+      order_word_q <= 1'b0;
+      order_owed_q <= '0;
+      order_q <= 1'b0;
+    end else begin
+      order_lane_q <= order_lane;
+      order_word_q <= p2_breach;
+      order_owed_q <= order_owed_q + 2'(order_lane_q) + 2'(order_word_q) - 2'(order_owed_q != '0);
+      order_q <= order_owed_q != '0;
+    end
+  end
+
+  assign cnt_order = order_q;
 
   // ------------------------------------------------------------------
-  // builder: four slots, retired in order
+  // walk over commands that landed early, to find the first unstaged one
+
+  logic [PW-1:0] walk_idx_q;
+  logic [10:0]   walk_slot_q;
+  logic          walk_issue;
+  logic          walk_done;
+  logic          walk_pending;
+  logic          walk_staged;
+  logic          walk_more;
+  logic [EARLY_BITS-1:0] walk_early;
+
+  logic rd_done;
+  logic [1:0] rd_done_kind;
+  logic rd_staged;
+  logic rd_next_valid;
+  logic [10:0] rd_next;
+
+  assign walk_done = rd_done & (rd_done_kind == RD_WALK);
+
+  // a slot whose landing is still on its way to the pending table counts as
+  // unstaged here
+  always_comb begin
+    walk_pending = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (up_valid_q[k] && up_unit_q[k] && up_slot_q[k] == walk_slot_q) begin
+        walk_pending = 1'b1;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (ev_valid_q[k] && ev_slot_q[k] == walk_slot_q) begin
+        walk_pending = 1'b1;
+      end
+    end
+  end
+
+  assign walk_staged = rd_staged & ~walk_pending;
+  assign walk_early = pnd_early_q[walk_idx_q] - EARLY_BITS'(walk_staged);
+  assign walk_more = walk_staged & rd_next_valid & (walk_early != '0);
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      walk_busy_q <= 1'b0;
+      walk_ask_q <= 1'b0;
+    end else begin
+      if (ev_take && ev_walk) begin
+        walk_busy_q <= 1'b1;
+        walk_ask_q <= 1'b1;
+      end else if (walk_issue) begin
+        walk_ask_q <= 1'b0;
+      end else if (walk_done && walk_more) begin
+        walk_ask_q <= 1'b1;
+      end else if (walk_done) begin
+        walk_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (ev_take && ev_walk) begin
+      walk_idx_q <= ev_idx;
+      walk_slot_q <= ev_next;
+    end else if (walk_done && walk_more) begin
+      walk_slot_q <= rd_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // pending table and pre-staged slots
+
+  logic ev_free;
+  logic walk_free;
+
+  assign ev_free = ev_take & ev_first & ~ev_nv;
+  assign walk_free = walk_done & walk_staged & ~rd_next_valid;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      pnd_valid_q <= '0;
+      ps_valid_q <= '0;
+    end else begin
+      if (p2_ps_pop) begin
+        ps_valid_q[p2_pre_at] <= 1'b0;
+      end
+      if (ev_take && ev_ps_push) begin
+        ps_valid_q[ps_free_at] <= 1'b1;
+      end
+      if (p2_alloc) begin
+        pnd_valid_q[pnd_free_idx] <= 1'b1;
+      end
+      if (ev_free) begin
+        pnd_valid_q[ev_idx] <= 1'b0;
+      end
+      if (walk_free) begin
+        pnd_valid_q[walk_idx_q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (ev_take && ev_ps_push) begin
+      ps_slot_q[ps_free_at] <= ev_slot;
+    end
+
+    if (p2_alloc) begin
+      pnd_queue_q[pnd_free_idx] <= p2_op_q.queue;
+      pnd_first_q[pnd_free_idx] <= p2_op_q.slot;
+      pnd_fv_q[pnd_free_idx] <= 1'b1;
+      pnd_early_q[pnd_free_idx] <= '0;
+      pnd_idle_q[pnd_free_idx] <= p2_alloc_idle;
+    end
+
+    // a pre-staged slot behind an unstaged command has landed early
+    if (p2_early) begin
+      pnd_early_q[p2_idx] <= pnd_early_q[p2_idx] + 1'b1;
+    end
+
+    if (p2_idle) begin
+      pnd_idle_q[p2_idx] <= 1'b1;
+    end
+
+    if (ev_take && ev_hit) begin
+      if (ev_first) begin
+        if (ev_act) begin
+          pnd_idle_q[ev_idx] <= 1'b0;
+        end
+        if (!ev_early) begin
+          pnd_first_q[ev_idx] <= ev_next;
+        end
+      end else if (!ev_at_intake) begin
+        pnd_early_q[ev_idx] <= pnd_early_q[ev_idx] + 1'b1;
+      end
+    end
+
+    if (walk_done) begin
+      pnd_early_q[walk_idx_q] <= walk_early;
+      if (!walk_staged) begin
+        pnd_first_q[walk_idx_q] <= walk_slot_q;
+        pnd_fv_q[walk_idx_q] <= 1'b1;
+      end else if (!rd_next_valid) begin
+        pnd_fv_q[walk_idx_q] <= 1'b0;
+      end else if (walk_early == '0) begin
+        pnd_first_q[walk_idx_q] <= rd_next;
+        pnd_fv_q[walk_idx_q] <= 1'b1;
+      end
+    end
+  end
+
+  assign act_fifo_push = ev_take & ev_act;
+  assign act_fifo_in = {ev_queue, ev_slot};
+
+  // ------------------------------------------------------------------
+  // builder: two slots, retired in order
 
   localparam logic [2:0] B_FREE = 3'd0;
   localparam logic [2:0] B_READ1 = 3'd1;
@@ -999,8 +1703,8 @@ module txs_queue_state
   logic [SCMD_BITS-1:0] b_c2_q    [SLOTS];
   logic                 b_linkv_q [SLOTS];
   logic [10:0]          b_link_q  [SLOTS];
-  logic [1:0]           b_alloc_q;
-  logic [1:0]           b_retire_q;
+  logic [BW-1:0]        b_alloc_q;
+  logic [BW-1:0]        b_retire_q;
 
   // context reads in flight
   logic [1:0]  rd_valid_q;
@@ -1008,15 +1712,13 @@ module txs_queue_state
   logic [6:0]  rd_tag_q   [2];
   logic [10:0] rd_slot_q  [2];
   logic [1:0]  rd_probe_q;
-  logic        rd_query_q;
-  logic        rd_staged_q;
 
-  // read selection: the table's read, then second reads, then head reads
+  // read selection: the table's read, then a walk, then second reads, then
+  // head reads
   logic [SLOTS-1:0] want2;
   logic [SLOTS-1:0] want1;
-  logic [1:0]       pick2;
-  logic [1:0]       pick1;
-  logic             any2;
+  logic [BW-1:0]    pick2;
+  logic [BW-1:0]    pick1;
   logic             any1;
   logic             rd_issue;
   logic [1:0]       rd_kind;
@@ -1032,10 +1734,10 @@ module txs_queue_state
     pick1 = '0;
     for (int k = SLOTS - 1; k >= 0; k--) begin
       if (want2[k]) begin
-        pick2 = 2'(k);
+        pick2 = BW'(k);
       end
       if (want1[k]) begin
-        pick1 = 2'(k);
+        pick1 = BW'(k);
       end
     end
   end
@@ -1050,6 +1752,9 @@ module txs_queue_state
     rd_slot = rfq_slot;
     if (gnt_valid || rfq_bg) begin
       rd_issue = rfq_valid;
+    end else if (walk_ask_q) begin
+      rd_kind = RD_WALK;
+      rd_slot = walk_slot_q;
     end else if (any2) begin
       rd_kind = RD_SECOND;
       rd_tag = 7'(pick2);
@@ -1063,11 +1768,41 @@ module txs_queue_state
     end
   end
 
-  // the table's reads and second reads ask for the staged flag
-  assign query_busy = gnt_valid | rfq_bg | any2;
-  assign ctx_rf_valid = rd_issue;
+  assign walk_issue = rd_issue & (rd_kind == RD_WALK);
+  // The port is asked for in every cycle that the table owns it, whether or
+  // not the table reads, because the table decides late and the context
+  // store's other ports depend on this request.
+  assign ctx_rf_valid = rd_issue | gnt_valid | rfq_bg;
   assign ctx_rf_slot = rd_slot;
-  assign stg_query_slot = query_busy ? rd_slot : issue_query_slot;
+  // The staged flag of a read is asked for in the cycle after the read, from
+  // the registered slot, so the refill's next address does not also drive
+  // the staged flag lookup. A landing taken in that cycle is in the answer
+  // but not in the read data, so it counts as unstaged. One taken in the
+  // read's own cycle cannot be of that slot, because the update would have
+  // met the read on its bank. A landing that has not yet been through the
+  // pending table also counts as unstaged, so nothing is granted ahead of
+  // the table's view of its queue.
+  logic rd_late_q;
+  logic rd_late;
+
+  always_comb begin
+    rd_late = (stg_done_ready & (stg_done_slot == rd_slot_q[0]))
+            | stg_fifo_valid
+            | (p1_valid_q & (p1_op_q.kind == OP_STAGED))
+            | (p2_valid_q & (p2_op_q.kind == OP_STAGED));
+    for (int k = 0; k < 2; k++) begin
+      if (up_valid_q[k] && up_unit_q[k] && up_slot_q[k] == rd_slot_q[0]) begin
+        rd_late = 1'b1;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (ev_valid_q[k] && ev_slot_q[k] == rd_slot_q[0]) begin
+        rd_late = 1'b1;
+      end
+    end
+  end
+
+  assign stg_query_slot = rd_valid_q[0] ? rd_slot_q[0] : lv_fifo_head.link;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -1085,18 +1820,12 @@ module txs_queue_state
     rd_slot_q[0] <= rd_slot;
     rd_slot_q[1] <= rd_slot_q[0];
     rd_probe_q <= {rd_probe_q[0], rfq_probe & (rd_kind == RD_REFILL)};
-    rd_query_q <= query_busy;
-    rd_staged_q <= rd_query_q & stg_query_staged;
+    rd_late_q <= rd_late;
   end
 
-  // Read data, with the successor link completed from links that were not
-  // yet written when the word was read
-  logic                 rd_done;
-  logic [1:0]           rd_done_kind;
+  // read data
   logic [SCMD_BITS-1:0] rd_cmd;
   logic [2:0]           rd_code;
-  logic                 rd_next_valid;
-  logic [10:0]          rd_next;
 
   assign rd_done = rd_valid_q[1];
   assign rd_done_kind = rd_kind_q[1];
@@ -1111,28 +1840,51 @@ module txs_queue_state
     rd_cmd[SCMD_UNIT_LSB +: UNIT_BITS] = ctx_rf_rdata[CTX_UNIT_LSB +: UNIT_BITS];
   end
 
+  // Links still on their way to the context store are matched against the
+  // read a cycle early, so the link from the read data to the next refill
+  // address passes only a select.
+  logic        rd_fwd_q;
+  logic [10:0] rd_fwd_slot_q;
+  logic        rd_fwd;
+  logic [10:0] rd_fwd_slot;
+
   always_comb begin
-    rd_next_valid = ctx_rf_rdata[CTX_NEXT_VALID_BIT];
-    rd_next = ctx_rf_rdata[CTX_NEXT_LSB +: SLOT_BITS];
-    for (int k = 0; k < 2; k++) begin
-      if (up_valid_q[k] && !up_unit_q[k] && up_slot_q[k] == rd_slot_q[1]) begin
-        rd_next_valid = 1'b1;
-        rd_next = up_value_q[k];
-      end
+    rd_fwd = 1'b0;
+    rd_fwd_slot = lk_push_value;
+    if (lk_push && lk_push_slot == rd_slot_q[0]) begin
+      rd_fwd = 1'b1;
+      rd_fwd_slot = lk_push_value;
     end
-    for (int k = 0; k < 4; k++) begin
-      if (lk_valid_q[k] && lk_slot_q[k] == rd_slot_q[1]) begin
-        rd_next_valid = 1'b1;
-        rd_next = lk_value_q[k];
+    if (ctx_upd_valid && ctx_upd_ready && upd_link && ctx_upd_slot == rd_slot_q[0]) begin
+      rd_fwd = 1'b1;
+      rd_fwd_slot = ctx_upd_value;
+    end
+    if (up_valid_q[0] && !up_unit_q[0] && up_slot_q[0] == rd_slot_q[0]) begin
+      rd_fwd = 1'b1;
+      rd_fwd_slot = up_value_q[0];
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (lk_valid_q[k] && lk_slot_q[k] == rd_slot_q[0]) begin
+        rd_fwd = 1'b1;
+        rd_fwd_slot = lk_value_q[k];
       end
     end
   end
+
+  always_ff @(posedge sched_clk) begin
+    rd_fwd_q <= rd_fwd;
+    rd_fwd_slot_q <= rd_fwd_slot;
+  end
+
+  assign rd_next_valid = rd_fwd_q | ctx_rf_rdata[CTX_NEXT_VALID_BIT];
+  assign rd_next = rd_fwd_q ? rd_fwd_slot_q : ctx_rf_rdata[CTX_NEXT_LSB +: SLOT_BITS];
 
   assign rf_soon = rd_valid_q[0] & (rd_kind_q[0] == RD_REFILL) & ~rd_probe_q[0];
   assign rf_valid = rd_done & (rd_done_kind == RD_REFILL);
   assign rf_probe = rd_probe_q[1];
   assign rf_entry = rd_tag_q[1];
-  assign rf_staged = rd_staged_q;
+  assign rd_staged = stg_query_staged & ~rd_late_q;
+  assign rf_staged = rd_staged;
   assign rf_cmd = rd_cmd;
   assign rf_link_valid = rd_next_valid;
   assign rf_link = rd_next;
@@ -1180,16 +1932,16 @@ module txs_queue_state
         b_retire_q <= b_retire_q + 1'b1;
       end
       for (int k = 0; k < SLOTS; k++) begin
-        if (b_alloc && b_alloc_q == 2'(k)) begin
+        if (b_alloc && b_alloc_q == BW'(k)) begin
           b_state_q[k] <= B_READ1;
         end
-        if (b_retire && b_retire_q == 2'(k)) begin
+        if (b_retire && b_retire_q == BW'(k)) begin
           b_state_q[k] <= B_FREE;
         end
-        if (rd_issue && ctx_rf_ready && rd_kind == RD_HEAD && pick1 == 2'(k)) begin
+        if (rd_issue && ctx_rf_ready && rd_kind == RD_HEAD && pick1 == BW'(k)) begin
           b_state_q[k] <= B_WAIT1;
         end
-        if (rd_issue && ctx_rf_ready && rd_kind == RD_SECOND && pick2 == 2'(k)) begin
+        if (rd_issue && ctx_rf_ready && rd_kind == RD_SECOND && pick2 == BW'(k)) begin
           b_state_q[k] <= B_WAIT2;
         end
         if (rd_done && rd_done_kind == RD_HEAD && rd_tag_q[1] == 7'(k)) begin
@@ -1204,7 +1956,7 @@ module txs_queue_state
 
   always_ff @(posedge sched_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (b_alloc && b_alloc_q == 2'(k)) begin
+      if (b_alloc && b_alloc_q == BW'(k)) begin
         b_req_q[k] <= build_fifo_head;
       end
       if (rd_done && rd_done_kind == RD_HEAD && rd_tag_q[1] == 7'(k)) begin
@@ -1216,8 +1968,8 @@ module txs_queue_state
       end
       if (rd_done && rd_done_kind == RD_SECOND && rd_tag_q[1] == 7'(k)) begin
         b_c2_q[k] <= rd_cmd;
-        b_c2v_q[k] <= rd_staged_q;
-        if (rd_staged_q) begin
+        b_c2v_q[k] <= rd_staged;
+        if (rd_staged) begin
           b_linkv_q[k] <= rd_next_valid;
           b_link_q[k] <= rd_next;
         end
@@ -1246,8 +1998,16 @@ module txs_queue_state
         else $error("refill port not ready");
       assert (!(rd_done && !ctx_rf_rvalid))
         else $error("context read data missing");
-      assert (!(lk_push && lk_count == 3'd4 && !lk_pop))
+      assert (!(lk_push && lk_count == 4'(LINKS)))
         else $error("link queue overflow");
+      assert (!(ev_take && ev_hit && !ev_first && pnd_early_q[ev_idx] == '1))
+        else $error("early landing count overflow");
+      assert (!(ev_take && ev_first && !ev_nv && ev_early))
+        else $error("early landings left behind the last command");
+      assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && p2_pre && p2_hit && !pnd_fv_q[p2_idx]))
+        else $error("pre-staged append to a queue without a first unstaged command");
+      assert (!(p2_valid_q && p2_op_q.kind == OP_ACT && (w_held || w_head != p2_op_q.slot)))
+        else $error("activation of a queue that is not idle on that head");
     end
   end
 

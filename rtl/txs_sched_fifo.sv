@@ -5,6 +5,7 @@ module txs_sched_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_q,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -37,9 +38,19 @@ module txs_sched_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store_q[wr_ptr_q] <= push_data;
+  // each entry is clocked only when it is written
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic gated_clk;
+
+    txs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (wr_ptr_q == AW'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      store_q[e] <= push_data;
     end
   end
 

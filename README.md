@@ -13,7 +13,7 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to a
 routed database are in place and run from one make command, but the scheduler
-still misses its grant rate and grant order in four bench runs, the design is
+still misses its grant rate in two bench runs and in the workload's figures, the design is
 larger than planned, and no whole sign-off run has been made on it yet. Every
 known miss is listed in `signoff/pending`.
 
@@ -30,10 +30,10 @@ extraction). The records are in [runs/](runs/).
 | `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +114.6 ps (final) | yes, estimate |
 | Scan shift, both clocks | 10 ns | setup +460 ps (final) | yes, estimate |
 | Hold, both corners | 8 ps uncertainty | +19.1 ps slow, +4.4 ps fast (final) | yes, estimate |
-| Transmit beats per 1,000 cycles | at least 1000 | 440 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 220 (workload run), 316 (one queue) | no |
+| Transmit beats per 1,000 cycles | at least 1000 | 674 (workload run, scheduler of the last commit) | no |
+| Grants per 1,000 cycles | at least 500 | 337 (workload run), 333 (one queue) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle, 5 to 6 in a stream (datapath unit bench) | yes |
-| Size | about 82,000 instances, 47 macros | 128,587 instances, 47 macros, `AFT_ENTRIES` = 16 | no |
+| Size | about 82,000 instances, 47 macros | 122,416 instances (128,587 at 35ec81b), 47 macros, `AFT_ENTRIES` = 16 | no |
 | SLVT share | at most 28% of cells | 7.8% after synthesis | yes |
 | Utilization | 62% at RTL freeze | 58.7% after placement, outline not frozen | open |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
@@ -42,9 +42,11 @@ extraction). The records are in [runs/](runs/).
 | DRC and LVS of the GDS | no error beyond a stock block's | not run | open |
 | Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | not measured: no whole sign-off run yet | open |
 
-Bench runs: workload, split_reads, credit, max_pdu, registers, resets (two
-seeds) and mixed pass; single_queue, exact_order, stale_tags and calendar
-fail on scheduler faults and are listed in `signoff/pending`. Flat timing
+Bench runs on the last commit: workload, exact_order, stale_tags,
+split_reads, credit, max_pdu, registers, resets (two seeds) and mixed pass;
+single_queue and calendar fail on the scheduler's grant rate and are listed
+in `signoff/pending`. The layout figures are from 35ec81b, before the last
+scheduler change. Flat timing
 across levels has nothing to add, because the block is one flat level.
 
 ## Building
