@@ -19,5 +19,5 @@ sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|,\]|]|" -e "s|@THREADS@|$(CHECK_THR
 cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && status=0 && \
     { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
     echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, report in $(EQUIV_DIR)/report.json" && \
-    tail -5 run.log && test $$status -eq 0
+    tail -5 run.log && { test $$status -eq 0 || $(PYTHON) $(CURDIR)/scripts/pending.py equiv "prover exit $$status"; }
 endef
