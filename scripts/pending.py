@@ -27,3 +27,12 @@ def settle(check, misses, out=print):
         return 1
     out(f"OPEN {check}: listed in signoff/pending ({reason})")
     return 0
+
+
+if __name__ == "__main__":
+    import sys
+
+    if len(sys.argv) != 3:
+        sys.exit("usage: pending.py KEY MESSAGE")
+    print(f"FAIL {sys.argv[1]}: {sys.argv[2]}")
+    sys.exit(settle(sys.argv[1], [sys.argv[2]]))
