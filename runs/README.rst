@@ -72,9 +72,23 @@ named, and area is the standard-cell area with the instance count.
      - 0
      - 0
      - 20,529 um2, 128,587 instances
+   * - synthesis of the scheduler rework
+     - d018349
+     - synthesis
+     - not placed
+     -
+     -
+     -
+     -
+     - 20,017 um2, 122,416 instances
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
 flow from placement to a routed database), `placement_889450f.rst` (the long
 paths left after the size work), `route_35ec81b.rst` (the first route of
 the current design, made by the CI flow).
+
+The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
+(2,827 s, 8.9 GB peak): every step passed or stood open on a listed row
+except the equivalence proof of the routed netlist, which was inconclusive
+after 932 s and is now listed under ``equiv``.
