@@ -68,6 +68,8 @@ module txs_intake
   logic                   skid_rd_ptr_q;
   logic [1:0]             skid_count_q;
   logic [1:0]             skid_count_next;
+  logic [1:0]             skid_count_kept;
+  logic [1:0]             skid_count_popped;
   logic                   skid_push;
   logic                   skid_pop;
   logic [PACKET_BITS-1:0] head;
@@ -84,6 +86,9 @@ module txs_intake
   logic         ready_q;
   logic         read_busy_q;
   logic         read_busy_next;
+  logic         ready_base;
+  logic         room_kept;
+  logic         room_popped;
   logic         ready_next;
 
   assign accept = cmd_valid & ready_q;
@@ -108,10 +113,13 @@ module txs_intake
     end
   end
 
-  // skid buffer
+  // Skid buffer. ctx_wr_ready comes late from the context store's bank
+  // arbitration, so both outcomes are prepared and it only selects.
   assign skid_push = in_is_read & in_drain;
   assign skid_pop = ctx_wr_valid & ctx_wr_ready;
-  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign skid_count_kept = skid_count_q + {1'b0, skid_push};
+  assign skid_count_popped = skid_count_q + {1'b0, skid_push} - 2'd1;
+  assign skid_count_next = skid_pop ? skid_count_popped : skid_count_kept;
   assign head = skid_q[skid_rd_ptr_q];
 
   always_ff @(posedge sched_clk) begin
@@ -147,7 +155,9 @@ module txs_intake
     ctx_wr_data[CTX_INC_LSB +: INC_BITS] = head[CMD_INC_LSB +: INC_BITS];
   end
 
-  // append queue, filled as the context write is accepted
+  // Append queue, filled as the context write is accepted. The free entry
+  // is written whenever a write is offered, which keeps ctx_wr_ready off its
+  // enable. It only becomes valid when the write is accepted.
   assign append_pop = app_valid & app_ready;
   assign append_head = append_q[append_rd_ptr_q];
 
@@ -159,12 +169,12 @@ module txs_intake
     end else begin
       append_wr_ptr_q <= append_wr_ptr_q ^ skid_pop;
       append_rd_ptr_q <= append_rd_ptr_q ^ append_pop;
-      append_count_q <= append_count_q + {1'b0, skid_pop} - {1'b0, append_pop};
+      append_count_q <= skid_pop ? append_count_q + 2'd1 - {1'b0, append_pop} : append_count_q - {1'b0, append_pop};
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (skid_pop) begin
+    if (ctx_wr_valid) begin
       append_q[append_wr_ptr_q] <= {head[CMD_SLOT_LSB +: SLOT_BITS],
                                     head[CMD_QUEUE_LSB +: QUEUE_BITS],
                                     head[CMD_CONN_LSB +: CONN_BITS],
@@ -212,7 +222,10 @@ module txs_intake
   // The port holds room for one more packet than is held at the next edge,
   // because cmd_ready comes from a flop and falls one cycle late.
   assign read_busy_next = (read_busy_q & !cfg_read_done) | (accept & (cmd_data[127:126] == PKT_CFG_READ));
-  assign ready_next = sched_ready & !read_busy_next & ({1'b0, skid_count_next} + {2'b00, in_valid_next} <= 3'd2);
+  assign ready_base = sched_ready & !read_busy_next;
+  assign room_kept = {1'b0, skid_count_kept} + {2'b00, in_valid_next} <= 3'd2;
+  assign room_popped = {1'b0, skid_count_popped} + {2'b00, in_valid_next} <= 3'd2;
+  assign ready_next = ready_base & (skid_pop ? room_popped : room_kept);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin

@@ -18,13 +18,11 @@ module txs_passthrough (
     end
   end
 
-  // east strip
+  // East strip. Stage 2 has no reset gate of its own, so the wire across the
+  // die carries nothing but repeaters. It is cleared from stage 1 one edge
+  // later, which still zeroes pt_out by the fourth edge of a reset.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_q) begin
-      stage2_q <= '0;
-    end else begin
-      stage2_q <= stage1_q;
-    end
+    stage2_q <= stage1_q;
   end
 
   assign pt_out = stage2_q;

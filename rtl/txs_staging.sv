@@ -110,6 +110,13 @@ module txs_staging
   logic         done_pop;
   logic         done_written;
   logic         done_popped_q;
+  logic [2:0]   done_rd_next;
+  logic [10:0]  head_slot_q;
+  logic [7:0]   head_unit_q;
+  logic [10:0]  second_slot_q;
+  logic [7:0]   second_unit_q;
+  logic         push_head;
+  logic         push_second;
   logic         head_wait_q;
   logic         next_wait_q;
   logic         head_ready;
@@ -130,8 +137,12 @@ module txs_staging
   logic [10:0]  flag_slot;
   logic [15:0]  flag_old;
   logic [15:0]  flag_new;
+  logic [FLAG_WORDS-1:0] query_word_sel;
+  logic [15:0]  query_bit_sel;
   logic [15:0]  query_word;
+  logic         query_flag;
   logic         query_set;
+  logic         query_done;
   logic         query_clear;
 
   // macro ports
@@ -364,8 +375,8 @@ module txs_staging
   // ahead, so that stg_done_valid comes from flops. An entry is never
   // written in the cycle after its push, so the answer for a fresh entry
   // is not needed until it is asked about as the head.
-  assign wait_head_slot = done_slot_q[done_rd_ptr_q];
-  assign wait_next_slot = done_slot_q[done_rd_ptr_q + 3'd1];
+  assign wait_head_slot = stg_done_slot;
+  assign wait_next_slot = done_slot_q[done_rd_next];
 
   always_ff @(posedge sched_clk) begin
     head_wait_q <= wait_head_hit;
@@ -376,9 +387,24 @@ module txs_staging
   // and is then held until taken (see the staged flags below).
   assign head_ready = (done_count_q != 4'd0) & done_written & !(done_popped_q ? next_wait_q : head_wait_q);
   assign stg_done_valid = head_ready & (raised_q | (clear_count_q <= 3'd1));
-  assign stg_done_slot = done_slot_q[done_rd_ptr_q];
-  assign stg_done_unit = done_unit_q[done_rd_ptr_q];
+  assign stg_done_slot = done_popped_q ? second_slot_q : head_slot_q;
+  assign stg_done_unit = done_popped_q ? second_unit_q : head_unit_q;
   assign done_pop = stg_done_valid & stg_done_ready;
+
+  // The head entry and the one behind it are copied into flops, a push into
+  // either included, and the event is taken from one of the two copies by
+  // done_popped_q, as the wait answers are. The late stg_done_ready then
+  // reaches only the pointers and flags, not the copies.
+  assign done_rd_next = done_rd_ptr_q + 3'd1;
+  assign push_head = done_push & (done_wr_ptr_q == done_rd_ptr_q);
+  assign push_second = done_push & (done_wr_ptr_q == done_rd_next);
+
+  always_ff @(posedge sched_clk) begin
+    head_slot_q <= push_head ? pay_tuser : done_slot_q[done_rd_ptr_q];
+    head_unit_q <= push_head ? first_unit : done_unit_q[done_rd_ptr_q];
+    second_slot_q <= push_second ? pay_tuser : done_slot_q[done_rd_next];
+    second_unit_q <= push_second ? first_unit : done_unit_q[done_rd_next];
+  end
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -389,8 +415,8 @@ module txs_staging
       raised_q <= 1'b0;
     end else begin
       done_wr_ptr_q <= done_wr_ptr_q + {2'd0, done_push};
-      done_rd_ptr_q <= done_rd_ptr_q + {2'd0, done_pop};
-      done_count_q <= done_count_q + {3'd0, done_push} - {3'd0, done_pop};
+      done_rd_ptr_q <= done_pop ? done_rd_next : done_rd_ptr_q;
+      done_count_q <= done_pop ? done_count_q + {3'd0, done_push} - 4'd1 : done_count_q + {3'd0, done_push};
       done_popped_q <= done_pop;
       raised_q <= stg_done_valid & !done_pop;
     end
@@ -474,8 +500,10 @@ module txs_staging
     end
   end
 
+  // The slot is taken whenever an event is offered, so the late
+  // stg_done_ready only reaches set_wait_q.
   always_ff @(posedge sched_clk) begin
-    if (done_pop) begin
+    if (stg_done_valid) begin
       set_slot_q <= stg_done_slot;
     end
     if (clear_push) begin
@@ -484,12 +512,26 @@ module txs_staging
   end
 
   // The answer includes every set and clear up to the query's own cycle,
-  // also those still waiting for the flag port.
-  assign query_word = flag_word[stg_query_slot[10:4]];
+  // also those still waiting for the flag port. The query slot comes late,
+  // so the word and bit selects are decoded from it side by side and the
+  // flags pass one AND-OR for the word and one for the bit.
+  always_comb begin
+    for (int w = 0; w < FLAG_WORDS; w++) begin
+      query_word_sel[w] = stg_query_slot[10:4] == 7'(w);
+    end
+    for (int i = 0; i < 16; i++) begin
+      query_bit_sel[i] = stg_query_slot[3:0] == 4'(i);
+    end
+    query_word = '0;
+    for (int w = 0; w < FLAG_WORDS; w++) begin
+      query_word = query_word | (flag_word[w] & {16{query_word_sel[w]}});
+    end
+    query_flag = (query_word & query_bit_sel) != '0;
+  end
 
   always_comb begin
-    query_set = (set_wait_q & (set_slot_q == stg_query_slot))
-              | (done_pop & (stg_done_slot == stg_query_slot));
+    query_set = set_wait_q & (set_slot_q == stg_query_slot);
+    query_done = stg_done_valid & (stg_done_slot == stg_query_slot);
     query_clear = stg_clear_valid & (stg_clear_slot == stg_query_slot);
     for (int e = 0; e < CLEAR_DEPTH; e++) begin
       if ((3'(2'(e) - clear_rd_ptr_q) < clear_count_q) & (clear_slot_q[e] == stg_query_slot)) begin
@@ -502,7 +544,7 @@ module txs_staging
     if (!sched_rst_q) begin
       stg_query_staged <= 1'b0;
     end else begin
-      stg_query_staged <= (query_word[stg_query_slot[3:0]] & !query_clear) | query_set;
+      stg_query_staged <= (query_flag & !query_clear) | query_set | (query_done & stg_done_ready);
     end
   end
 
@@ -510,6 +552,8 @@ module txs_staging
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
       assert (!done_push | (done_count_q != 4'(DONE_DEPTH)));
+      assert ((done_count_q == 4'd0) | (stg_done_slot == done_slot_q[done_rd_ptr_q]));
+      assert ((done_count_q == 4'd0) | (stg_done_unit == done_unit_q[done_rd_ptr_q]));
       assert (!alloc_take | alloc_valid_q);
       assert (clear_count_q <= 3'd3);
       assert (!(stg_free_valid & free_map_q[stg_free_unit]));

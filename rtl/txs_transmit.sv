@@ -72,6 +72,7 @@ module txs_transmit
   logic [31:0] gq_offset [QUEUE_DEPTH];
   logic [14:0] gq_length [QUEUE_DEPTH];
   logic        gq_resp [QUEUE_DEPTH];
+  logic        gq_over [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] gq_known_q;
 
   // queue pointers, one bit wider than the index
@@ -85,8 +86,18 @@ module txs_transmit
   logic                free_advance;
 
   // context reads
-  logic        ctx_pending;
+  logic        ctx_pending_q;
+  logic [10:0] ctx_slot_q;
   logic        ctx_take;
+  logic [10:0] ctx_next_q;
+  logic [INDEX_BITS:0]   ctx_ptr_inc;
+  logic [INDEX_BITS-1:0] ctx_at;
+  logic [INDEX_BITS-1:0] ctx_after;
+  logic [INDEX_BITS-1:0] ctx_later;
+  logic [10:0] ctx_slot_kept;
+  logic [10:0] ctx_slot_taken;
+  logic [10:0] ctx_next_kept;
+  logic [10:0] ctx_next_taken;
   logic [INDEX_BITS-1:0] ctx_entry_q1;
   logic [INDEX_BITS-1:0] ctx_entry_q2;
   logic [INDEX_BITS-1:0] land;
@@ -169,22 +180,33 @@ module txs_transmit
 
   // next command for the assembler
   logic [INDEX_BITS:0]   load_ptr;
+  logic [INDEX_BITS:0]   load_ptr_q;
+  logic [INDEX_BITS:0]   asm_ptr_next;
+  logic                  asm_valid_next;
   logic [INDEX_BITS-1:0] ld;
   logic         load_landing;
   logic         load_ready;
   logic         load;
+  logic         asm_new;
   logic [14:0]  ld_length;
   logic [15:0]  ld_cid;
   logic [7:0]   ld_conn;
   logic [31:0]  ld_offset;
   logic         ld_resp;
   logic [13:0]  ld_pdu_bytes;
+  logic         ld_over;
   logic [13:0]  ld_size;
-  logic [13:0]  pdu_size;
+  logic [7:0]   ld_out_beats;
+  logic [7:0]   ld_data_beats;
+  logic [5:0]   ld_last_bytes;
 
   // output beat
   logic         is_resp;
   logic         use_payload;
+  logic         asm_use_q;
+  logic         asm_end_q;
+  logic         ld_single;
+  logic         ld_any_data;
   logic         emit;
   logic         pdu_end;
   logic         cmd_end;
@@ -200,6 +222,32 @@ module txs_transmit
   logic [SIDE_BITS-1:0] beat_side;
   logic [SIDE_BITS-1:0] side_q;
   logic         xfer;
+  logic         out_take;
+  logic         out_load;
+  logic         skid_load;
+  logic         skid_valid_q;
+  logic [511:0] skid_data_q;
+  logic [63:0]  skid_keep_q;
+  logic [7:0]   skid_user_q;
+  logic         skid_last_q;
+  logic [SIDE_BITS-1:0] skid_side_q;
+  logic         xfer_q;
+  logic         event_pdu_q;
+  logic         event_resp_q;
+  logic         event_end_q;
+
+  // Whether a length exceeds a PDU size, which is a power of two or zero.
+  // The masks come from the size alone, so the length passes only AND-OR
+  // trees, not a carry chain.
+  function automatic logic longer_than(input logic [14:0] length, input logic [13:0] size);
+    logic [14:0] unit;
+    logic [14:0] above;
+    logic [14:0] below;
+    unit = {1'b0, size};
+    above = length & ~((unit << 1) - 15'd1);
+    below = length & (unit - 15'd1);
+    longer_than = (above != '0) | (((length & unit) != '0) & (below != '0)) | ((size == '0) & (length != '0));
+  endfunction
 
   // grant queue
   assign tail_next = tail_q + {{INDEX_BITS{1'b0}}, gnt_valid};
@@ -221,18 +269,37 @@ module txs_transmit
     end
   end
 
-  // context reads, straight from the grant when nothing older waits
-  assign ctx_pending = ctx_ptr_q != tail_q;
-  assign ctx_tx_valid = ctx_pending | gnt_valid;
-  assign ctx_tx_slot = ctx_pending ? gq_slot[ctx_ptr_q[INDEX_BITS-1:0]] : gnt_slot;
+  // Context reads, straight from the grant when nothing older waits. The
+  // oldest waiting slot and the one behind it are kept in registers of their
+  // own, so the slot goes to the context store through one select. Their next
+  // values are prepared for both outcomes of the late ctx_tx_ready, with this
+  // cycle's grant included.
+  assign ctx_tx_valid = ctx_pending_q | gnt_valid;
+  assign ctx_tx_slot = ctx_pending_q ? ctx_slot_q : gnt_slot;
   assign ctx_take = ctx_tx_valid & ctx_tx_ready;
+
+  assign ctx_ptr_inc = ctx_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1};
+  assign ctx_at = ctx_ptr_q[INDEX_BITS-1:0];
+  assign ctx_after = ctx_at + INDEX_BITS'(1);
+  assign ctx_later = ctx_at + INDEX_BITS'(2);
+  assign ctx_slot_kept = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_at)) ? gnt_slot : gq_slot[ctx_at];
+  assign ctx_slot_taken = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : ctx_next_q;
+  assign ctx_next_kept = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : gq_slot[ctx_after];
+  assign ctx_next_taken = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_later)) ? gnt_slot : gq_slot[ctx_later];
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       ctx_ptr_q <= '0;
+      ctx_pending_q <= 1'b0;
     end else begin
-      ctx_ptr_q <= ctx_ptr_q + {{INDEX_BITS{1'b0}}, ctx_take};
+      ctx_ptr_q <= ctx_take ? ctx_ptr_inc : ctx_ptr_q;
+      ctx_pending_q <= ctx_take ? (ctx_ptr_inc != tail_next) : (ctx_ptr_q != tail_next);
     end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    ctx_slot_q <= ctx_take ? ctx_slot_taken : ctx_slot_kept;
+    ctx_next_q <= ctx_take ? ctx_next_taken : ctx_next_kept;
   end
 
   always_ff @(posedge sched_clk) begin
@@ -283,6 +350,7 @@ module txs_transmit
     logic [31:0] offset_q;
     logic [14:0] length_q;
     logic        resp_q;
+    logic        over_q;
 
     always_ff @(posedge grant_clk) begin
       slot_q <= gnt_slot;
@@ -297,6 +365,7 @@ module txs_transmit
       offset_q <= ctx_tx_rdata[CTX_OFFSET_LSB +: 32];
       length_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS];
       resp_q <= ctx_tx_rdata[CTX_RESP_BIT];
+      over_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] > {1'b0, 14'd512 << pdu_q};
     end
 
     assign gq_slot[e] = slot_q;
@@ -308,6 +377,7 @@ module txs_transmit
     assign gq_offset[e] = offset_q;
     assign gq_length[e] = length_q;
     assign gq_resp[e] = resp_q;
+    assign gq_over[e] = over_q;
   end
 
   // Reader. It fills the request register one beat ahead of the read, so
@@ -473,20 +543,21 @@ module txs_transmit
   // first PDU is loaded from the queue entry, or from the context read data
   // when it lands in that cycle, as the previous command ends.
   assign is_resp = asm_resp_q;
-  assign use_payload = !is_resp & (asm_beat_q < asm_data_beats_q);
-  assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & (!tx_tvalid | tx_tready);
+  assign use_payload = asm_use_q;
+  assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & !skid_valid_q;
   assign buf_pop = emit & use_payload;
 
-  assign pdu_end = !is_resp & (asm_beat_q == asm_out_beats_q - 8'd1);
+  assign pdu_end = asm_end_q;
   assign to_resp = pdu_end & asm_last_pdu_q & asm_resp_flag_q;
   assign cmd_end = is_resp | (pdu_end & asm_last_pdu_q & !asm_resp_flag_q);
   assign next_pdu = pdu_end & !asm_last_pdu_q;
 
-  assign load_ptr = asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q;
+  assign load_ptr = load_ptr_q;
   assign ld = load_ptr[INDEX_BITS-1:0];
   assign load_landing = ctx_tx_rvalid & (land == ld);
   assign load_ready = (load_ptr != tail_q) & (gq_known_q[ld] | load_landing);
   assign load = load_ready & (!asm_valid_q | (emit & cmd_end));
+  assign asm_new = load | (emit & next_pdu);
 
   assign ld_length = load_landing ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[ld];
   assign ld_cid = load_landing ? ctx_tx_rdata[CTX_CID_LSB +: 16] : gq_cid[ld];
@@ -494,21 +565,35 @@ module txs_transmit
   assign ld_offset = load_landing ? ctx_tx_rdata[CTX_OFFSET_LSB +: 32] : gq_offset[ld];
   assign ld_resp = load_landing ? ctx_tx_rdata[CTX_RESP_BIT] : gq_resp[ld];
   assign ld_pdu_bytes = 14'd512 << gq_pdu[ld];
-  assign ld_size = (ld_length > {1'b0, ld_pdu_bytes}) ? ld_pdu_bytes : ld_length[13:0];
-  assign pdu_size = load ? ld_size : next_size_q;
+
+  // The first PDU's counts are worked out for both of its sizes while the
+  // length is compared, which keeps the landing context word to one select.
+  assign ld_over = load_landing ? longer_than(ld_length, ld_pdu_bytes) : gq_over[ld];
+  assign ld_size = ld_over ? ld_pdu_bytes : ld_length[13:0];
+  assign ld_out_beats = ld_over ? 8'((ld_pdu_bytes + 14'd87) >> 6) : 8'((ld_length[13:0] + 14'd87) >> 6);
+  assign ld_data_beats = ld_over ? 8'((ld_pdu_bytes + 14'd63) >> 6) : 8'((ld_length[13:0] + 14'd63) >> 6);
+  assign ld_last_bytes = ld_over ? 6'(ld_pdu_bytes + 14'd24) : 6'(ld_length[13:0] + 14'd24);
+  assign ld_single = ld_over ? (ld_pdu_bytes <= 14'd40) : (ld_length[13:0] <= 14'd40);
+  assign ld_any_data = ld_over ? (ld_pdu_bytes != 14'd0) : (ld_length[13:0] != 14'd0);
+
+  // The entry to load next is kept in a register beside the pointer and
+  // valid bit that it follows.
+  assign asm_ptr_next = asm_ptr_q + {{INDEX_BITS{1'b0}}, emit & cmd_end};
+  assign asm_valid_next = load | (asm_valid_q & !(emit & cmd_end));
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       asm_ptr_q <= '0;
       asm_valid_q <= 1'b0;
       asm_resp_q <= 1'b0;
+      load_ptr_q <= '0;
     end else begin
-      asm_ptr_q <= asm_ptr_q + {{INDEX_BITS{1'b0}}, emit & cmd_end};
+      asm_ptr_q <= asm_ptr_next;
+      asm_valid_q <= asm_valid_next;
+      load_ptr_q <= asm_valid_next ? asm_ptr_next + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_next;
       if (load) begin
-        asm_valid_q <= 1'b1;
         asm_resp_q <= 1'b0;
       end else if (emit) begin
-        asm_valid_q <= !cmd_end;
         asm_resp_q <= to_resp;
       end
     end
@@ -523,13 +608,22 @@ module txs_transmit
       asm_resp_flag_q <= ld_resp;
       asm_pdu_bytes_q <= ld_pdu_bytes;
     end
-    if (load | (emit & next_pdu)) begin
+    // Whether the current beat ends its PDU and whether it carries payload
+    // are kept in flops, one beat ahead of the beat counter.
+    if (asm_new) begin
+      asm_end_q <= load ? ld_single : (next_size_q <= 14'd40);
+      asm_use_q <= load ? ld_any_data : (next_size_q != 14'd0);
+    end else if (emit) begin
+      asm_end_q <= !to_resp & (asm_beat_q == asm_out_beats_q - 8'd2);
+      asm_use_q <= !to_resp & ((asm_beat_q + 8'd1) < asm_data_beats_q);
+    end
+    if (asm_new) begin
       asm_beat_q <= 8'd0;
-      asm_size_q <= pdu_size;
-      asm_out_beats_q <= 8'((pdu_size + 14'd87) >> 6);
-      asm_data_beats_q <= 8'((pdu_size + 14'd63) >> 6);
-      asm_last_bytes_q <= 6'(pdu_size + 14'd24);
-      asm_last_pdu_q <= load ? (ld_length <= {1'b0, ld_pdu_bytes}) : next_last_q;
+      asm_size_q <= load ? ld_size : next_size_q;
+      asm_out_beats_q <= load ? ld_out_beats : 8'((next_size_q + 14'd87) >> 6);
+      asm_data_beats_q <= load ? ld_data_beats : 8'((next_size_q + 14'd63) >> 6);
+      asm_last_bytes_q <= load ? ld_last_bytes : 6'(next_size_q + 14'd24);
+      asm_last_pdu_q <= load ? !ld_over : next_last_q;
       asm_offset_q <= load ? ld_offset : next_offset_q;
       asm_remain_q <= load ? ld_length : next_remain_q;
     end else if (emit) begin
@@ -605,61 +699,92 @@ module txs_transmit
     beat_side = {cmd_end, asm_slot_q, pdu_end & !is_resp, is_resp};
   end
 
-  // output register
+  // Output register and skid. The assembler sees only the skid's valid bit,
+  // so tx_tready, which arrives late and far from the assembler, reaches no
+  // more than the enables of these two registers and the transfer flop. A
+  // beat goes to the output register when it is empty or being taken, and
+  // to the skid otherwise. The skid goes first once the port takes a beat.
   assign xfer = tx_tvalid & tx_tready;
+  assign out_take = !tx_tvalid | tx_tready;
+  assign out_load = out_take & (skid_valid_q | emit);
+  assign skid_load = !out_take & emit;
 
   // tx_tlast is framing, so it is reset with tx_tvalid and kept off the gated clock
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       tx_tvalid <= 1'b0;
       tx_tlast <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q <= 1'b0;
     end else begin
-      tx_tvalid <= emit | (tx_tvalid & !tx_tready);
-      if (emit) begin
-        tx_tlast <= pdu_end | is_resp;
+      tx_tvalid <= !out_take | skid_valid_q | emit;
+      skid_valid_q <= !out_take & (skid_valid_q | emit);
+      if (out_load) begin
+        tx_tlast <= skid_valid_q ? skid_last_q : (pdu_end | is_resp);
+      end
+      if (skid_load) begin
+        skid_last_q <= pdu_end | is_resp;
       end
     end
   end
 
   logic out_clk;
+  logic skid_clk;
 
   txs_clock_gate u_gate_out (
     .clk         (sched_clk),
-    .enable      (emit),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  txs_clock_gate u_gate_skid (
+    .clk         (sched_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge out_clk) begin
-    tx_tdata <= beat_data;
-    tx_tkeep <= keep;
-    tx_tuser <= asm_conn_q;
-    side_q <= beat_side;
+    tx_tdata <= skid_valid_q ? skid_data_q : beat_data;
+    tx_tkeep <= skid_valid_q ? skid_keep_q : keep;
+    tx_tuser <= skid_valid_q ? skid_user_q : asm_conn_q;
+    side_q <= skid_valid_q ? skid_side_q : beat_side;
   end
 
-  // events of a transferred beat
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= beat_data;
+    skid_keep_q <= keep;
+    skid_user_q <= asm_conn_q;
+    skid_side_q <= beat_side;
+  end
+
+  // Events of a transferred beat. One flop takes the transfer, and the beat's
+  // event data is taken while it waits in the output register, so tx_tready
+  // reaches no other flop here. The data only matters with the pulses.
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      txc_valid <= 1'b0;
-      cnt_tx_beat <= 1'b0;
-      cnt_pdu <= 1'b0;
-      cnt_resp <= 1'b0;
-      rel_valid <= 1'b0;
+      xfer_q <= 1'b0;
     end else begin
-      txc_valid <= xfer;
-      cnt_tx_beat <= xfer;
-      cnt_pdu <= xfer & side_q[1];
-      cnt_resp <= xfer & side_q[0];
-      rel_valid <= xfer & side_q[13];
+      xfer_q <= xfer;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (xfer) begin
+    if (tx_tvalid) begin
       txc_conn <= tx_tuser;
       rel_slot <= side_q[12:2];
+      event_pdu_q <= side_q[1];
+      event_resp_q <= side_q[0];
+      event_end_q <= side_q[13];
     end
   end
+
+  assign txc_valid = xfer_q;
+  assign cnt_tx_beat = xfer_q;
+  assign cnt_pdu = xfer_q & event_pdu_q;
+  assign cnt_resp = xfer_q & event_resp_q;
+  assign rel_valid = xfer_q & event_end_q;
 
   // checks
   always_ff @(posedge sched_clk) begin
@@ -669,6 +794,16 @@ module txs_transmit
       assert (credit_q <= 3'(BUFFER_DEPTH));
       assert (!(fire & bypass));
       assert (!(fire & req_free_q & rd_drop));
+      assert (!skid_valid_q | tx_tvalid);
+      assert (!(emit & skid_valid_q));
+      assert (ctx_pending_q == (ctx_ptr_q != tail_q));
+      assert (load_ptr_q == (asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q));
+      assert (!gq_known_q[ld] | (gq_over[ld] == (gq_length[ld] > {1'b0, ld_pdu_bytes})));
+      assert (!load_landing | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
+      assert (!ctx_pending_q | (ctx_slot_q == gq_slot[ctx_at]));
+      assert (((tail_q - ctx_ptr_q) < (INDEX_BITS+1)'(2)) | (ctx_next_q == gq_slot[ctx_after]));
+      assert (!asm_valid_q | (asm_end_q == (!asm_resp_q & (asm_beat_q == asm_out_beats_q - 8'd1))));
+      assert (!asm_valid_q | (asm_use_q == (!asm_resp_q & (asm_beat_q < asm_data_beats_q))));
     end
   end
 
