@@ -94,13 +94,16 @@ module tumbes_txs #(
   logic [10:0]  ctx_tx_slot;
   logic         ctx_tx_rvalid;
   logic [127:0] ctx_tx_rdata;
-  logic         ctx_upd_valid;
-  logic         ctx_upd_ready;
-  logic [10:0]  ctx_upd_slot;
-  logic         ctx_upd_field;
-  logic [10:0]  ctx_upd_value;
-  logic         ctx_upd_rvalid;
-  logic [127:0] ctx_upd_rdata;
+  logic         ctx_link_valid;
+  logic         ctx_link_ready;
+  logic [10:0]  ctx_link_slot;
+  logic [10:0]  ctx_link_next;
+  logic         ctx_unit_valid;
+  logic         ctx_unit_ready;
+  logic [10:0]  ctx_unit_slot;
+  logic [7:0]   ctx_unit_value;
+  logic         ctx_unit_rvalid;
+  logic [127:0] ctx_unit_rdata;
 
   // staging
   logic         stg_done_valid;
@@ -321,29 +324,32 @@ module tumbes_txs #(
   );
 
   txs_context_store u_context_store (
-    .sched_clk      (sched_clk),
-    .sched_rst_q    (sched_rst_q),
-    .ctx_wr_valid   (ctx_wr_valid),
-    .ctx_wr_ready   (ctx_wr_ready),
-    .ctx_wr_slot    (ctx_wr_slot),
-    .ctx_wr_data    (ctx_wr_data),
-    .ctx_rf_valid   (ctx_rf_valid),
-    .ctx_rf_ready   (ctx_rf_ready),
-    .ctx_rf_slot    (ctx_rf_slot),
-    .ctx_rf_rvalid  (ctx_rf_rvalid),
-    .ctx_rf_rdata   (ctx_rf_rdata),
-    .ctx_tx_valid   (ctx_tx_valid),
-    .ctx_tx_ready   (ctx_tx_ready),
-    .ctx_tx_slot    (ctx_tx_slot),
-    .ctx_tx_rvalid  (ctx_tx_rvalid),
-    .ctx_tx_rdata   (ctx_tx_rdata),
-    .ctx_upd_valid  (ctx_upd_valid),
-    .ctx_upd_ready  (ctx_upd_ready),
-    .ctx_upd_slot   (ctx_upd_slot),
-    .ctx_upd_field  (ctx_upd_field),
-    .ctx_upd_value  (ctx_upd_value),
-    .ctx_upd_rvalid (ctx_upd_rvalid),
-    .ctx_upd_rdata  (ctx_upd_rdata)
+    .sched_clk       (sched_clk),
+    .sched_rst_q     (sched_rst_q),
+    .ctx_wr_valid    (ctx_wr_valid),
+    .ctx_wr_ready    (ctx_wr_ready),
+    .ctx_wr_slot     (ctx_wr_slot),
+    .ctx_wr_data     (ctx_wr_data),
+    .ctx_rf_valid    (ctx_rf_valid),
+    .ctx_rf_ready    (ctx_rf_ready),
+    .ctx_rf_slot     (ctx_rf_slot),
+    .ctx_rf_rvalid   (ctx_rf_rvalid),
+    .ctx_rf_rdata    (ctx_rf_rdata),
+    .ctx_tx_valid    (ctx_tx_valid),
+    .ctx_tx_ready    (ctx_tx_ready),
+    .ctx_tx_slot     (ctx_tx_slot),
+    .ctx_tx_rvalid   (ctx_tx_rvalid),
+    .ctx_tx_rdata    (ctx_tx_rdata),
+    .ctx_link_valid  (ctx_link_valid),
+    .ctx_link_ready  (ctx_link_ready),
+    .ctx_link_slot   (ctx_link_slot),
+    .ctx_link_next   (ctx_link_next),
+    .ctx_unit_valid  (ctx_unit_valid),
+    .ctx_unit_ready  (ctx_unit_ready),
+    .ctx_unit_slot   (ctx_unit_slot),
+    .ctx_unit_value  (ctx_unit_value),
+    .ctx_unit_rvalid (ctx_unit_rvalid),
+    .ctx_unit_rdata  (ctx_unit_rdata)
   );
 
   txs_staging u_staging (
@@ -452,13 +458,16 @@ module tumbes_txs #(
     .ctx_rf_slot       (ctx_rf_slot),
     .ctx_rf_rvalid     (ctx_rf_rvalid),
     .ctx_rf_rdata      (ctx_rf_rdata),
-    .ctx_upd_valid     (ctx_upd_valid),
-    .ctx_upd_ready     (ctx_upd_ready),
-    .ctx_upd_slot      (ctx_upd_slot),
-    .ctx_upd_field     (ctx_upd_field),
-    .ctx_upd_value     (ctx_upd_value),
-    .ctx_upd_rvalid    (ctx_upd_rvalid),
-    .ctx_upd_rdata     (ctx_upd_rdata),
+    .ctx_link_valid    (ctx_link_valid),
+    .ctx_link_ready    (ctx_link_ready),
+    .ctx_link_slot     (ctx_link_slot),
+    .ctx_link_next     (ctx_link_next),
+    .ctx_unit_valid    (ctx_unit_valid),
+    .ctx_unit_ready    (ctx_unit_ready),
+    .ctx_unit_slot     (ctx_unit_slot),
+    .ctx_unit_value    (ctx_unit_value),
+    .ctx_unit_rvalid   (ctx_unit_rvalid),
+    .ctx_unit_rdata    (ctx_unit_rdata),
     .stg_done_valid    (stg_done_valid),
     .stg_done_ready    (stg_done_ready),
     .stg_done_slot     (stg_done_slot),

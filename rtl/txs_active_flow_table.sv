@@ -376,24 +376,29 @@ module txs_active_flow_table
 
   logic         upd_read;
   logic         bg_now;
+  logic         chain_sel;
   logic         chain_now;
   logic [N-1:0] chain_hit;
 
   // A refill that lands in an empty first place reads the next command
   // straight from the returned link, so a queue that won back to back is
-  // two commands deep again by its next grant.
+  // two commands deep again by its next grant. The port is given to the
+  // chain from flops alone, so only the link itself runs from the read data
+  // to the context address. A chained read whose link turns out invalid or
+  // unstaged is not marked pending, and its result is dropped.
   assign chain_hit = rf_hit & ~c1v_q;
-  assign chain_now = chain_q & |chain_hit & ~rf_probe & rf_staged & rf_link_valid;
+  assign chain_sel = chain_q & |chain_hit & ~rf_probe & rf_staged;
+  assign chain_now = chain_sel & rf_link_valid;
 
   // The winner's read goes out without waiting for the calendar compare.
   // A result for an entry that has left is dropped.
   assign upd_read = (grant & have_next & next_linkv & ~next_blocked) | probe | fill;
-  assign bg_now = bg_q & ~chain_now & |(bg_onehot_q & valid_q & linkv_q & ~blocked_q & ~pend_q & ~(c1v_q & c2v_q));
-  assign rfq_valid = upd_q ? upd_read : (chain_now | bg_now);
+  assign bg_now = bg_q & ~chain_sel & |(bg_onehot_q & valid_q & linkv_q & ~blocked_q & ~pend_q & ~(c1v_q & c2v_q));
+  assign rfq_valid = upd_q ? upd_read : (chain_sel | bg_now);
   assign rfq_bg = bg_q | chain_q;
   assign rfq_probe = probe;
-  assign rfq_entry = upd_q ? 7'(w_idx_q) : chain_now ? rf_entry : 7'(bg_idx_q);
-  assign rfq_slot = upd_q ? (probe ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : next_link) : chain_now ? rf_link : bg_slot_q;
+  assign rfq_entry = upd_q ? 7'(w_idx_q) : chain_sel ? rf_entry : 7'(bg_idx_q);
+  assign rfq_slot = upd_q ? (probe ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : next_link) : chain_sel ? rf_link : bg_slot_q;
 
   logic [N-1:0] bg_need;
   logic [N-1:0] bg_pick;

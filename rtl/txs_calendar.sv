@@ -50,27 +50,33 @@ module txs_calendar
   endfunction
 
   // Occupancy map and lowest bucket, searched in 32 groups of 16 buckets
-  // from the base bucket, 255 behind V's, with a wrap. Three searches run
-  // side by side: the base group's buckets at or after the base, the first
-  // occupied group after it, and the first occupied group of all. The group
-  // summary is registered, so it lags the map by a cycle, and a bucket that
-  // it shows but that has just emptied is not popped.
+  // from the base bucket, 255 behind V's, with a wrap. The search takes two
+  // cycles. The first picks the group from a registered summary of the
+  // groups, either the first occupied group after the base group or, with
+  // none, the first occupied group of all, and registers it with the base.
+  // The second finds the lowest bucket in that group and, searched side by
+  // side, in the base group at or after the base. The summary lags the map
+  // by a cycle and the group pick by another, so a bucket that has just
+  // emptied is not popped, and one that has just filled is found two
+  // cycles later.
   logic [511:0] occ_q;
   logic [31:0]  group_any_q;
   logic [8:0]   base;
   logic [4:0]   base_group;
-  logic [15:0]  base_from;
   logic [31:0]  group_after;
-  logic [15:0]  base_bits;
-  logic         base_any;
-  logic [3:0]   base_bit;
   logic         after_any;
   logic [4:0]   after_group;
   logic         wrap_any;
   logic [4:0]   wrap_group;
-  logic [4:0]   low_group;
-  logic [15:0]  low_bits;
-  logic [3:0]   low_bit;
+  logic         pick_any_q;
+  logic [4:0]   pick_group_q;
+  logic [4:0]   base_group_q;
+  logic [15:0]  base_from_q;
+  logic [15:0]  base_bits;
+  logic         base_any;
+  logic [3:0]   base_bit;
+  logic [15:0]  pick_bits;
+  logic [3:0]   pick_bit;
   logic [8:0]   map_low_q;
   logic         map_any_q;
 
@@ -91,13 +97,10 @@ module txs_calendar
     end
   end
 
+  // first step: the group
   assign base = vtime[20:12] - 9'd255;
   assign base_group = base[8:4];
-  assign base_from = ~((16'd1 << base[3:0]) - 16'd1);
   assign group_after = ~((32'd2 << base_group) - 32'd1);
-  assign base_bits = occ_q[base_group*16 +: 16] & base_from;
-  assign base_any = |base_bits;
-  assign base_bit = lowest_bit(base_bits);
 
   txs_first_set #(
     .WIDTH (32)
@@ -115,17 +118,34 @@ module txs_calendar
     .index (wrap_group)
   );
 
-  assign low_group = after_any ? after_group : wrap_group;
-  assign low_bits = occ_q[low_group*16 +: 16];
-  assign low_bit = lowest_bit(low_bits);
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      pick_any_q <= 1'b0;
+    end else begin
+      pick_any_q <= wrap_any;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    pick_group_q <= after_any ? after_group : wrap_group;
+    base_group_q <= base_group;
+    base_from_q <= ~((16'd1 << base[3:0]) - 16'd1);
+  end
+
+  // second step: the bucket
+  assign base_bits = occ_q[base_group_q*16 +: 16] & base_from_q;
+  assign base_any = |base_bits;
+  assign base_bit = lowest_bit(base_bits);
+  assign pick_bits = occ_q[pick_group_q*16 +: 16];
+  assign pick_bit = lowest_bit(pick_bits);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       map_any_q <= 1'b0;
       map_low_q <= '0;
     end else begin
-      map_any_q <= base_any | wrap_any;
-      map_low_q <= base_any ? {base_group, base_bit} : {low_group, low_bit};
+      map_any_q <= base_any | (pick_any_q & (pick_bits != '0));
+      map_low_q <= base_any ? {base_group_q, base_bit} : {pick_group_q, pick_bit};
     end
   end
 

@@ -35,14 +35,17 @@ module txs_queue_state
   input  logic                  ctx_rf_rvalid,
   input  logic [127:0]          ctx_rf_rdata,
 
-  // context store, field update port
-  output logic                  ctx_upd_valid,
-  input  logic                  ctx_upd_ready,
-  output logic [10:0]           ctx_upd_slot,
-  output logic                  ctx_upd_field,
-  output logic [10:0]           ctx_upd_value,
-  input  logic                  ctx_upd_rvalid,
-  input  logic [127:0]          ctx_upd_rdata,
+  // context store, next-link and first-unit update ports
+  output logic                  ctx_link_valid,
+  input  logic                  ctx_link_ready,
+  output logic [10:0]           ctx_link_slot,
+  output logic [10:0]           ctx_link_next,
+  output logic                  ctx_unit_valid,
+  input  logic                  ctx_unit_ready,
+  output logic [10:0]           ctx_unit_slot,
+  output logic [7:0]            ctx_unit_value,
+  input  logic                  ctx_unit_rvalid,
+  input  logic [127:0]          ctx_unit_rdata,
 
   // staging
   input  logic                  stg_done_valid,
@@ -620,9 +623,6 @@ module txs_queue_state
   logic       lv_synced;
   logic [2:0] ev_count;
   logic       ev_any;
-  logic [1:0] up_unit_q;
-  logic [1:0] up_wb_q;
-  logic [2:0] up_wb_bank_q [2];
 
   assign lv_sync = lv_fifo_valid & (lv_fifo_head.kind == LEAVE_IDLE) & lv_fifo_head.linkv;
   logic       lv_armed_q;
@@ -634,7 +634,7 @@ module txs_queue_state
     if (lv_armed_q) begin
       lv_wait_next = lv_wait_q - 4'(ev_take & (lv_wait_q != '0));
     end else begin
-      lv_wait_next = 4'(ev_count) + 4'(up_unit_q[0]) + 4'(up_unit_q[1]) - 4'(ev_take);
+      lv_wait_next = 4'(ev_count) + 4'(un_valid_q[0]) + 4'(un_valid_q[1]) - 4'(ev_take);
     end
   end
 
@@ -698,7 +698,9 @@ module txs_queue_state
   end
 
   // The lists' services go first, then appends, because landings wait
-  // while an append does.
+  // while an append does. Activations go ahead of landings without a
+  // pending entry, because such a landing in a queue that turned untracked
+  // behind a waiting activation would otherwise count as a breach.
   always_comb begin
     src_pick = '0;
     if (src_ok[0]) begin
@@ -709,10 +711,10 @@ module txs_queue_state
       src_pick[5] = 1'b1;
     end else if (src_ok[2]) begin
       src_pick[2] = 1'b1;
-    end else if (src_ok[3]) begin
-      src_pick[3] = 1'b1;
     end else if (src_ok[4]) begin
       src_pick[4] = 1'b1;
+    end else if (src_ok[3]) begin
+      src_pick[3] = 1'b1;
     end
   end
 
@@ -792,11 +794,12 @@ module txs_queue_state
 
   logic p1_query_q;
   logic p2_staged_q;
+  logic lv_link_unwritten;
 
   always_ff @(posedge sched_clk) begin
     p1_op_q <= issue_op;
     p2_op_q <= p1_op_q;
-    p1_query_q <= lv_query;
+    p1_query_q <= lv_query & ~lv_link_unwritten;
     p2_staged_q <= p1_query_q & stg_query_staged;
   end
 
@@ -1213,47 +1216,109 @@ module txs_queue_state
   assign note_slot = note_slot_q;
 
   // ------------------------------------------------------------------
-  // context update port: links and staged units take turns
+  // context updates: links on one port, staged units on the other
 
-  logic        upd_link;
-  logic        upd_unit;
-  logic        unit_want;
-  logic        unit_turn_q;
-  logic [1:0]  up_valid_q;
-  logic [10:0] up_slot_q  [2];
-  logic [10:0] up_value_q [2];
-  logic [2:0]  up_bank_q  [2];
+  // Staged events wait in a two-entry skid buffer for the unit port, so
+  // stg_done_ready comes from a flop. The staged flag of a slot in the
+  // buffer is already set while its unit is not yet written, so every
+  // staged-flag answer about such a slot counts as unstaged.
+  logic [1:0]  sk_valid_q;
+  logic [10:0] sk_slot_q [2];
+  logic [7:0]  sk_unit_q [2];
+  logic        sk_ready_q;
+  logic        sk_push;
+  logic        sk_pop;
+  logic [1:0]  sk_count_next;
+
+  assign stg_done_ready = sk_ready_q;
+  assign sk_push = stg_done_valid & sk_ready_q;
+  assign sk_count_next = 2'(sk_valid_q[0]) + 2'(sk_valid_q[1]) + 2'(sk_push) - 2'(sk_pop);
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      sk_valid_q <= '0;
+      sk_ready_q <= 1'b0;
+    end else begin
+      if (sk_pop) begin
+        sk_valid_q[0] <= sk_valid_q[1] | sk_push;
+        sk_valid_q[1] <= sk_valid_q[1] & sk_push;
+      end else begin
+        sk_valid_q[0] <= sk_valid_q[0] | sk_push;
+        sk_valid_q[1] <= sk_valid_q[1] | (sk_valid_q[0] & sk_push);
+      end
+      sk_ready_q <= ~clearing_q & (sk_count_next <= 2'd1);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (sk_pop & sk_valid_q[1]) begin
+      sk_slot_q[0] <= sk_slot_q[1];
+      sk_unit_q[0] <= sk_unit_q[1];
+    end else if (sk_push & (sk_pop | ~sk_valid_q[0])) begin
+      sk_slot_q[0] <= stg_done_slot;
+      sk_unit_q[0] <= stg_done_unit;
+    end
+    if (sk_push & (sk_pop ? sk_valid_q[1] : sk_valid_q[0])) begin
+      sk_slot_q[1] <= stg_done_slot;
+      sk_unit_q[1] <= stg_done_unit;
+    end
+  end
+
+  // slots whose unit is still to be written
+  function automatic logic unit_unwritten(input logic [10:0] slot);
+    return (sk_push & (stg_done_slot == slot))
+         | (sk_valid_q[0] & (sk_slot_q[0] == slot))
+         | (sk_valid_q[1] & (sk_slot_q[1] == slot));
+  endfunction
+
+  assign lv_link_unwritten = unit_unwritten(lv_fifo_head.link);
+
+  // updates accepted one to four cycles ago, for each port
+  logic [3:0]  un_valid_q;
+  logic [10:0] un_slot_q  [2];
+  logic [2:0]  un_bank_q  [4];
+  logic [3:0]  ln_valid_q;
+  logic [10:0] ln_slot_q;
+  logic [10:0] ln_value_q;
+  logic [2:0]  ln_bank_q  [4];
   logic        unit_room;
+  logic        unit_want;
   logic [7:0]  bank_busy;
-  logic        unit_clear;
   logic [LINKS-1:0] link_clear;
   logic        link_any_clear;
   logic [2:0]  link_clear_at;
 
-  // A landing is taken only with room for its staged event, and not while
-  // a walk needs the staged flags to stand still. Nor is it taken while the
-  // intake's next append waits, so a command that lands before its append
-  // is always the one at the head of the intake when its event arrives.
-  assign unit_room = (ev_count + 3'(up_unit_q[0]) + 3'(up_unit_q[1])) < 3'd4;
-  assign unit_want = stg_done_valid & ~clearing_q & unit_room & ~walk_busy_q & ~(app_valid & ~app_take);
+  // A landing is issued only with room for its staged event, and not while
+  // a walk needs the staged flags to stand still. Nor is it issued while
+  // the intake's next append waits, so a command that lands before its
+  // append is always the one at the head of the intake when its event
+  // arrives.
+  assign unit_room = (ev_count + 3'(un_valid_q[0]) + 3'(un_valid_q[1])) < 3'd4;
+  assign unit_want = sk_valid_q[0] & ~clearing_q & unit_room & ~walk_busy_q & ~(app_valid & ~app_take);
+
+  assign ctx_unit_valid = unit_want;
+  assign ctx_unit_slot = sk_slot_q[0];
+  assign ctx_unit_value = sk_unit_q[0];
+  assign sk_pop = unit_want & ctx_unit_ready;
 
   // The context store refuses an update on a bank that still holds an
   // earlier update for write-back, which is usually one taken two to four
-  // cycles before. Requests on other banks go first.
+  // cycles before, and a link on the unit's bank. Links on other banks go
+  // first.
   always_comb begin
     bank_busy = '0;
-    if (up_valid_q[1]) begin
-      bank_busy[up_bank_q[1]] = 1'b1;
+    for (int k = 1; k < 4; k++) begin
+      if (un_valid_q[k]) begin
+        bank_busy[un_bank_q[k]] = 1'b1;
+      end
+      if (ln_valid_q[k]) begin
+        bank_busy[ln_bank_q[k]] = 1'b1;
+      end
     end
-    if (up_wb_q[0]) begin
-      bank_busy[up_wb_bank_q[0]] = 1'b1;
-    end
-    if (up_wb_q[1]) begin
-      bank_busy[up_wb_bank_q[1]] = 1'b1;
+    if (sk_valid_q[0]) begin
+      bank_busy[ctx_unit_slot[2:0]] = 1'b1;
     end
   end
-
-  assign unit_clear = ~bank_busy[stg_done_slot[2:0]];
 
   always_comb begin
     link_any_clear = 1'b0;
@@ -1280,54 +1345,33 @@ module txs_queue_state
     end
   end
 
-  always_comb begin
-    upd_unit = 1'b0;
-    upd_link = 1'b0;
-    lk_pop_at = lk_first_at;
-    if (unit_want && unit_clear && (unit_turn_q || !link_any_clear)) begin
-      upd_unit = 1'b1;
-    end else if (link_any_clear) begin
-      upd_link = 1'b1;
-      lk_pop_at = link_clear_at;
-    end else if (unit_want && (unit_turn_q || !lk_any)) begin
-      upd_unit = 1'b1;
-    end else if (lk_any) begin
-      upd_link = 1'b1;
-    end
-  end
-
-  assign ctx_upd_valid = upd_link | upd_unit;
-  assign ctx_upd_slot = upd_link ? lk_slot_q[lk_pop_at] : stg_done_slot;
-  assign ctx_upd_field = upd_link ? CTX_FIELD_NEXT : CTX_FIELD_UNIT;
-  assign ctx_upd_value = upd_link ? lk_value_q[lk_pop_at] : {3'b000, stg_done_unit};
-  assign lk_pop = upd_link & ctx_upd_ready;
-  assign stg_done_ready = upd_unit & ctx_upd_ready;
+  assign lk_pop_at = link_any_clear ? link_clear_at : lk_first_at;
+  assign ctx_link_valid = lk_any;
+  assign ctx_link_slot = lk_slot_q[lk_pop_at];
+  assign ctx_link_next = lk_value_q[lk_pop_at];
+  assign lk_pop = lk_any & ctx_link_ready;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      up_valid_q <= '0;
-      up_unit_q <= '0;
-      up_wb_q <= '0;
-      unit_turn_q <= 1'b0;
+      un_valid_q <= '0;
+      ln_valid_q <= '0;
     end else begin
-      up_valid_q <= {up_valid_q[0], ctx_upd_valid & ctx_upd_ready};
-      up_unit_q <= {up_unit_q[0], upd_unit & ctx_upd_ready};
-      up_wb_q <= {up_wb_q[0], up_valid_q[1]};
-      if (ctx_upd_valid && ctx_upd_ready) begin
-        unit_turn_q <= upd_link;
-      end
+      un_valid_q <= {un_valid_q[2:0], sk_pop};
+      ln_valid_q <= {ln_valid_q[2:0], lk_pop};
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    up_slot_q[0] <= ctx_upd_slot;
-    up_slot_q[1] <= up_slot_q[0];
-    up_value_q[0] <= ctx_upd_value;
-    up_value_q[1] <= up_value_q[0];
-    up_bank_q[0] <= ctx_upd_slot[2:0];
-    up_bank_q[1] <= up_bank_q[0];
-    up_wb_bank_q[0] <= up_bank_q[1];
-    up_wb_bank_q[1] <= up_wb_bank_q[0];
+    un_slot_q[0] <= ctx_unit_slot;
+    un_slot_q[1] <= un_slot_q[0];
+    ln_slot_q <= ctx_link_slot;
+    ln_value_q <= ctx_link_next;
+    un_bank_q[0] <= ctx_unit_slot[2:0];
+    ln_bank_q[0] <= ctx_link_slot[2:0];
+    for (int k = 1; k < 4; k++) begin
+      un_bank_q[k] <= un_bank_q[k-1];
+      ln_bank_q[k] <= ln_bank_q[k-1];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1352,15 +1396,15 @@ module txs_queue_state
 
   assign ev_count = ev_count_q;
   assign ev_any = ev_valid_q[0];
-  assign ev_push = up_valid_q[1] & up_unit_q[1];
+  assign ev_push = un_valid_q[1];
   assign ev_push_at = ev_count_q - 3'(ev_take);
-  assign ev_in_slot = up_slot_q[1];
-  assign ev_in_queue = ctx_upd_rdata[CTX_QUEUE_LSB +: QUEUE_BITS];
+  assign ev_in_slot = un_slot_q[1];
+  assign ev_in_queue = ctx_unit_rdata[CTX_QUEUE_LSB +: QUEUE_BITS];
   assign snoop = p2_valid_q & (p2_op_q.kind == OP_APPEND) & w_nonempty;
 
   always_comb begin
-    ev_in_nv = ctx_upd_rdata[CTX_NEXT_VALID_BIT];
-    ev_in_next = ctx_upd_rdata[CTX_NEXT_LSB +: SLOT_BITS];
+    ev_in_nv = ctx_unit_rdata[CTX_NEXT_VALID_BIT];
+    ev_in_next = ctx_unit_rdata[CTX_NEXT_LSB +: SLOT_BITS];
     for (int k = 0; k < LINKS; k++) begin
       if (lk_valid_q[k] && lk_slot_q[k] == ev_in_slot) begin
         ev_in_nv = 1'b1;
@@ -1494,7 +1538,7 @@ module txs_queue_state
                     | (p2_valid_q & (p2_op_q.kind == OP_APPEND) & (p2_op_q.queue == ev_queue));
 
   assign ev_stall = walk_busy_q
-                  | (app_take & (app_queue == ev_queue))
+                  | (app_take & (app_queue == ev_queue) & ((app_slot == ev_slot) | ~(ev_hit & pnd_fv_q[ev_idx])))
                   | (~(ev_hit & pnd_fv_q[ev_idx]) & p12_append)
                   | (p1_valid_q & (p1_op_q.kind == OP_LV_IDLE) & (p1_op_q.queue == ev_queue))
                   | (p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & (p2_op_q.queue == ev_queue))
@@ -1557,9 +1601,9 @@ module txs_queue_state
   // a slot whose landing is still on its way to the pending table counts as
   // unstaged here
   always_comb begin
-    walk_pending = 1'b0;
+    walk_pending = unit_unwritten(walk_slot_q);
     for (int k = 0; k < 2; k++) begin
-      if (up_valid_q[k] && up_unit_q[k] && up_slot_q[k] == walk_slot_q) begin
+      if (un_valid_q[k] && un_slot_q[k] == walk_slot_q) begin
         walk_pending = 1'b1;
       end
     end
@@ -1786,12 +1830,12 @@ module txs_queue_state
   logic rd_late;
 
   always_comb begin
-    rd_late = (stg_done_ready & (stg_done_slot == rd_slot_q[0]))
+    rd_late = unit_unwritten(rd_slot_q[0])
             | stg_fifo_valid
             | (p1_valid_q & (p1_op_q.kind == OP_STAGED))
             | (p2_valid_q & (p2_op_q.kind == OP_STAGED));
     for (int k = 0; k < 2; k++) begin
-      if (up_valid_q[k] && up_unit_q[k] && up_slot_q[k] == rd_slot_q[0]) begin
+      if (un_valid_q[k] && un_slot_q[k] == rd_slot_q[0]) begin
         rd_late = 1'b1;
       end
     end
@@ -1855,13 +1899,13 @@ module txs_queue_state
       rd_fwd = 1'b1;
       rd_fwd_slot = lk_push_value;
     end
-    if (ctx_upd_valid && ctx_upd_ready && upd_link && ctx_upd_slot == rd_slot_q[0]) begin
+    if (lk_pop && ctx_link_slot == rd_slot_q[0]) begin
       rd_fwd = 1'b1;
-      rd_fwd_slot = ctx_upd_value;
+      rd_fwd_slot = ctx_link_next;
     end
-    if (up_valid_q[0] && !up_unit_q[0] && up_slot_q[0] == rd_slot_q[0]) begin
+    if (ln_valid_q[0] && ln_slot_q == rd_slot_q[0]) begin
       rd_fwd = 1'b1;
-      rd_fwd_slot = up_value_q[0];
+      rd_fwd_slot = ln_value_q;
     end
     for (int k = 0; k < LINKS; k++) begin
       if (lk_valid_q[k] && lk_slot_q[k] == rd_slot_q[0]) begin
