@@ -182,25 +182,30 @@ queue-state reads, ``ctx_tx_`` for the transmit unit) takes ``X_valid`` and
 accepted read returns ``X_rvalid`` and ``X_rdata`` in cycle c + 2, straight
 from the wrapper's read register, so a registered link can drive the next
 address in that cycle. ``ctx_rf_ready`` is always high: the refill port has
-priority over every other access. The update port (``ctx_upd_valid``,
-``ctx_upd_ready``, ``ctx_upd_slot``, ``ctx_upd_field``, ``ctx_upd_value``)
-changes one field (``CTX_FIELD_NEXT`` writes the next slot and sets its
-valid bit; ``CTX_FIELD_UNIT`` writes the first unit) by read-modify-write,
-and returns the word as it was before the change on ``ctx_upd_rvalid`` and
-``ctx_upd_rdata`` in cycle c + 2. Bank priority in each cycle is refill
-read, transmit read, the write half of an update, the read half of an
-update, intake write. Every read and update returns the word as changed by
-every write and update accepted before it.
+priority over every other access. Two update ports change one field each
+by read-modify-write. The link port (``ctx_link_valid``,
+``ctx_link_ready``, ``ctx_link_slot``, ``ctx_link_next``) writes a slot's
+next link and sets its valid bit. The unit port (``ctx_unit_valid``,
+``ctx_unit_ready``, ``ctx_unit_slot``, ``ctx_unit_value``) writes the first
+staging unit and returns the word as it was before the change on
+``ctx_unit_rvalid`` and ``ctx_unit_rdata`` in cycle c + 2. The changed word
+goes back to its bank in the cycle its read data returns, and waits in one
+of the port's four hold entries only when a read takes that bank in that
+cycle. Bank priority in each cycle is refill read, transmit read, the
+returning update's write, intake write, waiting write-backs, unit read,
+link read. Every read and update returns the word as changed by every write
+and update accepted before it.
 
 Staging to queue state. When a payload packet's last beat is written, the
 staging unit presents ``stg_done_valid`` with ``stg_done_slot`` and
 ``stg_done_unit`` (the command's first unit) and holds it until
-``stg_done_ready``. The queue state takes it only in a cycle in which its
-``CTX_FIELD_UNIT`` update of that slot is accepted. The slot's staged flag
-is set by that transfer, so any context read that sees the flag set also
-sees the unit. ``stg_done_valid`` is not raised before the slot's context
-write has been accepted, because the intake's write has the lowest bank
-priority and could otherwise land after the update and undo it. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
+``stg_done_ready``, which comes from a flop. The queue state takes the
+event into a buffer of two entries and then issues the slot's unit update.
+The slot's staged flag is set by the transfer, so the flag can be set a few
+cycles before the unit is written. The queue state therefore counts a slot
+that still waits in its buffer as unstaged in every staged-flag answer it
+uses, and the transmit unit reads only granted slots. ``stg_done_valid`` is
+not raised before the slot's context write has been accepted. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
 cycle c + 1 (the flag as it stood at the end of cycle c). The transmit unit
 clears a slot's flag when it starts reading the command.
 
@@ -280,7 +285,9 @@ covers the largest tag increment (2^20), so W = 2^12 and the top of the
 window never shares V's bucket. Buckets are linked lists of queues (head
 and tail in the two 256x32 macros, the links in the queue state). The
 search finds the lowest occupied bucket at or after V's bucket in the
-512-bit occupancy map. A prefetch FIFO of four complete entries (queue, tag
+512-bit occupancy map, in two registered steps (the group of 16 buckets,
+then the bucket in it), so a newly filled bucket is seen two cycles after
+it fills. A prefetch FIFO of four complete entries (queue, tag
 and the first two commands) lies ready for the table, filled at one entry
 every two cycles.
 
