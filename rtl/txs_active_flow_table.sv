@@ -330,7 +330,6 @@ module txs_active_flow_table
   logic        beyond;
   logic        stay;
   logic        leave_cal;
-  logic        leave_idle;
   logic        wait_read;
   logic        probe;
   logic        fill;
@@ -358,9 +357,8 @@ module txs_active_flow_table
   assign stay = grant & have_next & ~beyond;
   assign leave_cal = grant & have_next & beyond;
   assign wait_read = grant & ~have_next;
-  assign probe = grant & ~have_next & ~w_pend & ~next_linkv;
-  assign fill = grant & ~have_next & ~w_pend & next_linkv;
-  assign leave_idle = 1'b0;
+  assign probe = grant & ~have_next & ~w_pend & ~next_linkv & ~bypass;
+  assign fill = grant & ~have_next & ~w_pend & next_linkv & ~bypass;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -375,30 +373,34 @@ module txs_active_flow_table
   // read from a landing refill, or a background refill
 
   logic         upd_read;
+  logic [10:0]  upd_slot;
   logic         bg_now;
-  logic         chain_sel;
   logic         chain_now;
   logic [N-1:0] chain_hit;
 
   // A refill that lands in an empty first place reads the next command
   // straight from the returned link, so a queue that won back to back is
-  // two commands deep again by its next grant. The port is given to the
-  // chain from flops alone, so only the link itself runs from the read data
-  // to the context address. A chained read whose link turns out invalid or
+  // two commands deep again by its next grant. The port and the address
+  // select are given to the chain from flops alone, and the background read
+  // yields in that cycle, so only the link itself runs from the read data to
+  // the context address. A chained read whose link turns out invalid or
   // unstaged is not marked pending, and its result is dropped.
   assign chain_hit = rf_hit & ~c1v_q;
-  assign chain_sel = chain_q & |chain_hit & ~rf_probe & rf_staged;
-  assign chain_now = chain_sel & rf_link_valid;
+  assign chain_now = chain_q & |chain_hit & ~rf_probe & rf_staged & rf_link_valid;
 
   // The winner's read goes out without waiting for the calendar compare.
-  // A result for an entry that has left is dropped.
+  // When its own refill lands in the update step the returned link is read
+  // whether or not that command has landed, and an unstaged one leaves the
+  // entry blocked with no read pending. A result for an entry that has left
+  // is dropped.
   assign upd_read = (grant & have_next & next_linkv & ~next_blocked) | probe | fill;
-  assign bg_now = bg_q & ~chain_sel & |(bg_onehot_q & valid_q & linkv_q & ~blocked_q & ~pend_q & ~(c1v_q & c2v_q));
-  assign rfq_valid = upd_q ? upd_read : (chain_sel | bg_now);
+  assign upd_slot = (~w_c2v_q & ~w_pend & ~w_linkv_q) ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : w_link_q;
+  assign bg_now = bg_q & ~chain_q & |(bg_onehot_q & valid_q & linkv_q & ~blocked_q & ~pend_q & ~(c1v_q & c2v_q));
+  assign rfq_valid = upd_q ? upd_read : (chain_now | bg_now);
   assign rfq_bg = bg_q | chain_q;
   assign rfq_probe = probe;
-  assign rfq_entry = upd_q ? 7'(w_idx_q) : chain_sel ? rf_entry : 7'(bg_idx_q);
-  assign rfq_slot = upd_q ? (probe ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : next_link) : chain_sel ? rf_link : bg_slot_q;
+  assign rfq_entry = upd_q ? 7'(w_idx_q) : chain_q ? rf_entry : 7'(bg_idx_q);
+  assign rfq_slot = (chain_q | (upd_q & bypass)) ? rf_link : upd_q ? upd_slot : bg_slot_q;
 
   logic [N-1:0] bg_need;
   logic [N-1:0] bg_pick;
@@ -691,7 +693,7 @@ module txs_active_flow_table
             c2v_q[i] <= 1'b0;
             linkv_q[i] <= next_linkv;
             blocked_q[i] <= next_blocked;
-            pend_q[i] <= 1'b1;
+            pend_q[i] <= w_pend | probe | fill;
           end else if (grant) begin
             valid_q[i] <= 1'b0;
             pend_q[i] <= 1'b0;
@@ -872,7 +874,9 @@ module txs_active_flow_table
 
   logic freed;
 
-  assign freed = leave_idle | leave_cal | (out_now & (out_park_q | |(out_onehot_q & linkv_q))) | (rt_valid & ~rt_keep);
+  // An entry that moves to the calendar is counted free a cycle late, which
+  // keeps the bucket compare off the room flag.
+  assign freed = (out_now & (out_park_q | |(out_onehot_q & linkv_q))) | (rt_valid & ~rt_keep);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -893,12 +897,12 @@ module txs_active_flow_table
     if (!sched_rst_q) begin
       lv_valid_q <= 1'b0;
     end else begin
-      lv_valid_q <= leave_idle | leave_cal | probe | out_now;
+      lv_valid_q <= leave_cal | probe | out_now;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (leave_idle || probe) begin
+    if (probe) begin
       lv_kind_q <= LEAVE_IDLE;
       lv_queue_q <= w_queue_q;
       lv_conn_q <= w_conn_q;

@@ -234,7 +234,7 @@ module txs_credit
   logic take_rich;
 
   assign take_rich = take_read >= 16'(2 * ELIGIBLE_BEATS);
-  assign elig_hold = take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn) & ~(w_give_q & w_give_conn_q == gnt_conn));
+  assign elig_hold = take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn));
 
   logic cnt_credit_q;
 

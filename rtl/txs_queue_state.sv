@@ -638,14 +638,17 @@ module txs_queue_state
     end
   end
 
+  // the count is read only while armed, so it needs no reset
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       lv_armed_q <= 1'b0;
-      lv_wait_q <= '0;
     end else begin
       lv_armed_q <= lv_sync & ~lv_fifo_pop;
-      lv_wait_q <= lv_wait_next;
     end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    lv_wait_q <= lv_wait_next;
   end
 
   assign lv_synced = lv_armed_q & (lv_wait_q == '0);
@@ -821,10 +824,10 @@ module txs_queue_state
 
   // Tag ages, with one shared advance and one decoded clear. Bit 0 is set
   // once V has crossed a multiple of 2^21 since the tag was stored and bit 1
-  // once it has crossed two, which makes the tag stale. The clear sweep
-  // after reset clears them four at a time with the queue words. A store
-  // clears its queue's age a cycle later, from registers, and a crossing in
-  // that cycle still counts.
+  // once it has crossed two, which makes the tag stale. Every age is held
+  // at zero while the queue words are cleared after reset, when V cannot
+  // move. A store clears its queue's age a cycle later, from registers, and
+  // a crossing in that cycle still counts.
   logic [1:0]    age_q [1024];
   logic          v_bit21_q;
   logic          age_tick;
@@ -859,7 +862,7 @@ module txs_queue_state
 
   always_comb begin
     for (int q = 0; q < 1024; q++) begin
-      age_keep[q] = ~(clearing_q & (clear_row_q == 8'(q >> 2)));
+      age_keep[q] = ~clearing_q;
     end
     if (age_clear_q) begin
       age_keep[age_queue_q] = 1'b0;
@@ -966,7 +969,7 @@ module txs_queue_state
     parkins_fifo_push = 1'b0;
     parkins_in = {p2_op_q.queue, p2_op_q.conn};
     calins_fifo_push = 1'b0;
-    calins_in = {p2_op_q.queue, p2_op_q.tag};
+    calins_in = (p2_op_q.kind == OP_LV_CAL) ? {p2_op_q.queue, p2_op_q.tag} : {p2_op_q.queue, act_clamped};
     p2_alloc = 1'b0;
     p2_alloc_idle = 1'b0;
     p2_early = 1'b0;
@@ -1105,7 +1108,6 @@ module txs_queue_state
       age_clear = 1'b1;
       p2_write = 1'b1;
       calins_fifo_push = 1'b1;
-      calins_in = {p2_op_q.queue, act_clamped};
     end
 
     if (!p2_valid_q) begin
@@ -1218,57 +1220,72 @@ module txs_queue_state
   // ------------------------------------------------------------------
   // context updates: links on one port, staged units on the other
 
-  // Staged events wait in a two-entry skid buffer for the unit port, so
+  // Staged events wait in a four-entry skid buffer for the unit port, so
   // stg_done_ready comes from a flop. The staged flag of a slot in the
   // buffer is already set while its unit is not yet written, so every
   // staged-flag answer about such a slot counts as unstaged.
-  logic [1:0]  sk_valid_q;
-  logic [10:0] sk_slot_q [2];
-  logic [7:0]  sk_unit_q [2];
-  logic        sk_ready_q;
-  logic        sk_push;
-  logic        sk_pop;
-  logic [1:0]  sk_count_next;
+  localparam int SKID = 4;
+  localparam int SW = $clog2(SKID + 1);
+
+  logic [SKID-1:0] sk_valid_q;
+  logic [10:0]     sk_slot_q [SKID];
+  logic [7:0]      sk_unit_q [SKID];
+  logic            sk_ready_q;
+  logic            sk_push;
+  logic            sk_pop;
+  logic [SW-1:0]   sk_count;
+  logic [SW-1:0]   sk_count_next;
+  logic [SW-1:0]   sk_push_at;
+
+  always_comb begin
+    sk_count = '0;
+    for (int k = 0; k < SKID; k++) begin
+      sk_count = sk_count + SW'(sk_valid_q[k]);
+    end
+  end
 
   assign stg_done_ready = sk_ready_q;
   assign sk_push = stg_done_valid & sk_ready_q;
-  assign sk_count_next = 2'(sk_valid_q[0]) + 2'(sk_valid_q[1]) + 2'(sk_push) - 2'(sk_pop);
+  assign sk_count_next = sk_count + SW'(sk_push) - SW'(sk_pop);
+  assign sk_push_at = sk_count - SW'(sk_pop);
 
+  // the head is always entry 0
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       sk_valid_q <= '0;
       sk_ready_q <= 1'b0;
     end else begin
-      if (sk_pop) begin
-        sk_valid_q[0] <= sk_valid_q[1] | sk_push;
-        sk_valid_q[1] <= sk_valid_q[1] & sk_push;
-      end else begin
-        sk_valid_q[0] <= sk_valid_q[0] | sk_push;
-        sk_valid_q[1] <= sk_valid_q[1] | (sk_valid_q[0] & sk_push);
+      for (int k = 0; k < SKID; k++) begin
+        if (sk_push && sk_push_at == SW'(k)) begin
+          sk_valid_q[k] <= 1'b1;
+        end else if (sk_pop) begin
+          sk_valid_q[k] <= (k < SKID - 1) ? sk_valid_q[(k + 1) % SKID] : 1'b0;
+        end
       end
-      sk_ready_q <= ~clearing_q & (sk_count_next <= 2'd1);
+      sk_ready_q <= ~clearing_q & (sk_count_next < SW'(SKID));
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (sk_pop & sk_valid_q[1]) begin
-      sk_slot_q[0] <= sk_slot_q[1];
-      sk_unit_q[0] <= sk_unit_q[1];
-    end else if (sk_push & (sk_pop | ~sk_valid_q[0])) begin
-      sk_slot_q[0] <= stg_done_slot;
-      sk_unit_q[0] <= stg_done_unit;
-    end
-    if (sk_push & (sk_pop ? sk_valid_q[1] : sk_valid_q[0])) begin
-      sk_slot_q[1] <= stg_done_slot;
-      sk_unit_q[1] <= stg_done_unit;
+    for (int k = 0; k < SKID; k++) begin
+      if (sk_push && sk_push_at == SW'(k)) begin
+        sk_slot_q[k] <= stg_done_slot;
+        sk_unit_q[k] <= stg_done_unit;
+      end else if (sk_pop && k < SKID - 1) begin
+        sk_slot_q[k] <= sk_slot_q[(k + 1) % SKID];
+        sk_unit_q[k] <= sk_unit_q[(k + 1) % SKID];
+      end
     end
   end
 
   // slots whose unit is still to be written
   function automatic logic unit_unwritten(input logic [10:0] slot);
-    return (sk_push & (stg_done_slot == slot))
-         | (sk_valid_q[0] & (sk_slot_q[0] == slot))
-         | (sk_valid_q[1] & (sk_slot_q[1] == slot));
+    logic found;
+    found = sk_push & (stg_done_slot == slot);
+    for (int k = 0; k < SKID; k++) begin
+      found = found | (sk_valid_q[k] & (sk_slot_q[k] == slot));
+    end
+    return found;
   endfunction
 
   assign lv_link_unwritten = unit_unwritten(lv_fifo_head.link);
@@ -1899,10 +1916,6 @@ module txs_queue_state
       rd_fwd = 1'b1;
       rd_fwd_slot = lk_push_value;
     end
-    if (lk_pop && ctx_link_slot == rd_slot_q[0]) begin
-      rd_fwd = 1'b1;
-      rd_fwd_slot = ctx_link_next;
-    end
     if (ln_valid_q[0] && ln_slot_q == rd_slot_q[0]) begin
       rd_fwd = 1'b1;
       rd_fwd_slot = ln_value_q;
@@ -2023,13 +2036,19 @@ module txs_queue_state
 
   // Queues coming back from parking that are not yet in the table. The
   // connection stays ineligible until they are, so they compete by tag.
+  // The late table decision only selects between two sums made ahead.
   logic [3:0] returning_q;
+  logic [3:0] returning_kept;
+
+  assign returning_kept = returning_q - 4'({ld_valid & ld_ready & b_out_req.returning});
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       returning_q <= '0;
+    end else if (act && act_to_table && p2_op_q.kind == OP_PARK_POP) begin
+      returning_q <= returning_kept + 4'd1;
     end else begin
-      returning_q <= returning_q + 4'({act & act_to_table & (p2_op_q.kind == OP_PARK_POP)}) - 4'({ld_valid & ld_ready & b_out_req.returning});
+      returning_q <= returning_kept;
     end
   end
 
