@@ -188,19 +188,21 @@ by read-modify-write. The link port (``ctx_link_valid``,
 next link and sets its valid bit. The unit port (``ctx_unit_valid``,
 ``ctx_unit_ready``, ``ctx_unit_slot``, ``ctx_unit_value``) writes the first
 staging unit and returns the word as it was before the change on
-``ctx_unit_rvalid`` and ``ctx_unit_rdata`` in cycle c + 2. The changed word
-goes back to its bank in the cycle its read data returns, and waits in one
-of the port's four hold entries only when a read takes that bank in that
-cycle. Bank priority in each cycle is refill read, transmit read, the
-returning update's write, intake write, waiting write-backs, unit read,
-link read. Every read and update returns the word as changed by every write
-and update accepted before it.
+``ctx_unit_rvalid`` and ``ctx_unit_rdata`` in cycle c + 2. Each accepted
+update keeps its slot and value in one of four hold entries of its port
+until its word is written, and every read of a held slot returns the word
+with that field changed. A slot is never held by both ports. The unit port
+waits for the refill's bank and the link port does not, and an update whose
+read or write-back loses its bank to the refill is done again from its hold
+entry. Bank priority in each cycle is refill read, the write-back of an
+update whose data has returned, transmit read, intake write, repeated
+update, unit read, link read.
 
 Staging to queue state. When a payload packet's last beat is written, the
 staging unit presents ``stg_done_valid`` with ``stg_done_slot`` and
 ``stg_done_unit`` (the command's first unit) and holds it until
 ``stg_done_ready``, which comes from a flop. The queue state takes the
-event into a buffer of two entries and then issues the slot's unit update.
+event into a buffer of four entries and then issues the slot's unit update.
 The slot's staged flag is set by the transfer, so the flag can be set a few
 cycles before the unit is written. The queue state therefore counts a slot
 that still waits in its buffer as unstaged in every staged-flag answer it
