@@ -80,32 +80,36 @@ module txs_config
   logic [63:0] local_data;
   logic        send_high;
   logic        send_low;
+  logic [63:0] sts_word_n_q;
 
   // counters, in address order from 0x010
   assign count = {cnt_credit, cnt_illegal, cnt_order, cnt_resp, cnt_pdu, cnt_pay_beat, cnt_tx_beat, cnt_grant, cnt_cmd};
 
   // Each counter is two halves. The high half steps on a flag that marks
   // the low half as all ones, so no carry runs through 64 bits in one cycle.
+  // The halves hold the complement of the count and step down. The kit's
+  // flops have only an inverting output, and the count is then read from it
+  // without an inverter on each bit.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [31:0] low_q;
-    logic [31:0] high_q;
+    logic [31:0] low_n_q;
+    logic [31:0] high_n_q;
     logic        low_full_q;
 
     always_ff @(posedge sched_clk) begin
       if (!sched_rst_q) begin
-        low_q <= '0;
-        high_q <= '0;
+        low_n_q <= '1;
+        high_n_q <= '1;
         low_full_q <= 1'b0;
       end else if (count[i]) begin
-        low_q <= low_q + 32'd1;
-        low_full_q <= low_q == 32'hffff_fffe;
+        low_n_q <= low_n_q - 32'd1;
+        low_full_q <= low_n_q == 32'd1;
         if (low_full_q) begin
-          high_q <= high_q + 32'd1;
+          high_n_q <= high_n_q - 32'd1;
         end
       end
     end
 
-    assign counter[i] = {high_q, low_q};
+    assign counter[i] = ~{high_n_q, low_n_q};
   end
 
   // writable registers
@@ -218,14 +222,19 @@ module txs_config
     end
   end
 
+  // The word is held inverted, so the port needs no inverter after the
+  // kit's inverting flop output. It is only read with sts_valid, so it loads
+  // in every cycle and needs no hold either.
   always_ff @(posedge sched_clk) begin
     if (rel_valid) begin
-      sts_data <= {STS_RELEASE, 49'd0, rel_slot};
+      sts_word_n_q <= ~{STS_RELEASE, 49'd0, rel_slot};
     end else if (send_high) begin
-      sts_data <= {STS_READ_HIGH, read_tag_q, read_addr_q, 8'd0, snapshot_q[63:32]};
-    end else if (send_low) begin
-      sts_data <= {STS_READ_LOW, read_tag_q, read_addr_q, 8'd0, snapshot_q[31:0]};
+      sts_word_n_q <= ~{STS_READ_HIGH, read_tag_q, read_addr_q, 8'd0, snapshot_q[63:32]};
+    end else begin
+      sts_word_n_q <= ~{STS_READ_LOW, read_tag_q, read_addr_q, 8'd0, snapshot_q[31:0]};
     end
   end
+
+  assign sts_data = ~sts_word_n_q;
 
 endmodule

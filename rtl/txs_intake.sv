@@ -73,6 +73,9 @@ module txs_intake
   logic                   skid_push;
   logic                   skid_pop;
   logic [PACKET_BITS-1:0] head;
+  logic [SLOT_BITS-1:0]   head_slot_q;
+  logic [SLOT_BITS-1:0]   head_slot_kept;
+  logic [SLOT_BITS-1:0]   head_slot_popped;
 
   // append queue
   logic [APPEND_BITS-1:0] append_q [2];
@@ -140,9 +143,18 @@ module txs_intake
     end
   end
 
+  // The head's slot is kept in a register of its own, because it picks the
+  // context bank and so lies on the path to ctx_wr_ready and back.
+  assign head_slot_kept = (skid_push & (skid_wr_ptr_q == skid_rd_ptr_q)) ? in_data_q[CMD_SLOT_LSB +: SLOT_BITS] : head_slot_q;
+  assign head_slot_popped = skid_push ? in_data_q[CMD_SLOT_LSB +: SLOT_BITS] : skid_q[!skid_rd_ptr_q][CMD_SLOT_LSB +: SLOT_BITS];
+
+  always_ff @(posedge sched_clk) begin
+    head_slot_q <= skid_pop ? head_slot_popped : head_slot_kept;
+  end
+
   // context word
   assign ctx_wr_valid = (skid_count_q != 2'd0) & (append_count_q != 2'd2);
-  assign ctx_wr_slot = head[CMD_SLOT_LSB +: SLOT_BITS];
+  assign ctx_wr_slot = head_slot_q;
 
   always_comb begin
     ctx_wr_data = '0;
@@ -189,14 +201,18 @@ module txs_intake
 
   // The payload can overtake its command here, because the context write has
   // the lowest bank priority. The staged event of such a slot is held back.
+  // The answers are registered here, a cycle after the question, so that
+  // each of the two long wires to staging has a cycle of its own.
   function automatic logic holds_slot(input logic [10:0] slot);
     holds_slot = (in_is_read & (in_data_q[CMD_SLOT_LSB +: SLOT_BITS] == slot))
                | ((skid_count_q != 2'd0) & (skid_q[skid_rd_ptr_q][CMD_SLOT_LSB +: SLOT_BITS] == slot))
                | ((skid_count_q == 2'd2) & (skid_q[!skid_rd_ptr_q][CMD_SLOT_LSB +: SLOT_BITS] == slot));
   endfunction
 
-  assign wait_head_hit = holds_slot(wait_head_slot);
-  assign wait_next_hit = holds_slot(wait_next_slot);
+  always_ff @(posedge sched_clk) begin
+    wait_head_hit <= holds_slot(wait_head_slot);
+    wait_next_hit <= holds_slot(wait_next_slot);
+  end
 
   // configuration packets and counters
   always_ff @(posedge sched_clk) begin
@@ -220,12 +236,13 @@ module txs_intake
   end
 
   // The port holds room for one more packet than is held at the next edge,
-  // because cmd_ready comes from a flop and falls one cycle late.
+  // because cmd_ready comes from a flop and falls one cycle late. The late
+  // ctx_wr_ready can only add room, so it enters the last gate.
   assign read_busy_next = (read_busy_q & !cfg_read_done) | (accept & (cmd_data[127:126] == PKT_CFG_READ));
   assign ready_base = sched_ready & !read_busy_next;
   assign room_kept = {1'b0, skid_count_kept} + {2'b00, in_valid_next} <= 3'd2;
   assign room_popped = {1'b0, skid_count_popped} + {2'b00, in_valid_next} <= 3'd2;
-  assign ready_next = ready_base & (skid_pop ? room_popped : room_kept);
+  assign ready_next = (ready_base & room_kept) | (ready_base & room_popped & skid_pop);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -245,6 +262,7 @@ module txs_intake
       assert (!accept | !in_valid_q | in_drain);
       assert (!skid_push | (skid_count_q != 2'd2));
       assert (!skid_pop | (append_count_q != 2'd2) | append_pop);
+      assert ((skid_count_q == 2'd0) | (head_slot_q == head[CMD_SLOT_LSB +: SLOT_BITS]));
     end
   end
 

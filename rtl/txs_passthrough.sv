@@ -20,11 +20,13 @@ module txs_passthrough (
 
   // East strip. Stage 2 has no reset gate of its own, so the wire across the
   // die carries nothing but repeaters. It is cleared from stage 1 one edge
-  // later, which still zeroes pt_out by the fourth edge of a reset.
+  // later, which still zeroes pt_out by the fourth edge of a reset. Stage 2
+  // holds the bus inverted because the kit's flops have only an inverting
+  // output, so neither the wire from stage 1 nor pt_out needs an inverter.
   always_ff @(posedge fab_clk) begin
-    stage2_q <= stage1_q;
+    stage2_q <= ~stage1_q;
   end
 
-  assign pt_out = stage2_q;
+  assign pt_out = ~stage2_q;
 
 endmodule

@@ -57,6 +57,7 @@ module txs_staging
   // beat placement
   logic         in_push;
   logic         ready_q;
+  logic         pay_beat_q;
   logic         packet_open_q;
   logic [7:0]   beat_q;
   logic [7:0]   first_unit_q;
@@ -109,18 +110,22 @@ module txs_staging
   logic         done_push;
   logic         done_pop;
   logic         done_written;
-  logic         done_popped_q;
   logic [2:0]   done_rd_next;
+  logic [2:0]   done_rd_after;
   logic [10:0]  head_slot_q;
-  logic [7:0]   head_unit_q;
-  logic [10:0]  second_slot_q;
-  logic [7:0]   second_unit_q;
-  logic         push_head;
-  logic         push_second;
-  logic         head_wait_q;
-  logic         next_wait_q;
-  logic         head_ready;
-  logic         raised_q;
+  logic [10:0]  next_slot_q;
+  logic [10:0]  head_kept;
+  logic [10:0]  head_moved;
+  logic [10:0]  next_moved;
+  logic         head_asked_q;
+  logic         next_asked_q;
+  logic         moved_q;
+  logic         head_free;
+  logic         event_ok;
+  logic         event_load;
+  logic         event_valid_q;
+  logic [10:0]  event_slot_q;
+  logic [7:0]   event_unit_q;
 
   // staged flags
   logic [15:0]  flag_word [FLAG_WORDS];
@@ -154,7 +159,7 @@ module txs_staging
   logic             rd_valid_q1;
   logic [1:0]       rd_bank_q1;
   logic             rd_valid_q2;
-  logic [1:0]       rd_bank_q2;
+  logic [1:0]       rd_bank_q2 [SLICES];
 
   // placement of the arriving beat
   assign in_push = pay_tvalid & ready_q;
@@ -201,13 +206,17 @@ module txs_staging
     end
   end
 
+  // The beat count goes through two flops, one beside the payload pins and
+  // one on the way to the config unit.
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       ready_q <= 1'b0;
+      pay_beat_q <= 1'b0;
       cnt_pay_beat <= 1'b0;
     end else begin
       ready_q <= sched_ready & unit_ok & buffer_ok & done_ok;
-      cnt_pay_beat <= in_push;
+      pay_beat_q <= in_push;
+      cnt_pay_beat <= pay_beat_q;
     end
   end
 
@@ -352,16 +361,26 @@ module txs_staging
     end
   end
 
+  // Each slice has a bank select register of its own, so that the read mux
+  // in its channel has a short local select.
   always_ff @(posedge sched_clk) begin
     rd_bank_q1 <= stg_rd_bank;
-    rd_bank_q2 <= rd_bank_q1;
+    for (int s = 0; s < SLICES; s++) begin
+      rd_bank_q2[s] <= rd_bank_q1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      stg_rd_data[64*s +: 64] = bank_rdata[rd_bank_q2[s]][64*s +: 64];
+    end
   end
 
   assign stg_rd_rvalid = rd_valid_q2;
-  assign stg_rd_data = bank_rdata[rd_bank_q2];
 
   // A staged event waits until every beat that was buffered with or before
   // the command's last beat has been written, counted down for each bank.
+  // A count is at most two, the depth of a write buffer.
   always_comb begin
     done_written = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
@@ -371,39 +390,40 @@ module txs_staging
     end
   end
 
-  // The intake is asked about the head and the entry behind it one cycle
-  // ahead, so that stg_done_valid comes from flops. An entry is never
-  // written in the cycle after its push, so the answer for a fresh entry
-  // is not needed until it is asked about as the head.
-  assign wait_head_slot = stg_done_slot;
-  assign wait_next_slot = done_slot_q[done_rd_next];
+  // The head of the queue and the entry behind it are kept in flops and go
+  // to the intake, which answers a cycle later from its own flops. The
+  // answer for the head is the one about the entry that is head now, so
+  // after a move the answer about the entry behind is used. An answer about
+  // an entry that was not yet pushed when it was asked does not count.
+  assign done_rd_next = done_rd_ptr_q + 3'd1;
+  assign done_rd_after = done_rd_ptr_q + 3'd2;
+  assign head_kept = (done_push & (done_wr_ptr_q == done_rd_ptr_q)) ? pay_tuser : done_slot_q[done_rd_ptr_q];
+  assign head_moved = (done_push & (done_wr_ptr_q == done_rd_next)) ? pay_tuser : done_slot_q[done_rd_next];
+  assign next_moved = (done_push & (done_wr_ptr_q == done_rd_after)) ? pay_tuser : done_slot_q[done_rd_after];
+  assign wait_head_slot = head_slot_q;
+  assign wait_next_slot = next_slot_q;
 
   always_ff @(posedge sched_clk) begin
-    head_wait_q <= wait_head_hit;
-    next_wait_q <= wait_next_hit;
+    head_slot_q <= event_load ? head_moved : head_kept;
+    next_slot_q <= event_load ? next_moved : head_moved;
   end
 
-  // An event is raised only while at most one clear waits for the flag port,
-  // and is then held until taken (see the staged flags below).
-  assign head_ready = (done_count_q != 4'd0) & done_written & !(done_popped_q ? next_wait_q : head_wait_q);
-  assign stg_done_valid = head_ready & (raised_q | (clear_count_q <= 3'd1));
-  assign stg_done_slot = done_popped_q ? second_slot_q : head_slot_q;
-  assign stg_done_unit = done_popped_q ? second_unit_q : head_unit_q;
-  assign done_pop = stg_done_valid & stg_done_ready;
-
-  // The head entry and the one behind it are copied into flops, a push into
-  // either included, and the event is taken from one of the two copies by
-  // done_popped_q, as the wait answers are. The late stg_done_ready then
-  // reaches only the pointers and flags, not the copies.
-  assign done_rd_next = done_rd_ptr_q + 3'd1;
-  assign push_head = done_push & (done_wr_ptr_q == done_rd_ptr_q);
-  assign push_second = done_push & (done_wr_ptr_q == done_rd_next);
+  // The event is presented from flops and held until taken. A new one is
+  // loaded in the cycle that the last one is taken, and only while the clear
+  // queue of the staged flags below allows it.
+  assign head_free = moved_q ? (next_asked_q & !wait_next_hit) : (head_asked_q & !wait_head_hit);
+  assign event_ok = head_free & done_written & ((clear_count_q == 3'd0) | ((clear_count_q == 3'd1) & !set_wait_q));
+  assign done_pop = event_valid_q & stg_done_ready;
+  assign event_load = event_ok & (!event_valid_q | stg_done_ready);
+  assign stg_done_valid = event_valid_q;
+  assign stg_done_slot = event_slot_q;
+  assign stg_done_unit = event_unit_q;
 
   always_ff @(posedge sched_clk) begin
-    head_slot_q <= push_head ? pay_tuser : done_slot_q[done_rd_ptr_q];
-    head_unit_q <= push_head ? first_unit : done_unit_q[done_rd_ptr_q];
-    second_slot_q <= push_second ? pay_tuser : done_slot_q[done_rd_next];
-    second_unit_q <= push_second ? first_unit : done_unit_q[done_rd_next];
+    if (event_load) begin
+      event_slot_q <= head_slot_q;
+      event_unit_q <= done_unit_q[done_rd_ptr_q];
+    end
   end
 
   always_ff @(posedge sched_clk) begin
@@ -411,14 +431,18 @@ module txs_staging
       done_wr_ptr_q <= 3'd0;
       done_rd_ptr_q <= 3'd0;
       done_count_q <= 4'd0;
-      done_popped_q <= 1'b0;
-      raised_q <= 1'b0;
+      event_valid_q <= 1'b0;
+      moved_q <= 1'b0;
+      head_asked_q <= 1'b0;
+      next_asked_q <= 1'b0;
     end else begin
       done_wr_ptr_q <= done_wr_ptr_q + {2'd0, done_push};
-      done_rd_ptr_q <= done_pop ? done_rd_next : done_rd_ptr_q;
-      done_count_q <= done_pop ? done_count_q + {3'd0, done_push} - 4'd1 : done_count_q + {3'd0, done_push};
-      done_popped_q <= done_pop;
-      raised_q <= stg_done_valid & !done_pop;
+      done_rd_ptr_q <= event_load ? done_rd_next : done_rd_ptr_q;
+      done_count_q <= event_load ? done_count_q + {3'd0, done_push} - 4'd1 : done_count_q + {3'd0, done_push};
+      event_valid_q <= event_load | (event_valid_q & !stg_done_ready);
+      moved_q <= event_load;
+      head_asked_q <= done_count_q != 4'd0;
+      next_asked_q <= done_count_q > 4'd1;
     end
   end
 
@@ -428,7 +452,7 @@ module txs_staging
         if (done_push & (done_wr_ptr_q == 3'(d))) begin
           done_wait_q[d][b] <= wb_count_next[b];
         end else if (wb_pop[b] & (done_wait_q[d][b] != 2'd0)) begin
-          done_wait_q[d][b] <= done_wait_q[d][b] - 2'd1;
+          done_wait_q[d][b] <= {1'b0, done_wait_q[d][b][1]};
         end
       end
     end
@@ -441,8 +465,9 @@ module txs_staging
   // Staged flags, sixteen to a word, one word rewritten per cycle. The flag
   // of a taken event is set in the next cycle, which keeps the late
   // stg_done_ready off the word select. A clear that meets a set waits in a
-  // queue. The queue grows only in the cycle after a set, and no event is
-  // raised while two or more clears wait, so it never holds more than three.
+  // queue. The queue grows only in the cycle after a set. An event is loaded
+  // only while the queue is empty or its one clear goes to the flag port in
+  // that cycle, so it never holds more than three.
   assign clear_waits = clear_count_q != 3'd0;
   assign clear_push = stg_clear_valid & (set_wait_q | clear_waits);
   assign clear_pop = !set_wait_q & clear_waits;
@@ -552,10 +577,16 @@ module txs_staging
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
       assert (!done_push | (done_count_q != 4'(DONE_DEPTH)));
-      assert ((done_count_q == 4'd0) | (stg_done_slot == done_slot_q[done_rd_ptr_q]));
-      assert ((done_count_q == 4'd0) | (stg_done_unit == done_unit_q[done_rd_ptr_q]));
+      assert ((done_count_q == 4'd0) | (head_slot_q == done_slot_q[done_rd_ptr_q]));
+      assert ((done_count_q <= 4'd1) | (next_slot_q == done_slot_q[done_rd_next]));
+      assert (!event_load | (done_count_q != 4'd0));
       assert (!alloc_take | alloc_valid_q);
       assert (clear_count_q <= 3'd3);
+      for (int d = 0; d < DONE_DEPTH; d++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          assert ((4'(3'(d) - done_rd_ptr_q) >= done_count_q) | (done_wait_q[d][b] != 2'd3));
+        end
+      end
       assert (!(stg_free_valid & free_map_q[stg_free_unit]));
       for (int b = 0; b < BANKS; b++) begin
         assert (!wb_push[b] | (wb_count_q[b] != 2'd2));

@@ -72,12 +72,11 @@ module txs_transmit
   logic [31:0] gq_offset [QUEUE_DEPTH];
   logic [14:0] gq_length [QUEUE_DEPTH];
   logic        gq_resp [QUEUE_DEPTH];
-  logic        gq_over [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] gq_known_q;
 
   // queue pointers, one bit wider than the index
   logic [INDEX_BITS:0] tail_q;
-  logic [INDEX_BITS:0] ctx_ptr_q;
+  logic [INDEX_BITS:0] ctx_ptr;
   logic [INDEX_BITS:0] rd_ptr_q;
   logic [INDEX_BITS:0] asm_ptr_q;
   logic [INDEX_BITS:0] free_ptr_q;
@@ -86,18 +85,18 @@ module txs_transmit
   logic                free_advance;
 
   // context reads
-  logic        ctx_pending_q;
-  logic [10:0] ctx_slot_q;
+  logic [INDEX_BITS:0] ctx_base_q;
+  logic        ctx_took_q;
+  logic        ctx_pending;
+  logic        ctx_pending_kept_q;
+  logic        ctx_pending_taken_q;
+  logic [10:0] ctx_slot;
+  logic [10:0] ctx_slot_kept_q;
+  logic [10:0] ctx_slot_taken_q;
   logic        ctx_take;
-  logic [10:0] ctx_next_q;
   logic [INDEX_BITS:0]   ctx_ptr_inc;
   logic [INDEX_BITS-1:0] ctx_at;
   logic [INDEX_BITS-1:0] ctx_after;
-  logic [INDEX_BITS-1:0] ctx_later;
-  logic [10:0] ctx_slot_kept;
-  logic [10:0] ctx_slot_taken;
-  logic [10:0] ctx_next_kept;
-  logic [10:0] ctx_next_taken;
   logic [INDEX_BITS-1:0] ctx_entry_q1;
   logic [INDEX_BITS-1:0] ctx_entry_q2;
   logic [INDEX_BITS-1:0] land;
@@ -109,7 +108,7 @@ module txs_transmit
   logic [1:0]  rd_base_q;
   logic        rd_exists;
   logic        rd_known;
-  logic [8:0]  rd_last_beat;
+  logic [8:0]  rd_beat_next;
   logic        rd_first;
   logic        rd_over;
   logic        rd_slot_free;
@@ -117,8 +116,6 @@ module txs_transmit
   logic        rd_drop;
   logic [INDEX_BITS-1:0] after;
   logic        after_exists;
-  logic        rd_land;
-  logic        after_land;
   logic        after_known;
   logic [14:0] rd_length;
   logic [14:0] after_length;
@@ -164,18 +161,20 @@ module txs_transmit
   logic         asm_resp_flag_q;
   logic [13:0]  asm_pdu_bytes_q;
   logic [7:0]   asm_beat_q;
+  logic         asm_first_q;
   logic [13:0]  asm_size_q;
-  logic [7:0]   asm_out_beats_q;
-  logic [7:0]   asm_data_beats_q;
-  logic [5:0]   asm_last_bytes_q;
+  logic         asm_short;
+  logic         asm_partial;
   logic         asm_last_pdu_q;
   logic [31:0]  asm_offset_q;
   logic [14:0]  asm_remain_q;
-  logic [14:0]  next_remain_q;
+  logic [14:0]  remain_after_q;
+  logic [16:0]  offset_low_q;
   logic [13:0]  next_size_q;
+  logic [13:0]  next_packet_q;
+  logic [13:0]  asm_packet_q;
   logic         next_last_q;
   logic [31:0]  next_offset_q;
-  logic [14:0]  remain_after;
   logic [191:0] carry_q;
 
   // next command for the assembler
@@ -196,9 +195,7 @@ module txs_transmit
   logic [13:0]  ld_pdu_bytes;
   logic         ld_over;
   logic [13:0]  ld_size;
-  logic [7:0]   ld_out_beats;
-  logic [7:0]   ld_data_beats;
-  logic [5:0]   ld_last_bytes;
+  logic [13:0]  ld_packet;
 
   // output beat
   logic         is_resp;
@@ -216,6 +213,7 @@ module txs_transmit
   logic [191:0] capsule;
   logic [191:0] front;
   logic [319:0] body;
+  logic [7:0]   keep_code;
   logic [63:0]  keep;
   logic [511:0] byte_mask;
   logic [511:0] beat_data;
@@ -226,8 +224,10 @@ module txs_transmit
   logic         out_load;
   logic         skid_load;
   logic         skid_valid_q;
-  logic [511:0] skid_data_q;
-  logic [63:0]  skid_keep_q;
+  logic [511:0] out_data_n_q;
+  logic [63:0]  out_keep_n_q;
+  logic [511:0] skid_data_n_q;
+  logic [7:0]   skid_code_q;
   logic [7:0]   skid_user_q;
   logic         skid_last_q;
   logic [SIDE_BITS-1:0] skid_side_q;
@@ -247,6 +247,35 @@ module txs_transmit
     above = length & ~((unit << 1) - 15'd1);
     below = length & (unit - 15'd1);
     longer_than = (above != '0) | (((length & unit) != '0) & (below != '0)) | ((size == '0) & (length != '0));
+  endfunction
+
+  // Whether a beat is the last of a payload, beat == (length - 1) / 64,
+  // with the count after it prepared, so that the length passes only two
+  // compares and a select.
+  function automatic logic is_last_beat(input logic [8:0] beat, input logic [8:0] beat_next, input logic [14:0] length);
+    is_last_beat = (length[5:0] == 6'd0) ? (beat_next == length[14:6]) : (beat == length[14:6]);
+  endfunction
+
+  // Byte enables of a beat from the response flag, the end-of-PDU flag and
+  // the low six bits of the PDU length, so the skid keeps eight bits for them.
+  // The bound is split into eighths, so that each enable is one AND-OR of
+  // two small decodes rather than a compare.
+  function automatic logic [63:0] beat_keep(input logic [7:0] code);
+    logic [7:0] high_above;
+    logic [7:0] high_equal;
+    logic [7:0] low_above;
+    for (int k = 0; k < 8; k++) begin
+      high_above[k] = code[5:3] > 3'(k);
+      high_equal[k] = code[5:3] == 3'(k);
+      low_above[k] = code[2:0] > 3'(k);
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (code[7]) begin
+        beat_keep[i] = i < 24;
+      end else begin
+        beat_keep[i] = !code[6] | (code[5:0] == 6'd0) | high_above[i / 8] | (high_equal[i / 8] & low_above[i % 8]);
+      end
+    end
   endfunction
 
   // grant queue
@@ -270,40 +299,43 @@ module txs_transmit
   end
 
   // Context reads, straight from the grant when nothing older waits. The
-  // oldest waiting slot and the one behind it are kept in registers of their
-  // own, so the slot goes to the context store through one select. Their next
-  // values are prepared for both outcomes of the late ctx_tx_ready, with this
-  // cycle's grant included.
-  assign ctx_tx_valid = ctx_pending_q | gnt_valid;
-  assign ctx_tx_slot = ctx_pending_q ? ctx_slot_q : gnt_slot;
+  // oldest waiting slot is prepared in registers for both outcomes of the
+  // previous request, and the registered acceptance picks one, so the slot
+  // goes to the context store through two selects of flops. ctx_tx_ready
+  // comes late from the store's bank arbitration and reaches only the flop
+  // that records it.
+  assign ctx_ptr = ctx_base_q + {{INDEX_BITS{1'b0}}, ctx_took_q};
+  assign ctx_pending = ctx_took_q ? ctx_pending_taken_q : ctx_pending_kept_q;
+  assign ctx_slot = ctx_took_q ? ctx_slot_taken_q : ctx_slot_kept_q;
+  assign ctx_tx_valid = ctx_pending | gnt_valid;
+  assign ctx_tx_slot = ctx_pending ? ctx_slot : gnt_slot;
   assign ctx_take = ctx_tx_valid & ctx_tx_ready;
 
-  assign ctx_ptr_inc = ctx_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1};
-  assign ctx_at = ctx_ptr_q[INDEX_BITS-1:0];
+  assign ctx_ptr_inc = ctx_ptr + {{INDEX_BITS{1'b0}}, 1'b1};
+  assign ctx_at = ctx_ptr[INDEX_BITS-1:0];
   assign ctx_after = ctx_at + INDEX_BITS'(1);
-  assign ctx_later = ctx_at + INDEX_BITS'(2);
-  assign ctx_slot_kept = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_at)) ? gnt_slot : gq_slot[ctx_at];
-  assign ctx_slot_taken = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : ctx_next_q;
-  assign ctx_next_kept = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : gq_slot[ctx_after];
-  assign ctx_next_taken = (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_later)) ? gnt_slot : gq_slot[ctx_later];
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      ctx_ptr_q <= '0;
-      ctx_pending_q <= 1'b0;
+      ctx_base_q <= '0;
+      ctx_took_q <= 1'b0;
+      ctx_pending_kept_q <= 1'b0;
+      ctx_pending_taken_q <= 1'b0;
     end else begin
-      ctx_ptr_q <= ctx_take ? ctx_ptr_inc : ctx_ptr_q;
-      ctx_pending_q <= ctx_take ? (ctx_ptr_inc != tail_next) : (ctx_ptr_q != tail_next);
+      ctx_base_q <= ctx_ptr;
+      ctx_took_q <= ctx_take;
+      ctx_pending_kept_q <= ctx_ptr != tail_next;
+      ctx_pending_taken_q <= ctx_ptr_inc != tail_next;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    ctx_slot_q <= ctx_take ? ctx_slot_taken : ctx_slot_kept;
-    ctx_next_q <= ctx_take ? ctx_next_taken : ctx_next_kept;
+    ctx_slot_kept_q <= (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_at)) ? gnt_slot : gq_slot[ctx_at];
+    ctx_slot_taken_q <= (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : gq_slot[ctx_after];
   end
 
   always_ff @(posedge sched_clk) begin
-    ctx_entry_q1 <= ctx_ptr_q[INDEX_BITS-1:0];
+    ctx_entry_q1 <= ctx_at;
     ctx_entry_q2 <= ctx_entry_q1;
   end
 
@@ -350,7 +382,6 @@ module txs_transmit
     logic [31:0] offset_q;
     logic [14:0] length_q;
     logic        resp_q;
-    logic        over_q;
 
     always_ff @(posedge grant_clk) begin
       slot_q <= gnt_slot;
@@ -365,7 +396,6 @@ module txs_transmit
       offset_q <= ctx_tx_rdata[CTX_OFFSET_LSB +: 32];
       length_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS];
       resp_q <= ctx_tx_rdata[CTX_RESP_BIT];
-      over_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] > {1'b0, 14'd512 << pdu_q};
     end
 
     assign gq_slot[e] = slot_q;
@@ -377,7 +407,6 @@ module txs_transmit
     assign gq_offset[e] = offset_q;
     assign gq_length[e] = length_q;
     assign gq_resp[e] = resp_q;
-    assign gq_over[e] = over_q;
   end
 
   // Reader. It fills the request register one beat ahead of the read, so
@@ -390,18 +419,18 @@ module txs_transmit
   assign rd_slot_free = !req_valid_q | fire;
 
   // The reader's entry and the one after it. A length is known from the
-  // cycle in which its context lands.
+  // cycle after its context lands, which keeps the landing context word off
+  // the reader's registers. The first beat of a command granted to an idle
+  // reader goes without it.
   assign rd = rd_ptr_q[INDEX_BITS-1:0];
   assign after = rd + INDEX_BITS'(1);
   assign rd_exists = rd_ptr_q != tail_q;
   assign after_exists = (rd_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1}) != tail_q;
-  assign rd_land = ctx_tx_rvalid & (land == rd);
-  assign after_land = ctx_tx_rvalid & (land == after);
-  assign rd_known = gq_known_q[rd] | rd_land;
-  assign after_known = after_exists & (gq_known_q[after] | after_land);
-  assign rd_length = rd_land ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[rd];
-  assign after_length = after_land ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[after];
-  assign rd_last_beat = 9'((rd_length - 15'd1) >> 6);
+  assign rd_known = gq_known_q[rd];
+  assign after_known = after_exists & gq_known_q[after];
+  assign rd_length = gq_length[rd];
+  assign after_length = gq_length[after];
+  assign rd_beat_next = rd_beat_q + 9'd1;
   assign rd_first = rd_beat_q == 9'd0;
 
   // A first beat requested before the length was known may have been the
@@ -425,7 +454,7 @@ module txs_transmit
       go_beat = rd_beat_q;
       go_exists = rd_exists;
       go_known = rd_known;
-      go_last = rd_known & (rd_beat_q == rd_last_beat);
+      go_last = rd_known & is_last_beat(rd_beat_q, rd_beat_next, rd_length);
       go_unit = rd_first ? gq_unit[rd] : rd_unit_q;
       go_slot = gq_slot[rd];
     end
@@ -566,15 +595,15 @@ module txs_transmit
   assign ld_resp = load_landing ? ctx_tx_rdata[CTX_RESP_BIT] : gq_resp[ld];
   assign ld_pdu_bytes = 14'd512 << gq_pdu[ld];
 
-  // The first PDU's counts are worked out for both of its sizes while the
-  // length is compared, which keeps the landing context word to one select.
-  assign ld_over = load_landing ? longer_than(ld_length, ld_pdu_bytes) : gq_over[ld];
+  // Only the size of the first PDU and whether it is the last depend on the
+  // length compare, and the beat counts follow from the size's bits. The
+  // first PDU is 40 bytes or shorter only when the whole command is, so its
+  // first-beat flags come from the length alone.
+  assign ld_over = longer_than(ld_length, ld_pdu_bytes);
   assign ld_size = ld_over ? ld_pdu_bytes : ld_length[13:0];
-  assign ld_out_beats = ld_over ? 8'((ld_pdu_bytes + 14'd87) >> 6) : 8'((ld_length[13:0] + 14'd87) >> 6);
-  assign ld_data_beats = ld_over ? 8'((ld_pdu_bytes + 14'd63) >> 6) : 8'((ld_length[13:0] + 14'd63) >> 6);
-  assign ld_last_bytes = ld_over ? 6'(ld_pdu_bytes + 14'd24) : 6'(ld_length[13:0] + 14'd24);
-  assign ld_single = ld_over ? (ld_pdu_bytes <= 14'd40) : (ld_length[13:0] <= 14'd40);
-  assign ld_any_data = ld_over ? (ld_pdu_bytes != 14'd0) : (ld_length[13:0] != 14'd0);
+  assign ld_packet = ld_over ? (ld_pdu_bytes | 14'd24) : (ld_length[13:0] + 14'd24);
+  assign ld_single = ld_length <= 15'd40;
+  assign ld_any_data = ld_length != 15'd0;
 
   // The entry to load next is kept in a register beside the pointer and
   // valid bit that it follows.
@@ -599,47 +628,78 @@ module txs_transmit
     end
   end
 
+  // command and PDU registers
+  logic load_clk;
+  logic pdu_clk;
+
+  txs_clock_gate u_gate_load (
+    .clk         (sched_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  txs_clock_gate u_gate_pdu (
+    .clk         (sched_clk),
+    .enable      (asm_new),
+    .test_enable (scan_en),
+    .gated_clk   (pdu_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    asm_slot_q <= gq_slot[ld];
+    asm_cid_q <= ld_cid;
+    asm_queue_q <= gq_queue[ld];
+    asm_conn_q <= ld_conn;
+    asm_resp_flag_q <= ld_resp;
+    asm_pdu_bytes_q <= ld_pdu_bytes;
+  end
+
+  always_ff @(posedge pdu_clk) begin
+    asm_size_q <= load ? ld_size : next_size_q;
+    asm_packet_q <= load ? ld_packet : next_packet_q;
+    asm_last_pdu_q <= load ? !ld_over : next_last_q;
+    asm_offset_q <= load ? ld_offset : next_offset_q;
+    asm_remain_q <= load ? ld_length : remain_after_q;
+  end
+
   always_ff @(posedge sched_clk) begin
-    if (load) begin
-      asm_slot_q <= gq_slot[ld];
-      asm_cid_q <= ld_cid;
-      asm_queue_q <= gq_queue[ld];
-      asm_conn_q <= ld_conn;
-      asm_resp_flag_q <= ld_resp;
-      asm_pdu_bytes_q <= ld_pdu_bytes;
-    end
     // Whether the current beat ends its PDU and whether it carries payload
-    // are kept in flops, one beat ahead of the beat counter.
+    // are kept in flops, one beat ahead of the beat counter. A PDU of s
+    // bytes takes (s + 87) / 64 beats, s / 64 + 1 or + 2, and carries
+    // payload in (s + 63) / 64 of them, s / 64 or s / 64 + 1.
     if (asm_new) begin
       asm_end_q <= load ? ld_single : (next_size_q <= 14'd40);
       asm_use_q <= load ? ld_any_data : (next_size_q != 14'd0);
     end else if (emit) begin
-      asm_end_q <= !to_resp & (asm_beat_q == asm_out_beats_q - 8'd2);
-      asm_use_q <= !to_resp & ((asm_beat_q + 8'd1) < asm_data_beats_q);
+      asm_end_q <= !to_resp & ((asm_short ? asm_beat_q : asm_beat_q + 8'd1) == asm_size_q[13:6]);
+      asm_use_q <= !to_resp & ((asm_partial ? asm_beat_q : asm_beat_q + 8'd1) < asm_size_q[13:6]);
     end
     if (asm_new) begin
       asm_beat_q <= 8'd0;
-      asm_size_q <= load ? ld_size : next_size_q;
-      asm_out_beats_q <= load ? ld_out_beats : 8'((next_size_q + 14'd87) >> 6);
-      asm_data_beats_q <= load ? ld_data_beats : 8'((next_size_q + 14'd63) >> 6);
-      asm_last_bytes_q <= load ? ld_last_bytes : 6'(next_size_q + 14'd24);
-      asm_last_pdu_q <= load ? !ld_over : next_last_q;
-      asm_offset_q <= load ? ld_offset : next_offset_q;
-      asm_remain_q <= load ? ld_length : next_remain_q;
+      asm_first_q <= 1'b1;
     end else if (emit) begin
       asm_beat_q <= asm_beat_q + 8'd1;
+      asm_first_q <= 1'b0;
     end
   end
 
-  // Sizes of the next PDU are prepared a cycle ahead, which is safe because
-  // a PDU that is not the last one lasts at least nine beats.
-  assign remain_after = asm_remain_q - {1'b0, asm_pdu_bytes_q};
+  assign asm_short = asm_size_q[5:0] >= 6'd41;
+  assign asm_partial = asm_size_q[5:0] != 6'd0;
+
+  // The next PDU is prepared over two cycles, the remaining length and the
+  // low half of the offset first. This is safe because a PDU that is not the
+  // last one lasts at least nine beats.
+  always_ff @(posedge sched_clk) begin
+    remain_after_q <= asm_remain_q - {1'b0, asm_pdu_bytes_q};
+    offset_low_q <= {1'b0, asm_offset_q[15:0]} + {3'd0, asm_pdu_bytes_q};
+  end
 
   always_ff @(posedge sched_clk) begin
-    next_remain_q <= remain_after;
-    next_size_q <= (remain_after > {1'b0, asm_pdu_bytes_q}) ? asm_pdu_bytes_q : remain_after[13:0];
-    next_last_q <= remain_after <= {1'b0, asm_pdu_bytes_q};
-    next_offset_q <= asm_offset_q + {18'd0, asm_pdu_bytes_q};
+    next_size_q <= (remain_after_q > {1'b0, asm_pdu_bytes_q}) ? asm_pdu_bytes_q : remain_after_q[13:0];
+    next_packet_q <= (remain_after_q > {1'b0, asm_pdu_bytes_q}) ? (asm_pdu_bytes_q | 14'd24) : (remain_after_q[13:0] + 14'd24);
+    next_last_q <= remain_after_q <= {1'b0, asm_pdu_bytes_q};
+    next_offset_q <= {asm_offset_q[31:16] + {15'd0, offset_low_q[16]}, offset_low_q[15:0]};
   end
 
   // carry of the last 24 bytes of each payload beat
@@ -663,7 +723,7 @@ module txs_transmit
     header[15:8] = asm_last_pdu_q ? 8'h04 : 8'h00;
     header[23:16] = 8'd24;
     header[31:24] = 8'd24;
-    header[63:32] = 32'(asm_size_q) + 32'd24;
+    header[63:32] = 32'(asm_packet_q);
     header[79:64] = asm_cid_q;
     header[127:96] = asm_offset_q;
     header[159:128] = 32'(asm_size_q);
@@ -679,19 +739,14 @@ module txs_transmit
   always_comb begin
     if (is_resp) begin
       front = capsule;
-    end else if (asm_beat_q == 8'd0) begin
+    end else if (asm_first_q) begin
       front = header;
     end else begin
       front = carry_q;
     end
     body = use_payload ? payload[319:0] : '0;
-    if (is_resp) begin
-      keep = 64'h0000_0000_00ff_ffff;
-    end else if (pdu_end & (asm_last_bytes_q != 6'd0)) begin
-      keep = (64'd1 << asm_last_bytes_q) - 64'd1;
-    end else begin
-      keep = '1;
-    end
+    keep_code = {is_resp, pdu_end, asm_packet_q[5:0]};
+    keep = beat_keep(keep_code);
     for (int i = 0; i < 64; i++) begin
       byte_mask[8*i +: 8] = {8{keep[i]}};
     end
@@ -745,16 +800,22 @@ module txs_transmit
     .gated_clk   (skid_clk)
   );
 
+  // The data and byte enables are held inverted in both registers. The
+  // kit's flops have only an inverting output, so the port and the select
+  // then need no inverter of their own on each of the 576 bits.
   always_ff @(posedge out_clk) begin
-    tx_tdata <= skid_valid_q ? skid_data_q : beat_data;
-    tx_tkeep <= skid_valid_q ? skid_keep_q : keep;
+    out_data_n_q <= skid_valid_q ? skid_data_n_q : ~beat_data;
+    out_keep_n_q <= skid_valid_q ? ~beat_keep(skid_code_q) : ~keep;
     tx_tuser <= skid_valid_q ? skid_user_q : asm_conn_q;
     side_q <= skid_valid_q ? skid_side_q : beat_side;
   end
 
+  assign tx_tdata = ~out_data_n_q;
+  assign tx_tkeep = ~out_keep_n_q;
+
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= beat_data;
-    skid_keep_q <= keep;
+    skid_data_n_q <= ~beat_data;
+    skid_code_q <= keep_code;
     skid_user_q <= asm_conn_q;
     skid_side_q <= beat_side;
   end
@@ -796,14 +857,15 @@ module txs_transmit
       assert (!(fire & req_free_q & rd_drop));
       assert (!skid_valid_q | tx_tvalid);
       assert (!(emit & skid_valid_q));
-      assert (ctx_pending_q == (ctx_ptr_q != tail_q));
+      assert (ctx_pending == (ctx_ptr != tail_q));
       assert (load_ptr_q == (asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q));
-      assert (!gq_known_q[ld] | (gq_over[ld] == (gq_length[ld] > {1'b0, ld_pdu_bytes})));
-      assert (!load_landing | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
-      assert (!ctx_pending_q | (ctx_slot_q == gq_slot[ctx_at]));
-      assert (((tail_q - ctx_ptr_q) < (INDEX_BITS+1)'(2)) | (ctx_next_q == gq_slot[ctx_after]));
-      assert (!asm_valid_q | (asm_end_q == (!asm_resp_q & (asm_beat_q == asm_out_beats_q - 8'd1))));
-      assert (!asm_valid_q | (asm_use_q == (!asm_resp_q & (asm_beat_q < asm_data_beats_q))));
+      assert (!load_ready | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
+      assert (!ctx_pending | (ctx_slot == gq_slot[ctx_at]));
+      assert (!rd_known | (is_last_beat(rd_beat_q, rd_beat_next, rd_length) == (rd_beat_q == 9'((rd_length - 15'd1) >> 6))));
+      assert (!asm_valid_q | (asm_packet_q == asm_size_q + 14'd24));
+      assert (!asm_valid_q | (asm_first_q == (asm_beat_q == 8'd0)));
+      assert (!asm_valid_q | (asm_end_q == (!asm_resp_q & (asm_beat_q == 8'((asm_size_q + 14'd87) >> 6) - 8'd1))));
+      assert (!asm_valid_q | (asm_use_q == (!asm_resp_q & (asm_beat_q < 8'((asm_size_q + 14'd63) >> 6)))));
     end
   end
 
