@@ -31,7 +31,7 @@ models are described under Verification plan in the specification.
        when the refill holds the context bank.
      - Grant to first beat is measured on every grant of every run
        (workload, single_queue).
-     - fixed; 4 cycles on an idle block and 5 to 6 in a stream in the datapath's unit bench (commit fb80b0c); the project bench sees only payload to first beat, 19 to 20 cycles against 24
+     - fixed; 4 cycles on an idle block and 5 to 6 in a stream in the datapath's unit bench (commit fb80b0c); the project bench sees only payload to first beat, 20 to 21 cycles against 24 (21 since commit 35060e0, whose staged event leaves staging from flops)
    * - 2
      - A connection at 300 beats has a queue with two 289-beat commands. The
        debit waited for a context read, the next search granted again, and
