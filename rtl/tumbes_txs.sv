@@ -325,6 +325,7 @@ module tumbes_txs #(
 
   txs_context_store u_context_store (
     .sched_clk       (sched_clk),
+    .scan_en         (scan_en),
     .sched_rst_q     (sched_rst_q),
     .ctx_wr_valid    (ctx_wr_valid),
     .ctx_wr_ready    (ctx_wr_ready),

@@ -256,6 +256,7 @@ module txs_calendar
   for (genvar m = 0; m < 2; m++) begin : g_bank
     txs_sram_256x32 u_ram (
       .clk   (sched_clk),
+      .scan_en (scan_en),
       .ce    (bank_ce[m]),
       .we    (bank_we[m]),
       .addr  (bank_addr),

@@ -12,6 +12,7 @@ module txs_context_store
   import txs_pkg::*;
 (
   input  logic         sched_clk,
+  input  logic         scan_en,
   input  logic         sched_rst_q,
 
   // intake write
@@ -318,6 +319,7 @@ module txs_context_store
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     txs_sram_256x128 u_ram (
       .clk   (sched_clk),
+      .scan_en (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -458,6 +458,7 @@ module txs_credit
 
   txs_sram_256x64 u_ram (
     .clk   (sched_clk),
+    .scan_en (scan_en),
     .ce    (bank_ce),
     .we    (bank_we),
     .addr  (bank_addr),

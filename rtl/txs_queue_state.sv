@@ -776,6 +776,7 @@ module txs_queue_state
   for (genvar b = 0; b < 4; b++) begin : g_bank
     txs_sram_256x64 u_ram (
       .clk   (sched_clk),
+      .scan_en (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM with registered read data
 module txs_sram_256x32 (
   input  logic           clk,
+  input  logic           scan_en,
   input  logic           ce,
   input  logic           we,
   input  logic [7:0]     addr,
@@ -20,15 +21,22 @@ module txs_sram_256x32 (
     .rd_out  (macro_rdata)
   );
 
-  // The read register loads only after a read, so it holds through writes.
   always_ff @(posedge clk) begin
     read_q <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_rdata;
-    end
+  // The read register loads only after a read, behind a clock gate.
+  logic read_clk;
+
+  txs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -341,6 +341,7 @@ module txs_staging
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       txs_sram_256x64 u_ram (
         .clk   (sched_clk),
+        .scan_en (scan_en),
         .ce    (bank_ce[b]),
         .we    (bank_we[b]),
         .addr  (bank_addr[b]),
