@@ -66,13 +66,15 @@ class Scenario:
             self.sched.return_credit(self.held)
             self.held = []
 
-    def run(self, order_free=False):
+    def run(self, order_free=False, free_first=0):
+        """Drains a phase. The first `free_first` grants may come in any order
+        among themselves, but all of them before the rest."""
         for cmd in self.pending:
             self.sched.stage(cmd.ident)
         self.pending = []
         order = self.sched.run()
         self.lines.append(word(RUN, len(order) | int(order_free) << 16))
-        self.lines += [word(GRANT, cmd.ident) for cmd in order]
+        self.lines += [word(GRANT, cmd.ident | int(i < free_first) << 16) for i, cmd in enumerate(order)]
         if self.holding:
             self.held += order
         else:
@@ -234,7 +236,38 @@ def stale_tags(outdir):
     assert [c.queue for c in order][:4] == [parked, idle, idle, parked], [c.queue for c in order]
     for conn in (1, 2, 7):
         sc.balance(conn)
-    return sc.write(outdir, "queue 20 idles and queue 3 is parked while V moves 2^23 and more")
+
+    # every 16th queue is served once, more of them than the table holds
+    spread = list(range(11, 1024, 16))
+    for conn in range(8, 12):
+        sc.credit(conn, 2000)
+    for i, q in enumerate(spread):
+        sc.command(q, 8 + i % 4, 1 + i % 40, 100 + 7 * i)
+    sc.run(order_free=True)
+
+    # V moves past 2^23 and stops in bucket 319, the last of its group of 16
+    pusher = 22
+    start = sc.sched.vtime_wide
+    target = start + (1 << 23) + (1 << 18)
+    target += ((319 << 12) - target) % (1 << 21)
+    rest = target - start - (1 << 23)
+    steps = [1 << 20] * 8 + [rest // 3, rest // 3, rest - 2 * (rest // 3)]
+    for inc in steps + [1 << 20]:
+        sc.command(pusher, 1, 40, inc)
+    sc.run()
+    assert sc.sched.vtime_wide == target and (target >> 12) % 512 == 319, (target, sc.sched.vtime_wide)
+
+    # The spread queues come back stale at S = V, all in V's bucket, and so
+    # ahead of the pusher at V + 2^20.
+    for i, q in enumerate(spread):
+        sc.command(q, 8 + i % 4, 1 + i % 40, 100)
+    sc.command(pusher, 1, 40, 1000)
+    order = sc.run(free_first=len(spread))
+    assert order[-1].queue == pusher and len(order) == len(spread) + 1
+    for conn in (1, 8, 9, 10, 11):
+        sc.balance(conn)
+    return sc.write(outdir, "queue 20 idles and queue 3 is parked while V moves 2^23 and more, "
+                            "then 64 queues go stale together")
 
 
 # credit at the eligibility boundary

@@ -157,7 +157,10 @@ class Scheduler:
 
     def queue(self, number):
         if number not in self.queues:
-            self.queues[number] = Queue(number)
+            # F = 0 was stored at reset, so the queue has aged with V since then
+            q = Queue(number)
+            q.age = min(AGE_STALE, self.vtime_wide // AGE_STEP)
+            self.queues[number] = q
         return self.queues[number]
 
     def conn(self, number):

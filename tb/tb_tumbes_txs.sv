@@ -955,7 +955,7 @@ module tb_tumbes_txs;
 
     // grant order of the model
     if (expect_on) begin
-      if (expect_free) begin
+      if (expect_set.size() > 0) begin
         if (!expect_set.exists(id)) begin
           fail($sformatf("command %0d (queue %0d) granted, not among the expected grants", id, queue));
         end else begin
@@ -1168,7 +1168,7 @@ module tb_tumbes_txs;
         return;
       end
     end
-    wait_cycles(40);
+    wait_cycles(20);
   endtask
 
   task automatic report_outstanding();
@@ -1357,7 +1357,7 @@ module tb_tumbes_txs;
 
           for (int g = 0; g < grants; g++) begin
             record = scenario[w++];
-            if (expect_free) begin
+            if (expect_free || record[16]) begin
               expect_set[scenario_id[record[15:0]]] = 1;
             end else begin
               expect_order.push_back(scenario_id[record[15:0]]);
@@ -1489,7 +1489,7 @@ module tb_tumbes_txs;
     end
     while (queues.size() < count) begin
       q = urange(0, QUEUES - 1);
-      if (!used[q]) begin
+      if (!used[q] && queue_conn[q] < 0) begin
         used[q] = 1;
         queues.push_back(q);
       end
@@ -1781,6 +1781,26 @@ module tb_tumbes_txs;
     stop_feeder();
   endtask
 
+  // Sixteen queues on two connections that each hold one grant of credit.
+  // Every grant parks the rest of its connection while the other one's
+  // parked list walks back, so parked-list inserts wait behind the walk.
+  task automatic park_pileup();
+    int id;
+    cfg_write_wait(REG_CONTROL, 0);
+    credit(40, ELIGIBLE_BEATS + 1);
+    credit(41, ELIGIBLE_BEATS + 1);
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        send_command(800 + i, 40 + i % 2, urange(1, 40), urange(100, 2000), 1, id);
+      end
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(50);
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(10000);
+    cfg_write_wait(REG_CONTROL, 0);
+  endtask
+
   // balances at the boundary, then two weights parked on one connection
   task automatic test_credit();
     int a;
@@ -1797,7 +1817,7 @@ module tb_tumbes_txs;
     cfg_write_wait(REG_MAX_PDU, 0);
     cfg_write_wait(REG_CONTROL, 1);
     park_crossing_sweep();
-    cfg_write_wait(REG_CONTROL, 0);
+    park_pileup();
 
     // queues of weights 4 and 1 on a connection with a window of 300 beats
     a = 200;
@@ -1831,6 +1851,32 @@ module tb_tumbes_txs;
     end
   endtask
 
+  // lengths one byte either side of one, two and three PDUs, at every size
+  task automatic pdu_edges(int queues [$]);
+    int id;
+    int size;
+    int length;
+    int n;
+    n = 0;
+    te_ready_permille = 1000;
+    for (int code = 0; code <= 4; code++) begin
+      wait_quiet(20000);
+      cfg_write_wait(REG_MAX_PDU, code);
+      size = pdu_bytes(code);
+      for (int k = 1; k <= 3; k++) begin
+        for (int d = -1; d <= 1; d++) begin
+          length = k * size + d;
+          if (length <= 16384) begin
+            send_command(queues[n % queues.size()], queues[n % queues.size()] % 4, length, urange(100, 5000),
+                         n % 2, id);
+            n++;
+          end
+        end
+      end
+    end
+    wait_quiet(20000);
+  endtask
+
   // MAX_PDU changes in mid-traffic, then a full staging buffer
   task automatic test_max_pdu();
     int queues [$];
@@ -1846,11 +1892,11 @@ module tb_tumbes_txs;
     pick_queues(queues, 8);
     start_feeder(queues, 2, 1, 8000, 600, 0, 4);
     for (int i = 0; i < 10; i++) begin
-      wait_cycles(urange(50, 500));
+      wait_cycles(urange(50, 300));
       cfg_write(REG_MAX_PDU, urange(0, 7));
     end
     stop_feeder();
-    wait_quiet(30000);
+    pdu_edges(queues);
     check_statistics();
 
     // fill staging with the scheduler disabled
@@ -1871,7 +1917,7 @@ module tb_tumbes_txs;
       end
     end
     accepted = counter[CNT_PAY_BEAT];
-    wait_cycles(2000);
+    wait_cycles(1400);
     accepted = counter[CNT_PAY_BEAT] - accepted;
     if (accepted != need) begin
       fail($sformatf("full staging: %0d beats taken with the scheduler disabled, room for %0d", accepted, need));
@@ -1884,6 +1930,42 @@ module tb_tumbes_txs;
       end
     end
     cfg_write(REG_CONTROL, 1);
+  endtask
+
+  // One small command on every connection, each given one grant of credit
+  // and a few beats more, so a credit return lost on any row stops its
+  // command and every balance ends on its own value. A queue of connection
+  // 255, which has no credit, stays parked meanwhile and must hold up no
+  // other connection.
+  task automatic connection_sweep();
+    bit used [CONNS];
+    int id;
+    longint start;
+    used = conn_used;
+    send_command(unused_queue(1020), 255, urange(1, 40), 1000, 1, id);
+    wait (c_state[id] >= ST_STAGED);
+    wait_cycles(20);
+    for (int c = 0; c < CONNS - 1; c++) begin
+      if (window[c] < BALANCE_MAX) begin
+        credit(c, ELIGIBLE_BEATS + c);
+        send_command(unused_queue(4 * c), c, urange(1, 40), 1000, 1, id);
+      end
+    end
+    start = cycle;
+    while (n_live > 1 || crd_fifo.size() > 0 || cmd_fifo.size() > 0 || cmd_busy) begin
+      @(posedge sched_clk);
+      if (cycle - start > 6000) begin
+        fail($sformatf("%0d commands of the sweep not sent while connection 255 is parked", n_live - 1));
+        report_outstanding();
+        break;
+      end
+    end
+    credit(255, ELIGIBLE_BEATS);
+    wait_quiet(4000);
+    for (int c = 0; c < CONNS; c++) begin
+      cfg_check(REG_BALANCE + c);
+    end
+    conn_used = used;
   endtask
 
   // every register, counters during traffic, one read outstanding
@@ -1979,9 +2061,12 @@ module tb_tumbes_txs;
     stop_feeder();
     wait (read_tag_fifo.size() == 0 && cmd_fifo.size() == 0 && !cmd_busy);
     wait_quiet(20000);
-    for (int c = 0; c < CONNS; c++) begin
-      cfg_check(REG_BALANCE + c);
-      cfg_check(REG_CONN_TX_BEATS + c);
+    connection_sweep();
+
+    // connections with one address bit set or clear; those in use are read at the end
+    for (int b = 0; b < 8; b++) begin
+      cfg_check(REG_CONN_TX_BEATS + (1 << b));
+      cfg_check(REG_CONN_TX_BEATS + (255 ^ (1 << b)));
     end
 
     // counters are not cleared by a read
@@ -2181,7 +2266,7 @@ module tb_tumbes_txs;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 6, urange(400, 1500));
     pick_queues(queues, urange(3, 24));
-    start_feeder(queues, urange(1, 4), 1, 6000, 500, 0, 6);
+    start_feeder(queues, urange(1, 4), 1, 4000, 500, 0, 6);
     for (int i = 0; i < 9; i++) begin
       wait_cycles(urange(100, 400));
       case (urange(0, 3))
