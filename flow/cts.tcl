@@ -10,12 +10,60 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Clock trees
 # The SRAMs are sinks of the register tree, so their clock pins see the same latency as the flops
-# that drive their inputs. The check below the tree reports both.
+# that drive their inputs, until the staging macros are moved ahead below. The check after the
+# tree reports where each macro stands against the registers.
 set clock_skew_max 30
 set clock_slew_aim 50
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
     -max_skew $clock_skew_max -max_slew $clock_slew_aim
 report_cts -out_file $layout_dir/cts_tree.rpt
+
+# Scan chains again, along the trees
+set scan_order clock_tree
+source $flow_dir/scan_stitch.tcl
+
+# Staging SRAM clocks
+# Each staging macro gets a clock buffer of its own at its leaf's place, fed from two levels
+# higher up, so the macro is clocked up to about 50 ps (slow corner) ahead of the registers that
+# write it. The macros want 50 ps of hold on every input, and their write-data pins were half of
+# the hold endpoints after the tree. The other macros stay on their leaves, because the context
+# store's refill chain ends on its address pins and has no setup slack to give.
+set sram_clock_lift 2
+set early_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters && [string match u_staging.* [$inst getName]]} {
+        lappend early_srams $inst
+    }
+}
+set index 0
+foreach sram $early_srams {
+    set clock_pin [$sram findITerm clk]
+    set leaf_net [$clock_pin getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set source [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_lift} {incr level} {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    incr index
+}
+detailed_placement
 
 # Constraints again, with the port budgets counted from the built trees
 estimate_parasitics -placement
@@ -51,6 +99,8 @@ repair_timing -setup -setup_margin $setup_margin
 hold_slvt_cap
 
 # Hold repair in both modes and at both corners
+# Global routing took 13 to 20 ps of fast-corner hold from the worst ends in the runs so far, more
+# than this margin. The route stage repairs the rest on the global routes.
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 hold_slvt_cap

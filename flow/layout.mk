@@ -38,7 +38,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.
 	$(addprefix --lef ,$(TECH_LEF_CELLS) $(TECH_LEF_MACROS))
 
 check-floorplan: $(LAYOUT_DIR)/place.odb
-	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place.def --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place.def --chains $(LAYOUT_DIR)/place_scan_chains.txt
 
 # The bad case has a macro in R180 and a pin on the wrong edge, and each must be reported
 check-floorplan-selftest:

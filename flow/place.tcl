@@ -8,6 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # First placement, for pin order and scan order
 global_placement -skip_io -density $place_density
 source $flow_dir/pins.tcl
+set scan_order location
 source $flow_dir/scan_stitch.tcl
 global_connect
 

@@ -24,9 +24,10 @@ estimate_parasitics -global_routing
 report_stage_timing route_global
 
 # Repair on the global routes
-# The setup margin covers what detailed routing and extraction take from the worst paths.
+# The margins cover what detailed routing and extraction take from the worst paths. That was up
+# to 11 ps of hold at the fast corner in the runs so far, and the ECO stage repairs the rest.
 set setup_margin 15
-set hold_margin 5
+set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -1,4 +1,5 @@
-# Scan chains by location, from a first global placement
+# Scan chains: stitched by location after a first global placement, and ordered again along the
+# clock trees once they are built
 
 # Clock port of a register, traced back through buffers, inverters and clock gates
 proc clock_port {net} {
@@ -153,6 +154,181 @@ proc new_buffer {name master input output x y} {
     return $inst
 }
 
+# Registers below a clock net in tree order: the net's own registers nearest first, then the
+# subtree of each buffer or gate that it drives, nearest first. Neighbours in the order share
+# the deepest buffer that the tree gives them.
+proc tree_order {net} {
+    set sinks {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend sinks [list $inst {*}[center $inst]]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend branches [list [$output getNet] {*}[center $inst]]
+                }
+            }
+        }
+    }
+    set order {}
+    while {[llength $sinks] > 0} {
+        set index [nearest $sinks]
+        lassign [lindex $sinks $index] inst x y
+        set sinks [lreplace $sinks $index $index]
+        lappend order $inst
+        set ::tree_position [list $x $y]
+    }
+    while {[llength $branches] > 0} {
+        set index [nearest $branches]
+        set branch [lindex $branches $index 0]
+        set branches [lreplace $branches $index $index]
+        lappend order {*}[tree_order $branch]
+    }
+    return $order
+}
+
+proc nearest {items} {
+    lassign $::tree_position x0 y0
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $x0) + abs([lindex $item 2] - $y0)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc synchronizer_of {name} {
+    if {![string match $::sync_instance_pattern $name]} {
+        return ""
+    }
+    string range $name 0 [expr {[string last . $name] - 1}]
+}
+
+# Equal pieces of an order, with no cut inside a synchronizer
+proc cut_chains {order chains} {
+    set count [llength $order]
+    set result {}
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set end [expr {($chain + 1) * $count / $chains}]
+        while {$end > $start && $end < $count} {
+            set group [synchronizer_of [lindex $order $end-1 3]]
+            if {$group eq "" || $group ne [synchronizer_of [lindex $order $end 3]]} {
+                break
+            }
+            incr end
+        }
+        lappend result [lrange $order $start [expr {$end - 1}]]
+        set start $end
+    }
+    return $result
+}
+
+# Input of the path from the last QN to scan_out: the buffers and inverters in front of the port
+# are followed back while each drives only the next. The result also tells whether the old QN
+# reached that input through an odd number of inverters, which the new link must then repeat.
+proc scan_out_input {chain} {
+    set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$chain\] is not driven through a buffer"
+        }
+        set input [[$driver getInst] findITerm A]
+        set upstream [[$input getNet] getFirstOutput]
+        if {$upstream eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$upstream getInst] getMaster] getName]]
+                || [llength [[$input getNet] getITerms]] != 2 || [llength [[$input getNet] getBTerms]] > 0} {
+            break
+        }
+        set net [$input getNet]
+    }
+    set inverted 0
+    while {$upstream ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$upstream getInst] getMaster] getName]]} {
+        if {[string match *INV* [[[$upstream getInst] getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set upstream [[[[$upstream getInst] findITerm A] getNet] getFirstOutput]
+    }
+    list $input $inverted
+}
+
+# Buffers and inverters that drive nothing any more go, and so do those in front of them
+proc remove_loose_buffers {net_names} {
+    set removed 0
+    while {[llength $net_names] > 0} {
+        set net [$::block findNet [lindex $net_names end]]
+        set net_names [lrange $net_names 0 end-1]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} {
+            lappend net_names [$input getName]
+        }
+    }
+    return $removed
+}
+
+# Stitch: scan_in, then each QN into the next SI, the last into its scan_out buffer
+proc stitch_chains {chains out_buffers path} {
+    set listing [open $path w]
+    puts $listing "# chain order instance"
+    set sizes {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set flops [order_synchronizers [lindex $chains $chain]]
+        lappend sizes [llength $flops]
+        set bterm [$::block findBTerm "scan_in\[$chain\]"]
+        set previous [$bterm getNet]
+        if {$previous eq "NULL"} {
+            set previous [new_net "scan_in_$chain"]
+            $bterm connect $previous
+        }
+        set order 0
+        foreach flop $flops {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $previous
+            set qn [$inst findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set previous [new_net "scan_q_${chain}_$order"]
+                $qn connect $previous
+            }
+            puts $listing "$chain $order [lindex $flop 3]"
+            incr order
+        }
+        set buffer [lindex $out_buffers $chain]
+        if {$buffer ne ""} {
+            [$buffer findITerm A] connect $previous
+        } else {
+            lassign [center [lindex $flops end 0]] x y
+            new_buffer "scan_out_buffer_$chain" $::out_master $previous \
+                [[$::block findBTerm "scan_out\[$chain\]"] getNet] $x $y
+        }
+    }
+    close $listing
+    puts "scan_stitch: chain lengths $sizes"
+}
+
 # Scan flops by clock domain
 set clock_of_net [dict create]
 set domains [dict create sched_clk {} fab_clk {}]
@@ -176,13 +352,70 @@ set sched_count [llength [dict get $domains sched_clk]]
 set fab_count [llength [dict get $domains fab_clk]]
 puts "scan_stitch: $sched_count sched_clk flops, $fab_count fab_clk flops"
 set fab_chains [expr {$scan_chain_count - $scan_sched_chains}]
+set out_master [[ord::get_db] findMaster $scan_out_buffer]
+
+# Once the trees are built, each chain is ordered along its clock tree, so that a QN feeds the SI
+# of a register on the same leaf buffer and the link sees no skew between leaves. The chains
+# are then equal pieces of that order and no longer strips of the die.
+if {$scan_order eq "clock_tree"} {
+    set chains {}
+    foreach clock {sched_clk fab_clk} count [list $scan_sched_chains $fab_chains] {
+        set members [dict create]
+        foreach flop [dict get $domains $clock] {
+            dict set members [lindex $flop 0] $flop
+        }
+        set tree_position {0 0}
+        set order {}
+        foreach inst [tree_order [[$block findBTerm $clock] getNet]] {
+            if {[dict exists $members $inst]} {
+                lappend order [dict get $members $inst]
+                dict unset members $inst
+            }
+        }
+        if {[dict size $members] > 0} {
+            error "scan_stitch: [dict size $members] $clock flops are not below its tree"
+        }
+        lappend chains {*}[cut_chains $order $count]
+    }
+
+    # Old links out, with the buffers that served only them
+    set loose {}
+    foreach flop [concat [dict get $domains sched_clk] [dict get $domains fab_clk]] {
+        set scan_input [[lindex $flop 0] findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+            lappend loose [[$scan_input getNet] getName]
+            $scan_input disconnect
+        }
+    }
+    set out_buffers {}
+    set inverter [[ord::get_db] findMaster $scan_out_inverter]
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        lassign [scan_out_input $chain] input inverted
+        lappend loose [[$input getNet] getName]
+        $input disconnect
+        set buffer [$input getInst]
+        if {$inverted} {
+            lassign [center $buffer] x y
+            set buffer [odb::dbInst_create $block $inverter "scan_out_inverter_$chain"]
+            [$buffer findITerm Y] connect [new_net "scan_out_inverted_$chain"]
+            $input connect [[$buffer findITerm Y] getNet]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        lappend out_buffers $buffer
+    }
+    puts "scan_stitch: [remove_loose_buffers [lsort -unique $loose]] buffers of the old links removed"
+
+    stitch_chains $chains $out_buffers $layout_dir/scan_chains.txt
+    return
+}
+
 set chains [concat [partition [dict get $domains sched_clk] $scan_sched_chains] \
     [partition [dict get $domains fab_clk] $fab_chains]]
 
 # Free scan_out from the tie that holds it low until stitching. Synthesis may have put a port
 # buffer between the tie and the port, and that buffer is kept to drive the port.
 set se_master [[ord::get_db] findMaster $scan_enable_buffer]
-set out_master [[ord::get_db] findMaster $scan_out_buffer]
 set ties {}
 set out_buffers {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -233,42 +466,7 @@ foreach name [lsort -unique [lmap inst $ties {$inst getName}]] {
     }
 }
 
-# Stitch: scan_in, then each QN into the next SI, the last through a buffer to scan_out
-set listing [open $layout_dir/scan_chains.txt w]
-puts $listing "# chain order instance"
-set chain_sizes {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set flops [order_synchronizers [lindex $chains $chain]]
-    lappend chain_sizes [llength $flops]
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$bterm getNet]
-    if {$previous eq "NULL"} {
-        set previous [new_net "scan_in_$chain"]
-        $bterm connect $previous
-    }
-    set order 0
-    foreach flop $flops {
-        set inst [lindex $flop 0]
-        [$inst findITerm SI] connect $previous
-        set qn [$inst findITerm QN]
-        set previous [$qn getNet]
-        if {$previous eq "NULL"} {
-            set previous [new_net "scan_q_${chain}_$order"]
-            $qn connect $previous
-        }
-        puts $listing "$chain $order [lindex $flop 3]"
-        incr order
-    }
-    set buffer [lindex $out_buffers $chain]
-    if {$buffer ne ""} {
-        [$buffer findITerm A] connect $previous
-    } else {
-        lassign [center [lindex $flops end 0]] x y
-        new_buffer "scan_out_buffer_$chain" $out_master $previous [[$block findBTerm "scan_out\[$chain\]"] getNet] $x $y
-    }
-}
-close $listing
-puts "scan_stitch: chain lengths $chain_sizes"
+stitch_chains $chains $out_buffers $layout_dir/place_scan_chains.txt
 
 # Scan enable tree: leaves of consecutive flops along each chain, then levels up to the port
 set nodes {}

@@ -47,7 +47,7 @@ set tap_limit 30.0
 # Placement
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M5
 set place_density 0.62
 
 # Scan
@@ -57,4 +57,5 @@ set scan_balance 0.05
 set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_out_inverter INVx2_ASAP7_75t_L
 set sync_instance_pattern {*_sync.*}

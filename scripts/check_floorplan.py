@@ -497,9 +497,7 @@ def upstream(design, macros, pin_net, net):
     """Nets that reach this one through buffers and inverter pairs, with their inversion count."""
     reached = {}
     inversions = 0
-    for _ in range(32):
-        if net is None:
-            break
+    while net is not None and net not in reached:
         reached[net] = inversions
         source = driver(design, macros, net)
         if source is None or source[0] == "PIN":
