@@ -628,9 +628,26 @@ density. The first outline and its boxes therefore serve only the trial
 placement, and trial synthesis sets the outline and the boxes before RTL
 freeze.
 
-Scan chains. The ``sched_clk`` flops, about 40,700, make chains 0 to 13
-about 2,910 flops long, so one load takes about 29 us at 100 MHz. Chains 14
-and 15 hold 544 flops each.
+Scan chains. The ``sched_clk`` flops, about 36,300 in the layout of commit
+68a5110, make chains 0 to 13 about 2,590 flops long, so one load takes about
+26 us at 100 MHz. Chains 14 and 15 hold 544 flops each. The chains are first
+stitched by location after the first placement, and stitched again after the
+clock tree in the order of a walk of each clock's tree, so that neighbours in
+a chain hang on the same leaf buffer. A scan link between leaves sees the
+skew between them at the fast corner, and with some 1,100 clock gates that
+skew reaches 100 ps. Stitched by location alone, 12,500 scan inputs needed
+hold buffers; in tree order 129 did.
+
+Clock trees. Clock wires run on M5 and above. The 32 staging SRAMs hang on
+their own clock buffers two levels above the leaves, so they are clocked up
+to 53 ps (slow corner) before their registers. That gives their write-data
+pins the hold that the macros ask for, and costs setup only on the staging
+address pins, which have room for it. The other 15 macros stay on the
+register tree's leaves, because clocking the context store early left its
+address pins 409 ps short of setup. Hold repair then adds about 17,000
+buffers, mostly on the SRAM write-data pins and on input ports, whose
+minimum delay of 0 ps against the mean clock arrival meets a capture clock
+that is 5% late.
 
 Static drop
 ~~~~~~~~~~~
