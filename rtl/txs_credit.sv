@@ -1,10 +1,11 @@
 // Credit: balances, eligibility, parked-queue lists and transmit beat
 // counters of the 256 connections. Balance rows are gated flops that we read
 // through two lanes (the grant's debit and a credit return) and write a cycle
-// later, and a row's eligibility bit is recomputed only when a lane writes it.
-// The low 8 bits of each beat counter are gated flops behind one shared
-// incrementer, and a wrap leaves a pending carry that the list engine adds to
-// the high bits in the 256x64 bank, next to the parked lists.
+// later through one port for each group of 16 rows, and a row's eligibility
+// bit is recomputed only when a lane writes it.
+// The low 8 bits of each beat counter are gated flops behind one common read
+// mux and incrementer, and a wrap leaves a pending carry that the list engine
+// adds to the high bits in the 256x64 bank, next to the parked lists.
 module txs_credit
   import txs_pkg::*;
 (
@@ -60,6 +61,7 @@ module txs_credit
 );
 
   localparam int HIGH_BITS = 44;
+  localparam int SPILLS = 2;
 
   // list engine states
   localparam logic [3:0] E_CLEAR = 4'd0;
@@ -84,6 +86,7 @@ module txs_credit
   logic [7:0]   low_q   [256];
 
   logic [3:0]   state_q;
+  logic [7:0]   conn_q;
   logic [7:0]   clear_row_q;
   logic         clearing;
 
@@ -91,14 +94,18 @@ module txs_credit
   // with the reset itself.
   assign clearing = state_q == E_CLEAR;
 
-  // register read request; a balance read borrows the debit lane
+  // register read request
   logic        rd_busy_q;
   logic        rd_counter_q;
   logic [7:0]  rd_conn_q;
   logic        rd_balance;
+  logic        rd_wait;
+  logic        rd_asked_q;
+  logic        rd_held_q;
+  logic        rd_lane_q;
 
   assign crd_rd_ready = ~rd_busy_q;
-  assign rd_balance = rd_busy_q & ~rd_counter_q & ~gnt_valid;
+  assign rd_wait = rd_busy_q & ~rd_counter_q;
 
   // ------------------------------------------------------------------
   // balances: read lanes, then write lanes a cycle later
@@ -110,20 +117,27 @@ module txs_credit
   logic [7:0]  give_conn;
   logic [15:0] give_amount;
   logic [17:0] take_delta;
+  logic [17:0] credit_floor;
   logic [15:0] take_read;
   logic [15:0] give_read;
-  logic [15:0] take_old;
-  logic [15:0] give_old;
 
   // write lanes
   logic        w_take_q;
   logic        w_give_q;
   logic [7:0]  w_take_conn_q;
   logic [7:0]  w_give_conn_q;
-  logic [15:0] w_take_old_q;
-  logic [15:0] w_give_old_q;
+  logic [15:0] w_take_read_q;
+  logic [15:0] w_give_read_q;
+  logic [15:0] w_take_forward_q;
+  logic [15:0] w_give_forward_q;
+  logic        w_take_hit_q;
+  logic        w_give_hit_q;
+  logic [15:0] w_take_old;
+  logic [15:0] w_give_old;
   logic [17:0] w_take_delta_q;
   logic [15:0] w_give_amount_q;
+  logic [17:0] w_take_floor_q;
+  logic [17:0] w_give_floor_q;
   logic [17:0] w_take_sum;
   logic [16:0] w_give_sum;
   logic [15:0] take_new;
@@ -133,28 +147,58 @@ module txs_credit
 
   assign take = gnt_valid;
   assign give = crd_valid & sched_ready;
-  assign take_conn = gnt_valid ? gnt_conn : rd_conn_q;
+  assign take_conn = rd_balance ? rd_conn_q : gnt_conn;
   assign give_conn = crd_data[7:0];
   assign give_amount = crd_data[23:8];
   assign same = take & give & (give_conn == gnt_conn);
   assign take_delta = same ? ({2'b00, give_amount} - {9'd0, gnt_beats}) : (18'd0 - {9'd0, gnt_beats});
+  assign credit_floor = 18'(ELIGIBLE_BEATS) - {2'b00, give_amount};
 
   assign take_read = bal_q[take_conn];
   assign give_read = bal_q[give_conn];
 
-  // forward what the write lanes store in this cycle
+  // spilled debits
+  logic [SPILLS-1:0] spill_valid_q;
+  logic [7:0]        spill_conn_q  [SPILLS];
+  logic [15:0]       spill_value_q [SPILLS];
+  logic [SPILLS-1:0] spill_rich_q;
+
+  // Forward what the write lanes store in this cycle, else a spilled debit.
+  // The lanes choose between the forwarded value and the row a cycle later,
+  // so that nothing follows the row read.
+  logic        take_hit;
+  logic        give_hit;
+  logic [15:0] take_forward;
+  logic [15:0] give_forward;
+
   always_comb begin
-    take_old = take_read;
-    if (w_take_q && w_take_conn_q == take_conn) begin
-      take_old = take_new;
-    end else if (w_give_q && w_give_conn_q == take_conn) begin
-      take_old = give_new;
+    take_hit = 1'b0;
+    give_hit = 1'b0;
+    take_forward = take_new;
+    give_forward = take_new;
+    for (int i = 0; i < SPILLS; i++) begin
+      if (spill_valid_q[i] && spill_conn_q[i] == take_conn) begin
+        take_hit = 1'b1;
+        take_forward = spill_value_q[i];
+      end
+      if (spill_valid_q[i] && spill_conn_q[i] == give_conn) begin
+        give_hit = 1'b1;
+        give_forward = spill_value_q[i];
+      end
     end
-    give_old = give_read;
+    if (w_take_q && w_take_conn_q == take_conn) begin
+      take_hit = 1'b1;
+      take_forward = take_new;
+    end else if (w_give_q && w_give_conn_q == take_conn) begin
+      take_hit = 1'b1;
+      take_forward = give_new;
+    end
     if (w_take_q && w_take_conn_q == give_conn) begin
-      give_old = take_new;
+      give_hit = 1'b1;
+      give_forward = take_new;
     end else if (w_give_q && w_give_conn_q == give_conn) begin
-      give_old = give_new;
+      give_hit = 1'b1;
+      give_forward = give_new;
     end
   end
 
@@ -171,57 +215,177 @@ module txs_credit
   always_ff @(posedge sched_clk) begin
     w_take_conn_q <= take_conn;
     w_give_conn_q <= give_conn;
-    w_take_old_q <= take_old;
-    w_give_old_q <= give_old;
+    w_take_read_q <= take_read;
+    w_give_read_q <= give_read;
+    w_take_forward_q <= take_forward;
+    w_give_forward_q <= give_forward;
+    w_take_hit_q <= take_hit;
+    w_give_hit_q <= give_hit;
     w_take_delta_q <= take_delta;
     w_give_amount_q <= give_amount;
+    w_take_floor_q <= (same ? credit_floor : 18'(ELIGIBLE_BEATS)) + {9'd0, gnt_beats};
+    w_give_floor_q <= credit_floor;
   end
 
+  assign w_take_old = w_take_hit_q ? w_take_forward_q : w_take_read_q;
+  assign w_give_old = w_give_hit_q ? w_give_forward_q : w_give_read_q;
+
   // a balance is old + credit - beats, held at 65,535
-  assign w_take_sum = {2'b00, w_take_old_q} + w_take_delta_q;
-  assign w_give_sum = {1'b0, w_give_old_q} + {1'b0, w_give_amount_q};
+  assign w_take_sum = {2'b00, w_take_old} + w_take_delta_q;
+  assign w_give_sum = {1'b0, w_give_old} + {1'b0, w_give_amount_q};
   assign take_new = (!w_take_sum[17] && w_take_sum[16]) ? 16'hffff : w_take_sum[15:0];
   assign give_new = w_give_sum[16] ? 16'hffff : w_give_sum[15:0];
-  assign take_ge = take_new >= 16'(ELIGIBLE_BEATS);
-  assign give_ge = give_new >= 16'(ELIGIBLE_BEATS);
+
+  // The new balance is at least 289 exactly when the old one reaches 289
+  // less the change, which is ready a cycle early; a held sum is above 289.
+  assign take_ge = $signed({2'b00, w_take_old}) >= $signed(w_take_floor_q);
+  assign give_ge = $signed({2'b00, w_give_old}) >= $signed(w_give_floor_q);
+
+  // The rows form 16 groups by the low 4 bits of the connection, and each
+  // group has one write port: the credit lane's if it writes there, else
+  // the debit lane's. When both lanes write one group, the debit waits in
+  // a spill entry, which reads forward like a lane and goes to its row in
+  // a cycle without a debit, through the debit lane's port. Any write to a
+  // row ends the entry of that row, so an entry is never older than its
+  // row.
+  logic [3:0]        take_group;
+  logic [3:0]        give_group;
+  logic              spill_take;
+  logic [SPILLS-1:0] drain_ok;
+  logic              drain;
+  logic              drain_index;
+  logic              port_valid;
+  logic [7:0]        port_conn;
+  logic [15:0]       port_value;
+
+  assign take_group = w_take_conn_q[3:0];
+  assign give_group = w_give_conn_q[3:0];
+  assign spill_take = w_take_q & w_give_q & (take_group == give_group);
+
+  always_comb begin
+    drain_index = '0;
+    for (int i = SPILLS - 1; i >= 0; i--) begin
+      drain_ok[i] = spill_valid_q[i] & ~(w_give_q & (spill_conn_q[i][3:0] == give_group));
+      if (drain_ok[i]) begin
+        drain_index = 1'(i);
+      end
+    end
+  end
+
+  assign drain = ~w_take_q & (|drain_ok);
+
+  // the debit lane's port
+  assign port_valid = (w_take_q & ~spill_take) | drain;
+  assign port_conn = w_take_q ? w_take_conn_q : spill_conn_q[drain_index];
+  assign port_value = w_take_q ? take_new : spill_value_q[drain_index];
+
+  // a debit replaces the entry of its own row, else takes a free one
+  logic [SPILLS-1:0] spill_match;
+  logic [SPILLS-1:0] spill_free;
+  logic [SPILLS-1:0] spill_load;
+  logic [SPILLS-1:0] spill_end;
+  logic [SPILLS-1:0] spill_next;
+
+  always_comb begin
+    spill_load = '0;
+    for (int i = 0; i < SPILLS; i++) begin
+      spill_match[i] = spill_valid_q[i] & (spill_conn_q[i] == w_take_conn_q);
+      spill_end[i] = (port_valid & (port_conn == spill_conn_q[i])) | (w_give_q & (w_give_conn_q == spill_conn_q[i]));
+    end
+    spill_free = ~spill_valid_q;
+    if (spill_take) begin
+      if (|spill_match) begin
+        spill_load = spill_match;
+      end else begin
+        for (int i = SPILLS - 1; i >= 0; i--) begin
+          if (spill_free[i]) begin
+            spill_load = SPILLS'(1) << i;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < SPILLS; i++) begin
+      spill_next[i] = spill_load[i] | (spill_valid_q[i] & ~spill_end[i]);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      spill_valid_q <= '0;
+    end else begin
+      spill_valid_q <= spill_next;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    for (int i = 0; i < SPILLS; i++) begin
+      if (spill_load[i]) begin
+        spill_conn_q[i] <= w_take_conn_q;
+        spill_value_q[i] <= take_new;
+        spill_rich_q[i] <= take_new >= 16'(2 * ELIGIBLE_BEATS);
+      end
+    end
+  end
+
+  // group write ports, cleared rows take zero
+  logic [15:0] port_bus;
+  logic [15:0] give_bus;
+  logic [15:0] group_bus [16];
+  logic [15:0] group_take;
+  logic [15:0] group_give;
+
+  assign port_bus = clearing ? 16'd0 : port_value;
+  assign give_bus = clearing ? 16'd0 : give_new;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_take[g] = port_valid & (port_conn[3:0] == 4'(g));
+      group_give[g] = w_give_q & (give_group == 4'(g));
+      group_bus[g] = group_give[g] ? give_bus : port_bus;
+    end
+  end
 
   // row writes
   logic [255:0] take_row;
   logic [255:0] give_row;
+  logic [255:0] port_row;
 
   always_comb begin
     for (int k = 0; k < 256; k++) begin
       take_row[k] = w_take_q & (w_take_conn_q == 8'(k));
-      give_row[k] = w_give_q & (w_give_conn_q == 8'(k));
+      give_row[k] = group_give[k % 16] & (w_give_conn_q[7:4] == 4'(k / 16));
+      port_row[k] = group_take[k % 16] & (port_conn[7:4] == 4'(k / 16));
     end
   end
 
-  // Rows are gated, and a cleared row takes zero from both lanes.
-  logic [15:0] take_bus;
-  logic [15:0] give_bus;
-  logic        take_ge_bus;
-  logic        give_ge_bus;
-
-  assign take_bus = clearing ? 16'd0 : take_new;
-  assign give_bus = clearing ? 16'd0 : give_new;
-  assign take_ge_bus = ~clearing & take_ge;
-  assign give_ge_bus = ~clearing & give_ge;
-
+  // The eligibility bits take both lanes at once, spilled or not, behind
+  // a gate of their own.
   for (genvar k = 0; k < 256; k++) begin : g_bal
     logic        gated_clk;
+    logic        flag_clk;
     logic [15:0] row_q;
     logic        row_ge_q;
 
     txs_clock_gate u_gate (
       .clk         (sched_clk),
-      .enable      (clearing | take_row[k] | give_row[k]),
+      .enable      (clearing | port_row[k] | give_row[k]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
+    txs_clock_gate u_flag_gate (
+      .clk         (sched_clk),
+      .enable      (clearing | take_row[k] | give_row[k]),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
     always_ff @(posedge gated_clk) begin
-      row_q <= take_row[k] ? take_bus : give_bus;
-      row_ge_q <= take_row[k] ? take_ge_bus : give_ge_bus;
+      row_q <= group_bus[k % 16];
+    end
+
+    always_ff @(posedge flag_clk) begin
+      row_ge_q <= ~clearing & (take_row[k] ? take_ge : give_ge);
     end
 
     assign bal_q[k] = row_q;
@@ -230,11 +394,63 @@ module txs_credit
 
   // A connection with at least twice 289 beats stays eligible after any
   // command, so the next search may go ahead; otherwise it waits a cycle.
-  // A balance that a write lane is changing counts as poor.
-  logic take_rich;
+  // A balance that the debit lane is changing counts as poor. A spilled
+  // debit of the row stands for the row, and either is a lower bound here
+  // because a credit only raises a balance.
+  logic       take_rich;
+  logic       take_spilled;
+  logic       spill_rich;
+  logic [2:0] spill_count;
+  logic       spill_soon;
+  logic       spill_full;
+  logic       rd_ask;
 
-  assign take_rich = take_read >= 16'(2 * ELIGIBLE_BEATS);
-  assign elig_hold = take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn));
+  always_comb begin
+    take_spilled = 1'b0;
+    spill_rich = 1'b0;
+    spill_count = '0;
+    for (int i = 0; i < SPILLS; i++) begin
+      if (spill_valid_q[i] && spill_conn_q[i] == take_conn) begin
+        take_spilled = 1'b1;
+        spill_rich = spill_rich_q[i];
+      end
+      spill_count = spill_count + 3'(spill_next[i]);
+    end
+  end
+
+  assign take_rich = take_spilled ? spill_rich : (take_read >= 16'(2 * ELIGIBLE_BEATS));
+
+  // The search is also held while the spill entries could run out. A
+  // search in the next cycle gives a debit two cycles later. By then one
+  // more debit may have spilled, that of this grant if a credit for
+  // another connection of its group comes with it. A grant in the next
+  // cycle would leave no search there.
+  assign spill_soon = take & give & ~same & (gnt_conn[3:0] == give_conn[3:0]);
+  assign spill_full = spill_count + 3'(spill_soon) >= 3'(SPILLS);
+  assign elig_hold = (take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn))) | spill_full | rd_ask;
+
+  // A balance read borrows the debit lane in a cycle that cannot have a
+  // grant, so that the lane's select is one of our own flops. The loop is
+  // two cycles, so a grant is never followed by another. Without grants
+  // the read holds the search once, which leaves the cycle two later
+  // without a grant.
+  logic rd_wait_next;
+
+  assign rd_ask = rd_wait & ~rd_asked_q & ~rd_balance;
+  assign rd_wait_next = (crd_rd_valid & ~rd_busy_q) ? ~crd_rd_addr[8] : (rd_wait & ~rd_balance);
+  assign rd_balance = rd_lane_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      rd_asked_q <= 1'b0;
+      rd_held_q <= 1'b0;
+      rd_lane_q <= 1'b0;
+    end else begin
+      rd_asked_q <= rd_wait & ~rd_balance;
+      rd_held_q <= rd_ask;
+      rd_lane_q <= rd_wait_next & (gnt_valid | rd_held_q);
+    end
+  end
 
   logic cnt_credit_q;
 
@@ -251,13 +467,60 @@ module txs_credit
   // ------------------------------------------------------------------
   // transmit beat counters, low 8 bits in gated flops
 
+  logic       beat_q;
+  logic [7:0] beat_conn_q;
+  logic       beat_run_q;
+  logic [7:0] run_low_q;
+  logic       low_read_free;
+  logic [7:0] low_sel;
+  logic [7:0] low_read;
   logic [7:0] low_now;
   logic [7:0] low_next;
   logic       low_wrap;
 
-  assign low_now = low_q[txc_conn];
+  // Beats are counted a cycle after they are reported. One read mux serves
+  // the beats and the counter read: a beat that continues the last beat's
+  // connection takes its count from the run register, so only the first
+  // beat of a run needs the mux, and a counter read waits in the data state
+  // for a cycle in which the mux is free.
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      beat_q <= 1'b0;
+      beat_run_q <= 1'b0;
+    end else begin
+      beat_q <= txc_valid;
+      beat_run_q <= txc_valid & beat_q & ~clearing & (txc_conn == beat_conn_q);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    beat_conn_q <= txc_conn;
+    run_low_q <= low_next;
+  end
+
+  assign low_read_free = ~beat_q | beat_run_q | (beat_conn_q == conn_q);
+  assign low_sel = (beat_q & ~beat_run_q) ? beat_conn_q : conn_q;
+  assign low_read = low_q[low_sel];
+  assign low_now = beat_run_q ? run_low_q : low_read;
   assign low_next = clearing ? 8'd0 : low_now + 8'd1;
-  assign low_wrap = txc_valid & (low_now == 8'hff);
+  assign low_wrap = beat_q & (low_now == 8'hff);
+
+  // A wrap sets its carry a cycle later, and a counter read in that cycle
+  // adds it itself.
+  logic       wrap_q;
+  logic [7:0] wrap_conn_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      wrap_q <= 1'b0;
+    end else begin
+      wrap_q <= low_wrap;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    wrap_conn_q <= beat_conn_q;
+  end
 
   for (genvar k = 0; k < 256; k++) begin : g_low
     logic       gated_clk;
@@ -265,7 +528,7 @@ module txs_credit
 
     txs_clock_gate u_gate (
       .clk         (sched_clk),
-      .enable      (clearing | (txc_valid & (txc_conn == 8'(k)))),
+      .enable      (clearing | (beat_q & (beat_conn_q == 8'(k)))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -281,7 +544,6 @@ module txs_credit
   // list engine and counter bank
 
   logic [1:0]  kind_q;
-  logic [7:0]  conn_q;
   logic [9:0]  queue_q;
   logic        clear_done_q;
   logic [63:0] word_q;
@@ -308,15 +570,35 @@ module txs_credit
   logic [7:0]   drop_conn_q;
 
   // Only the walking connection returns, and no walk starts while one runs.
+  // The lowest candidate is found with each group's own index in parallel
+  // with the choice of the group, because the eligibility bits arrive late
+  // from the balance rows.
+  logic [15:0] start_group_any;
+  logic [3:0]  start_group_index [16];
+  logic [3:0]  start_group;
+
   assign start_cand = parked_q & ge_q;
 
-  txs_first_set #(
-    .WIDTH (256)
-  ) u_start_pick (
-    .bits  (start_cand),
-    .any   (start_found),
-    .index (start_index)
-  );
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      start_group_any[g] = |start_cand[g*16 +: 16];
+      start_group_index[g] = '0;
+      for (int b = 15; b >= 0; b--) begin
+        if (start_cand[g*16 + b]) begin
+          start_group_index[g] = 4'(b);
+        end
+      end
+    end
+    start_group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (start_group_any[g]) begin
+        start_group = 4'(g);
+      end
+    end
+  end
+
+  assign start_found = |start_group_any;
+  assign start_index = {start_group, start_group_index[start_group]};
 
   txs_first_set #(
     .WIDTH (256)
@@ -412,7 +694,7 @@ module txs_credit
 
   assign carry_done = (state_q == E_DATA) & (kind_q == K_CARRY);
   assign high_carried = bank_rdata[63:20] + 1'b1;
-  assign high_read = bank_rdata[63:20] + HIGH_BITS'(carry_q[conn_q]);
+  assign high_read = bank_rdata[63:20] + HIGH_BITS'({carry_q[conn_q] | (wrap_q & (wrap_conn_q == conn_q))});
   assign list_end = word_q[9:0] == word_q[19:10];
 
   always_comb begin
@@ -474,27 +756,13 @@ module txs_credit
 
   // An insert never meets a walk, and a walk drains only after its list
   // ran empty, so the returning and parked flags of each case are known.
-  always_comb begin
-    eng_change = 1'b0;
-    eng_conn = conn_q;
-    eng_retn = 1'b0;
-    eng_parked = 1'b0;
-    if (go_start) begin
-      eng_change = 1'b1;
-      eng_conn = start_pick_q;
-      eng_retn = 1'b1;
-      eng_parked = 1'b1;
-    end else if (state_q == E_DATA && kind_q == K_INSERT && !conn_parked_q) begin
-      eng_change = 1'b1;
-      eng_parked = 1'b1;
-    end else if (state_q == E_REPLY && park_qsv_rvalid && list_end) begin
-      eng_change = 1'b1;
-      eng_retn = 1'b1;
-    end else if (state_q == E_DRAIN && !return_pending) begin
-      eng_change = 1'b1;
-      eng_conn = walk_conn_q;
-    end
-  end
+  // Each case has its own state, which alone selects the connection and
+  // the flags.
+  assign eng_change = go_start | ((state_q == E_DATA) & (kind_q == K_INSERT) & ~conn_parked_q) |
+                      ((state_q == E_REPLY) & park_qsv_rvalid & list_end) | ((state_q == E_DRAIN) & ~return_pending);
+  assign eng_conn = idle ? start_pick_q : (state_q == E_DRAIN) ? walk_conn_q : conn_q;
+  assign eng_retn = idle | (state_q == E_REPLY);
+  assign eng_parked = idle | (state_q == E_DATA);
 
   always_ff @(posedge sched_clk) begin
     for (int k = 0; k < 256; k++) begin
@@ -537,7 +805,7 @@ module txs_credit
             state_q <= E_POP;
           end else if (kind_q == K_INSERT && conn_parked_q) begin
             state_q <= E_LINK;
-          end else begin
+          end else if (kind_q != K_READ || low_read_free) begin
             state_q <= E_IDLE;
           end
         end
@@ -588,9 +856,34 @@ module txs_credit
 
   assign credit_clear_done = clear_done_q;
 
-  assign park_qsv_valid = (state_q == E_LINK) | (state_q == E_POP);
-  assign park_qsv_pop = state_q == E_POP;
-  assign park_qsv_queue = (state_q == E_POP) ? word_q[9:0] : word_q[19:10];
+  // The request to the queue state comes from flops, set as the engine
+  // enters the link or pop state and cleared as it leaves it.
+  logic       qsv_valid_q;
+  logic       qsv_pop_q;
+  logic [9:0] qsv_queue_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      qsv_valid_q <= 1'b0;
+      qsv_pop_q <= 1'b0;
+    end else if (state_q == E_DATA) begin
+      qsv_valid_q <= (kind_q == K_STEP) | ((kind_q == K_INSERT) & conn_parked_q);
+      qsv_pop_q <= kind_q == K_STEP;
+    end else if (park_qsv_ready) begin
+      qsv_valid_q <= 1'b0;
+      qsv_pop_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (state_q == E_DATA) begin
+      qsv_queue_q <= (kind_q == K_STEP) ? bank_rdata[9:0] : bank_rdata[19:10];
+    end
+  end
+
+  assign park_qsv_valid = qsv_valid_q;
+  assign park_qsv_pop = qsv_pop_q;
+  assign park_qsv_queue = qsv_queue_q;
   assign park_qsv_link = queue_q;
 
   // pending carries, set by a wrap and cleared when the bank has it
@@ -598,7 +891,7 @@ module txs_credit
     for (int k = 0; k < 256; k++) begin
       if (clearing) begin
         carry_q[k] <= 1'b0;
-      end else if (low_wrap && txc_conn == 8'(k)) begin
+      end else if (wrap_q && wrap_conn_q == 8'(k)) begin
         carry_q[k] <= 1'b1;
       end else if (carry_done && conn_q == 8'(k)) begin
         carry_q[k] <= 1'b0;
@@ -611,26 +904,40 @@ module txs_credit
 
   logic        rvalid_q;
   logic [51:0] rdata_q;
+  logic        rd_counter_done;
+  logic        take_parked_read;
+  logic        give_parked_read;
+  logic        rd_stage_q;
+  logic        rd_parked_q;
+  logic        rd_walk_q;
   logic        rd_eligible;
 
-  // The balance comes through the debit lane, and the eligible bit is taken
-  // from the same row before this cycle's writes, as the flags are.
-  assign rd_eligible = (take_read >= 16'(ELIGIBLE_BEATS)) & ~parked_q[take_conn] & ~(walk_q & walk_conn_q == rd_conn_q);
+  assign rd_counter_done = (state_q == E_DATA) & (kind_q == K_READ) & low_read_free;
+  assign take_parked_read = parked_q[take_conn];
+  assign give_parked_read = parked_q[give_conn];
+
+  // The answer is formed a cycle after the read from the debit lane's old
+  // value with that cycle's writes. Its parked and returning flags are
+  // those of the read cycle.
+  always_ff @(posedge sched_clk) begin
+    rd_parked_q <= take_parked_read;
+    rd_walk_q <= walk_q & (walk_conn_q == rd_conn_q);
+  end
+
+  assign rd_eligible = (w_take_old >= 16'(ELIGIBLE_BEATS)) & ~rd_parked_q & ~rd_walk_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       rd_busy_q <= 1'b0;
+      rd_stage_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      rvalid_q <= 1'b0;
+      rd_stage_q <= rd_balance;
+      rvalid_q <= rd_stage_q | rd_counter_done;
       if (crd_rd_valid && !rd_busy_q) begin
         rd_busy_q <= 1'b1;
-      end else if (rd_balance) begin
+      end else if (rd_balance || rd_counter_done) begin
         rd_busy_q <= 1'b0;
-        rvalid_q <= 1'b1;
-      end else if (state_q == E_DATA && kind_q == K_READ) begin
-        rd_busy_q <= 1'b0;
-        rvalid_q <= 1'b1;
       end
     end
   end
@@ -640,10 +947,10 @@ module txs_credit
       rd_counter_q <= crd_rd_addr[8];
       rd_conn_q <= crd_rd_addr[7:0];
     end
-    if (rd_balance) begin
-      rdata_q <= {35'd0, rd_eligible, take_old};
-    end else if (state_q == E_DATA && kind_q == K_READ) begin
-      rdata_q <= {high_read, low_q[conn_q]};
+    if (rd_stage_q) begin
+      rdata_q <= {35'd0, rd_eligible, w_take_old};
+    end else if (rd_counter_done) begin
+      rdata_q <= {high_read, low_read};
     end
   end
 
@@ -653,11 +960,31 @@ module txs_credit
   // ------------------------------------------------------------------
   // eligibility
 
+  // The walking connection is also kept as two one-hot halves, so that its
+  // bit of the 256 returning flags is a single gate.
+  logic [15:0]  walk_high_q;
+  logic [15:0]  walk_low_q;
   logic [255:0] returning;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      walk_high_q <= '0;
+    end else if (go_start) begin
+      walk_high_q <= 16'(1) << start_pick_q[7:4];
+    end else if (state_q == E_DRAIN && !return_pending) begin
+      walk_high_q <= '0;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (go_start) begin
+      walk_low_q <= 16'(1) << start_pick_q[3:0];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 256; k++) begin
-      returning[k] = walk_q & (walk_conn_q == 8'(k));
+      returning[k] = walk_high_q[k / 16] & walk_low_q[k % 16];
     end
   end
 
@@ -679,12 +1006,10 @@ module txs_credit
   logic [1:0] give_state;
   logic [1:0] eng_state;
 
-  // The lanes take their rows' parked flags along with the balances, and
-  // the drain takes the eligibility of the walking row a cycle ahead; a
-  // drain comes at least four cycles after its walk starts.
+  // the lanes take their rows' parked flags along with the balances
   always_ff @(posedge sched_clk) begin
-    w_take_parked_q <= (eng_change && eng_conn == take_conn) ? eng_parked : parked_q[take_conn];
-    w_give_parked_q <= (eng_change && eng_conn == give_conn) ? eng_parked : parked_q[give_conn];
+    w_take_parked_q <= (eng_change && eng_conn == take_conn) ? eng_parked : take_parked_read;
+    w_give_parked_q <= (eng_change && eng_conn == give_conn) ? eng_parked : give_parked_read;
     walk_ge_q <= walk_ge_next;
   end
 
@@ -693,14 +1018,19 @@ module txs_credit
   assign give_retn = (eng_change && eng_conn == w_give_conn_q) ? eng_retn : (walk_q & walk_conn_q == w_give_conn_q);
   assign give_parked = (eng_change && eng_conn == w_give_conn_q) ? eng_parked : w_give_parked_q;
 
-  // only a drained walk makes its connection eligible again
+  // Only a drained walk makes its connection eligible again. We follow
+  // the walking row's eligibility from the start, when it is known to be
+  // set, through the lanes' writes, and so need no read of the row.
   always_comb begin
-    walk_ge_next = ge_q[walk_conn_q];
-    if (w_give_q && w_give_conn_q == walk_conn_q) begin
+    walk_ge_next = 1'b1;
+    if (w_give_q && w_give_conn_q == start_pick_q) begin
       walk_ge_next = give_ge;
     end
-    if (w_take_q && w_take_conn_q == walk_conn_q) begin
+    if (w_take_q && w_take_conn_q == start_pick_q) begin
       walk_ge_next = take_ge;
+    end
+    if (!go_start) begin
+      walk_ge_next = walk_ge;
     end
   end
 
@@ -730,8 +1060,24 @@ module txs_credit
         assert (!w_take_sum[17])
           else $error("credit balance below zero");
       end
-      if (low_wrap) begin
-        assert (!carry_q[txc_conn] || (carry_done && conn_q == txc_conn))
+      if (go_start) begin
+        assert (ge_q[start_pick_q])
+          else $error("a walk started on an ineligible row");
+      end
+      if (walk_q) begin
+        assert (walk_ge_q == ge_q[walk_conn_q])
+          else $error("walking row eligibility lost");
+      end
+      if (spill_take) begin
+        assert (|(spill_match | spill_free))
+          else $error("no spill entry for a debit");
+      end
+      if (rd_balance) begin
+        assert (!gnt_valid)
+          else $error("a grant met a balance read");
+      end
+      if (wrap_q) begin
+        assert (!carry_q[wrap_conn_q] || (carry_done && conn_q == wrap_conn_q))
           else $error("beat counter wrapped twice before its carry was stored");
       end
     end
