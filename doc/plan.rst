@@ -182,7 +182,13 @@ queue-state reads, ``ctx_tx_`` for the transmit unit) takes ``X_valid`` and
 accepted read returns ``X_rvalid`` and ``X_rdata`` in cycle c + 2, straight
 from the wrapper's read register, so a registered link can drive the next
 address in that cycle. ``ctx_rf_ready`` is always high: the refill port has
-priority over every other access. Two update ports change one field each
+priority over every other access. A refill read with ``ctx_rf_chain`` high
+takes its slot not from ``ctx_rf_slot`` but from the next link of the refill
+word returned in the same cycle, so that link reaches the bank decode
+inside the context store. The queue state gives a link that is still on its
+way to the link port as ``ctx_rf_fwd_valid`` and ``ctx_rf_fwd_next`` in
+cycle c + 1, and the word returned in cycle c + 2 then carries that link
+with its valid bit set. Two update ports change one field each
 by read-modify-write. The link port (``ctx_link_valid``,
 ``ctx_link_ready``, ``ctx_link_slot``, ``ctx_link_next``) writes a slot's
 next link and sets its valid bit. The unit port (``ctx_unit_valid``,

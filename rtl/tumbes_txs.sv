@@ -87,6 +87,9 @@ module tumbes_txs #(
   logic         ctx_rf_valid;
   logic         ctx_rf_ready;
   logic [10:0]  ctx_rf_slot;
+  logic         ctx_rf_chain;
+  logic         ctx_rf_fwd_valid;
+  logic [10:0]  ctx_rf_fwd_next;
   logic         ctx_rf_rvalid;
   logic [127:0] ctx_rf_rdata;
   logic         ctx_tx_valid;
@@ -162,6 +165,7 @@ module tumbes_txs #(
   logic                                  rfq_probe;
   logic [6:0]                            rfq_entry;
   logic [10:0]                           rfq_slot;
+  logic                                  rfq_chain;
   logic                                  rf_soon;
   logic                                  rf_valid;
   logic                                  rf_probe;
@@ -334,6 +338,9 @@ module tumbes_txs #(
     .ctx_rf_valid    (ctx_rf_valid),
     .ctx_rf_ready    (ctx_rf_ready),
     .ctx_rf_slot     (ctx_rf_slot),
+    .ctx_rf_chain    (ctx_rf_chain),
+    .ctx_rf_fwd_valid (ctx_rf_fwd_valid),
+    .ctx_rf_fwd_next (ctx_rf_fwd_next),
     .ctx_rf_rvalid   (ctx_rf_rvalid),
     .ctx_rf_rdata    (ctx_rf_rdata),
     .ctx_tx_valid    (ctx_tx_valid),
@@ -457,6 +464,9 @@ module tumbes_txs #(
     .ctx_rf_valid      (ctx_rf_valid),
     .ctx_rf_ready      (ctx_rf_ready),
     .ctx_rf_slot       (ctx_rf_slot),
+    .ctx_rf_chain      (ctx_rf_chain),
+    .ctx_rf_fwd_valid  (ctx_rf_fwd_valid),
+    .ctx_rf_fwd_next   (ctx_rf_fwd_next),
     .ctx_rf_rvalid     (ctx_rf_rvalid),
     .ctx_rf_rdata      (ctx_rf_rdata),
     .ctx_link_valid    (ctx_link_valid),
@@ -482,6 +492,7 @@ module tumbes_txs #(
     .rfq_probe         (rfq_probe),
     .rfq_entry         (rfq_entry),
     .rfq_slot          (rfq_slot),
+    .rfq_chain         (rfq_chain),
     .rf_soon           (rf_soon),
     .rf_valid          (rf_valid),
     .rf_probe          (rf_probe),
@@ -597,6 +608,7 @@ module tumbes_txs #(
     .rfq_probe          (rfq_probe),
     .rfq_entry          (rfq_entry),
     .rfq_slot           (rfq_slot),
+    .rfq_chain          (rfq_chain),
     .rf_soon            (rf_soon),
     .rf_valid           (rf_valid),
     .rf_probe           (rf_probe),

@@ -41,6 +41,7 @@ module txs_active_flow_table
   output logic                  rfq_probe,
   output logic [6:0]            rfq_entry,
   output logic [10:0]           rfq_slot,
+  output logic                  rfq_chain,
   input  logic                  rf_soon,
   input  logic                  rf_valid,
   input  logic                  rf_probe,
@@ -135,6 +136,7 @@ module txs_active_flow_table
   logic [10:0]          w_c2_slot_q;
   logic                 w_linkv_q;
   logic [10:0]          w_link_q;
+  logic [10:0]          w_read_q;
   logic                 w_blocked_q;
 
   logic [IW-1:0]        reserved_q;
@@ -282,6 +284,22 @@ module txs_active_flow_table
   // a refill that lands on the winner in the search cycle fills its second place
   assign s_fill = s_rf_hit & ~rf_probe;
 
+  // The update step reads the head itself when the winner has neither a
+  // second command nor a link, and the link otherwise. The slot is chosen
+  // here and registered, because a winner with a read pending reads nothing
+  // in its update step.
+  logic [10:0] s_read;
+
+  always_comb begin
+    s_read = s_link;
+    if (s_fill & rf_staged) begin
+      s_read = rf_link;
+    end
+    if (!(s_c2v | (s_fill & rf_staged)) && !((s_fill & rf_staged) ? rf_link_valid : s_linkv)) begin
+      s_read = s_c1[SCMD_SLOT_LSB +: SLOT_BITS];
+    end
+  end
+
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       upd_q <= 1'b0;
@@ -308,6 +326,7 @@ module txs_active_flow_table
       w_linkv_q <= (s_fill & rf_staged) ? rf_link_valid : s_linkv;
       w_link_q <= (s_fill & rf_staged) ? rf_link : s_link;
       w_blocked_q <= s_fill ? ~rf_staged : s_blocked;
+      w_read_q <= s_read;
     end
   end
 
@@ -394,13 +413,14 @@ module txs_active_flow_table
   // entry blocked with no read pending. A result for an entry that has left
   // is dropped.
   assign upd_read = (grant & have_next & next_linkv & ~next_blocked) | probe | fill;
-  assign upd_slot = (~w_c2v_q & ~w_pend & ~w_linkv_q) ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : w_link_q;
+  assign upd_slot = w_read_q;
   assign bg_now = bg_q & ~chain_q & |(bg_onehot_q & valid_q & linkv_q & ~blocked_q & ~pend_q & ~(c1v_q & c2v_q));
   assign rfq_valid = upd_q ? upd_read : (chain_now | bg_now);
   assign rfq_bg = bg_q | chain_q;
   assign rfq_probe = probe;
   assign rfq_entry = upd_q ? 7'(w_idx_q) : chain_q ? rf_entry : 7'(bg_idx_q);
-  assign rfq_slot = (chain_q | (upd_q & bypass)) ? rf_link : upd_q ? upd_slot : bg_slot_q;
+  assign rfq_chain = chain_q | (upd_q & bypass);
+  assign rfq_slot = upd_q ? upd_slot : bg_slot_q;
 
   logic [N-1:0] bg_need;
   logic [N-1:0] bg_pick;
@@ -984,6 +1004,8 @@ module txs_active_flow_table
         else $error("entry freed with a successor");
       assert (!(load_now && |(free_pick & retiring)))
         else $error("load into an entry that is owed an answer");
+      assert (!(upd_read && !bypass && upd_slot != ((~w_c2v_q & ~w_linkv_q) ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : w_link_q)))
+        else $error("update read of the wrong slot");
     end
   end
 

@@ -208,20 +208,17 @@ module txs_calendar
   logic [31:0] bank_wdata;
   logic        wr_now;
   logic [8:0]  wr_bucket;
-  logic [31:0] wr_word;
   logic        rd_now;
   logic [8:0]  rd_bucket;
 
   always_comb begin
     wr_now = 1'b0;
     wr_bucket = bucket_q;
-    wr_word = {12'd0, tail_q, head_q};
     rd_now = 1'b0;
     rd_bucket = bucket_q;
     if (start_ins && !occ_q[ins_bucket]) begin
       wr_now = 1'b1;
       wr_bucket = ins_bucket;
-      wr_word = {12'd0, cal_ins_queue, cal_ins_queue};
     end else if (start_ins) begin
       rd_now = 1'b1;
       rd_bucket = ins_bucket;
@@ -230,27 +227,34 @@ module txs_calendar
       rd_bucket = map_low_q;
     end else if (state_q == S_DATA && !is_pop_q) begin
       wr_now = 1'b1;
-      wr_word = {12'd0, queue_q, word[9:0]};
     end else if (state_q == S_REPLY && cal_qsv_rvalid && head_q != tail_q) begin
       wr_now = 1'b1;
-      wr_word = {12'd0, tail_q, cal_qsv_rlink};
+    end
+  end
+
+  // An insert uses its own bucket's row whether it writes or reads, and
+  // write data only matters in a write, so neither waits for the bucket's
+  // occupancy bit.
+  logic [8:0] use_bucket;
+
+  assign use_bucket = start_ins ? ins_bucket : start_pop ? map_low_q : bucket_q;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      bank_ce[m] = (wr_now | rd_now) & (use_bucket[0] == 1'(m));
+      bank_we[m] = wr_now & (use_bucket[0] == 1'(m));
     end
   end
 
   always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      bank_ce[m] = 1'b0;
-      bank_we[m] = 1'b0;
-      if (wr_now && wr_bucket[0] == 1'(m)) begin
-        bank_ce[m] = 1'b1;
-        bank_we[m] = 1'b1;
-      end
-      if (rd_now && rd_bucket[0] == 1'(m)) begin
-        bank_ce[m] = 1'b1;
-      end
+    bank_addr = use_bucket[8:1];
+    if (start_ins) begin
+      bank_wdata = {12'd0, cal_ins_queue, cal_ins_queue};
+    end else if (state_q == S_DATA && !is_pop_q) begin
+      bank_wdata = {12'd0, queue_q, word[9:0]};
+    end else begin
+      bank_wdata = {12'd0, tail_q, cal_qsv_rlink};
     end
-    bank_addr = wr_now ? wr_bucket[8:1] : rd_bucket[8:1];
-    bank_wdata = wr_word;
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_bank
@@ -353,13 +357,26 @@ module txs_calendar
   assign cand_pop = is_pop_q & (state_q != S_IDLE);
   assign cand_pf = pf_valid;
 
+  // the three rank compares run side by side and only select
+  logic [8:0] map_rank;
+  logic [8:0] pop_rank;
+  logic [8:0] pf_rank;
+  logic       pop_first;
+  logic       pf_first;
+
+  assign map_rank = bucket_rank(map_low_q, vtime);
+  assign pop_rank = bucket_rank(bucket_q, vtime);
+  assign pf_rank = bucket_rank(pf_bucket, vtime);
+  assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
+  assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
+
   always_comb begin
     best_valid = cand_map | cand_pop | cand_pf;
     best = map_low_q;
-    if (cand_pop && (!cand_map || bucket_rank(bucket_q, vtime) < bucket_rank(map_low_q, vtime))) begin
+    if (pop_first) begin
       best = bucket_q;
     end
-    if (cand_pf && (!(cand_map || cand_pop) || bucket_rank(pf_bucket, vtime) < bucket_rank(best, vtime))) begin
+    if (pf_first) begin
       best = pf_bucket;
     end
   end
@@ -381,6 +398,8 @@ module txs_calendar
     if (sched_rst_q) begin
       assert (!(cal_pf_valid && pf_count == 3'(PF_DEPTH) && !pf_pop))
         else $error("calendar prefetch overflow");
+      assert (!((wr_now && wr_bucket != use_bucket) || (rd_now && rd_bucket != use_bucket)))
+        else $error("calendar row taken from the wrong bucket");
     end
   end
 

@@ -7,7 +7,8 @@
 // the bank in that cycle, the update is done again from its hold entry by a
 // retry lane. Each cycle every bank serves one access, by priority: refill
 // read, transmit read, returning update, intake write, retry read, unit
-// read, link read.
+// read, link read. A chained refill reads the slot named by the link in the
+// refill word returning in the same cycle.
 module txs_context_store
   import txs_pkg::*;
 (
@@ -25,6 +26,9 @@ module txs_context_store
   input  logic         ctx_rf_valid,
   output logic         ctx_rf_ready,
   input  logic [10:0]  ctx_rf_slot,
+  input  logic         ctx_rf_chain,
+  input  logic         ctx_rf_fwd_valid,
+  input  logic [10:0]  ctx_rf_fwd_next,
   output logic         ctx_rf_rvalid,
   output logic [127:0] ctx_rf_rdata,
 
@@ -140,13 +144,17 @@ module txs_context_store
   // read pipelines
   logic                   rf_valid_q1;
   logic                   rf_valid_q2;
+  logic [10:0]            rf_slot;
+  logic [10:0]            rf_next;
   logic [2:0]             rf_bank_q1;
   logic [10:0]            rf_slot_q1;
   logic [HOLDS-1:0]       busy_prev_q;
   logic [BANKS-1:0]       rf_pick_q2;
+  logic [BANKS-1:0]       rf_next_pick_q2;
   logic                   rf_link_q2;
   logic                   rf_unit_q2;
-  logic [10:0]            rf_value_q2;
+  logic [10:0]            rf_next_q2;
+  logic [UNIT_BITS-1:0]   rf_unit_value_q2;
   logic                   tx_valid_q1;
   logic                   tx_valid_q2;
   logic [2:0]             tx_bank_q1;
@@ -156,7 +164,11 @@ module txs_context_store
   logic                   tx_unit_q2;
   logic [10:0]            tx_value_q2;
 
-  assign rf_bank = ctx_rf_slot[2:0];
+  // A chained refill reads the slot that the link in its own returning read
+  // data names. Every select on that link is a flop, so the link passes one
+  // AND-OR and one select before the bank decode.
+  assign rf_slot = ctx_rf_chain ? rf_next : ctx_rf_slot;
+  assign rf_bank = rf_slot[2:0];
   assign tx_bank = ctx_tx_slot[2:0];
   assign wr_bank = ctx_wr_slot[2:0];
 
@@ -296,7 +308,7 @@ module txs_context_store
   assign ctx_rf_ready = 1'b1;
   // A transmit read of the slot that the refill reads in the same cycle shares
   // the refill's macro read, which happens at every grant of a queue.
-  assign ctx_tx_ready = (!ret_claim[tx_bank] & !(ctx_rf_valid & (rf_bank == tx_bank))) | (ctx_rf_valid & (ctx_rf_slot == ctx_tx_slot));
+  assign ctx_tx_ready = (!ret_claim[tx_bank] & !(ctx_rf_valid & (rf_bank == tx_bank))) | (ctx_rf_valid & (rf_slot == ctx_tx_slot));
   assign ctx_wr_ready = wr_base & !(ctx_rf_valid & (rf_bank == wr_bank));
 
   // Macro inputs. A returning update writes back the word it read, which is
@@ -305,7 +317,7 @@ module txs_context_store
     for (int b = 0; b < BANKS; b++) begin
       bank_ce[b] = rf_hit[b] | other_ce[b];
       bank_we[b] = !rf_hit[b] & other_we[b];
-      bank_addr[b] = rf_hit[b] ? ctx_rf_slot[10:3] : other_addr[b];
+      bank_addr[b] = rf_hit[b] ? rf_slot[10:3] : other_addr[b];
       bank_wdata[b] = ret_claim[b] ? bank_rdata[b] : ctx_wr_data;
       if (ret_link[b]) begin
         bank_wdata[b][CTX_NEXT_LSB +: NEXT_BITS] = {1'b1, ret_value[b]};
@@ -430,7 +442,7 @@ module txs_context_store
 
   always_ff @(posedge sched_clk) begin
     rf_bank_q1 <= rf_bank;
-    rf_slot_q1 <= ctx_rf_slot;
+    rf_slot_q1 <= rf_slot;
     tx_bank_q1 <= tx_bank;
     tx_match_q1 <= tx_match;
   end
@@ -447,6 +459,7 @@ module txs_context_store
 
   logic [10:0] rf_value;
   logic [10:0] tx_value;
+  logic        rf_link;
 
   always_comb begin
     rf_value = '0;
@@ -457,20 +470,34 @@ module txs_context_store
     end
   end
 
+  // A link still on its way to the link port is given for the refill read
+  // of its slot a cycle after the read, and it is put in ahead of a held one.
+  assign rf_link = ctx_rf_fwd_valid | (|rf_match[PER_LANE-1:0]);
+
   // A read of a held slot takes the bank's word with the held field put in.
   // The bank and the patch of each read are decoded a cycle ahead, so the
   // read data passes one AND-OR and, in the patched field, one select.
   always_ff @(posedge sched_clk) begin
     for (int b = 0; b < BANKS; b++) begin
       rf_pick_q2[b] <= rf_bank_q1 == 3'(b);
+      rf_next_pick_q2[b] <= (rf_bank_q1 == 3'(b)) & !rf_link;
       tx_pick_q2[b] <= tx_bank_q1 == 3'(b);
     end
-    rf_link_q2 <= |rf_match[PER_LANE-1:0];
+    rf_link_q2 <= rf_link;
     rf_unit_q2 <= |rf_match[HOLDS-1:PER_LANE];
     tx_link_q2 <= |tx_match_q1[PER_LANE-1:0];
     tx_unit_q2 <= |tx_match_q1[HOLDS-1:PER_LANE];
-    rf_value_q2 <= rf_value;
+    rf_next_q2 <= ctx_rf_fwd_valid ? ctx_rf_fwd_next : rf_value;
+    rf_unit_value_q2 <= rf_value[UNIT_BITS-1:0];
     tx_value_q2 <= tx_value;
+  end
+
+  // the link field of the refill word takes its patch inside the AND-OR
+  always_comb begin
+    rf_next = rf_next_q2 & {11{rf_link_q2}};
+    for (int b = 0; b < BANKS; b++) begin
+      rf_next = rf_next | (bank_rdata[b][CTX_NEXT_LSB +: SLOT_BITS] & {11{rf_next_pick_q2[b]}});
+    end
   end
 
   always_comb begin
@@ -480,11 +507,12 @@ module txs_context_store
       ctx_rf_rdata = ctx_rf_rdata | (bank_rdata[b] & {128{rf_pick_q2[b]}});
       ctx_tx_rdata = ctx_tx_rdata | (bank_rdata[b] & {128{tx_pick_q2[b]}});
     end
+    ctx_rf_rdata[CTX_NEXT_LSB +: SLOT_BITS] = rf_next;
     if (rf_link_q2) begin
-      ctx_rf_rdata[CTX_NEXT_LSB +: NEXT_BITS] = {1'b1, rf_value_q2};
+      ctx_rf_rdata[CTX_NEXT_VALID_BIT] = 1'b1;
     end
     if (rf_unit_q2) begin
-      ctx_rf_rdata[CTX_UNIT_LSB +: UNIT_BITS] = rf_value_q2[UNIT_BITS-1:0];
+      ctx_rf_rdata[CTX_UNIT_LSB +: UNIT_BITS] = rf_unit_value_q2;
     end
     if (tx_link_q2) begin
       ctx_tx_rdata[CTX_NEXT_LSB +: NEXT_BITS] = {1'b1, tx_value_q2};

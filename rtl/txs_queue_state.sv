@@ -32,6 +32,9 @@ module txs_queue_state
   output logic                  ctx_rf_valid,
   input  logic                  ctx_rf_ready,
   output logic [10:0]           ctx_rf_slot,
+  output logic                  ctx_rf_chain,
+  output logic                  ctx_rf_fwd_valid,
+  output logic [10:0]           ctx_rf_fwd_next,
   input  logic                  ctx_rf_rvalid,
   input  logic [127:0]          ctx_rf_rdata,
 
@@ -64,6 +67,7 @@ module txs_queue_state
   input  logic                  rfq_probe,
   input  logic [6:0]            rfq_entry,
   input  logic [10:0]           rfq_slot,
+  input  logic                  rfq_chain,
   output logic                  rf_soon,
   output logic                  rf_valid,
   output logic                  rf_probe,
@@ -807,19 +811,32 @@ module txs_queue_state
     p2_staged_q <= p1_query_q & stg_query_staged;
   end
 
-  // P2: current word, youngest write first
+  // P2: current word, youngest write first. The source is chosen in P1
+  // against the words that will be in P3 and history when the op reaches
+  // P2, so the word passes one AND-OR.
+  logic       p1_in_p3;
+  logic       p1_in_h1;
+  logic       p1_in_h2;
+  logic [6:0] word_pick_q;
   logic [63:0] word;
 
+  assign p1_in_p3 = p2_valid_q & (p2_op_q.queue == p1_op_q.queue);
+  assign p1_in_h1 = p3_valid_q & (p3_queue_q == p1_op_q.queue);
+  assign p1_in_h2 = h1_valid_q & (h1_queue_q == p1_op_q.queue);
+
+  always_ff @(posedge sched_clk) begin
+    word_pick_q[0] <= p1_in_p3;
+    word_pick_q[1] <= ~p1_in_p3 & p1_in_h1;
+    word_pick_q[2] <= ~p1_in_p3 & ~p1_in_h1 & p1_in_h2;
+    for (int b = 0; b < 4; b++) begin
+      word_pick_q[3 + b] <= ~p1_in_p3 & ~p1_in_h1 & ~p1_in_h2 & (p1_op_q.queue[1:0] == 2'(b));
+    end
+  end
+
   always_comb begin
-    word = bank_rdata[p2_op_q.queue[1:0]];
-    if (h2_valid_q && h2_queue_q == p2_op_q.queue) begin
-      word = h2_word_q;
-    end
-    if (h1_valid_q && h1_queue_q == p2_op_q.queue) begin
-      word = h1_word_q;
-    end
-    if (p3_valid_q && p3_queue_q == p2_op_q.queue) begin
-      word = p3_word_q;
+    word = (p3_word_q & {64{word_pick_q[0]}}) | (h1_word_q & {64{word_pick_q[1]}}) | (h2_word_q & {64{word_pick_q[2]}});
+    for (int b = 0; b < 4; b++) begin
+      word = word | (bank_rdata[b] & {64{word_pick_q[3 + b]}});
     end
   end
 
@@ -910,7 +927,17 @@ module txs_queue_state
 
   // An untracked queue's successor is unstaged by its staged flag, read
   // when the leave was issued; a tracked one's by its pending entry.
-  assign p2_next_unstaged = w_untracked ? ~p2_staged_q : (p2_hit & pnd_fv_q[p2_idx] & (pnd_first_q[p2_idx] == p2_op_q.link));
+  // Every entry compares its first command with the link at once, which
+  // keeps the pending lookup from feeding an 11-bit compare.
+  logic [PENDING-1:0] p2_first_is_link;
+
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      p2_first_is_link[e] = pnd_valid_q[e] & pnd_fv_q[e] & (pnd_queue_q[e] == p2_op_q.queue) & (pnd_first_q[e] == p2_op_q.link);
+    end
+  end
+
+  assign p2_next_unstaged = w_untracked ? ~p2_staged_q : |p2_first_is_link;
 
   always_comb begin
     p2_pre = 1'b0;
@@ -933,13 +960,24 @@ module txs_queue_state
   logic [23:0] act_clamped;
   logic [23:0] act_diff;
   logic        act_to_table;
+  logic        act_clamp;
+  logic [8:0]  low_rank;
+  logic        low_behind;
+  logic        tag_beyond;
   logic        reserve_q;
 
-  // the reservation reaches the table a cycle later, so the room it shows
-  // is used at most every other cycle
   assign act_diff = act_tag - vtime;
-  assign act_clamped = (act_stale | act_diff[23]) ? vtime : act_tag;
-  assign act_to_table = aft_room & ~reserve_q & ~(cal_low_valid & (bucket_rank(act_clamped[20:12], vtime) > bucket_rank(cal_low_bucket, vtime)));
+  assign act_clamp = act_stale | act_diff[23];
+  assign act_clamped = act_clamp ? vtime : act_tag;
+
+  // The calendar compare is made on the unclamped tag and on V side by
+  // side, and the clamp only picks one, to keep the subtract and the clamp
+  // off the path to the table decision. The reservation reaches the table
+  // a cycle later, so the room it shows is used at most every other cycle.
+  assign low_rank = bucket_rank(cal_low_bucket, vtime);
+  assign low_behind = low_rank < bucket_rank(vtime[20:12], vtime);
+  assign tag_beyond = bucket_rank(act_tag[20:12], vtime) > low_rank;
+  assign act_to_table = aft_room & ~reserve_q & ~(cal_low_valid & (act_clamp ? low_behind : tag_beyond));
 
   logic [63:0] new_word;
   logic        p2_write;
@@ -1786,6 +1824,8 @@ module txs_queue_state
   logic [1:0]       rd_kind;
   logic [6:0]       rd_tag;
   logic [10:0]      rd_slot;
+  logic [10:0]      rd_addr;
+  logic             rd_table;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -1807,35 +1847,42 @@ module txs_queue_state
   assign any2 = |want2;
   assign any1 = |want1;
 
+  assign rd_table = gnt_valid | rfq_bg;
+
   always_comb begin
     rd_issue = 1'b1;
     rd_kind = RD_REFILL;
     rd_tag = rfq_entry;
-    rd_slot = rfq_slot;
-    if (gnt_valid || rfq_bg) begin
+    rd_addr = rfq_slot;
+    if (rd_table) begin
       rd_issue = rfq_valid;
     end else if (walk_ask_q) begin
       rd_kind = RD_WALK;
-      rd_slot = walk_slot_q;
+      rd_addr = walk_slot_q;
     end else if (any2) begin
       rd_kind = RD_SECOND;
       rd_tag = 7'(pick2);
-      rd_slot = b_link_q[pick2];
+      rd_addr = b_link_q[pick2];
     end else if (any1) begin
       rd_kind = RD_HEAD;
       rd_tag = 7'(pick1);
-      rd_slot = b_req_q[pick1].head;
+      rd_addr = b_req_q[pick1].head;
     end else begin
       rd_issue = 1'b0;
     end
   end
 
+  // A chained refill takes its slot from the returning link inside the
+  // context store, which keeps that link off the table and port selects.
+  assign ctx_rf_chain = rd_table & rfq_chain;
+  assign rd_slot = ctx_rf_chain ? rd_next : rd_addr;
+
   assign walk_issue = rd_issue & (rd_kind == RD_WALK);
   // The port is asked for in every cycle that the table owns it, whether or
   // not the table reads, because the table decides late and the context
   // store's other ports depend on this request.
-  assign ctx_rf_valid = rd_issue | gnt_valid | rfq_bg;
-  assign ctx_rf_slot = rd_slot;
+  assign ctx_rf_valid = rd_table | walk_ask_q | any2 | any1;
+  assign ctx_rf_slot = rd_addr;
   // The staged flag of a read is asked for in the cycle after the read, from
   // the registered slot, so the refill's next address does not also drive
   // the staged flag lookup. A landing taken in that cycle is in the answer
@@ -1903,10 +1950,8 @@ module txs_queue_state
   end
 
   // Links still on their way to the context store are matched against the
-  // read a cycle early, so the link from the read data to the next refill
-  // address passes only a select.
-  logic        rd_fwd_q;
-  logic [10:0] rd_fwd_slot_q;
+  // read a cycle early and handed to the store, which puts them in the read
+  // data.
   logic        rd_fwd;
   logic [10:0] rd_fwd_slot;
 
@@ -1929,13 +1974,10 @@ module txs_queue_state
     end
   end
 
-  always_ff @(posedge sched_clk) begin
-    rd_fwd_q <= rd_fwd;
-    rd_fwd_slot_q <= rd_fwd_slot;
-  end
-
-  assign rd_next_valid = rd_fwd_q | ctx_rf_rdata[CTX_NEXT_VALID_BIT];
-  assign rd_next = rd_fwd_q ? rd_fwd_slot_q : ctx_rf_rdata[CTX_NEXT_LSB +: SLOT_BITS];
+  assign ctx_rf_fwd_valid = rd_fwd;
+  assign ctx_rf_fwd_next = rd_fwd_slot;
+  assign rd_next_valid = ctx_rf_rdata[CTX_NEXT_VALID_BIT];
+  assign rd_next = ctx_rf_rdata[CTX_NEXT_LSB +: SLOT_BITS];
 
   assign rf_soon = rd_valid_q[0] & (rd_kind_q[0] == RD_REFILL) & ~rd_probe_q[0];
   assign rf_valid = rd_done & (rd_done_kind == RD_REFILL);
