@@ -19,7 +19,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tumbes_txs_common.tcl
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth bench early model test check-scripts route-gate FORCE
+.PHONY: all tech synth bench early model test check-scripts route-gate ir handoff signoff FORCE
 
 all: synth
 
@@ -103,3 +103,65 @@ check-scripts:
 
 test:
 	THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CI_STAGES="$(CI_STAGES)" bash scripts/run_tests.sh
+
+# Static IR drop of the final layout at the typical corner, fed at the bumps on M9
+IR_DIR ?= $(BUILD)/ir
+
+ir: $(IR_DIR)/ir.rpt
+
+$(IR_DIR)/ir.rpt: $(LAYOUT_DIR)/final.odb flow/ir.tcl flow/settings.tcl
+	mkdir -p $(IR_DIR)
+	$(LAYOUT_ENV) FINAL_DIR=$(FINAL_DIR) IR_DIR=$(IR_DIR) $(PNR_RUN) -log $(IR_DIR)/ir.log flow/ir.tcl \
+	    > /dev/null || { tail -20 $(IR_DIR)/ir.log; exit 1; }
+	grep -E "^(Net|Total power|Supply voltage|Worstcase|Average|Percentage drop) " $(IR_DIR)/ir.log > $@.new
+	test $$(grep -c "^Percentage drop" $@.new) -eq 2 || { echo "ir: no drop figure for both nets"; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Hand-off views from the final database. Each corner's Liberty is written in a session of its own,
+# from the functional constraints without set_driving_cell.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR := $(HANDOFF_DIR)/constraints
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/tumbes_txs,.gds .lef .v .spef _func.sdc _shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_ENV = $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR)
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_SDC_DIR)/tumbes_txs_func.sdc: $(FUNC_SDC) constraints/tumbes_txs_common.tcl
+	mkdir -p $(@D)
+	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	! grep -q set_driving_cell $(@D)/*
+
+$(HANDOFF_DIR)/tumbes_txs_%.lib: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) $(HANDOFF_SDC_DIR)/tumbes_txs_func.sdc flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_VIEW=$* $(PNR_RUN) -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+	test -s $@
+
+$(HANDOFF_DIR)/tumbes_txs.lef: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) $(SDC_FILES) flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) HANDOFF_VIEW=lef $(PNR_RUN) -log $(HANDOFF_DIR)/lef.log flow/handoff.tcl || { rm -f $@; exit 1; }
+	test -s $@
+
+$(HANDOFF_DIR)/tumbes_txs.v $(HANDOFF_DIR)/tumbes_txs_func.sdc $(HANDOFF_DIR)/tumbes_txs_shift.sdc: $(HANDOFF_DIR)/tumbes_txs.lef
+	test -s $@
+
+$(HANDOFF_DIR)/tumbes_txs.gds: $(FINAL_DIR)/tumbes_txs.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(FINAL_SPEF): $(LAYOUT_DIR)/final.odb
+
+$(HANDOFF_DIR)/tumbes_txs.spef: $(FINAL_SPEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Sign-off: the committed HEAD is cloned beside this checkout, rebuilt to GDS with the ECO, and judged by
+# the sign-off command and the project's own checks. Every step runs, and any miss fails the target,
+# listed ones too. It takes hours and is never part of CI.
+SIGNOFF_CHECKOUT ?= $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-signoff
+
+signoff:
+	$(if $(CI),$(error make signoff does not run in CI))
+	bash scripts/signoff.sh $(CURDIR) $(SIGNOFF_CHECKOUT) $(THREADS) $(SIGNOFF_CONFIG)

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 cell rails, M9 straps over the core, M8 straps over the macros
+# Power grid: M1 and M2 cell rails, M9 and M8 straps over the core, nothing on M3 to M7
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_offset [expr {$strap_pitch / 4}]
 
-# Core grid. Each rail meets every M9 strap of its net through a stack of two cuts a layer, which
+# Rails and M9. Each rail meets every M9 strap of its net through a stack of two cuts a layer, which
 # keeps the stacks narrow on the vertical signal layers. Cuts are 0.114 um apart on every layer,
 # because the generator's default pitch breaks the V6 and V8 spacing rules of the kit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -18,12 +18,25 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $strap_cut_pitch -max_columns $stack_cuts
 
-# M8 straps lie over the macros only. Over the rows an M8 strap would cut the rails under it
-# from their stacks, since the rails run in the same direction.
+# Macro supply pins, M4 bars that alternate VSS and VDD every 0.384 um
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $strap_cut_pitch -max_columns $stack_cuts
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $strap_cut_pitch
+
+pdngen
+
+# M8 mesh. M8 runs parallel to the rails, so the generator takes a grid with M8 straps to leave its
+# rails without a strap above them and stops (PDN-0178, PDN-0179). The M8 straps are therefore a
+# second grid, built on the first, with the M9 straps given again on the same tracks for its vias.
+# They lie over the middle of each row, the nets taking turns, and the generator trims them where
+# they would come too close to a stack of the other net, over the macros most of all.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+set row_strap_width 0.10
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $row_strap_width -spacing [expr {$row_height - $row_strap_width}] \
+    -pitch [expr {2 * $row_height}] -offset [expr {$row_height / 2}] -starts_with POWER
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
 pdngen

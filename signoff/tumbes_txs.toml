@@ -46,4 +46,39 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
-# The supply feed points (power.sources on M9, a 40 um bump pattern for each net) come with the power grid.
+# Supply feed points: a flip-chip bump array of 40 um pitch for each net, VSS offset from VDD by 20 um in
+# x and y and the array centred on the die, each bump on the nearest M9 strap of its net. Written by
+# flow/ir.tcl (make ir) into build/ir/power_sources.toml, and copied here.
+[power]
+sources.VDD = [
+    ["M9", 8.160, 7.160], ["M9", 40.160, 7.160], ["M9", 80.160, 7.160], ["M9", 120.160, 7.160], ["M9", 160.160, 7.160],
+    ["M9", 200.160, 7.160], ["M9", 240.160, 7.160], ["M9", 280.160, 7.160], ["M9", 320.160, 7.160], ["M9", 360.160, 7.160],
+    ["M9", 8.160, 47.160], ["M9", 40.160, 47.160], ["M9", 80.160, 47.160], ["M9", 120.160, 47.160], ["M9", 160.160, 47.160],
+    ["M9", 200.160, 47.160], ["M9", 240.160, 47.160], ["M9", 280.160, 47.160], ["M9", 320.160, 47.160], ["M9", 360.160, 47.160],
+    ["M9", 8.160, 87.160], ["M9", 40.160, 87.160], ["M9", 80.160, 87.160], ["M9", 120.160, 87.160], ["M9", 160.160, 87.160],
+    ["M9", 200.160, 87.160], ["M9", 240.160, 87.160], ["M9", 280.160, 87.160], ["M9", 320.160, 87.160], ["M9", 360.160, 87.160],
+    ["M9", 8.160, 127.160], ["M9", 40.160, 127.160], ["M9", 80.160, 127.160], ["M9", 120.160, 127.160], ["M9", 160.160, 127.160],
+    ["M9", 200.160, 127.160], ["M9", 240.160, 127.160], ["M9", 280.160, 127.160], ["M9", 320.160, 127.160], ["M9", 360.160, 127.160],
+    ["M9", 8.160, 167.160], ["M9", 40.160, 167.160], ["M9", 80.160, 167.160], ["M9", 120.160, 167.160], ["M9", 160.160, 167.160],
+    ["M9", 200.160, 167.160], ["M9", 240.160, 167.160], ["M9", 280.160, 167.160], ["M9", 320.160, 167.160], ["M9", 360.160, 167.160],
+    ["M9", 8.160, 207.160], ["M9", 40.160, 207.160], ["M9", 80.160, 207.160], ["M9", 120.160, 207.160], ["M9", 160.160, 207.160],
+    ["M9", 200.160, 207.160], ["M9", 240.160, 207.160], ["M9", 280.160, 207.160], ["M9", 320.160, 207.160], ["M9", 360.160, 207.160],
+    ["M9", 8.160, 247.160], ["M9", 40.160, 247.160], ["M9", 80.160, 247.160], ["M9", 120.160, 247.160], ["M9", 160.160, 247.160],
+    ["M9", 200.160, 247.160], ["M9", 240.160, 247.160], ["M9", 280.160, 247.160], ["M9", 320.160, 247.160], ["M9", 360.160, 247.160],
+]
+sources.VSS = [
+    ["M9", 20.160, 27.160], ["M9", 60.160, 27.160], ["M9", 100.160, 27.160], ["M9", 140.160, 27.160], ["M9", 180.160, 27.160],
+    ["M9", 220.160, 27.160], ["M9", 260.160, 27.160], ["M9", 300.160, 27.160], ["M9", 340.160, 27.160], ["M9", 372.160, 27.160],
+    ["M9", 20.160, 67.160], ["M9", 60.160, 67.160], ["M9", 100.160, 67.160], ["M9", 140.160, 67.160], ["M9", 180.160, 67.160],
+    ["M9", 220.160, 67.160], ["M9", 260.160, 67.160], ["M9", 300.160, 67.160], ["M9", 340.160, 67.160], ["M9", 372.160, 67.160],
+    ["M9", 20.160, 107.160], ["M9", 60.160, 107.160], ["M9", 100.160, 107.160], ["M9", 140.160, 107.160], ["M9", 180.160, 107.160],
+    ["M9", 220.160, 107.160], ["M9", 260.160, 107.160], ["M9", 300.160, 107.160], ["M9", 340.160, 107.160], ["M9", 372.160, 107.160],
+    ["M9", 20.160, 147.160], ["M9", 60.160, 147.160], ["M9", 100.160, 147.160], ["M9", 140.160, 147.160], ["M9", 180.160, 147.160],
+    ["M9", 220.160, 147.160], ["M9", 260.160, 147.160], ["M9", 300.160, 147.160], ["M9", 340.160, 147.160], ["M9", 372.160, 147.160],
+    ["M9", 20.160, 187.160], ["M9", 60.160, 187.160], ["M9", 100.160, 187.160], ["M9", 140.160, 187.160], ["M9", 180.160, 187.160],
+    ["M9", 220.160, 187.160], ["M9", 260.160, 187.160], ["M9", 300.160, 187.160], ["M9", 340.160, 187.160], ["M9", 372.160, 187.160],
+    ["M9", 20.160, 227.160], ["M9", 60.160, 227.160], ["M9", 100.160, 227.160], ["M9", 140.160, 227.160], ["M9", 180.160, 227.160],
+    ["M9", 220.160, 227.160], ["M9", 260.160, 227.160], ["M9", 300.160, 227.160], ["M9", 340.160, 227.160], ["M9", 372.160, 227.160],
+    ["M9", 20.160, 267.160], ["M9", 60.160, 267.160], ["M9", 100.160, 267.160], ["M9", 140.160, 267.160], ["M9", 180.160, 267.160],
+    ["M9", 220.160, 267.160], ["M9", 260.160, 267.160], ["M9", 300.160, 267.160], ["M9", 340.160, 267.160], ["M9", 372.160, 267.160],
+]

@@ -1,0 +1,114 @@
+# Static IR drop of the final tumbes_txs at the typical corner, fed from the bump pattern on M9
+
+foreach name {TECH_DIR LAYOUT_DIR FINAL_DIR IR_DIR SDC_FILE THREADS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "ir: $name is not set"
+    }
+}
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $::env(TECH_DIR)/tech.tcl
+set_thread_count $::env(THREADS)
+set ir_dir $::env(IR_DIR)
+file mkdir $ir_dir
+
+# Typical corner, as sign-off judges the drop
+foreach library [concat $tech_lib_tt $tech_lib_macros] {
+    read_liberty $library
+}
+read_db $::env(LAYOUT_DIR)/final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_spef $::env(FINAL_DIR)/$design.spef
+read_sdc $::env(SDC_FILE)
+
+# The kit gives M8 and M9 no resistance, and the solver stops on them (PSM-0021). These are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The memories' Liberty has no power, so each takes the specification's figure
+set macro_watts {fakeram_256x128 5e-3 fakeram_256x64 3e-3 fakeram7_256x32 3e-3}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_watts $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_watts $master]
+    }
+}
+
+# Bumps: each net on a 40 um square pattern, VSS offset from VDD by 20 um in x and y, and the whole
+# array centred on the die. A bump feeds the M9 strap of its net nearest to it at one point.
+set bump_pitch 40.0
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set half_pitch [expr {$bump_pitch / 2}]
+set margin_x [expr {double([$die xMin]) / $dbu + ($die_width - $half_pitch * floor($die_width / $half_pitch)) / 2}]
+set margin_y [expr {double([$die yMin]) / $dbu + ($die_height - $half_pitch * floor($die_height / $half_pitch)) / 2}]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set bump_first [dict create VDD [list $margin_x $margin_y] \
+    VSS [list [expr {$margin_x + $half_pitch}] [expr {$margin_y + $half_pitch}]]]
+set supply_volts [exec sh -c "zcat -f [lindex $tech_lib_tt 0] | sed -n 's/.*voltage_map *( *VDD *, *\\(\[0-9.\]*\\)).*/\\1/p' | head -1"]
+if {![string is double -strict $supply_volts]} {
+    error "ir: no VDD voltage in [lindex $tech_lib_tt 0]"
+}
+set sources_toml [open $ir_dir/power_sources.toml w]
+foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            if {[$box getDY] > [$box getDX]} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                    [expr {double([$box getDX]) / $dbu}]]
+            }
+        }
+    }
+    if {![llength $straps]} {
+        error "ir: $net has no M9 straps"
+    }
+    set points {}
+    set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+    set vsrc [open $ir_dir/$net.vsrc w]
+    lassign [dict get $bump_first $net] first_x first_y
+    for {set y $first_y} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first_x} {$x < $die_right} {set x [expr {$x + $bump_pitch}]} {
+            set nearest {}
+            foreach strap $straps {
+                lassign $strap strap_x low high width
+                if {$y < $low || $y > $high} {
+                    continue
+                }
+                if {![llength $nearest] || abs($strap_x - $x) < abs([lindex $nearest 0] - $x)} {
+                    set nearest [list $strap_x $width]
+                }
+            }
+            if {![llength $nearest]} {
+                continue
+            }
+            lassign $nearest strap_x width
+            puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $strap_x $y $width $volts]
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+        }
+    }
+    close $vsrc
+    set lines {}
+    for {set first 0} {$first < [llength $points]} {incr first 5} {
+        lappend lines "    [join [lrange $points $first [expr {$first + 4}]] {, }]"
+    }
+    puts $sources_toml "sources.$net = \[\n[join $lines ,\n],\n\]"
+    puts "ir: $net fed at [llength $points] bumps"
+}
+close $sources_toml
+
+# Drop on each rail, and the power behind it
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $ir_dir/$net.vsrc -voltage_file $ir_dir/$net.voltage.csv \
+        -error_file $ir_dir/$net.errors.txt
+}
+report_power
