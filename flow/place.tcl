@@ -14,6 +14,9 @@ global_connect
 
 # Timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density
+
+# A buffer on every data port, so that no port drives logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
