@@ -256,11 +256,8 @@ set regions [list \
         [list $credit_right $credit_bottom $context_left $core_height]] {u_active_flow_table. u_calendar. u_credit.} \
     credit_corner [list [list $west_strip $credit_bottom $credit_right $core_height]] {}]
 
-# Every region is written to the DEF so that the check can measure it. The pass-through stages
-# are held in theirs, because their flops must sit at the edges for the port budgets, and so are
-# the fairness loop's units: left free, the placer spread the table into the staging band and the
-# credit unit over the context array, with some 350 ps of wire on every credit-to-table path.
-set held_regions {west_strip east_strip scheduler_core}
+# Every region is written to the DEF so that the check can measure it. Only the pass-through
+# stages are held in theirs, because their flops must sit at the edges for the port budgets.
 set report [open $layout_dir/floorplan.rpt w]
 puts $report [format "%-16s %10s %10s %8s  %s" region free_um2 units_um2 density boxes]
 foreach {name boxes units} $regions {
@@ -285,18 +282,14 @@ foreach {name boxes units} $regions {
     }
     set area [expr {[llength $units] ? [unit_area $units] : 0.0}]
     puts $report [format "%-16s %10.0f %10.0f %8.3f  %s" $name $free $area [expr {$area / $free}] $boxes]
-    if {$name in $held_regions} {
+    if {$name in {west_strip east_strip}} {
         set group [odb::dbGroup_create $region $name]
         foreach inst [$block getInsts] {
-            set inst_name [bare_name $inst]
-            foreach unit $units {
-                if {[string match "$unit*" $inst_name]} {
-                    $group addInst $inst
-                    break
-                }
+            if {[string match "[lindex $units 0]*" [bare_name $inst]]} {
+                $group addInst $inst
             }
         }
-        puts "floorplan: [llength [$group getInsts]] cells held in $name"
+        puts "floorplan: [llength [$group getInsts]] flops held in $name"
     }
 }
 set core_area [expr {$core_width * $core_height}]
