@@ -81,12 +81,42 @@ named, and area is the standard-cell area with the instance count.
      -
      -
      - 20,017 um2, 122,416 instances
+   * - scan order along the tree, same RTL
+     - 68a5110 (flow of 3c92d35)
+     - final
+     - -114.0
+     - -12.1
+     - +9.1 (fast)
+     - 0
+     - 0
+     - 160,124 instances, 17,083 hold buffers
+   * - scheduler units held in their region
+     - cd0cdb1
+     - detailed route, stopped
+     - -434.0 (global route)
+     - -17.7
+     - -58.3 (fast, global route)
+     - 30,271 (incremental)
+     - 6,160 after 6 passes
+     - stopped
+   * - CI dry run, units free
+     - ee3c44f
+     - final, GDS
+     - -44.3
+     - -0.04
+     - +3.4 (fast)
+     - 6,810 edges over adjusted capacity, all with free tracks
+     - 0
+     - 110,325 synthesized, 150,137 placed (17,819 hold buffers), 64% utilization
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
 flow from placement to a routed database), `placement_889450f.rst` (the long
 paths left after the size work), `route_35ec81b.rst` (the first route of
-the current design, made by the CI flow).
+the design, made by the CI flow), `scan_order_68a5110.rst` (hold repair and
+the chains' order), `power_grid_68a5110.rst` (the grid and the static drop)
+and `ci_ee3c44f.rst` (the CI flow of the current design and its whole
+sign-off run).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

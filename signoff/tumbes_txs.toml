@@ -1,5 +1,7 @@
 include = "signoff/tumbes_txs.limits.toml"
 design = "design.json"
+# The RTL check reads the 110,000-cell netlist, which took longer than its 15 minutes.
+patience = 6
 
 [files]
 synth = "build/synth/tumbes_txs.v"
@@ -13,6 +15,13 @@ sdc = ["constraints/tumbes_txs_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tumbes_txs_shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["pay_tkeep", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+    "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
+    "crd_data[24]", "crd_data[25]", "crd_data[26]", "crd_data[27]", "crd_data[28]", "crd_data[29]", "crd_data[30]", "crd_data[31]"]
+reason = "reserved bits of the command and credit words, and pay_tkeep, which the block ignores because every payload beat is full until the command's length ends (interface, Packets and Payload)"
 
 [[inserted]]
 hold = { scan_en = 0 }

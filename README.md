@@ -11,43 +11,44 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow to a
-routed database are in place and run from one make command, but the scheduler
-still misses its grant rate in two bench runs and in the workload's figures, the design is
-larger than planned, and no whole sign-off run has been made on it yet. Every
-known miss is listed in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, constraints and the flow to
+GDS run from one make command, and the design routes with no router DRC
+marker and a slow-corner WNS of -44.3 ps by the router's estimate. The
+scheduler still misses its grant rate in two bench runs and in the workload's
+figures, the design is larger than planned, and the static drop is over its
+limit. Every known miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from commit 35ec81b: the bench from `signoff run --only
-lock,design,bench`, the layout from the CI flow's final routed database
-(router estimates at SS 0.63 V 100 C and FF with 5% OCV, not a sign-off
-extraction). The records are in [runs/](runs/).
+The bench figures come from `signoff run --only lock,design,bench` and the
+layout figures from the CI flow's final database, both on commit ee3c44f in
+a fresh clone (router estimates at SS 0.63 V 100 C and FF with 5% OCV). The
+static drop comes from a sign-off run of the grid on commit 68a5110. The
+records are in [runs/](runs/).
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | WNS -122.6 ps, TNS -25.0 ns (final) | no |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +114.6 ps (final) | yes, estimate |
-| Scan shift, both clocks | 10 ns | setup +460 ps (final) | yes, estimate |
-| Hold, both corners | 8 ps uncertainty | +19.1 ps slow, +4.4 ps fast (final) | yes, estimate |
-| Transmit beats per 1,000 cycles | at least 1000 | 674 (workload run, scheduler of the last commit) | no |
-| Grants per 1,000 cycles | at least 500 | 337 (workload run), 333 (one queue) | no |
-| Grant to first beat | at most 8 cycles | 4 cycles idle, 5 to 6 in a stream (datapath unit bench) | yes |
-| Size | about 82,000 instances, 47 macros | 122,416 instances (128,587 at 35ec81b), 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 7.8% after synthesis | yes |
-| Utilization | 62% at RTL freeze | 58.7% after placement, outline not frozen | open |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | WNS -44.3 ps, TNS -0.04 ns (final); placed -200.6 ps | no |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +139.5 ps (final) | yes, estimate |
+| Scan shift, both clocks | 10 ns | setup +455.5 ps (final) | yes, estimate |
+| Hold, both corners | 8 ps uncertainty | +5.7 ps slow, +3.4 ps fast (final), 17,819 hold buffers | yes, estimate |
+| Transmit beats per 1,000 cycles | at least 1000 | 931 (workload run) | no |
+| Grants per 1,000 cycles | at least 500 | 465 (workload run), 492 (one queue), 109 (more queues than table entries) | no |
+| Grant to first beat | at most 8 cycles | 4 cycles idle (bench checks every grant against 8) | yes |
+| Size | about 82,000 instances, 47 macros | 110,372 instances after synthesis, 150,137 placed with taps and fill left out, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 6.6% after synthesis | yes |
+| Utilization | 62% at RTL freeze | 61.2% after placement, 64% final, outline not frozen | open |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | not run | open |
-| DRC and LVS of the GDS | no error beyond a stock block's | not run | open |
-| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | not measured: no whole sign-off run yet | open |
+| Static IR drop | at most 3% per rail | VDD 5.94%, VSS 4.71% (sign-off, commit 68a5110) | no |
+| DRC and LVS of the GDS | no error beyond a stock block's | see the whole sign-off run in runs/ci_ee3c44f.rst | open |
+| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | see runs/ci_ee3c44f.rst | open |
 
-Bench runs on the last commit: workload, exact_order, stale_tags,
-split_reads, credit, max_pdu, registers, resets (two seeds) and mixed pass;
-single_queue and calendar fail on the scheduler's grant rate and are listed
-in `signoff/pending`. The layout figures are from 35ec81b, before the last
-scheduler change. Flat timing
-across levels has nothing to add, because the block is one flat level.
+Bench runs: workload, exact_order, stale_tags, split_reads, credit,
+max_pdu, registers, resets (two seeds) and mixed pass; single_queue and
+calendar fail on the scheduler's grant rate and are listed in
+`signoff/pending`. Flat timing across levels has nothing to add, because
+the block is one flat level.
 
 ## Building
 
@@ -61,15 +62,17 @@ Everything is rebuilt from the committed files with make; results go to
 | `make floorplan place cts route eco final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets |
+| `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC of both modes and each corner's Liberty |
 | `make model` | the Murphi protocol models (needs the `rumur` package; not run in CI) |
-| `make signoff` | the whole sign-off run and the own checks |
+| `make signoff` | a clean clone of the committed HEAD built to GDS with the ECO, the whole sign-off run and the own checks; it fails unless all pass (never in CI) |
 
 Stages rerun only when the content of their inputs changes. Thread counts are
 pinned by `THREADS` (4 by default) so that runs repeat exactly.
 
 ## Tools
 
-The sign-off command `signoff` is the project's sign-off; the configuration is
+The installed sign-off command `signoff` is a tool that the project needs and is the project's sign-off; only SIGNOFF PASS signs the design off. Misses that may land stand in `signoff/pending`, and rows of the project's own checks have keys without a colon. The configuration is
 `signoff/tumbes_txs.toml`, which includes the locked limits
 `signoff/tumbes_txs.limits.toml`. Synthesis, layout, simulation and
 equivalence use the installed tools named in [tools/README.rst](tools/README.rst).
