@@ -41,8 +41,9 @@ records are in [runs/](runs/).
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
 | Router DRC | none | 0 markers | yes |
 | Static IR drop | at most 3% per rail | VDD 5.94%, VSS 4.71% (sign-off, commit 68a5110) | no |
-| DRC and LVS of the GDS | no error beyond a stock block's | see the whole sign-off run in runs/ci_ee3c44f.rst | open |
-| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | see runs/ci_ee3c44f.rst | open |
+| DRC and LVS of the GDS | no error beyond a stock block's | LVS 7 of 7 items pass; DRC not judged yet (whole run of commit 6112b48) | open |
+| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | WNS -44.3 ps (router) against -33.6 ps (sign-off), 10.7 ps apart; capacitance not measured on this layout | open |
+| Sign-off setup and hold | slack at least 0 in both modes and corners | setup -33.6 ps on one endpoint (func, SS), hold met; 35 of 36 items pass | no |
 
 Bench runs: workload, exact_order, stale_tags, split_reads, credit,
 max_pdu, registers, resets (two seeds) and mixed pass; single_queue and
