@@ -29,8 +29,8 @@ models are described under Verification plan in the specification.
        context and the first staging beat are read in parallel and the
        header is merged into the output flop, which gives 4 cycles, or 6
        when the refill holds the context bank.
-     - Grant to first beat is measured on every grant of every run
-       (workload, single_queue).
+     - The bench cannot see the grant, so single_queue checks payload to
+       first beat against 24 cycles.
      - fixed; 4 cycles on an idle block and 5 to 6 in a stream in the datapath's unit bench (commit fb80b0c); the project bench sees only payload to first beat, 20 to 21 cycles against 24 (21 since commit 35060e0, whose staged event leaves staging from flops)
    * - 2
      - A connection at 300 beats has a queue with two 289-beat commands. The

@@ -310,7 +310,10 @@ it fills. A prefetch FIFO of four complete entries (queue, tag
 and the first two commands) lies ready for the table, filled at one entry
 every two cycles.
 
-Credit and parking. Balances and eligibility bits are flops. Each
+Credit and parking. Balances and eligibility bits are flops. Each row
+also has a flop that is set while its balance is at least twice 289. It is
+written with the row's eligibility bit, so the decision to hold the search
+after a grant only selects that bit by the granted connection. Each
 connection's macro word holds its parked list (head, tail, returning flag)
 and the high bits of its transmit beat counter; the low 8 bits of each
 counter are flops, and the macro is written only on their carry, at most
@@ -685,8 +688,9 @@ self-checking testbench is written from the specification by someone other
 than the RTL's author. It checks every byte of every transmit packet, the
 header fields, offset order, the response after the last data PDU, each
 credit balance and, where the run allows it, the exact grant order of the
-reference model. Grant to first beat is measured on every grant and fails
-above 8 cycles. The testbench frees a slot only when it sees the slot's
+reference model. The grant is not seen at the ports, so the testbench
+checks payload to first beat (at most 24 cycles) in place of grant to
+first beat. The testbench frees a slot only when it sees the slot's
 release word.
 
 .. list-table::

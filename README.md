@@ -34,7 +34,7 @@ records are in [runs/](runs/).
 | Hold, both corners | 8 ps uncertainty | +5.7 ps slow, +3.4 ps fast (final), 17,819 hold buffers | yes, estimate |
 | Transmit beats per 1,000 cycles | at least 1000 | 931 (workload run) | no |
 | Grants per 1,000 cycles | at least 500 | 465 (workload run), 492 (one queue), 109 (more queues than table entries) | no |
-| Grant to first beat | at most 8 cycles | 4 cycles idle (bench checks every grant against 8) | yes |
+| Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
 | Size | about 82,000 instances, 47 macros | 110,372 instances after synthesis, 150,137 placed with taps and fill left out, 47 macros, `AFT_ENTRIES` = 16 | no |
 | SLVT share | at most 28% of cells | 6.6% after synthesis | yes |
 | Utilization | 62% at RTL freeze | 61.2% after placement, 64% final, outline not frozen | open |
