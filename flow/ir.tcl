@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 # Bumps: each net on a 40 um square pattern, VSS offset from VDD by 20 um in x and y, and the whole
-# array centred on the die. A bump feeds the M9 strap of its net nearest to it at one point.
+# array centred on the die. A bump's pad is 16 um square, and it feeds every M9 strap of its net that
+# lies wholly under the pad, at the bump's height. One point a bump overstates the drop on the thin M9.
 set bump_pitch 40.0
+set bump_pad 16.0
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
@@ -72,28 +74,28 @@ foreach net {VDD VSS} {
     if {![llength $straps]} {
         error "ir: $net has no M9 straps"
     }
+    set straps [lsort -real -index 0 [lsort -unique $straps]]
     set points {}
     set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
     set vsrc [open $ir_dir/$net.vsrc w]
     lassign [dict get $bump_first $net] first_x first_y
     for {set y $first_y} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
         for {set x $first_x} {$x < $die_right} {set x [expr {$x + $bump_pitch}]} {
-            set nearest {}
+            set under {}
             foreach strap $straps {
                 lassign $strap strap_x low high width
-                if {$y < $low || $y > $high} {
+                if {$y < $low || $y > $high || abs($strap_x - $x) > ($bump_pad - $width) / 2} {
                     continue
                 }
-                if {![llength $nearest] || abs($strap_x - $x) < abs([lindex $nearest 0] - $x)} {
-                    set nearest [list $strap_x $width]
+                if {[lsearch -exact $under $strap_x] < 0} {
+                    lappend under $strap_x
+                    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $strap_x $y $width $volts]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
                 }
             }
-            if {![llength $nearest]} {
-                continue
+            if {![llength $under]} {
+                error "ir: no $net strap under the bump at ($x, $y)"
             }
-            lassign $nearest strap_x width
-            puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $strap_x $y $width $volts]
-            lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
         }
     }
     close $vsrc
@@ -102,7 +104,7 @@ foreach net {VDD VSS} {
         lappend lines "    [join [lrange $points $first [expr {$first + 4}]] {, }]"
     }
     puts $sources_toml "sources.$net = \[\n[join $lines ,\n],\n\]"
-    puts "ir: $net fed at [llength $points] bumps"
+    puts "ir: $net fed at [llength $points] points"
 }
 close $sources_toml
 

@@ -56,38 +56,64 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 # Supply feed points: a flip-chip bump array of 40 um pitch for each net, VSS offset from VDD by 20 um in
-# x and y and the array centred on the die, each bump on the nearest M9 strap of its net. Written by
-# flow/ir.tcl (make ir) into build/ir/power_sources.toml, and copied here.
+# x and y and the array centred on the die. Each bump has a 16 um pad and feeds every M9 strap of its net
+# wholly under the pad. Written by flow/ir.tcl (make ir) into build/ir/power_sources.toml, and copied here.
 [power]
 sources.VDD = [
-    ["M9", 8.160, 7.160], ["M9", 40.160, 7.160], ["M9", 80.160, 7.160], ["M9", 120.160, 7.160], ["M9", 160.160, 7.160],
-    ["M9", 200.160, 7.160], ["M9", 240.160, 7.160], ["M9", 280.160, 7.160], ["M9", 320.160, 7.160], ["M9", 360.160, 7.160],
-    ["M9", 8.160, 47.160], ["M9", 40.160, 47.160], ["M9", 80.160, 47.160], ["M9", 120.160, 47.160], ["M9", 160.160, 47.160],
-    ["M9", 200.160, 47.160], ["M9", 240.160, 47.160], ["M9", 280.160, 47.160], ["M9", 320.160, 47.160], ["M9", 360.160, 47.160],
-    ["M9", 8.160, 87.160], ["M9", 40.160, 87.160], ["M9", 80.160, 87.160], ["M9", 120.160, 87.160], ["M9", 160.160, 87.160],
-    ["M9", 200.160, 87.160], ["M9", 240.160, 87.160], ["M9", 280.160, 87.160], ["M9", 320.160, 87.160], ["M9", 360.160, 87.160],
-    ["M9", 8.160, 127.160], ["M9", 40.160, 127.160], ["M9", 80.160, 127.160], ["M9", 120.160, 127.160], ["M9", 160.160, 127.160],
-    ["M9", 200.160, 127.160], ["M9", 240.160, 127.160], ["M9", 280.160, 127.160], ["M9", 320.160, 127.160], ["M9", 360.160, 127.160],
-    ["M9", 8.160, 167.160], ["M9", 40.160, 167.160], ["M9", 80.160, 167.160], ["M9", 120.160, 167.160], ["M9", 160.160, 167.160],
-    ["M9", 200.160, 167.160], ["M9", 240.160, 167.160], ["M9", 280.160, 167.160], ["M9", 320.160, 167.160], ["M9", 360.160, 167.160],
-    ["M9", 8.160, 207.160], ["M9", 40.160, 207.160], ["M9", 80.160, 207.160], ["M9", 120.160, 207.160], ["M9", 160.160, 207.160],
-    ["M9", 200.160, 207.160], ["M9", 240.160, 207.160], ["M9", 280.160, 207.160], ["M9", 320.160, 207.160], ["M9", 360.160, 207.160],
-    ["M9", 8.160, 247.160], ["M9", 40.160, 247.160], ["M9", 80.160, 247.160], ["M9", 120.160, 247.160], ["M9", 160.160, 247.160],
-    ["M9", 200.160, 247.160], ["M9", 240.160, 247.160], ["M9", 280.160, 247.160], ["M9", 320.160, 247.160], ["M9", 360.160, 247.160],
+    ["M9", 8.160, 6.215], ["M9", 16.160, 6.215], ["M9", 48.160, 6.215], ["M9", 56.160, 6.215], ["M9", 88.160, 6.215],
+    ["M9", 96.160, 6.215], ["M9", 128.160, 6.215], ["M9", 136.160, 6.215], ["M9", 168.160, 6.215], ["M9", 176.160, 6.215],
+    ["M9", 208.160, 6.215], ["M9", 216.160, 6.215], ["M9", 248.160, 6.215], ["M9", 256.160, 6.215], ["M9", 288.160, 6.215],
+    ["M9", 296.160, 6.215], ["M9", 328.160, 6.215], ["M9", 336.160, 6.215], ["M9", 368.160, 6.215], ["M9", 376.160, 6.215],
+    ["M9", 8.160, 46.215], ["M9", 16.160, 46.215], ["M9", 48.160, 46.215], ["M9", 56.160, 46.215], ["M9", 88.160, 46.215],
+    ["M9", 96.160, 46.215], ["M9", 128.160, 46.215], ["M9", 136.160, 46.215], ["M9", 168.160, 46.215], ["M9", 176.160, 46.215],
+    ["M9", 208.160, 46.215], ["M9", 216.160, 46.215], ["M9", 248.160, 46.215], ["M9", 256.160, 46.215], ["M9", 288.160, 46.215],
+    ["M9", 296.160, 46.215], ["M9", 328.160, 46.215], ["M9", 336.160, 46.215], ["M9", 368.160, 46.215], ["M9", 376.160, 46.215],
+    ["M9", 8.160, 86.215], ["M9", 16.160, 86.215], ["M9", 48.160, 86.215], ["M9", 56.160, 86.215], ["M9", 88.160, 86.215],
+    ["M9", 96.160, 86.215], ["M9", 128.160, 86.215], ["M9", 136.160, 86.215], ["M9", 168.160, 86.215], ["M9", 176.160, 86.215],
+    ["M9", 208.160, 86.215], ["M9", 216.160, 86.215], ["M9", 248.160, 86.215], ["M9", 256.160, 86.215], ["M9", 288.160, 86.215],
+    ["M9", 296.160, 86.215], ["M9", 328.160, 86.215], ["M9", 336.160, 86.215], ["M9", 368.160, 86.215], ["M9", 376.160, 86.215],
+    ["M9", 8.160, 126.215], ["M9", 16.160, 126.215], ["M9", 48.160, 126.215], ["M9", 56.160, 126.215], ["M9", 88.160, 126.215],
+    ["M9", 96.160, 126.215], ["M9", 128.160, 126.215], ["M9", 136.160, 126.215], ["M9", 168.160, 126.215], ["M9", 176.160, 126.215],
+    ["M9", 208.160, 126.215], ["M9", 216.160, 126.215], ["M9", 248.160, 126.215], ["M9", 256.160, 126.215], ["M9", 288.160, 126.215],
+    ["M9", 296.160, 126.215], ["M9", 328.160, 126.215], ["M9", 336.160, 126.215], ["M9", 368.160, 126.215], ["M9", 376.160, 126.215],
+    ["M9", 8.160, 166.215], ["M9", 16.160, 166.215], ["M9", 48.160, 166.215], ["M9", 56.160, 166.215], ["M9", 88.160, 166.215],
+    ["M9", 96.160, 166.215], ["M9", 128.160, 166.215], ["M9", 136.160, 166.215], ["M9", 168.160, 166.215], ["M9", 176.160, 166.215],
+    ["M9", 208.160, 166.215], ["M9", 216.160, 166.215], ["M9", 248.160, 166.215], ["M9", 256.160, 166.215], ["M9", 288.160, 166.215],
+    ["M9", 296.160, 166.215], ["M9", 328.160, 166.215], ["M9", 336.160, 166.215], ["M9", 368.160, 166.215], ["M9", 376.160, 166.215],
+    ["M9", 8.160, 206.215], ["M9", 16.160, 206.215], ["M9", 48.160, 206.215], ["M9", 56.160, 206.215], ["M9", 88.160, 206.215],
+    ["M9", 96.160, 206.215], ["M9", 128.160, 206.215], ["M9", 136.160, 206.215], ["M9", 168.160, 206.215], ["M9", 176.160, 206.215],
+    ["M9", 208.160, 206.215], ["M9", 216.160, 206.215], ["M9", 248.160, 206.215], ["M9", 256.160, 206.215], ["M9", 288.160, 206.215],
+    ["M9", 296.160, 206.215], ["M9", 328.160, 206.215], ["M9", 336.160, 206.215], ["M9", 368.160, 206.215], ["M9", 376.160, 206.215],
+    ["M9", 8.160, 246.215], ["M9", 16.160, 246.215], ["M9", 48.160, 246.215], ["M9", 56.160, 246.215], ["M9", 88.160, 246.215],
+    ["M9", 96.160, 246.215], ["M9", 128.160, 246.215], ["M9", 136.160, 246.215], ["M9", 168.160, 246.215], ["M9", 176.160, 246.215],
+    ["M9", 208.160, 246.215], ["M9", 216.160, 246.215], ["M9", 248.160, 246.215], ["M9", 256.160, 246.215], ["M9", 288.160, 246.215],
+    ["M9", 296.160, 246.215], ["M9", 328.160, 246.215], ["M9", 336.160, 246.215], ["M9", 368.160, 246.215], ["M9", 376.160, 246.215],
 ]
 sources.VSS = [
-    ["M9", 20.160, 27.160], ["M9", 60.160, 27.160], ["M9", 100.160, 27.160], ["M9", 140.160, 27.160], ["M9", 180.160, 27.160],
-    ["M9", 220.160, 27.160], ["M9", 260.160, 27.160], ["M9", 300.160, 27.160], ["M9", 340.160, 27.160], ["M9", 372.160, 27.160],
-    ["M9", 20.160, 67.160], ["M9", 60.160, 67.160], ["M9", 100.160, 67.160], ["M9", 140.160, 67.160], ["M9", 180.160, 67.160],
-    ["M9", 220.160, 67.160], ["M9", 260.160, 67.160], ["M9", 300.160, 67.160], ["M9", 340.160, 67.160], ["M9", 372.160, 67.160],
-    ["M9", 20.160, 107.160], ["M9", 60.160, 107.160], ["M9", 100.160, 107.160], ["M9", 140.160, 107.160], ["M9", 180.160, 107.160],
-    ["M9", 220.160, 107.160], ["M9", 260.160, 107.160], ["M9", 300.160, 107.160], ["M9", 340.160, 107.160], ["M9", 372.160, 107.160],
-    ["M9", 20.160, 147.160], ["M9", 60.160, 147.160], ["M9", 100.160, 147.160], ["M9", 140.160, 147.160], ["M9", 180.160, 147.160],
-    ["M9", 220.160, 147.160], ["M9", 260.160, 147.160], ["M9", 300.160, 147.160], ["M9", 340.160, 147.160], ["M9", 372.160, 147.160],
-    ["M9", 20.160, 187.160], ["M9", 60.160, 187.160], ["M9", 100.160, 187.160], ["M9", 140.160, 187.160], ["M9", 180.160, 187.160],
-    ["M9", 220.160, 187.160], ["M9", 260.160, 187.160], ["M9", 300.160, 187.160], ["M9", 340.160, 187.160], ["M9", 372.160, 187.160],
-    ["M9", 20.160, 227.160], ["M9", 60.160, 227.160], ["M9", 100.160, 227.160], ["M9", 140.160, 227.160], ["M9", 180.160, 227.160],
-    ["M9", 220.160, 227.160], ["M9", 260.160, 227.160], ["M9", 300.160, 227.160], ["M9", 340.160, 227.160], ["M9", 372.160, 227.160],
-    ["M9", 20.160, 267.160], ["M9", 60.160, 267.160], ["M9", 100.160, 267.160], ["M9", 140.160, 267.160], ["M9", 180.160, 267.160],
-    ["M9", 220.160, 267.160], ["M9", 260.160, 267.160], ["M9", 300.160, 267.160], ["M9", 340.160, 267.160], ["M9", 372.160, 267.160],
+    ["M9", 28.160, 26.215], ["M9", 36.160, 26.215], ["M9", 68.160, 26.215], ["M9", 76.160, 26.215], ["M9", 108.160, 26.215],
+    ["M9", 116.160, 26.215], ["M9", 148.160, 26.215], ["M9", 156.160, 26.215], ["M9", 188.160, 26.215], ["M9", 196.160, 26.215],
+    ["M9", 228.160, 26.215], ["M9", 236.160, 26.215], ["M9", 268.160, 26.215], ["M9", 276.160, 26.215], ["M9", 308.160, 26.215],
+    ["M9", 316.160, 26.215], ["M9", 348.160, 26.215], ["M9", 356.160, 26.215], ["M9", 28.160, 66.215], ["M9", 36.160, 66.215],
+    ["M9", 68.160, 66.215], ["M9", 76.160, 66.215], ["M9", 108.160, 66.215], ["M9", 116.160, 66.215], ["M9", 148.160, 66.215],
+    ["M9", 156.160, 66.215], ["M9", 188.160, 66.215], ["M9", 196.160, 66.215], ["M9", 228.160, 66.215], ["M9", 236.160, 66.215],
+    ["M9", 268.160, 66.215], ["M9", 276.160, 66.215], ["M9", 308.160, 66.215], ["M9", 316.160, 66.215], ["M9", 348.160, 66.215],
+    ["M9", 356.160, 66.215], ["M9", 28.160, 106.215], ["M9", 36.160, 106.215], ["M9", 68.160, 106.215], ["M9", 76.160, 106.215],
+    ["M9", 108.160, 106.215], ["M9", 116.160, 106.215], ["M9", 148.160, 106.215], ["M9", 156.160, 106.215], ["M9", 188.160, 106.215],
+    ["M9", 196.160, 106.215], ["M9", 228.160, 106.215], ["M9", 236.160, 106.215], ["M9", 268.160, 106.215], ["M9", 276.160, 106.215],
+    ["M9", 308.160, 106.215], ["M9", 316.160, 106.215], ["M9", 348.160, 106.215], ["M9", 356.160, 106.215], ["M9", 28.160, 146.215],
+    ["M9", 36.160, 146.215], ["M9", 68.160, 146.215], ["M9", 76.160, 146.215], ["M9", 108.160, 146.215], ["M9", 116.160, 146.215],
+    ["M9", 148.160, 146.215], ["M9", 156.160, 146.215], ["M9", 188.160, 146.215], ["M9", 196.160, 146.215], ["M9", 228.160, 146.215],
+    ["M9", 236.160, 146.215], ["M9", 268.160, 146.215], ["M9", 276.160, 146.215], ["M9", 308.160, 146.215], ["M9", 316.160, 146.215],
+    ["M9", 348.160, 146.215], ["M9", 356.160, 146.215], ["M9", 28.160, 186.215], ["M9", 36.160, 186.215], ["M9", 68.160, 186.215],
+    ["M9", 76.160, 186.215], ["M9", 108.160, 186.215], ["M9", 116.160, 186.215], ["M9", 148.160, 186.215], ["M9", 156.160, 186.215],
+    ["M9", 188.160, 186.215], ["M9", 196.160, 186.215], ["M9", 228.160, 186.215], ["M9", 236.160, 186.215], ["M9", 268.160, 186.215],
+    ["M9", 276.160, 186.215], ["M9", 308.160, 186.215], ["M9", 316.160, 186.215], ["M9", 348.160, 186.215], ["M9", 356.160, 186.215],
+    ["M9", 28.160, 226.215], ["M9", 36.160, 226.215], ["M9", 68.160, 226.215], ["M9", 76.160, 226.215], ["M9", 108.160, 226.215],
+    ["M9", 116.160, 226.215], ["M9", 148.160, 226.215], ["M9", 156.160, 226.215], ["M9", 188.160, 226.215], ["M9", 196.160, 226.215],
+    ["M9", 228.160, 226.215], ["M9", 236.160, 226.215], ["M9", 268.160, 226.215], ["M9", 276.160, 226.215], ["M9", 308.160, 226.215],
+    ["M9", 316.160, 226.215], ["M9", 348.160, 226.215], ["M9", 356.160, 226.215], ["M9", 28.160, 266.215], ["M9", 36.160, 266.215],
+    ["M9", 68.160, 266.215], ["M9", 76.160, 266.215], ["M9", 108.160, 266.215], ["M9", 116.160, 266.215], ["M9", 148.160, 266.215],
+    ["M9", 156.160, 266.215], ["M9", 188.160, 266.215], ["M9", 196.160, 266.215], ["M9", 228.160, 266.215], ["M9", 236.160, 266.215],
+    ["M9", 268.160, 266.215], ["M9", 276.160, 266.215], ["M9", 308.160, 266.215], ["M9", 316.160, 266.215], ["M9", 348.160, 266.215],
+    ["M9", 356.160, 266.215],
 ]
