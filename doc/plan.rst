@@ -208,25 +208,14 @@ Staging to queue state. When a payload packet's last beat is written, the
 staging unit presents ``stg_done_valid`` with ``stg_done_slot`` and
 ``stg_done_unit`` (the command's first unit) and holds it until
 ``stg_done_ready``, which comes from a flop. The queue state takes the
-event into a buffer of six entries and then issues the slot's unit update.
+event into a buffer of four entries and then issues the slot's unit update.
 The slot's staged flag is set by the transfer, so the flag can be set a few
 cycles before the unit is written. The queue state therefore counts a slot
 that still waits in its buffer as unstaged in every staged-flag answer it
 uses, and the transmit unit reads only granted slots. ``stg_done_valid`` is
-not raised before the slot's context write has been accepted.
-``stg_query_slot`` in cycle c gives ``stg_query_staged`` in cycle c + 1
-(the flag as it stood at the end of cycle c). The transmit unit clears a
-slot's flag when it starts reading the command (``stg_clear_valid``).
-
-Staging writes one staged flag a cycle, and a clear that meets a set waits
-behind it. Staging loads its next event only while no clear waits, or while
-one waits and no set is under way. The queue state keeps a copy of that
-count of waiting clears, taken from ``stg_clear_valid``, and raises
-``stg_done_ready`` only in cycles in which staging can load the next event,
-so the clears go in the cycles it skips. Without the copy, an event taken
-while clears wait stalls the flag port, and a single queue at full rate then
-finds its next command still unstaged at its refill and leaves the table.
-A copy that drifted would only hold ``stg_done_ready`` low.
+not raised before the slot's context write has been accepted. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
+cycle c + 1 (the flag as it stood at the end of cycle c). The transmit unit
+clears a slot's flag when it starts reading the command.
 
 Grant. The active-flow table pulses ``gnt_valid`` with ``gnt_slot``,
 ``gnt_unit`` (first staging unit), ``gnt_conn``, ``gnt_queue``,

@@ -485,7 +485,6 @@ module tumbes_txs #(
     .stg_done_unit     (stg_done_unit),
     .stg_query_slot    (stg_query_slot),
     .stg_query_staged  (stg_query_staged),
-    .stg_clear_valid   (stg_clear_valid),
     .cnt_order         (cnt_order),
     .gnt_valid         (gnt_valid),
     .rfq_valid         (rfq_valid),

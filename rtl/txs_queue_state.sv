@@ -57,7 +57,6 @@ module txs_queue_state
   input  logic [7:0]            stg_done_unit,
   output logic [10:0]           stg_query_slot,
   input  logic                  stg_query_staged,
-  input  logic                  stg_clear_valid,
 
   output logic                  cnt_order,
 
@@ -1260,11 +1259,11 @@ module txs_queue_state
   // ------------------------------------------------------------------
   // context updates: links on one port, staged units on the other
 
-  // Staged events wait in a six-entry skid buffer for the unit port, so
+  // Staged events wait in a four-entry skid buffer for the unit port, so
   // stg_done_ready comes from a flop. The staged flag of a slot in the
   // buffer is already set while its unit is not yet written, so every
   // staged-flag answer about such a slot counts as unstaged.
-  localparam int SKID = 6;
+  localparam int SKID = 4;
   localparam int SW = $clog2(SKID + 1);
 
   logic [SKID-1:0] sk_valid_q;
@@ -1289,34 +1288,6 @@ module txs_queue_state
   assign sk_count_next = sk_count + SW'(sk_push) - SW'(sk_pop);
   assign sk_push_at = sk_count - SW'(sk_pop);
 
-  // Staging writes one staged flag a cycle: the set of the event we took in
-  // the cycle before, else a transmit clear, which queues behind a set. It
-  // loads its next event only while no clear waits, or one waits and no set
-  // is under way, and a blocked load leaves its flag port idle once the
-  // clears have drained. We keep an exact copy of that clear count and take
-  // an event only in a cycle in which staging can load the next one, so the
-  // clears go in the cycles we skip. A copy that drifted would cost only
-  // throughput, because it can only hold the ready low.
-  logic       flag_set_q;
-  logic [2:0] flag_clears_q;
-  logic [2:0] flag_clears_next;
-  logic       flag_load_next;
-
-  assign flag_clears_next = flag_clears_q
-                          + 3'(stg_clear_valid & (flag_set_q | (flag_clears_q != '0)))
-                          - 3'(~flag_set_q & (flag_clears_q != '0));
-  assign flag_load_next = (flag_clears_next == '0) | ((flag_clears_next == 3'd1) & ~sk_push);
-
-  always_ff @(posedge sched_clk) begin
-    if (!sched_rst_q) begin
-      flag_set_q <= 1'b0;
-      flag_clears_q <= '0;
-    end else begin
-      flag_set_q <= sk_push;
-      flag_clears_q <= flag_clears_next;
-    end
-  end
-
   // the head is always entry 0
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -1330,7 +1301,7 @@ module txs_queue_state
           sk_valid_q[k] <= (k < SKID - 1) ? sk_valid_q[(k + 1) % SKID] : 1'b0;
         end
       end
-      sk_ready_q <= ~clearing_q & (sk_count_next < SW'(SKID)) & flag_load_next;
+      sk_ready_q <= ~clearing_q & (sk_count_next < SW'(SKID));
     end
   end
 
