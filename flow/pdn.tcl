@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails with M8 copies, M9 and M8 straps over the core, nothing on M3 to M7
+# Power grid: M1 and M2 cell rails, M9 and M8 straps over the core, nothing on M3 to M7
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -40,27 +40,3 @@ add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
 pdngen
-
-# M8 copies of the rails. Each M2 rail gets a strap of 0.08 um on M8 over it, which the rail's own
-# stacks join to every M9 strap of its net. They are drawn here and not by the generator, which cuts
-# a strap around every stack on it, its own net's included. At 0.08 um a copy keeps 0.045 um from
-# the mesh straps and 0.19 um from the other net's stacks.
-set block [ord::get_db_block]
-set rail_copy_half [expr {round(0.08 * [$block getDbUnitsPerMicron] / 2)}]
-set m8 [[ord::get_db_tech] findLayer M8]
-foreach net {VDD VSS} {
-    set swires [[$block findNet $net] getSWires]
-    set rails {}
-    foreach swire $swires {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-                lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
-            }
-        }
-    }
-    set swire [lindex $swires end]
-    foreach rail $rails {
-        lassign $rail x_low y x_high
-        odb::dbSBox_create $swire $m8 $x_low [expr {$y - $rail_copy_half}] $x_high [expr {$y + $rail_copy_half}] STRIPE
-    }
-}
