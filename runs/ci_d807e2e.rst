@@ -1,0 +1,56 @@
+CI dry run of commit d807e2e (stopped at the ECO)
+=================================================
+
+The dry run in a fresh clone with an empty home folder carried three changes
+over commit ee3c44f: the queue state's six-entry staged-event buffer with a
+copy of staging's clear count (single_queue 492 to 500 on the bench seed),
+the credit unit's precomputed hold bit, and M8 copies of the cell rails in
+the power grid. It stopped after 40 minutes, in the ECO stage, where the
+extraction found 586 nets touching metal of other nets (RCX-0577) after the
+incremental detailed route had left 2,708 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ee3c44f, WNS (ps)
+     - d807e2e, WNS (ps)
+   * - placement (ideal clocks)
+     - -200.6
+     - -178.6
+   * - clock tree
+     - -51.1
+     - -151.4
+   * - global route
+     - -168.8
+     - -302.0
+   * - detailed route
+     - -25.9
+     - -75.3
+   * - router DRC after detailed route
+     - 0
+     - 170 (minimum step on M8, VSS)
+   * - ECO
+     - 988 buffers, 524 hold buffers, route clean
+     - 1,544 buffers, 1,227 hold buffers, 2,708 violations left
+
+After the clock tree the worst paths run from the queue state's unit-update
+bank register through the staged-event buffer's selection into the context
+store's bank arbitration and the macros' chip enables::
+
+   u_queue_state.un_bank_q[2][1]$_DFF_P_/CLK   427.63
+   u_context_store.g_bank[5].u_ram.u_macro/ce_in   1329.67   -151.40 (VIOLATED)
+
+The same endpoints stood at -51.1 ps in the run of ee3c44f. The transmit
+unit's output clock gate enable also fell to -136.3 ps. The credit unit's
+hold path, -26.9 ps after the tree in ee3c44f, was no longer among the
+worst endpoints.
+
+The router's 170 violations lie on the M8 rail copies, where a copy meets a
+stack's M8 enclosure of the same net in a step shorter than the rule allows
+(for example at x = 123.444 um, y = 19.94 to 21.10 um).
+
+Both changes were taken out (commits afc77a8 and 17a05e7). The staged-event
+buffer needs its bank selection moved ahead of the register before it can
+come back, and the rail copies need ends and widths that keep the minimum
+step. The credit change and the new feed points stay.
