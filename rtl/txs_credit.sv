@@ -1085,7 +1085,7 @@ module txs_credit
         assert (!w_take_sum[17])
           else $error("credit balance below zero");
       end
-      if (clear_done_q) begin
+      if (clear_done_q & w_take_q) begin
         assert (rich_q[w_take_conn_q] == (w_take_old >= 16'(2 * ELIGIBLE_BEATS)))
           else $error("rich bit disagrees with its balance");
       end
