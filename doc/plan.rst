@@ -299,10 +299,7 @@ it fills. A prefetch FIFO of four complete entries (queue, tag
 and the first two commands) lies ready for the table, filled at one entry
 every two cycles.
 
-Credit and parking. Balances and eligibility bits are flops. Each row
-also has a flop that is set while its balance is at least twice 289. It is
-written with the row's eligibility bit, so the decision to hold the search
-after a grant only selects that bit by the granted connection. Each
+Credit and parking. Balances and eligibility bits are flops. Each
 connection's macro word holds its parked list (head, tail, returning flag)
 and the high bits of its transmit beat counter; the low 8 bits of each
 counter are flops, and the macro is written only on their carry, at most
