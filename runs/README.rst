@@ -108,6 +108,15 @@ named, and area is the standard-cell area with the instance count.
      - 6,810 edges over adjusted capacity, all with free tracks
      - 0
      - 110,325 synthesized, 150,137 placed (17,819 hold buffers), 64% utilization
+   * - CI dry run with the queue state's staged-event change, credit hold bit and M8 rail copies
+     - d807e2e
+     - ECO, stopped (RCX-0577)
+     - -75.3 (detailed route)
+     - -5.3
+     - -30.2 (fast, detailed route)
+     - 16,915 (incremental)
+     - 170 (M8 minimum step), 2,708 after the ECO's route
+     - 111,367 synthesized
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -115,8 +124,11 @@ flow from placement to a routed database), `placement_889450f.rst` (the long
 paths left after the size work), `route_35ec81b.rst` (the first route of
 the design, made by the CI flow), `scan_order_68a5110.rst` (hold repair and
 the chains' order), `power_grid_68a5110.rst` (the grid and the static drop)
-and `ci_ee3c44f.rst` (the CI flow of the current design and its whole
-sign-off run).
+`ci_ee3c44f.rst` (the CI flow of the current design and its whole
+sign-off run), `signoff_parts_d2dcd81.rst` (the checks that the whole run
+left open), `ir_ee3c44f.rst` (the cause of the VSS drop and the feed
+points) and `ci_d807e2e.rst` (a dry run whose RTL and grid changes were
+taken back).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

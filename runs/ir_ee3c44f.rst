@@ -147,3 +147,9 @@ was added. A script of our own measured the gaps between VDD and VSS shapes
 on M8 (wires and the vias' M8 enclosures) in the database that the DEF was
 written from, and found none under 0.04 um, the M8 spacing for widths below
 0.5 um. Given a box 0.03 um from a VDD shape, it reported that box.
+
+The M8 rail copies were taken out again after the next CI dry run
+(commit d807e2e): the router reported 170 minimum-step violations on M8
+where a copy meets a stack's enclosure of the same net (see
+``ci_d807e2e.rst``). The feed points stay. The rows of the table marked
+"new" grid therefore describe a grid that is not in the flow now.

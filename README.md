@@ -16,15 +16,17 @@ GDS run from one make command, and the design routes with no router DRC
 marker and a slow-corner WNS of -44.3 ps by the router's estimate. The
 scheduler still misses its grant rate in two bench runs and in the workload's
 figures, the design is larger than planned, and the static drop is over its
-limit. Every known miss is listed in `signoff/pending` with its figure.
+limit. The routed netlist is proved equal to the RTL in two chained steps.
+Every known miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 The bench figures come from `signoff run --only lock,design,bench` and the
 layout figures from the CI flow's final database, both on commit ee3c44f in
 a fresh clone (router estimates at SS 0.63 V 100 C and FF with 5% OCV). The
-static drop comes from a sign-off run of the grid on commit 68a5110. The
-records are in [runs/](runs/).
+sign-off figures come from the whole run on that layout (configuration of
+commit 6112b48) and two runs with `--only` (configuration of commit
+d2dcd81). The records are in [runs/](runs/).
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -40,8 +42,9 @@ records are in [runs/](runs/).
 | Utilization | 62% at RTL freeze | 61.2% after placement, 64% final, outline not frozen | open |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 5.94%, VSS 4.71% (sign-off, commit 68a5110) | no |
-| DRC and LVS of the GDS | no error beyond a stock block's | LVS 7 of 7 items pass; DRC not judged yet (whole run of commit 6112b48) | open |
+| Static IR drop | at most 3% per rail | VDD 5.82%, VSS 17.67% (sign-off, layout of ee3c44f, feed points of an older die); with feed points made for this die, VDD 3.08% and VSS 4.75% by the router's analysis with sign-off's powers, not a sign-off figure | no |
+| DRC and LVS of the GDS | no error beyond a stock block's | LVS 7 of 7 items pass; DRC not judged yet (16 of 213 windows in 65 minutes in the last run) | open |
+| Equivalence, RTL to routed netlist | proved | proved in two steps, RTL to synthesized (77 s) and synthesized to routed (24 s), `scan_en` at 0 (routed netlist of ee3c44f) | yes |
 | Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | WNS -44.3 ps (router) against -33.6 ps (sign-off), 10.7 ps apart; capacitance not measured on this layout | open |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | setup -33.6 ps on one endpoint (func, SS), hold met; 35 of 36 items pass | no |
 
@@ -50,6 +53,16 @@ max_pdu, registers, resets (two seeds) and mixed pass; single_queue and
 calendar fail on the scheduler's grant rate and are listed in
 `signoff/pending`. Flat timing across levels has nothing to add, because
 the block is one flat level.
+
+Sign-off on the layout of ee3c44f: lock, size, design, structure,
+placement, equiv, crossings, lvs, grid, electrical, parasitics, corners,
+power and macros pass; slack and ir fail; bench is open; rtl, coverage and
+mutants stop with errors (the RTL check ran out of memory, and coverage and
+mutants need a passing bench); drc, gatesim, clocks, routing, sdc,
+constrained, exceptions and goals have no recorded verdict from a whole
+run yet (the early run of CI passes sdc, constrained and exceptions on the
+placed design, and the goals miss by the workload's figures). The records
+are `runs/ci_ee3c44f.rst` and `runs/signoff_parts_d2dcd81.rst`.
 
 ## Building
 
