@@ -54,3 +54,20 @@ Both changes were taken out (commits afc77a8 and 17a05e7). The staged-event
 buffer needs its bank selection moved ahead of the register before it can
 come back, and the rail copies need ends and widths that keep the minimum
 step. The credit change and the new feed points stay.
+
+Dry run of commit 17a05e7
+-------------------------
+
+With the queue-state change and the rail copies taken out, the credit unit's
+hold bit was the only RTL change left over ee3c44f. A second dry run gave
+-143.6 ps at placement, -88.1 ps after the clock tree (context macros'
+chip enables again) and -151.4 ps at global route, with hold at -77.2 ps
+(slow) and -86.5 ps (fast) where ee3c44f had +10.0 and -13.9 ps. The route
+stage's hold repair inserted 2,525, 417, 5,051 and 1,605 buffers and still
+ended at -128.9 ps of setup on the credit unit's balance rows
+(``u_credit.g_bal[252].row_q[15]``), with the rows packed where 2,243 hold
+fixes wanted their cells. The change adds a flop to each of the 256 rows
+and the compares that feed it from both lanes, inside the credit corner
+that was already at 74% local density. Which of these made hold so much
+worse was not found. The hold bit was taken back (commit 11fdfc9). The dry
+run had not finished detailed routing when this was written.
