@@ -53,7 +53,8 @@ stack's M8 enclosure of the same net in a step shorter than the rule allows
 Both changes were taken out (commits afc77a8 and 17a05e7). The staged-event
 buffer needs its bank selection moved ahead of the register before it can
 come back, and the rail copies need ends and widths that keep the minimum
-step. The credit change and the new feed points stay.
+step. The new feed points stay, and the credit change was tried alone
+(below).
 
 Dry run of commit 17a05e7
 -------------------------
