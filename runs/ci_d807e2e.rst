@@ -70,5 +70,7 @@ ended at -128.9 ps of setup on the credit unit's balance rows
 fixes wanted their cells. The change adds a flop to each of the 256 rows
 and the compares that feed it from both lanes, inside the credit corner
 that was already at 74% local density. Which of these made hold so much
-worse was not found. The hold bit was taken back (commit 11fdfc9). The dry
-run had not finished detailed routing when this was written.
+worse was not found. The hold bit was taken back (commit 11fdfc9). After
+20 minutes of detailed routing that dry run still had 131 violations
+(47 shorts, 70 metal spacing, 12 fixed spacing), where ee3c44f's route had
+ended clean, and it was stopped there.
