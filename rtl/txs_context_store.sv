@@ -530,15 +530,23 @@ module txs_context_store
   assign ctx_unit_rdata = bank_rdata[upd_bank_q2[UNIT]];
 
   // checks
+  // Both lanes patch through one value bus, so two busy entries on one slot
+  // would mix their values even when they belong to different lanes. The
+  // read checks wait for their read's valid, because an idle port's slot
+  // may be unknown.
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
+      for (int e = 0; e < HOLDS; e++) begin
+        for (int f = e + 1; f < HOLDS; f++) begin
+          assert (!(hold_busy_q[e] & hold_busy_q[f] & (hold_slot_q[e] == hold_slot_q[f])));
+        end
+      end
       for (int l = 0; l < 2; l++) begin
-        assert ((req_match[l] & (req_match[l] - 1'b1)) == '0);
         assert (!(req_accept[l] & (req_match[l] != '0)));
       end
       assert (!(&req_accept & (ctx_link_slot == ctx_unit_slot)));
-      assert ((rf_match & (rf_match - 1'b1)) == '0);
-      assert ((tx_match & (tx_match - 1'b1)) == '0);
+      assert (!(rf_valid_q1 & ((rf_match & (rf_match - 1'b1)) != '0)));
+      assert (!(ctx_tx_valid & ctx_tx_ready & ((tx_match & (tx_match - 1'b1)) != '0)));
       assert ((hold_retry_q & ~hold_busy_q) == '0);
     end
   end
