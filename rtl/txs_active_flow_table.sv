@@ -114,7 +114,7 @@ module txs_active_flow_table
   logic [10:0]          link_q  [N];
 
   // upper triangle: tri_q[i][j], i < j, is set when j is ahead of i
-  logic [N-1:0]         tri_q   [N];
+  logic [N-1:0][N-1:0] tri_q;
   logic [N-1:0]         ahead   [N];
 
   logic [23:0]          vtime_q;

@@ -846,7 +846,7 @@ module txs_queue_state
   // at zero while the queue words are cleared after reset, when V cannot
   // move. A store clears its queue's age a cycle later, from registers, and
   // a crossing in that cycle still counts.
-  logic [1:0]    age_q [1024];
+  logic [1023:0][1:0] age_q;
   logic          v_bit21_q;
   logic          age_tick;
   logic          p2_stale;
