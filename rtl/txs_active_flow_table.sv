@@ -105,13 +105,13 @@ module txs_active_flow_table
   logic [N-1:0]         passed_q;
   logic [1:0]           retire_cnt_q [N];
   logic [N-1:0]         retiring;
-  logic [9:0]           queue_q [N];
-  logic [7:0]           conn_q  [N];
-  logic [23:0]          tag_q   [N];
-  logic [23:0]          ftag_q  [N];
-  logic [SCMD_BITS-1:0] c1_q    [N];
-  logic [SCMD_BITS-1:0] c2_q    [N];
-  logic [10:0]          link_q  [N];
+  logic [N-1:0][9:0] queue_q;
+  logic [N-1:0][7:0] conn_q;
+  logic [N-1:0][23:0] tag_q;
+  logic [N-1:0][23:0] ftag_q;
+  logic [N-1:0][SCMD_BITS-1:0] c1_q;
+  logic [N-1:0][SCMD_BITS-1:0] c2_q;
+  logic [N-1:0][10:0] link_q;
 
   // upper triangle: tri_q[i][j], i < j, is set when j is ahead of i
   logic [N-1:0][N-1:0] tri_q;

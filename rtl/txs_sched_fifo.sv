@@ -17,7 +17,7 @@ module txs_sched_fifo #(
   localparam int AW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0] store_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] store_q;
   logic [AW-1:0]    rd_ptr_q;
   logic [AW-1:0]    wr_ptr_q;
   logic [CW-1:0]    count_q;
