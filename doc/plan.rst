@@ -473,13 +473,19 @@ the north and south edges are on M5 or M7, and pins on the west and east
 edges are on M4 or M6. The edge and layer of each port group are given in
 the integration notes (Tumbes-TXS integration notes, Pins).
 
-Supply. The mesh is M8 horizontal and M9 vertical straps over the whole
-core. Via stacks join the M8 straps to the M1 and M2 cell rails and to the
-macros' M4 supply stripes. No strap lies on M3 to M7, which are left to the
-signals. For the static drop analysis each net is fed at points on its own
-M9 straps that lie on a 40 um grid, as a flip-chip bump array of that pitch
-would feed it. This gives about 54 feed points for each net on the first
-outline (9 by 6).
+Supply. The straps are on M9 (vertical) and M8 (horizontal) only, and M3 to
+M7 are left to the signals. Each net has an M9 strap every 8 um, 2.9 um wide,
+so the two nets leave 1.1 um between them (the kit asks for 1.0 um between
+wide M9 wires). Every cell rail meets each M9 strap of its net through a
+stack of two cuts a layer, and the macros' M4 supply bars meet the straps
+above them the same way. The M8 straps are 0.1 um wide over the middle of
+each row, the nets taking turns. For the static drop analysis the supply
+comes from a flip-chip bump array of 40 um pitch for each net, with VSS
+offset from VDD by 20 um in both directions and the array centred on the die.
+A bump's pad is 16 um square and feeds every M9 strap of its net that lies
+wholly under it, which gives 140 VDD and 126 VSS feed points on the current
+die. The strap width was chosen by the trials in the run records (M9 strap
+trials for static drop).
 
 Sizes and margins
 -----------------

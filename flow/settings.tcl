@@ -35,7 +35,7 @@ set pin_layers_vertical_edges {M4 M6}
 set pin_layers_horizontal_edges {M5 M7}
 
 # Power grid
-set strap_width 1.6
+set strap_width 2.9
 set strap_pitch 8.0
 set strap_cut_pitch 0.114
 set stack_cuts 2
