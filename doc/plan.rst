@@ -278,10 +278,15 @@ size and first staging unit. The loop is two cycles.
    increment. The winner's connection is debited by the command's beats and
    its eligibility bit recomputed before the next search. If the second
    command is present and staged, the entry shifts it into first place and
-   takes S = F; if F lies beyond the calendar's lowest occupied bucket the
+   takes S = F; if F lies beyond the calendar's lowest occupied bucket and
+   the table has fewer free entries than the calendar holds queues, the
    queue moves to the calendar instead and a prefetched calendar entry
-   takes its place. Otherwise the entry is freed and the queue's F is
-   written back.
+   takes its place. A winner whose successor is known but was read as
+   unstaged also leaves when F lies beyond that bucket, as a queue with a
+   known successor, and the queue state starts it again once the successor
+   has landed. Such entries would otherwise stay in the table with tags
+   beyond the calendar and keep its queues out. Otherwise the entry is freed and the queue's F is written
+   back.
 
 The refill chain fetches each entry's next command after a grant: the
 registered context read data of the second command gives the third
@@ -296,8 +301,39 @@ search finds the lowest occupied bucket at or after V's bucket in the
 512-bit occupancy map, in two registered steps (the group of 16 buckets,
 then the bucket in it), so a newly filled bucket is seen two cycles after
 it fills. A prefetch FIFO of four complete entries (queue, tag
-and the first two commands) lies ready for the table, filled at one entry
-every two cycles.
+and the first two commands) lies ready for the table.
+
+Inserts and pops run side by side. An insert into an empty bucket is one
+write. An insert into an occupied bucket reads the bucket, writes the new
+tail two cycles later and leaves the old tail's link in a four-entry FIFO
+for the queue state, so a new insert can start in every cycle. The pop
+engine reads the lowest bucket and then the head's queue word. While that
+bucket stays the lowest it asks for the next queue word in the cycle in
+which the link returns, so it pops one queue every three cycles without
+reading the bucket again, and it writes the new head back when it lets the
+bucket go. Neither side starts on a bucket that the other holds, and links
+that were waiting when the pop engine took its bucket go to the queue
+state before its first pop. No pop starts in the three cycles after an
+insert fills an empty bucket, because the map does not yet show it. The
+lowest bucket given to the table and the queue state also counts the pop
+under way and the oldest popped queue whose entry is still being built.
+
+The calendar counts the queues it holds, from the insert to the table's
+load. While the table has a free entry for each of them, a winner stays in
+the table rather than move to the calendar, so the calendar drains instead
+of keeping one or two queues swapping through it.
+
+With more backlogged queues than table entries the rate falls short. The
+testbench's calendar run (48 queues, 16 entries) gives 188 grants per 1,000
+cycles against the 490 that it asks for, and two things hold it there. The
+staged answer to the scheduler's context reads counts a slot as unstaged
+while any landing is still on its way to the pending table, which in that
+run is so in about two cycles of three, so most entries come in without
+their second command and leave again at their grant. Each such leave, like
+each swap, then costs a leave, a bucket link and a pop on the queue-word
+pipeline beside the append that refills the queue. The pipeline issues in
+about three cycles of four, and the full leave queue stops the search in
+more than half of the cycles.
 
 Credit and parking. Balances and eligibility bits are flops. Each
 connection's macro word holds its parked list (head, tail, returning flag)

@@ -198,6 +198,7 @@ module tumbes_txs #(
   logic [6:0]                            rt_entry;
   logic                                  cal_low_valid;
   logic [8:0]                            cal_low_bucket;
+  logic [10:0]                           cal_count;
   logic                                  cal_ins_valid;
   logic                                  cal_ins_ready;
   logic [9:0]                            cal_ins_queue;
@@ -576,7 +577,8 @@ module tumbes_txs #(
     .pf_entry       (pf_entry),
     .pf_pop         (pf_pop),
     .cal_low_valid  (cal_low_valid),
-    .cal_low_bucket (cal_low_bucket)
+    .cal_low_bucket (cal_low_bucket),
+    .cal_count      (cal_count)
   );
 
   txs_active_flow_table #(
@@ -643,7 +645,8 @@ module tumbes_txs #(
     .pf_entry           (pf_entry),
     .pf_pop             (pf_pop),
     .cal_low_valid      (cal_low_valid),
-    .cal_low_bucket     (cal_low_bucket)
+    .cal_low_bucket     (cal_low_bucket),
+    .cal_count          (cal_count)
   );
 
   txs_credit u_credit (

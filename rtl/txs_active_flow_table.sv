@@ -86,7 +86,8 @@ module txs_active_flow_table
   input  logic [ENTRY_BITS-1:0] pf_entry,
   output logic                  pf_pop,
   input  logic                  cal_low_valid,
-  input  logic [8:0]            cal_low_bucket
+  input  logic [8:0]            cal_low_bucket,
+  input  logic [10:0]           cal_count
 );
 
   localparam int N = AFT_ENTRIES;
@@ -349,6 +350,7 @@ module txs_active_flow_table
   logic        beyond;
   logic        stay;
   logic        leave_cal;
+  logic        leave_link;
   logic        wait_read;
   logic        probe;
   logic        fill;
@@ -372,10 +374,19 @@ module txs_active_flow_table
   assign next_slot = w_c2v_q ? w_c2_slot_q : rf_cmd[SCMD_SLOT_LSB +: SLOT_BITS];
   assign next_inc = w_c2v_q ? w_c2_inc : rf_cmd[SCMD_INC_LSB +: INC_BITS];
 
-  assign beyond = cal_low_valid & (bucket_rank(f_tag[20:12], vtime_q) > bucket_rank(cal_low_bucket, vtime_q));
+  // With free entries for every queue in the calendar, a winner stays
+  // rather than swap, and the calendar drains into the table.
+  logic roomy_q;
+
+  assign beyond = cal_low_valid & ~roomy_q & (bucket_rank(f_tag[20:12], vtime_q) > bucket_rank(cal_low_bucket, vtime_q));
   assign stay = grant & have_next & ~beyond;
   assign leave_cal = grant & have_next & beyond;
-  assign wait_read = grant & ~have_next;
+  // A winner whose known successor was read as unstaged leaves when F lies
+  // beyond the calendar, because waiting in the table with that tag would
+  // keep calendar queues out. The queue state starts it again once the
+  // successor has landed.
+  assign leave_link = grant & ~have_next & ~w_pend & next_linkv & ~bypass & beyond;
+  assign wait_read = grant & ~have_next & ~leave_link;
   assign probe = grant & ~have_next & ~w_pend & ~next_linkv & ~bypass;
   assign fill = grant & ~have_next & ~w_pend & next_linkv & ~bypass;
 
@@ -917,12 +928,12 @@ module txs_active_flow_table
     if (!sched_rst_q) begin
       lv_valid_q <= 1'b0;
     end else begin
-      lv_valid_q <= leave_cal | probe | out_now;
+      lv_valid_q <= leave_cal | leave_link | probe | out_now;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (probe) begin
+    if (probe || leave_link) begin
       lv_kind_q <= LEAVE_IDLE;
       lv_queue_q <= w_queue_q;
       lv_conn_q <= w_conn_q;
@@ -968,6 +979,14 @@ module txs_active_flow_table
   assign cnt_grant = grant;
   assign vtime = vtime_q;
   assign aft_room = room_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      roomy_q <= 1'b0;
+    end else begin
+      roomy_q <= ~spare[CW+1] & (11'(spare) >= cal_count);
+    end
+  end
 
   assign lv_valid = lv_valid_q;
   assign lv_kind = lv_kind_q;

@@ -37,7 +37,8 @@ module txs_calendar
   output logic [ENTRY_BITS-1:0] pf_entry,
   input  logic                  pf_pop,
   output logic                  cal_low_valid,
-  output logic [8:0]            cal_low_bucket
+  output logic [8:0]            cal_low_bucket,
+  output logic [10:0]           cal_count
 );
 
   localparam int PF_DEPTH = 4;
@@ -171,89 +172,152 @@ module txs_calendar
   // space was reserved when the pop was asked for
   assign cal_pf_ready = 1'b1;
 
-  // bucket operations, one at a time
-  localparam logic [2:0] S_IDLE = 3'd0;
-  localparam logic [2:0] S_WAIT = 3'd1;
-  localparam logic [2:0] S_DATA = 3'd2;
-  localparam logic [2:0] S_LINK = 3'd3;
-  localparam logic [2:0] S_POP = 3'd4;
-  localparam logic [2:0] S_REPLY = 3'd5;
+  // Inserts and pops run side by side. An insert into an empty bucket is a
+  // single write. One into an occupied bucket reads the bucket, writes the
+  // new tail two cycles later and leaves the old tail's link for the queue
+  // state in a small FIFO, so a new insert can start every cycle. The pop
+  // engine reads the lowest bucket's head and tail, reads the head's queue
+  // word for its link, and keeps popping that bucket from the links while
+  // it stays the lowest. Neither side starts on a bucket that the other
+  // holds.
+  localparam int LINK_DEPTH = 4;
 
-  logic [2:0]  state_q;
-  logic        is_pop_q;
-  logic        prefer_pop_q;
-  logic [8:0]  bucket_q;
-  logic [9:0]  queue_q;
+  localparam logic [2:0] P_IDLE = 3'd0;
+  localparam logic [2:0] P_WAIT = 3'd1;
+  localparam logic [2:0] P_DATA = 3'd2;
+  localparam logic [2:0] P_POP = 3'd3;
+  localparam logic [2:0] P_REPLY = 3'd4;
+  localparam logic [2:0] P_FLUSH = 3'd5;
+
+  logic        s1_valid_q;
+  logic [8:0]  s1_bucket_q;
+  logic [9:0]  s1_queue_q;
+  logic        s2_valid_q;
+  logic [8:0]  s2_bucket_q;
+  logic [9:0]  s2_queue_q;
+  logic [2:0]  pop_state_q;
+  logic [8:0]  pop_bucket_q;
   logic [9:0]  head_q;
   logic [9:0]  tail_q;
+  logic        head_dirty_q;
+  logic        prefer_pop_q;
 
   logic [31:0] bucket_rdata [2];
-  logic [31:0] word;
+  logic [31:0] s2_word;
+  logic [31:0] pop_word;
+  logic [8:0]  ins_bucket;
+  logic        pop_busy;
+  logic        pop_last;
+  logic        pop_write;
+  logic        pop_ok;
+  logic        ins_ok;
   logic        start_ins;
   logic        start_pop;
-  logic        pop_ok;
-  logic [8:0]  ins_bucket;
+  logic        start_clash;
+  logic        pop_grant;
+  logic        ins_holds_low;
+  logic        ins_holds_new;
 
   assign ins_bucket = cal_ins_tag[20:12];
-  assign pop_ok = map_any_q & occ_q[map_low_q] & ((pf_count + pops_q) < 3'(PF_DEPTH));
-  assign start_pop = (state_q == S_IDLE) & pop_ok & (prefer_pop_q | ~cal_ins_valid);
-  assign start_ins = (state_q == S_IDLE) & cal_ins_valid & ~start_pop;
+  assign s2_word = bucket_rdata[s2_bucket_q[0]];
+  assign pop_word = bucket_rdata[pop_bucket_q[0]];
+  assign pop_busy = pop_state_q != P_IDLE;
+  assign pop_last = head_q == tail_q;
+
+  // links for the queue state
+  logic       link_valid;
+  logic [19:0] link_head;
+  logic [2:0] link_count;
+  logic       link_pop;
+
+  txs_sched_fifo #(
+    .WIDTH (20),
+    .DEPTH (LINK_DEPTH)
+  ) u_links (
+    .clk       (sched_clk),
+    .rst_q     (sched_rst_q),
+    .scan_en   (scan_en),
+    .push      (s2_valid_q),
+    .push_data ({s2_word[19:10], s2_queue_q}),
+    .pop       (link_pop),
+    .not_empty (link_valid),
+    .head      (link_head),
+    .count     (link_count)
+  );
+
+  // The insert's tail write has a fixed cycle and goes first. The pop's
+  // head write waits for a free bank.
+  assign pop_write = head_dirty_q & ~(s2_valid_q & (s2_bucket_q[0] == pop_bucket_q[0]));
+
+  logic [1:0] bank_taken;
+
+  always_comb begin
+    bank_taken = '0;
+    if (s2_valid_q) begin
+      bank_taken[s2_bucket_q[0]] = 1'b1;
+    end
+    if (pop_write) begin
+      bank_taken[pop_bucket_q[0]] = 1'b1;
+    end
+  end
+
+  // A bucket that an insert has just filled reaches the map's lowest
+  // bucket three cycles later, and it can lie below the bucket that the
+  // map still shows, so no pop starts until the map has caught up.
+  logic [1:0] fresh_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      fresh_q <= '0;
+    end else if (start_ins && !occ_q[ins_bucket]) begin
+      fresh_q <= 2'd3;
+    end else if (fresh_q != '0) begin
+      fresh_q <= fresh_q - 2'd1;
+    end
+  end
+
+  // then the starts, each on a bank that no write takes and a bucket that
+  // the other side does not hold
+  assign ins_holds_low = (s1_valid_q & (s1_bucket_q == map_low_q)) | (s2_valid_q & (s2_bucket_q == map_low_q));
+  assign ins_holds_new = (s1_valid_q & (s1_bucket_q == ins_bucket)) | (s2_valid_q & (s2_bucket_q == ins_bucket));
+  assign pop_ok = ~pop_busy & (fresh_q == '0) & map_any_q & occ_q[map_low_q] & ((pf_count + pops_q) < 3'(PF_DEPTH))
+                  & ~bank_taken[map_low_q[0]] & ~ins_holds_low;
+  assign ins_ok = cal_ins_valid & ~bank_taken[ins_bucket[0]] & ~(pop_busy & (pop_bucket_q == ins_bucket)) & ~ins_holds_new
+                  & ((link_count + 3'(s1_valid_q) + 3'(s2_valid_q)) < 3'(LINK_DEPTH));
+  assign start_clash = pop_ok & ins_ok & (ins_bucket[0] == map_low_q[0]);
+  assign start_pop = pop_ok & ~(start_clash & ~prefer_pop_q);
+  assign start_ins = ins_ok & ~(start_clash & prefer_pop_q);
   assign cal_ins_ready = start_ins;
-  assign word = bucket_rdata[bucket_q[0]];
 
   // bank access
   logic [1:0]  bank_ce;
   logic [1:0]  bank_we;
-  logic [7:0]  bank_addr;
-  logic [31:0] bank_wdata;
-  logic        wr_now;
-  logic [8:0]  wr_bucket;
-  logic        rd_now;
-  logic [8:0]  rd_bucket;
-
-  always_comb begin
-    wr_now = 1'b0;
-    wr_bucket = bucket_q;
-    rd_now = 1'b0;
-    rd_bucket = bucket_q;
-    if (start_ins && !occ_q[ins_bucket]) begin
-      wr_now = 1'b1;
-      wr_bucket = ins_bucket;
-    end else if (start_ins) begin
-      rd_now = 1'b1;
-      rd_bucket = ins_bucket;
-    end else if (start_pop) begin
-      rd_now = 1'b1;
-      rd_bucket = map_low_q;
-    end else if (state_q == S_DATA && !is_pop_q) begin
-      wr_now = 1'b1;
-    end else if (state_q == S_REPLY && cal_qsv_rvalid && head_q != tail_q) begin
-      wr_now = 1'b1;
-    end
-  end
-
-  // An insert uses its own bucket's row whether it writes or reads, and
-  // write data only matters in a write, so neither waits for the bucket's
-  // occupancy bit.
-  logic [8:0] use_bucket;
-
-  assign use_bucket = start_ins ? ins_bucket : start_pop ? map_low_q : bucket_q;
+  logic [7:0]  bank_addr [2];
+  logic [31:0] bank_wdata [2];
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      bank_ce[m] = (wr_now | rd_now) & (use_bucket[0] == 1'(m));
-      bank_we[m] = wr_now & (use_bucket[0] == 1'(m));
-    end
-  end
-
-  always_comb begin
-    bank_addr = use_bucket[8:1];
-    if (start_ins) begin
-      bank_wdata = {12'd0, cal_ins_queue, cal_ins_queue};
-    end else if (state_q == S_DATA && !is_pop_q) begin
-      bank_wdata = {12'd0, queue_q, word[9:0]};
-    end else begin
-      bank_wdata = {12'd0, tail_q, cal_qsv_rlink};
+      bank_ce[m] = 1'b0;
+      bank_we[m] = 1'b0;
+      bank_addr[m] = ins_bucket[8:1];
+      bank_wdata[m] = {12'd0, cal_ins_queue, cal_ins_queue};
+      if (s2_valid_q && s2_bucket_q[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+        bank_we[m] = 1'b1;
+        bank_addr[m] = s2_bucket_q[8:1];
+        bank_wdata[m] = {12'd0, s2_queue_q, s2_word[9:0]};
+      end else if (pop_write && pop_bucket_q[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+        bank_we[m] = 1'b1;
+        bank_addr[m] = pop_bucket_q[8:1];
+        bank_wdata[m] = {12'd0, tail_q, head_q};
+      end else if (start_pop && map_low_q[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+        bank_addr[m] = map_low_q[8:1];
+      end else if (start_ins && ins_bucket[0] == 1'(m)) begin
+        bank_ce[m] = 1'b1;
+        bank_we[m] = ~occ_q[ins_bucket];
+      end
     end
   end
 
@@ -263,110 +327,188 @@ module txs_calendar
       .scan_en (scan_en),
       .ce    (bank_ce[m]),
       .we    (bank_we[m]),
-      .addr  (bank_addr),
-      .wdata (bank_wdata),
+      .addr  (bank_addr[m]),
+      .wdata (bank_wdata[m]),
       .rdata (bucket_rdata[m])
     );
   end
 
-  // operation state
+  // While its bucket stays the lowest, the pop engine asks for the next
+  // queue word in the cycle in which the link comes back, without reading
+  // the bucket again, and it lets go of the bucket when an insert waits for
+  // it. Most of that test is registered a cycle early, which is safe
+  // because the FIFO room can only grow while a reply is awaited.
+  logic chain_ok_q;
+  logic chain_now;
+  logic pop_ask;
+  logic [9:0] pop_queue;
+
+  always_ff @(posedge sched_clk) begin
+    chain_ok_q <= map_any_q & (map_low_q == pop_bucket_q) & ((pf_count + pops_q) < 3'(PF_DEPTH))
+                  & ~(cal_ins_valid & (ins_bucket == pop_bucket_q));
+  end
+
+  assign chain_now = (pop_state_q == P_REPLY) & cal_qsv_rvalid & ~pop_last & chain_ok_q & (fresh_q == '0);
+
+  // Links that were waiting when the engine took its bucket may belong to
+  // it, so they go to the queue state before its first pop, and a pop never
+  // reads a link that is still to come. Later links cannot belong to it,
+  // because no insert enters a bucket that the engine holds.
+  logic [2:0] links_ahead_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (start_pop) begin
+      links_ahead_q <= link_count - 3'(link_pop);
+    end else if (link_pop && links_ahead_q != '0) begin
+      links_ahead_q <= links_ahead_q - 3'd1;
+    end
+  end
+
+  assign pop_ask = ((pop_state_q == P_POP) | chain_now) & (links_ahead_q == '0);
+  assign pop_grant = pop_ask & cal_qsv_ready;
+  assign pop_queue = chain_now ? cal_qsv_rlink : head_q;
+
+  // states and occupancy
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      state_q <= S_IDLE;
+      s1_valid_q <= 1'b0;
+      s2_valid_q <= 1'b0;
+      pop_state_q <= P_IDLE;
+      head_dirty_q <= 1'b0;
       prefer_pop_q <= 1'b0;
       pops_q <= '0;
       occ_q <= '0;
     end else begin
-      pops_q <= pops_q + 3'(state_q == S_POP && cal_qsv_ready) - 3'(cal_pf_valid);
-      case (state_q)
-        S_IDLE: begin
-          if (start_ins && !occ_q[ins_bucket]) begin
-            occ_q[ins_bucket] <= 1'b1;
-            prefer_pop_q <= 1'b1;
-          end else if (start_ins) begin
-            state_q <= S_WAIT;
-            prefer_pop_q <= 1'b1;
-          end else if (start_pop) begin
-            state_q <= S_WAIT;
-            prefer_pop_q <= 1'b0;
+      s1_valid_q <= start_ins & occ_q[ins_bucket];
+      s2_valid_q <= s1_valid_q;
+      pops_q <= pops_q + 3'(pop_grant) - 3'(cal_pf_valid);
+      if (start_ins) begin
+        prefer_pop_q <= 1'b1;
+      end else if (start_pop) begin
+        prefer_pop_q <= 1'b0;
+      end
+
+      case (pop_state_q)
+        P_IDLE: begin
+          if (start_pop) begin
+            pop_state_q <= P_WAIT;
           end
         end
-        S_WAIT: begin
-          state_q <= S_DATA;
+        P_WAIT: begin
+          pop_state_q <= P_DATA;
         end
-        S_DATA: begin
-          state_q <= is_pop_q ? S_POP : S_LINK;
+        P_DATA: begin
+          pop_state_q <= P_POP;
         end
-        S_LINK: begin
-          if (cal_qsv_ready) begin
-            state_q <= S_IDLE;
+        P_POP: begin
+          if (pop_grant) begin
+            pop_state_q <= P_REPLY;
           end
         end
-        S_POP: begin
-          if (cal_qsv_ready) begin
-            state_q <= S_REPLY;
+        P_REPLY: begin
+          if (chain_now) begin
+            pop_state_q <= pop_grant ? P_REPLY : P_POP;
+          end else if (cal_qsv_rvalid) begin
+            pop_state_q <= pop_last ? P_IDLE : P_FLUSH;
           end
         end
-        S_REPLY: begin
-          if (cal_qsv_rvalid) begin
-            state_q <= S_IDLE;
-            if (head_q == tail_q) begin
-              occ_q[bucket_q] <= 1'b0;
-            end
+        P_FLUSH: begin
+          if (pop_write) begin
+            pop_state_q <= P_IDLE;
           end
         end
         default: begin
-          state_q <= S_IDLE;
+          pop_state_q <= P_IDLE;
         end
       endcase
+
+      if (pop_state_q == P_REPLY && cal_qsv_rvalid) begin
+        head_dirty_q <= ~pop_last;
+      end else if (pop_write) begin
+        head_dirty_q <= 1'b0;
+      end
+
+      if (start_ins && !occ_q[ins_bucket]) begin
+        occ_q[ins_bucket] <= 1'b1;
+      end
+      if (pop_state_q == P_REPLY && cal_qsv_rvalid && pop_last) begin
+        occ_q[pop_bucket_q] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (start_ins) begin
-      is_pop_q <= 1'b0;
-      bucket_q <= ins_bucket;
-      queue_q <= cal_ins_queue;
-    end else if (start_pop) begin
-      is_pop_q <= 1'b1;
-      bucket_q <= map_low_q;
+    s1_bucket_q <= ins_bucket;
+    s1_queue_q <= cal_ins_queue;
+    s2_bucket_q <= s1_bucket_q;
+    s2_queue_q <= s1_queue_q;
+    if (start_pop) begin
+      pop_bucket_q <= map_low_q;
     end
-    if (state_q == S_DATA) begin
-      head_q <= word[9:0];
-      tail_q <= word[19:10];
+    if (pop_state_q == P_DATA) begin
+      head_q <= pop_word[9:0];
+      tail_q <= pop_word[19:10];
+    end else if (pop_state_q == P_REPLY && cal_qsv_rvalid) begin
+      head_q <= cal_qsv_rlink;
     end
   end
 
-  assign cal_qsv_valid = (state_q == S_LINK) | (state_q == S_POP);
-  assign cal_qsv_pop = state_q == S_POP;
-  assign cal_qsv_queue = (state_q == S_POP) ? head_q : tail_q;
-  assign cal_qsv_link = queue_q;
+  // a pop goes ahead of the links once none of its bucket's is waiting
+  assign link_pop = link_valid & ~pop_ask & cal_qsv_ready;
+  assign cal_qsv_valid = link_valid | pop_ask;
+  assign cal_qsv_pop = pop_ask;
+  assign cal_qsv_queue = pop_ask ? pop_queue : link_head[19:10];
+  assign cal_qsv_link = link_head[9:0];
 
-  // lowest bucket over the map, the pop in progress and the FIFO head
+  // A popped queue is out of the map and not yet in the FIFO while its
+  // entry is built, so the oldest pop still being built counts as well.
+  // Only the oldest is kept, which misses a younger pop from a bucket that
+  // was filled below it in the meantime.
+  logic       flight_valid;
+  logic [8:0] flight_bucket_q;
+
+  assign flight_valid = pops_q != '0;
+
+  always_ff @(posedge sched_clk) begin
+    if (pop_grant && (pops_q - 3'(cal_pf_valid)) == '0) begin
+      flight_bucket_q <= pop_bucket_q;
+    end
+  end
+
+  // lowest bucket over the map, the pop under way, the pop being built and
+  // the FIFO head
   logic       low_valid_q;
   logic [8:0] low_bucket_q;
   logic       cand_map;
   logic       cand_pop;
   logic       cand_pf;
   logic [8:0] pf_bucket;
+  logic [8:0] hold_bucket;
   logic [8:0] best;
   logic       best_valid;
 
   assign pf_bucket = pf_entry[ENTRY_TAG_LSB + 12 +: 9];
   assign cand_map = map_any_q;
-  assign cand_pop = is_pop_q & (state_q != S_IDLE);
+  assign cand_pop = pop_busy | flight_valid;
   assign cand_pf = pf_valid;
 
-  // the three rank compares run side by side and only select
+  // the rank compares run side by side and only select
   logic [8:0] map_rank;
+  logic [8:0] engine_rank;
+  logic [8:0] flight_rank;
   logic [8:0] pop_rank;
   logic [8:0] pf_rank;
+  logic       engine_first;
   logic       pop_first;
   logic       pf_first;
 
   assign map_rank = bucket_rank(map_low_q, vtime);
-  assign pop_rank = bucket_rank(bucket_q, vtime);
+  assign engine_rank = bucket_rank(pop_bucket_q, vtime);
+  assign flight_rank = bucket_rank(flight_bucket_q, vtime);
   assign pf_rank = bucket_rank(pf_bucket, vtime);
+  assign engine_first = pop_busy & (~flight_valid | (engine_rank < flight_rank));
+  assign hold_bucket = engine_first ? pop_bucket_q : flight_bucket_q;
+  assign pop_rank = engine_first ? engine_rank : flight_rank;
   assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
   assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
 
@@ -374,7 +516,7 @@ module txs_calendar
     best_valid = cand_map | cand_pop | cand_pf;
     best = map_low_q;
     if (pop_first) begin
-      best = bucket_q;
+      best = hold_bucket;
     end
     if (pf_first) begin
       best = pf_bucket;
@@ -391,6 +533,18 @@ module txs_calendar
     end
   end
 
+  // queues held here, from the insert to the table's load
+  logic [10:0] count_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 11'(start_ins) - 11'(pf_pop);
+    end
+  end
+
+  assign cal_count = count_q;
   assign cal_low_valid = low_valid_q;
   assign cal_low_bucket = low_bucket_q;
 
@@ -398,8 +552,10 @@ module txs_calendar
     if (sched_rst_q) begin
       assert (!(cal_pf_valid && pf_count == 3'(PF_DEPTH) && !pf_pop))
         else $error("calendar prefetch overflow");
-      assert (!((wr_now && wr_bucket != use_bucket) || (rd_now && rd_bucket != use_bucket)))
-        else $error("calendar row taken from the wrong bucket");
+      assert (!(pop_busy && ((s1_valid_q && s1_bucket_q == pop_bucket_q) || (s2_valid_q && s2_bucket_q == pop_bucket_q))))
+        else $error("calendar bucket held by an insert and the pop engine");
+      assert (!(s2_valid_q && link_count == 3'(LINK_DEPTH) && !link_pop))
+        else $error("calendar link FIFO overflow");
     end
   end
 

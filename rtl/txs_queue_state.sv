@@ -403,7 +403,7 @@ module txs_queue_state
 
   txs_sched_fifo #(
     .WIDTH (34),
-    .DEPTH (4)
+    .DEPTH (6)
   ) u_calins_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
@@ -673,7 +673,7 @@ module txs_queue_state
   logic link_room;
 
   assign build_room = build_fifo_count <= 4'd4;
-  assign calins_room = calins_fifo_count <= 3'd1;
+  assign calins_room = calins_fifo_count <= 3'd3;
   assign parkins_room = parkins_fifo_count <= 3'd1;
   assign link_room = lk_count <= 4'd4;
 
