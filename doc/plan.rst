@@ -157,7 +157,13 @@ Context word (128 bits, one for each slot):
    * - [122:115]
      - first staging unit
      - queue state, by update, when the payload has landed
-   * - [127:123]
+   * - [123]
+     - length is 40 bytes or less
+     - intake
+   * - [124]
+     - length is not zero
+     - intake
+   * - [127:125]
      - reserved, 0
      - intake
 
@@ -368,9 +374,10 @@ Grant to first beat, with no contention:
    * - 2
      - context and staging read data registered
    * - 3
-     - bank select and header build registered
+     - bank select registered, context word registered in the transmit unit
    * - 4
-     - header merge into the ``tx_`` output flop, ``tx_tvalid``
+     - header built from the registered word and merged into the ``tx_``
+       output flop, ``tx_tvalid``
 
 The transmit unit reads payload beats in output order into a four-beat
 buffer ahead of the output register, reading the next command's context and
@@ -380,12 +387,29 @@ Output beat j of a data PDU holds the last 24 bytes of payload beat j - 1
 and the first 40 bytes of payload beat j; a 24-byte carry register holds
 the former.
 
+A command's context word often lands in the cycle in which the assembler
+loads the command, and it arrives late from the context store's bank select.
+In that case the word only goes into landing registers, and the first beat
+is built from them in the next cycle. As the word lands, two results are
+taken with it: whether the length exceeds the PDU size of the command being
+loaded, and the packet length (length + 24). The header is built next to
+the output register in the north band, far from the landing registers, so
+in that cycle its fields pass only selects of flops. The assembler's own
+registers are loaded from the landing registers at the end of that cycle.
+The intake writes two flags of the length into the word (40 bytes or less,
+not zero), so the emit and end-of-PDU logic of the first beat sees only a
+select of flops as well.
+
 Staging addresses. A command's beats fill its units in order, four beats a
 unit, and beat i lies in bank (u + i) mod 4, where u is its first unit, in
 the row of the unit that holds it. Each unit's successor is held in a
 256-entry link table in flops; free units are marked in a 256-bit map,
 and the lowest free unit is taken first. Reads
 have priority; each bank's two-beat write buffer absorbs the conflicts.
+The row of a first beat read straight from the grant arrives late, so each
+pair of macros has an address select of its own in its channel, with its own
+copy of the buffered rows and of the read pointer. A single select for a
+bank would drive one net across all eight columns.
 
 Pass-through
 ------------

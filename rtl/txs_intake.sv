@@ -52,6 +52,8 @@ module txs_intake
 
   localparam int PACKET_BITS = CMD_OFFSET_LSB + 32;
   localparam int APPEND_BITS = SLOT_BITS + QUEUE_BITS + CONN_BITS + INC_BITS + LENGTH_BITS + 1;
+  localparam int CTX_SHORT_BIT = 123;
+  localparam int CTX_DATA_BIT = 124;
 
   // port register
   logic         in_valid_q;
@@ -152,7 +154,8 @@ module txs_intake
     head_slot_q <= skid_pop ? head_slot_popped : head_slot_kept;
   end
 
-  // context word
+  // Context word. Two flags of the length go with it for the transmit unit,
+  // which needs them in the cycle after the word lands.
   assign ctx_wr_valid = (skid_count_q != 2'd0) & (append_count_q != 2'd2);
   assign ctx_wr_slot = head_slot_q;
 
@@ -165,6 +168,8 @@ module txs_intake
     ctx_wr_data[CTX_QUEUE_LSB +: QUEUE_BITS] = head[CMD_QUEUE_LSB +: QUEUE_BITS];
     ctx_wr_data[CTX_RESP_BIT] = head[CMD_RESP_BIT];
     ctx_wr_data[CTX_INC_LSB +: INC_BITS] = head[CMD_INC_LSB +: INC_BITS];
+    ctx_wr_data[CTX_SHORT_BIT] = head[CMD_LENGTH_LSB +: LENGTH_BITS] <= 15'd40;
+    ctx_wr_data[CTX_DATA_BIT] = head[CMD_LENGTH_LSB +: LENGTH_BITS] != 15'd0;
   end
 
   // Append queue, filled as the context write is accepted. The free entry

@@ -49,6 +49,7 @@ module txs_staging
 
   localparam int BANKS = 4;
   localparam int SLICES = 8;
+  localparam int PAIRS = SLICES / 2;
   localparam int UNITS = 256;
   localparam int DONE_DEPTH = 8;
   localparam int FLAG_WORDS = 128;
@@ -91,9 +92,10 @@ module txs_staging
 
   // write buffers
   logic [511:0] wb_data [BANKS][2];
-  logic [7:0]   wb_row [BANKS][2];
+  logic [7:0]   wb_row [BANKS][2][PAIRS];
   logic [BANKS-1:0] wb_wr_ptr_q;
   logic [BANKS-1:0] wb_rd_ptr_q;
+  logic [PAIRS-1:0] wb_row_ptr_q [BANKS];
   logic [1:0]   wb_count_q [BANKS];
   logic [1:0]   wb_count_next [BANKS];
   logic [BANKS-1:0] wb_push;
@@ -153,7 +155,7 @@ module txs_staging
   // macro ports
   logic [BANKS-1:0] bank_ce;
   logic [BANKS-1:0] bank_we;
-  logic [7:0]       bank_addr [BANKS];
+  logic [7:0]       pair_addr [BANKS][PAIRS];
   logic [511:0]     bank_wdata [BANKS];
   logic [511:0]     bank_rdata [BANKS];
   logic             rd_valid_q1;
@@ -297,10 +299,12 @@ module txs_staging
       if (!sched_rst_q) begin
         wb_wr_ptr_q[b] <= 1'b0;
         wb_rd_ptr_q[b] <= 1'b0;
+        wb_row_ptr_q[b] <= '0;
         wb_count_q[b] <= 2'd0;
       end else begin
         wb_wr_ptr_q[b] <= wb_wr_ptr_q[b] ^ wb_push[b];
         wb_rd_ptr_q[b] <= wb_rd_ptr_q[b] ^ wb_pop[b];
+        wb_row_ptr_q[b] <= wb_row_ptr_q[b] ^ {PAIRS{wb_pop[b]}};
         wb_count_q[b] <= wb_count_next[b];
       end
     end
@@ -308,7 +312,7 @@ module txs_staging
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic gated_clk;
       logic [511:0] data_q;
-      logic [7:0]   row_q;
+      logic [7:0]   row_q [PAIRS];
 
       txs_clock_gate u_gate (
         .clk         (sched_clk),
@@ -319,7 +323,9 @@ module txs_staging
 
       always_ff @(posedge gated_clk) begin
         data_q <= pay_tdata;
-        row_q <= row;
+        for (int p = 0; p < PAIRS; p++) begin
+          row_q[p] <= row;
+        end
       end
 
       assign wb_data[b][e] = data_q;
@@ -327,13 +333,18 @@ module txs_staging
     end
   end
 
-  // macros, reads first
+  // Macros, reads first. The read row comes late from the grant, so each
+  // pair of macros gets an address select of its own in its channel, fed by
+  // its own copy of the buffered rows and read pointer. One select for a
+  // whole bank would drive a net across all eight columns.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_ce[b] = rd_hit[b] | wb_pop[b];
       bank_we[b] = wb_pop[b];
-      bank_addr[b] = rd_hit[b] ? stg_rd_row : wb_row[b][wb_rd_ptr_q[b]];
       bank_wdata[b] = wb_data[b][wb_rd_ptr_q[b]];
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_addr[b][p] = rd_hit[b] ? stg_rd_row : wb_row[b][wb_row_ptr_q[b][p]][p];
+      end
     end
   end
 
@@ -344,7 +355,7 @@ module txs_staging
         .scan_en (scan_en),
         .ce    (bank_ce[b]),
         .we    (bank_we[b]),
-        .addr  (bank_addr[b]),
+        .addr  (pair_addr[b][s / 2]),
         .wdata (bank_wdata[b][64*s +: 64]),
         .rdata (bank_rdata[b][64*s +: 64])
       );
@@ -591,6 +602,7 @@ module txs_staging
       assert (!(stg_free_valid & free_map_q[stg_free_unit]));
       for (int b = 0; b < BANKS; b++) begin
         assert (!wb_push[b] | (wb_count_q[b] != 2'd2));
+        assert (wb_row_ptr_q[b] == {PAIRS{wb_rd_ptr_q[b]}});
       end
     end
   end

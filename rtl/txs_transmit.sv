@@ -61,6 +61,8 @@ module txs_transmit
   localparam int INDEX_BITS = 3;
   localparam int BUFFER_DEPTH = 4;
   localparam int SIDE_BITS = 14;
+  localparam int CTX_SHORT_BIT = 123;
+  localparam int CTX_DATA_BIT = 124;
 
   // grant queue, written at the grant and when the context arrives
   logic [10:0] gq_slot [QUEUE_DEPTH];
@@ -193,9 +195,38 @@ module txs_transmit
   logic [31:0]  ld_offset;
   logic         ld_resp;
   logic [13:0]  ld_pdu_bytes;
+  logic [14:0]  ld_above_mask;
+  logic [14:0]  ld_below_mask;
   logic         ld_over;
   logic [13:0]  ld_size;
   logic [13:0]  ld_packet;
+
+  // context word that landed in its own load cycle, used from flops in the
+  // cycle after
+  logic         land_fresh_q;
+  logic [15:0]  land_cid_q;
+  logic [7:0]   land_conn_q;
+  logic [31:0]  land_offset_q;
+  logic [14:0]  land_length_q;
+  logic         land_resp_q;
+  logic         land_short_q;
+  logic         land_data_q;
+  logic         land_over_q;
+  logic [13:0]  land_plus_q;
+  logic [13:0]  land_size;
+  logic [13:0]  land_packet;
+
+  // the command and PDU as the output beat sees them
+  logic [15:0]  cmd_cid;
+  logic [7:0]   cmd_conn;
+  logic         cmd_resp_flag;
+  logic [31:0]  pdu_offset;
+  logic [13:0]  pdu_size;
+  logic [13:0]  pdu_packet;
+  logic         pdu_last;
+  logic         end_last;
+  logic         land_end_next;
+  logic         land_use_next;
 
   // output beat
   logic         is_resp;
@@ -239,14 +270,10 @@ module txs_transmit
   // Whether a length exceeds a PDU size, which is a power of two or zero.
   // The masks come from the size alone, so the length passes only AND-OR
   // trees, not a carry chain.
-  function automatic logic longer_than(input logic [14:0] length, input logic [13:0] size);
-    logic [14:0] unit;
-    logic [14:0] above;
-    logic [14:0] below;
-    unit = {1'b0, size};
-    above = length & ~((unit << 1) - 15'd1);
-    below = length & (unit - 15'd1);
-    longer_than = (above != '0) | (((length & unit) != '0) & (below != '0)) | ((size == '0) & (length != '0));
+  function automatic logic exceeds(input logic [14:0] length, input logic [14:0] unit,
+                                   input logic [14:0] above_mask, input logic [14:0] below_mask);
+    exceeds = ((length & above_mask) != '0) | (((length & unit) != '0) & ((length & below_mask) != '0)) |
+              ((unit == '0) & (length != '0));
   endfunction
 
   // Whether a beat is the last of a payload, beat == (length - 1) / 64,
@@ -569,17 +596,20 @@ module txs_transmit
   assign payload = beat_data_q[buf_rd_ptr_q];
 
   // Assembler. Its registers always describe the PDU being sent; a command's
-  // first PDU is loaded from the queue entry, or from the context read data
-  // when it lands in that cycle, as the previous command ends.
+  // first PDU is loaded from the queue entry as the previous command ends,
+  // or from the landing registers in the cycle after its context lands.
   assign is_resp = asm_resp_q;
-  assign use_payload = asm_use_q;
+  assign use_payload = land_fresh_q ? land_data_q : asm_use_q;
   assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & !skid_valid_q;
   assign buf_pop = emit & use_payload;
 
-  assign pdu_end = asm_end_q;
-  assign to_resp = pdu_end & asm_last_pdu_q & asm_resp_flag_q;
-  assign cmd_end = is_resp | (pdu_end & asm_last_pdu_q & !asm_resp_flag_q);
-  assign next_pdu = pdu_end & !asm_last_pdu_q;
+  // A first beat that ends its PDU always ends the last one, so the end of a
+  // command needs no length compare in the cycle after a landing.
+  assign pdu_end = land_fresh_q ? land_short_q : asm_end_q;
+  assign end_last = land_fresh_q | asm_last_pdu_q;
+  assign to_resp = pdu_end & end_last & cmd_resp_flag;
+  assign cmd_end = is_resp | (pdu_end & end_last & !cmd_resp_flag);
+  assign next_pdu = pdu_end & !end_last;
 
   assign load_ptr = load_ptr_q;
   assign ld = load_ptr[INDEX_BITS-1:0];
@@ -588,22 +618,75 @@ module txs_transmit
   assign load = load_ready & (!asm_valid_q | (emit & cmd_end));
   assign asm_new = load | (emit & next_pdu);
 
-  assign ld_length = load_landing ? ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS] : gq_length[ld];
-  assign ld_cid = load_landing ? ctx_tx_rdata[CTX_CID_LSB +: 16] : gq_cid[ld];
-  assign ld_conn = load_landing ? ctx_tx_rdata[CTX_CONN_LSB +: CONN_BITS] : gq_conn[ld];
-  assign ld_offset = load_landing ? ctx_tx_rdata[CTX_OFFSET_LSB +: 32] : gq_offset[ld];
-  assign ld_resp = load_landing ? ctx_tx_rdata[CTX_RESP_BIT] : gq_resp[ld];
+  // A command is loaded from its queue entry. When its context word lands in
+  // the load cycle, the entry is not yet written and the word arrives late
+  // from the context store's bank select, so the word is only taken into the
+  // landing registers. The output beat then uses them in the next cycle, the
+  // registers below are loaded from them at its end, and the first beat
+  // still goes out in that cycle.
+  assign ld_length = gq_length[ld];
+  assign ld_cid = gq_cid[ld];
+  assign ld_conn = gq_conn[ld];
+  assign ld_offset = gq_offset[ld];
+  assign ld_resp = gq_resp[ld];
   assign ld_pdu_bytes = 14'd512 << gq_pdu[ld];
+  assign ld_above_mask = ~(({1'b0, ld_pdu_bytes} << 1) - 15'd1);
+  assign ld_below_mask = {1'b0, ld_pdu_bytes} - 15'd1;
 
   // Only the size of the first PDU and whether it is the last depend on the
   // length compare, and the beat counts follow from the size's bits. The
   // first PDU is 40 bytes or shorter only when the whole command is, so its
   // first-beat flags come from the length alone.
-  assign ld_over = longer_than(ld_length, ld_pdu_bytes);
+  assign ld_over = exceeds(ld_length, {1'b0, ld_pdu_bytes}, ld_above_mask, ld_below_mask);
   assign ld_size = ld_over ? ld_pdu_bytes : ld_length[13:0];
   assign ld_packet = ld_over ? (ld_pdu_bytes | 14'd24) : (ld_length[13:0] + 14'd24);
   assign ld_single = ld_length <= 15'd40;
   assign ld_any_data = ld_length != 15'd0;
+
+  // landing registers
+  logic land_clk;
+
+  txs_clock_gate u_gate_land (
+    .clk         (sched_clk),
+    .enable      (ctx_tx_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
+    land_cid_q <= ctx_tx_rdata[CTX_CID_LSB +: 16];
+    land_conn_q <= ctx_tx_rdata[CTX_CONN_LSB +: CONN_BITS];
+    land_offset_q <= ctx_tx_rdata[CTX_OFFSET_LSB +: 32];
+    land_length_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS];
+    land_resp_q <= ctx_tx_rdata[CTX_RESP_BIT];
+    land_short_q <= ctx_tx_rdata[CTX_SHORT_BIT];
+    land_data_q <= ctx_tx_rdata[CTX_DATA_BIT];
+    land_over_q <= exceeds(ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS], {1'b0, ld_pdu_bytes}, ld_above_mask, ld_below_mask);
+    land_plus_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: 14] + 14'd24;
+  end
+
+  // The first-beat flags come with the word from the intake, so that the
+  // emit and end-of-PDU logic sees only a select of flops in that cycle.
+  // The length compare and the packet sum are taken as the word lands,
+  // because the header is built far from the landing registers, next to
+  // the output register. The compare uses the PDU size of the entry being
+  // loaded, which is the landing one whenever the registers are used.
+  assign land_size = land_over_q ? asm_pdu_bytes_q : land_length_q[13:0];
+  assign land_packet = land_over_q ? (asm_pdu_bytes_q | 14'd24) : land_plus_q;
+
+  assign cmd_cid = land_fresh_q ? land_cid_q : asm_cid_q;
+  assign cmd_conn = land_fresh_q ? land_conn_q : asm_conn_q;
+  assign cmd_resp_flag = land_fresh_q ? land_resp_q : asm_resp_flag_q;
+  assign pdu_offset = land_fresh_q ? land_offset_q : asm_offset_q;
+  assign pdu_size = land_fresh_q ? land_size : asm_size_q;
+  assign pdu_packet = land_fresh_q ? land_packet : asm_packet_q;
+  assign pdu_last = land_fresh_q ? !land_over_q : asm_last_pdu_q;
+
+  // Flags of the second beat after a landing. A first PDU cut at the PDU
+  // size is at least 512 bytes, so only a command that fits in one PDU
+  // needs its length decoded, and the compare only picks the result.
+  assign land_end_next = ((land_length_q[5:0] >= 6'd41) ? 8'd0 : 8'd1) == land_length_q[13:6];
+  assign land_use_next = ((land_length_q[5:0] != 6'd0) ? 8'd0 : 8'd1) < land_length_q[13:6];
 
   // The entry to load next is kept in a register beside the pointer and
   // valid bit that it follows.
@@ -615,8 +698,10 @@ module txs_transmit
       asm_ptr_q <= '0;
       asm_valid_q <= 1'b0;
       asm_resp_q <= 1'b0;
+      land_fresh_q <= 1'b0;
       load_ptr_q <= '0;
     end else begin
+      land_fresh_q <= load & load_landing;
       asm_ptr_q <= asm_ptr_next;
       asm_valid_q <= asm_valid_next;
       load_ptr_q <= asm_valid_next ? asm_ptr_next + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_next;
@@ -634,33 +719,49 @@ module txs_transmit
 
   txs_clock_gate u_gate_load (
     .clk         (sched_clk),
-    .enable      (load),
+    .enable      (load | land_fresh_q),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
 
   txs_clock_gate u_gate_pdu (
     .clk         (sched_clk),
-    .enable      (asm_new),
+    .enable      (asm_new | land_fresh_q),
     .test_enable (scan_en),
     .gated_clk   (pdu_clk)
   );
 
   always_ff @(posedge load_clk) begin
-    asm_slot_q <= gq_slot[ld];
-    asm_cid_q <= ld_cid;
-    asm_queue_q <= gq_queue[ld];
-    asm_conn_q <= ld_conn;
-    asm_resp_flag_q <= ld_resp;
-    asm_pdu_bytes_q <= ld_pdu_bytes;
+    if (load) begin
+      asm_slot_q <= gq_slot[ld];
+      asm_queue_q <= gq_queue[ld];
+      asm_pdu_bytes_q <= ld_pdu_bytes;
+    end
+    asm_cid_q <= load ? ld_cid : land_cid_q;
+    asm_conn_q <= load ? ld_conn : land_conn_q;
+    asm_resp_flag_q <= load ? ld_resp : land_resp_q;
   end
 
   always_ff @(posedge pdu_clk) begin
-    asm_size_q <= load ? ld_size : next_size_q;
-    asm_packet_q <= load ? ld_packet : next_packet_q;
-    asm_last_pdu_q <= load ? !ld_over : next_last_q;
-    asm_offset_q <= load ? ld_offset : next_offset_q;
-    asm_remain_q <= load ? ld_length : remain_after_q;
+    if (load) begin
+      asm_size_q <= ld_size;
+      asm_packet_q <= ld_packet;
+      asm_last_pdu_q <= !ld_over;
+      asm_offset_q <= ld_offset;
+      asm_remain_q <= ld_length;
+    end else if (land_fresh_q) begin
+      asm_size_q <= land_size;
+      asm_packet_q <= land_packet;
+      asm_last_pdu_q <= !land_over_q;
+      asm_offset_q <= land_offset_q;
+      asm_remain_q <= land_length_q;
+    end else begin
+      asm_size_q <= next_size_q;
+      asm_packet_q <= next_packet_q;
+      asm_last_pdu_q <= next_last_q;
+      asm_offset_q <= next_offset_q;
+      asm_remain_q <= remain_after_q;
+    end
   end
 
   always_ff @(posedge sched_clk) begin
@@ -671,9 +772,15 @@ module txs_transmit
     if (asm_new) begin
       asm_end_q <= load ? ld_single : (next_size_q <= 14'd40);
       asm_use_q <= load ? ld_any_data : (next_size_q != 14'd0);
+    end else if (emit & land_fresh_q) begin
+      asm_end_q <= !to_resp & !land_over_q & land_end_next;
+      asm_use_q <= !to_resp & (land_over_q | land_use_next);
     end else if (emit) begin
       asm_end_q <= !to_resp & ((asm_short ? asm_beat_q : asm_beat_q + 8'd1) == asm_size_q[13:6]);
       asm_use_q <= !to_resp & ((asm_partial ? asm_beat_q : asm_beat_q + 8'd1) < asm_size_q[13:6]);
+    end else if (land_fresh_q) begin
+      asm_end_q <= land_short_q;
+      asm_use_q <= land_data_q;
     end
     if (asm_new) begin
       asm_beat_q <= 8'd0;
@@ -720,13 +827,13 @@ module txs_transmit
   always_comb begin
     header = '0;
     header[7:0] = 8'h07;
-    header[15:8] = asm_last_pdu_q ? 8'h04 : 8'h00;
+    header[15:8] = pdu_last ? 8'h04 : 8'h00;
     header[23:16] = 8'd24;
     header[31:24] = 8'd24;
-    header[63:32] = 32'(asm_packet_q);
-    header[79:64] = asm_cid_q;
-    header[127:96] = asm_offset_q;
-    header[159:128] = 32'(asm_size_q);
+    header[63:32] = 32'(pdu_packet);
+    header[79:64] = cmd_cid;
+    header[127:96] = pdu_offset;
+    header[159:128] = 32'(pdu_size);
     capsule = '0;
     capsule[7:0] = 8'h05;
     capsule[23:16] = 8'd24;
@@ -745,7 +852,7 @@ module txs_transmit
       front = carry_q;
     end
     body = use_payload ? payload[319:0] : '0;
-    keep_code = {is_resp, pdu_end, asm_packet_q[5:0]};
+    keep_code = {is_resp, pdu_end, pdu_packet[5:0]};
     keep = beat_keep(keep_code);
     for (int i = 0; i < 64; i++) begin
       byte_mask[8*i +: 8] = {8{keep[i]}};
@@ -806,7 +913,7 @@ module txs_transmit
   always_ff @(posedge out_clk) begin
     out_data_n_q <= skid_valid_q ? skid_data_n_q : ~beat_data;
     out_keep_n_q <= skid_valid_q ? ~beat_keep(skid_code_q) : ~keep;
-    tx_tuser <= skid_valid_q ? skid_user_q : asm_conn_q;
+    tx_tuser <= skid_valid_q ? skid_user_q : cmd_conn;
     side_q <= skid_valid_q ? skid_side_q : beat_side;
   end
 
@@ -816,7 +923,7 @@ module txs_transmit
   always_ff @(posedge skid_clk) begin
     skid_data_n_q <= ~beat_data;
     skid_code_q <= keep_code;
-    skid_user_q <= asm_conn_q;
+    skid_user_q <= cmd_conn;
     skid_side_q <= beat_side;
   end
 
@@ -859,13 +966,19 @@ module txs_transmit
       assert (!(emit & skid_valid_q));
       assert (ctx_pending == (ctx_ptr != tail_q));
       assert (load_ptr_q == (asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q));
-      assert (!load_ready | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
+      assert (!(load & !load_landing) | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
+      assert (!land_fresh_q | (land_over_q == (land_length_q > {1'b0, asm_pdu_bytes_q})));
+      assert (!land_fresh_q | (land_plus_q == land_length_q[13:0] + 14'd24));
+      assert (!land_fresh_q | (land_short_q == (land_length_q <= 15'd40)));
+      assert (!land_fresh_q | (land_data_q == (land_length_q != 15'd0)));
+      assert (!asm_valid_q | !pdu_end | (end_last == pdu_last));
+      assert (!land_fresh_q | (asm_beat_q == 8'd0));
       assert (!ctx_pending | (ctx_slot == gq_slot[ctx_at]));
       assert (!rd_known | (is_last_beat(rd_beat_q, rd_beat_next, rd_length) == (rd_beat_q == 9'((rd_length - 15'd1) >> 6))));
-      assert (!asm_valid_q | (asm_packet_q == asm_size_q + 14'd24));
+      assert (!asm_valid_q | (pdu_packet == pdu_size + 14'd24));
       assert (!asm_valid_q | (asm_first_q == (asm_beat_q == 8'd0)));
-      assert (!asm_valid_q | (asm_end_q == (!asm_resp_q & (asm_beat_q == 8'((asm_size_q + 14'd87) >> 6) - 8'd1))));
-      assert (!asm_valid_q | (asm_use_q == (!asm_resp_q & (asm_beat_q < 8'((asm_size_q + 14'd63) >> 6)))));
+      assert (!asm_valid_q | (pdu_end == (!asm_resp_q & (asm_beat_q == 8'((pdu_size + 14'd87) >> 6) - 8'd1))));
+      assert (!asm_valid_q | (use_payload == (!asm_resp_q & (asm_beat_q < 8'((pdu_size + 14'd63) >> 6)))));
     end
   end
 
