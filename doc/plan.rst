@@ -353,6 +353,22 @@ the list is walked, one queue every two cycles, and each queue returns with
 start tag max(V, old tag). The connection becomes eligible when the list is
 empty.
 
+A grant's debit reaches the eligibility bit only after the table's next
+search has begun, so that search must not pick the same connection if the
+debit can take it below 289. Each balance row therefore keeps a rich bit,
+set while the balance is at least 578 beats (twice the threshold). It is
+written with the eligibility bit, from both lanes, so it follows the
+row's latest debit even while that debit waits in a spill entry. A
+connection that is rich when granted stays eligible after any command,
+and the search goes ahead. Otherwise ``elig_hold`` makes the search wait
+one cycle. A row that the debit lane is writing in the grant's cycle
+counts as poor, and a credit in flight is ignored, which is safe because
+a credit only raises a balance. The bit is chosen by ``gnt_conn`` alone,
+as one bit of 256. Choosing the whole 16-bit row through the lane's select
+and comparing it afterwards missed setup into the table's ``hold_q`` by
+33.6 ps at the slow corner in the sign-off run of the CI layout of commit
+ee3c44f.
+
 Tag ages. A queue's 2-bit age is cleared when its finish tag is stored and
 advances, saturating at 2, each time V crosses a multiple of 2^21. A queue
 whose age is 2 returns with S = V.

@@ -81,6 +81,7 @@ module txs_credit
 
   logic [15:0]  bal_q   [256];
   logic [255:0] ge_q;
+  logic [255:0] rich_q;
   logic [255:0] parked_q;
   logic [255:0] carry_q;
   logic [7:0]   low_q   [256];
@@ -144,6 +145,8 @@ module txs_credit
   logic [15:0] give_new;
   logic        take_ge;
   logic        give_ge;
+  logic        take_rich_new;
+  logic        give_rich_new;
 
   assign take = gnt_valid;
   assign give = crd_valid & sched_ready;
@@ -161,7 +164,6 @@ module txs_credit
   logic [SPILLS-1:0] spill_valid_q;
   logic [7:0]        spill_conn_q  [SPILLS];
   logic [15:0]       spill_value_q [SPILLS];
-  logic [SPILLS-1:0] spill_rich_q;
 
   // Forward what the write lanes store in this cycle, else a spilled debit.
   // The lanes choose between the forwarded value and the row a cycle later,
@@ -240,6 +242,10 @@ module txs_credit
   // less the change, which is ready a cycle early; a held sum is above 289.
   assign take_ge = $signed({2'b00, w_take_old}) >= $signed(w_take_floor_q);
   assign give_ge = $signed({2'b00, w_give_old}) >= $signed(w_give_floor_q);
+
+  // rich bits, from the new balances
+  assign take_rich_new = take_new >= 16'(2 * ELIGIBLE_BEATS);
+  assign give_rich_new = give_new >= 16'(2 * ELIGIBLE_BEATS);
 
   // The rows form 16 groups by the low 4 bits of the connection, and each
   // group has one write port: the credit lane's if it writes there, else
@@ -322,7 +328,6 @@ module txs_credit
       if (spill_load[i]) begin
         spill_conn_q[i] <= w_take_conn_q;
         spill_value_q[i] <= take_new;
-        spill_rich_q[i] <= take_new >= 16'(2 * ELIGIBLE_BEATS);
       end
     end
   end
@@ -358,13 +363,16 @@ module txs_credit
     end
   end
 
-  // The eligibility bits take both lanes at once, spilled or not, behind
-  // a gate of their own.
+  // The eligibility and rich bits take both lanes at once, spilled or
+  // not, behind a gate of their own. They are held inverted because the
+  // kit's flops have only an inverting output, which saves an inverter on
+  // each of them.
   for (genvar k = 0; k < 256; k++) begin : g_bal
     logic        gated_clk;
     logic        flag_clk;
     logic [15:0] row_q;
-    logic        row_ge_q;
+    logic        row_poor_q;
+    logic        row_low_q;
 
     txs_clock_gate u_gate (
       .clk         (sched_clk),
@@ -385,40 +393,53 @@ module txs_credit
     end
 
     always_ff @(posedge flag_clk) begin
-      row_ge_q <= ~clearing & (take_row[k] ? take_ge : give_ge);
+      row_low_q <= clearing | ~(take_row[k] ? take_ge : give_ge);
+      row_poor_q <= clearing | ~(take_row[k] ? take_rich_new : give_rich_new);
     end
 
     assign bal_q[k] = row_q;
-    assign ge_q[k] = row_ge_q;
+    assign rich_q[k] = ~row_poor_q;
+    assign ge_q[k] = ~row_low_q;
   end
 
   // A connection with at least twice 289 beats stays eligible after any
   // command, so the next search may go ahead; otherwise it waits a cycle.
-  // A balance that the debit lane is changing counts as poor. A spilled
-  // debit of the row stands for the row, and either is a lower bound here
-  // because a credit only raises a balance.
-  logic       take_rich;
-  logic       take_spilled;
-  logic       spill_rich;
-  logic [2:0] spill_count;
-  logic       spill_soon;
-  logic       spill_full;
-  logic       rd_ask;
+  // A balance that the debit lane is changing counts as poor. Each row's
+  // rich bit follows its latest debit, spilled or not, and is a lower
+  // bound here because a credit only raises a balance.
+  logic [15:0] gnt_high;
+  logic [15:0] gnt_low;
+  logic [15:0] rich_group;
+  logic        take_rich;
+  logic        take_busy;
+  logic [2:0]  spill_count;
+  logic        spill_soon;
+  logic        spill_full;
+  logic        rd_ask;
 
+  // The grant's row is selected by gnt_conn rather than by the lane's
+  // connection, to keep the balance read's select off this path to the
+  // table's hold flop. The two differ only when a balance read meets a
+  // grant, which the checks below rule out.
   always_comb begin
-    take_spilled = 1'b0;
-    spill_rich = 1'b0;
-    spill_count = '0;
-    for (int i = 0; i < SPILLS; i++) begin
-      if (spill_valid_q[i] && spill_conn_q[i] == take_conn) begin
-        take_spilled = 1'b1;
-        spill_rich = spill_rich_q[i];
-      end
-      spill_count = spill_count + 3'(spill_next[i]);
+    for (int g = 0; g < 16; g++) begin
+      gnt_high[g] = gnt_conn[7:4] == 4'(g);
+      gnt_low[g] = gnt_conn[3:0] == 4'(g);
+    end
+    for (int g = 0; g < 16; g++) begin
+      rich_group[g] = |(rich_q[g*16 +: 16] & gnt_low);
     end
   end
 
-  assign take_rich = take_spilled ? spill_rich : (take_read >= 16'(2 * ELIGIBLE_BEATS));
+  assign take_rich = |(rich_group & gnt_high);
+  assign take_busy = w_take_q & (w_take_conn_q == gnt_conn);
+
+  always_comb begin
+    spill_count = '0;
+    for (int i = 0; i < SPILLS; i++) begin
+      spill_count = spill_count + 3'(spill_next[i]);
+    end
+  end
 
   // The search is also held while the spill entries could run out. A
   // search in the next cycle gives a debit two cycles later. By then one
@@ -427,7 +448,7 @@ module txs_credit
   // cycle would leave no search there.
   assign spill_soon = take & give & ~same & (gnt_conn[3:0] == give_conn[3:0]);
   assign spill_full = spill_count + 3'(spill_soon) >= 3'(SPILLS);
-  assign elig_hold = (take & ~(take_rich & ~(w_take_q & w_take_conn_q == gnt_conn))) | spill_full | rd_ask;
+  assign elig_hold = (take & (~take_rich | take_busy)) | spill_full | rd_ask;
 
   // A balance read borrows the debit lane in a cycle that cannot have a
   // grant, so that the lane's select is one of our own flops. The loop is
@@ -1059,6 +1080,10 @@ module txs_credit
       if (w_take_q) begin
         assert (!w_take_sum[17])
           else $error("credit balance below zero");
+      end
+      if (clear_done_q & w_take_q) begin
+        assert (rich_q[w_take_conn_q] == (w_take_old >= 16'(2 * ELIGIBLE_BEATS)))
+          else $error("rich bit disagrees with its balance");
       end
       if (go_start) begin
         assert (ge_q[start_pick_q])
