@@ -1,7 +1,11 @@
 # Timing ECO on the routed tumbes_txs: repair on extracted parasitics, then an incremental route
 
+if {![info exists eco_round]} {
+    set eco_round eco
+    set eco_start route
+}
 set ::clock_tree_built 1
-set from_stage route
+set from_stage $eco_start
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/slvt_cap.tcl
@@ -12,9 +16,9 @@ set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 
 # Routed parasitics, and the port budgets again from the routed trees
-read_spef $layout_dir/route.spef
+read_spef $layout_dir/$eco_start.spef
 source $flow_dir/modes.tcl
-report_stage_timing eco_start
+report_stage_timing ${eco_round}_start
 
 # Each cell's master, place and nets before the repair
 proc cell_state {inst} {
@@ -92,22 +96,22 @@ foreach net_name [dict keys $touched] {
         incr rewired
     }
 }
-puts "eco: [llength $changed] cells new or changed, [dict size $before] removed, $rewired nets to route again"
+puts "$eco_round: [llength $changed] cells new or changed, [dict size $before] removed, $rewired nets to route again"
 global_route -end_incremental
 
 # Incremental detailed route and antennas
-detailed_route -output_drc $layout_dir/eco_drc.rpt \
+detailed_route -output_drc $layout_dir/${eco_round}_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $layout_dir/eco_antenna.rpt]
+set antennas [check_antennas -report_file $layout_dir/${eco_round}_antenna.rpt]
 
-write_db $layout_dir/eco.odb
-write_def $layout_dir/eco.def
+write_db $layout_dir/$eco_round.odb
+write_def $layout_dir/$eco_round.def
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $tech_rcx_rules
-write_spef $layout_dir/eco.spef
-read_spef $layout_dir/eco.spef
+write_spef $layout_dir/$eco_round.spef
+read_spef $layout_dir/$eco_round.spef
 source $flow_dir/modes.tcl
-report_stage_timing eco
-puts "eco: $violations router violations, $antennas antenna violations"
+report_stage_timing $eco_round
+puts "$eco_round: $violations router violations, $antennas antenna violations"

@@ -10,11 +10,12 @@ OPENROAD ?= openroad
 ROUTE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) FINAL_DIR=$(FINAL_DIR)
 ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl flow/slvt_cap.tcl
 
-.PHONY: cts route eco final gds picture
+.PHONY: cts route eco eco2 final gds picture
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
+eco2: $(LAYOUT_DIR)/eco2.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(FINAL_DIR)/tumbes_txs.gds
 picture: $(FINAL_DIR)/tumbes_txs.png
@@ -46,11 +47,20 @@ $(LAYOUT_DIR)/eco.hash: $(LAYOUT_DIR)/route.odb FORCE
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.hash
 	$(ECO_CMD) || { rm -f $<; exit 1; }
 
+# second round, for the nets that the first round's incremental route lengthened
+ECO2_CMD = $(ROUTE_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/eco2.log flow/eco2.tcl
+
+$(LAYOUT_DIR)/eco2.hash: $(LAYOUT_DIR)/eco.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef $(ROUTE_COMMON) flow/eco.tcl flow/eco2.tcl,$(ECO2_CMD))
+
+$(LAYOUT_DIR)/eco2.odb: $(LAYOUT_DIR)/eco2.hash
+	$(ECO2_CMD) || { rm -f $<; exit 1; }
+
 # fill and the hand-off database, netlist and parasitics
 FINAL_CMD = $(ROUTE_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/final.log flow/final.tcl
 
-$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/eco.odb $(ROUTE_COMMON) flow/final.tcl,$(FINAL_CMD))
+$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco2.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/eco2.odb $(ROUTE_COMMON) flow/final.tcl,$(FINAL_CMD))
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.hash
 	$(FINAL_CMD) || { rm -f $<; exit 1; }

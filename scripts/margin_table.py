@@ -16,6 +16,8 @@ STAGES = [
     ("route", "route"),
     ("eco_start", None),
     ("eco", "eco"),
+    ("eco2_start", None),
+    ("eco2", "eco"),
     ("final", None),
 ]
 
