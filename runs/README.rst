@@ -117,6 +117,60 @@ named, and area is the standard-cell area with the instance count.
      - 16,915 (incremental)
      - 170 (M8 minimum step), 2,708 after the ECO's route
      - 111,367 synthesized
+   * - M9 straps 0.8 um at a 4 um pitch
+     - c53bcbe (grid trial, three threads)
+     - final
+     - -21.9
+     - -0.21
+     - +2.2 (fast)
+     - 13,096 edges over adjusted capacity
+     - 0
+     - 147,617 cells after the global-route repair
+   * - M9 straps 3.2 um at the 8 um pitch
+     - c53bcbe (grid trial)
+     - final
+     - -6.5
+     - -0.02
+     - +7.8 (fast)
+     - 6,525 edges
+     - 93 (M9 spacing)
+     - not counted
+   * - M9 straps 2.9 um at the 8 um pitch
+     - c53bcbe (grid trial)
+     - final, GDS
+     - +11.8
+     - 0
+     - +6.1 (fast)
+     - 9,954 edges
+     - 0
+     - 64% utilization
+   * - the same with packed arrays (flop names only)
+     - 6397e52 with the 2.9 um straps
+     - final, GDS
+     - -30.1
+     - -0.58
+     - +7.2 (fast)
+     - 8,672 edges
+     - 0
+     - same netlist but for the names
+   * - integration trial with the queue state's link-port change
+     - db6e63a plus a patch not taken
+     - final
+     - +2.7
+     - 0
+     - +8.4 (fast)
+     - 10,018 edges
+     - 0
+     - placed -104.0 ps, after the tree +7.3 ps
+   * - CI dry run of the frozen RTL, two ECO rounds
+     - 5f6e67c (RTL of db6e63a)
+     - final
+     - -5.0
+     - -0.02
+     - +9.3 (fast)
+     - 14,898 edges over adjusted capacity, all with free tracks
+     - 0
+     - 111,714 synthesized, 162,699 placed (about 25,100 hold buffers), 65% utilization
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -127,8 +181,12 @@ the chains' order), `power_grid_68a5110.rst` (the grid and the static drop)
 `ci_ee3c44f.rst` (the CI flow of the current design and its whole
 sign-off run), `signoff_parts_d2dcd81.rst` (the checks that the whole run
 left open), `ir_ee3c44f.rst` (the cause of the VSS drop and the feed
-points) and `ci_d807e2e.rst` (a dry run whose RTL and grid changes were
-taken back).
+points), `ci_d807e2e.rst` (a dry run whose RTL and grid changes were
+taken back), `ir_grid.rst` (the M9 strap trials), `rtl_check_5836a03.rst` (why the
+RTL check ran out of memory, and the packed arrays that mended it),
+`signoff_parts_e9ed2c6.rst` (the sign-off part run on the 2.9 um strap
+trial) and `ci_5f6e67c.rst` (the CI dry run of the frozen RTL with two ECO
+rounds).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

@@ -12,41 +12,43 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command, and the design routes with no router DRC
-marker and a slow-corner WNS of -44.3 ps by the router's estimate. The
-scheduler still misses its grant rate in two bench runs and in the workload's
-figures, the design is larger than planned, and the static drop is over its
-limit. The routed netlist is proved equal to the RTL in two chained steps.
-Every known miss is listed in `signoff/pending` with its figure.
+GDS run from one make command, and the CI flow of the landed commit routes
+with no router DRC marker and a final slow-corner WNS of -5.0 ps by the
+router's estimate, on the context macros' enable pins. A trial layout
+of the same flow on the previous RTL passed sign-off setup and hold at both
+corners and in both modes. The scheduler still misses its grant rate in two
+bench runs and in the workload's figures, the design is larger than
+planned, and VSS drop at one corner is over its limit. Every known miss is
+listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The bench figures come from `signoff run --only lock,design,bench` and the
-layout figures from the CI flow's final database, both on commit ee3c44f in
-a fresh clone (router estimates at SS 0.63 V 100 C and FF with 5% OCV). The
-sign-off figures come from the whole run on that layout (configuration of
-commit 6112b48) and two runs with `--only` (configuration of commit
-d2dcd81). The records are in [runs/](runs/).
+The bench and layout figures come from the CI dry run of commit 5f6e67c in
+a fresh clone at four threads (router estimates at SS 0.63 V 100 C and FF
+with 5% OCV; record `runs/ci_5f6e67c.rst`). The sign-off figures marked
+"trial" come from a part run on the 2.9 um grid trial, whose RTL is that of
+c53bcbe (`runs/signoff_parts_e9ed2c6.rst`), and those marked "ee3c44f" from
+the whole run on that layout (`runs/ci_ee3c44f.rst`).
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | WNS -44.3 ps, TNS -0.04 ns (final); placed -200.6 ps | no |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +139.5 ps (final) | yes, estimate |
-| Scan shift, both clocks | 10 ns | setup +455.5 ps (final) | yes, estimate |
-| Hold, both corners | 8 ps uncertainty | +5.7 ps slow, +3.4 ps fast (final), 17,819 hold buffers | yes, estimate |
-| Transmit beats per 1,000 cycles | at least 1000 | 931 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 465 (workload run), 492 (one queue), 109 (more queues than table entries) | no |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | WNS -5.0 ps, TNS -0.02 ns (final, after two ECO rounds); -95.3 ps after detailed route; -33.1 ps after the tree; placed -242.5 ps | no |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | WNS +66.5 ps (final) | yes, estimate |
+| Scan shift, both clocks | 10 ns | setup +456.6 ps (final) | yes, estimate |
+| Hold, both corners | 8 ps uncertainty | +27.7 ps slow, +9.3 ps fast (final), about 25,100 hold buffers | yes, estimate |
+| Transmit beats per 1,000 cycles | at least 1000 | 932 (workload run) | no |
+| Grants per 1,000 cycles | at least 500 | 466 (workload run), 492 (one queue), 188 (more queues than table entries) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 110,372 instances after synthesis, 150,137 placed with taps and fill left out, 47 macros, `AFT_ENTRIES` = 16 | no |
+| Size | about 82,000 instances, 47 macros | 111,714 instances after synthesis (111,667 standard cells), 162,699 placed with taps and fill left out, 47 macros, `AFT_ENTRIES` = 16 | no |
 | SLVT share | at most 28% of cells | 6.6% after synthesis | yes |
-| Utilization | 62% at RTL freeze | 61.2% after placement, 64% final, outline not frozen | open |
+| Utilization | 62% at RTL freeze | 65% final on a core of 376.1 x 268.7 um; outline at 62% given under RTL freeze | open |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 5.82%, VSS 17.67% (sign-off, layout of ee3c44f, feed points of an older die); with feed points made for this die, VDD 3.08% and VSS 4.75% by the router's analysis with sign-off's powers, not a sign-off figure | no |
-| DRC and LVS of the GDS | no error beyond a stock block's | LVS 7 of 7 items pass; DRC not judged yet (16 of 213 windows in 65 minutes in the last run) | open |
-| Equivalence, RTL to routed netlist | proved | proved in two steps, RTL to synthesized (77 s) and synthesized to routed (24 s), `scan_en` at 0 (routed netlist of ee3c44f) | yes |
-| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | WNS -44.3 ps (router) against -33.6 ps (sign-off), 10.7 ps apart; capacitance not measured on this layout | open |
-| Sign-off setup and hold | slack at least 0 in both modes and corners | setup -33.6 ps on one endpoint (func, SS), hold met; 35 of 36 items pass | no |
+| Static IR drop | at most 3% per rail | trial: VDD passes, VSS 3.38% at the north-west corner (sign-off); ee3c44f, 1.6 um straps and old feed points: VDD 5.82%, VSS 17.67% | no |
+| DRC and LVS of the GDS | no error beyond a stock block's | LVS 7 of 7 items (trial); DRC not judged yet | open |
+| Equivalence, RTL to routed netlist | proved | sign-off rtl check 6 of 6 items (trial netlist, RTL of 5836a03); own chained proof on db6e63a: synthesized to routed proved in 17 s, RTL to synthesized undecided after 463 s (listed) | open |
+| Correlation, routed against sign-off | 5% and 15% capacitance, 25 ps WNS | trial: router +11.8 ps, sign-off setup met; capacitance not measured on these layouts | open |
+| Sign-off setup and hold | slack at least 0 in both modes and corners | trial: 36 of 36 items pass; ee3c44f: setup -33.6 ps on one endpoint | open |
 
 Bench runs: workload, exact_order, stale_tags, split_reads, credit,
 max_pdu, registers, resets (two seeds) and mixed pass; single_queue and
@@ -54,15 +56,29 @@ calendar fail on the scheduler's grant rate and are listed in
 `signoff/pending`. Flat timing across levels has nothing to add, because
 the block is one flat level.
 
-Sign-off on the layout of ee3c44f: lock, size, design, structure,
-placement, equiv, crossings, lvs, grid, electrical, parasitics, corners,
-power and macros pass; slack and ir fail; bench is open; rtl, coverage and
-mutants stop with errors (the RTL check ran out of memory, and coverage and
-mutants need a passing bench); drc, gatesim, clocks, routing, sdc,
-constrained, exceptions and goals have no recorded verdict from a whole
-run yet (the early run of CI passes sdc, constrained and exceptions on the
-placed design, and the goals miss by the workload's figures). The records
-are `runs/ci_ee3c44f.rst` and `runs/signoff_parts_d2dcd81.rst`.
+Sign-off: the whole run on the layout of ee3c44f passed lock, size, design,
+structure, placement, equiv, crossings, lvs, grid, electrical, parasitics,
+corners, power and macros, and failed slack and ir. The part run on the
+2.9 um grid trial passed size, structure, placement, grid, crossings, equiv,
+lvs, macros, power, electrical, parasitics, corners, routing and slack, and
+left ir open on VSS. The RTL check, which ran out of memory before, passes
+its six items since the RTL's large arrays are declared packed
+(`runs/rtl_check_5836a03.rst`). Coverage and mutants need a passing bench,
+and drc, gatesim and clocks have no verdict yet.
+
+## RTL freeze
+
+The RTL is frozen at commit db6e63a. From here an RTL change needs a reason
+from a report, a review or a failing test; the open ones are the two bench
+runs and the link order listed in `signoff/pending`. Synthesis of that
+commit (CI dry run) gives 19,291.3 um2 of standard cells and 37,150.4 um2 of
+macros. At 62% utilization of cells and macros over the core, the core is
+91,035 um2, which at 1.4:1 with the long side east-west is 357.0 x 255.0
+um. With the present 2.16 um from core to die on each side, the die is
+361.3 x 259.3 um, or 93,700 um2, the figure for a goal on `die_area_um2`.
+The flow's floorplan still sizes its own core from the synthesized area
+(376.1 x 268.7 um in this run, 56% before placement) and has not been
+moved to this outline.
 
 ## Building
 
@@ -73,7 +89,7 @@ Everything is rebuilt from the committed files with make; results go to
 |---|---|
 | `make test` | the CI test command: script self-tests, `signoff run --only lock,design,bench`, synthesis, and the layout stages through detailed routing |
 | `make synth` | technology setup and synthesis, with the cell count |
-| `make floorplan place cts route eco final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` |
+| `make floorplan place cts route eco eco2 final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` (two ECO rounds on the routed database) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets |
 | `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
