@@ -65,8 +65,10 @@ exceptions (3).
 The equivalence chain did not close: the step from the RTL to the
 synthesized netlist was undecided (exit 2 after 463 s), with 256 reference
 registers that synthesis removed left without a partner, while the step from
-the synthesized to the routed netlist passed in 17 s. It is listed under
-``equiv``.
+the synthesized to the routed netlist passed in 14 s (17 s in the first dry
+run). It is listed under ``equiv``, which this dry run did not yet have, so
+its equiv step failed; every other of its 14 steps passed. The whole dry run
+took 61 minutes at 10.8 GB peak.
 
 One clock pin is over the Liberty slew limit from detailed route on:
 clkbuf_leaf_1_u_credit__07921_/A at 427 ps against 320 ps, on a clock-gate
@@ -77,7 +79,8 @@ listed under ``clock_net_slew``.
 The second round took the final slow-corner estimate from -49.3 to -5.0 ps
 on the same routed database. Shift mode meets setup by 456.6 ps and
 ``fab_clk`` by 66.7 ps. The figures in this record are the router's; a
-sign-off slack run on this layout had not finished when it was written.
+sign-off slack run on this layout was started beside the dry run's last
+steps and stopped unfinished for the landing, so sign-off has not judged it.
 
 .. code-block:: text
 
