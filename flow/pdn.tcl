@@ -40,3 +40,38 @@ add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
 pdngen
+
+# Short M8 pieces. Where a macro's stacks cut an M8 strap on both sides, the generator leaves a piece
+# about 2.2 um long under one M9 strap and ends it 40 nm from a stack's M8 pad, short of the kit's
+# 80 nm end spacing (M8.S.5). Such a piece joins nothing but the M9 strap above it, so it is removed
+# with its cuts.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set piece_height [expr {round($row_strap_width * $dbu)}]
+set piece_length [expr {round($strap_width * $dbu)}]
+set pieces_removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        set pieces {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"
+                && [$box getDY] == $piece_height && [$box getDX] < $piece_length} {
+                lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbSBox_destroy $box
+                incr pieces_removed
+            }
+        }
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            foreach piece $pieces {
+                lassign $piece x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $pieces_removed short M8 pieces removed"
