@@ -597,15 +597,25 @@ Supply. The straps are on M9 (vertical) and M8 (horizontal) only, and M3 to
 M7 are left to the signals. Each net has an M9 strap every 8 um, 2.9 um wide,
 so the two nets leave 1.1 um between them (the kit asks for 1.0 um between
 wide M9 wires). Every cell rail meets each M9 strap of its net through a
-stack of two cuts a layer, and the macros' M4 supply bars meet the straps
+stack of four cuts a layer, and the macros' M4 supply bars meet the straps
 above them the same way. The M8 straps are 0.1 um wide over the middle of
-each row, the nets taking turns. For the static drop analysis the supply
-comes from a flip-chip bump array of 40 um pitch for each net, with VSS
-offset from VDD by 20 um in both directions and the array centred on the die.
-A bump's pad is 16 um square and feeds every M9 strap of its net that lies
-wholly under it, which gives 140 VDD and 126 VSS feed points on the current
-die. The strap width was chosen by the trials in the run records (M9 strap
-trials for static drop).
+each row, the nets taking turns, but the grid generator keeps them only over
+the macro arrays. Over the cell rows every M8 to M9 cut would lie next to a
+rail stack, so no cut is made and the unjoined straps are dropped, and the
+rails carry the current between the M9 straps there. Where the stacks at a
+macro's edge cut an M8 strap on both sides, the piece left under a single
+M9 strap is removed, because it joins nothing but that strap and its end
+would lie 40 nm from a stack's M8 pad, where the kit asks for 80 nm.
+
+For the static drop analysis the supply comes from a flip-chip bump array of
+40 um pitch for each net, with VSS offset from VDD by 20 um in both
+directions and the array centred on the die with every pad on it. VDD takes
+the columns nearest the west and east edges and VSS the rows nearest the
+south and north edges. A bump's pad is 16 um square and feeds every M9 strap
+of its net that lies wholly under it, along the strap's length under the
+pad, which is given as five points a strap width apart. That gives 600 VDD
+and 630 VSS feed points on the current die. The strap width was chosen by
+the trials in the run records (M9 strap trials for static drop).
 
 Sizes and margins
 -----------------
@@ -804,20 +814,25 @@ corner's 0.63 V and 21 mV at the kit's nominal 0.7 V. The sign-off run
 judges the static drop at the typical corner, against 21 mV, and we size the
 mesh for 18.9 mV so that it also holds at the slow corner's supply. The
 macros are assumed to draw 157 mW (see Memories), which is 224 mA at 0.7 V,
-or about 4 mA at each of the 54 feed points of a net. The cells' current is
+or about 4 mA for each of the 54 bumps of a net. The cells' current is
 added from the workload run's activity once it has been measured.
 
 The edges are the weak places. Each net's bump columns are 40 um apart, so
 one net always lacks a column within about 28 um of the west or east edge.
-VDD has columns 12 um in from both edges and VSS only from 32 um, so VSS
-straps in the edge strips are fed through the 0.1 um M8 straps, which cannot
-widen because they pass between the rail stacks (a trial at 0.2 um read
-6.2% against 5.25% at 0.1 um, the straps being trimmed near the stacks).
-In the whole sign-off run of commit bc1d126 the credit macro, 3 mW at the
-north-west corner on two unfed VSS straps, gave 5.06% of VSS drop, and the
-pass-through flops and the ``fab_clk`` tree along the west edge read up to
-about 23 mV in a probe with the same instance powers. The credit macro now
-sits 4 um further east, where it spans a fed strap of each net.
+VDD has columns 10 um in from both edges and VSS only from 30 um, and with
+no M8 over the cell rows the VSS straps of the west strip reach the fed
+straps only through the rails. The pass-through's first stage sits in that
+strip, so its flops read the worst VSS drop. In the whole sign-off run of
+commit bc1d126 the credit macro, 3 mW at the north-west corner on two unfed
+VSS straps, gave 5.06% of VSS drop. The credit macro now sits 4 um further
+east, where it spans a fed strap of each net. We probed the routed layout of commit 235b3a7 with the router's drop
+analysis, the instance powers of its sign-off part run and the sign-off
+layer resistances, fed under the whole pad. On the earlier bump array the
+worst VSS point, a pass-through flop at (7.3, 20.0) um, read 2.98%, and
+setting each layer's resistance to zero in turn gave 1.61% for the rails,
+2.36% for the cuts, 2.37% for M8 and 2.57% for M9. On the present array the
+layout read VDD 2.46% and VSS 2.99%, and with four cuts a layer in the rail
+stacks 2.25% and 2.79%.
 
 Verification plan
 -----------------

@@ -38,20 +38,26 @@ foreach inst [$block getInsts] {
 }
 
 # Bumps: each net on a 40 um square pattern, VSS offset from VDD by 20 um in x and y, and the whole
-# array centred on the die. A bump's pad is 16 um square, and it feeds every M9 strap of its net that
-# lies wholly under the pad, at the bump's height. One point a bump overstates the drop on the thin M9.
+# array centred on the die with every pad on it. VDD takes the columns nearest the west and east
+# edges and VSS the rows nearest the south and north edges, so each net has bumps along two
+# opposite edges. A bump's pad is 16 um square, and it feeds every M9 strap of its net that lies
+# wholly under the pad, over the strap's length under the pad. That length is given as a column
+# of square feed points one strap width apart, because a single point at the bump's centre leaves
+# the strap under the rest of the pad to carry the current on the thin M9.
 set bump_pitch 40.0
 set bump_pad 16.0
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set half_pitch [expr {$bump_pitch / 2}]
-set margin_x [expr {double([$die xMin]) / $dbu + ($die_width - $half_pitch * floor($die_width / $half_pitch)) / 2}]
-set margin_y [expr {double([$die yMin]) / $dbu + ($die_height - $half_pitch * floor($die_height / $half_pitch)) / 2}]
-set die_right [expr {double([$die xMax]) / $dbu}]
-set die_top [expr {double([$die yMax]) / $dbu}]
-set bump_first [dict create VDD [list $margin_x $margin_y] \
-    VSS [list [expr {$margin_x + $half_pitch}] [expr {$margin_y + $half_pitch}]]]
+set bump_columns [expr {floor(($die_width - $bump_pad) / $half_pitch)}]
+set bump_rows [expr {floor(($die_height - $bump_pad) / $half_pitch)}]
+set margin_x [expr {double([$die xMin]) / $dbu + ($die_width - $half_pitch * $bump_columns) / 2}]
+set margin_y [expr {double([$die yMin]) / $dbu + ($die_height - $half_pitch * $bump_rows) / 2}]
+set last_x [expr {$margin_x + $half_pitch * $bump_columns + 0.001}]
+set last_y [expr {$margin_y + $half_pitch * $bump_rows + 0.001}]
+set bump_first [dict create VDD [list $margin_x [expr {$margin_y + $half_pitch}]] \
+    VSS [list [expr {$margin_x + $half_pitch}] $margin_y]]
 set supply_volts [exec sh -c "zcat -f [lindex $tech_lib_tt 0] | sed -n 's/.*voltage_map *( *VDD *, *\\(\[0-9.\]*\\)).*/\\1/p' | head -1"]
 if {![string is double -strict $supply_volts]} {
     error "ir: no VDD voltage in [lindex $tech_lib_tt 0]"
@@ -79,18 +85,26 @@ foreach net {VDD VSS} {
     set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
     set vsrc [open $ir_dir/$net.vsrc w]
     lassign [dict get $bump_first $net] first_x first_y
-    for {set y $first_y} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
-        for {set x $first_x} {$x < $die_right} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y < $last_y} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first_x} {$x < $last_x} {set x [expr {$x + $bump_pitch}]} {
             set under {}
             foreach strap $straps {
                 lassign $strap strap_x low high width
                 if {$y < $low || $y > $high || abs($strap_x - $x) > ($bump_pad - $width) / 2} {
                     continue
                 }
-                if {[lsearch -exact $under $strap_x] < 0} {
-                    lappend under $strap_x
-                    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $strap_x $y $width $volts]
-                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+                if {[lsearch -exact $under $strap_x] >= 0} {
+                    continue
+                }
+                lappend under $strap_x
+                set reach [expr {floor(($bump_pad / $width - 1) / 2)}]
+                for {set step [expr {-$reach}]} {$step <= $reach} {set step [expr {$step + 1}]} {
+                    set point_y [expr {$y + $step * $width}]
+                    if {$point_y - $width / 2 < $low || $point_y + $width / 2 > $high} {
+                        continue
+                    }
+                    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $strap_x $point_y $width $volts]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 }
             }
             if {![llength $under]} {

@@ -8,9 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_offset [expr {$strap_pitch / 4}]
 
-# Rails and M9. Each rail meets every M9 strap of its net through a stack of two cuts a layer, which
-# keeps the stacks narrow on the vertical signal layers. Cuts are 0.114 um apart on every layer,
-# because the generator's default pitch breaks the V6 and V8 spacing rules of the kit.
+# Rails and M9. Each rail meets every M9 strap of its net through a stack of four cuts a layer. With
+# two, the cuts held a fifth of the static drop, and four still leave the vertical signal layers
+# most of their tracks. Cuts are 0.114 um apart on every layer, because the generator's default
+# pitch breaks the V6 and V8 spacing rules of the kit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
