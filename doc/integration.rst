@@ -273,9 +273,8 @@ layout flow, gives each chain's length and the inversions along it.
 Power and supply
 ----------------
 
-The supply is one VDD and one VSS net. The block's mesh is M9 vertical
-straps, with M8 horizontal straps over the macro arrays, and its supply pins
-are its M9 straps. The block is analysed with each net fed on its own M9
+The supply is one VDD and one VSS net. The block's mesh is M8 horizontal
+and M9 vertical straps, and its supply pins are its M9 straps. The block is analysed with each net fed on its own M9
 straps under the 16 um pads of a flip-chip bump array of 40 um pitch for
 each net, VSS offset from VDD by 20 um in both directions. The chip
 must feed the block at least that densely. The block's static drop limit is

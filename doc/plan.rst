@@ -597,12 +597,17 @@ Supply. The straps are on M9 (vertical) and M8 (horizontal) only, and M3 to
 M7 are left to the signals. Each net has an M9 strap every 8 um, 2.9 um wide,
 so the two nets leave 1.1 um between them (the kit asks for 1.0 um between
 wide M9 wires). Every cell rail meets each M9 strap of its net through a
-stack of four cuts a layer, and the macros' M4 supply bars meet the straps
+stack of two cuts a layer, and the macros' M4 supply bars meet the straps
 above them the same way. The M8 straps are 0.1 um wide over the middle of
-each row, the nets taking turns, but the grid generator keeps them only over
-the macro arrays. Over the cell rows every M8 to M9 cut would lie next to a
-rail stack, so no cut is made and the unjoined straps are dropped, and the
-rails carry the current between the M9 straps there. Where the stacks at a
+each row, the nets taking turns. The grid generator keeps them only over the
+macro arrays, because over the cell rows every M8 to M9 cut would lie next
+to a rail stack, so the flow draws the rows' straps itself. Each stays 50 nm
+clear of other M8 shapes at its sides and 200 nm at its ends, ends nowhere
+beside a stack's pad, and is joined to every M9 strap of its net that it
+crosses. M8 carries no signals, so these straps cost no routing. The 65 nm
+between a strap and a rail stack's pad meets the technology LEF's 40 nm, but
+the DRC deck's M8.S.6 asks 120 nm beside an edge 120 to 500 nm long, a rule
+that stock blocks break too and that sign-off does not judge. Where the stacks at a
 macro's edge cut an M8 strap on both sides, the piece left under a single
 M9 strap is removed, because it joins nothing but that strap and its end
 would lie 40 nm from a stack's M8 pad, where the kit asks for 80 nm.
@@ -819,20 +824,23 @@ added from the workload run's activity once it has been measured.
 
 The edges are the weak places. Each net's bump columns are 40 um apart, so
 one net always lacks a column within about 28 um of the west or east edge.
-VDD has columns 10 um in from both edges and VSS only from 30 um, and with
-no M8 over the cell rows the VSS straps of the west strip reach the fed
-straps only through the rails. The pass-through's first stage sits in that
-strip, so its flops read the worst VSS drop. In the whole sign-off run of
-commit bc1d126 the credit macro, 3 mW at the north-west corner on two unfed
-VSS straps, gave 5.06% of VSS drop. The credit macro now sits 4 um further
-east, where it spans a fed strap of each net. We probed the routed layout of commit 235b3a7 with the router's drop
+VDD has columns 10 um in from both edges and VSS only from 30 um, so the
+VSS straps of the west strip are fed sideways over M8 and the rails. The
+pass-through's first stage sits in that strip, so its flops read the worst
+VSS drop. In the whole sign-off run of commit bc1d126 the credit macro, 3 mW
+at the north-west corner on two unfed VSS straps, gave 5.06% of VSS drop.
+The credit macro now sits 4 um further east, where it spans a fed strap of
+each net.
+
+We probed the routed layout of commit 235b3a7 with the router's drop
 analysis, the instance powers of its sign-off part run and the sign-off
-layer resistances, fed under the whole pad. On the earlier bump array the
-worst VSS point, a pass-through flop at (7.3, 20.0) um, read 2.98%, and
-setting each layer's resistance to zero in turn gave 1.61% for the rails,
-2.36% for the cuts, 2.37% for M8 and 2.57% for M9. On the present array the
-layout read VDD 2.46% and VSS 2.99%, and with four cuts a layer in the rail
-stacks 2.25% and 2.79%.
+layer resistances, fed under the whole pad. With M8 only over the macros,
+the worst VSS point (a pass-through flop at 7.3, 20.0 um) read 2.98%, and
+setting one layer's resistance to zero at a time gave 1.61% for the rails,
+2.36% for the cuts, 2.37% for M8 and 2.57% for M9, so the rails carried the
+current between the M9 straps. Four cuts a layer in the stacks read VDD
+2.25% and VSS 2.79% but cost 80 ps of routed slack. The M8 straps over the
+rows read VDD 2.10% and VSS 2.18% with two cuts.
 
 Verification plan
 -----------------

@@ -8,10 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_offset [expr {$strap_pitch / 4}]
 
-# Rails and M9. Each rail meets every M9 strap of its net through a stack of four cuts a layer. With
-# two, the cuts held a fifth of the static drop, and four still leave the vertical signal layers
-# most of their tracks. Cuts are 0.114 um apart on every layer, because the generator's default
-# pitch breaks the V6 and V8 spacing rules of the kit.
+# Rails and M9. Each rail meets every M9 strap of its net through a stack of two cuts a layer, which
+# keeps the stacks narrow on the vertical signal layers (with four, the final slack fell from +21.7
+# to -57.5 ps). Cuts are 0.114 um apart on every layer, because the generator's default pitch breaks
+# the V6 and V8 spacing rules of the kit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,8 +29,8 @@ pdngen
 # M8 mesh. M8 runs parallel to the rails, so the generator takes a grid with M8 straps to leave its
 # rails without a strap above them and stops (PDN-0178, PDN-0179). The M8 straps are therefore a
 # second grid, built on the first, with the M9 straps given again on the same tracks for its vias.
-# They lie over the middle of each row, the nets taking turns, and the generator trims them where
-# they would come too close to a stack of the other net, over the macros most of all.
+# They lie over the middle of each row, the nets taking turns. The generator keeps them only over the
+# macro arrays, and the rows get theirs from pdn_rows.tcl.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 set row_strap_width 0.10
@@ -76,3 +76,5 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $pieces_removed short M8 pieces removed"
+
+source $flow_dir/pdn_rows.tcl

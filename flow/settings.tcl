@@ -38,7 +38,7 @@ set pin_layers_horizontal_edges {M5 M7}
 set strap_width 2.9
 set strap_pitch 8.0
 set strap_cut_pitch 0.114
-set stack_cuts 4
+set stack_cuts 2
 
 # Taps
 set tap_distance 25.0
