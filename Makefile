@@ -19,7 +19,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tumbes_txs_common.tcl
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth bench early model test check-scripts route-gate ir handoff signoff FORCE
+.PHONY: all tech synth bench early model test check-scripts route-gate route-gate-selftest ir handoff signoff FORCE
 
 all: synth
 
@@ -80,6 +80,15 @@ CI_STAGES = $(foreach stage,floorplan place cts route final,$(if $(wildcard flow
 # The routed stage fails on negative slack or router DRC markers that signoff/pending does not list.
 route-gate: $(LAYOUT_DIR)/route.odb
 	$(PYTHON) scripts/route_gate.py $(LAYOUT_DIR)/route_timing.rpt $(LAYOUT_DIR)/route_drc.rpt
+
+# A setup miss must fail the gate even while a hold miss of the same report is listed
+route-gate-selftest:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/route_gate.py tests/cases/route_bad/route_timing.rpt tests/cases/route_bad/route_drc.rpt \
+	    > $(BUILD)/route_gate_selftest.txt; status=$$?; cat $(BUILD)/route_gate_selftest.txt; \
+	test $$status -eq 1 && grep -q "^FAIL slow: setup" $(BUILD)/route_gate_selftest.txt \
+	    || { echo "route-gate-selftest: the setup miss passed"; exit 1; }
+	@echo "route-gate-selftest: the setup miss failed, as it must"
 
 # checks
 bench:

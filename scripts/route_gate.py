@@ -34,15 +34,19 @@ def main():
     parser.add_argument("drc", type=Path, help="router DRC report of the routed stage")
     arguments = parser.parse_args()
 
-    misses = []
+    setup_misses = []
+    hold_misses = []
     for scene, (setup, setup_tns, hold, hold_tns) in read_summary(arguments.timing).items():
         if setup < 0:
-            misses.append(f"{scene}: setup slack {setup:.1f} ps, TNS {setup_tns:.1f} ps")
+            setup_misses.append(f"{scene}: setup slack {setup:.1f} ps, TNS {setup_tns:.1f} ps")
         if hold < 0:
-            misses.append(f"{scene}: hold slack {hold:.1f} ps, TNS {hold_tns:.1f} ps")
+            hold_misses.append(f"{scene}: hold slack {hold:.1f} ps, TNS {hold_tns:.1f} ps")
+    misses = setup_misses + hold_misses
     for line in misses:
         print(f"FAIL {line}")
-    status = settle("route_slack", misses)
+
+    # Setup and hold are listed apart, so that a listed hold miss never covers a setup miss
+    status = max(settle("route_setup", setup_misses), settle("route_hold", hold_misses))
 
     if not arguments.drc.exists():
         sys.exit(f"route_gate: no DRC report at {arguments.drc}")

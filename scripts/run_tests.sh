@@ -23,7 +23,7 @@ step() {
 
 step scripts make check-scripts
 step floorplan-selftest make check-floorplan-selftest
-step checks-selftest make reset-x-selftest correlation-selftest targets-selftest THREADS="$THREADS"
+step checks-selftest make reset-x-selftest correlation-selftest targets-selftest route-gate-selftest THREADS="$THREADS"
 step signoff "${SIGNOFF:-signoff}" run "$SIGNOFF_CONFIG" --only lock,design,bench --out build/signoff_ci -j "$THREADS"
 step synth make synth THREADS="$THREADS"
 
