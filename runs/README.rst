@@ -180,6 +180,33 @@ named, and area is the standard-cell area with the instance count.
      - 6,617 edges over adjusted capacity, all with free tracks
      - 0
      - 113,341 synthesized, 19,711 hold buffers, 64% utilization; placed -303.4 ps
+   * - CI dry run, short M8 pieces removed from the grid
+     - eb73b79
+     - final, GDS
+     - +21.7
+     - 0
+     - +9.8 (fast)
+     - 6,617 edges over adjusted capacity, all with free tracks
+     - 0
+     - the same cells and timing as 235b3a7; no M8 gap under 80 nm
+   * - CI dry run, rail stacks of four cuts
+     - c10f774
+     - final
+     - -57.5
+     - -1.81
+     - +5.2 (fast)
+     - congestion in the credit corner
+     - 0
+     - routed -102.6 ps; taken back
+   * - CI flow with M8 straps over the rows, two cuts
+     - 5e3f9ab (RTL of 76206c6)
+     - final, GDS
+     - +15.4
+     - 0
+     - +9.8 (fast)
+     - 6,617 edges over adjusted capacity, all with free tracks
+     - 0
+     - 113,341 synthesized, 64% utilization; routed +15.0 ps, hold -11.6 ps
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -199,7 +226,11 @@ rounds) `signoff_bc1d126.rst` (the whole sign-off run of that layout:
 slack met, clock slew, VSS drop and one DRC rule failed) and
 `ci_235b3a7.rst` (the CI flow after the fixes that followed) and
 `signoff_parts_235b3a7.rst` (the sign-off part run on that layout: slack and
-electrical met, VSS drop 3.12%, the same three DRC markers).
+electrical met, VSS drop 3.12%, the same three DRC markers),
+`ci_5e3f9ab.rst` (the grid changes that followed: short M8 pieces, four-cut
+stacks taken back, M8 straps over the rows), `signoff_5e3f9ab.rst` (the
+sign-off run of that layout) and `calendar_rate.rst` (the three attempts at
+the calendar run's grant rate).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

@@ -12,44 +12,47 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The CI flow of commit 235b3a7 routes with no
-router DRC marker and a final slow-corner WNS of +21.7 ps by the router's
-estimate, and a sign-off part run of that layout passed slack in every
-mode and corner, electrical, parasitics, corners, equivalence, routing,
-grid, placement and power. The scheduler still misses its grant rate in
-the calendar bench run and in the workload's figures, the design is larger
-than planned, VSS drop is 3.12% against 3%, and one M8 spacing rule has
-three DRC markers. Every known miss is listed in `signoff/pending` with its
-figure.
+GDS run from one make command. The CI flow of commit 5e3f9ab routes with no
+router DRC marker and a final slow-corner WNS of +15.4 ps by the router's
+estimate. A sign-off run of that layout without the timing audits and
+mutants passed slack in every mode and corner (+6.7 ps func/SS setup),
+electrical, equivalence, RTL check, LVS, crossings, routing, static drop
+(1.80% VDD, 2.16% VSS) and DRC with no judged marker; its FAIL verdict came
+only from two pending rows that nothing failed any more, now removed. The scheduler
+still misses its grant rate in the calendar bench run (three attempts are
+recorded) and in the workload's figures, the design is larger than planned,
+and the global-route capacitance estimate misses its correlation limit.
+The clocks, sdc, constrained and exceptions audits had not ended after
+3 h 23 min on this 113,000-cell design and are not judged. Every known miss is
+listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The layout figures come from the CI flow of commit 235b3a7 in a fresh clone
+The layout figures come from the CI flow of commit 5e3f9ab in a fresh clone
 at four threads (router estimates at SS 0.63 V 100 C and FF with 5% OCV;
-record `runs/ci_235b3a7.rst`), repeated exactly by the CI dry run of
-9097c03 (46.5 minutes, 10.9 GB). The sign-off figures come from a part run
-of `signoff run` on that layout, and the figures marked "bc1d126" from the
-whole sign-off run of the previous layout (`runs/signoff_bc1d126.rst`).
+record `runs/ci_5e3f9ab.rst`). The sign-off figures come from the run of
+`signoff run` on that layout recorded in `runs/signoff_5e3f9ab.rst`, and the
+own checks' figures from `make correlation targets` on the same layout.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +12.2 ps (func, SS); router +21.7 ps final, +22.8 ps after detailed route, -155.2 ps after the tree, -303.4 ps placed before timing repair | yes |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | +108.5 ps (router, final); sign-off slack items pass | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +6.7 ps (func, SS); router +15.4 ps final, +15.0 ps after detailed route, -155.2 ps after the tree, -303.4 ps placed before timing repair | yes |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | +103.2 ps (router, final); sign-off slack items pass | yes |
 | Scan shift, both clocks | 10 ns | setup +459.6 ps (router, final); sign-off shift items pass | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +8.8 ps at FF, +26.7 ps at SS; 19,711 hold buffers | yes |
-| Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items (bc1d126: 11 clock pins over the slew limit, now rerouted by the ECO) | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +8.7 ps at FF, +26.8 ps at SS | yes |
+| Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
 | Transmit beats per 1,000 cycles | at least 1000 | 947 (workload run) | no |
 | Grants per 1,000 cycles | at least 500 | 474 (workload run), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 177 with more queues than table entries | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 113,341 instances after synthesis (113,294 standard cells), 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 6.7% after synthesis, 15.8% after the last repair (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance (59.6% before placement), core 376.11 x 268.65 um; 64% final | yes |
+| Size | about 82,000 instances, 47 macros | 113,341 instances after synthesis (113,294 standard cells), 157,366 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 15.7% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance (59.6% before placement), core 376.11 x 268.65 um; 64.5% final | yes |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 2.92%, VSS 3.12% (sign-off); bc1d126: VSS 5.06% at the north-west corner | no |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: M8.S.5, 3 markers in the 219 windows drawn; LVS 7 of 7 items (bc1d126, not rerun) | no |
-| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 items; own chained proof: RTL to synthesized 35 s, synthesized to routed 13 s, both proved | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | router +21.7 ps against sign-off +12.2 ps; capacitance not measured on this layout | open |
+| Static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.16% (sign-off, feed points under the 16 um bump pads) | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (161,199 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items; own chained proof in CI passes | yes |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 8.7 ps in every scene, no endpoint met at route fails sign-off; capacitance +8.04% in total and 62.6% of nets within 15% | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
 Bench runs: workload, single_queue, exact_order, stale_tags, split_reads,
@@ -58,16 +61,18 @@ fails on the scheduler's swap rate and is listed in `signoff/pending`. Flat
 timing across levels has nothing to add, because the block is one flat
 level.
 
-Sign-off: the whole run on the layout of bc1d126 passed lock, size, design,
-structure, placement, grid, crossings, equiv, rtl, lvs, slack, corners,
-macros, power, parasitics and routing, failed electrical (clock slew), ir
-(VSS) and drc (M8.S.5), and left bench, coverage, mutants and gatesim open
-on the listed bench misses; its clocks, sdc, constrained and exceptions
-audits had not ended after more than 90 minutes and were stopped. The part
-run on the layout of 235b3a7 was limited to size, structure, placement,
-grid, equiv, routing, power, ir, parasitics, corners, slack, electrical,
-macros and drc. Coverage and mutants need a passing bench, and the gate
-simulations pass every run but the listed calendar run.
+Sign-off: the run on the layout of 5e3f9ab (`runs/signoff_5e3f9ab.rst`)
+passed lock, size, design, structure, placement, grid, crossings, equiv,
+rtl, lvs, slack, corners, macros, power, parasitics, routing and
+electrical, met the static drop and drew no judged DRC marker, and left
+bench, coverage, gatesim and goals open on the listed calendar run and
+workload figures. Its verdict was FAIL only on the pending rows for the drop
+and M8.S.5, which nothing failed any more and which are removed. Mutants
+need a passing bench and were not run. The clocks, sdc, constrained and
+exceptions audits, run alone on the previous layout, had covered 931 of
+2,443 ports after 3 h 23 min and did not end within the session, so those
+four checks are not judged. `runs/signoff.csv` holds the run's recorded
+figures.
 
 ## RTL freeze
 
