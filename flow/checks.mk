@@ -118,7 +118,7 @@ correlation-selftest:
 	    "wns --stage-report $(CORRELATION_BAD)/stage_timing.rpt --signoff $(CORRELATION_BAD)/signoff --scenes slow" \
 	    "endpoints --stage-endpoints $(CORRELATION_BAD) --signoff $(CORRELATION_BAD)/signoff --scenes slow"; do \
 	    name=$${check%% *}; \
-	    $(CORRELATION) $$check > $(CHECKS_DIR)/correlation_selftest/$$name.txt; status=$$?; \
+	    PENDING_FILE=/dev/null $(CORRELATION) $$check > $(CHECKS_DIR)/correlation_selftest/$$name.txt; status=$$?; \
 	    cat $(CHECKS_DIR)/correlation_selftest/$$name.txt; \
 	    test $$status -eq 1 && grep -q "^FAIL correlation_$$name" $(CHECKS_DIR)/correlation_selftest/$$name.txt \
 	        && ! grep -q "cannot run" $(CHECKS_DIR)/correlation_selftest/$$name.txt \
@@ -149,7 +149,7 @@ targets: $(TARGETS_DIR)/cells.txt
 
 # The made-up layout in tests/cases/targets_bad has too many SLVT cells and an x2 clock buffer
 targets-selftest:
-	$(TARGETS) --dir tests/cases/targets_bad --out $(CHECKS_DIR)/targets_selftest.txt; status=$$?; \
+	PENDING_FILE=/dev/null $(TARGETS) --dir tests/cases/targets_bad --out $(CHECKS_DIR)/targets_selftest.txt; status=$$?; \
 	test $$status -eq 1 && grep -q "^FAIL SLVT share" $(CHECKS_DIR)/targets_selftest.txt \
 	    && grep -q "^FAIL clock tree buffers" $(CHECKS_DIR)/targets_selftest.txt \
 	    || { echo "targets-selftest: the bad layout was not failed"; exit 1; }

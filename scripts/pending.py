@@ -1,7 +1,9 @@
 """Rows of signoff/pending that belong to the project's own checks (keys without a colon)."""
+import os
 from pathlib import Path
 
-PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+# A self-test names an empty list here, so that a listed miss never hides its bad case
+PENDING = Path(os.environ.get("PENDING_FILE") or Path(__file__).resolve().parent.parent / "signoff" / "pending")
 
 
 def own_rows(path=PENDING):
