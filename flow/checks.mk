@@ -14,7 +14,7 @@ CELL_MODELS := $(CHECKS_DIR)/cells.v
 
 .PHONY: checks checks-selftest scan-sim scan-sim-selftest reset-x reset-x-rtl reset-x-netlist reset-x-selftest \
 	equiv correlation correlation-capacitance correlation-wns correlation-endpoints correlation-selftest \
-	margins targets targets-selftest
+	margins targets targets-selftest fit-layer-rc
 
 checks: scan-sim reset-x equiv correlation targets
 checks-selftest: scan-sim-selftest reset-x-selftest correlation-selftest targets-selftest
@@ -107,6 +107,19 @@ correlation-wns: $(LAYOUT_DIR)/final.odb
 correlation-endpoints: $(CORRELATION_DIR)/global_route_slow.spef
 	$(CORRELATION) endpoints --stage-endpoints $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT)/timing \
 	    --report $(CORRELATION_DIR)/endpoints.txt
+
+# Layer RC from this block's extraction: global-route lengths by layer on the final layout against the
+# sign-off extraction of the same layout. The table it writes replaces flow/layer_rc.csv by hand, with the
+# run named, because every stage from synthesis on reads it.
+FIT_DIR ?= $(CHECKS_DIR)/layer_rc_fit
+FIT_REFERENCE ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+fit-layer-rc: $(LAYOUT_DIR)/final.odb flow/gr_layer_lengths.tcl scripts/fit_layer_rc.py
+	test -f $(FIT_REFERENCE) || { echo "fit-layer-rc: no sign-off extraction at $(FIT_REFERENCE)"; exit 1; }
+	mkdir -p $(FIT_DIR)
+	$(ROUTE_ENV) FIT_DIR=$(FIT_DIR) $(PNR_RUN) -log $(FIT_DIR)/gr_layer_lengths.log flow/gr_layer_lengths.tcl
+	$(PYTHON) scripts/fit_layer_rc.py --def $(FINAL_DEF) --spef $(FIT_REFERENCE) --gr-lengths $(FIT_DIR) \
+	    --source "$(FIT_SOURCE)" --out $(FIT_DIR)/layer_rc.csv
 
 # Each comparison must fail on the made-up files in tests/cases/correlation_bad
 CORRELATION_BAD := tests/cases/correlation_bad
