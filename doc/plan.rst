@@ -694,9 +694,10 @@ macros' input setup is 50 ps, or 55 ps derated, and their inputs come from
 flops through at most a bank select.
 
 A ``fab_clk`` cycle leaves 800 - 24 = 776 ps for the pass-through path from
-the west strip to the east strip, about 340 um of M6. With the kit's stock
-layer RC (an estimate until this block's extraction) that wire is about
-4.0 kohm and 60 fF, and its delay is near 0.4 RC, or 90 ps. Any repeater
+the west strip to the east strip, about 340 um of M6. With the layer RC
+fitted to this block's extraction (M6 at 11.9 ohm and 0.160 fF a micron)
+that wire is about 4.0 kohm and 55 fF, and its delay is near 0.4 RC, or
+87 ps. Any repeater
 needed for slew goes in a staging channel. The port budgets are given in
 the integration notes (Tumbes-TXS integration notes, Port budgets).
 
