@@ -238,6 +238,9 @@ staging unit presents ``stg_done_valid`` with ``stg_done_slot`` and
 ``stg_done_unit`` (the command's first unit) and holds it until
 ``stg_done_ready``, which comes from a flop. The queue state takes the
 event into a buffer of six entries and then issues the slot's unit update.
+The slot on the unit port comes from a copy of the buffer's head register
+that drives nothing else, and the store's ready only selects between the
+buffer's next states for a pop and for none.
 Staging writes one staged flag per cycle, and a transmit clear waits behind
 the set of the event taken in the cycle before. The queue state keeps its
 own copy of staging's count of waiting clears and raises the ready only
@@ -250,6 +253,15 @@ uses, and the transmit unit reads only granted slots. ``stg_done_valid`` is
 not raised before the slot's context write has been accepted. ``stg_query_slot`` in cycle c gives ``stg_query_staged`` in
 cycle c + 1 (the flag as it stood at the end of cycle c). The transmit unit
 clears a slot's flag when it starts reading the command.
+
+The flags lie in the staging south band, across the die from the
+queue-state row, so the queue state drives ``stg_query_slot`` straight
+from a register of its own, which the placer can put on the way. The
+register is loaded a cycle ahead, with the slot of a context read accepted
+in that cycle (its flag is asked in the next one), or else with the link
+of the leave at the head of the leave queue. A leave asks only after a
+cycle at the head, so the register then holds its link, and every answer
+is the one that the lookup of the current slot would give.
 
 Grant. The active-flow table pulses ``gnt_valid`` with ``gnt_slot``,
 ``gnt_unit`` (first staging unit), ``gnt_conn``, ``gnt_queue``,
@@ -299,6 +311,20 @@ and its landings then read the word, so ``ORDER_COUNT`` is exact only while
 at most 16 queues have unstaged commands at once. A winner whose second
 command is not yet loaded keeps its entry and re-reads its successor
 instead of leaving the table.
+
+Queue-word pipeline. Every change to a queue word goes through one
+pipeline: P0 picks a request and reads the word's bank, P1 waits for the
+read data, P2 takes the word (from the bank or forwarded from a younger
+write) and decides, and P3 writes it back. Most of the unit's decisions
+are in P2, so the lookups that depend only on the queue are made in P1,
+for the state that the tables will have in P2. The queue's age is read
+from the 1,024 ages in P1 with that cycle's tick, and a clear by the op
+ahead is applied in P2 when that op wrote the same queue. The pending
+table is matched in P1 against its entries as they will stand after that
+cycle's allocation and frees, so P2 starts from a one-hot match and
+updates each entry in place. The leave queue keeps its oldest entry in a
+register of its own, so the request select starts from flops. None of
+this changes the pipeline's cycles.
 
 Active-flow table. Each entry holds the queue, connection, start tag, and
 for the queue's first two commands the slot, tag increment, beat count, PDU

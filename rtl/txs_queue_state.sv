@@ -288,8 +288,9 @@ module txs_queue_state
   assign lv_in.entry = lv_entry;
 
   txs_sched_fifo #(
-    .WIDTH (LEAVE_BITS),
-    .DEPTH (8)
+    .WIDTH    (LEAVE_BITS),
+    .DEPTH    (8),
+    .REG_HEAD (1'b1)
   ) u_leave_fifo (
     .clk       (sched_clk),
     .rst_q     (sched_rst_q),
@@ -552,6 +553,18 @@ module txs_queue_state
       if (valid[e] && queues[e] == queue) begin
         found = {1'b1, PW'(e)};
       end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [PENDING-1:0] pnd_match(
+    input logic [PENDING-1:0] valid,
+    input logic [9:0]         queues [PENDING],
+    input logic [9:0]         queue
+  );
+    logic [PENDING-1:0] found;
+    for (int e = 0; e < PENDING; e++) begin
+      found[e] = valid[e] & (queues[e] == queue);
     end
     return found;
   endfunction
@@ -860,6 +873,29 @@ module txs_queue_state
     end
   end
 
+  // The tail feeds the link push and the staged events' compares, so it is
+  // picked by a copy of the select that drives nothing else.
+  logic [6:0]  tail_pick_q;
+  logic [10:0] word_tail;
+
+  always_ff @(posedge sched_clk) begin
+    tail_pick_q[0] <= p1_in_p3;
+    tail_pick_q[1] <= ~p1_in_p3 & p1_in_h1;
+    tail_pick_q[2] <= ~p1_in_p3 & ~p1_in_h1 & p1_in_h2;
+    for (int b = 0; b < 4; b++) begin
+      tail_pick_q[3 + b] <= ~p1_in_p3 & ~p1_in_h1 & ~p1_in_h2 & (p1_op_q.queue[1:0] == 2'(b));
+    end
+  end
+
+  always_comb begin
+    word_tail = (p3_word_q[QW_TAIL_LSB +: SLOT_BITS] & {SLOT_BITS{tail_pick_q[0]}})
+              | (h1_word_q[QW_TAIL_LSB +: SLOT_BITS] & {SLOT_BITS{tail_pick_q[1]}})
+              | (h2_word_q[QW_TAIL_LSB +: SLOT_BITS] & {SLOT_BITS{tail_pick_q[2]}});
+    for (int b = 0; b < 4; b++) begin
+      word_tail = word_tail | (bank_rdata[b][QW_TAIL_LSB +: SLOT_BITS] & {SLOT_BITS{tail_pick_q[3 + b]}});
+    end
+  end
+
   // Tag ages, with one shared advance and one decoded clear. Bit 0 is set
   // once V has crossed a multiple of 2^21 since the tag was stored and bit 1
   // once it has crossed two, which makes the tag stale. Every age is held
@@ -876,7 +912,21 @@ module txs_queue_state
   logic [1023:0] age_keep;
 
   assign age_tick = vtime[21] ^ v_bit21_q;
-  assign p2_stale = age_q[p2_op_q.queue][1] & ~(age_clear_q & (age_queue_q == p2_op_q.queue));
+
+  // The age of the queue in P1 is looked up a cycle early, as it will stand
+  // when the op is in P2, so the 1,024-way select stays off the P2 logic.
+  // A clear by the op ahead lands in that cycle and is applied in P2, where
+  // it shows as a write to the same queue.
+  logic p1_age_keep;
+  logic p2_stale_q;
+
+  assign p1_age_keep = ~clearing_q & ~(age_clear_q & (age_queue_q == p1_op_q.queue));
+
+  always_ff @(posedge sched_clk) begin
+    p2_stale_q <= p1_age_keep & (age_q[p1_op_q.queue][1] | (age_q[p1_op_q.queue][0] & age_tick));
+  end
+
+  assign p2_stale = p2_stale_q & ~(age_clear_q & word_pick_q[0]);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -924,7 +974,7 @@ module txs_queue_state
 
   assign w_tag = word[QW_TAG_LSB +: TAG_BITS];
   assign w_head = word[QW_HEAD_LSB +: SLOT_BITS];
-  assign w_tail = word[QW_TAIL_LSB +: SLOT_BITS];
+  assign w_tail = word_tail;
   assign w_nonempty = word[QW_NONEMPTY_BIT];
   assign w_held = word[QW_HELD_BIT];
   assign w_link = word[QW_LINK_LSB +: QUEUE_BITS];
@@ -934,16 +984,15 @@ module txs_queue_state
   assign w_untracked = word[QW_UNTRACKED_BIT];
 
   // the pending entry of the queue in P2, and a pre-staged slot
-  logic [PW:0]   p2_find;
-  logic          p2_hit;
-  logic [PW-1:0] p2_idx;
-  logic          p2_next_unstaged;
-  logic          p2_pre;
-  logic [1:0]    p2_pre_at;
+  logic [PENDING-1:0] p2_match_q;
+  logic               p2_hit;
+  logic               p2_fv;
+  logic               p2_next_unstaged;
+  logic               p2_pre;
+  logic [1:0]         p2_pre_at;
 
-  assign p2_find = pnd_find(pnd_valid_q, pnd_queue_q, p2_op_q.queue);
-  assign p2_hit = p2_find[PW];
-  assign p2_idx = p2_find[PW-1:0];
+  assign p2_hit = |p2_match_q;
+  assign p2_fv = |(p2_match_q & pnd_fv_q);
 
   // An untracked queue's successor is unstaged by its staged flag, read
   // when the leave was issued; a tracked one's by its pending entry.
@@ -953,7 +1002,7 @@ module txs_queue_state
 
   always_comb begin
     for (int e = 0; e < PENDING; e++) begin
-      p2_first_is_link[e] = pnd_valid_q[e] & pnd_fv_q[e] & (pnd_queue_q[e] == p2_op_q.queue) & (pnd_first_q[e] == p2_op_q.link);
+      p2_first_is_link[e] = p2_match_q[e] & pnd_fv_q[e] & (pnd_first_q[e] == p2_op_q.link);
     end
   end
 
@@ -1061,7 +1110,7 @@ module txs_queue_state
           lk_push = 1'b1;
           if (!w_untracked) begin
             if (p2_pre) begin
-              p2_early = p2_hit & pnd_fv_q[p2_idx];
+              p2_early = p2_fv;
             end else if (!p2_hit) begin
               p2_alloc = pnd_free_any;
               new_word[QW_UNTRACKED_BIT] = ~pnd_free_any;
@@ -1293,8 +1342,6 @@ module txs_queue_state
   logic            sk_push;
   logic            sk_pop;
   logic [SW-1:0]   sk_count;
-  logic [SW-1:0]   sk_count_next;
-  logic [SW-1:0]   sk_push_at;
 
   always_comb begin
     sk_count = '0;
@@ -1305,8 +1352,6 @@ module txs_queue_state
 
   assign stg_done_ready = sk_ready_q;
   assign sk_push = stg_done_valid & sk_ready_q;
-  assign sk_count_next = sk_count + SW'(sk_push) - SW'(sk_pop);
-  assign sk_push_at = sk_count - SW'(sk_pop);
 
   // Staging writes one staged flag a cycle: the set of the event we took in
   // the cycle before, else a transmit clear, which queues behind a set. It
@@ -1336,31 +1381,52 @@ module txs_queue_state
     end
   end
 
-  // the head is always entry 0
+  // The head is always entry 0. The store's ready comes late, so each
+  // entry's next state is made both for a pop and for none, and the pop
+  // only selects.
+  logic [SKID-1:0] sk_load_hold;
+  logic [SKID-1:0] sk_load_shift;
+  logic [SKID-1:0] sk_valid_hold;
+  logic [SKID-1:0] sk_valid_shift;
+  logic [10:0]     sk_slot_shift [SKID];
+  logic [7:0]      sk_unit_shift [SKID];
+  logic            sk_room_hold;
+  logic            sk_room_shift;
+
+  always_comb begin
+    for (int k = 0; k < SKID; k++) begin
+      sk_load_hold[k] = sk_push & (sk_count == SW'(k));
+      sk_load_shift[k] = sk_push & (sk_count == SW'(k + 1));
+      sk_valid_hold[k] = sk_load_hold[k] | sk_valid_q[k];
+      if (k < SKID - 1) begin
+        sk_valid_shift[k] = sk_load_shift[k] | sk_valid_q[(k + 1) % SKID];
+        sk_slot_shift[k] = sk_load_shift[k] ? stg_done_slot : sk_slot_q[(k + 1) % SKID];
+        sk_unit_shift[k] = sk_load_shift[k] ? stg_done_unit : sk_unit_q[(k + 1) % SKID];
+      end else begin
+        sk_valid_shift[k] = sk_load_shift[k];
+        sk_slot_shift[k] = sk_load_shift[k] ? stg_done_slot : sk_slot_q[k];
+        sk_unit_shift[k] = sk_load_shift[k] ? stg_done_unit : sk_unit_q[k];
+      end
+    end
+    sk_room_hold = (sk_count + SW'(sk_push)) < SW'(SKID);
+    sk_room_shift = (sk_count + SW'(sk_push)) <= SW'(SKID);
+  end
+
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       sk_valid_q <= '0;
       sk_ready_q <= 1'b0;
     end else begin
-      for (int k = 0; k < SKID; k++) begin
-        if (sk_push && sk_push_at == SW'(k)) begin
-          sk_valid_q[k] <= 1'b1;
-        end else if (sk_pop) begin
-          sk_valid_q[k] <= (k < SKID - 1) ? sk_valid_q[(k + 1) % SKID] : 1'b0;
-        end
-      end
-      sk_ready_q <= ~clearing_q & (sk_count_next < SW'(SKID)) & flag_load_next;
+      sk_valid_q <= sk_pop ? sk_valid_shift : sk_valid_hold;
+      sk_ready_q <= ~clearing_q & (sk_pop ? sk_room_shift : sk_room_hold) & flag_load_next;
     end
   end
 
   always_ff @(posedge sched_clk) begin
     for (int k = 0; k < SKID; k++) begin
-      if (sk_push && sk_push_at == SW'(k)) begin
-        sk_slot_q[k] <= stg_done_slot;
-        sk_unit_q[k] <= stg_done_unit;
-      end else if (sk_pop && k < SKID - 1) begin
-        sk_slot_q[k] <= sk_slot_q[(k + 1) % SKID];
-        sk_unit_q[k] <= sk_unit_q[(k + 1) % SKID];
+      if (sk_pop || sk_load_hold[k]) begin
+        sk_slot_q[k] <= sk_pop ? sk_slot_shift[k] : stg_done_slot;
+        sk_unit_q[k] <= sk_pop ? sk_unit_shift[k] : stg_done_unit;
       end
     end
   end
@@ -1400,8 +1466,19 @@ module txs_queue_state
   assign unit_room = (ev_count + 3'(un_valid_q[0]) + 3'(un_valid_q[1])) < 3'd4;
   assign unit_want = sk_valid_q[0] & ~clearing_q & unit_room & ~walk_busy_q & ~(app_valid & ~app_take);
 
+  // The port's slot is a copy of the head entry's, kept for the context
+  // store alone, because the head's own register also feeds every compare
+  // against waiting landings.
+  logic [10:0] unit_slot_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (sk_pop || sk_load_hold[0]) begin
+      unit_slot_q <= sk_pop ? sk_slot_shift[0] : stg_done_slot;
+    end
+  end
+
   assign ctx_unit_valid = unit_want;
-  assign ctx_unit_slot = sk_slot_q[0];
+  assign ctx_unit_slot = unit_slot_q;
   assign ctx_unit_value = sk_unit_q[0];
   assign sk_pop = unit_want & ctx_unit_ready;
 
@@ -1465,6 +1542,34 @@ module txs_queue_state
 
   assign lo_pick = link_any_clear ? link_clear_at : link_offer_at;
 
+  // The same pick as a one-hot vector, which selects the link's fields
+  // without going through the index.
+  logic [LINKS-1:0] clear_first;
+  logic [LINKS-1:0] offer_first;
+  logic [LINKS-1:0] lo_pick_hot;
+  logic             clear_seen;
+  logic             offer_seen;
+  logic [10:0]      lo_pick_slot;
+  logic [10:0]      lo_pick_next;
+
+  always_comb begin
+    clear_seen = 1'b0;
+    offer_seen = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      clear_first[k] = link_clear[k] & ~clear_seen;
+      offer_first[k] = link_offer[k] & ~offer_seen;
+      clear_seen = clear_seen | link_clear[k];
+      offer_seen = offer_seen | link_offer[k];
+    end
+    lo_pick_hot = link_any_clear ? clear_first : offer_first;
+    lo_pick_slot = '0;
+    lo_pick_next = '0;
+    for (int k = 0; k < LINKS; k++) begin
+      lo_pick_slot = lo_pick_slot | (lk_slot_q[k] & {11{lo_pick_hot[k]}});
+      lo_pick_next = lo_pick_next | (lk_value_q[k] & {11{lo_pick_hot[k]}});
+    end
+  end
+
   // Each cycle the port takes a waiting or newly pushed link on a free
   // bank if there is one, else keeps its own link while the store refuses
   // it, else takes any link. A link pushed in this cycle can go straight to
@@ -1495,8 +1600,8 @@ module txs_queue_state
         lo_next_q <= lk_push_value;
       end else begin
         lo_at_q <= lo_pick;
-        lo_slot_q <= lk_slot_q[lo_pick];
-        lo_next_q <= lk_value_q[lo_pick];
+        lo_slot_q <= lo_pick_slot;
+        lo_next_q <= lo_pick_next;
       end
     end
   end
@@ -1518,11 +1623,11 @@ module txs_queue_state
   end
 
   always_ff @(posedge sched_clk) begin
-    un_slot_q[0] <= ctx_unit_slot;
+    un_slot_q[0] <= sk_slot_q[0];
     un_slot_q[1] <= un_slot_q[0];
     ln_slot_q <= ctx_link_slot;
     ln_value_q <= ctx_link_next;
-    un_bank_q[0] <= ctx_unit_slot[2:0];
+    un_bank_q[0] <= sk_slot_q[0][2:0];
     ln_bank_q[0] <= ctx_link_slot[2:0];
     for (int k = 1; k < 3; k++) begin
       un_bank_q[k] <= un_bank_q[k-1];
@@ -1693,14 +1798,21 @@ module txs_queue_state
   assign p12_append = (p1_valid_q & (p1_op_q.kind == OP_APPEND) & (p1_op_q.queue == ev_queue))
                     | (p2_valid_q & (p2_op_q.kind == OP_APPEND) & (p2_op_q.queue == ev_queue));
 
-  assign ev_stall = walk_busy_q
-                  | (app_take & (app_queue == ev_queue) & ((app_slot == ev_slot) | ~(ev_hit & pnd_fv_q[ev_idx])))
-                  | (~(ev_hit & pnd_fv_q[ev_idx]) & p12_append)
-                  | (p1_valid_q & (p1_op_q.kind == OP_LV_IDLE) & (p1_op_q.queue == ev_queue))
-                  | (p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & (p2_op_q.queue == ev_queue))
-                  | (ev_act & (act_fifo_count == 3'd4))
-                  | (~ev_hit & (stg_fifo_count == 3'd4))
-                  | (ev_ps_push & ~ps_free);
+  // The append port's take comes late, so the stall is worked out for
+  // both of its values and the take only selects.
+  logic ev_stall_base;
+  logic ev_stall_taken;
+  logic ev_stall_kept;
+
+  assign ev_stall_base = walk_busy_q
+                       | (~(ev_hit & pnd_fv_q[ev_idx]) & p12_append)
+                       | (p1_valid_q & (p1_op_q.kind == OP_LV_IDLE) & (p1_op_q.queue == ev_queue))
+                       | (p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & (p2_op_q.queue == ev_queue))
+                       | (ev_act & (act_fifo_count == 3'd4))
+                       | (~ev_hit & (stg_fifo_count == 3'd4));
+  assign ev_stall_taken = (app_queue == ev_queue) & ((app_slot == ev_slot) | ~(ev_hit & pnd_fv_q[ev_idx]));
+  assign ev_stall_kept = app_valid & (app_slot == ev_slot) & ~(ev_hit & pnd_fv_q[ev_idx] & ev_first) & ~ps_free;
+  assign ev_stall = ev_stall_base | (app_take ? ev_stall_taken : ev_stall_kept);
 
   assign ev_take = ev_any & ~ev_stall;
 
@@ -1847,12 +1959,13 @@ module txs_queue_state
     end
 
     // a pre-staged slot behind an unstaged command has landed early
-    if (p2_early) begin
-      pnd_early_q[p2_idx] <= pnd_early_q[p2_idx] + 1'b1;
-    end
-
-    if (p2_idle) begin
-      pnd_idle_q[p2_idx] <= 1'b1;
+    for (int e = 0; e < PENDING; e++) begin
+      if (p2_early && p2_match_q[e]) begin
+        pnd_early_q[e] <= pnd_early_q[e] + 1'b1;
+      end
+      if (p2_idle && p2_match_q[e]) begin
+        pnd_idle_q[e] <= 1'b1;
+      end
     end
 
     if (ev_take && ev_hit) begin
@@ -1884,6 +1997,29 @@ module txs_queue_state
 
   assign act_fifo_push = ev_take & ev_act;
   assign act_fifo_in = {ev_queue, ev_slot};
+
+  // The pending entry of the op in P1 is found against the table as it
+  // will stand in P2, taking this cycle's allocation and frees into
+  // account, so P2 starts from a one-hot match.
+  logic [PENDING-1:0] p1_alloc_at;
+  logic [PENDING-1:0] p1_valid_next;
+  logic [PENDING-1:0] p1_match;
+
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      p1_alloc_at[e] = p2_alloc & (pnd_free_idx == PW'(e));
+      p1_valid_next[e] = (pnd_valid_q[e] | p1_alloc_at[e]) & ~(ev_free & (ev_idx == PW'(e))) & ~(walk_free & (walk_idx_q == PW'(e)));
+      p1_match[e] = p1_valid_next[e] & (p1_alloc_at[e] ? (p2_op_q.queue == p1_op_q.queue) : (pnd_queue_q[e] == p1_op_q.queue));
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      p2_match_q <= '0;
+    end else begin
+      p2_match_q <= p1_match;
+    end
+  end
 
   // ------------------------------------------------------------------
   // builder: two slots, retired in order
@@ -2011,7 +2147,18 @@ module txs_queue_state
     end
   end
 
-  assign stg_query_slot = rd_valid_q[0] ? rd_slot_q[0] : lv_fifo_head.link;
+  // The query slot leaves from a register of its own, which can sit on
+  // the way to the staged flags. It is loaded a cycle ahead with the slot
+  // of a read that is accepted, else with the link of the leave at the
+  // head. A leave asks only once it has been at the head for a cycle, so
+  // the register then holds its link.
+  logic [10:0] query_slot_q;
+
+  always_ff @(posedge sched_clk) begin
+    query_slot_q <= (rd_issue & ctx_rf_ready) ? rd_slot : lv_fifo_head.link;
+  end
+
+  assign stg_query_slot = query_slot_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -2214,10 +2361,20 @@ module txs_queue_state
         else $error("early landing count overflow");
       assert (!(ev_take && ev_first && !ev_nv && ev_early))
         else $error("early landings left behind the last command");
-      assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && p2_pre && p2_hit && !pnd_fv_q[p2_idx]))
+      assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && p2_pre && p2_hit && !p2_fv))
         else $error("pre-staged append to a queue without a first unstaged command");
       assert (!(p2_valid_q && p2_op_q.kind == OP_ACT && (w_held || w_head != p2_op_q.slot)))
         else $error("activation of a queue that is not idle on that head");
+      assert (!(p2_valid_q && (p2_match_q & (p2_match_q - 1'b1)) != '0))
+        else $error("queue with two pending entries");
+      assert (!(p2_valid_q && p2_match_q != pnd_match(pnd_valid_q, pnd_queue_q, p2_op_q.queue)))
+        else $error("pending match made in P1 differs from the table");
+      assert (!(p2_valid_q && p2_stale_q != age_q[p2_op_q.queue][1]))
+        else $error("age looked up in P1 differs from the stored age");
+      assert (!(sk_valid_q[0] && unit_slot_q != sk_slot_q[0]))
+        else $error("unit port slot differs from the head of the staged events");
+      assert (!((rd_valid_q[0] && stg_query_slot != rd_slot_q[0]) || (lv_query && stg_query_slot != lv_fifo_head.link)))
+        else $error("staged-flag query for the wrong slot");
     end
   end
 
