@@ -210,9 +210,18 @@ waits for the refill's bank and the link port does not, and an update whose
 read or write-back loses its bank to the refill is done again from its hold
 entry. Bank priority in each cycle is refill read, the write-back of an
 update whose data has returned, transmit read, intake write, repeated
-update, unit read, link read. The store decodes a link's bank into the
-macro enables in the cycle it is offered, so the queue state drives the
-link port straight from flops. Links wait in a buffer of 11 entries. The
+update, unit read, link read, except that a unit read that the port can
+take goes ahead of a repeated update. The store decodes a link's bank into
+the macro enables in the cycle it is offered, so the queue state drives the
+link port straight from flops. Inside the store every request is first
+decoded to its bank, and each macro's address is picked by a chain in
+priority order. The unit read is picked last, just inside the refill,
+because the unit port's valid arrives late. The write-back and the repeated
+update come from flops loaded a cycle ahead. The repeated update is the
+lowest hold entry that waits for one, found in the cycle before it can go,
+so a lone repeat still goes in the cycle after its loss. A unit or link
+read that its port does not take can still read the macro, and nothing
+uses that data. Links wait in a buffer of 11 entries. The
 queue state picks the next link to offer a cycle ahead, preferring one whose
 bank no recent update holds, and keeps the link in its buffer, where reads
 and staged events still see it, until the port takes it. Appends are held
@@ -371,7 +380,11 @@ engine reads the lowest bucket and then the head's queue word. While that
 bucket stays the lowest it asks for the next queue word in the cycle in
 which the link returns, so it pops one queue every three cycles without
 reading the bucket again, and it writes the new head back when it lets the
-bucket go. Neither side starts on a bucket that the other holds, and links
+bucket go. The asks toward the queue state are decoded from flops,
+including a flag kept beside head and tail that the head is the bucket's
+last queue. The returning link only enables a chained ask and passes one
+select on its way to ``cal_qsv_queue``. Neither side starts on a bucket
+that the other holds, and links
 that were waiting when the pop engine took its bucket go to the queue
 state before its first pop. No pop starts in the three cycles after an
 insert fills an empty bucket, because the map does not yet show it. The

@@ -199,6 +199,7 @@ module txs_calendar
   logic [8:0]  pop_bucket_q;
   logic [9:0]  head_q;
   logic [9:0]  tail_q;
+  logic        pop_last_q;
   logic        head_dirty_q;
   logic        prefer_pop_q;
 
@@ -207,7 +208,6 @@ module txs_calendar
   logic [31:0] pop_word;
   logic [8:0]  ins_bucket;
   logic        pop_busy;
-  logic        pop_last;
   logic        pop_write;
   logic        pop_ok;
   logic        ins_ok;
@@ -222,7 +222,6 @@ module txs_calendar
   assign s2_word = bucket_rdata[s2_bucket_q[0]];
   assign pop_word = bucket_rdata[pop_bucket_q[0]];
   assign pop_busy = pop_state_q != P_IDLE;
-  assign pop_last = head_q == tail_q;
 
   // links for the queue state
   logic       link_valid;
@@ -339,16 +338,20 @@ module txs_calendar
   // it. Most of that test is registered a cycle early, which is safe
   // because the FIFO room can only grow while a reply is awaited.
   logic chain_ok_q;
+  logic chain_arm;
   logic chain_now;
+  logic chain_go;
   logic pop_ask;
-  logic [9:0] pop_queue;
+  logic ask_pop;
+  logic ask_chain;
 
   always_ff @(posedge sched_clk) begin
     chain_ok_q <= map_any_q & (map_low_q == pop_bucket_q) & ((pf_count + pops_q) < 3'(PF_DEPTH))
                   & ~(cal_ins_valid & (ins_bucket == pop_bucket_q));
   end
 
-  assign chain_now = (pop_state_q == P_REPLY) & cal_qsv_rvalid & ~pop_last & chain_ok_q & (fresh_q == '0);
+  assign chain_arm = (pop_state_q == P_REPLY) & ~pop_last_q & chain_ok_q & (fresh_q == '0);
+  assign chain_now = chain_arm & cal_qsv_rvalid;
 
   // Links that were waiting when the engine took its bucket may belong to
   // it, so they go to the queue state before its first pop, and a pop never
@@ -364,9 +367,13 @@ module txs_calendar
     end
   end
 
-  assign pop_ask = ((pop_state_q == P_POP) | chain_now) & (links_ahead_q == '0);
+  // The asks toward the queue state are decoded from flops alone, and the
+  // returning link only enables the chained one.
+  assign ask_pop = (pop_state_q == P_POP) & (links_ahead_q == '0);
+  assign ask_chain = chain_arm & (links_ahead_q == '0);
+  assign chain_go = ask_chain & cal_qsv_rvalid;
+  assign pop_ask = ask_pop | chain_go;
   assign pop_grant = pop_ask & cal_qsv_ready;
-  assign pop_queue = chain_now ? cal_qsv_rlink : head_q;
 
   // states and occupancy
   always_ff @(posedge sched_clk) begin
@@ -409,7 +416,7 @@ module txs_calendar
           if (chain_now) begin
             pop_state_q <= pop_grant ? P_REPLY : P_POP;
           end else if (cal_qsv_rvalid) begin
-            pop_state_q <= pop_last ? P_IDLE : P_FLUSH;
+            pop_state_q <= pop_last_q ? P_IDLE : P_FLUSH;
           end
         end
         P_FLUSH: begin
@@ -423,7 +430,7 @@ module txs_calendar
       endcase
 
       if (pop_state_q == P_REPLY && cal_qsv_rvalid) begin
-        head_dirty_q <= ~pop_last;
+        head_dirty_q <= ~pop_last_q;
       end else if (pop_write) begin
         head_dirty_q <= 1'b0;
       end
@@ -431,7 +438,7 @@ module txs_calendar
       if (start_ins && !occ_q[ins_bucket]) begin
         occ_q[ins_bucket] <= 1'b1;
       end
-      if (pop_state_q == P_REPLY && cal_qsv_rvalid && pop_last) begin
+      if (pop_state_q == P_REPLY && cal_qsv_rvalid && pop_last_q) begin
         occ_q[pop_bucket_q] <= 1'b0;
       end
     end
@@ -445,11 +452,15 @@ module txs_calendar
     if (start_pop) begin
       pop_bucket_q <= map_low_q;
     end
+    // The last-queue flag is kept beside head and tail, so that the asks do
+    // not wait for their compare.
     if (pop_state_q == P_DATA) begin
       head_q <= pop_word[9:0];
       tail_q <= pop_word[19:10];
+      pop_last_q <= pop_word[9:0] == pop_word[19:10];
     end else if (pop_state_q == P_REPLY && cal_qsv_rvalid) begin
       head_q <= cal_qsv_rlink;
+      pop_last_q <= cal_qsv_rlink == tail_q;
     end
   end
 
@@ -457,7 +468,7 @@ module txs_calendar
   assign link_pop = link_valid & ~pop_ask & cal_qsv_ready;
   assign cal_qsv_valid = link_valid | pop_ask;
   assign cal_qsv_pop = pop_ask;
-  assign cal_qsv_queue = pop_ask ? pop_queue : link_head[19:10];
+  assign cal_qsv_queue = chain_go ? cal_qsv_rlink : ask_pop ? head_q : link_head[19:10];
   assign cal_qsv_link = link_head[9:0];
 
   // A popped queue is out of the map and not yet in the FIFO while its
@@ -556,6 +567,8 @@ module txs_calendar
         else $error("calendar bucket held by an insert and the pop engine");
       assert (!(s2_valid_q && link_count == 3'(LINK_DEPTH) && !link_pop))
         else $error("calendar link FIFO overflow");
+      assert (!((pop_state_q == P_POP || pop_state_q == P_REPLY || pop_state_q == P_FLUSH) && pop_last_q != (head_q == tail_q)))
+        else $error("calendar last-queue flag differs from the head and tail");
     end
   end
 

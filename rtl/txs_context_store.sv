@@ -6,8 +6,9 @@
 // The modified word goes back as the read data returns. When a read takes
 // the bank in that cycle, the update is done again from its hold entry by a
 // retry lane. Each cycle every bank serves one access, by priority: refill
-// read, transmit read, returning update, intake write, retry read, unit
-// read, link read. A chained refill reads the slot named by the link in the
+// read, returning update, transmit read, intake write, retry read, unit
+// read, link read, except that a unit read that can be taken goes ahead of
+// the retry. A chained refill reads the slot named by the link in the
 // refill word returning in the same cycle.
 module txs_context_store
   import txs_pkg::*;
@@ -70,7 +71,7 @@ module txs_context_store
   logic [10:0] req_slot [2];
   logic [10:0] req_value [2];
   logic [2:0]  req_bank [2];
-  logic [1:0]  req_base;
+  logic [1:0]  req_free;
   logic [1:0]  req_ready;
   logic [1:0]  req_accept;
   logic [1:0]  req_read;
@@ -97,33 +98,41 @@ module txs_context_store
   logic [HW-1:0]    hold_alloc [2];
   logic [1:0]       hold_any_free;
 
-  // retry choice, from flops
-  logic             retry_any;
-  logic [HW-1:0]    retry_sel;
-  logic [2:0]       retry_bank;
-  logic [10:0]      retry_slot;
-  logic             retry_go;
+  // retry candidate
+  logic             retry_valid_q;
+  logic [HW-1:0]    retry_entry_q;
+  logic [2:0]       retry_bank_q;
+  logic [7:0]       retry_addr_q;
+  logic [HOLDS-1:0] retry_pool;
+  logic [HW-1:0]    retry_pick;
+  logic [10:0]      retry_pick_slot;
+  logic             retry_load;
 
-  // bank requests
-  logic [2:0]       rf_bank;
-  logic [2:0]       tx_bank;
-  logic [2:0]       wr_bank;
-  logic [BANKS-1:0] rf_hit;
-  logic [BANKS-1:0] tx_hit;
-  logic [BANKS-1:0] ret_claim;
-  logic [BANKS-1:0] ret_hit;
+  // requests by bank
+  logic [10:0]      rf_slot;
+  logic [10:0]      rf_next;
+  logic             wr_ok;
+  logic [BANKS-1:0] rf_at;
+  logic [BANKS-1:0] ret_q;
+  logic [BANKS-1:0] tx_at;
+  logic [BANKS-1:0] wr_at;
+  logic [BANKS-1:0] retry_q;
+  logic [BANKS-1:0] unit_at;
+  logic [BANKS-1:0] link_at;
+  logic [BANKS-1:0] high_taken;
+  logic [BANKS-1:0] tx_sel;
+  logic [BANKS-1:0] wr_sel;
+  logic [BANKS-1:0] own_sel;
+  logic [BANKS-1:0] retry_sel;
+  logic [BANKS-1:0] unit_pre;
+  logic [BANKS-1:0] unit_sel;
+  logic [BANKS-1:0] link_sel;
+  logic [7:0]       ret_addr_q [BANKS];
+  logic [7:0]       own_addr [BANKS];
+  logic [7:0]       other_addr [BANKS];
+  logic [10:0]      ret_value [BANKS];
   logic [BANKS-1:0] ret_link;
   logic [BANKS-1:0] ret_unit;
-  logic [BANKS-1:0] wr_hit;
-  logic [BANKS-1:0] retry_hit;
-  logic [BANKS-1:0] upd_hit [2];
-  logic             wr_claim;
-  logic             wr_base;
-  logic [BANKS-1:0] other_ce;
-  logic [BANKS-1:0] other_we;
-  logic [7:0]       other_addr [BANKS];
-  logic [7:0]       ret_addr [BANKS];
-  logic [10:0]      ret_value [BANKS];
 
   // macro ports
   logic [BANKS-1:0] bank_ce;
@@ -145,8 +154,6 @@ module txs_context_store
   // read pipelines
   logic                   rf_valid_q1;
   logic                   rf_valid_q2;
-  logic [10:0]            rf_slot;
-  logic [10:0]            rf_next;
   logic [2:0]             rf_bank_q1;
   logic [10:0]            rf_slot_q1;
   logic [HOLDS-1:0]       busy_prev_q;
@@ -169,9 +176,6 @@ module txs_context_store
   // data names. Every select on that link is a flop, so the link passes one
   // AND-OR and one select before the bank decode.
   assign rf_slot = ctx_rf_chain ? rf_next : ctx_rf_slot;
-  assign rf_bank = rf_slot[2:0];
-  assign tx_bank = ctx_tx_slot[2:0];
-  assign wr_bank = ctx_wr_slot[2:0];
 
   // slot matches against the hold entries
   always_comb begin
@@ -184,7 +188,7 @@ module txs_context_store
     end
   end
 
-  // free entry of each lane and the retry, from flops alone
+  // free entry of each lane, from flops alone
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       hold_alloc[l] = HW'(l * PER_LANE);
@@ -195,38 +199,107 @@ module txs_context_store
           hold_any_free[l] = 1'b1;
         end
       end
+      req_free[l] = hold_any_free[l] & (req_match[l] == '0);
     end
-    retry_any = |hold_retry_q;
-    retry_sel = '0;
-    for (int e = HOLDS - 1; e >= 0; e--) begin
-      if (hold_retry_q[e]) begin
-        retry_sel = HW'(e);
-      end
-    end
-    retry_slot = hold_slot_q[retry_sel];
-    retry_bank = retry_slot[2:0];
   end
 
+  // The intake write waits while a link of the slot's last command is held
+  // here or still queued in the queue state, so that link never lands in
+  // the new word.
+  assign wr_ok = ctx_wr_valid & (wr_match == '0) & !ctx_wr_link_wait;
+
+  // Each request is decoded to its bank first. The write-back of a returning
+  // update and the retry come from flops that were loaded a cycle ahead.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      rf_hit[b] = ctx_rf_valid & (rf_bank == 3'(b));
-      tx_hit[b] = ctx_tx_valid & (tx_bank == 3'(b)) & !ret_claim[b];
+      rf_at[b] = ctx_rf_valid & (rf_slot[2:0] == 3'(b));
+      tx_at[b] = ctx_tx_valid & (ctx_tx_slot[2:0] == 3'(b));
+      wr_at[b] = wr_ok & (ctx_wr_slot[2:0] == 3'(b));
+      unit_at[b] = ctx_unit_valid & (ctx_unit_slot[2:0] == 3'(b));
+      link_at[b] = ctx_link_valid & (ctx_link_slot[2:0] == 3'(b));
     end
   end
+
+  // Grants below the refill, one-hot in each bank. A unit read that cannot
+  // be taken leaves the bank to the retry, because the retry may be what
+  // frees the unit's entry. A unit or link read that its port does not take
+  // still reads the macro, which is harmless because nothing uses the data.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      high_taken[b] = ret_q[b] | tx_at[b] | wr_at[b];
+      tx_sel[b] = tx_at[b] & !ret_q[b];
+      wr_sel[b] = wr_at[b] & !ret_q[b] & !tx_at[b];
+      retry_sel[b] = retry_q[b] & !high_taken[b] & !(unit_at[b] & req_free[UNIT]);
+      own_sel[b] = ret_q[b] | retry_sel[b];
+      unit_pre[b] = (ctx_unit_slot[2:0] == 3'(b)) & !high_taken[b] & !(retry_q[b] & !req_free[UNIT]);
+      unit_sel[b] = ctx_unit_valid & unit_pre[b];
+      link_sel[b] = !high_taken[b] & !retry_q[b] & !unit_at[b];
+    end
+  end
+
+  // The address is picked by a chain in priority order, so each level tests
+  // only its own request. The unit port's valid arrives late, so the unit is
+  // picked last, just inside the refill, with every request that can beat
+  // it folded into unit_pre.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      own_addr[b] = ret_q[b] ? ret_addr_q[b] : retry_addr_q;
+      if (tx_sel[b]) begin
+        other_addr[b] = ctx_tx_slot[10:3];
+      end else if (wr_at[b] && !ret_q[b]) begin
+        other_addr[b] = ctx_wr_slot[10:3];
+      end else if (ret_q[b] || retry_q[b]) begin
+        other_addr[b] = own_addr[b];
+      end else begin
+        other_addr[b] = ctx_link_slot[10:3];
+      end
+    end
+  end
+
+  // port readies
+  always_comb begin
+    req_ready[UNIT] = 1'b0;
+    req_ready[LINK] = 1'b0;
+    ctx_wr_ready = 1'b0;
+    ctx_tx_ready = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (req_bank[UNIT] == 3'(b)) begin
+        req_ready[UNIT] = !high_taken[b] & !rf_at[b];
+      end
+      if (req_bank[LINK] == 3'(b)) begin
+        req_ready[LINK] = !high_taken[b] & !retry_q[b] & !unit_at[b];
+      end
+      if (ctx_wr_slot[2:0] == 3'(b)) begin
+        ctx_wr_ready = wr_at[b] & !ret_q[b] & !tx_at[b] & !rf_at[b];
+      end
+      if (ctx_tx_slot[2:0] == 3'(b)) begin
+        ctx_tx_ready = !ret_q[b] & !rf_at[b];
+      end
+    end
+    req_ready[UNIT] = req_ready[UNIT] & req_free[UNIT];
+    req_ready[LINK] = req_ready[LINK] & req_free[LINK] & !(ctx_unit_valid & (ctx_unit_slot == ctx_link_slot));
+    // A transmit read of the slot that the refill reads in the same cycle
+    // shares the refill's macro read, which happens at every grant of a queue.
+    ctx_tx_ready = ctx_tx_ready | (ctx_rf_valid & (rf_slot == ctx_tx_slot));
+    for (int l = 0; l < 2; l++) begin
+      req_accept[l] = req_valid[l] & req_ready[l];
+      req_read[l] = req_accept[l] & !rf_at[req_bank[l]];
+    end
+  end
+
+  assign ctx_link_ready = req_ready[LINK];
+  assign ctx_unit_ready = req_ready[UNIT];
+  assign ctx_rf_ready = 1'b1;
 
   // An update's word goes back in the cycle its read data returns, on the
   // bank it read, which no other update read can hold then.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      ret_claim[b] = 1'b0;
       ret_link[b] = 1'b0;
       ret_unit[b] = 1'b0;
-      ret_addr[b] = hold_slot_q[upd_entry_q2[RETRY]][10:3];
       ret_value[b] = hold_value_q[upd_entry_q2[RETRY]];
       for (int l = 0; l < LANES; l++) begin
         if (upd_valid_q2[l] && upd_bank_q2[l] == 3'(b)) begin
-          ret_claim[b] = 1'b1;
-          ret_addr[b] = hold_slot_q[upd_entry_q2[l]][10:3];
           ret_value[b] = hold_value_q[upd_entry_q2[l]];
           if (upd_entry_q2[l] < HW'(PER_LANE)) begin
             ret_link[b] = 1'b1;
@@ -235,93 +308,45 @@ module txs_context_store
           end
         end
       end
-      ret_hit[b] = ret_claim[b];
     end
     for (int l = 0; l < LANES; l++) begin
-      ret_go[l] = upd_valid_q2[l] & !rf_hit[upd_bank_q2[l]];
+      ret_go[l] = upd_valid_q2[l] & !rf_at[upd_bank_q2[l]];
     end
   end
 
-  // The intake write goes ahead of the updates, because a command whose
-  // write waits holds back its payload's staged event and, behind it, the
-  // payload port. Its claim on a bank leaves out the transmit read, so that
-  // the write data select depends on flops and the intake alone. A write
-  // waits while a link of the slot's last command is held here or still
-  // queued in the queue state, so that link never lands in the new word.
-  assign wr_claim = ctx_wr_valid & (wr_match == '0) & !ctx_wr_link_wait & !ret_claim[wr_bank];
-  assign wr_base = wr_claim & !(ctx_tx_valid & (tx_bank == wr_bank));
-
-  assign retry_go = retry_any & !(ctx_tx_valid & (tx_bank == retry_bank)) & !ret_claim[retry_bank]
-                  & !(wr_claim & (wr_bank == retry_bank))
-                  & !(ctx_unit_valid & req_base[UNIT] & (req_bank[UNIT] == retry_bank));
-
-  // New updates wait for a bank that an earlier access or the retry holds.
-  // A link that meets the unit update on its bank or its slot waits too, so
-  // the two lanes never hold one slot at a time. Only the unit port, which
-  // answers at a fixed time, also waits for the refill's bank. A link read
-  // that loses its bank to the refill is left to the retry lane.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      req_base[l] = !(ctx_tx_valid & (tx_bank == req_bank[l]))
-                  & !ret_claim[req_bank[l]]
-                  & !(wr_base & (wr_bank == req_bank[l]))
-                  & hold_any_free[l]
-                  & (req_match[l] == '0);
-    end
-    req_base[LINK] = req_base[LINK]
-                   & !(retry_any & (retry_bank == req_bank[LINK]))
-                   & !(ctx_unit_valid & (req_bank[UNIT] == req_bank[LINK]))
-                   & !(ctx_unit_valid & (ctx_unit_slot == ctx_link_slot));
-    req_ready[LINK] = req_base[LINK];
-    req_ready[UNIT] = req_base[UNIT] & !(ctx_rf_valid & (rf_bank == req_bank[UNIT]));
-    for (int l = 0; l < 2; l++) begin
-      req_accept[l] = req_valid[l] & req_ready[l];
-      req_read[l] = req_accept[l] & !(ctx_rf_valid & (rf_bank == req_bank[l]));
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      ret_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        ret_q[b] <= 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+          if (upd_valid_q1[l] && upd_bank_q1[l] == 3'(b)) begin
+            ret_q[b] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
-  assign ctx_link_ready = req_ready[LINK];
-  assign ctx_unit_ready = req_ready[UNIT];
-
-  always_comb begin
+  always_ff @(posedge sched_clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      wr_hit[b] = wr_base & (wr_bank == 3'(b));
-      retry_hit[b] = retry_go & (retry_bank == 3'(b));
-      for (int l = 0; l < 2; l++) begin
-        upd_hit[l][b] = req_valid[l] & req_base[l] & (req_bank[l] == 3'(b));
-      end
-      other_ce[b] = tx_hit[b] | ret_hit[b] | wr_hit[b] | retry_hit[b] | upd_hit[LINK][b] | upd_hit[UNIT][b];
-      other_we[b] = ret_hit[b] | wr_hit[b];
-      if (tx_hit[b]) begin
-        other_addr[b] = ctx_tx_slot[10:3];
-      end else if (ret_hit[b]) begin
-        other_addr[b] = ret_addr[b];
-      end else if (wr_hit[b]) begin
-        other_addr[b] = ctx_wr_slot[10:3];
-      end else if (retry_hit[b]) begin
-        other_addr[b] = retry_slot[10:3];
-      end else if (upd_hit[UNIT][b]) begin
-        other_addr[b] = ctx_unit_slot[10:3];
-      end else begin
-        other_addr[b] = ctx_link_slot[10:3];
+      for (int l = 0; l < LANES; l++) begin
+        if (upd_valid_q1[l] && upd_bank_q1[l] == 3'(b)) begin
+          ret_addr_q[b] <= hold_slot_q[upd_entry_q1[l]][10:3];
+        end
       end
     end
   end
-
-  assign ctx_rf_ready = 1'b1;
-  // A transmit read of the slot that the refill reads in the same cycle shares
-  // the refill's macro read, which happens at every grant of a queue.
-  assign ctx_tx_ready = (!ret_claim[tx_bank] & !(ctx_rf_valid & (rf_bank == tx_bank))) | (ctx_rf_valid & (rf_slot == ctx_tx_slot));
-  assign ctx_wr_ready = wr_base & !(ctx_rf_valid & (rf_bank == wr_bank));
 
   // Macro inputs. A returning update writes back the word it read, which is
   // still in the bank's read register, with its one field replaced.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ce[b] = rf_hit[b] | other_ce[b];
-      bank_we[b] = !rf_hit[b] & other_we[b];
-      bank_addr[b] = rf_hit[b] ? rf_slot[10:3] : other_addr[b];
-      bank_wdata[b] = ret_claim[b] ? bank_rdata[b] : ctx_wr_data;
+      bank_ce[b] = rf_at[b] | ret_q[b] | tx_at[b] | wr_at[b] | retry_q[b] | unit_at[b] | link_at[b];
+      bank_we[b] = !rf_at[b] & (ret_q[b] | wr_sel[b]);
+      bank_addr[b] = rf_at[b] ? rf_slot[10:3] : ctx_unit_valid ? (unit_pre[b] ? ctx_unit_slot[10:3] : other_addr[b]) : other_addr[b];
+      bank_wdata[b] = ret_q[b] ? bank_rdata[b] : ctx_wr_data;
       if (ret_link[b]) begin
         bank_wdata[b][CTX_NEXT_LSB +: NEXT_BITS] = {1'b1, ret_value[b]};
       end
@@ -346,7 +371,7 @@ module txs_context_store
   // update lanes
   assign lane_go[LINK] = req_read[LINK];
   assign lane_go[UNIT] = req_read[UNIT];
-  assign lane_go[RETRY] = retry_go & !rf_hit[retry_bank];
+  assign lane_go[RETRY] = |(retry_sel & ~rf_at);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -363,11 +388,106 @@ module txs_context_store
       upd_bank_q1[l] <= req_bank[l];
       upd_entry_q1[l] <= hold_alloc[l];
     end
-    upd_bank_q1[RETRY] <= retry_bank;
-    upd_entry_q1[RETRY] <= retry_sel;
+    upd_bank_q1[RETRY] <= retry_bank_q;
+    upd_entry_q1[RETRY] <= retry_entry_q;
     for (int l = 0; l < LANES; l++) begin
       upd_bank_q2[l] <= upd_bank_q1[l];
       upd_entry_q2[l] <= upd_entry_q1[l];
+    end
+  end
+
+  // The retry candidate is the lowest entry that waits for a retry, and it
+  // is found a cycle before it can go, so its bank and address reach the
+  // macros from flops. Next cycle's lowest is the candidate itself unless
+  // it goes now, in which case it is the lowest of the others, and an
+  // update that loses its bank to the refill now joins them. Every index
+  // compare is made from flops, and the late go and loss signals only pick
+  // among three candidates. At most one update loses a bank in a cycle,
+  // because the refill takes one bank.
+  localparam int SOURCES = LANES + 1;
+
+  logic [SOURCES-1:0] lose;
+  logic [HW-1:0]      lose_index [SOURCES];
+  logic [10:0]        lose_slots [SOURCES];
+  logic [SOURCES-1:0] lose_below_kept;
+  logic [SOURCES-1:0] lose_below_rest;
+  logic               lose_any;
+  logic [HW-1:0]      lose_entry;
+  logic [10:0]        lose_slot;
+  logic               lose_first;
+  logic               rest_any;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lose[l] = upd_valid_q2[l] & !ret_go[l];
+      lose_index[l] = upd_entry_q2[l];
+      lose_slots[l] = hold_slot_q[upd_entry_q2[l]];
+    end
+    lose[LANES] = req_accept[LINK] & !req_read[LINK];
+    lose_index[LANES] = hold_alloc[LINK];
+    lose_slots[LANES] = ctx_link_slot;
+    for (int s = 0; s < SOURCES; s++) begin
+      lose_below_kept[s] = !retry_valid_q | (lose_index[s] < retry_entry_q);
+      lose_below_rest[s] = !rest_any | (lose_index[s] < retry_pick);
+    end
+    lose_any = lose != '0;
+    lose_entry = '0;
+    lose_slot = '0;
+    lose_first = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (lose[s]) begin
+        lose_entry = lose_index[s];
+        lose_slot = lose_slots[s];
+        lose_first = lane_go[RETRY] ? lose_below_rest[s] : lose_below_kept[s];
+      end
+    end
+  end
+
+  always_comb begin
+    retry_pool = hold_retry_q;
+    if (retry_valid_q) begin
+      retry_pool[retry_entry_q] = 1'b0;
+    end
+    rest_any = retry_pool != '0;
+    retry_pick = '0;
+    for (int e = HOLDS - 1; e >= 0; e--) begin
+      if (retry_pool[e]) begin
+        retry_pick = HW'(e);
+      end
+    end
+    retry_pick_slot = hold_slot_q[retry_pick];
+  end
+
+  assign retry_load = lane_go[RETRY] | lose_any;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      retry_valid_q <= 1'b0;
+      retry_q <= '0;
+    end else if (retry_load) begin
+      if (lose_any && lose_first) begin
+        retry_valid_q <= 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          retry_q[b] <= lose_slot[2:0] == 3'(b);
+        end
+      end else if (lane_go[RETRY]) begin
+        retry_valid_q <= rest_any;
+        for (int b = 0; b < BANKS; b++) begin
+          retry_q[b] <= rest_any & (retry_pick_slot[2:0] == 3'(b));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (lose_any && lose_first) begin
+      retry_entry_q <= lose_entry;
+      retry_bank_q <= lose_slot[2:0];
+      retry_addr_q <= lose_slot[10:3];
+    end else if (lane_go[RETRY]) begin
+      retry_entry_q <= retry_pick;
+      retry_bank_q <= retry_pick_slot[2:0];
+      retry_addr_q <= retry_pick_slot[10:3];
     end
   end
 
@@ -406,7 +526,7 @@ module txs_context_store
         end
         if (hold_again[e]) begin
           hold_retry_q[e] <= 1'b1;
-        end else if (lane_go[RETRY] && retry_sel == HW'(e)) begin
+        end else if (lane_go[RETRY] && retry_entry_q == HW'(e)) begin
           hold_retry_q[e] <= 1'b0;
         end
       end
@@ -444,9 +564,9 @@ module txs_context_store
   end
 
   always_ff @(posedge sched_clk) begin
-    rf_bank_q1 <= rf_bank;
+    rf_bank_q1 <= rf_slot[2:0];
     rf_slot_q1 <= rf_slot;
-    tx_bank_q1 <= tx_bank;
+    tx_bank_q1 <= ctx_tx_slot[2:0];
     tx_match_q1 <= tx_match;
   end
 
@@ -533,6 +653,14 @@ module txs_context_store
   assign ctx_unit_rdata = bank_rdata[upd_bank_q2[UNIT]];
 
   // checks
+  logic [4:0] bank_grants [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_grants[b] = {tx_sel[b], wr_sel[b], own_sel[b], unit_sel[b], link_sel[b]};
+    end
+  end
+
   // Both lanes patch through one value bus, so two busy entries on one slot
   // would mix their values even when they belong to different lanes. The
   // read checks wait for their read's valid, because an idle port's slot
@@ -551,6 +679,16 @@ module txs_context_store
       assert (!(rf_valid_q1 & ((rf_match & (rf_match - 1'b1)) != '0)));
       assert (!(ctx_tx_valid & ctx_tx_ready & ((tx_match & (tx_match - 1'b1)) != '0)));
       assert ((hold_retry_q & ~hold_busy_q) == '0);
+      assert (!(retry_valid_q & !hold_retry_q[retry_entry_q]));
+      assert ((lose & (lose - 1'b1)) == '0);
+      assert (!(retry_valid_q & (hold_retry_q & ((HOLDS'(1) << retry_entry_q) - 1'b1)) != '0));
+      assert (!(!retry_valid_q & (hold_retry_q != '0)));
+      for (int b = 0; b < BANKS; b++) begin
+        assert ((bank_grants[b] & (bank_grants[b] - 1'b1)) == '0);
+      end
+      assert (!(lane_go[UNIT] & !unit_sel[req_bank[UNIT]]));
+      assert (!(lane_go[LINK] & !link_sel[req_bank[LINK]]));
+      assert (!(ctx_wr_valid & ctx_wr_ready & !wr_sel[ctx_wr_slot[2:0]]));
     end
   end
 
