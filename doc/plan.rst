@@ -473,14 +473,31 @@ the former.
 A command's context word often lands in the cycle in which the assembler
 loads the command, and it arrives late from the context store's bank select.
 In that case the word only goes into landing registers, and the first beat
-is built from them in the next cycle. As the word lands, three results are
-taken with it: whether the length exceeds the PDU size of the command being
-loaded, the packet length (length + 24), and the byte enables of the first
-beat. These enables differ from all ones only for a command of 40 bytes or
+is built from them in the next cycle. The word leaves no time for any logic
+in its own cycle, so three results are made in the next cycle from the
+landing registers: whether the length exceeds the PDU size, the packet
+length (length + 24), and the byte enables of the first beat. The compare
+takes the PDU size and its two masks, which were loaded with the command.
+The byte enables differ from all ones only for a command of 40 bytes or
 less, which is a single beat. The assembler's own registers are loaded from
 the landing registers at the end of that cycle. The intake writes two flags
 of the length into the word (40 bytes or less, not zero), so the emit and
 end-of-PDU logic of the first beat sees only a select of flops as well.
+
+The load decision picks the next value of every register of the command
+and PDU being assembled, so it is kept short. The queue entry to load is
+picked by two one-hot copies of the load pointer, one for the command
+fields and one for the PDU fields, and the match of a landing context with
+that entry is registered a cycle ahead. The assembler has its own copies
+of the skid's valid bit and of the response flag, so that the decision
+does not wait on the copies that serve the output register in the north
+band. The slot, queue and PDU size of a command sit behind a clock gate
+of their own, enabled by the load alone.
+
+The context read request of a granted command goes to the context store
+in the grant's cycle. The slot of the oldest waiting command is held in
+flops for both outcomes of the previous request, as zero when no command
+waits, so the granted slot reaches the request through a single AND-OR gate.
 
 The output beat is built next to the output register in the north band,
 in eight lanes of 64 bits. No decision made in a cycle reaches the 512 data
@@ -493,11 +510,12 @@ own flags. The byte enables of a PDU's last beat are decoded into flops
 whenever the PDU's packet length is loaded, so a byte enable is one select
 of flops of its lane. For example, a PDU of 1,000 bytes has a packet length
 of 1,024, and its last beat keeps all 64 bytes, while one of 100 bytes has
-124 and keeps bytes 0 to 59. The header fields of the first beat after a
-landing still pass a select on the registered length compare, but that
-reaches only the 29 bits of the PDU length, the data length and the
-last-PDU flag. Synthesis keeps every register by name, so the copies stay
-separate flops.
+124 and keeps bytes 0 to 59. The first beat after a landing is the
+exception. Its header fields pass the length compare made in that cycle,
+which reaches only the 29 bits of the PDU length, the data length and the
+last-PDU flag, and its byte enables are decoded from six bits of the
+landed length and the 40-byte flag. Synthesis keeps every register by
+name, so the copies stay separate flops.
 
 Staging addresses. A command's beats fill its units in order, four beats a
 unit, and beat i lies in bank (u + i) mod 4, where u is its first unit, in

@@ -94,9 +94,10 @@ module txs_transmit
   logic        ctx_pending;
   logic        ctx_pending_kept_q;
   logic        ctx_pending_taken_q;
-  logic [10:0] ctx_slot;
-  logic [10:0] ctx_slot_kept_q;
-  logic [10:0] ctx_slot_taken_q;
+  logic [10:0] ctx_held_kept_q;
+  logic [10:0] ctx_held_taken_q;
+  logic [10:0] ctx_held;
+  logic        ctx_use_grant;
   logic        ctx_take;
   logic [INDEX_BITS:0]   ctx_ptr_inc;
   logic [INDEX_BITS-1:0] ctx_at;
@@ -187,6 +188,15 @@ module txs_transmit
   logic [INDEX_BITS:0]   asm_ptr_next;
   logic                  asm_valid_next;
   logic [INDEX_BITS-1:0] ld;
+  logic [INDEX_BITS:0]   load_ptr_d;
+  logic [QUEUE_DEPTH-1:0] load_cmd_q;
+  logic [QUEUE_DEPTH-1:0] load_pdu_q;
+  logic         land_load_q;
+  logic [14:0]  asm_above_mask_q;
+  logic [14:0]  asm_below_mask_q;
+  logic [2:0]   ld_pdu;
+  logic [10:0]  ld_slot;
+  logic [9:0]   ld_queue;
   logic         load_landing;
   logic         load_ready;
   logic         load;
@@ -213,9 +223,9 @@ module txs_transmit
   logic         land_resp_q;
   logic         land_short_q;
   logic         land_data_q;
-  logic         land_over_q;
-  logic [13:0]  land_plus_q;
-  logic [63:24] land_keep_q;
+  logic         land_over;
+  logic [13:0]  land_plus;
+  logic [63:24] land_keep;
   logic [13:0]  land_size;
   logic [13:0]  land_packet;
 
@@ -231,6 +241,8 @@ module txs_transmit
 
   // output beat
   logic         is_resp;
+  logic         beat_resp_q;
+  logic         asm_skid_q;
   logic         use_payload;
   logic         asm_use_q;
   logic         asm_end_q;
@@ -353,15 +365,17 @@ module txs_transmit
 
   // Context reads, straight from the grant when nothing older waits. The
   // oldest waiting slot is prepared in registers for both outcomes of the
-  // previous request, and the registered acceptance picks one, so the slot
-  // goes to the context store through two selects of flops. ctx_tx_ready
-  // comes late from the store's bank arbitration and reaches only the flop
-  // that records it.
+  // previous request, and the registered acceptance picks one. Each is held
+  // as zero when no slot waits, so the granted slot, which arrives late
+  // from the table, passes a single AND-OR gate on its way to the context
+  // store. ctx_tx_ready comes late from the store's bank arbitration and
+  // reaches only the flop that records it.
   assign ctx_ptr = ctx_base_q + {{INDEX_BITS{1'b0}}, ctx_took_q};
   assign ctx_pending = ctx_took_q ? ctx_pending_taken_q : ctx_pending_kept_q;
-  assign ctx_slot = ctx_took_q ? ctx_slot_taken_q : ctx_slot_kept_q;
+  assign ctx_held = ctx_took_q ? ctx_held_taken_q : ctx_held_kept_q;
+  assign ctx_use_grant = ctx_took_q ? !ctx_pending_taken_q : !ctx_pending_kept_q;
   assign ctx_tx_valid = ctx_pending | gnt_valid;
-  assign ctx_tx_slot = ctx_pending ? ctx_slot : gnt_slot;
+  assign ctx_tx_slot = ctx_held | (gnt_slot & {11{ctx_use_grant}});
   assign ctx_take = ctx_tx_valid & ctx_tx_ready;
 
   assign ctx_ptr_inc = ctx_ptr + {{INDEX_BITS{1'b0}}, 1'b1};
@@ -383,8 +397,20 @@ module txs_transmit
   end
 
   always_ff @(posedge sched_clk) begin
-    ctx_slot_kept_q <= (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_at)) ? gnt_slot : gq_slot[ctx_at];
-    ctx_slot_taken_q <= (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) ? gnt_slot : gq_slot[ctx_after];
+    if (!sched_rst_q | (ctx_ptr == tail_next)) begin
+      ctx_held_kept_q <= '0;
+    end else if (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_at)) begin
+      ctx_held_kept_q <= gnt_slot;
+    end else begin
+      ctx_held_kept_q <= gq_slot[ctx_at];
+    end
+    if (!sched_rst_q | (ctx_ptr_inc == tail_next)) begin
+      ctx_held_taken_q <= '0;
+    end else if (gnt_valid & (tail_q[INDEX_BITS-1:0] == ctx_after)) begin
+      ctx_held_taken_q <= gnt_slot;
+    end else begin
+      ctx_held_taken_q <= gq_slot[ctx_after];
+    end
   end
 
   always_ff @(posedge sched_clk) begin
@@ -639,7 +665,7 @@ module txs_transmit
   // or from the landing registers in the cycle after its context lands.
   assign is_resp = asm_resp_q;
   assign use_payload = land_fresh_q ? land_data_q : asm_use_q;
-  assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & !skid_valid_q;
+  assign emit = asm_valid_q & (!use_payload | (buf_count_q != 3'd0)) & !asm_skid_q;
   assign buf_pop = emit & use_payload;
 
   // A first beat that ends its PDU always ends the last one, so the end of a
@@ -652,7 +678,7 @@ module txs_transmit
 
   assign load_ptr = load_ptr_q;
   assign ld = load_ptr[INDEX_BITS-1:0];
-  assign load_landing = ctx_tx_rvalid & (land == ld);
+  assign load_landing = ctx_tx_rvalid & land_load_q;
   assign load_ready = (load_ptr != tail_q) & (gq_known_q[ld] | load_landing);
   assign load = load_ready & (!asm_valid_q | (emit & cmd_end));
   assign asm_new = load | (emit & next_pdu);
@@ -663,12 +689,31 @@ module txs_transmit
   // landing registers. The output beat then uses them in the next cycle, the
   // registers below are loaded from them at its end, and the first beat
   // still goes out in that cycle.
-  assign ld_length = gq_length[ld];
-  assign ld_cid = gq_cid[ld];
-  assign ld_conn = gq_conn[ld];
-  assign ld_offset = gq_offset[ld];
-  assign ld_resp = gq_resp[ld];
-  assign ld_pdu_bytes = 14'd512 << gq_pdu[ld];
+  // The entry is picked by one-hot copies of the load pointer, one for the
+  // command fields and one for the PDU fields, so that no pointer bit drives
+  // the selects of all 96 bits.
+  always_comb begin
+    ld_slot = '0;
+    ld_queue = '0;
+    ld_cid = '0;
+    ld_conn = '0;
+    ld_resp = 1'b0;
+    ld_pdu = '0;
+    ld_offset = '0;
+    ld_length = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      ld_slot = ld_slot | (gq_slot[e] & {11{load_cmd_q[e]}});
+      ld_queue = ld_queue | (gq_queue[e] & {10{load_cmd_q[e]}});
+      ld_cid = ld_cid | (gq_cid[e] & {16{load_cmd_q[e]}});
+      ld_conn = ld_conn | (gq_conn[e] & {8{load_cmd_q[e]}});
+      ld_resp = ld_resp | (gq_resp[e] & load_cmd_q[e]);
+      ld_pdu = ld_pdu | (gq_pdu[e] & {3{load_pdu_q[e]}});
+      ld_offset = ld_offset | (gq_offset[e] & {32{load_pdu_q[e]}});
+      ld_length = ld_length | (gq_length[e] & {15{load_pdu_q[e]}});
+    end
+  end
+
+  assign ld_pdu_bytes = 14'd512 << ld_pdu;
   assign ld_above_mask = ~(({1'b0, ld_pdu_bytes} << 1) - 15'd1);
   assign ld_below_mask = {1'b0, ld_pdu_bytes} - 15'd1;
 
@@ -700,31 +745,29 @@ module txs_transmit
     land_resp_q <= ctx_tx_rdata[CTX_RESP_BIT];
     land_short_q <= ctx_tx_rdata[CTX_SHORT_BIT];
     land_data_q <= ctx_tx_rdata[CTX_DATA_BIT];
-    land_over_q <= exceeds(ctx_tx_rdata[CTX_LENGTH_LSB +: LENGTH_BITS], {1'b0, ld_pdu_bytes}, ld_above_mask, ld_below_mask);
-    land_plus_q <= ctx_tx_rdata[CTX_LENGTH_LSB +: 14] + 14'd24;
-    for (int i = 24; i < 64; i++) begin
-      land_keep_q[i] <= !ctx_tx_rdata[CTX_SHORT_BIT] | (ctx_tx_rdata[CTX_LENGTH_LSB +: 6] > 6'(i - 24));
-    end
   end
 
   // The first-beat flags come with the word from the intake, so that the
   // emit and end-of-PDU logic sees only a select of flops in that cycle.
-  // The length compare and the packet sum are taken as the word lands,
-  // because the header is built far from the landing registers, next to
-  // the output register. The compare uses the PDU size of the entry being
-  // loaded, which is the landing one whenever the registers are used.
-  assign land_size = land_over_q ? asm_pdu_bytes_q : land_length_q[13:0];
-  assign land_packet = land_over_q ? (asm_pdu_bytes_q | 14'd24) : land_plus_q;
+  // The word arrives too late for any logic in its own cycle, so the length
+  // compare, the packet sum and the first beat's byte enables are made from
+  // the landing registers in the next one. The compare takes the size and
+  // masks loaded with the command, which is the landing one whenever the
+  // registers are used.
+  assign land_over = exceeds(land_length_q, {1'b0, asm_pdu_bytes_q}, asm_above_mask_q, asm_below_mask_q);
+  assign land_plus = land_length_q[13:0] + 14'd24;
+  assign land_size = land_over ? asm_pdu_bytes_q : land_length_q[13:0];
+  assign land_packet = land_over ? (asm_pdu_bytes_q | 14'd24) : land_plus;
 
   assign cmd_conn = land_fresh_q ? land_conn_q : asm_conn_q;
   assign cmd_resp_flag = land_fresh_q ? land_resp_q : asm_resp_flag_q;
   assign pdu_size = land_fresh_q ? land_size : asm_size_q;
   assign pdu_packet = land_fresh_q ? land_packet : asm_packet_q;
-  assign pdu_last = land_fresh_q ? !land_over_q : asm_last_pdu_q;
+  assign pdu_last = land_fresh_q ? !land_over : asm_last_pdu_q;
 
   // The header lanes take the same fields through their own copies of the
   // landing flag.
-  assign head_last = lane_fresh_q[0] ? !land_over_q : asm_last_pdu_q;
+  assign head_last = lane_fresh_q[0] ? !land_over : asm_last_pdu_q;
   assign head_packet = lane_fresh_q[0] ? land_packet : asm_packet_q;
   assign head_cid = lane_fresh_q[1] ? land_cid_q : asm_cid_q;
   assign head_offset = lane_fresh_q[1] ? land_offset_q : asm_offset_q;
@@ -737,38 +780,58 @@ module txs_transmit
   assign land_use_next = ((land_length_q[5:0] != 6'd0) ? 8'd0 : 8'd1) < land_length_q[13:6];
 
   // The entry to load next is kept in a register beside the pointer and
-  // valid bit that it follows.
+  // valid bit that it follows, with its one-hot copies and its match with
+  // the landing entry. The output side has its own copy of the response
+  // flag, which keeps the assembler's copy next to the load decision.
   assign asm_ptr_next = asm_ptr_q + {{INDEX_BITS{1'b0}}, emit & cmd_end};
   assign asm_valid_next = load | (asm_valid_q & !(emit & cmd_end));
+  assign load_ptr_d = asm_valid_next ? asm_ptr_next + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_next;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       asm_ptr_q <= '0;
       asm_valid_q <= 1'b0;
       asm_resp_q <= 1'b0;
+      beat_resp_q <= 1'b0;
       land_fresh_q <= 1'b0;
       load_ptr_q <= '0;
+      load_cmd_q <= QUEUE_DEPTH'(1);
+      load_pdu_q <= QUEUE_DEPTH'(1);
+      land_load_q <= ctx_entry_q1 == '0;
       lane_fresh_q <= '0;
       lane_resp_q <= '0;
     end else begin
       land_fresh_q <= load & load_landing;
       asm_ptr_q <= asm_ptr_next;
       asm_valid_q <= asm_valid_next;
-      load_ptr_q <= asm_valid_next ? asm_ptr_next + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_next;
+      load_ptr_q <= load_ptr_d;
+      load_cmd_q <= QUEUE_DEPTH'(1) << load_ptr_d[INDEX_BITS-1:0];
+      load_pdu_q <= QUEUE_DEPTH'(1) << load_ptr_d[INDEX_BITS-1:0];
+      land_load_q <= ctx_entry_q1 == load_ptr_d[INDEX_BITS-1:0];
       lane_fresh_q <= {LANES{load & load_landing}};
       if (load) begin
         asm_resp_q <= 1'b0;
+        beat_resp_q <= 1'b0;
         lane_resp_q <= '0;
       end else if (emit) begin
         asm_resp_q <= to_resp;
+        beat_resp_q <= to_resp;
         lane_resp_q <= {LANES{to_resp}};
       end
     end
   end
 
   // command and PDU registers
+  logic command_clk;
   logic load_clk;
   logic pdu_clk;
+
+  txs_clock_gate u_gate_command (
+    .clk         (sched_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
 
   txs_clock_gate u_gate_load (
     .clk         (sched_clk),
@@ -784,12 +847,15 @@ module txs_transmit
     .gated_clk   (pdu_clk)
   );
 
+  always_ff @(posedge command_clk) begin
+    asm_slot_q <= ld_slot;
+    asm_queue_q <= ld_queue;
+    asm_pdu_bytes_q <= ld_pdu_bytes;
+    asm_above_mask_q <= ld_above_mask;
+    asm_below_mask_q <= ld_below_mask;
+  end
+
   always_ff @(posedge load_clk) begin
-    if (load) begin
-      asm_slot_q <= gq_slot[ld];
-      asm_queue_q <= gq_queue[ld];
-      asm_pdu_bytes_q <= ld_pdu_bytes;
-    end
     asm_cid_q <= load ? ld_cid : land_cid_q;
     asm_conn_q <= load ? ld_conn : land_conn_q;
     asm_resp_flag_q <= load ? ld_resp : land_resp_q;
@@ -805,7 +871,7 @@ module txs_transmit
     end else if (land_fresh_q) begin
       asm_size_q <= land_size;
       asm_packet_q <= land_packet;
-      asm_last_pdu_q <= !land_over_q;
+      asm_last_pdu_q <= !land_over;
       asm_offset_q <= land_offset_q;
       asm_remain_q <= land_length_q;
     end else begin
@@ -840,8 +906,8 @@ module txs_transmit
       end_next = load ? ld_single : (next_size_q <= 14'd40);
       use_next = load ? ld_any_data : (next_size_q != 14'd0);
     end else if (emit & land_fresh_q) begin
-      end_next = !to_resp & !land_over_q & land_end_next;
-      use_next = !to_resp & (land_over_q | land_use_next);
+      end_next = !to_resp & !land_over & land_end_next;
+      use_next = !to_resp & (land_over | land_use_next);
     end else if (emit) begin
       end_next = !to_resp & ((asm_short ? asm_beat_q : asm_beat_q + 8'd1) == asm_size_q[13:6]);
       use_next = !to_resp & ((asm_partial ? asm_beat_q : asm_beat_q + 8'd1) < asm_size_q[13:6]);
@@ -921,9 +987,15 @@ module txs_transmit
 
   // Output beat, built lane by lane. Every select and byte enable that
   // reaches the 512 data bits comes from a flop of its own 64-bit lane,
-  // decided a cycle ahead. The first beat after a landing takes its byte
+  // decided a cycle ahead. The first beat after a landing decodes its byte
   // enables from the landing registers.
-  assign fresh_keep = {land_keep_q, 24'hffffff};
+  always_comb begin
+    for (int i = 24; i < 64; i++) begin
+      land_keep[i] = !land_short_q | (land_length_q[5:0] > 6'(i - 24));
+    end
+  end
+
+  assign fresh_keep = {land_keep, 24'hffffff};
   assign last_keep = {end_keep_q, 1'b1};
 
   always_comb begin
@@ -954,37 +1026,41 @@ module txs_transmit
       byte_mask[8*i +: 8] = {8{keep[i]}};
     end
     beat_data = {body, front} & byte_mask;
-    keep_code = {is_resp, pdu_end, pdu_packet[5:0]};
-    beat_side = {cmd_end, asm_slot_q, pdu_end & !is_resp, is_resp};
+    keep_code = {beat_resp_q, pdu_end, pdu_packet[5:0]};
+    beat_side = {cmd_end, asm_slot_q, pdu_end & !beat_resp_q, beat_resp_q};
   end
 
   // Output register and skid. The assembler sees only the skid's valid bit,
   // so tx_tready, which arrives late and far from the assembler, reaches no
-  // more than the enables of these two registers and the transfer flop. A
-  // beat goes to the output register when it is empty or being taken, and
-  // to the skid otherwise. The skid goes first once the port takes a beat.
+  // more than the enables of these two registers, the copies of that bit and
+  // the transfer flop. A beat goes to the output register when it is empty
+  // or being taken, and to the skid otherwise. The skid goes first once the
+  // port takes a beat.
   assign xfer = tx_tvalid & tx_tready;
   assign out_take = !tx_tvalid | tx_tready;
   assign out_load = out_take & (skid_valid_q | emit);
   assign skid_load = !out_take & emit;
 
-  // tx_tlast is framing, so it is reset with tx_tvalid and kept off the gated clock
+  // tx_tlast is framing, so it is reset with tx_tvalid and kept off the gated clock.
+  // The assembler has its own copy of the skid's valid bit.
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       tx_tvalid <= 1'b0;
       tx_tlast <= 1'b0;
       skid_valid_q <= 1'b0;
+      asm_skid_q <= 1'b0;
       skid_last_q <= 1'b0;
       lane_skid_q <= '0;
     end else begin
       tx_tvalid <= !out_take | skid_valid_q | emit;
       skid_valid_q <= !out_take & (skid_valid_q | emit);
+      asm_skid_q <= !out_take & (asm_skid_q | emit);
       lane_skid_q <= {LANES{!out_take & (skid_valid_q | emit)}};
       if (out_load) begin
-        tx_tlast <= skid_valid_q ? skid_last_q : (pdu_end | is_resp);
+        tx_tlast <= skid_valid_q ? skid_last_q : (pdu_end | beat_resp_q);
       end
       if (skid_load) begin
-        skid_last_q <= pdu_end | is_resp;
+        skid_last_q <= pdu_end | beat_resp_q;
       end
     end
   end
@@ -1070,17 +1146,25 @@ module txs_transmit
       assert (ctx_pending == (ctx_ptr != tail_q));
       assert (load_ptr_q == (asm_valid_q ? asm_ptr_q + {{INDEX_BITS{1'b0}}, 1'b1} : asm_ptr_q));
       assert (!(load & !load_landing) | (ld_over == (ld_length > {1'b0, ld_pdu_bytes})));
-      assert (!land_fresh_q | (land_over_q == (land_length_q > {1'b0, asm_pdu_bytes_q})));
-      assert (!land_fresh_q | (land_plus_q == land_length_q[13:0] + 14'd24));
+      assert (!land_fresh_q | (land_over == (land_length_q > {1'b0, asm_pdu_bytes_q})));
+      assert (!asm_valid_q | (asm_below_mask_q == {1'b0, asm_pdu_bytes_q} - 15'd1));
+      assert (!asm_valid_q | (asm_above_mask_q == ~(({1'b0, asm_pdu_bytes_q} << 1) - 15'd1)));
       assert (!land_fresh_q | (land_short_q == (land_length_q <= 15'd40)));
       assert (!land_fresh_q | (land_data_q == (land_length_q != 15'd0)));
       assert (!asm_valid_q | !pdu_end | (end_last == pdu_last));
       assert (!land_fresh_q | (asm_beat_q == 8'd0));
-      assert (!ctx_pending | (ctx_slot == gq_slot[ctx_at]));
+      assert (!ctx_pending | (ctx_held == gq_slot[ctx_at]));
+      assert (ctx_pending | (ctx_held == '0));
+      assert (ctx_use_grant == !ctx_pending);
       assert (!rd_known | (is_last_beat(rd_beat_q, rd_beat_next, rd_length) == (rd_beat_q == 9'((rd_length - 15'd1) >> 6))));
       assert (!asm_valid_q | (pdu_packet == pdu_size + 14'd24));
       assert (!asm_valid_q | (asm_first_q == (asm_beat_q == 8'd0)));
       assert (lane_skid_q == {LANES{skid_valid_q}});
+      assert (asm_skid_q == skid_valid_q);
+      assert (beat_resp_q == asm_resp_q);
+      assert (load_cmd_q == QUEUE_DEPTH'(1) << ld);
+      assert (load_pdu_q == QUEUE_DEPTH'(1) << ld);
+      assert (land_load_q == (land == ld));
       assert (lane_fresh_q == {LANES{land_fresh_q}});
       assert (lane_resp_q == {LANES{asm_resp_q}});
       assert (!asm_valid_q | (lane_end_q == {LANES{asm_end_q}}));
