@@ -44,3 +44,7 @@ failed=$$(cat $(EQUIV_DIR)/status.txt 2>/dev/null | awk '$$2 != 0 { printf "%s%s
     END { if (NR != 2) printf "%s%d of 2 steps ran", sep, NR }'); \
     test -z "$$failed" || $(PYTHON) scripts/pending.py equiv "prover $$failed"
 endef
+
+# Every bench run with the RTL's assertions live, two-state from a random start, because the sign-off bench
+# is built without them
+BENCH_ASSERT = $(PYTHON) tools/bench_assert.py --cells $(CELL_MODELS) --models $(MACRO_MODELS) --jobs $(CHECK_THREADS)
