@@ -70,7 +70,9 @@ def main():
         except subprocess.TimeoutExpired:
             return name, f"timed out after {arguments.timeout} s", time.time() - start
         text = log.read_text(errors="replace")
-        failed = [line.strip() for line in text.splitlines() if "[ProcAssertFail]" in line or "assertion failed" in line]
+        # An assertion prints its own message or the simulator's, after "ERROR:"; the bench's checks print
+        # "ERROR at cycle" and are judged by the sign-off bench
+        failed = [line.strip() for line in text.splitlines() if line.startswith("ERROR:") or "[ProcAssertFail]" in line]
         if failed:
             return name, f"{len(failed)} assertion failures, first: {failed[0]}", time.time() - start
         if status != 0:
