@@ -14,7 +14,7 @@ CELL_MODELS := $(CHECKS_DIR)/cells.v
 
 .PHONY: checks checks-selftest scan-sim scan-sim-selftest reset-x reset-x-rtl reset-x-netlist reset-x-selftest \
 	equiv correlation correlation-capacitance correlation-wns correlation-endpoints correlation-selftest \
-	margins targets targets-selftest fit-layer-rc
+	margins targets targets-selftest fit-layer-rc bench-assert bench-assert-selftest
 
 checks: scan-sim reset-x equiv correlation targets
 checks-selftest: scan-sim-selftest reset-x-selftest correlation-selftest targets-selftest
@@ -107,6 +107,19 @@ correlation-wns: $(LAYOUT_DIR)/final.odb
 correlation-endpoints: $(CORRELATION_DIR)/global_route_slow.spef
 	$(CORRELATION) endpoints --stage-endpoints $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT)/timing \
 	    --report $(CORRELATION_DIR)/endpoints.txt
+
+# RTL assertions in every bench run; the self-test breaks the scheduler FIFO's head register
+ASSERT_DIR ?= $(CHECKS_DIR)/assert
+
+bench-assert: $(CELL_MODELS)
+	$(BENCH_ASSERT) --out $(ASSERT_DIR)
+
+bench-assert-selftest: $(CELL_MODELS)
+	$(BENCH_ASSERT) --only credit --replace tests/cases/assert_bad/txs_sched_fifo.sv --out $(CHECKS_DIR)/assert_selftest \
+	    > $(CHECKS_DIR)/assert_selftest.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/assert_selftest.txt; \
+	test $$status -eq 1 && grep -q "assertion failures" $(CHECKS_DIR)/assert_selftest.txt \
+	    || { echo "bench-assert-selftest: the broken FIFO passed"; exit 1; }; \
+	echo "bench-assert-selftest: the broken FIFO failed, as it must"
 
 # Layer RC from this block's extraction: global-route lengths by layer on the final layout against the
 # sign-off extraction of the same layout. The table it writes replaces flow/layer_rc.csv by hand, with the

@@ -23,8 +23,10 @@ step() {
 
 step scripts make check-scripts
 step floorplan-selftest make check-floorplan-selftest
-step checks-selftest make reset-x-selftest correlation-selftest targets-selftest route-gate-selftest THREADS="$THREADS"
+step checks-selftest make reset-x-selftest correlation-selftest targets-selftest route-gate-selftest bench-assert-selftest \
+    THREADS="$THREADS"
 step signoff "${SIGNOFF:-signoff}" run "$SIGNOFF_CONFIG" --only lock,design,bench --out build/signoff_ci -j "$THREADS"
+step bench-assert make bench-assert THREADS="$THREADS"
 step synth make synth THREADS="$THREADS"
 
 stopped=""
