@@ -28,15 +28,28 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Placed timing: worst of both corners, then the slow corner's paths
-estimate_parasitics -placement
-set report [open $layout_dir/place_timing.rpt w]
-puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-puts $report "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $layout_dir/place_timing.rpt
-report_checks -path_delay max -corner slow >> $layout_dir/place_timing.rpt
+# Placed timing before any timing repair: worst of both corners, then the slow corner's paths
+proc report_placed_timing {path} {
+    estimate_parasitics -placement
+    set report [open $path w]
+    puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    puts $report "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+    puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+    close $report
+    report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $path
+    report_checks -path_delay max -corner slow >> $path
+}
+report_placed_timing $layout_dir/place_unrepaired_timing.rpt
+puts [exec cat $layout_dir/place_unrepaired_timing.rpt]
+
+# Setup repair with ideal clocks, as a placement optimization does. What is left for the tree stage
+# is then the clock's own skew and latency, not the drive strengths that synthesis chose on its estimates.
+source $flow_dir/slvt_cap.tcl
+repair_timing -setup -setup_margin 0
+hold_slvt_cap
+detailed_placement
+check_placement
+report_placed_timing $layout_dir/place_timing.rpt
 report_design_area
 puts [exec cat $layout_dir/place_timing.rpt]
 
