@@ -221,13 +221,11 @@ update come from flops loaded a cycle ahead. The repeated update is the
 lowest hold entry that waits for one, found in the cycle before it can go,
 so a lone repeat still goes in the cycle after its loss. A unit or link
 read that its port does not take can still read the macro, and nothing
-uses that data. Links wait in a buffer of 15 entries, which rides out the
-bursts in which the update port is busy. With 11 entries the single-queue
-run fell to 495 or 496 grants per 1,000 cycles at 5 of 60 bench seeds. The
+uses that data. Links wait in a buffer of 11 entries. The
 queue state picks the next link to offer a cycle ahead, preferring one whose
 bank no recent update holds, and keeps the link in its buffer, where reads
 and staged events still see it, until the port takes it. Appends are held
-while more than 12 links wait, which leaves room for the appends already in
+while more than 8 links wait, which leaves room for the appends already in
 the queue-word pipeline.
 
 A link can wait at the port for many cycles, longer than its command takes

@@ -457,7 +457,7 @@ module txs_queue_state
   // List links wait here for the context update port. Reads and staged
   // events compare their slot against these entries, so a link that is not
   // yet written is seen.
-  localparam int LINKS = 15;
+  localparam int LINKS = 11;
   localparam int LW = $clog2(LINKS);
 
   logic [LINKS-1:0] lk_valid_q;
