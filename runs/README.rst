@@ -207,6 +207,33 @@ named, and area is the standard-cell area with the instance count.
      - 6,617 edges over adjusted capacity, all with free tracks
      - 0
      - 113,341 synthesized, 64% utilization; routed +15.0 ps, hold -11.6 ps
+   * - CI flow with the layer RC fitted to this block's extraction
+     - 09e6e0e (RTL of 76206c6)
+     - final
+     - +6.5
+     - 0
+     - +4.9 (fast)
+     - not counted
+     - 0
+     - 113,294 synthesized; placed -144.9 ps before timing repair, routed +4.3 ps, hold +6.7 ps
+   * - CI flow of the placed-timing RTL and the placement repair
+     - 14b4538
+     - final, GDS
+     - +24.7
+     - 0
+     - +9.2 (fast)
+     - 7,509 edges over adjusted capacity, all with free tracks
+     - 0
+     - 114,512 synthesized, 148,850 in the final layout, 64% utilization; placed +61.9 ps (-100.0 ps before repair), routed +24.8 ps, hold +5.5 ps
+   * - the same with a 15-entry link buffer
+     - 4b21bbc
+     - final
+     - +5.7
+     - 0
+     - +9.2 (fast)
+     - not counted
+     - 0
+     - routed -5.1 ps, hold -15.0 ps; taken back (ce666a1)
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -229,8 +256,11 @@ slack met, clock slew, VSS drop and one DRC rule failed) and
 electrical met, VSS drop 3.12%, the same three DRC markers),
 `ci_5e3f9ab.rst` (the grid changes that followed: short M8 pieces, four-cut
 stacks taken back, M8 straps over the rows), `signoff_5e3f9ab.rst` (the
-sign-off run of that layout) and `calendar_rate.rst` (the three attempts at
-the calendar run's grant rate).
+sign-off run of that layout), `calendar_rate.rst` (the three attempts at
+the calendar run's grant rate), `layer_rc_fit.rst` (the layer RC fitted to
+the sign-off extraction), `placement_14b4538.rst` (placed timing through
+that fit, the RTL paths and the placement repair) and `signoff_14b4538.rst`
+(the sign-off run of that layout).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

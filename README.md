@@ -12,47 +12,52 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The CI flow of commit 5e3f9ab routes with no
-router DRC marker and a final slow-corner WNS of +15.4 ps by the router's
-estimate. A sign-off run of that layout without the timing audits and
-mutants passed slack in every mode and corner (+6.7 ps func/SS setup),
-electrical, equivalence, RTL check, LVS, crossings, routing, static drop
-(1.80% VDD, 2.16% VSS) and DRC with no judged marker; its FAIL verdict came
-only from two pending rows that nothing failed any more, now removed. The scheduler
-still misses its grant rate in the calendar bench run (three attempts are
-recorded) and in the workload's figures, the design is larger than planned,
-and the global-route capacitance estimate misses its correlation limit.
-The clocks, sdc, constrained and exceptions audits had not ended after
-3 h 23 min on this 113,000-cell design and are not judged. Every known miss is
-listed in `signoff/pending` with its figure.
+GDS run from one make command. The CI flow of commit 14b4538 places at
++61.9 ps after its placement repair, routes with no router DRC marker and
+ends at +24.7 ps setup and +9.2 ps hold by the router's estimate, with the
+layer RC now fitted to this block's own extraction. A sign-off run of that
+layout without the timing audits and mutants passed slack in every mode and
+corner (+29.5 ps func/SS setup, +9.2 ps FF hold), electrical, equivalence,
+RTL check, LVS, crossings, routing and static drop (2.66% VDD, 2.29% VSS),
+and DRC with no judged marker. The scheduler still misses its grant rate in the calendar bench
+run (three attempts are recorded) and in the workload's figures, the design
+is larger than planned, and only 76.6% of routed nets, against 90%, have
+their global-route capacitance within 15% of the extraction. The clocks,
+sdc, constrained and exceptions audits take about ten ports a minute on
+this design's 2,443 ports and have never ended within a session, so they
+are not judged. Every known miss is listed in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-The layout figures come from the CI flow of commit 5e3f9ab in a fresh clone
+The layout figures come from the CI flow of commit 14b4538 in a fresh clone
 at four threads (router estimates at SS 0.63 V 100 C and FF with 5% OCV;
-record `runs/ci_5e3f9ab.rst`). The sign-off figures come from the run of
-`signoff run` on that layout recorded in `runs/signoff_5e3f9ab.rst`, and the
-own checks' figures from `make correlation targets` on the same layout.
+record `runs/placement_14b4538.rst`). The sign-off figures come from the
+run of `signoff run` on that layout recorded in `runs/signoff_14b4538.rst`,
+and the own checks' figures from `make correlation targets` on the same
+layout.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +6.7 ps (func, SS); router +15.4 ps final, +15.0 ps after detailed route, -155.2 ps after the tree, -303.4 ps placed before timing repair | yes |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | +103.2 ps (router, final); sign-off slack items pass | yes |
-| Scan shift, both clocks | 10 ns | setup +459.6 ps (router, final); sign-off shift items pass | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +8.7 ps at FF, +26.8 ps at SS | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +29.5 ps (func, SS); router +24.7 ps final, +24.8 ps after detailed route, +1.2 ps after the tree | yes |
+| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +61.9 ps after the placement's setup repair; -100.0 ps before any timing repair (weak drivers, see the record) | yes, after placement repair |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +107.2 ps; router +105.3 ps final | yes |
+| Scan shift, both clocks | 10 ns | sign-off setup +422.3 ps (shift, SS); router +420.6 ps | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +9.2 ps at FF, +27.9 ps at SS | yes |
 | Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
 | Transmit beats per 1,000 cycles | at least 1000 | 947 (workload run) | no |
 | Grants per 1,000 cycles | at least 500 | 474 (workload run), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 177 with more queues than table entries | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 113,341 instances after synthesis (113,294 standard cells), 157,366 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 15.7% in the final layout (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance (59.6% before placement), core 376.11 x 268.65 um; 64.5% final | yes |
+| Size | about 82,000 instances, 47 macros | 114,559 instances after synthesis (114,512 standard cells), 148,850 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 11.2% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 63.8% final | yes |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 1.80%, VSS 2.16% (sign-off, feed points under the 16 um bump pads) | yes |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (161,199 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
-| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items; own chained proof in CI passes | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 8.7 ps in every scene, no endpoint met at route fails sign-off; capacitance +8.04% in total and 62.6% of nets within 15% | no |
+| Static IR drop | at most 3% per rail | VDD 2.66%, VSS 2.29% (sign-off, feed points under the 16 um bump pads, 385 mW) | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (160,963 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 6 of 6 items; own chained proof in CI passes | yes |
+| RTL assertions | hold in every bench run | 12 of 12 runs, two-state from a random start (`make bench-assert`, in CI); four-state runs see X in the transmit lane-copy checks after reset | yes |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 4.8 ps in every scene, no endpoint met at route fails sign-off; capacitance +0.36% in total, 76.6% of nets within 15% (layer RC fitted to the sign-off extraction of 5e3f9ab) | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
 Bench runs: workload, single_queue, exact_order, stale_tags, split_reads,
@@ -61,36 +66,36 @@ fails on the scheduler's swap rate and is listed in `signoff/pending`. Flat
 timing across levels has nothing to add, because the block is one flat
 level.
 
-Sign-off: the run on the layout of 5e3f9ab (`runs/signoff_5e3f9ab.rst`)
+Sign-off: the run on the layout of 14b4538 (`runs/signoff_14b4538.rst`)
 passed lock, size, design, structure, placement, grid, crossings, equiv,
-rtl, lvs, slack, corners, macros, power, parasitics, routing and
-electrical, met the static drop and drew no judged DRC marker, and left
-bench, coverage, gatesim and goals open on the listed calendar run and
-workload figures. Its verdict was FAIL only on the pending rows for the drop
-and M8.S.5, which nothing failed any more and which are removed. Mutants
-need a passing bench and were not run. The clocks, sdc, constrained and
-exceptions audits, run alone on the previous layout, had covered 931 of
-2,443 ports after 3 h 23 min and did not end within the session, so those
-four checks are not judged. `runs/signoff.csv` holds the run's recorded
-figures.
+rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
+and ir, drew no judged DRC marker, and left bench, coverage, gatesim and goals open on
+the listed calendar run and workload figures. Mutants need a passing bench
+and were not run. The clocks, sdc, constrained and exceptions audits, run
+alone at the start of this session on the layout of 5e3f9ab, had passed
+416 (func) and 551 (shift) of 2,443 ports in their first census after 43
+and 57 minutes and were stopped; those four checks are not judged.
+`runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
 
 The RTL is frozen at commit db6e63a. From here an RTL change needs a reason
-from a report, a review or a failing test. Three have gone in since: the
+from a report, a review or a failing test. Six have gone in since: the
 transmit unit's lane copies for its placed path (ef2b736), the queue
 state's link order, a hazard found by reasoning and then by a bench seed
-(6a72199), and the registers that left the own equivalence proof
-undecided (76206c6). The calendar run and the workload's figures are still
-open in `signoff/pending`. The outline is frozen
+(6a72199), the registers that left the own equivalence proof undecided
+(76206c6), and for the placed paths of the CI flow of 5e3f9ab the queue
+state's registered query and leave head (60e9dfe), the context store's and
+calendar's bank decode (a8b5023) and the transmit unit's landing a cycle
+later (b158a1d). None changes a port or its cycle. The calendar run and the
+workload's figures are still open in `signoff/pending`. The outline is frozen
 from that commit's netlist after the scan swap (37,921 um2 of macros,
 22,064 um2 of cells): the floorplan script's width for 62% utilization with
 10% growth, widened until the scheduler core holds its units at 65%
 density, gives a core of 376.11 x 268.65 um (995 rows of 6,965 sites,
 1.40:1) and a die of 380.43 x 272.97 um, or 103,846 um2, the figure for a
-goal on `die_area_um2`. The core is at 59.4% before placement and 65% in
-the final layout of the freeze commit. `flow/settings.tcl` holds the rows and sites from the
-freeze on.
+goal on `die_area_um2`. `flow/settings.tcl` holds the rows and sites from
+the freeze on.
 
 ## Building
 
@@ -99,11 +104,13 @@ Everything is rebuilt from the committed files with make; results go to
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: script self-tests, `signoff run --only lock,design,bench`, synthesis, and the layout stages through detailed routing |
+| `make test` | the CI test command: script self-tests, `signoff run --only lock,design,bench`, the assertion run, synthesis, and the layout stages through detailed routing |
 | `make synth` | technology setup and synthesis, with the cell count |
 | `make floorplan place cts route eco eco2 final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` (two ECO rounds on the routed database) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets |
+| `make bench-assert` | every bench run on the simulator with the RTL's assertions live, two-state from a random start (in CI) |
+| `make fit-layer-rc` | the layer RC table fitted to the sign-off extraction of the final layout, to be copied into `flow/layer_rc.csv` |
 | `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC of both modes and each corner's Liberty |
 | `make model` | the Murphi protocol models (needs the `rumur` package; not run in CI) |
