@@ -397,7 +397,7 @@ the table rather than move to the calendar, so the calendar drains instead
 of keeping one or two queues swapping through it.
 
 With more backlogged queues than table entries the rate falls short. The
-testbench's calendar run (48 queues, 16 entries) gives 188 grants per 1,000
+testbench's calendar run (48 queues, 16 entries) gives 177 grants per 1,000
 cycles against the 490 that it asks for, and two things hold it there. The
 staged answer to the scheduler's context reads counts a slot as unstaged
 while any landing is still on its way to the pending table, which in that
@@ -857,6 +857,14 @@ a chain hang on the same leaf buffer. A scan link between leaves sees the
 skew between them at the fast corner, and with some 1,100 clock gates that
 skew reaches 100 ps. Stitched by location alone, 12,500 scan inputs needed
 hold buffers; in tree order 129 did.
+
+Placement. After detailed placement the flow repairs setup with ideal
+clocks, as a placement optimization does, and the placed target (no worse
+than -43 ps at the slow corner, 5% of the period) is judged after it. The
+timing before that repair is kept beside it. In the CI flow of commit
+14b4538 it was -100.0 ps, set mostly by flops of drive x1 that synthesis
+left on loads of 7 to 13 pins, and the repair, 33 s at four threads, took
+it to +61.9 ps.
 
 Clock trees. Clock wires run on M5 and above. The 32 staging SRAMs hang on
 their own clock buffers two levels above the leaves, so they are clocked up
