@@ -19,7 +19,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/tumbes_txs_common.tcl
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth bench early model test check-scripts route-gate route-gate-selftest ir handoff signoff FORCE
+.PHONY: all tech synth bench early model rate-counters test check-scripts route-gate route-gate-selftest ir handoff signoff FORCE
 
 all: synth
 
@@ -101,6 +101,10 @@ early: $(EARLY_DESIGN)
 
 model:
 	$(MAKE) -C model
+
+# Where the scheduler's cycles go in the workload and calendar runs, over eight bench seeds
+rate-counters:
+	$(PYTHON) scripts/rate_counters.py --out $(BUILD)/rate_counters --threads $(THREADS)
 
 # The project's own checks must fail on a bad input: an SLVT share over the cap and a layer RC
 # row that names no layer of the kit.

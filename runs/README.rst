@@ -259,8 +259,10 @@ stacks taken back, M8 straps over the rows), `signoff_5e3f9ab.rst` (the
 sign-off run of that layout), `calendar_rate.rst` (the three attempts at
 the calendar run's grant rate), `layer_rc_fit.rst` (the layer RC fitted to
 the sign-off extraction), `placement_14b4538.rst` (placed timing through
-that fit, the RTL paths and the placement repair) and `signoff_14b4538.rst`
-(the sign-off run of that layout).
+that fit, the RTL paths and the placement repair), `signoff_14b4538.rst`
+(the sign-off run of that layout), and `rate_counters.rst` (where the
+scheduler's cycles go in the workload and calendar runs, and two trials that
+were not taken).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

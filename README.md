@@ -114,6 +114,7 @@ Everything is rebuilt from the committed files with make; results go to
 | `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, netlist, SPEF, SDC of both modes and each corner's Liberty |
 | `make model` | the Murphi protocol models (needs the `rumur` package; not run in CI) |
+| `make rate-counters` | where the scheduler's cycles go in the workload and calendar runs, over eight bench seeds (a study, not a check; not run in CI) |
 | `make signoff` | a clean clone of the committed HEAD built to GDS with the ECO, the whole sign-off run and the own checks; it fails unless all pass (never in CI) |
 
 Stages rerun only when the content of their inputs changes. Thread counts are
