@@ -77,7 +77,8 @@ equiv: $(LAYOUT_DIR)/final.odb
 # Correlation of the flow's estimates with sign-off. Until a whole sign-off run has extracted the final
 # layout, the reference capacitance comes from an extraction of the final DEF of our own.
 CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
-CORRELATION_REFERENCE ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(CORRELATION_DIR)/extracted.spef)
+# The slow corner's extraction, which the slow-corner estimates are compared with
+CORRELATION_REFERENCE ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) $(CORRELATION_DIR)/extracted.spef)
 CORRELATION = $(PYTHON) scripts/correlation.py
 
 correlation: correlation-capacitance correlation-wns correlation-endpoints

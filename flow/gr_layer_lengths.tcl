@@ -1,5 +1,7 @@
 # Global-route length of every net on each layer, as unit-capacitance estimates, for the layer RC fit
 
+# Propagated clocks, or the clock nets get no estimate and stay out of the fit
+set ::clock_tree_built 1
 set from_stage final
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -9,7 +11,9 @@ if {![info exists ::env(FIT_DIR)] || $::env(FIT_DIR) eq ""} {
 set out_dir $::env(FIT_DIR)
 file mkdir $out_dir
 
-# The same global routes as the correlation check
+# The same global-route settings as the correlation check. Every net of the final layout has its
+# wires, so global_route routes none of them, and the estimates read the guides that the routing
+# stage and the ECO rounds stored, as the check does.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25

@@ -181,7 +181,10 @@ def main():
     for i, layer in enumerate(LAYERS):
         for net, (value, _) in read_spef_totals(arguments.gr_lengths / f"length_{layer}_slow.spef").items():
             gr_totals.setdefault(net, [0.0] * len(LAYERS))[i] = value
-    common = [n for n in common if n in gr_totals]
+    missing = [n for n in common if n not in gr_totals]
+    if missing:
+        sys.exit(f"fit_layer_rc: {len(missing)} of {len(common)} nets over {arguments.min_length:g} um have no "
+                 f"global-route length, {missing[0]} among them")
     gr_lengths = [[gr_totals[n][i] for i in range(len(LAYERS))] for n in common]
     lengths = [routes[n][0] for n in common]
     cuts = [routes[n][1] for n in common]
