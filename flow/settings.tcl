@@ -49,6 +49,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M5
 set place_density 0.62
+set port_buffer_cell BUFx3_ASAP7_75t_L
 
 # Scan
 set scan_chain_count 16
