@@ -104,6 +104,8 @@ hold_slvt_cap
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 hold_slvt_cap
+source $flow_dir/port_buffers.tcl
+buffer_bare_inputs
 detailed_placement
 check_placement
 

@@ -29,7 +29,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tc
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-		flow/pins.tcl flow/slvt_cap.tcl
+		flow/pins.tcl flow/slvt_cap.tcl flow/port_buffers.tcl
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set, include tools/tools.mk))
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 

@@ -17,29 +17,6 @@ global_placement -timing_driven -density $place_density
 
 # A buffer on every data port, so that no port drives logic directly
 buffer_ports -inputs -outputs
-
-# On a placed design buffer_ports now and then leaves out an input (pt_in[194] in the CI flow of
-# f3d1aa2, which sign-off's port check then failed), so each input that still meets logic gets one
-# here. Inputs held constant, such as the scan enable in this mode, stay as buffer_ports left them.
-set block [ord::get_db_block]
-set unbuffered {}
-foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    set net [[$block findBTerm $name] getNet]
-    if {$net eq "NULL" || [sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1}} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend unbuffered [$net getName]
-            break
-        }
-    }
-}
-foreach name $unbuffered {
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets $name] -buffer_name port_buffer
-}
-puts "inputs buffered after buffer_ports: [llength $unbuffered] $unbuffered"
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -68,8 +45,10 @@ puts [exec cat $layout_dir/place_unrepaired_timing.rpt]
 # Setup repair with ideal clocks, as a placement optimization does. What is left for the tree stage
 # is then the clock's own skew and latency, not the drive strengths that synthesis chose on its estimates.
 source $flow_dir/slvt_cap.tcl
+source $flow_dir/port_buffers.tcl
 repair_timing -setup -setup_margin 0
 hold_slvt_cap
+buffer_bare_inputs
 detailed_placement
 check_placement
 report_placed_timing $layout_dir/place_timing.rpt

@@ -24,7 +24,7 @@ picture: $(FINAL_DIR)/tumbes_txs.png
 CTS_CMD = $(ROUTE_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
 $(LAYOUT_DIR)/cts.hash: $(LAYOUT_DIR)/place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/scan_stitch.tcl,$(CTS_CMD))
+	$(call stamp,$(LAYOUT_DIR)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,$(CTS_CMD))
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.hash
 	$(CTS_CMD) || { rm -f $<; exit 1; }
