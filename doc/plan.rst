@@ -752,7 +752,7 @@ flops through at most a bank select.
 
 A ``fab_clk`` cycle leaves 800 - 24 = 776 ps for the pass-through path from
 the west strip to the east strip, about 340 um of M6. With the layer RC
-fitted to this block's extraction (M6 at 11.9 ohm and 0.160 fF a micron)
+fitted to this block's extraction (M6 at 11.9 ohm and 0.161 fF a micron)
 that wire is about 4.0 kohm and 55 fF, and its delay is near 0.4 RC, or
 87 ps. Any repeater
 needed for slew goes in a staging channel. The port budgets are given in
@@ -864,7 +864,11 @@ than -43 ps at the slow corner, 5% of the period) is judged after it. The
 timing before that repair is kept beside it. In the CI flow of commit
 14b4538 it was -100.0 ps, set mostly by flops of drive x1 that synthesis
 left on loads of 7 to 13 pins, and the repair, 33 s at four threads, took
-it to +61.9 ps.
+it to +61.9 ps. With the layer RC refitted with the clock nets (commit
+a757901) it was -53.8 ps before the repair and +46.3 ps after it. The
+repair also takes buffers out, and in that flow it took out the one on
+``pt_in[194]``, so after the placement's and the tree's repairs every input
+that meets logic directly gets a buffer again.
 
 Clock trees. Clock wires run on M5 and above. The 32 staging SRAMs hang on
 their own clock buffers two levels above the leaves, so they are clocked up

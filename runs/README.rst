@@ -234,6 +234,24 @@ named, and area is the standard-cell area with the instance count.
      - not counted
      - 0
      - routed -5.1 ps, hold -15.0 ps; taken back (ce666a1)
+   * - CI flow with the layer RC refitted with the clock nets
+     - f3d1aa2
+     - final, GDS
+     - +23.0
+     - 0
+     - +9.2 (fast)
+     - not counted
+     - 0
+     - 114,546 synthesized; placed +46.3 ps (-53.8 ps before repair); sign-off failed one port without a buffer (``pt_in[194]``), run stopped
+   * - the same with inputs buffered again after repair
+     - a757901
+     - final, GDS
+     - +18.2
+     - 0
+     - +9.5 (fast)
+     - 5,349 edges over adjusted capacity, all with free tracks
+     - 0
+     - 155,412 in the final layout, 64.2% utilization; routed +18.6 ps, hold +2.8 ps; sign-off +30.9 ps, +7.1 ps
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -260,9 +278,10 @@ sign-off run of that layout), `calendar_rate.rst` (the three attempts at
 the calendar run's grant rate), `layer_rc_fit.rst` (the layer RC fitted to
 the sign-off extraction), `placement_14b4538.rst` (placed timing through
 that fit, the RTL paths and the placement repair), `signoff_14b4538.rst`
-(the sign-off run of that layout), and `rate_counters.rst` (where the
+(the sign-off run of that layout), `rate_counters.rst` (where the
 scheduler's cycles go in the workload and calendar runs, and two trials that
-were not taken).
+were not taken) and `signoff_a757901.rst` (the CI flow and sign-off run of
+the refitted layer RC with the port buffers restored).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

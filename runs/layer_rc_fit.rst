@@ -119,9 +119,12 @@ sign-off extraction, with the check's limits.
 The second row was worked out from the length files and not run through
 the check. Fitted on one half of the nets and judged on the other, the
 table gives 77.6% on either half, so the figure does not depend on the nets
-it was fitted to. The layout that the flow builds with the new table will
-differ, because placement and repair follow the estimates, and it has not
-been built.
+it was fitted to. The layout that the flow builds with the new table
+differs, because placement and repair follow the estimates. On the final
+layout of the CI flow of a757901, built with it, the check read -0.36% in
+total and 76.2% of the 25,174 nets within 15% (record: sign-off run on the
+layout of commit a757901), so the refit changed the share of nets within
+15% no more than one layout differs from the next.
 
 Where the estimate comes from
 -----------------------------

@@ -12,17 +12,18 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The CI flow of commit 14b4538 places at
-+61.9 ps after its placement repair, routes with no router DRC marker and
-ends at +24.7 ps setup and +9.2 ps hold by the router's estimate, with the
-layer RC now fitted to this block's own extraction. A sign-off run of that
+GDS run from one make command. The CI flow of commit a757901 places at
++46.3 ps after its placement repair, routes with no router DRC marker and
+ends at +18.2 ps setup and +9.5 ps hold by the router's estimate, with the
+layer RC fitted to this block's own extraction. A sign-off run of that
 layout without the timing audits and mutants passed slack in every mode and
-corner (+29.5 ps func/SS setup, +9.2 ps FF hold), electrical, equivalence,
-RTL check, LVS, crossings, routing and static drop (2.66% VDD, 2.29% VSS),
+corner (+30.9 ps func/SS setup, +7.1 ps FF hold), electrical, equivalence,
+RTL check, LVS, crossings, routing and static drop (2.37% VDD, 2.34% VSS),
 and DRC with no judged marker. The scheduler still misses its grant rate in the calendar bench
-run (three attempts are recorded) and in the workload's figures, the design
-is larger than planned, and only 76.6% of routed nets, against 90%, have
-their global-route capacitance within 15% of the extraction. The clocks,
+run (three attempts are recorded) and in the workload's figures, where the
+cycle accounting of `make rate-counters` shows where the grants are lost,
+the design is larger than planned, and only 76.2% of routed nets, against
+90%, have their global-route capacitance within 15% of the extraction. The clocks,
 sdc, constrained and exceptions audits take about ten ports a minute on
 this design's 2,443 ports and have never ended within a session, so they
 are not judged. Every known miss is listed in `signoff/pending` with its
@@ -30,34 +31,33 @@ figure.
 
 ## Targets and results
 
-The layout figures come from the CI flow of commit 14b4538 in a fresh clone
-at four threads (router estimates at SS 0.63 V 100 C and FF with 5% OCV;
-record `runs/placement_14b4538.rst`). The sign-off figures come from the
-run of `signoff run` on that layout recorded in `runs/signoff_14b4538.rst`,
-and the own checks' figures from `make correlation targets` on the same
-layout.
+The layout figures come from the CI flow of commit a757901 in a fresh clone
+at four threads (router estimates at SS 0.63 V 100 C and FF with 5% OCV).
+The sign-off figures come from the run of `signoff run` on that layout, and
+the own checks' figures from `make correlation targets` on the same layout,
+all recorded in `runs/signoff_a757901.rst`.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +29.5 ps (func, SS); router +24.7 ps final, +24.8 ps after detailed route, +1.2 ps after the tree | yes |
-| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +61.9 ps after the placement's setup repair; -100.0 ps before any timing repair (weak drivers, see the record) | yes, after placement repair |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +107.2 ps; router +105.3 ps final | yes |
-| Scan shift, both clocks | 10 ns | sign-off setup +422.3 ps (shift, SS); router +420.6 ps | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +9.2 ps at FF, +27.9 ps at SS | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +30.9 ps (func, SS); router +18.2 ps final, +18.6 ps after detailed route, +4.3 ps after the tree | yes |
+| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +46.3 ps after the placement's setup repair; -53.8 ps before any timing repair | yes, after placement repair |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +101.3 ps; router +84.9 ps final | yes |
+| Scan shift, both clocks | 10 ns | sign-off setup +451.3 ps (shift, SS); router +450.6 ps | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +7.1 ps at FF (`fab_clk`; `sched_clk` +9.2 ps), +22.8 ps at SS | yes |
 | Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
 | Transmit beats per 1,000 cycles | at least 1000 | 947 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 474 (workload run), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 177 with more queues than table entries | no |
+| Grants per 1,000 cycles | at least 500 | 474 (workload run; 463 to 499 over bench seeds 1 to 12), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 177 with more queues than table entries | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 114,559 instances after synthesis (114,512 standard cells), 148,850 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 11.2% in the final layout (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 63.8% final | yes |
+| Size | about 82,000 instances, 47 macros | 114,593 instances after synthesis (114,546 standard cells), 155,412 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 11.0% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.2% final | yes |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 2.66%, VSS 2.29% (sign-off, feed points under the 16 um bump pads, 385 mW) | yes |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (160,963 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Static IR drop | at most 3% per rail | VDD 2.37%, VSS 2.34% (sign-off, feed points under the 16 um bump pads, 387 mW) | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (160,113 markers in 15 rules that stock blocks break too); LVS 7 of 7 items | yes |
 | Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 6 of 6 items; own chained proof in CI passes | yes |
 | RTL assertions | hold in every bench run | 12 of 12 runs, two-state from a random start (`make bench-assert`, in CI); four-state runs see X in the transmit lane-copy checks after reset | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 4.8 ps in every scene, no endpoint met at route fails sign-off; capacitance +0.36% in total, 76.6% of nets within 15% (layer RC fitted to the sign-off extraction of 5e3f9ab) | no |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 12.7 ps in every scene, no endpoint met at route fails sign-off; capacitance -0.36% in total, 76.2% of nets within 15% (layer RC fitted to the sign-off extraction of 14b4538, clock nets in) | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
 Bench runs: workload, single_queue, exact_order, stale_tags, split_reads,
@@ -66,15 +66,17 @@ fails on the scheduler's swap rate and is listed in `signoff/pending`. Flat
 timing across levels has nothing to add, because the block is one flat
 level.
 
-Sign-off: the run on the layout of 14b4538 (`runs/signoff_14b4538.rst`)
+Sign-off: the run on the layout of a757901 (`runs/signoff_a757901.rst`)
 passed lock, size, design, structure, placement, grid, crossings, equiv,
 rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
-and ir, drew no judged DRC marker, and left bench, coverage, gatesim and goals open on
-the listed calendar run and workload figures. Mutants need a passing bench
-and were not run. The clocks, sdc, constrained and exceptions audits, run
-alone at the start of this session on the layout of 5e3f9ab, had passed
-416 (func) and 551 (shift) of 2,443 ports in their first census after 43
-and 57 minutes and were stopped; those four checks are not judged.
+and ir, drew no judged DRC marker, and left bench, coverage, gatesim and
+goals open on the listed calendar run and workload figures. Mutants need a
+passing bench and were not run. The clocks, sdc, constrained and exceptions
+audits, run alone on the layout of 5e3f9ab, had passed 416 (func) and 551
+(shift) of 2,443 ports in their first census after 43 and 57 minutes and
+were stopped (`runs/signoff_14b4538.rst`); those four checks are not judged
+on a final layout. The CI's early run passes sdc, constrained and
+exceptions on the placed design.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
