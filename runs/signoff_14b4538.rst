@@ -63,7 +63,7 @@ Static drop. VDD rose from 1.80% on the 5e3f9ab layout to 2.66%, under the
 (385 mW) differ, and the worst point was not traced further.
 
 Audits. The clocks, sdc, constrained and exceptions checks share one audit
-for each mode at the slow corner. Run at the start of this session on the
+for each mode at the slow corner. Run before this sign-off run on the
 layout of 5e3f9ab, one run with both modes and one with shift alone, the
 first census had passed 416 of the 2,443 ports of func after 43 minutes and
 551 of shift after 57, about ten ports a minute, with a second census still

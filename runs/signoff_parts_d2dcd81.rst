@@ -3,7 +3,7 @@ Sign-off checks left open by the whole run, commit d2dcd81
 
 The whole sign-off run of commit 6112b48 ended with the structure check
 failing on unread inputs, the RTL check timed out, and several checks not
-finished when the session stopped. The configuration of commit d2dcd81
+finished when the run was stopped. The configuration of commit d2dcd81
 lists the unread inputs under ``[[allow]]`` (reserved command bits, the
 credit word's top byte and ``pay_tkeep``) and raises patience to 6. Two runs
 with ``--only`` were made on the same layout (the CI flow of commit

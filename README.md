@@ -24,9 +24,9 @@ run (three attempts are recorded) and in the workload's figures, where the
 cycle accounting of `make rate-counters` shows where the grants are lost,
 the design is larger than planned, and only 76.2% of routed nets, against
 90%, have their global-route capacitance within 15% of the extraction. The clocks,
-sdc, constrained and exceptions audits take about ten ports a minute on
-this design's 2,443 ports and have never ended within a session, so they
-are not judged. Every known miss is listed in `signoff/pending` with its
+sdc, constrained and exceptions audits of the final layout take about ten
+ports a minute on this design's 2,443 ports, about eight hours a mode, and
+have not been run to their end, so they are not judged. Every known miss is listed in `signoff/pending` with its
 figure.
 
 ## Targets and results
