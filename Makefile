@@ -111,13 +111,20 @@ model:
 rate-counters:
 	$(PYTHON) scripts/rate_counters.py --out $(BUILD)/rate_counters --threads $(THREADS)
 
-# The project's own checks must fail on a bad input: an SLVT share over the cap and a layer RC
-# row that names no layer of the kit.
+# The project's own checks must fail on a bad input: an SLVT share over the cap, with no listed miss and with
+# a list that names only the cell count, and a layer RC row that names no layer of the kit.
 check-scripts:
-	$(PYTHON) scripts/cell_count.py tests/cases/slvt_over_cap.v | grep -q "^FAIL SLVT share 50.0% is over 28%"
+	mkdir -p $(BUILD)/check_scripts
+	PENDING_FILE=/dev/null $(PYTHON) scripts/cell_count.py tests/cases/slvt_over_cap.v > $(BUILD)/check_scripts/slvt.txt; \
+	    test $$? -eq 1 && grep -q "^MISSED synth_slvt: SLVT share 50.0% is over 28%" $(BUILD)/check_scripts/slvt.txt \
+	    || { cat $(BUILD)/check_scripts/slvt.txt; echo "check-scripts: the SLVT share over the cap passed"; exit 1; }
+	PENDING_FILE=tests/cases/pending_cell_count_only $(PYTHON) scripts/cell_count.py tests/cases/slvt_over_cap.v \
+	    > $(BUILD)/check_scripts/slvt_listed.txt; \
+	    test $$? -eq 1 && grep -q "^FAIL synth_slvt: " $(BUILD)/check_scripts/slvt_listed.txt \
+	    || { cat $(BUILD)/check_scripts/slvt_listed.txt; echo "check-scripts: a row for the cell count excused the SLVT share"; exit 1; }
 	$(PYTHON) scripts/techsetup.py --platform $(PLATFORM_DIR) --layer-rc tests/cases/layer_rc_unknown_layer.csv \
 	    --out $(BUILD)/check_scripts/tech 2>&1 | grep -q "names no routing layer"
-	@echo "check-scripts: both checks failed on their bad inputs, as they must"
+	@echo "check-scripts: each check failed on its bad input, as it must"
 
 test:
 	THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CI_STAGES="$(CI_STAGES)" bash scripts/run_tests.sh

@@ -135,7 +135,8 @@ fit-layer-rc: $(LAYOUT_DIR)/final.odb flow/gr_layer_lengths.tcl scripts/fit_laye
 	$(PYTHON) scripts/fit_layer_rc.py --def $(FINAL_DEF) --spef $(FIT_REFERENCE) --gr-lengths $(FIT_DIR) \
 	    --source "$(FIT_SOURCE)" --out $(FIT_DIR)/layer_rc.csv
 
-# Each comparison must fail on the made-up files in tests/cases/correlation_bad
+# Each comparison must fail on the made-up files in tests/cases/correlation_bad, and a listed share of nets
+# must not excuse the total
 CORRELATION_BAD := tests/cases/correlation_bad
 
 correlation-selftest:
@@ -151,6 +152,12 @@ correlation-selftest:
 	        && ! grep -q "cannot run" $(CHECKS_DIR)/correlation_selftest/$$name.txt \
 	        || { echo "correlation-selftest: $$name did not fail on its bad case"; exit 1; }; \
 	done
+	PENDING_FILE=$(CORRELATION_BAD)/pending_nets_only $(CORRELATION) capacitance --estimate $(CORRELATION_BAD)/estimate.spef \
+	    --reference $(CORRELATION_BAD)/extracted.spef --lengths $(CORRELATION_BAD)/lengths.txt \
+	    > $(CHECKS_DIR)/correlation_selftest/listed.txt; status=$$?; \
+	test $$status -eq 1 && grep -q "^OPEN correlation_capacitance_nets" $(CHECKS_DIR)/correlation_selftest/listed.txt \
+	    && grep -q "^FAIL correlation_capacitance_total" $(CHECKS_DIR)/correlation_selftest/listed.txt \
+	    || { echo "correlation-selftest: a row for the share of nets excused the total"; exit 1; }
 	@echo "correlation-selftest: each comparison failed on its bad case, as it must"
 
 # Margin table of the layout stages, written into runs/
@@ -176,13 +183,23 @@ TARGETS = $(PYTHON) scripts/targets.py --utilization-band $(UTILIZATION_BAND) --
 targets: $(TARGETS_DIR)/cells.txt
 	$(TARGETS) --dir $(TARGETS_DIR) --out $(BUILD)/targets.txt
 
-# The made-up layout in tests/cases/targets_bad has too many SLVT cells, an x2 clock buffer, a slow clock
-# pin and a port register far from its clock's mean arrival
+# The made-up layout in tests/cases/targets_bad misses every bar: utilization, SLVT share, an x2 clock buffer, a
+# slow clock pin, a port register far from its clock's mean arrival, and 1,020 cells held to 1,000. Each miss is excused only by the row of
+# its own figure, so a list that names the cell count alone must leave the others failing.
+TARGETS_BAD := tests/cases/targets_bad
+TARGETS_KEYS := targets_utilization targets_slvt targets_cells targets_clock_buffers targets_clock_slew \
+	targets_port_registers
+
 targets-selftest:
-	PENDING_FILE=/dev/null $(TARGETS) --dir tests/cases/targets_bad --out $(CHECKS_DIR)/targets_selftest.txt; status=$$?; \
-	test $$status -eq 1 && grep -q "^FAIL SLVT share" $(CHECKS_DIR)/targets_selftest.txt \
-	    && grep -q "^FAIL clock tree buffers" $(CHECKS_DIR)/targets_selftest.txt \
-	    && grep -q "^FAIL clock-pin slew" $(CHECKS_DIR)/targets_selftest.txt \
-	    && grep -q "^FAIL sched_clk port registers from the mean arrival, fast" $(CHECKS_DIR)/targets_selftest.txt \
-	    || { echo "targets-selftest: the bad layout was not failed"; exit 1; }
-	@echo "targets-selftest: the bad layout failed, as it must"
+	mkdir -p $(CHECKS_DIR)
+	PENDING_FILE=/dev/null $(TARGETS) --max-cells 1000 --dir $(TARGETS_BAD) --out $(CHECKS_DIR)/targets_selftest.txt; status=$$?; \
+	test $$status -eq 1 || { echo "targets-selftest: exit $$status on the bad layout with no listed miss"; exit 1; }; \
+	for key in $(TARGETS_KEYS); do \
+	    grep -q "^MISSED $$key: " $(CHECKS_DIR)/targets_selftest.txt || { echo "targets-selftest: $$key not missed"; exit 1; }; \
+	done
+	PENDING_FILE=$(TARGETS_BAD)/pending_cells_only $(TARGETS) --max-cells 1000 --dir $(TARGETS_BAD) \
+	    --out $(CHECKS_DIR)/targets_selftest_listed.txt > $(CHECKS_DIR)/targets_selftest_listed.log; status=$$?; \
+	test $$status -eq 1 && grep -q "^OPEN targets_cells: " $(CHECKS_DIR)/targets_selftest_listed.log \
+	    && grep -q "^FAIL targets_clock_slew: " $(CHECKS_DIR)/targets_selftest_listed.log \
+	    || { echo "targets-selftest: a row for the cell count excused another figure"; exit 1; }
+	@echo "targets-selftest: the bad layout failed on each figure, as it must"

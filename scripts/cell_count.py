@@ -166,11 +166,11 @@ def main():
 
     misses = []
     if slvt_pct > arguments.max_slvt_pct:
-        misses.append(f"SLVT share {slvt_pct:.1f}% is over {arguments.max_slvt_pct:g}%")
+        misses.append(("synth_slvt", f"SLVT share {slvt_pct:.1f}% is over {arguments.max_slvt_pct:g}%"))
     if standard > arguments.max_cells:
-        misses.append(f"{standard} standard cells are over the {arguments.max_cells} that one sign-off run fits")
-    figures["misses"] = misses
-    lines += [""] + [f"FAIL {miss}" for miss in misses] + ([] if misses else ["PASS"])
+        misses.append(("cell_count", f"{standard} standard cells are over the {arguments.max_cells} that one sign-off run fits"))
+    figures["misses"] = [message for _, message in misses]
+    lines += [""] + [f"MISSED {key}: {message}" for key, message in misses] + ([] if misses else ["PASS"])
 
     report = "\n".join(lines) + "\n"
     if arguments.report:

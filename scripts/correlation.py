@@ -86,9 +86,10 @@ def capacitance(arguments, out):
 
     misses = []
     if abs(total_error) > arguments.total_pct:
-        misses.append(f"total capacitance is {total_error:+.2f}% off, over {arguments.total_pct:g}%")
+        misses.append(("correlation_capacitance_total",
+                       f"total capacitance is {total_error:+.2f}% off, over {arguments.total_pct:g}%"))
     if share < arguments.share:
-        misses.append(f"only {share:.1f}% of the nets are within {arguments.net_pct:g}%")
+        misses.append(("correlation_capacitance_nets", f"only {share:.1f}% of the nets are within {arguments.net_pct:g}%"))
     return misses
 
 
@@ -222,16 +223,15 @@ def main():
         misses = {"capacitance": capacitance, "wns": wns, "endpoints": endpoints}[arguments.command](arguments, out)
     except CannotRun as error:
         out(f"FAIL {check}: cannot run, {error}")
-        misses = None
+        status = 1
     else:
-        for miss in misses:
-            out(f"FAIL {check}: {miss}")
+        status = settle(check, misses, out)
         if not misses:
             out(f"PASS {check}")
     if arguments.report:
         arguments.report.parent.mkdir(parents=True, exist_ok=True)
         arguments.report.write_text("\n".join(lines) + "\n")
-    sys.exit(1 if misses is None else settle(check, misses))
+    sys.exit(status)
 
 
 if __name__ == "__main__":

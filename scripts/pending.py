@@ -21,14 +21,21 @@ def own_rows(path=PENDING):
 
 
 def settle(check, misses, out=print):
-    """Return the exit code of an own check: 0 when it passed or its key is listed as open."""
-    if not misses:
-        return 0
-    reason = own_rows().get(check)
-    if reason is None:
-        return 1
-    out(f"OPEN {check}: listed in signoff/pending ({reason})")
-    return 0
+    """Return the exit code of an own check: 0 when every miss is listed under its own key.
+
+    A miss is a message, judged under the key CHECK, or a pair (KEY, message), so that each figure of a
+    script is excused only by the row of its own figure."""
+    rows = own_rows()
+    status = 0
+    for miss in misses:
+        key, message = miss if isinstance(miss, tuple) else (check, miss)
+        reason = rows.get(key)
+        if reason is None:
+            out(f"FAIL {key}: {message} (not listed in signoff/pending)")
+            status = 1
+        else:
+            out(f"OPEN {key}: {message} (listed in signoff/pending: {reason})")
+    return status
 
 
 if __name__ == "__main__":

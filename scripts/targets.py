@@ -67,10 +67,10 @@ def main():
     rows = []
     misses = []
 
-    def row(target, measured, limit, missed):
+    def row(target, measured, limit, missed, key=None):
         rows.append((target, measured, limit, "MISSED" if missed else ("met" if limit != "none" else "")))
         if missed:
-            misses.append(f"{target}: {measured} against {limit}")
+            misses.append((key, f"{target}: {measured} against {limit}"))
 
     try:
         # Areas and counts by master
@@ -96,11 +96,12 @@ def main():
         utilization = 100.0 * used / core
         low, high = (100.0 * value for value in arguments.utilization_band)
         row("utilization (cells, taps and macros over the core)", f"{utilization:.1f}%", f"{low:g} to {high:g}%",
-            not low <= utilization <= high)
+            not low <= utilization <= high, "targets_utilization")
         row("SLVT share of standard cells", f"{100.0 * slvt / count:.1f}%", f"at most {arguments.max_slvt_pct:g}%",
-            100.0 * slvt / count > arguments.max_slvt_pct)
+            100.0 * slvt / count > arguments.max_slvt_pct, "targets_slvt")
         row("standard cells", f"{count} ({100.0 * (count + sum(v[0] for v in macros.values())) / PLANNED_INSTANCES:.0f}%"
-            f" of the planned {PLANNED_INSTANCES} instances)", f"at most {arguments.max_cells}", count > arguments.max_cells)
+            f" of the planned {PLANNED_INSTANCES} instances)", f"at most {arguments.max_cells}", count > arguments.max_cells,
+            "targets_cells")
 
         # Buffers and inverters of the clock trees
         weak = {}
@@ -116,7 +117,7 @@ def main():
         if not tree_cells:
             raise CannotRun("no buffer found on any clock tree")
         row("clock tree buffers and inverters below x4", f"{sum(weak.values())} of {tree_cells}"
-            + (f" ({', '.join(sorted(weak))})" if weak else ""), "0", bool(weak))
+            + (f" ({', '.join(sorted(weak))})" if weak else ""), "0", bool(weak), "targets_clock_buffers")
 
         # Skew and insertion delay, reported without a limit
         for corner in ("slow", "fast"):
@@ -140,7 +141,7 @@ def main():
         worst = max(slews, key=slews.get)
         over = sum(value > arguments.max_clock_slew for value in slews.values())
         row("clock-pin slew, largest over the corners", f"{slews[worst]:.1f} ps at {worst} ({over} of {len(slews)} pins over)",
-            f"at most {arguments.max_clock_slew:g} ps", over > 0)
+            f"at most {arguments.max_clock_slew:g} ps", over > 0, "targets_clock_slew")
 
         # Clock arrival of the registers at the ports against each clock's mean arrival
         periods = {}
@@ -168,7 +169,7 @@ def main():
                 offset, pin = offsets[(corner, clock)]
                 bar = max(arguments.port_register_share * periods[clock], arguments.port_register_floor)
                 row(f"{clock} port registers from the mean arrival, {corner}", f"{offset:.1f} ps at {pin}",
-                    f"at most {bar:.1f} ps", offset > bar)
+                    f"at most {bar:.1f} ps", offset > bar, "targets_port_registers")
     except CannotRun as error:
         print(f"FAIL targets: cannot run, {error}")
         sys.exit(1)
@@ -177,7 +178,7 @@ def main():
     lines = [f"Targets of {arguments.dir}", ""]
     for r in [("Target", "Measured", "Limit", "")] + rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(r, widths)).rstrip())
-    lines += [""] + [f"FAIL {miss}" for miss in misses] + ([] if misses else ["PASS"])
+    lines += [""] + [f"MISSED {key}: {message}" for key, message in misses] + ([] if misses else ["PASS"])
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
