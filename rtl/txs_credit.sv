@@ -567,9 +567,10 @@ module txs_credit
   logic [1:0]  kind_q;
   logic [9:0]  queue_q;
   logic        clear_done_q;
-  logic [63:0] word_q;
   logic        walk_q;
   logic [7:0]  walk_conn_q;
+  logic [9:0]  walk_tail_q;
+  logic        walk_last_q;
 
   // work to pick in the idle state, chosen a cycle ahead
   logic [255:0] start_cand;
@@ -664,6 +665,7 @@ module txs_credit
   // List work goes first, but a carry that has waited 64 cycles goes ahead
   // of the next list step. A long walk or a run of inserts could otherwise
   // hold it back until its counter wraps again, and a row has one carry bit.
+  // A walk lets it in, and a counter read, between two pops.
   assign carry_urgent = carry_wait_q[6];
 
   logic go_read;
@@ -673,6 +675,7 @@ module txs_credit
   logic go_start;
   logic go_carry;
   logic go_any;
+  logic go_bank;
   logic idle;
 
   assign idle = state_q == E_IDLE;
@@ -682,7 +685,8 @@ module txs_credit
   assign go_insert = idle & ~go_read & ~go_urgent & ~walk_q & park_ins_valid;
   assign go_start = idle & ~go_read & ~go_urgent & ~walk_q & ~park_ins_valid & start_any;
   assign go_carry = go_urgent | (idle & ~go_read & ~walk_q & ~park_ins_valid & ~start_any & carry_any);
-  assign go_any = go_read | go_step | go_insert | go_carry;
+  assign go_bank = go_read | go_start | go_insert | go_carry;
+  assign go_any = go_bank | go_step;
   assign park_ins_ready = go_insert;
 
   // bank access
@@ -697,10 +701,10 @@ module txs_credit
     go_conn = carry_pick_idx_q;
     if (go_read) begin
       go_conn = rd_conn_q;
-    end else if (go_step) begin
-      go_conn = walk_conn_q;
     end else if (go_insert) begin
       go_conn = park_ins_conn;
+    end else if (go_start) begin
+      go_conn = start_pick_q;
     end
   end
 
@@ -709,14 +713,11 @@ module txs_credit
   logic [HIGH_BITS-1:0] high_read;
   logic                 conn_parked_q;
   logic                 wr_data;
-  logic                 wr_reply;
-  logic                 list_end;
   logic [63:0]          data_word;
 
   assign carry_done = (state_q == E_DATA) & (kind_q == K_CARRY);
   assign high_carried = bank_rdata[63:20] + 1'b1;
   assign high_read = bank_rdata[63:20] + HIGH_BITS'({carry_q[conn_q] | (wrap_q & (wrap_conn_q == conn_q))});
-  assign list_end = word_q[9:0] == word_q[19:10];
 
   always_comb begin
     data_word = bank_rdata;
@@ -733,8 +734,6 @@ module txs_credit
     end
   end
 
-  assign wr_reply = (state_q == E_REPLY) & park_qsv_rvalid & ~list_end;
-
   always_comb begin
     bank_ce = 1'b0;
     bank_we = 1'b0;
@@ -749,12 +748,7 @@ module txs_credit
       bank_ce = 1'b1;
       bank_we = 1'b1;
       bank_addr = conn_q;
-    end else if (wr_reply) begin
-      bank_ce = 1'b1;
-      bank_we = 1'b1;
-      bank_addr = conn_q;
-      bank_wdata = {word_q[63:10], park_qsv_rlink};
-    end else if (go_any) begin
+    end else if (go_bank) begin
       bank_ce = 1'b1;
     end
   end
@@ -780,7 +774,7 @@ module txs_credit
   // Each case has its own state, which alone selects the connection and
   // the flags.
   assign eng_change = go_start | ((state_q == E_DATA) & (kind_q == K_INSERT) & ~conn_parked_q) |
-                      ((state_q == E_REPLY) & park_qsv_rvalid & list_end) | ((state_q == E_DRAIN) & ~return_pending);
+                      ((state_q == E_REPLY) & park_qsv_rvalid & walk_last_q) | ((state_q == E_DRAIN) & ~return_pending);
   assign eng_conn = idle ? start_pick_q : (state_q == E_DRAIN) ? walk_conn_q : conn_q;
   assign eng_retn = idle | (state_q == E_REPLY);
   assign eng_parked = idle | (state_q == E_DATA);
@@ -794,6 +788,21 @@ module txs_credit
       end
     end
   end
+
+  // A walk reads its list word once and keeps the tail in flops. Each pop
+  // returns the link to the next queue, and the next pop goes out in the
+  // cycle in which that link arrives, so a queue takes the three cycles of
+  // the queue-word pipeline. A counter read or an urgent carry takes the
+  // engine between two pops instead, and the walk goes on from the link it
+  // kept.
+  logic qsv_valid_q;
+  logic walk_yield;
+  logic chain_ok;
+  logic chain;
+
+  assign walk_yield = (rd_busy_q & rd_counter_q) | (carry_urgent & carry_any);
+  assign chain_ok = (state_q == E_REPLY) & ~walk_last_q & ~walk_yield;
+  assign chain = chain_ok & park_qsv_rvalid;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -814,8 +823,10 @@ module txs_credit
           if (go_start) begin
             walk_q <= 1'b1;
           end
-          if (go_any) begin
+          if (go_bank) begin
             state_q <= E_WAIT;
+          end else if (go_step) begin
+            state_q <= E_POP;
           end
         end
         E_WAIT: begin
@@ -842,7 +853,13 @@ module txs_credit
         end
         E_REPLY: begin
           if (park_qsv_rvalid) begin
-            state_q <= list_end ? E_DRAIN : E_IDLE;
+            if (walk_last_q) begin
+              state_q <= E_DRAIN;
+            end else if (!chain) begin
+              state_q <= E_IDLE;
+            end else if (!park_qsv_ready) begin
+              state_q <= E_POP;
+            end
           end
         end
         E_DRAIN: begin
@@ -859,10 +876,14 @@ module txs_credit
   end
 
   always_ff @(posedge sched_clk) begin
-    if (go_any) begin
+    if (go_bank) begin
       conn_q <= go_conn;
       queue_q <= park_ins_queue;
-      kind_q <= go_read ? K_READ : go_step ? K_STEP : go_insert ? K_INSERT : K_CARRY;
+      kind_q <= go_read ? K_READ : go_start ? K_STEP : go_insert ? K_INSERT : K_CARRY;
+    end
+    if (go_step) begin
+      conn_q <= walk_conn_q;
+      kind_q <= K_STEP;
     end
     if (go_start) begin
       walk_conn_q <= start_pick_q;
@@ -870,16 +891,19 @@ module txs_credit
     if (state_q == E_WAIT) begin
       conn_parked_q <= parked_q[conn_q];
     end
-    if (state_q == E_DATA) begin
-      word_q <= bank_rdata;
+    if (state_q == E_DATA && kind_q == K_STEP) begin
+      walk_tail_q <= bank_rdata[19:10];
+      walk_last_q <= bank_rdata[9:0] == bank_rdata[19:10];
+    end else if (state_q == E_REPLY && park_qsv_rvalid) begin
+      walk_last_q <= park_qsv_rlink == walk_tail_q;
     end
   end
 
   assign credit_clear_done = clear_done_q;
 
   // The request to the queue state comes from flops, set as the engine
-  // enters the link or pop state and cleared as it leaves it.
-  logic       qsv_valid_q;
+  // enters the link or pop state and cleared as it leaves it. Only a
+  // chained pop is asked without them, and it takes the returning link.
   logic       qsv_pop_q;
   logic [9:0] qsv_queue_q;
 
@@ -890,6 +914,9 @@ module txs_credit
     end else if (state_q == E_DATA) begin
       qsv_valid_q <= (kind_q == K_STEP) | ((kind_q == K_INSERT) & conn_parked_q);
       qsv_pop_q <= kind_q == K_STEP;
+    end else if (go_step || (chain && !park_qsv_ready)) begin
+      qsv_valid_q <= 1'b1;
+      qsv_pop_q <= 1'b1;
     end else if (park_qsv_ready) begin
       qsv_valid_q <= 1'b0;
       qsv_pop_q <= 1'b0;
@@ -899,12 +926,14 @@ module txs_credit
   always_ff @(posedge sched_clk) begin
     if (state_q == E_DATA) begin
       qsv_queue_q <= (kind_q == K_STEP) ? bank_rdata[9:0] : bank_rdata[19:10];
+    end else if (state_q == E_REPLY && park_qsv_rvalid) begin
+      qsv_queue_q <= park_qsv_rlink;
     end
   end
 
-  assign park_qsv_valid = qsv_valid_q;
-  assign park_qsv_pop = qsv_pop_q;
-  assign park_qsv_queue = qsv_queue_q;
+  assign park_qsv_valid = qsv_valid_q | chain;
+  assign park_qsv_pop = qsv_pop_q | ~qsv_valid_q;
+  assign park_qsv_queue = qsv_valid_q ? qsv_queue_q : park_qsv_rlink;
   assign park_qsv_link = queue_q;
 
   // pending carries, set by a wrap and cleared when the bank has it
@@ -1104,6 +1133,10 @@ module txs_credit
       if (wrap_q) begin
         assert (!carry_q[wrap_conn_q] || (carry_done && conn_q == wrap_conn_q))
           else $error("beat counter wrapped twice before its carry was stored");
+      end
+      if (park_qsv_rvalid) begin
+        assert (state_q == E_REPLY && walk_q)
+          else $error("parked-list link outside a walk");
       end
     end
   end
