@@ -69,7 +69,8 @@ def tx_packets(cmd, pdu):
     beats = []
     pdus = pdu_split(cmd.length, pdu)
     for k, (start, n) in enumerate(pdus):
-        body = data_pdu_header(cmd.cid, cmd.offset, start, n, k == len(pdus) - 1)
+        # a part of a split read has no response and no LAST_PDU
+        body = data_pdu_header(cmd.cid, cmd.offset, start, n, cmd.resp and k == len(pdus) - 1)
         body += bytes(payload_byte(cmd.slot, cmd.cid, start + j) for j in range(n))
         beats += _beats_of(body)
     if cmd.resp:

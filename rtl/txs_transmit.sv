@@ -766,8 +766,11 @@ module txs_transmit
   assign pdu_last = land_fresh_q ? !land_over : asm_last_pdu_q;
 
   // The header lanes take the same fields through their own copies of the
-  // landing flag.
-  assign head_last = lane_fresh_q[0] ? !land_over : asm_last_pdu_q;
+  // landing flag. LAST_PDU goes only on the last data PDU of a command with
+  // a response, because a command without one is a part of a split read
+  // that another part follows. The response flags are flops, so the late
+  // length compare still passes one gate.
+  assign head_last = lane_fresh_q[0] ? (!land_over & land_resp_q) : (asm_last_pdu_q & asm_resp_flag_q);
   assign head_packet = lane_fresh_q[0] ? land_packet : asm_packet_q;
   assign head_cid = lane_fresh_q[1] ? land_cid_q : asm_cid_q;
   assign head_offset = lane_fresh_q[1] ? land_offset_q : asm_offset_q;

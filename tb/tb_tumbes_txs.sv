@@ -1042,7 +1042,7 @@ module tb_tumbes_txs;
       beats = packet_beats(n);
       last = tx_beat == beats - 1;
       data = data_pdu_beat(c_slot[id], c_cid[id], c_offset[id], tx_pdu_index * tx_pdu_size, n,
-                           tx_pdu_index == tx_pdu_count - 1, tx_beat);
+                           tx_pdu_index == tx_pdu_count - 1, c_resp[id], tx_beat);
       keep = last ? keep_of(24 + n - 64 * tx_beat) : '1;
     end else begin
       last = 1;
@@ -1264,7 +1264,7 @@ module tb_tumbes_txs;
         if (!in_response) begin
           start = k * size;
           n = (length - start > size) ? size : length - start;
-          if (data != data_pdu_beat(slot, cid, offset, start, n, k == pdus - 1, b) ||
+          if (data != data_pdu_beat(slot, cid, offset, start, n, k == pdus - 1, resp, b) ||
               keep != ((b == packet_beats(n) - 1) ? keep_of(24 + n - 64 * b) : '1) ||
               last != (b == packet_beats(n) - 1)) begin
             fail($sformatf("bench builds golden slot %0d PDU %0d beat %0d differently", slot, k, b));

@@ -89,15 +89,16 @@ package txs_tb_pkg;
     return (bytes >= 64) ? '1 : ((64'd1 << bytes) - 64'd1);
   endfunction
 
-  // tx_ beat `beat` of a data PDU that starts at `pdu_offset` of the command
+  // tx_ beat `beat` of a data PDU that starts at `pdu_offset` of the command;
+  // LAST_PDU only ends a command with a response
   function automatic logic [511:0] data_pdu_beat(int slot, int cid, int offset, int pdu_offset, int n,
-                                                  bit last_pdu, int beat);
+                                                  bit last_pdu, bit resp, int beat);
     logic [511:0] data;
     logic [191:0] header;
     int i;
     header = '0;
     header[7:0] = 8'h07;
-    header[15:8] = last_pdu ? 8'h04 : 8'h00;
+    header[15:8] = (last_pdu && resp) ? 8'h04 : 8'h00;
     header[23:16] = 8'd24;
     header[31:24] = 8'd24;
     header[63:32] = 24 + n;
