@@ -997,12 +997,16 @@ module txs_queue_state
   // An untracked queue's successor is unstaged by its staged flag, read
   // when the leave was issued; a tracked one's by its pending entry.
   // Every entry compares its first command with the link at once, which
-  // keeps the pending lookup from feeding an 11-bit compare.
+  // keeps the pending lookup from feeding an 11-bit compare. An entry under
+  // a walk still names the command whose landing started the walk, so it
+  // does not count as unstaged. A leave issued in the cycle in which the
+  // walk starts reaches P2 before the walk ends.
   logic [PENDING-1:0] p2_first_is_link;
+  logic [PENDING-1:0] walk_at_q;
 
   always_comb begin
     for (int e = 0; e < PENDING; e++) begin
-      p2_first_is_link[e] = p2_match_q[e] & pnd_fv_q[e] & (pnd_first_q[e] == p2_op_q.link);
+      p2_first_is_link[e] = p2_match_q[e] & pnd_fv_q[e] & ~walk_at_q[e] & (pnd_first_q[e] == p2_op_q.link);
     end
   end
 
@@ -1861,6 +1865,7 @@ module txs_queue_state
   logic rd_done;
   logic [1:0] rd_done_kind;
   logic rd_staged;
+  logic rd_slot_late_q;
   logic rd_next_valid;
   logic [10:0] rd_next;
 
@@ -1882,7 +1887,7 @@ module txs_queue_state
     end
   end
 
-  assign walk_staged = rd_staged & ~walk_pending;
+  assign walk_staged = stg_query_staged & ~rd_slot_late_q & ~walk_pending;
   assign walk_early = pnd_early_q[walk_idx_q] - EARLY_BITS'(walk_staged);
   assign walk_more = walk_staged & rd_next_valid & (walk_early != '0);
 
@@ -1901,6 +1906,19 @@ module txs_queue_state
       end else if (walk_done) begin
         walk_busy_q <= 1'b0;
       end
+    end
+  end
+
+  // the walked entry as a one-hot vector
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      walk_at_q <= '0;
+    end else if (ev_take && ev_walk) begin
+      for (int e = 0; e < PENDING; e++) begin
+        walk_at_q[e] <= ev_idx == PW'(e);
+      end
+    end else if (walk_done && !walk_more) begin
+      walk_at_q <= '0;
     end
   end
 
@@ -2127,24 +2145,30 @@ module txs_queue_state
   // met the read on its bank. A landing that has not yet been through the
   // pending table also counts as unstaged, so nothing is granted ahead of
   // the table's view of its queue.
+  // A walk counts only the slot's own landing that is still to be judged by
+  // the pending table. The landings that wait for the word lane were judged
+  // when they were taken, and a landed command that the walk took as
+  // unstaged would stay first unstaged for good.
   logic rd_late_q;
   logic rd_late;
+  logic rd_slot_late;
 
   always_comb begin
-    rd_late = unit_unwritten(rd_slot_q[0])
-            | stg_fifo_valid
-            | (p1_valid_q & (p1_op_q.kind == OP_STAGED))
-            | (p2_valid_q & (p2_op_q.kind == OP_STAGED));
+    rd_slot_late = unit_unwritten(rd_slot_q[0]);
     for (int k = 0; k < 2; k++) begin
       if (un_valid_q[k] && un_slot_q[k] == rd_slot_q[0]) begin
-        rd_late = 1'b1;
+        rd_slot_late = 1'b1;
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (ev_valid_q[k] && ev_slot_q[k] == rd_slot_q[0]) begin
-        rd_late = 1'b1;
+        rd_slot_late = 1'b1;
       end
     end
+    rd_late = rd_slot_late
+            | stg_fifo_valid
+            | (p1_valid_q & (p1_op_q.kind == OP_STAGED))
+            | (p2_valid_q & (p2_op_q.kind == OP_STAGED));
   end
 
   // The query slot leaves from a register of its own, which can sit on
@@ -2177,6 +2201,7 @@ module txs_queue_state
     rd_slot_q[1] <= rd_slot_q[0];
     rd_probe_q <= {rd_probe_q[0], rfq_probe & (rd_kind == RD_REFILL)};
     rd_late_q <= rd_late;
+    rd_slot_late_q <= rd_slot_late;
   end
 
   // read data
