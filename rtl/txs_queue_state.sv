@@ -1445,8 +1445,6 @@ module txs_queue_state
     return found;
   endfunction
 
-  assign lv_link_unwritten = unit_unwritten(lv_fifo_head.link);
-
   // updates accepted one to three cycles ago, for each port
   logic [2:0]  un_valid_q;
   logic [10:0] un_slot_q  [2];
@@ -1724,6 +1722,59 @@ module txs_queue_state
       end else begin
         ev_nv_q[k] <= ev_nv_s[k];
         ev_next_q[k] <= ev_next_s[k];
+      end
+    end
+  end
+
+  // slots of the landings that wait for the word lane
+  logic [3:0]  lane_valid_q;
+  logic [10:0] lane_slot_q [4];
+  logic [1:0]  lane_in_q;
+  logic [1:0]  lane_out_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      lane_valid_q <= '0;
+      lane_in_q <= '0;
+      lane_out_q <= '0;
+    end else begin
+      if (stg_fifo_pop) begin
+        lane_valid_q[lane_out_q] <= 1'b0;
+        lane_out_q <= lane_out_q + 1'b1;
+      end
+      if (stg_fifo_push) begin
+        lane_valid_q[lane_in_q] <= 1'b1;
+        lane_in_q <= lane_in_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (stg_fifo_push) begin
+      lane_slot_q[lane_in_q] <= ev_slot_q[0];
+    end
+  end
+
+  // A leave asks for the staged flag of an untracked queue's successor,
+  // which is set before the landing has been through the queue word. Until
+  // then the successor counts as unstaged, so the queue waits for that
+  // landing to start it, and no command is sent ahead of its own landing
+  // event.
+  always_comb begin
+    lv_link_unwritten = unit_unwritten(lv_fifo_head.link);
+    for (int k = 0; k < 4; k++) begin
+      if (lane_valid_q[k] && lane_slot_q[k] == lv_fifo_head.link) begin
+        lv_link_unwritten = 1'b1;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (un_valid_q[k] && un_slot_q[k] == lv_fifo_head.link) begin
+        lv_link_unwritten = 1'b1;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (ev_valid_q[k] && ev_slot_q[k] == lv_fifo_head.link) begin
+        lv_link_unwritten = 1'b1;
       end
     end
   end
@@ -2400,6 +2451,8 @@ module txs_queue_state
         else $error("unit port slot differs from the head of the staged events");
       assert (!((rd_valid_q[0] && stg_query_slot != rd_slot_q[0]) || (lv_query && stg_query_slot != lv_fifo_head.link)))
         else $error("staged-flag query for the wrong slot");
+      assert (3'($countones(lane_valid_q)) == stg_fifo_count && (!stg_fifo_valid || lane_slot_q[lane_out_q] == stg_fifo_head[11:1]))
+        else $error("slots of the word lane's landings differ from its FIFO");
     end
   end
 
