@@ -142,6 +142,7 @@ module txs_active_flow_table
 
   logic [IW-1:0]        reserved_q;
   logic                 room_q;
+  logic                 room_two_q;
   logic                 pf_seen_q;
 
   // port kept for a chained read when a refill lands
@@ -903,23 +904,34 @@ module txs_active_flow_table
   // ------------------------------------------------------------------
   // reservations held by the queue state
 
-  logic freed;
+  logic          freed;
+  logic [CW+1:0] room_free;
+  logic [CW+1:0] room_taken;
 
   // An entry that moves to the calendar is counted free a cycle late, which
   // keeps the bucket compare off the room flag.
   assign freed = (out_now & (out_park_q | |(out_onehot_q & linkv_q))) | (rt_valid & ~rt_keep);
+  assign room_free = (CW + 2)'(free_count) + (CW + 2)'(freed) - (CW + 2)'(load_now);
+  assign room_taken = (CW + 2)'(reserved_q) + (CW + 2)'(ld_reserve) - (CW + 2)'(ld_take) + (CW + 2)'({ld_take | pf_take | (ls_valid_q & ~load_now)}) + (CW + 2)'({pf_valid & ~pf_take});
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       reserved_q <= '0;
       room_q <= 1'b0;
+      room_two_q <= 1'b0;
       pf_seen_q <= 1'b0;
     end else begin
       reserved_q <= reserved_q + IW'(ld_reserve) - IW'(ld_take);
       pf_seen_q <= pf_valid & ~pf_take;
-      room_q <= (CW + 2)'(free_count) + (CW + 2)'(freed) - (CW + 2)'(load_now) > (CW + 2)'(reserved_q) + (CW + 2)'(ld_reserve) - (CW + 2)'(ld_take) + (CW + 2)'({ld_take | pf_take | (ls_valid_q & ~load_now)}) + (CW + 2)'({pf_valid & ~pf_take});
+      room_q <= room_free > room_taken;
+      room_two_q <= room_free > room_taken + (CW + 2)'(1);
     end
   end
+
+  // The room flags are a cycle old, so they miss a reservation made in the
+  // cycle before. Behind such a reservation the queue state is offered the
+  // flag that leaves one entry more.
+  assign aft_room = ld_reserve ? room_two_q : room_q;
 
   // ------------------------------------------------------------------
   // leaving queues
@@ -978,7 +990,6 @@ module txs_active_flow_table
   assign gnt_beats = w_c1_q[SCMD_BEATS_LSB +: BEAT_COUNT_BITS];
   assign cnt_grant = grant;
   assign vtime = vtime_q;
-  assign aft_room = room_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin

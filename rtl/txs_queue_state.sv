@@ -1045,12 +1045,11 @@ module txs_queue_state
 
   // The calendar compare is made on the unclamped tag and on V side by
   // side, and the clamp only picks one, to keep the subtract and the clamp
-  // off the path to the table decision. The reservation reaches the table
-  // a cycle later, so the room it shows is used at most every other cycle.
+  // off the path to the table decision.
   assign low_rank = bucket_rank(cal_low_bucket, vtime);
   assign low_behind = low_rank < bucket_rank(vtime[20:12], vtime);
   assign tag_beyond = bucket_rank(act_tag[20:12], vtime) > low_rank;
-  assign act_to_table = aft_room & ~reserve_q & ~(cal_low_valid & (act_clamp ? low_behind : tag_beyond));
+  assign act_to_table = aft_room & ~(cal_low_valid & (act_clamp ? low_behind : tag_beyond));
 
   logic [63:0] new_word;
   logic        p2_write;
