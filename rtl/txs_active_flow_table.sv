@@ -104,6 +104,8 @@ module txs_active_flow_table
   logic [N-1:0]         linkv_q;
   logic [N-1:0]         blocked_q;
   logic [N-1:0]         passed_q;
+  logic [N-1:0]         above_q;
+  logic [N-1:0]         wait_cal_q;
   logic [1:0]           retire_cnt_q [N];
   logic [N-1:0]         retiring;
   logic [N-1:0][9:0] queue_q;
@@ -132,6 +134,7 @@ module txs_active_flow_table
   logic [23:0]          w_tag_q;
   logic [23:0]          w_ftag_q;
   logic                 w_passed_q;
+  logic                 w_above_q;
   logic [SCMD_BITS-1:0] w_c1_q;
   logic                 w_c2v_q;
   logic [10:0]          w_c2_slot_q;
@@ -213,7 +216,7 @@ module txs_active_flow_table
   logic         found;
 
   assign holding = valid_q & elig_q & (c1v_q | pend_q | (linkv_q & ~blocked_q));
-  assign cand = valid_q & elig_q & c1v_q;
+  assign cand = valid_q & elig_q & c1v_q & ~wait_cal_q;
   assign search_en = cfg_enable & gnt_space & lv_space & ~upd_q & ~hold_q;
 
   always_comb begin
@@ -243,6 +246,7 @@ module txs_active_flow_table
   logic [23:0]          s_tag;
   logic [23:0]          s_ftag;
   logic                 s_passed;
+  logic                 s_above;
   logic [SCMD_BITS-1:0] s_c1;
   logic                 s_c2v;
   logic [10:0]          s_c2_slot;
@@ -259,6 +263,7 @@ module txs_active_flow_table
     s_tag = '0;
     s_ftag = '0;
     s_passed = 1'b0;
+    s_above = 1'b0;
     s_c1 = '0;
     s_c2v = 1'b0;
     s_c2_slot = '0;
@@ -273,6 +278,7 @@ module txs_active_flow_table
       s_tag = s_tag | ({24{win[i]}} & tag_q[i]);
       s_ftag = s_ftag | ({24{win[i]}} & ftag_q[i]);
       s_passed = s_passed | (win[i] & passed_q[i]);
+      s_above = s_above | (win[i] & above_q[i]);
       s_c1 = s_c1 | ({SCMD_BITS{win[i]}} & c1_q[i]);
       s_c2v = s_c2v | (win[i] & c2v_q[i]);
       s_c2_slot = s_c2_slot | ({11{win[i]}} & c2_q[i][SCMD_SLOT_LSB +: SLOT_BITS]);
@@ -322,6 +328,7 @@ module txs_active_flow_table
       w_tag_q <= s_tag;
       w_ftag_q <= s_ftag;
       w_passed_q <= s_passed;
+      w_above_q <= s_above;
       w_c1_q <= s_c1;
       w_c2v_q <= s_c2v | (s_fill & rf_staged);
       w_c2_slot_q <= (s_fill & rf_staged) ? rf_cmd[SCMD_SLOT_LSB +: SLOT_BITS] : s_c2_slot;
@@ -337,7 +344,11 @@ module txs_active_flow_table
 
   // A winner that V has passed is not granted in this step. It takes V as
   // its tag instead and wins again at the next search, with F = V + inc.
+  // A winner whose tag lies above the calendar's lowest bucket is not
+  // granted either, and goes to the calendar with its own tag and head to
+  // free an entry for the calendar's queues.
   logic        grant;
+  logic        evict;
   logic [23:0] f_tag;
   logic        bypass;
   logic        w_pend;
@@ -356,7 +367,8 @@ module txs_active_flow_table
   logic        probe;
   logic        fill;
 
-  assign grant = upd_q & ~w_passed_q;
+  assign grant = upd_q & ~w_passed_q & ~w_above_q;
+  assign evict = upd_q & ~w_passed_q & w_above_q;
   assign f_tag = w_ftag_q;
 
   always_comb begin
@@ -378,6 +390,7 @@ module txs_active_flow_table
   // With free entries for every queue in the calendar, a winner stays
   // rather than swap, and the calendar drains into the table.
   logic roomy_q;
+  logic roomy_next;
 
   assign beyond = cal_low_valid & ~roomy_q & (bucket_rank(f_tag[20:12], vtime_q) > bucket_rank(cal_low_bucket, vtime_q));
   assign stay = grant & have_next & ~beyond;
@@ -726,7 +739,7 @@ module txs_active_flow_table
             linkv_q[i] <= next_linkv;
             blocked_q[i] <= next_blocked;
             pend_q[i] <= w_pend | probe | fill;
-          end else if (grant) begin
+          end else if (grant || evict) begin
             valid_q[i] <= 1'b0;
             pend_q[i] <= 1'b0;
           end
@@ -940,7 +953,7 @@ module txs_active_flow_table
     if (!sched_rst_q) begin
       lv_valid_q <= 1'b0;
     end else begin
-      lv_valid_q <= leave_cal | leave_link | probe | out_now;
+      lv_valid_q <= leave_cal | evict | leave_link | probe | out_now;
     end
   end
 
@@ -954,12 +967,12 @@ module txs_active_flow_table
       lv_link_valid_q <= next_linkv;
       lv_link_q <= next_link;
       lv_entry_q <= w_idx_q;
-    end else if (leave_cal) begin
+    end else if (leave_cal || evict) begin
       lv_kind_q <= LEAVE_CALENDAR;
       lv_queue_q <= w_queue_q;
       lv_conn_q <= w_conn_q;
-      lv_tag_q <= f_tag;
-      lv_slot_q <= next_slot;
+      lv_tag_q <= evict ? w_tag_q : f_tag;
+      lv_slot_q <= evict ? w_c1_q[SCMD_SLOT_LSB +: SLOT_BITS] : next_slot;
       lv_link_valid_q <= 1'b0;
       lv_link_q <= '0;
     end else if (out_now) begin
@@ -995,7 +1008,39 @@ module txs_active_flow_table
     if (!sched_rst_q) begin
       roomy_q <= 1'b0;
     end else begin
-      roomy_q <= ~spare[CW+1] & (11'(spare) >= cal_count);
+      roomy_q <= roomy_next;
+    end
+  end
+
+  // Each entry's place against the calendar's lowest bucket, kept in flops
+  // for the search and taken from the new key when one is written. Tags
+  // that V has passed count as V. An entry above that bucket is not
+  // granted. While the table has room for every calendar queue, an entry in
+  // that bucket waits as well, so the calendar's queues come in before any
+  // larger tag is granted.
+  logic [8:0] low_rank;
+  logic [8:0] cal_rank;
+  logic [8:0] entry_rank [N];
+
+  assign roomy_next = ~spare[CW+1] & (11'(spare) >= cal_count);
+  assign low_rank = bucket_rank(cal_low_bucket, vtime_q);
+  assign cal_rank = (low_rank < 9'd255) ? 9'd255 : low_rank;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      entry_rank[i] = bucket_rank(key_row[i] ? key_tag[20:12] : tag_q[i][20:12], vtime_q);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      above_q <= '0;
+      wait_cal_q <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        above_q[i] <= cal_low_valid & (entry_rank[i] > cal_rank);
+        wait_cal_q[i] <= cal_low_valid & roomy_next & (entry_rank[i] >= cal_rank);
+      end
     end
   end
 

@@ -473,16 +473,32 @@ module txs_calendar
 
   // A popped queue is out of the map and not yet in the FIFO while its
   // entry is built, so the oldest pop still being built counts as well.
-  // Only the oldest is kept, which misses a younger pop from a bucket that
-  // was filled below it in the meantime.
+  // The buckets of the pops under way are kept in order, because pops can
+  // follow each other without a gap and the oldest must still move on when
+  // its entry arrives. A younger pop from a bucket that was filled below the
+  // oldest one in the meantime is not seen.
   logic       flight_valid;
-  logic [8:0] flight_bucket_q;
+  logic [8:0] flight_bucket_q [PF_DEPTH];
+  logic [1:0] flight_write_q;
+  logic [1:0] flight_read_q;
+  logic [8:0] flight_bucket;
 
   assign flight_valid = pops_q != '0;
+  assign flight_bucket = flight_bucket_q[flight_read_q];
 
   always_ff @(posedge sched_clk) begin
-    if (pop_grant && (pops_q - 3'(cal_pf_valid)) == '0) begin
-      flight_bucket_q <= pop_bucket_q;
+    if (!sched_rst_q) begin
+      flight_write_q <= '0;
+      flight_read_q <= '0;
+    end else begin
+      flight_write_q <= flight_write_q + 2'(pop_grant);
+      flight_read_q <= flight_read_q + 2'(cal_pf_valid);
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (pop_grant) begin
+      flight_bucket_q[flight_write_q] <= pop_bucket_q;
     end
   end
 
@@ -515,10 +531,10 @@ module txs_calendar
 
   assign map_rank = bucket_rank(map_low_q, vtime);
   assign engine_rank = bucket_rank(pop_bucket_q, vtime);
-  assign flight_rank = bucket_rank(flight_bucket_q, vtime);
+  assign flight_rank = bucket_rank(flight_bucket, vtime);
   assign pf_rank = bucket_rank(pf_bucket, vtime);
   assign engine_first = pop_busy & (~flight_valid | (engine_rank < flight_rank));
-  assign hold_bucket = engine_first ? pop_bucket_q : flight_bucket_q;
+  assign hold_bucket = engine_first ? pop_bucket_q : flight_bucket;
   assign pop_rank = engine_first ? engine_rank : flight_rank;
   assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
   assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
