@@ -71,7 +71,11 @@
       "+test=calendar",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=parked_walk",
+      "+test=split_flags",
+      "+test=order_count",
+      "+test=blocked_connections"
     ]
   },
   "spec": "doc/plan.rst",

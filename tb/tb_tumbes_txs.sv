@@ -2284,6 +2284,475 @@ module tb_tumbes_txs;
   endtask
 
   // ---------------------------------------------------------------
+  // parked-list walk, split-read flags, ORDER_COUNT and blocked connections
+
+  // fixed part of the time from a credit return to an eligible BALANCE read
+  localparam int WALK_START_DELAY = 16;
+
+  task automatic wait_started(int id, int limit);
+    longint start;
+    start = cycle;
+    while (c_state[id] < ST_STARTED) begin
+      @(posedge sched_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("command %0d (queue %0d) not sent after %0d cycles", id, c_queue[id], limit));
+        return;
+      end
+    end
+  endtask
+
+  // A 16 KB command takes a window of 289 beats and parks n queues, which
+  // one credit return brings back. With the scheduler disabled the
+  // eligible bit stays up once the walk ends.
+  task automatic parked_walk(int conn, int first_queue, int n);
+    int ids [$];
+    int id;
+    int big;
+    int credits;
+    int limit;
+    bit late;
+    longint start;
+    longint returned;
+    longint risen;
+    longint taken [256];
+    int asked [$];
+    int pending;
+    int tag;
+    int period;
+    longint push_at;
+    longint last_taken;
+
+    // the first queue's 16 KB command goes first on a tie at V
+    cfg_write_wait(REG_CONTROL, 0);
+    te_hold = 1;
+    credit(conn, ELIGIBLE_BEATS);
+    make_command(first_queue, conn, 16384, 1000, 1, big);
+    post_read(big);
+    ids.push_back(big);
+    for (int i = 0; i < n; i++) begin
+      make_command(first_queue + i, conn, urange(1, 200), urange(100, 5000), 1, id);
+      post_read(id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      stage(ids[i]);
+    end
+    start = cycle;
+    while (!all_staged(ids) && cycle - start < 4000) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(50);
+    cfg_write_wait(REG_CONTROL, 1);
+    wait_started(big, 2000);
+    while (c_state[big] < ST_DONE && cycle - start < 8000) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(100);
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int i = 1; i < ids.size(); i++) begin
+      if (c_state[ids[i]] >= ST_STARTED) begin
+        fail($sformatf("parked walk: command %0d of queue %0d sent on an empty window", ids[i], c_queue[ids[i]]));
+      end
+    end
+
+    // One return for the whole list, read back through BALANCE as often as
+    // the block takes reads. The return is timed so that a read is taken one
+    // cycle after the limit, and each answer is judged by the cycle its
+    // read was taken.
+    limit = 2 * n + WALK_START_DELAY;
+    credits = counter[CNT_CREDIT];
+    returned = -1;
+    risen = -1;
+    late = 0;
+    pending = -1;
+    push_at = -1;
+    last_taken = -1;
+    start = cycle;
+    while (risen < 0 && cycle - start < limit + 800) begin
+      @(posedge sched_clk);
+      if (cycle == push_at) begin
+        credit(conn, ELIGIBLE_BEATS * (2 * n + 1));
+      end
+      if (returned < 0 && counter[CNT_CREDIT] != credits) begin
+        returned = cycle;
+      end
+      if (pending >= 0 && cmd_fifo.size() == 0 && !cmd_busy) begin
+        taken[pending] = cycle - 1;
+        asked.push_back(pending);
+        pending = -1;
+        if (last_taken >= 0 && push_at < 0) begin
+          period = cycle - 1 - last_taken;
+          push_at = cycle - 1 + period - limit - 3;
+          while (push_at <= cycle) begin
+            push_at += period;
+          end
+        end
+        last_taken = cycle - 1;
+      end
+      if (pending < 0) begin
+        pending = next_read_tag;
+        next_read_tag = (next_read_tag + 1) % 256;
+        read_done[pending] = 0;
+        read_lost[pending] = 0;
+        send_packet(config_read_packet(REG_BALANCE + conn, pending));
+      end
+      while (asked.size() > 0 && read_done[asked[0]]) begin
+        tag = asked.pop_front();
+        if (returned < 0 || taken[tag] < returned) begin
+          continue;
+        end
+        if (trace) begin
+          $display("%0d: BALANCE[%0d] read %0d cycles after the return, eligible %0d", cycle, conn,
+                   taken[tag] - returned, read_value[tag][16]);
+        end
+        if (read_value[tag][16]) begin
+          risen = cycle - returned;
+        end else if (taken[tag] >= returned + limit && !late) begin
+          late = 1;
+          fail($sformatf("parked walk: connection %0d (%0d parked) not eligible %0d cycles after its credit return, limit %0d",
+                         conn, n, taken[tag] - returned, limit));
+        end
+      end
+    end
+    wait (cmd_fifo.size() == 0 && !cmd_busy && read_tag_fifo.size() == 0);
+    $display("parked walk: %0d queues, eligible in the answer %0d cycles after the return (limit %0d)", n, risen, limit);
+    if (risen < 0) begin
+      fail($sformatf("parked walk: connection %0d never eligible after its credit return", conn));
+    end
+
+    cfg_write_wait(REG_CONTROL, 1);
+    te_hold = 0;
+    wait_quiet(8000);
+  endtask
+
+  task automatic test_parked_walk();
+    int counts [5];
+    max_cycles = 14000;
+    counts = '{1, 2, 4, 8, 14};
+    cfg_write_wait(REG_MAX_PDU, 0);
+    foreach (counts[i]) begin
+      parked_walk(60 + i, 100 + 20 * i, counts[i]);
+    end
+  endtask
+
+  // host reads of the split_flags run, by CID
+  logic [31:0] host_offset [int];
+  int host_length [int];
+  int host_last_pdus [int];
+  bit flag_watch_on;
+
+  // LAST_PDU only on the PDU where the host read's data ends
+  task automatic watch_last_pdu();
+    bit in_packet;
+    bit last;
+    int cid;
+    int n;
+    logic [31:0] reach;
+    in_packet = 0;
+    while (flag_watch_on) begin
+      @(posedge sched_clk);
+      if (!block_ready || sched_in_reset || !(tx_tvalid && tx_tready)) begin
+        continue;
+      end
+      if (!in_packet && tx_tdata[7:0] == 8'h07) begin
+        cid = tx_tdata[79:64];
+        n = tx_tdata[159:128];
+        if (host_length.exists(cid)) begin
+          reach = tx_tdata[127:96] - host_offset[cid] + tx_tdata[159:128];
+          last = reach == host_length[cid];
+          if (last) begin
+            host_last_pdus[cid]++;
+          end
+          if (tx_tdata[15:8] != (last ? 8'h04 : 8'h00)) begin
+            fail($sformatf("host read CID %04x: data PDU of bytes %0d to %0d of %0d has flags %02x, expected %02x",
+                           cid, reach - n, reach - 1, host_length[cid], tx_tdata[15:8], last ? 8'h04 : 8'h00));
+          end
+        end
+      end
+      in_packet = !tx_tlast;
+    end
+  endtask
+
+  // host reads over 16 KB sent as 16 KB parts, response on the last part
+  task automatic test_split_flags();
+    int queues [$];
+    int id;
+    int cid;
+    int total;
+    int part;
+    int queue;
+    logic [31:0] offset;
+    max_cycles = 16000;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 2, 4000);
+    pick_queues(queues, 2);
+    flag_watch_on = 1;
+    fork
+      watch_last_pdu();
+    join_none
+    for (int r = 0; r < 6; r++) begin
+      total = urange(16385, 65536);
+      queue = queues[r % 2];
+      offset = random32();
+      cfg_write_wait(REG_MAX_PDU, urange(0, 7));
+      cid = next_cid;
+      host_offset[cid] = offset;
+      host_length[cid] = total;
+      host_last_pdus[cid] = 0;
+      for (int start = 0; start < total; start += 16384) begin
+        part = (total - start > 16384) ? 16384 : total - start;
+        make_command(queue, queue % 2, part, urange(100, 9000), start + part == total, id);
+        c_cid[id] = cid;
+        c_offset[id] = offset + start;
+        post_read(id);
+        stage(id);
+      end
+    end
+    wait_quiet(20000);
+    flag_watch_on = 0;
+    wait_cycles(2);
+    foreach (host_length[c]) begin
+      if (host_last_pdus[c] != 1) begin
+        fail($sformatf("host read CID %04x of %0d bytes: %0d data PDUs end its data", c, host_length[c],
+                       host_last_pdus[c]));
+      end
+    end
+  endtask
+
+  // cycles from a landing to the read of ORDER_COUNT
+  localparam int ORDER_READ_DELAY = 12;
+
+  // ORDER_COUNT against the bench's breaches; a difference is reported once
+  task automatic check_order_count(string where, inout longint drift);
+    logic [63:0] value;
+    longint low;
+    longint high;
+    cfg_read(REG_ORDER_COUNT, value, low, high);
+    if (longint'(value) - counter[CNT_ORDER] != drift) begin
+      fail($sformatf("ORDER_COUNT reads %0d %s, the bench counts %0d breaches", value, where, counter[CNT_ORDER]));
+      drift = longint'(value) - counter[CNT_ORDER];
+    end
+  endtask
+
+  // Breaches on more queues than the 16-entry pending table, payload landing
+  // one packet at a time, then random traffic that keeps the order rule.
+  task automatic test_order_count();
+    int ids [24][3];
+    int perms [6][3];
+    int order [24];
+    int queues [$];
+    int landing [$];
+    int id;
+    longint drift;
+    max_cycles = 16000;
+    perms = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+    // three one-beat commands on each of 24 queues, payload held
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int k = 0; k < 24; k++) begin
+      for (int j = 0; j < 3; j++) begin
+        make_command(500 + 7 * k, k % 4, urange(1, 64), urange(100, 5000), 1, id);
+        post_read(id);
+        ids[k][j] = id;
+      end
+    end
+    wait (cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(20);
+
+    // Queues past the first 16 are often given head, third, second: the
+    // third lands behind a staged head while the second is unstaged.
+    for (int k = 0; k < 24; k++) begin
+      order[k] = (k >= 16 && k % 2 == 0) ? 1 : urange(0, 5);
+    end
+    for (int round = 0; round < 3; round++) begin
+      queues.delete();
+      for (int k = 0; k < 24; k++) begin
+        queues.push_back(k);
+      end
+      queues.shuffle();
+      foreach (queues[i]) begin
+        landing.push_back(ids[queues[i]][perms[order[queues[i]]][round]]);
+      end
+    end
+
+    // one landing every 20 cycles, ORDER_COUNT read after each
+    drift = 0;
+    foreach (landing[i]) begin
+      id = landing[i];
+      stage(id);
+      wait (c_state[id] >= ST_STAGED);
+      wait_cycles(ORDER_READ_DELAY);
+      check_order_count($sformatf("after command %0d of queue %0d landed", c_tag_index[id], c_queue[id]), drift);
+      while (cycle < c_t_staged[id] + 20) begin
+        @(posedge sched_clk);
+      end
+    end
+    open_windows(0, 4, 2000);
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(8000);
+    check_order_count("after the landings", drift);
+
+    // payload in each queue's order on many queues: no breach
+    pick_queues(queues, 40);
+    pay_gap_permille = 300;
+    te_ready_permille = 700;
+    start_feeder(queues, 3, 1, 1500, 500, 0, 4);
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles(urange(100, 250));
+      check_order_count("in traffic that keeps the order rule", drift);
+    end
+    stop_feeder();
+    wait_quiet(10000);
+    check_order_count("after the traffic", drift);
+  endtask
+
+  // data mover's staging quota for each connection, in 256-byte units
+  localparam int STAGING_QUOTA = 128;
+  localparam int LEAVE_BOUND = 6000;
+  localparam int IDLE_BOUND = 2000;
+
+  bit mover_on;
+  int mover_waiting [$];
+  int mover_holding [$];
+  int blocked_watch [$];
+  longint blocked_longest;
+
+  // Starts one packet at a time: the oldest command that is first of its
+  // queue among those waiting and fits its connection's quota.
+  task automatic quota_mover();
+    int units [int];
+    int queues_seen [$];
+    int id;
+    int pick;
+    bit behind;
+    while (mover_on || mover_waiting.size() > 0) begin
+      @(posedge sched_clk);
+      if (sched_in_reset || pay_fifo.size() > 0 || pay_id >= 0) begin
+        continue;
+      end
+      units.delete();
+      for (int i = mover_holding.size() - 1; i >= 0; i--) begin
+        id = mover_holding[i];
+        if (c_state[id] >= ST_RELEASED) begin
+          mover_holding.delete(i);
+        end else begin
+          units[c_conn[id]] = (units.exists(c_conn[id]) ? units[c_conn[id]] : 0) + ceil_div(c_length[id], 256);
+        end
+      end
+      pick = -1;
+      queues_seen.delete();
+      foreach (mover_waiting[i]) begin
+        id = mover_waiting[i];
+        behind = 0;
+        foreach (queues_seen[j]) begin
+          behind |= queues_seen[j] == c_queue[id];
+        end
+        queues_seen.push_back(c_queue[id]);
+        if (!behind && c_state[id] >= ST_ACCEPTED &&
+            (units.exists(c_conn[id]) ? units[c_conn[id]] : 0) + ceil_div(c_length[id], 256) <= STAGING_QUOTA) begin
+          pick = i;
+          break;
+        end
+      end
+      if (pick >= 0) begin
+        id = mover_waiting[pick];
+        mover_waiting.delete(pick);
+        mover_holding.push_back(id);
+        stage(id);
+      end
+    end
+  endtask
+
+  // half the commands 16 KB, the rest of random length, all queues of one weight
+  task automatic blocked_feeder(int queues [$], int conns [$], int depths [$]);
+    int id;
+    int pick;
+    int k;
+    int length;
+    while (mover_on) begin
+      @(posedge sched_clk);
+      if (cmd_fifo.size() > 2) begin
+        continue;
+      end
+      pick = urange(0, queues.size() - 1);
+      for (int i = 0; i < queues.size(); i++) begin
+        k = (pick + i) % queues.size();
+        if (queue_outstanding[queues[k]] < depths[k]) begin
+          length = chance(500) ? 16384 : urange(1, 16384);
+          make_command(queues[k], conns[k], length, ceil_div(length, 16), chance(500), id);
+          post_read(id);
+          mover_waiting.push_back(id);
+          if (conns[k] <= 2) begin
+            blocked_watch.push_back(id);
+          end
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Every command of connections 0 to 2 leaves within LEAVE_BOUND cycles of
+  // its acceptance, and tx_ never idles IDLE_BOUND cycles while one waits.
+  task automatic watch_blocked(longint stop_at);
+    longint idle;
+    bit waiting;
+    int id;
+    idle = 0;
+    blocked_longest = 0;
+    while (cycle < stop_at) begin
+      @(posedge sched_clk);
+      waiting = 0;
+      for (int i = blocked_watch.size() - 1; i >= 0; i--) begin
+        id = blocked_watch[i];
+        if (c_state[id] >= ST_STARTED || c_state[id] < ST_ACCEPTED) begin
+          if (c_state[id] >= ST_STARTED) begin
+            blocked_longest = (c_t_first[id] - c_t_accept[id] > blocked_longest) ? c_t_first[id] - c_t_accept[id] :
+                              blocked_longest;
+            blocked_watch.delete(i);
+          end
+          continue;
+        end
+        waiting |= balance[c_conn[id]] >= ELIGIBLE_BEATS;
+        if (cycle - c_t_accept[id] == LEAVE_BOUND) begin
+          fail($sformatf("blocked connections: command %0d of connection %0d not sent %0d cycles after acceptance",
+                         id, c_conn[id], LEAVE_BOUND));
+        end
+      end
+      idle = (tx_tvalid && tx_tready || !waiting) ? 0 : idle + 1;
+      if (idle == IDLE_BOUND) begin
+        fail($sformatf("blocked connections: nothing on tx_ for %0d cycles while connections 0 to 2 have commands and credit",
+                       IDLE_BOUND));
+      end
+    end
+  endtask
+
+  // Connections 7 and 9 get no credit until the end, so their payload
+  // stays staged up to the quota while connections 0 to 2 must go on.
+  task automatic test_blocked_connections();
+    int queues [$];
+    int conns [$];
+    int depths [$];
+    max_cycles = 20000;
+    te_ready_permille = 1000;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 3, 20000);
+    pick_queues(queues, 8);
+    conns = '{7, 9, 0, 0, 1, 1, 2, 2};
+    depths = '{8, 8, 2, 2, 2, 2, 2, 2};
+    mover_on = 1;
+    fork
+      quota_mover();
+      blocked_feeder(queues, conns, depths);
+      watch_blocked(cycle + 10000);
+    join_none
+    wait_cycles(10000);
+    $display("blocked connections: longest wait of a sent command of connections 0 to 2 is %0d cycles", blocked_longest);
+    mover_on = 0;
+    credit(7, 20000);
+    credit(9, 20000);
+  endtask
+
+  // ---------------------------------------------------------------
 
   initial begin
     wait (period_ns > 0.0);
@@ -2302,6 +2771,10 @@ module tb_tumbes_txs;
       "calendar": test_calendar();
       "resets": test_resets();
       "mixed": test_mixed();
+      "parked_walk": test_parked_walk();
+      "split_flags": test_split_flags();
+      "order_count": test_order_count();
+      "blocked_connections": test_blocked_connections();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
