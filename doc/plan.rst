@@ -311,15 +311,27 @@ scheduler (table, calendar, prefetch or parked list), and the link of the
 parked list it is on. An append reads the queue's word and either starts
 the list or sets the old tail's next link by a context update. A queue
 becomes backlogged when its head is staged: either the append finds the
-slot already staged, or the staged event of the head arrives. Staged events
-do not pass the queue-word pipeline. A 16-entry pending table keeps, for
-each queue that has an unstaged command, its first unstaged command; it
-counts ``ORDER_COUNT``, starts idle queues and decides when a served queue
-leaves. A queue that finds the table full is marked untracked in its word,
-and its landings then read the word, so ``ORDER_COUNT`` is exact only while
-at most 16 queues have unstaged commands at once. A winner whose second
+slot already staged, or the staged event of the head arrives. A 16-entry
+pending table keeps, for each queue that has an unstaged command, its first
+unstaged command. It judges each landing for order, counts
+``ORDER_COUNT``, starts idle queues and decides when a served queue leaves.
+A queue that finds the table full is marked untracked in its word until its
+list is empty, and its landings then read the word. A winner whose second
 command is not yet loaded keeps its entry and re-reads its successor
 instead of leaving the table.
+
+Staged events. A landing's event waits in staging's queue of eight until
+its beats are in the macros and its context word is written, then in the
+queue state's buffer of six for the context store's unit port. The port
+returns the slot's queue and successor two cycles later into an event
+queue of four, from which the pending table takes at most one event a
+cycle. An event that starts a queue, or one whose queue has no pending
+entry, then waits in a FIFO of four for the queue-word pipeline, which
+serves these last, after the calendar and parked-list services, appends
+and leaves. On an idle block an activation reaches P2 10 cycles after the
+payload's last beat. Under load every buffer on the way can be full, and
+nothing bounds the wait for the pipeline, so the interface gives no upper
+bound.
 
 Queue-word pipeline. Every change to a queue word goes through one
 pipeline: P0 picks a request and reads the word's bank, P1 waits for the
@@ -337,12 +349,24 @@ this changes the pipeline's cycles.
 
 Active-flow table. Each entry holds the queue, connection, start tag, and
 for the queue's first two commands the slot, tag increment, beat count, PDU
-size and first staging unit. The loop is two cycles.
+size and first staging unit. A queue that becomes backlogged goes to the
+table while the table has room, unless the calendar holds a queue in a
+lower bucket, and otherwise to the calendar. The room flag is a cycle old
+and misses a reservation made in the cycle before, so behind such a
+reservation the table offers a second flag that asks for one more free
+entry. A queue that becomes backlogged in the cycle after another went to
+the table therefore still goes there. The loop is two cycles.
 
 1. Search. An order matrix, updated whenever an entry is written, gives
    each entry's rank among the valid entries by (tag, queue). The winner is
    the valid, eligible entry whose row shows no valid, eligible entry before
-   it. Entries whose tag V has passed compare as V.
+   it. An entry whose tag V has passed keeps its rank by that tag. When it
+   wins it is not granted but takes V as its tag and competes again in the
+   next search. Each entry also keeps flops that place its tag against the
+   calendar's lowest bucket. While the table has a free entry for every
+   calendar queue, entries in that bucket or above it are held out of the
+   search, so the calendar's queues come in before any larger tag is
+   granted.
 2. Update. V takes the winner's tag (compared as max(S, V)). F = that tag +
    increment. The winner's connection is debited by the command's beats and
    its eligibility bit recomputed before the next search. If the second
@@ -354,8 +378,11 @@ size and first staging unit. The loop is two cycles.
    unstaged also leaves when F lies beyond that bucket, as a queue with a
    known successor, and the queue state starts it again once the successor
    has landed. Such entries would otherwise stay in the table with tags
-   beyond the calendar and keep its queues out. Otherwise the entry is freed and the queue's F is written
-   back.
+   beyond the calendar and keep its queues out. A winner whose tag lies
+   above the calendar's lowest bucket is not granted at all. It goes to
+   the calendar with its own tag and head, which frees an entry for the
+   calendar's queues. Otherwise the entry is freed and the queue's F is
+   written back.
 
 The refill chain fetches each entry's next command after a grant: the
 registered context read data of the second command gives the third
@@ -388,8 +415,11 @@ that the other holds, and links
 that were waiting when the pop engine took its bucket go to the queue
 state before its first pop. No pop starts in the three cycles after an
 insert fills an empty bucket, because the map does not yet show it. The
-lowest bucket given to the table and the queue state also counts the pop
-under way and the oldest popped queue whose entry is still being built.
+lowest bucket given to the table and the queue state also counts the bucket
+being popped, the prefetch FIFO's head and the popped queues whose entries
+are still being built. The buckets of those pops are kept in order, because
+pops can follow each other without a gap, and the oldest one counts until
+its entry arrives.
 
 The calendar counts the queues it holds, from the insert to the table's
 load. While the table has a free entry for each of them, a winner stays in
@@ -409,16 +439,23 @@ about three cycles of four, and the full leave queue stops the search in
 more than half of the cycles.
 
 Credit and parking. Balances and eligibility bits are flops. Each
-connection's macro word holds its parked list (head, tail, returning flag)
-and the high bits of its transmit beat counter; the low 8 bits of each
+connection's macro word holds its parked list (head and tail) and the high
+bits of its transmit beat counter; the low 8 bits of each
 counter are flops, and the macro is written only on their carry, at most
 once in 256 beats. Parked-list accesses take priority over counter carries.
 An entry whose connection is ineligible is removed from the table by the
 second write port's cycle and appended to the parked list; a calendar
 queue is parked when it reaches the prefetch. When the balance reaches 289
-the list is walked, one queue every two cycles, and each queue returns with
-start tag max(V, old tag). The connection becomes eligible when the list is
-empty.
+the list engine reads the list word once and keeps the tail in flops. It
+then pops one queue every three cycles, the time of one pass through the
+queue-word pipeline, because each pop returns the link to the next queue
+and the next pop goes out in the cycle in which that link arrives. The
+first pop goes out seven cycles after the credit return. Each queue returns
+with start tag max(V, old tag). A counter read or an urgent carry can take
+the engine between two pops. The connection becomes eligible when the list
+is empty and every returned queue that went to the table has been loaded,
+about 13 + 3n cycles after the credit return for n parked queues of one
+staged command each.
 
 A grant's debit reaches the eligibility bit only after the table's next
 search has begun, so that search must not pick the same connection if the
@@ -986,9 +1023,9 @@ release word.
    * - ``resets``
      - Each reset alone and both together, in mid-traffic, at the minimum
        length, from a random start state, and with an access in the first
-       cycle after each reset ends. Credit returns in the reset and in the
-       recovery time are dropped, and the bench's transport engine is
-       reset with the block.
+       cycle after each reset ends. Credit returns sent in the reset and
+       early in the recovery time are dropped, and the bench's transport
+       engine is reset with the block.
 
 No signal passes between the two clocks, so there is no transfer between
 clocks for the resets to interrupt.
