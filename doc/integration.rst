@@ -14,8 +14,9 @@ Pins
 ----
 
 Pins on the north and south edges are on M5 or M7, and pins on the west and
-east edges are on M4 or M6. Every input is registered at the block edge and
-every output comes from a flop.
+east edges are on M4 or M6. Every output comes from a flop. Every input is
+registered at the block edge except the handshake inputs and ``scan_en``
+that the interface document names (Tumbes-TXS interface, Ports).
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +164,14 @@ Clocks
      - 8 ps
      - the two pass-through stages
 
-The clocks are asynchronous and share no signal inside the block. The block
-builds its own clock trees from its clock pins, from buffers of x4 and
-above. The uncertainties are what the block assumes for the chip's jitter
-and its own skew to the neighbours, and the chip must stay within them.
+The clocks are asynchronous and share no signal inside the block, so either
+clock may be stopped, or never started, while the other runs. Logic whose
+clock stops keeps its state and its outputs. Outputs of a domain whose clock
+has never run are undefined until that clock has run through a reset of the
+domain. The block builds its own clock trees from its clock pins, from
+buffers of x4 and above. The uncertainties are what the block assumes for
+the chip's jitter and its own skew to the neighbours, and the chip must
+stay within them.
 
 Resets and recovery
 -------------------
@@ -179,13 +184,13 @@ touches everything else.
 A scheduler reset clears every command, staged payload, credit balance,
 register and counter. ``cmd_ready`` and ``pay_tready`` rise again no later
 than the recovery time, 270 ``sched_clk`` cycles after the reset is
-released, and credit returns are dropped until then (Tumbes-TXS interface,
+released, and no credit return may arrive until then (Tumbes-TXS interface,
 Resets). The neighbours must therefore follow these rules:
 
 * The transport engine is reset together with the block, cancels every
   credit return that it still owes, and sends each connection's initial
-  window only after the recovery time. A credit return that arrives earlier
-  is lost for good, because the balance restarts at zero.
+  window only after the recovery time. An earlier return is not allowed,
+  because the block may drop it or count it.
 * The data mover drops any payload packet in progress and clears its staging
   quota counts.
 * The command parser treats every slot as free. No release word will come
@@ -204,7 +209,15 @@ a word in every cycle.
 Reads longer than 16 KB are split by the parser into commands of at most
 16 KB on one queue, in offset order, and only the last of them carries the
 response flag. The block then sends the parts in offset order and the
-response last.
+response last. It sets LAST_PDU (flags 0x04) only on the last data PDU of a
+command with the response flag, so of a split read only the last part's
+last PDU carries it. A command without the response flag must therefore be
+followed by another part of the same read.
+
+Commands of a connection without credit keep their slots until it has credit
+again. The parser must cap the number of outstanding commands of each
+connection, so that connections whose peers have stopped reading cannot take
+all 2,048 slots and stop every other connection.
 
 Data mover
 ----------
@@ -213,7 +226,8 @@ The data mover sends each command's payload once, as one packet tagged with
 the slot, after the read command has been accepted. It must deliver the
 payload of one queue's commands in the order of their read commands. When
 it does not, the block still sends the queue in order and counts the breach
-in ``ORDER_COUNT``, but commands behind an unstaged one then hold staging
+in ``ORDER_COUNT``, within the limit given for that register in the
+interface document, but commands behind an unstaged one then hold staging
 space.
 
 The data mover must also keep a staging quota for each connection. It
@@ -243,13 +257,23 @@ Transport engine
 The transport engine returns credit in beats on ``crd_``, one transfer for
 each return and without back-pressure. A connection is eligible while its
 balance is at least 289 beats, the largest command (16 KB at 512-byte PDUs,
-with its response). For one connection to keep the stream full on its own,
-its credit window must be at least 289 beats plus the credit round trip R.
-R is counted in beats at one beat per cycle, from the grant that takes the
-credit to the ``crd_`` transfer that returns it, so it includes the block's
-grant-to-first-beat latency and the transport engine's own delay. For
-example, R = 300 cycles needs a window of 589 beats (about 37 KB). The
-window must stay below 65,535 beats, where the balance saturates.
+with its response). Every connection's window must therefore be at least
+289 beats, because a connection with a smaller one is never granted. The
+window must also stay below 65,535 beats, where the balance saturates.
+
+For one connection to keep the stream full on its own, its window must also
+cover the credit round trip. Let R be the transport engine's own delay in
+cycles, from a beat's transfer on ``tx_`` to the ``crd_`` transfer that
+returns its credit. The block's own time comes on top of R. Once a grant has
+taken the balance below 289, the connection's queues park. From the ``crd_``
+transfer that brings the balance back to 289 to the first beat of the next
+command then takes up to 25 cycles with one parked queue (the walk of the
+parked list, the queue's load into the table, the grant and the
+grant-to-first-beat time), and 3 cycles more for each further parked queue.
+A window of 289 + R + 32 beats keeps one queue's stream full with a few
+beats to spare, and each further queue of the connection needs 3 beats
+more. For example, R = 300 cycles needs a window of 621 beats (about
+39 KB).
 
 Pass-through
 ------------

@@ -16,8 +16,11 @@ All fields are little-endian. Byte 0 of a 512-bit beat is ``tdata[7:0]``.
 Ports
 -----
 
-Every input is registered at the block edge and every output comes from a
-flop. All ports except ``pt_`` and ``fab_`` ones are on ``sched_clk``.
+Every output comes from a flop. Every input is registered at the block
+edge except ``cmd_valid``, ``cmd_data[127:126]``, ``pay_tvalid``,
+``pay_tlast``, ``pay_tuser`` and ``tx_tready``, which pass handshake logic
+before their first flop, and ``scan_en``, which also drives the clock gates.
+All ports except ``pt_`` and ``fab_`` ones are on ``sched_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +166,21 @@ Type 3 is reserved. Such a packet is accepted, dropped and counted in
 ``ILLEGAL_COUNT``.
 
 Packets take effect in the order they are accepted. A read returns the
-register as it stands after every earlier packet has taken effect. Only one
-read is outstanding: a read packet is not accepted (``cmd_ready`` low) until
-the previous read's last answer word has been sent. A write to ``CONTROL``
-or ``MAX_PDU`` takes effect at most 4 cycles after the packet is accepted.
+register as it stands after every earlier packet has taken effect. It also
+includes every transfer on ``tx_`` up to the edge that transfers the read
+packet, every transfer on ``pay_`` and ``crd_`` at least one cycle before
+that edge, and every grant made before it. ``ORDER_COUNT`` includes a breach
+in every read packet transferred 2 or more cycles after the breaching
+command counts as staged (see Scheduling), and one cycle later for each
+other breach counted at the same time. Only one read is
+outstanding: a read packet is not accepted (``cmd_ready`` low) until the
+previous read's last answer word has been sent.
+
+A write to ``CONTROL`` or ``MAX_PDU`` takes effect at most 4 cycles after
+the packet is accepted. When ``CONTROL`` is set while queues of eligible
+connections are backlogged, the first grant is made 4 cycles after the
+write's transfer, and on an otherwise idle block its first beat leaves on
+``tx_`` 8 cycles after that transfer.
 
 Registers
 ---------
@@ -238,7 +252,11 @@ only by ``sched_rst_n``, count modulo 2^64 and are never cleared by a read.
      - 0
      - payload packets whose last beat arrived while an earlier command of
        the same queue was not yet staged (the data mover's ordering rule was
-       broken)
+       broken). A packet that keeps the rule is never counted. The count is
+       exact while at most 16 queues have unstaged commands at once. A queue
+       that receives an unstaged command while 16 others have them is
+       counted only while its head is unstaged, until its list is empty, so
+       a breach behind its staged head can go uncounted.
    * - 0x017
      - ``ILLEGAL_COUNT``
      - RO
@@ -278,7 +296,9 @@ kind.
      - release
      - [10:0] slot. The command in this slot has left completely (its last
        beat was transferred on ``tx_``) and its staging space is free. The
-       slot may be reused from the next cycle on.
+       word is sent exactly two cycles after that last beat, so
+       ``sts_valid`` is high at the second rising edge after its transfer.
+       The slot may be reused from the next cycle on.
    * - 2
      - read answer, high half
      - [59:52] request tag, [51:40] address, [31:0] data [63:32]
@@ -306,13 +326,25 @@ undefined.
 Packets of different commands may arrive in any order, with one rule: the
 payload of one queue's commands must arrive in the order of their read
 commands. The block still sends each queue's commands in arrival order when
-the rule is broken, and counts the breach in ``ORDER_COUNT``, but commands
-behind an unstaged one then hold staging space.
+the rule is broken, and counts the breach in ``ORDER_COUNT`` as given under
+Registers, but commands behind an unstaged one then hold staging space.
 
 The staging buffer holds 64 KB in 256 units of 256 bytes. A command takes
 ceil(length / 256) units, taken one at a time as its beats arrive, and gives
-them back as its beats leave. ``pay_tready`` is low while no unit is free
-for a beat that needs one, and for short stalls when a beat's bank is busy.
+them back as its beats leave. ``pay_tready`` is low in three cases:
+
+* No unit is free for a beat that needs one.
+* Eight landed packets wait for the scheduler to take their staged events.
+  The scheduler takes at most one landing a cycle. Each read command also
+  takes one cycle of the scheduler's queue-state pipeline, a landing that
+  starts an idle queue another, and a queue sent to an occupied calendar
+  bucket a third. Traffic in which every command starts a queue of its own
+  is therefore taken at no more than one landing every two cycles, or every
+  three while the queues go to the calendar.
+* A beat's bank is busy with transmit reads, which go first. A bank is read
+  in consecutive cycles only over a run of one-beat commands. The transmit
+  unit's queue of eight granted commands, with a grant at most every second
+  cycle, limits such a run to 16 cycles, and the stall lasts no longer.
 
 Transmit stream
 ---------------
@@ -344,7 +376,8 @@ that is 0). Bytes where ``tkeep`` is 0 are zero.
      - 0x07
    * - 1
      - flags
-     - 0x04 on the command's last data PDU, else 0x00
+     - 0x04 (LAST_PDU) on the last data PDU of a command whose response
+       flag is set, else 0x00
    * - 2
      - header length
      - 24
@@ -433,9 +466,9 @@ The order in which commands leave follows start-time fair queuing. The
 block keeps a virtual time V (24 bits, 0 after reset) and, for each queue,
 the finish tag F of its last granted command (0 after reset).
 
-1. A queue is backlogged while the head of its command list is staged
-   (all its payload has arrived). A queue's list holds its read commands in
-   the order they were accepted.
+1. A queue is backlogged while the head of its command list counts as
+   staged (see below). A queue's list holds its read commands in the order
+   they were accepted.
 2. When a queue becomes backlogged it gets the start tag
    S = max(V, F), except that a queue whose F is stale (V has crossed two
    multiples of 2^21 since F was stored) gets S = V.
@@ -443,19 +476,37 @@ the finish tag F of its last granted command (0 after reset).
    smallest start tag, compared as max(S, V); ties go to the lower queue
    number. V then takes the winner's tag, so V never decreases.
 4. The winner's head command leaves. F = max(S, V) + tag increment. If the
-   queue's next command is staged, the queue stays backlogged with S = F.
+   queue's next command counts as staged, the queue stays backlogged with
+   S = F.
 5. Tags are 24 bits and are compared by their signed difference, which is
    exact while they lie within 2^23 of each other; the rules above keep
    every compared tag within that window.
 
+A command counts as staged once all its payload has arrived and its staged
+event has passed the scheduler. When no other work waits there, that takes
+10 cycles after the last payload beat for a command that starts its queue
+and 7 for one behind a backlogged head. Staged events pass in the order in
+which their packets landed, at most one a cycle, and an event that starts an
+idle queue waits for a cycle of the queue-state pipeline that appends,
+leaves and calendar and parked-list work leave free. Under load the time
+therefore grows with the traffic, and this document gives it no upper
+bound.
+
 The grant order is exactly this order whenever the backlogged queues number
-no more than ``AFT_ENTRIES`` and none is returning from parking. With more
-backlogged queues, the queues beyond the active-flow table wait in the
-calendar, in buckets of tag ranges. A queue joins the table from the lowest
-occupied bucket, and queues in one bucket join in the order they entered it,
-so the order is then exact only to within one bucket. Queues whose tags V
-has passed (those returning from parking) are granted before all others,
-in an order that this document leaves free.
+no more than ``AFT_ENTRIES``, with one exception. When a queue returning
+from parking (its tag passed by V) is among the queues compared as V, the
+order among those queues is free.
+
+With more backlogged queues, those beyond the active-flow table wait in the
+calendar, in buckets of 4,096 tag units. Each bucket holds 4,096
+consecutive tags from a multiple of 4,096, and a tag that V has passed
+counts as V. A grant then goes to a queue in the lowest bucket that holds a
+backlogged queue of an eligible connection, so its tag is less than 4,096
+above the smallest tag among those queues. A queue joins the table from the
+lowest occupied bucket, and queues in one bucket join in the order they
+entered it. Once the backlogged queues fit in the table again, the
+calendar's queues come in before any larger tag is granted, and the order
+is exact again.
 
 A queue whose connection is not eligible is never granted. It leaves the
 scheduler and waits on its connection's parked list. When credit returns and
@@ -465,9 +516,12 @@ its whole parked list has come back, so the returned queues then compete by
 tag. A queue that is returning is not parked again.
 
 Grants are made at most once every two cycles. A queue just served can win
-the next grant. With every command staged, tx_tready high and credit
-available, a queue keeps winning at that rate: a single queue of one-beat
-commands with responses fills every cycle of ``tx_``.
+the next grant. With every command staged, ``tx_tready`` high and credit
+available, a queue keeps winning at that rate. A single queue of one-beat
+commands with responses then fills ``tx_`` after a short start. When the
+scheduler is enabled with such a queue staged, ``tx_`` idles for two cycles
+before the third beat and for one more within the first 33 beats, so 240
+commands take 483 cycles for their 480 beats.
 
 The PDU size of a command is the ``MAX_PDU`` value at the moment the
 command is loaded into its queue's table entry. That moment lies between the
@@ -501,7 +555,7 @@ Where requests meet
    * - Credit return while the connection's queues are parked
      - The parked queues return as above.
    * - Credit return during ``sched_rst_n`` or within the recovery time
-     - Dropped.
+     - Not allowed. The block may drop or count it.
    * - Configuration write during traffic
      - Applies to later grants; a command loaded before the write keeps
        its PDU size.
@@ -520,26 +574,31 @@ Resets
 
 Each reset is asserted at its port at any time and reaches its logic through
 a three-flop synchronizer clocked by its own clock. The logic resets
-synchronously.
+synchronously. Edges below are counted from the first edge of the reset's
+own clock that samples the port at its new level, as edge 0. An edge before
+it that caught the change while the port settled can move each point one
+edge earlier.
 
-``sched_rst_n``. Hold it low for at least 8 ``sched_clk`` cycles. From the
-third rising edge after it is sampled low until the block is ready again,
-``cmd_ready``, ``pay_tready``, ``tx_tvalid`` and ``sts_valid`` are low and
-credit returns are dropped. After it is sampled high, the block clears its
-queue and connection memories for 256 cycles; ``cmd_ready`` and
-``pay_tready`` rise no later than 270 cycles after the reset is released
-(the recovery time). After a scheduler reset every command, staged payload,
-balance, register and counter is gone. The transport engine must be reset
-with the block, and must send each connection's initial window only after the
-recovery time; the data mover must drop any packet in progress. A reset of
-``sched_rst_n`` alone does not touch the pass-through.
+``sched_rst_n``. Hold it low for at least 8 ``sched_clk`` cycles.
+``cmd_ready``, ``pay_tready``, ``tx_tvalid`` and ``sts_valid`` are forced
+low at edge 3 after it goes low, so they are low as sampled from edge 4 on,
+and they stay low until the block is ready again. After it is sampled high,
+the block clears its queue and connection memories for 256 cycles;
+``cmd_ready`` and ``pay_tready`` rise no later than 270 cycles after the
+reset is released (the recovery time). After a scheduler reset every
+command, staged payload, balance, register and counter is gone. The
+transport engine must be reset with the block, must send no credit return
+from edge 3 of the reset until the recovery time has passed, and must send
+each connection's initial window only after it. The data mover must drop
+any packet in progress. A reset of ``sched_rst_n`` alone does not touch the
+pass-through.
 
-``fab_rst_n``. Hold it low for at least 8 ``fab_clk`` cycles. From the
-fourth ``fab_clk`` rising edge after it is sampled low until two edges after
-the synchronizer releases it, ``pt_out`` is zero. After that, ``pt_out`` at
-each edge is ``pt_in`` sampled two edges earlier. The synchronizer releases
-the reset no later than the fourth edge after ``fab_rst_n`` is sampled high.
-A reset of ``fab_rst_n`` alone does not touch the scheduler.
+``fab_rst_n``. Hold it low for at least 8 ``fab_clk`` cycles. ``pt_out``
+becomes zero at edge 4 after it goes low, so it is zero as sampled from edge
+5 on. After ``fab_rst_n`` goes high, ``pt_out`` is still zero as sampled at
+edge 4, and from edge 5 on ``pt_out`` at each edge is ``pt_in`` sampled two
+edges earlier. A reset of ``fab_rst_n`` alone does not touch the
+scheduler.
 
 Scan
 ----
