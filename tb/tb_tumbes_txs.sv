@@ -981,6 +981,7 @@ module tb_tumbes_txs;
       end
       bucket_highest = (tag > bucket_highest) ? tag : bucket_highest;
     end
+    fair_grant(id);
 
     if (trace) begin
       $display("%0d: command %0d queue %0d conn %0d slot %0d starts, %0d beats, PDU %0d", cycle, id, queue, conn,
@@ -1493,6 +1494,18 @@ module tb_tumbes_txs;
         used[q] = 1;
         queues.push_back(q);
       end
+    end
+  endtask
+
+  // order drawn from the bench's own generator, which every start repeats
+  task automatic shuffle_ints(ref int items [$]);
+    int k;
+    int held;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      k = urange(0, i);
+      held = items[i];
+      items[i] = items[k];
+      items[k] = held;
     end
   endtask
 
@@ -2753,6 +2766,369 @@ module tb_tumbes_txs;
   endtask
 
   // ---------------------------------------------------------------
+  // start-time fair queuing order seen at the ports
+
+  // A waiting queue is judged at a grant only once the last payload beat of
+  // its head is SETTLE_CYCLES older than the winner's first beat. The block
+  // counts a landed command as staged some cycles after that beat, and the
+  // interface gives no bound for it, so this margin is the bench's own.
+  localparam int SETTLE_CYCLES = 144;
+
+  bit fair_track;
+  bit fair_exact;
+  bit fair_bucket;
+  longint virtual_time;
+  longint finish_tag [QUEUES];
+  int fair_queues [$];
+  bit fair_member [QUEUES];
+  longint fair_grants;
+  longint fair_judged;
+  longint fair_over;
+  longint fair_ties;
+  longint fair_passed_longest;
+  int fair_most;
+
+  task automatic fair_start();
+    logic [63:0] value;
+    longint low;
+    longint high;
+    cfg_read(REG_VERSION, value, low, high);
+    aft_entries = value[39:32];
+    fair_track = 1;
+    virtual_time = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      finish_tag[q] = 0;
+      fair_member[q] = 0;
+    end
+    fair_queues.delete();
+    fair_grants = 0;
+    fair_judged = 0;
+    fair_over = 0;
+    fair_ties = 0;
+    fair_passed_longest = 0;
+    fair_most = 0;
+  endtask
+
+  task automatic fair_watch(int queue);
+    if (!fair_member[queue]) begin
+      fair_member[queue] = 1;
+      fair_queues.push_back(queue);
+    end
+  endtask
+
+  function automatic longint fair_tag(int queue);
+    return (finish_tag[queue] > virtual_time) ? finish_tag[queue] : virtual_time;
+  endfunction
+
+  // Called at the first beat of each command. Every compared tag is
+  // max(F, V): a queue that becomes backlogged takes S = max(V, F), one that
+  // stays takes S = F, and V only grows. A stale F lies below V, so S = V
+  // gives the same. Ties at exactly V may go in any order (listed as
+  // tie_at_v), and are counted.
+  task automatic fair_grant(int id);
+    int winner;
+    int queue;
+    int head;
+    int backlogged;
+    int settled;
+    int lowest_queue;
+    longint tag;
+    longint other;
+    longint lowest;
+    longint age;
+    longint waited;
+    longint passed;
+    if (!fair_track) begin
+      return;
+    end
+    winner = c_queue[id];
+    tag = fair_tag(winner);
+    backlogged = 1;
+    settled = 0;
+    lowest = tag;
+    lowest_queue = winner;
+    waited = 0;
+    passed = 0;
+    foreach (fair_queues[i]) begin
+      queue = fair_queues[i];
+      if (queue == winner || queue_list[queue].size() == 0) begin
+        continue;
+      end
+      head = queue_list[queue][0];
+      if (c_state[head] != ST_STAGED) begin
+        continue;
+      end
+      backlogged++;
+      if (balance[c_conn[head]] < 2 * ELIGIBLE_BEATS) begin
+        continue;
+      end
+      other = fair_tag(queue);
+      age = cycle - c_t_staged[head];
+      if ((other < tag || other == tag && queue < winner) && !(other == tag && tag == virtual_time)) begin
+        passed = (age > passed) ? age : passed;
+      end
+      if (age < SETTLE_CYCLES) begin
+        continue;
+      end
+      settled++;
+      if (other < lowest || (other == lowest && queue < lowest_queue)) begin
+        lowest = other;
+        lowest_queue = queue;
+        waited = age;
+      end
+    end
+
+    fair_grants++;
+    fair_most = (backlogged > fair_most) ? backlogged : fair_most;
+    if (backlogged <= aft_entries && fair_exact) begin
+      fair_judged += (settled > 0);
+      fair_passed_longest = (passed > fair_passed_longest) ? passed : fair_passed_longest;
+      if (lowest_queue != winner && lowest == tag && tag == virtual_time) begin
+        fair_ties++;
+      end else if (lowest_queue != winner) begin
+        fail($sformatf("grant order: queue %0d granted at V+%0d while queue %0d waited at V+%0d, its head landed %0d cycles before, %0d queues backlogged",
+                       winner, tag - virtual_time, lowest_queue, lowest - virtual_time, waited, backlogged));
+      end
+    end
+    if (backlogged > aft_entries && fair_bucket) begin
+      fair_over++;
+      if (tag - lowest >= BUCKET_WIDTH) begin
+        fail($sformatf("bucket order: queue %0d granted at V+%0d while queue %0d waited at V+%0d, %0d queues backlogged",
+                       winner, tag - virtual_time, lowest_queue, lowest - virtual_time, backlogged));
+      end
+    end
+    virtual_time = tag;
+    finish_tag[winner] = tag + c_inc[id];
+  endtask
+
+  task automatic fair_report(string name);
+    $display("%s: %0d grants, %0d judged with a settled queue waiting, %0d over %0d entries, at most %0d queues backlogged",
+             name, fair_grants, fair_judged, fair_over, aft_entries, fair_most);
+    $display("%s: %0d ties at V in another order, longest a landed head was passed over %0d cycles", name,
+             fair_ties, fair_passed_longest);
+    fair_track = 0;
+    fair_exact = 0;
+    fair_bucket = 0;
+  endtask
+
+  // Queue 900 at increment 10 is kept twelve deep on connection 0, and
+  // queues 3 to 5 of connection 1 at 100,000 hold one or two each.
+  task automatic fair_light_heavy(int cycles);
+    int id;
+    int pick;
+    int target [3];
+    longint stop;
+    fair_watch(900);
+    for (int k = 0; k < 3; k++) begin
+      fair_watch(3 + k);
+      target[k] = urange(1, 2);
+    end
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      @(posedge sched_clk);
+      if (cmd_fifo.size() > 1) begin
+        continue;
+      end
+      if (queue_outstanding[900] < 12) begin
+        send_command(900, 0, urange(1, 40), 10, 1, id);
+      end else begin
+        pick = urange(0, 2);
+        if (queue_outstanding[3 + pick] < target[pick]) begin
+          send_command(3 + pick, 1, urange(1, 40), 100000, 1, id);
+          target[pick] = urange(1, 2);
+        end
+      end
+    end
+  endtask
+
+  // Random arrivals on as many queues as the table has entries, at a rate
+  // and depth that change every 500 cycles. Every other queue takes
+  // increments up to 2^20, so it often waits while smaller tags pass it.
+  // Commands of one beat with a response keep the transmit unit ahead of the
+  // grants, so each first beat follows its grant within a few cycles. The
+  // rate stays at 400 per mille or less because at higher rates the block
+  // took up to 175 cycles to count a landed head as staged.
+  task automatic fair_random(int cycles);
+    int queues [$];
+    int depth [QUEUES];
+    int kind [QUEUES];
+    int queue;
+    int rate;
+    int id;
+    longint stop;
+    pick_queues(queues, aft_entries);
+    foreach (queues[i]) begin
+      queue_conn[queues[i]] = 2 + i % 5;
+      kind[queues[i]] = (i % 2 == 1) ? 1 : urange(0, 3);
+      fair_watch(queues[i]);
+    end
+    rate = 0;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      if ((stop - cycle) % 500 == 0 || rate == 0) begin
+        rate = urange(150, 400);
+        foreach (queues[i]) begin
+          depth[queues[i]] = urange(1, 14);
+        end
+      end
+      @(posedge sched_clk);
+      if (cmd_fifo.size() > 1 || n_live > 200 || !chance(rate)) begin
+        continue;
+      end
+      queue = queues[urange(0, queues.size() - 1)];
+      if (queue_outstanding[queue] >= depth[queue]) begin
+        continue;
+      end
+      case (kind[queue])
+        0: send_command(queue, queue_conn[queue], urange(1, 40), 64, 1, id);
+        1: send_command(queue, queue_conn[queue], urange(1, 40), urange(1, 1 << 20), 1, id);
+        2: send_command(queue, queue_conn[queue], urange(1, 40), urange(100, 5000), 1, id);
+        default: send_command(queue, queue_conn[queue], urange(1, 40), urange(1, 200), 1, id);
+      endcase
+    end
+  endtask
+
+  // exact order while the backlog fits the active-flow table
+  task automatic test_fair_order();
+    max_cycles = 12000;
+    fair_start();
+    fair_exact = 1;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 7, 60000);
+    fair_light_heavy(3000);
+    wait_quiet(4000);
+    fair_random(6000);
+    wait_quiet(6000);
+    if (fair_judged < 10) begin
+      fail($sformatf("fair order: only %0d of %0d grants judged", fair_judged, fair_grants));
+    end
+    fair_report("fair order");
+  endtask
+
+  // More backlogged queues than entries, two commands each, all staged
+  // while the scheduler is disabled. Each round draws its queues from a
+  // pool twice that size, so they start from different finish tags.
+  task automatic test_bucket_order();
+    int pool [$];
+    int chosen [$];
+    int count;
+    int rounds;
+    int id;
+    max_cycles = 14000;
+    fair_start();
+    fair_exact = 1;
+    fair_bucket = 1;
+    count = aft_entries + 8;
+    rounds = (384 / count < 4) ? 4 : 384 / count;
+    pick_queues(pool, 2 * count);
+    foreach (pool[i]) begin
+      queue_conn[pool[i]] = i % 4;
+      fair_watch(pool[i]);
+    end
+    open_windows(0, 4, 30000);
+    for (int r = 0; r < rounds; r++) begin
+      cfg_write_wait(REG_CONTROL, 0);
+      chosen = pool;
+      shuffle_ints(chosen);
+      for (int i = 0; i < count; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          send_command(chosen[i], queue_conn[chosen[i]], urange(1, 40), urange(1, 1 << 20), 1, id);
+        end
+      end
+      wait (pay_fifo.size() == 0 && pay_id < 0);
+      wait_cycles(SETTLE_CYCLES);
+      cfg_write(REG_CONTROL, 1);
+      wait_quiet(6000);
+    end
+    fair_report("bucket order");
+  endtask
+
+  // Payload order breach on one queue: L (1,700 bytes), A and B accepted in
+  // three cycles, L lands from the fourth, then B and A land at the offsets
+  // given from L's acceptance, and C is accepted and lands after them.
+  task automatic breach_pattern(int queue, int conn, int b_at, int a_at, int c_at);
+    int long_id;
+    int a;
+    int b;
+    int late;
+    longint start;
+    make_command(queue, conn, 1700, urange(1, 5000), 1, long_id);
+    post_read(long_id);
+    make_command(queue, conn, 64, urange(1, 5000), 1, a);
+    post_read(a);
+    make_command(queue, conn, 64, urange(1, 5000), 1, b);
+    post_read(b);
+    make_command(queue, conn, 64, urange(1, 5000), 1, late);
+    wait (c_state[long_id] >= ST_ACCEPTED);
+    start = c_t_accept[long_id];
+    c_pay_at[long_id] = start + 3;
+    c_pay_at[a] = start + a_at - 1;
+    c_pay_at[b] = start + b_at - 1;
+    stage(long_id);
+    if (b_at < a_at) begin
+      stage(b);
+      stage(a);
+    end else begin
+      stage(a);
+      stage(b);
+    end
+    while (cycle < start + c_at - 1) begin
+      @(posedge sched_clk);
+    end
+    post_read(late);
+    stage(late);
+    while (c_state[late] < ST_RELEASED) begin
+      @(posedge sched_clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("breach on queue %0d (B at %0d, A at %0d): its commands not sent after 3000 cycles",
+                       queue, b_at, a_at));
+        report_outstanding();
+        break;
+      end
+    end
+    if (trace) begin
+      $display("%0d: breach on queue %0d: L staged %0d, started %0d, B staged %0d, A staged %0d", cycle, queue,
+               c_t_staged[long_id] - start, c_t_first[long_id] - start, c_t_staged[b] - start,
+               c_t_staged[a] - start);
+    end
+  endtask
+
+  task automatic test_order_breach();
+    int queues [$];
+    int queue;
+    int b_at;
+    int a_at;
+    max_cycles = 16000;
+    cfg_write(REG_CONTROL, 1);
+    open_windows(0, 4, 30000);
+
+    // the pattern as given, then B and A moved across L's grant
+    breach_pattern(221, 0, 52, 53, 55);
+    wait_quiet(3000);
+    cfg_check(REG_ORDER_COUNT);
+    for (int k = 0; k <= 20; k++) begin
+      queue = unused_queue(240 + 8 * k);
+      breach_pattern(queue, 0, 32 + 2 * k, 33 + 2 * k + k % 3, 36 + 2 * k + k % 3);
+      wait_quiet(3000);
+      cfg_check(REG_ORDER_COUNT);
+    end
+
+    // with in-order traffic on other queues and connections
+    pick_queues(queues, 6);
+    start_feeder(queues, 3, 1, 3000, 700, 1, 3);
+    for (int k = 0; k < 16; k++) begin
+      queue = unused_queue(500 + 8 * k);
+      b_at = urange(30, 72);
+      a_at = b_at + urange(-2, 6);
+      a_at = (a_at == b_at) ? b_at + 1 : a_at;
+      breach_pattern(queue, 0, b_at, a_at, ((a_at > b_at) ? a_at : b_at) + urange(1, 4));
+    end
+    stop_feeder();
+    wait_quiet(6000);
+    cfg_check(REG_ORDER_COUNT);
+  endtask
+
+  // ---------------------------------------------------------------
 
   initial begin
     wait (period_ns > 0.0);
@@ -2775,6 +3151,9 @@ module tb_tumbes_txs;
       "split_flags": test_split_flags();
       "order_count": test_order_count();
       "blocked_connections": test_blocked_connections();
+      "fair_order": test_fair_order();
+      "bucket_order": test_bucket_order();
+      "order_breach": test_order_breach();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
