@@ -61,21 +61,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=single_queue",
-      "+test=exact_order",
-      "+test=stale_tags",
-      "+test=split_reads",
+      "+test=single_queue,max_pdu,registers",
+      "+test=exact_order,stale_tags,fair_order",
+      "+test=split_reads,split_flags,order_breach",
       "+test=credit",
-      "+test=max_pdu",
-      "+test=registers",
+      "+test=resets,resets,mixed +seed=1",
       "+test=calendar",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=mixed +seed=3",
       "+test=parked_walk",
-      "+test=split_flags",
       "+test=order_count",
-      "+test=blocked_connections"
+      "+test=blocked_connections",
+      "+test=bucket_order"
     ]
   },
   "spec": "doc/plan.rst",

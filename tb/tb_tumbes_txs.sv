@@ -1132,8 +1132,12 @@ module tb_tumbes_txs;
     #(0.05) fab_rst_n = 1;
   endtask
 
+  task automatic seed_random(int value);
+    rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(value) * 64'h9E37_79B9_7F4A_7C15);
+  endtask
+
   task automatic start_up();
-    rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    seed_random(seed);
     pt_seed = rng_state ^ 64'h1234_5678;
     sched_rst_n = 0;
     fab_rst_n = 0;
@@ -1204,6 +1208,30 @@ module tb_tumbes_txs;
     te_hold = 0;
     wait_quiet(40000);
     check_statistics();
+  endtask
+
+  // The next test of a list starts from a scheduler reset, with the bench's
+  // settings as at power-up and its own seed.
+  task automatic next_test(int position);
+    max_cycles = cycle + 44000;
+    final_checks();
+    sched_reset(8);
+    wait_ready();
+    te_hold = 0;
+    te_latency = 24;
+    te_ready_permille = 1000;
+    pay_gap_permille = 0;
+    cmd_gap_permille = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      window[c] = 0;
+      conn_used[c] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_inc[q] = 0;
+      queue_grants_at_start[q] = 0;
+      queue_conn[q] = -1;
+    end
+    seed_random(seed + position);
   endtask
 
   // ---------------------------------------------------------------
@@ -1650,7 +1678,7 @@ module tb_tumbes_txs;
     longint first;
     longint beats;
     longint grants;
-    max_cycles = 14000;
+    max_cycles = cycle + 14000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 4, 1024);
     pick_queues(queues, 16);
@@ -1678,7 +1706,7 @@ module tb_tumbes_txs;
     longint first;
     longint grants;
     longint beats;
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 2, 4096);
     lengths = '{1, 40, 64, 100, 512, 1000, 4096, 16384};
@@ -1710,13 +1738,13 @@ module tb_tumbes_txs;
   endtask
 
   task automatic test_exact_order();
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     te_ready_permille = 800;
     run_scenario("tests/cases/exact_order.hex");
   endtask
 
   task automatic test_stale_tags();
-    max_cycles = 8000;
+    max_cycles = cycle + 8000;
     run_scenario("tests/cases/stale_tags.hex");
   endtask
 
@@ -1732,7 +1760,7 @@ module tb_tumbes_txs;
     int part;
     int cid;
     logic [31:0] offset;
-    max_cycles = 14000;
+    max_cycles = cycle + 14000;
     te_ready_permille = 850;
     pay_gap_permille = 100;
     cfg_write(REG_CONTROL, 1);
@@ -1822,7 +1850,7 @@ module tb_tumbes_txs;
     int granted_a;
     int granted_b;
     int diff;
-    max_cycles = 20000;
+    max_cycles = cycle + 20000;
     run_scenario("tests/cases/credit_boundary.hex");
     wait_quiet(20000);
 
@@ -1898,7 +1926,7 @@ module tb_tumbes_txs;
     int units;
     int need;
     longint accepted;
-    max_cycles = 20000;
+    max_cycles = cycle + 20000;
     te_ready_permille = 900;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 4, 3000);
@@ -1989,7 +2017,7 @@ module tb_tumbes_txs;
     longint high;
     int id;
     int unmapped [$];
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
 
     // values after reset
     cfg_read(REG_VERSION, value, low, high);
@@ -2105,7 +2133,7 @@ module tb_tumbes_txs;
     longint waited;
     longint limit;
     real per_bucket;
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     cfg_read(REG_VERSION, value, low, high);
     aft_entries = value[39:32];
     count = aft_entries + 32;
@@ -2222,7 +2250,7 @@ module tb_tumbes_txs;
   task automatic test_resets();
     int queues [$];
     int where;
-    max_cycles = 12000;
+    max_cycles = cycle + 12000;
     te_ready_permille = 900;
     pay_gap_permille = 50;
     cfg_write(REG_CONTROL, 1);
@@ -2271,7 +2299,7 @@ module tb_tumbes_txs;
   // random traffic: lengths, responses, sizes, stalls, gaps and reads
   task automatic test_mixed();
     int queues [$];
-    max_cycles = 14000;
+    max_cycles = cycle + 14000;
     te_ready_permille = urange(600, 1000);
     pay_gap_permille = urange(0, 200);
     cmd_gap_permille = urange(0, 300);
@@ -2440,7 +2468,7 @@ module tb_tumbes_txs;
 
   task automatic test_parked_walk();
     int counts [5];
-    max_cycles = 14000;
+    max_cycles = cycle + 14000;
     counts = '{1, 2, 4, 8, 14};
     cfg_write_wait(REG_MAX_PDU, 0);
     foreach (counts[i]) begin
@@ -2495,7 +2523,7 @@ module tb_tumbes_txs;
     int part;
     int queue;
     logic [31:0] offset;
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 2, 4000);
     pick_queues(queues, 2);
@@ -2557,7 +2585,7 @@ module tb_tumbes_txs;
     int landing [$];
     int id;
     longint drift;
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     perms = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
 
     // three one-beat commands on each of 24 queues, payload held
@@ -2745,7 +2773,7 @@ module tb_tumbes_txs;
     int queues [$];
     int conns [$];
     int depths [$];
-    max_cycles = 20000;
+    max_cycles = cycle + 20000;
     te_ready_permille = 1000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 3, 20000);
@@ -2990,7 +3018,7 @@ module tb_tumbes_txs;
 
   // exact order while the backlog fits the active-flow table
   task automatic test_fair_order();
-    max_cycles = 12000;
+    max_cycles = cycle + 12000;
     fair_start();
     fair_exact = 1;
     cfg_write(REG_CONTROL, 1);
@@ -3014,7 +3042,7 @@ module tb_tumbes_txs;
     int count;
     int rounds;
     int id;
-    max_cycles = 14000;
+    max_cycles = cycle + 14000;
     fair_start();
     fair_exact = 1;
     fair_bucket = 1;
@@ -3098,7 +3126,7 @@ module tb_tumbes_txs;
     int queue;
     int b_at;
     int a_at;
-    max_cycles = 16000;
+    max_cycles = cycle + 16000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 4, 30000);
 
@@ -3131,31 +3159,47 @@ module tb_tumbes_txs;
   // ---------------------------------------------------------------
 
   initial begin
+    string tests [$];
+    int from;
     wait (period_ns > 0.0);
     #0.01;
     start_up();
     check_golden();
-    case (test_name)
-      "workload": test_workload();
-      "single_queue": test_single_queue();
-      "exact_order": test_exact_order();
-      "stale_tags": test_stale_tags();
-      "split_reads": test_split_reads();
-      "credit": test_credit();
-      "max_pdu": test_max_pdu();
-      "registers": test_registers();
-      "calendar": test_calendar();
-      "resets": test_resets();
-      "mixed": test_mixed();
-      "parked_walk": test_parked_walk();
-      "split_flags": test_split_flags();
-      "order_count": test_order_count();
-      "blocked_connections": test_blocked_connections();
-      "fair_order": test_fair_order();
-      "bucket_order": test_bucket_order();
-      "order_breach": test_order_breach();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+
+    // a comma-separated list of tests, run one after another
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        next_test(i);
+      end
+      case (tests[i])
+        "workload": test_workload();
+        "single_queue": test_single_queue();
+        "exact_order": test_exact_order();
+        "stale_tags": test_stale_tags();
+        "split_reads": test_split_reads();
+        "credit": test_credit();
+        "max_pdu": test_max_pdu();
+        "registers": test_registers();
+        "calendar": test_calendar();
+        "resets": test_resets();
+        "mixed": test_mixed();
+        "parked_walk": test_parked_walk();
+        "split_flags": test_split_flags();
+        "order_count": test_order_count();
+        "blocked_connections": test_blocked_connections();
+        "fair_order": test_fair_order();
+        "bucket_order": test_bucket_order();
+        "order_breach": test_order_breach();
+        default: fail($sformatf("no run named %s", tests[i]));
+      endcase
+    end
     final_checks();
     finish_run();
   end
