@@ -1,7 +1,8 @@
 include = "signoff/tumbes_txs.limits.toml"
 design = "design.json"
-# The RTL check reads the 110,000-cell netlist, which took longer than its 15 minutes.
-patience = 6
+# The RTL check took longer than its 15 minutes on the 110,000-cell netlist, and the constraint
+# audit of a whole run needs about eight hours a mode on the final layout.
+patience = 12
 
 [files]
 synth = "build/synth/tumbes_txs.v"
