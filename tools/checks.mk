@@ -45,6 +45,5 @@ failed=$$(cat $(EQUIV_DIR)/status.txt 2>/dev/null | awk '$$2 != 0 { printf "%s%s
     test -z "$$failed" || $(PYTHON) scripts/pending.py equiv "prover $$failed"
 endef
 
-# Every bench run with the RTL's assertions live, two-state from a random start, because the sign-off bench
-# is built without them
+# Every bench run on the simulator with the RTL's assertions live, two-state from a random start
 BENCH_ASSERT = $(PYTHON) tools/bench_assert.py --cells $(CELL_MODELS) --models $(MACRO_MODELS) --jobs $(CHECK_THREADS)
