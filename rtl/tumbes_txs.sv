@@ -199,11 +199,16 @@ module tumbes_txs #(
   logic [6:0]                            rt_entry;
   logic                                  cal_low_valid;
   logic [8:0]                            cal_low_bucket;
+  logic                                  sent_low_valid;
+  logic [8:0]                            sent_low_bucket;
   logic [10:0]                           cal_count;
   logic                                  cal_ins_valid;
   logic                                  cal_ins_ready;
   logic [9:0]                            cal_ins_queue;
   logic [23:0]                           cal_ins_tag;
+  logic                                  cal_ins_leave;
+  logic                                  cal_act_valid;
+  logic [8:0]                            cal_act_bucket;
   logic                                  cal_qsv_valid;
   logic                                  cal_qsv_ready;
   logic                                  cal_qsv_pop;
@@ -537,6 +542,9 @@ module tumbes_txs #(
     .cal_ins_ready     (cal_ins_ready),
     .cal_ins_queue     (cal_ins_queue),
     .cal_ins_tag       (cal_ins_tag),
+    .cal_ins_leave     (cal_ins_leave),
+    .cal_act_valid     (cal_act_valid),
+    .cal_act_bucket    (cal_act_bucket),
     .cal_qsv_valid     (cal_qsv_valid),
     .cal_qsv_ready     (cal_qsv_ready),
     .cal_qsv_pop       (cal_qsv_pop),
@@ -570,6 +578,11 @@ module tumbes_txs #(
     .cal_ins_ready  (cal_ins_ready),
     .cal_ins_queue  (cal_ins_queue),
     .cal_ins_tag    (cal_ins_tag),
+    .cal_ins_leave  (cal_ins_leave),
+    .leave_valid    (lv_valid & (lv_kind == txs_pkg::LEAVE_CALENDAR)),
+    .leave_bucket   (lv_tag[20:12]),
+    .act_valid      (cal_act_valid),
+    .act_bucket     (cal_act_bucket),
     .cal_qsv_valid  (cal_qsv_valid),
     .cal_qsv_ready  (cal_qsv_ready),
     .cal_qsv_pop    (cal_qsv_pop),
@@ -585,6 +598,8 @@ module tumbes_txs #(
     .pf_pop         (pf_pop),
     .cal_low_valid  (cal_low_valid),
     .cal_low_bucket (cal_low_bucket),
+    .sent_low_valid  (sent_low_valid),
+    .sent_low_bucket (sent_low_bucket),
     .cal_count      (cal_count)
   );
 
@@ -653,6 +668,8 @@ module tumbes_txs #(
     .pf_pop             (pf_pop),
     .cal_low_valid      (cal_low_valid),
     .cal_low_bucket     (cal_low_bucket),
+    .sent_low_valid     (sent_low_valid),
+    .sent_low_bucket    (sent_low_bucket),
     .cal_count          (cal_count)
   );
 

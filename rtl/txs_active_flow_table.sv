@@ -87,6 +87,8 @@ module txs_active_flow_table
   output logic                  pf_pop,
   input  logic                  cal_low_valid,
   input  logic [8:0]            cal_low_bucket,
+  input  logic                  sent_low_valid,
+  input  logic [8:0]            sent_low_bucket,
   input  logic [10:0]           cal_count
 );
 
@@ -106,8 +108,11 @@ module txs_active_flow_table
   logic [N-1:0]         passed_q;
   logic [N-1:0]         above_q;
   logic [N-1:0]         wait_cal_q;
+  logic [N-1:0]         sent_hold_q;
   logic [1:0]           retire_cnt_q [N];
   logic [N-1:0]         retiring;
+  logic [1:0]           ghost_cnt_q [N];
+  logic [N-1:0]         ghost_q;
   logic [N-1:0][9:0] queue_q;
   logic [N-1:0][7:0] conn_q;
   logic [N-1:0][23:0] tag_q;
@@ -216,7 +221,7 @@ module txs_active_flow_table
   logic         found;
 
   assign holding = valid_q & elig_q & (c1v_q | pend_q | (linkv_q & ~blocked_q));
-  assign cand = valid_q & elig_q & c1v_q & ~wait_cal_q;
+  assign cand = valid_q & elig_q & c1v_q & ~ghost_q & ~wait_cal_q & ~(sent_hold_q & ~above_q);
   assign search_en = cfg_enable & gnt_space & lv_space & ~upd_q & ~hold_q;
 
   always_comb begin
@@ -392,7 +397,9 @@ module txs_active_flow_table
   logic roomy_q;
   logic roomy_next;
 
-  assign beyond = cal_low_valid & ~roomy_q & (bucket_rank(f_tag[20:12], vtime_q) > bucket_rank(cal_low_bucket, vtime_q));
+  // F lies within 2^20 of the winner's tag but can lie further from the old
+  // V, so the bucket compare is made against the tag that V takes.
+  assign beyond = cal_low_valid & ~roomy_q & (bucket_rank(f_tag[20:12], w_tag_q) > bucket_rank(cal_low_bucket, w_tag_q));
   assign stay = grant & have_next & ~beyond;
   assign leave_cal = grant & have_next & beyond;
   // A winner whose known successor was read as unstaged leaves when F lies
@@ -492,7 +499,7 @@ module txs_active_flow_table
   logic [N-1:0] out_pick;
   logic         out_now;
 
-  assign parkable = valid_q & c1v_q & ~elig_q & ~retn_q;
+  assign parkable = valid_q & c1v_q & ~elig_q & ~retn_q & ~ghost_q;
 
   assign dead = valid_q & ~c1v_q & ~pend_q & (~linkv_q | blocked_q) & ~retiring;
   assign out_want = (parkable | dead) & ~out_onehot_q;
@@ -627,7 +634,7 @@ module txs_active_flow_table
 
   assign key_tag = upd_q ? (w_passed_q ? vtime_q : f_tag) : load_tag;
   assign key_queue = upd_q ? w_queue_q : load_queue;
-  assign key_row = upd_q ? w_onehot_q : load_now ? free_pick : '0;
+  assign key_row = upd_q ? (evict ? '0 : w_onehot_q) : load_now ? free_pick : '0;
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
@@ -657,7 +664,7 @@ module txs_active_flow_table
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      note_hit[i] = note_valid & valid_q[i] & ~linkv_q[i] & (queue_q[i] == note_queue) & ((c2v_q[i] ? c2_q[i][SCMD_SLOT_LSB +: SLOT_BITS] : c1_q[i][SCMD_SLOT_LSB +: SLOT_BITS]) == note_tail) & ~w_onehot_q[i] & ~(found & win[i]);
+      note_hit[i] = note_valid & valid_q[i] & ~linkv_q[i] & (queue_q[i] == note_queue) & ((c2v_q[i] ? c2_q[i][SCMD_SLOT_LSB +: SLOT_BITS] : c1_q[i][SCMD_SLOT_LSB +: SLOT_BITS]) == note_tail) & ~w_onehot_q[i] & ~(found & win[i]) & ~ghost_q[i];
     end
   end
 
@@ -739,10 +746,17 @@ module txs_active_flow_table
             linkv_q[i] <= next_linkv;
             blocked_q[i] <= next_blocked;
             pend_q[i] <= w_pend | probe | fill;
-          end else if (grant || evict) begin
+          end else if (leave_cal || evict) begin
+            pend_q[i] <= 1'b0;
+            c2v_q[i] <= 1'b0;
+            linkv_q[i] <= 1'b0;
+            blocked_q[i] <= 1'b0;
+          end else if (grant) begin
             valid_q[i] <= 1'b0;
             pend_q[i] <= 1'b0;
           end
+        end else if (ghost_cnt_q[i] == 2'd1) begin
+          valid_q[i] <= 1'b0;
         end else if (out_now && out_onehot_q[i]) begin
           if (out_park_q || linkv_q[i]) begin
             valid_q[i] <= 1'b0;
@@ -782,6 +796,31 @@ module txs_active_flow_table
       end else begin
         retire_cnt_q[i] <= retire_next[i];
         retiring[i] <= retire_next[i] != 2'd0;
+      end
+    end
+  end
+
+  // A winner that goes to the calendar stays in its entry for three cycles
+  // with its leaving tag as key, holding back every larger tag, because
+  // the calendar's lowest bucket shows it only from then on. It keeps its
+  // first-command flag for the hold, so the search sees no new term, and
+  // is kept out of the candidates, the parked and the appends.
+  logic [1:0] ghost_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      ghost_next[i] = (upd_q & w_onehot_q[i] & (leave_cal | evict)) ? 2'd3 : (ghost_cnt_q[i] == 2'd0) ? 2'd0 : ghost_cnt_q[i] - 2'd1;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!sched_rst_q) begin
+        ghost_cnt_q[i] <= '0;
+        ghost_q[i] <= 1'b0;
+      end else begin
+        ghost_cnt_q[i] <= ghost_next[i];
+        ghost_q[i] <= ghost_next[i] != 2'd0;
       end
     end
   end
@@ -1017,18 +1056,42 @@ module txs_active_flow_table
   // that V has passed count as V. An entry above that bucket is not
   // granted. While the table has room for every calendar queue, an entry in
   // that bucket waits as well, so the calendar's queues come in before any
-  // larger tag is granted.
-  logic [8:0] low_rank;
-  logic [8:0] cal_rank;
-  logic [8:0] entry_rank [N];
+  // larger tag is granted. An entry above a queue still on its way to the
+  // calendar waits too, but is not sent there, because that queue is about
+  // to show in the calendar's own lowest bucket.
+  //
+  // The ranks are taken against the V of the next cycle, because a winner's
+  // new tag can lie more than 2^20 beyond the V it replaces and would wrap
+  // to a rank behind V. Entries without a first command, and those on
+  // their way to the calendar, count as room, because they hold no
+  // backlogged queue and will be freed or refilled.
+  logic [23:0]   rank_time;
+  logic [8:0]    low_rank;
+  logic [8:0]    cal_rank;
+  logic [8:0]    sent_rank;
+  logic [8:0]    sent_cal_rank;
+  logic [8:0]    entry_rank [N];
+  logic [CW-1:0] open_count;
+  logic [CW+1:0] open_spare;
 
-  assign roomy_next = ~spare[CW+1] & (11'(spare) >= cal_count);
-  assign low_rank = bucket_rank(cal_low_bucket, vtime_q);
+  always_comb begin
+    open_count = '0;
+    for (int i = 0; i < N; i++) begin
+      open_count = open_count + CW'({~valid_q[i] | ~c1v_q[i] | ghost_q[i]});
+    end
+  end
+
+  assign open_spare = (CW + 2)'(open_count) - (CW + 2)'(reserved_q) - (CW + 2)'(ld_reserve) - (CW + 2)'(ls_valid_q);
+  assign roomy_next = ~open_spare[CW+1] & (11'(open_spare) >= cal_count);
+  assign rank_time = grant ? w_tag_q : vtime_q;
+  assign low_rank = bucket_rank(cal_low_bucket, rank_time);
   assign cal_rank = (low_rank < 9'd255) ? 9'd255 : low_rank;
+  assign sent_rank = bucket_rank(sent_low_bucket, rank_time);
+  assign sent_cal_rank = (sent_rank < 9'd255) ? 9'd255 : sent_rank;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      entry_rank[i] = bucket_rank(key_row[i] ? key_tag[20:12] : tag_q[i][20:12], vtime_q);
+      entry_rank[i] = bucket_rank(key_row[i] ? key_tag[20:12] : tag_q[i][20:12], rank_time);
     end
   end
 
@@ -1036,10 +1099,12 @@ module txs_active_flow_table
     if (!sched_rst_q) begin
       above_q <= '0;
       wait_cal_q <= '0;
+      sent_hold_q <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
         above_q[i] <= cal_low_valid & (entry_rank[i] > cal_rank);
         wait_cal_q[i] <= cal_low_valid & roomy_next & (entry_rank[i] >= cal_rank);
+        sent_hold_q[i] <= sent_low_valid & (entry_rank[i] > sent_cal_rank);
       end
     end
   end

@@ -17,6 +17,13 @@ module txs_calendar
   output logic                  cal_ins_ready,
   input  logic [9:0]            cal_ins_queue,
   input  logic [23:0]           cal_ins_tag,
+  input  logic                  cal_ins_leave,
+
+  // queues on their way to an insert: leaves of the table and activations
+  input  logic                  leave_valid,
+  input  logic [8:0]            leave_bucket,
+  input  logic                  act_valid,
+  input  logic [8:0]            act_bucket,
 
   // queue-word service
   output logic                  cal_qsv_valid,
@@ -38,6 +45,8 @@ module txs_calendar
   input  logic                  pf_pop,
   output logic                  cal_low_valid,
   output logic [8:0]            cal_low_bucket,
+  output logic                  sent_low_valid,
+  output logic [8:0]            sent_low_bucket,
   output logic [10:0]           cal_count
 );
 
@@ -502,8 +511,108 @@ module txs_calendar
     end
   end
 
+  // Queues sent here are not in the map from the leave or activation until
+  // the map shows their insert, and the table would grant larger tags in
+  // the meantime. They are counted from the table's leave, or from the
+  // cycle after an activation, until four cycles after the insert, when the
+  // map has caught up, and the lowest bucket among them counts as well.
+  // Leaves and activations each reach the inserts in the order they were
+  // sent, so the queues under way are kept in two batches. The older batch
+  // takes the first arrivals of each kind, and once it is empty the newer
+  // one takes its place. The lowest bucket is thus dropped at most one
+  // batch after its queue has arrived.
+  logic       sent_act_q;
+  logic [8:0] sent_act_bucket_q;
+  logic [3:0] arrive_leave_q;
+  logic [3:0] arrive_act_q;
+  logic [4:0] old_leaves_q;
+  logic [4:0] old_acts_q;
+  logic [4:0] new_leaves_q;
+  logic [4:0] new_acts_q;
+  logic [4:0] old_leaves;
+  logic [4:0] old_acts;
+  logic [4:0] new_leaves;
+  logic [4:0] new_acts;
+  logic       turn;
+  logic       old_left;
+  logic       new_left;
+  logic       transit_q;
+  logic [8:0] transit_bucket_q;
+  logic [8:0] newer_bucket_q;
+  logic [8:0] transit_rank;
+  logic [8:0] newer_rank;
+  logic [8:0] leave_rank;
+  logic [8:0] act_rank;
+  logic [8:0] sent_bucket;
+  logic [8:0] sent_rank;
+  logic       sent_any;
+
+  // The table's leave comes from flops. The activation comes late in the
+  // queue state's last stage and is registered first.
+  always_ff @(posedge sched_clk) begin
+    sent_act_bucket_q <= act_bucket;
+  end
+
+  assign old_leaves = old_leaves_q - 5'(arrive_leave_q[3] & (old_leaves_q != '0));
+  assign old_acts = old_acts_q - 5'(arrive_act_q[3] & (old_acts_q != '0));
+  assign new_leaves = new_leaves_q - 5'(arrive_leave_q[3] & (old_leaves_q == '0));
+  assign new_acts = new_acts_q - 5'(arrive_act_q[3] & (old_acts_q == '0));
+  assign turn = (old_leaves == '0) & (old_acts == '0);
+  assign old_left = ~turn | (new_leaves != '0) | (new_acts != '0);
+  assign new_left = ~turn & ((new_leaves != '0) | (new_acts != '0));
+
+  // lowest of this cycle's sends
+  assign leave_rank = bucket_rank(leave_bucket, vtime);
+  assign act_rank = bucket_rank(sent_act_bucket_q, vtime);
+  assign sent_any = leave_valid | sent_act_q;
+  assign sent_bucket = (leave_valid & (~sent_act_q | (leave_rank <= act_rank))) ? leave_bucket : sent_act_bucket_q;
+  assign sent_rank = bucket_rank(sent_bucket, vtime);
+  assign transit_rank = bucket_rank(transit_bucket_q, vtime);
+  assign newer_rank = bucket_rank(newer_bucket_q, vtime);
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      sent_act_q <= 1'b0;
+      arrive_leave_q <= '0;
+      arrive_act_q <= '0;
+      old_leaves_q <= '0;
+      old_acts_q <= '0;
+      new_leaves_q <= '0;
+      new_acts_q <= '0;
+      transit_q <= 1'b0;
+    end else begin
+      sent_act_q <= act_valid;
+      arrive_leave_q <= {arrive_leave_q[2:0], start_ins & cal_ins_leave};
+      arrive_act_q <= {arrive_act_q[2:0], start_ins & ~cal_ins_leave};
+      if (turn) begin
+        old_leaves_q <= new_leaves;
+        old_acts_q <= new_acts;
+        new_leaves_q <= 5'(leave_valid);
+        new_acts_q <= 5'(sent_act_q);
+      end else begin
+        old_leaves_q <= old_leaves;
+        old_acts_q <= old_acts;
+        new_leaves_q <= new_leaves + 5'(leave_valid);
+        new_acts_q <= new_acts + 5'(sent_act_q);
+      end
+      transit_q <= old_left | sent_any;
+    end
+  end
+
+  // lowest bucket of all the queues under way, and of the newer batch
+  always_ff @(posedge sched_clk) begin
+    if (sent_any && !(old_left && ((turn ? newer_rank : transit_rank) <= sent_rank))) begin
+      transit_bucket_q <= sent_bucket;
+    end else if (turn) begin
+      transit_bucket_q <= newer_bucket_q;
+    end
+    if (sent_any && !(new_left && newer_rank <= sent_rank)) begin
+      newer_bucket_q <= sent_bucket;
+    end
+  end
+
   // lowest bucket over the map, the pop under way, the pop being built and
-  // the FIFO head
+  // the FIFO head, and for the table also over the queues on their way
   logic       low_valid_q;
   logic [8:0] low_bucket_q;
   logic       cand_map;
@@ -513,6 +622,8 @@ module txs_calendar
   logic [8:0] hold_bucket;
   logic [8:0] best;
   logic       best_valid;
+  logic       sent_low_valid_q;
+  logic [8:0] sent_low_bucket_q;
 
   assign pf_bucket = pf_entry[ENTRY_TAG_LSB + 12 +: 9];
   assign cand_map = map_any_q;
@@ -528,6 +639,7 @@ module txs_calendar
   logic       engine_first;
   logic       pop_first;
   logic       pf_first;
+  logic       transit_first;
 
   assign map_rank = bucket_rank(map_low_q, vtime);
   assign engine_rank = bucket_rank(pop_bucket_q, vtime);
@@ -538,6 +650,8 @@ module txs_calendar
   assign pop_rank = engine_first ? engine_rank : flight_rank;
   assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
   assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
+  assign transit_first = transit_q & (~cand_map | (transit_rank < map_rank)) & (~cand_pop | (transit_rank < pop_rank))
+                         & (~cand_pf | (transit_rank < pf_rank));
 
   always_comb begin
     best_valid = cand_map | cand_pop | cand_pf;
@@ -554,9 +668,12 @@ module txs_calendar
     if (!sched_rst_q) begin
       low_valid_q <= 1'b0;
       low_bucket_q <= '0;
+      sent_low_valid_q <= 1'b0;
     end else begin
       low_valid_q <= best_valid;
       low_bucket_q <= best;
+      sent_low_valid_q <= best_valid | transit_q;
+      sent_low_bucket_q <= transit_first ? transit_bucket_q : best;
     end
   end
 
@@ -574,6 +691,8 @@ module txs_calendar
   assign cal_count = count_q;
   assign cal_low_valid = low_valid_q;
   assign cal_low_bucket = low_bucket_q;
+  assign sent_low_valid = sent_low_valid_q;
+  assign sent_low_bucket = sent_low_bucket_q;
 
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
@@ -581,6 +700,10 @@ module txs_calendar
         else $error("calendar prefetch overflow");
       assert (!(pop_busy && ((s1_valid_q && s1_bucket_q == pop_bucket_q) || (s2_valid_q && s2_bucket_q == pop_bucket_q))))
         else $error("calendar bucket held by an insert and the pop engine");
+      assert (!((new_leaves_q == '1 && leave_valid) || (new_acts_q == '1 && sent_act_q)))
+        else $error("calendar count of queues under way overflows");
+      assert (!((arrive_leave_q[3] && old_leaves_q == '0 && new_leaves_q == '0) || (arrive_act_q[3] && old_acts_q == '0 && new_acts_q == '0)))
+        else $error("calendar insert of a queue that was not counted as under way");
       assert (!(s2_valid_q && link_count == 3'(LINK_DEPTH) && !link_pop))
         else $error("calendar link FIFO overflow");
       assert (!((pop_state_q == P_POP || pop_state_q == P_REPLY || pop_state_q == P_FLUSH) && pop_last_q != (head_q == tail_q)))

@@ -121,6 +121,9 @@ module txs_queue_state
   input  logic                  cal_ins_ready,
   output logic [9:0]            cal_ins_queue,
   output logic [23:0]           cal_ins_tag,
+  output logic                  cal_ins_leave,
+  output logic                  cal_act_valid,
+  output logic [8:0]            cal_act_bucket,
   input  logic                  cal_qsv_valid,
   output logic                  cal_qsv_ready,
   input  logic                  cal_qsv_pop,
@@ -404,13 +407,13 @@ module txs_queue_state
 
   // calendar inserts
   logic        calins_fifo_valid;
-  logic [33:0] calins_fifo_head;
+  logic [34:0] calins_fifo_head;
   logic [2:0]  calins_fifo_count;
   logic        calins_fifo_push;
-  logic [33:0] calins_in;
+  logic [34:0] calins_in;
 
   txs_sched_fifo #(
-    .WIDTH (34),
+    .WIDTH (35),
     .DEPTH (6)
   ) u_calins_fifo (
     .clk       (sched_clk),
@@ -425,6 +428,7 @@ module txs_queue_state
   );
 
   assign cal_ins_valid = calins_fifo_valid;
+  assign cal_ins_leave = calins_fifo_head[34];
   assign cal_ins_queue = calins_fifo_head[33:24];
   assign cal_ins_tag = calins_fifo_head[23:0];
 
@@ -1080,7 +1084,7 @@ module txs_queue_state
     parkins_fifo_push = 1'b0;
     parkins_in = {p2_op_q.queue, p2_op_q.conn};
     calins_fifo_push = 1'b0;
-    calins_in = (p2_op_q.kind == OP_LV_CAL) ? {p2_op_q.queue, p2_op_q.tag} : {p2_op_q.queue, act_clamped};
+    calins_in = (p2_op_q.kind == OP_LV_CAL) ? {1'b1, p2_op_q.queue, p2_op_q.tag} : {1'b0, p2_op_q.queue, act_clamped};
     p2_alloc = 1'b0;
     p2_alloc_idle = 1'b0;
     p2_early = 1'b0;
@@ -1251,6 +1255,8 @@ module txs_queue_state
   end
 
   assign ld_reserve = reserve_q;
+  assign cal_act_valid = calins_fifo_push & (p2_op_q.kind != OP_LV_CAL);
+  assign cal_act_bucket = calins_in[20:12];
   assign build_fifo_push = (act & act_to_table) | cal_build;
   assign build_in.queue = p2_op_q.queue;
   assign build_in.tag = act_clamped;
