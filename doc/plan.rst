@@ -363,10 +363,14 @@ the table therefore still goes there. The loop is two cycles.
    it. An entry whose tag V has passed keeps its rank by that tag. When it
    wins it is not granted but takes V as its tag and competes again in the
    next search. Each entry also keeps flops that place its tag against the
-   calendar's lowest bucket. While the table has a free entry for every
-   calendar queue, entries in that bucket or above it are held out of the
-   search, so the calendar's queues come in before any larger tag is
-   granted.
+   calendar's lowest bucket, ranked against the V of the next cycle
+   because a winner's new tag can lie more than 2^20 beyond the V it
+   replaces. While the table has a free entry for every calendar queue,
+   entries in that bucket or above it are held out of the search, so the
+   calendar's queues come in before any larger tag is granted. Entries
+   without a first command count as free here, because they hold no
+   backlogged queue. Entries above a queue that is still on its way to the
+   calendar are held out of the search as well (see Calendar).
 2. Update. V takes the winner's tag (compared as max(S, V)). F = that tag +
    increment. The winner's connection is debited by the command's beats and
    its eligibility bit recomputed before the next search. If the second
@@ -381,8 +385,10 @@ the table therefore still goes there. The loop is two cycles.
    beyond the calendar and keep its queues out. A winner whose tag lies
    above the calendar's lowest bucket is not granted at all. It goes to
    the calendar with its own tag and head, which frees an entry for the
-   calendar's queues. Otherwise the entry is freed and the queue's F is
-   written back.
+   calendar's queues. A queue that goes to the calendar keeps its entry
+   for three more cycles as a key that is never a candidate and holds back
+   every larger tag, until the calendar's lowest bucket shows it.
+   Otherwise the entry is freed and the queue's F is written back.
 
 The refill chain fetches each entry's next command after a grant: the
 registered context read data of the second command gives the third
@@ -420,6 +426,18 @@ being popped, the prefetch FIFO's head and the popped queues whose entries
 are still being built. The buckets of those pops are kept in order, because
 pops can follow each other without a gap, and the oldest one counts until
 its entry arrives.
+
+A queue sent to the calendar, by a leave of the table or by an activation,
+is in neither the table nor the map from then until some cycles after its
+insert. The calendar counts these queues from the table's leave, or from
+the cycle after the activation, until four cycles after the insert, when
+the map shows them. Leaves and activations each reach the inserts in
+order, and the insert FIFO marks which kind each insert is, so the queues
+under way are kept in two batches with the lowest bucket of each. The
+older batch takes the first arrivals of each kind and the newer one takes
+its place once it is empty, so a bucket is dropped at most one batch after
+its queue arrived. A second lowest bucket, over these queues as well, goes
+to the table.
 
 The calendar counts the queues it holds, from the insert to the table's
 load. While the table has a free entry for each of them, a winner stays in
