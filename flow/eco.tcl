@@ -76,6 +76,88 @@ foreach inst $weak_clock_drivers {
 }
 puts "$eco_round: $resized clock net drivers made stronger"
 
+# Far sinks of slow leaf nets get a buffer of their own
+# Some leaf nets of gated staging registers span up to 90 um, and a stronger driver cannot make up for
+# that wire (77.5 ps at the far pins of one 13-sink leaf in the flow of bcb7a79). In the third round,
+# once the first two have routed the detours again, the registers more than one cluster span from the
+# driver of a net with a register clock pin still over 58 ps are grouped by distance, and each group
+# gets a new buffer at its centre. In the first round, before the detours are gone, 55 ps picked 106
+# nets and 50 ps 176, and the 176 new buffers left the round 13.8 ps short of setup.
+proc register_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+set clock_split_slew 58
+set clock_split_span 30
+set clock_split_buffer BUFx6f_ASAP7_75t_L
+set split_buffers 0
+foreach net_name [expr {$eco_round eq "eco3" ? $detoured_clock_nets : {}}] {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [register_sink $iterm]} {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    if {$worst <= $clock_split_slew} {
+        continue
+    }
+    set origin [[$driver getInst] getLocation]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![register_sink $iterm]} {
+            continue
+        }
+        set place [[$iterm getInst] getLocation]
+        set distance [expr {double(abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])) / $dbu}]
+        if {$distance > $clock_split_span} {
+            lappend far [list $distance $iterm $place]
+        }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far]} {
+        set seed [lindex $far 0 2]
+        set group {}
+        set rest {}
+        foreach sink $far {
+            set place [lindex $sink 2]
+            set gap [expr {double(abs([lindex $place 0] - [lindex $seed 0]) + abs([lindex $place 1] - [lindex $seed 1])) / $dbu}]
+            if {$gap <= $clock_split_span} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set iterm [lindex $sink 1]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set sum_x [expr {$sum_x + [lindex $sink 2 0]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2 1]}]
+        }
+        set count [llength $group]
+        set buffer [insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins \
+            -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+            -buffer_name clock_split -net_name clock_split_net]
+        if {[catch {set buffer_name [$buffer getName]}]} {
+            set buffer_name [get_full_name $buffer]
+        }
+        [[[$block findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
+        incr split_buffers
+    }
+}
+puts "$eco_round: $split_buffers buffers for far sinks of slow clock nets"
+
 # Repair on extracted parasitics
 # Small margins, because sign-off extracts these wires again and reads the same timing.
 set setup_margin 5

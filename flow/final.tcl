@@ -1,7 +1,7 @@
 # Fill, supply connections and the final database, netlist and parasitics of tumbes_txs
 
 set ::clock_tree_built 1
-set from_stage eco2
+set from_stage eco3
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/modes.tcl

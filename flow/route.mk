@@ -10,12 +10,13 @@ OPENROAD ?= openroad
 ROUTE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) FINAL_DIR=$(FINAL_DIR)
 ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl flow/slvt_cap.tcl
 
-.PHONY: cts route eco eco2 final gds picture
+.PHONY: cts route eco eco2 eco3 final gds picture
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 eco2: $(LAYOUT_DIR)/eco2.odb
+eco3: $(LAYOUT_DIR)/eco3.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(FINAL_DIR)/tumbes_txs.gds
 picture: $(FINAL_DIR)/tumbes_txs.png
@@ -56,11 +57,20 @@ $(LAYOUT_DIR)/eco2.hash: $(LAYOUT_DIR)/eco.odb FORCE
 $(LAYOUT_DIR)/eco2.odb: $(LAYOUT_DIR)/eco2.hash
 	$(ECO2_CMD) || { rm -f $<; exit 1; }
 
+# third round, which also gives the far registers of slow leaf nets a clock buffer of their own
+ECO3_CMD = $(ROUTE_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/eco3.log flow/eco3.tcl
+
+$(LAYOUT_DIR)/eco3.hash: $(LAYOUT_DIR)/eco2.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/eco2.odb $(LAYOUT_DIR)/eco2.spef $(ROUTE_COMMON) flow/eco.tcl flow/eco3.tcl,$(ECO3_CMD))
+
+$(LAYOUT_DIR)/eco3.odb: $(LAYOUT_DIR)/eco3.hash
+	$(ECO3_CMD) || { rm -f $<; exit 1; }
+
 # fill and the hand-off database, netlist and parasitics
 FINAL_CMD = $(ROUTE_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/final.log flow/final.tcl
 
-$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco2.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/eco2.odb $(ROUTE_COMMON) flow/final.tcl,$(FINAL_CMD))
+$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco3.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/eco3.odb $(ROUTE_COMMON) flow/final.tcl,$(FINAL_CMD))
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.hash
 	$(FINAL_CMD) || { rm -f $<; exit 1; }

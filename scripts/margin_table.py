@@ -18,6 +18,8 @@ STAGES = [
     ("eco", "eco"),
     ("eco2_start", None),
     ("eco2", "eco"),
+    ("eco3_start", None),
+    ("eco3", "eco"),
     ("final", None),
 ]
 
