@@ -445,10 +445,11 @@ the table rather than move to the calendar, so the calendar drains instead
 of keeping one or two queues swapping through it.
 
 With more backlogged queues than table entries the rate falls short. The
-testbench's calendar run (48 queues, 16 entries) gives 177 grants per 1,000
-cycles against the 490 that it asks for, and two things hold it there. The
-staged answer to the scheduler's context reads counts a slot as unstaged
-while any landing is still on its way to the pending table, which in that
+testbench's calendar run (48 queues, 16 entries) gives 198 grants per 1,000
+cycles in the whole sign-off run of commit 866308c, against the 490 that it
+asks for, and two things hold it there. The staged answer to the
+scheduler's context reads counts a slot as unstaged while any landing is
+still on its way to the pending table, which in that
 run is so in about two cycles of three, so most entries come in without
 their second command and leave again at their grant. Each such leave, like
 each swap, then costs a leave, a bucket link and a pop on the queue-word

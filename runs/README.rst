@@ -270,6 +270,33 @@ named, and area is the standard-cell area with the instance count.
      - 8,003 edges over adjusted capacity, all with free tracks
      - 0
      - 153,397 in the final layout, 64.1% utilization; clock-pin slew 51.0 ps; sign-off +12.1 ps, +6.8 ps
+   * - CI flow and sign-off run of the scheduler-order fixes, before the bucket-order fix
+     - 5eefa4a
+     - final, GDS
+     - +19.4
+     - 0
+     - +6.5 (fast)
+     - not recorded
+     - 0
+     - 155,869 in the final layout; clock-pin slew 56.4 ps; sign-off +24.4 ps, +5.1 ps; gatesim failed on rows not yet listed
+   * - the same with the bucket-order fix, two ECO rounds
+     - bcb7a79
+     - final, GDS
+     - +22.8
+     - 0
+     - +8.4 (fast)
+     - 3,128 edges over adjusted capacity
+     - 0
+     - 155,840 in the final layout; clock-pin slew 77.5 ps, 13 pins over 60 ps
+   * - the same with the third ECO round
+     - 866308c
+     - final, GDS
+     - +20.8
+     - 0
+     - +9.4 (fast)
+     - 3,128 edges over adjusted capacity
+     - 0
+     - 155,882 in the final layout, 64.4% utilization; clock-pin slew 55.5 ps; sign-off +32.2 ps, +8.2 ps
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -301,8 +328,11 @@ scheduler's cycles go in the workload and calendar runs, and two trials that
 were not taken), `signoff_a757901.rst` (the CI flow and sign-off run of
 the refitted layer RC with the port buffers restored), `clock_trees_2712a1d.rst`
 (the stand-ins for the audit that a whole run cannot finish, and the clock
-trees that brought every clock pin under 60 ps of slew) and
-`signoff_2712a1d.rst` (the sign-off run of that layout).
+trees that brought every clock pin under 60 ps of slew),
+`signoff_2712a1d.rst` (the sign-off run of that layout) and
+`signoff_866308c.rst` (the layouts of the scheduler-order fixes, the third
+ECO round for far clock registers, and the sign-off run and own checks of
+the last).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

@@ -12,78 +12,87 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The flow of commit 2712a1d places at
-+60.5 ps after its placement repair, routes with no router DRC marker and
-ends at +6.2 ps setup and +6.3 ps hold by the router's estimate, with the
-layer RC fitted to this block's own extraction and every register clock pin
+GDS run from one make command. The flow of commit 866308c places at
++41.4 ps after its placement repair, routes with no router DRC marker and
+ends at +20.8 ps setup and +9.4 ps hold by the router's estimate, after
+three ECO rounds on the routed database, with every register clock pin
 under 60 ps of slew. A sign-off run of that layout without the constraint
-and clock audit and mutants passed slack in every mode and corner (+12.1 ps
-func/SS setup, +6.8 ps FF hold), electrical, equivalence, RTL check, LVS,
-crossings, routing and static drop (2.77% VDD, 2.41% VSS), and DRC with no judged
-marker. The scheduler still misses its grant rate in the calendar bench run
-(three attempts are recorded) and in the workload's figures, where the
-cycle accounting of `make rate-counters` shows where the grants are lost,
-the design is larger than planned, and only 74.1% of routed nets, against
-90%, have their global-route capacitance within 15% of the extraction. In a
-whole run the command's constraint and clock audit searches from each of the
-2,443 ports alone, about eight hours a mode against its six-hour time-out,
-so the sdc, constrained, exceptions and clocks checks stand in
-`signoff/pending` with 'tool:' rows. The command's early run on the final
-DEF (`make early-final`) and the clock figures of `make targets` stand in
-for them. Every known miss is listed in `signoff/pending` with its figure.
+and clock audit and mutants passed slack in every mode and corner (+32.2 ps
+func/SS setup, +8.2 ps FF hold), electrical, equivalence, RTL check, LVS,
+crossings, routing and static drop (2.35% VDD, 2.90% VSS), and DRC with no
+judged marker. The scan shift simulation and the four-state reset
+simulation pass on its final netlist.
+
+Open, and listed in `signoff/pending` with their figures: the scheduler's
+grant rate in the calendar bench run and the workload, the parked-list walk
+(three cycles a queue where the parked_walk run allows two), the order count
+for a queue beyond the 16-entry pending table, and a port that stops when
+two connections without credit hold the staging buffer (the
+blocked_connections run), which needs a change of the ports. The design is
+larger than planned, and only 75.4% of routed nets, against 90%, have their
+global-route capacitance within 15% of the extraction. The sdc,
+constrained, exceptions and clocks checks have never been judged: in a whole
+run their audit searches from each of the 2,443 ports alone, about eight
+hours a mode, and no run has yet lasted that long on this machine. The
+command's early run on the final DEF (`make early-final`) and the clock
+figures of `make targets` stand in for them.
 
 ## Targets and results
 
-The layout figures come from the flow of commit 2712a1d at four threads
+The layout figures come from the flow of commit 866308c at four threads
 (router estimates at SS 0.63 V 100 C and FF with 5% OCV), which its CI dry
 run in a fresh clone repeats. The sign-off figures come from the run of
 `signoff run` on that layout, and the own checks' figures from `make
-correlation targets early-final` on the same layout, all recorded in
-`runs/signoff_2712a1d.rst`; the clock work is in `runs/clock_trees_2712a1d.rst`.
+scan-sim reset-x correlation targets early-final` on the same layout, all
+recorded in `runs/signoff_866308c.rst`.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +12.1 ps (func, SS); router +6.2 ps final, +12.3 ps after detailed route, +16.3 ps after the tree | yes |
-| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +60.5 ps after the placement's setup repair; -128.3 ps before any timing repair | yes, after placement repair |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +93.5 ps; router +76.0 ps final | yes |
-| Scan shift, both clocks | 10 ns | sign-off setup +433.8 ps (shift, SS, the reset bound); router +431.9 ps | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +6.8 ps at FF (`sched_clk`; `fab_clk` +10.5 ps), +24.1 ps at SS | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +32.2 ps (func, SS); router +20.8 ps final, +23.0 ps after detailed route, +2.2 ps after the tree | yes |
+| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +41.4 ps after the placement's setup repair; -116.0 ps before any timing repair | yes, after placement repair |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +121.1 ps; router +117.2 ps final | yes |
+| Scan shift, both clocks | 10 ns | sign-off setup +455.3 ps (shift, SS, the reset bound); router +455.0 ps; shift simulation through all 16 chains passes (`make scan-sim`) | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +8.2 ps at FF, +20.9 ps at SS | yes |
 | Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
-| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 51.0 ps at the slow corner, 0 of 38,583 register clock pins over (`make targets`; 88.1 ps and 106 pins over on the layout of a757901) | yes |
-| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 40.2 ps (slow) and 27.9 ps (fast) against 43.5 ps, `fab_clk` 7.2 ps against 40 ps (`make targets`) | yes |
-| Transmit beats per 1,000 cycles | at least 1000 | 947 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 474 (workload run; 463 to 499 over bench seeds 1 to 12), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 177 with more queues than table entries | no |
+| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 55.5 ps at the slow corner, 0 of 38,801 register clock pins over (`make targets`; 77.5 ps and 13 pins over before the third ECO round) | yes |
+| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 38.9 ps (slow) and 20.4 ps (fast) against 43.5 ps, `fab_clk` 13.6 ps against 40 ps (`make targets`) | yes |
+| Transmit beats per 1,000 cycles | at least 1000 | 946 (workload run) | no |
+| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 198 with more queues than table entries (calendar run) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 114,593 instances after synthesis (114,546 standard cells), 153,397 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 10.2% in the final layout (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.1% final | yes |
+| Size | about 82,000 instances, 47 macros | 117,236 instances after synthesis (117,189 standard cells), 155,882 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 12.7% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.4% final | yes |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 2.77%, VSS 2.41% (sign-off, feed points under the 16 um bump pads, 385 mW) | yes |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (156,516 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
-| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items; own chained proof in CI passes | yes |
-| RTL assertions | hold in every bench run | 12 of 12 runs, two-state from a random start (`make bench-assert`, in CI); four-state runs see X in the transmit lane-copy checks after reset | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 5.9 ps in every scene, no endpoint met at route fails sign-off; capacitance -2.72% in total, 74.1% of nets within 15% (layer RC fitted to the sign-off extraction of 14b4538, clock nets in) | no |
+| Static IR drop | at most 3% per rail | VDD 2.35% (16.4 mV), VSS 2.90% (20.3 mV) (sign-off, feed points under the 16 um bump pads, 387 mW); VSS is 1.4 mV over the 18.9 mV for which the specification sizes the mesh | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (159,975 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items (17 of 121,963 compare points of the rtl check rest on random cycles, not a proof); own chained proof in CI passes | yes |
+| RTL assertions | hold in every bench run | 11 of 11 runs, two-state from a random start (`make bench-assert`, in CI); the four-state reset simulation passes on the RTL and the final netlist (`make reset-x`) | yes |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 11.4 ps in every scene, no endpoint met at route fails sign-off; capacitance -0.82% in total, 75.4% of nets within 15% | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
-Bench runs: workload, single_queue, exact_order, stale_tags, split_reads,
-credit, max_pdu, registers, resets (two seeds) and mixed pass; calendar
-fails on the scheduler's swap rate and is listed in `signoff/pending`. Flat
-timing across levels has nothing to add, because the block is one flat
-level.
+Bench runs (each sign-off run may hold several tests): workload,
+single_queue with max_pdu and registers, exact_order with stale_tags and
+fair_order, split_reads with split_flags and order_breach, credit, resets
+(two seeds) with mixed, and bucket_order pass. Four fail and are listed in
+`signoff/pending`: calendar (198 grants per 1,000 cycles against 490),
+parked_walk (14 parked queues eligible after 45 cycles against 44),
+order_count (a breach beyond the pending table uncounted) and
+blocked_connections (the port stops). Flat timing across levels has
+nothing to add, because the block is one flat level.
 
-Sign-off: the run on the layout of 2712a1d (`runs/signoff_2712a1d.rst`)
+Sign-off: the run on the layout of 866308c (`runs/signoff_866308c.rst`)
 passed lock, size, design, structure, placement, grid, crossings, equiv,
 rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
 and ir, drew no judged DRC marker, and left bench, coverage, gatesim and
-goals open on the listed calendar run and workload figures. Mutants need a
-passing bench and were not run. The sdc, constrained, exceptions and clocks
-checks were left out, because in a whole run their audit searches from each
-port alone and does not end within its time-out on this design (the 'tool:'
-rows of `signoff/pending`). On the same layout the command's early run on
-the final DEF passed sdc, constrained and exceptions, and `make targets`
-measured the clock-pin slew and the port registers against the clock
-check's bars.
+goals open on the listed runs and workload figures. Mutants and coverage
+need a passing bench and were not judged. The sdc, constrained, exceptions
+and clocks checks were left out, because in a whole run their audit
+searches from each port alone, about eight hours a mode, and has never
+been judged on this design. On the same layout the command's early run on
+the final DEF passed sdc (21 of 21), constrained (19 of 19) and exceptions
+(3 of 3), and `make targets` measured the clock-pin slew
+and the port registers against the clock check's bars.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
@@ -96,8 +105,12 @@ state's link order, a hazard found by reasoning and then by a bench seed
 (76206c6), and for the placed paths of the CI flow of 5e3f9ab the queue
 state's registered query and leave head (60e9dfe), the context store's and
 calendar's bank decode (a8b5023) and the transmit unit's landing a cycle
-later (b158a1d). None changes a port or its cycle. The calendar run and the
-workload's figures are still open in `signoff/pending`. The outline is frozen
+later (b158a1d). Failing bench runs then brought seven more: the parked-list
+walk (cb29765), LAST_PDU only on the last part of a split read (cb8bc58),
+the queue state's leave against a walk and against a landing still on its
+way (81844d6, 8bd95b4), the table room after a reservation (72d7a67) and
+the bucket order against the calendar (c429704, af3a147). None changes a
+port or its cycle, but LAST_PDU now follows the response flag. The outline is frozen
 from that commit's netlist after the scan swap (37,921 um2 of macros,
 22,064 um2 of cells): the floorplan script's width for 62% utilization with
 10% growth, widened until the scheduler core holds its units at 65%
@@ -115,10 +128,10 @@ Everything is rebuilt from the committed files with make; results go to
 |---|---|
 | `make test` | the CI test command: script self-tests, `signoff run --only lock,design,bench`, the assertion run, synthesis, and the layout stages through detailed routing |
 | `make synth` | technology setup and synthesis, with the cell count |
-| `make floorplan place cts route eco eco2 final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` (two ECO rounds on the routed database) |
+| `make floorplan place cts route eco eco2 eco3 final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` (three ECO rounds on the routed database) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets (utilization, SLVT share, size, clock buffers, clock-pin slew and port registers) |
-| `make early-final` | the sign-off command's early run on the final DEF, standing in for the audit that a whole run cannot finish |
+| `make early-final` | the sign-off command's early run on the final DEF, standing in for the audit that no whole run has finished |
 | `make bench-assert` | every bench run on the simulator with the RTL's assertions live, two-state from a random start (in CI) |
 | `make fit-layer-rc` | the layer RC table fitted to the sign-off extraction of the final layout, to be copied into `flow/layer_rc.csv` |
 | `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
@@ -132,7 +145,7 @@ pinned by `THREADS` (4 by default) so that runs repeat exactly.
 
 ## Tools
 
-The installed sign-off command `signoff` is a tool that the project needs and is the project's sign-off; only SIGNOFF PASS signs the design off. Misses that may land stand in `signoff/pending`, and rows of the project's own checks have keys without a colon. Where the command cannot serve this design a row's reason starts with 'tool:' and the smallest own check stands in: its constraint and clock audit does not end within its time-out in a whole run here, so `make early-final` (the command's early run on the final DEF) and the clock figures of `make targets` stand in for the sdc, constrained, exceptions and clocks checks. The configuration is
+The installed sign-off command `signoff` is a tool that the project needs and is the project's sign-off; only SIGNOFF PASS signs the design off. Misses that may land stand in `signoff/pending`, and rows of the project's own checks have keys without a colon. No row is a fault of the command. Its constraint and clock audit (the sdc, constrained, exceptions and clocks checks) has never been judged on this design: in a whole run it searches from each of the 2,443 ports alone, about eight hours a mode, and no run has yet lasted that long here. Until one does, `make early-final` (the command's early run on the final DEF) and the clock figures of `make targets` stand in, and the four rows stay open. The configuration is
 `signoff/tumbes_txs.toml`, which includes the locked limits
 `signoff/tumbes_txs.limits.toml`. Synthesis, layout, simulation and
 equivalence use the installed tools named in [tools/README.rst](tools/README.rst).
