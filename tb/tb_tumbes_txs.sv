@@ -1735,6 +1735,21 @@ module tb_tumbes_txs;
       fail($sformatf("single queue: %0d grants per 1000 cycles, at least 500 expected", rounded_rate(grants, 2048)));
     end
     stop_feeder();
+
+    // 200 queues of one small command each, measured only
+    wait_quiet(5000);
+    max_cycles = cycle + 8000;
+    pick_queues(queues, 200);
+    start_feeder(queues, 1, 1, 40, 1000, 0, 2);
+    wait_cycles(800);
+    first = cycle;
+    beats = counter[CNT_TX_BEAT];
+    wait_cycles(2048);
+    grants = starts_between(first, first + 2048);
+    beats = counter[CNT_TX_BEAT] - beats;
+    $display("many queues: %0d grants and %0d beats per 1000 cycles", rounded_rate(grants, 2048),
+             rounded_rate(beats, 2048));
+    stop_feeder();
   endtask
 
   task automatic test_exact_order();
