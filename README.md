@@ -57,7 +57,7 @@ recorded in `runs/signoff_866308c.rst`.
 | Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 55.5 ps at the slow corner, 0 of 38,801 register clock pins over (`make targets`; 77.5 ps and 13 pins over before the third ECO round) | yes |
 | Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 38.9 ps (slow) and 20.4 ps (fast) against 43.5 ps, `fab_clk` 13.6 ps against 40 ps (`make targets`) | yes |
 | Transmit beats per 1,000 cycles | at least 1000 | 946 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 198 with more queues than table entries (calendar run) | no |
+| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 198 with more queues than table entries (calendar run); with 200 queues that each hold one command of 1 to 40 bytes, 260 grants and 521 beats (single_queue run, bench of commit fbd071c) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
 | Size | about 82,000 instances, 47 macros | 117,236 instances after synthesis (117,189 standard cells), 155,882 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
 | SLVT share | at most 28% of cells | 12.7% in the final layout (the flow caps it at 28% after every repair) | yes |
