@@ -99,7 +99,7 @@ EARLY_DESIGN ?= $(SYNTH_DIR)/tumbes_txs.v
 early: $(EARLY_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out $(BUILD)/signoff_early -j $(THREADS)
 
-# A whole sign-off run cannot finish its constraint audit on this design (signoff/pending), so the early
+# No whole sign-off run has finished its constraint audit on this design (signoff/pending), so the early
 # run, which traces each input bus as one, judges sdc, constrained and exceptions on the final layout.
 early-final: $(FINAL_DIR)/tumbes_txs.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FINAL_DIR)/tumbes_txs.def --out $(BUILD)/signoff_early_final -j $(THREADS)

@@ -928,7 +928,8 @@ timing before that repair is kept beside it. In the CI flow of commit
 left on loads of 7 to 13 pins, and the repair, 33 s at four threads, took
 it to +61.9 ps. With the layer RC refitted with the clock nets (commit
 a757901) it was -53.8 ps before the repair and +46.3 ps after it, and with
-the clock wires from M4 up (commit 2712a1d) -128.3 ps and +60.5 ps. The
+the clock wires from M4 up (commit 2712a1d) -128.3 ps and +60.5 ps, and in
+the flow of commit 866308c -116.0 ps and +41.4 ps. The
 repair also takes buffers out, and in that flow it took out the one on
 ``pt_in[194]``, so after the placement's and the tree's repairs every input
 that meets logic directly gets a buffer again.
