@@ -175,8 +175,8 @@ $(TARGETS_DIR)/cells.txt: $(LAYOUT_DIR)/final.odb flow/targets.tcl
 	$(ROUTE_ENV) FINAL_SPEF=$(FINAL_SPEF) TARGETS_DIR=$(TARGETS_DIR) \
 	    $(PNR_RUN) -log $(TARGETS_DIR)/targets.log flow/targets.tcl || { rm -f $@; exit 1; }
 
-# The clock bars are those that sign-off's clock audit applies on this kit, measured here because no whole
-# sign-off run has finished that audit on this design (signoff/pending).
+# The clock bars are those that sign-off's clock audit applies on this kit, measured here in minutes on
+# every layout, where a whole run's audit takes about two hours.
 TARGETS = $(PYTHON) scripts/targets.py --utilization-band $(UTILIZATION_BAND) --max-slvt-pct $(TECH_SLVT_MAX_PCT) \
 	--max-cells 110000 --max-clock-slew 60 --port-register-share 0.05 --port-register-floor 30
 

@@ -66,7 +66,7 @@ foreach scene {slow fast} {
     report_clock_latency -scenes $scene -digits 1 > $out_dir/latency_$scene.rpt
 }
 
-# Clock-pin slew and port registers, measured here while no whole sign-off run has finished its clock audit
+# Clock-pin slew and port registers, the bars of the whole sign-off run's clock audit, measured in minutes
 # The typical corner is not loaded, so the largest slew over the loaded corners stands in for it.
 set slews [open $out_dir/clock_slews.txt w]
 set clock_pins [all_registers -clock_pins]

@@ -73,8 +73,8 @@ Sign-off run
 ------------
 
 The GDS was merged by ``make gds``. The run took every check but the
-constraint and clock audit's four checks and mutants, at eight cores, and
-took 38 minutes:
+constraint and clock audit's four checks, which ran apart (below), and
+mutants, at eight cores, and took 38 minutes:
 
 .. code-block:: text
 
@@ -109,9 +109,12 @@ took 38 minutes:
    * - bench, coverage, gatesim, goals
      - open
      - only the listed runs (calendar, parked_walk, order_count, blocked_connections) and workload figures (946 beats, 473 grants)
-   * - clocks, sdc, constrained, exceptions, mutants
-     - not run here
-     - the audit rows in ``signoff/pending``; mutants need a passing bench
+   * - clocks, sdc, constrained, exceptions
+     - run apart, pass
+     - see the next section
+   * - mutants
+     - not run
+     - needs every bench run to pass
 
 Slack, worst of each scene (ns):
 
@@ -167,8 +170,45 @@ The four-state reset simulation had no earlier recorded run, and the scan
 shift simulation had last run on the layout of 68a5110. Both now pass on
 the final netlist of this layout.
 
-Not run or not judged: the constraint and clock audit of a whole run
-(stopped after 42 minutes on the layout of 5eefa4a, to free memory
-for the whole run; about eight hours a mode), mutants and coverage (they
-need every bench run to pass), and the DRC deck on the 873 windows that the
-run did not draw.
+Not run or not judged: mutants and coverage (they need every bench run to
+pass), and the DRC deck on the 873 windows that the run did not draw.
+
+Constraint and clock audit
+--------------------------
+
+The audit behind sdc, constrained, exceptions and clocks ran on the same
+layout in a run of its own, with patience = 12, at four cores:
+
+.. code-block:: text
+
+   signoff run signoff/tumbes_txs.toml --only sdc,constrained,exceptions,clocks -j 4
+
+It searched from each of the 2,443 ports in two passes for each mode, both
+modes side by side, and ended after 1 h 44 min (6,256 s). The first pass
+of func took 48 minutes, at about 34 ports a minute at first and faster
+towards its end. Earlier records gave it about eight hours a mode from 416
+ports in 43 minutes on the layout of 5e3f9ab, and a run on the layout of
+5eefa4a in this round was stopped after 42 minutes to free memory. Every
+item passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items
+     - Note
+   * - sdc
+     - 21 of 21
+     - both modes at three corners; the periods meet the design's targets
+   * - constrained
+     - 19 of 19
+     - no unconstrained endpoint, input or output; ``fab_rst_n`` and ``sched_rst_n`` timed by ``set_max_delay`` alone
+   * - exceptions
+     - 3 of 3
+     - 5 exceptions, each with a reason, each matching a path
+   * - clocks
+     - 16 of 16
+     - clock-pin slew 42.3 ps at TT (60 allowed); ``sched_clk`` port registers within 36.9 ps of the mean at SS (43.5 allowed), ``fab_clk`` within 15.5 ps (40 allowed)
+
+The run's verdict was SIGNOFF FAIL only on the four pending rows of these
+checks, under which nothing failed, and the rows were removed.

@@ -1,7 +1,7 @@
 include = "signoff/tumbes_txs.limits.toml"
 design = "design.json"
-# The RTL check took longer than its 15 minutes on the 110,000-cell netlist, and the constraint
-# audit of a whole run needs about eight hours a mode on the final layout.
+# The RTL check took longer than its 15 minutes on the 110,000-cell netlist, and the constraint and
+# clock audit of a whole run took 1 h 44 min on the final layout, with both modes side by side.
 patience = 12
 
 [files]

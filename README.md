@@ -16,11 +16,12 @@ GDS run from one make command. The flow of commit 866308c places at
 +41.4 ps after its placement repair, routes with no router DRC marker and
 ends at +20.8 ps setup and +9.4 ps hold by the router's estimate, after
 three ECO rounds on the routed database, with every register clock pin
-under 60 ps of slew. A sign-off run of that layout without the constraint
-and clock audit and mutants passed slack in every mode and corner (+32.2 ps
+under 60 ps of slew. A sign-off run of that layout without mutants passed
+slack in every mode and corner (+32.2 ps
 func/SS setup, +8.2 ps FF hold), electrical, equivalence, RTL check, LVS,
 crossings, routing and static drop (2.35% VDD, 2.90% VSS), and DRC with no
-judged marker. The scan shift simulation and the four-state reset
+judged marker, and a second run of its constraint and clock audit passed
+sdc, constrained, exceptions and clocks. The scan shift simulation and the four-state reset
 simulation pass on its final netlist.
 
 Open, and listed in `signoff/pending` with their figures: the scheduler's
@@ -30,12 +31,7 @@ for a queue beyond the 16-entry pending table, and a port that stops when
 two connections without credit hold the staging buffer (the
 blocked_connections run), which needs a change of the ports. The design is
 larger than planned, and only 75.4% of routed nets, against 90%, have their
-global-route capacitance within 15% of the extraction. The sdc,
-constrained, exceptions and clocks checks have never been judged: in a whole
-run their audit searches from each of the 2,443 ports alone, about eight
-hours a mode, and no run has yet lasted that long on this machine. The
-command's early run on the final DEF (`make early-final`) and the clock
-figures of `make targets` stand in for them.
+global-route capacitance within 15% of the extraction.
 
 ## Targets and results
 
@@ -86,13 +82,17 @@ passed lock, size, design, structure, placement, grid, crossings, equiv,
 rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
 and ir, drew no judged DRC marker, and left bench, coverage, gatesim and
 goals open on the listed runs and workload figures. Mutants and coverage
-need a passing bench and were not judged. The sdc, constrained, exceptions
-and clocks checks were left out, because in a whole run their audit
-searches from each port alone, about eight hours a mode, and has never
-been judged on this design. On the same layout the command's early run on
-the final DEF passed sdc (21 of 21), constrained (19 of 19) and exceptions
-(3 of 3), and `make targets` measured the clock-pin slew
-and the port registers against the clock check's bars.
+need a passing bench and were not judged. The constraint and clock audit
+ran on the same layout in a run of its own (`--only
+sdc,constrained,exceptions,clocks`, 1 h 44 min at four cores), because it
+searches from each of the 2,443 ports alone: sdc 21 of 21, constrained 19
+of 19, exceptions 3 of 3 and clocks 16 of 16 items passed (clock-pin slew
+42.3 ps at TT, port registers within 36.9 ps of their clock's mean against
+43.5 ps). Its only failures were the four pending rows under which nothing
+failed any more, and they are now gone. The command's early run on the
+final DEF (`make early-final`, five minutes) passed sdc, constrained and
+exceptions, and `make targets` measures the clock-pin slew and the port
+registers against the clock check's bars in minutes.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
@@ -131,7 +131,7 @@ Everything is rebuilt from the committed files with make; results go to
 | `make floorplan place cts route eco eco2 eco3 final gds picture` | the layout stages, each saving its database and DEF in `build/layout/` (three ECO rounds on the routed database) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks: scan shift simulation, four-state reset simulation, equivalence, correlation and targets (utilization, SLVT share, size, clock buffers, clock-pin slew and port registers) |
-| `make early-final` | the sign-off command's early run on the final DEF, standing in for the audit that no whole run has finished |
+| `make early-final` | the sign-off command's early run on the final DEF, which judges sdc, constrained and exceptions in minutes where a whole run's audit takes about two hours |
 | `make bench-assert` | every bench run on the simulator with the RTL's assertions live, two-state from a random start (in CI) |
 | `make fit-layer-rc` | the layer RC table fitted to the sign-off extraction of the final layout, to be copied into `flow/layer_rc.csv` |
 | `make ir` | the flow's own static drop analysis of the final layout, and the bump feed points |
@@ -145,7 +145,7 @@ pinned by `THREADS` (4 by default) so that runs repeat exactly.
 
 ## Tools
 
-The installed sign-off command `signoff` is a tool that the project needs and is the project's sign-off; only SIGNOFF PASS signs the design off. Misses that may land stand in `signoff/pending`, and rows of the project's own checks have keys without a colon. No row is a fault of the command. Its constraint and clock audit (the sdc, constrained, exceptions and clocks checks) has never been judged on this design: in a whole run it searches from each of the 2,443 ports alone, about eight hours a mode, and no run has yet lasted that long here. Until one does, `make early-final` (the command's early run on the final DEF) and the clock figures of `make targets` stand in, and the four rows stay open. The configuration is
+The installed sign-off command `signoff` is a tool that the project needs and is the project's sign-off; only SIGNOFF PASS signs the design off. Misses that may land stand in `signoff/pending`, and rows of the project's own checks have keys without a colon. No row is a fault of the command. Its constraint and clock audit (the sdc, constrained, exceptions and clocks checks) searches from each port alone and takes about two hours on this design, so it runs on its own beside the rest of a whole run. The configuration is
 `signoff/tumbes_txs.toml`, which includes the locked limits
 `signoff/tumbes_txs.limits.toml`. Synthesis, layout, simulation and
 equivalence use the installed tools named in [tools/README.rst](tools/README.rst).
