@@ -269,9 +269,9 @@ taken the balance below 289, the connection's queues park. From the ``crd_``
 transfer that brings the balance back to 289 to the first beat of the next
 command then takes up to 25 cycles with one parked queue (the walk of the
 parked list, the queue's load into the table, the grant and the
-grant-to-first-beat time), and 3 cycles more for each further parked queue.
+grant-to-first-beat time), and 2 cycles more for each further parked queue.
 A window of 289 + R + 32 beats keeps one queue's stream full with a few
-beats to spare, and each further queue of the connection needs 3 beats
+beats to spare, and each further queue of the connection needs 2 beats
 more. For example, R = 300 cycles needs a window of 621 beats (about
 39 KB).
 

@@ -466,15 +466,16 @@ An entry whose connection is ineligible is removed from the table by the
 second write port's cycle and appended to the parked list; a calendar
 queue is parked when it reaches the prefetch. When the balance reaches 289
 the list engine reads the list word once and keeps the tail in flops. It
-then pops one queue every three cycles, the time of one pass through the
-queue-word pipeline, because each pop returns the link to the next queue
-and the next pop goes out in the cycle in which that link arrives. The
-first pop goes out seven cycles after the credit return. Each queue returns
-with start tag max(V, old tag). A counter read or an urgent carry can take
-the engine between two pops. The connection becomes eligible when the list
-is empty and every returned queue that went to the table has been loaded,
-about 13 + 3n cycles after the credit return for n parked queues of one
-staged command each.
+then pops one queue every two cycles: the queue state answers a pop from
+the second stage of the queue-word pipeline with the link to the next
+queue, and the next pop goes out in the cycle in which that link arrives.
+The first pop goes out seven cycles after the credit return. Each queue
+returns with start tag max(V, old tag). A counter read or an urgent carry
+can take the engine between two pops. The builder of table entries has
+four slots, so the returned queues are loaded at the rate of the pops.
+The connection becomes eligible when the list is empty and every returned
+queue that went to the table has been loaded, about 14 + 2n cycles after
+the credit return for n parked queues of one staged command each.
 
 A grant's debit reaches the eligibility bit only after the table's next
 search has begun, so that search must not pick the same connection if the

@@ -790,9 +790,9 @@ module txs_credit
   end
 
   // A walk reads its list word once and keeps the tail in flops. Each pop
-  // returns the link to the next queue, and the next pop goes out in the
-  // cycle in which that link arrives, so a queue takes the three cycles of
-  // the queue-word pipeline. A counter read or an urgent carry takes the
+  // returns the link to the next queue from the queue-word pipeline's
+  // second stage, and the next pop goes out in the cycle in which that link
+  // arrives, so a queue takes two cycles. A counter read or an urgent carry takes the
   // engine between two pops instead, and the walk goes on from the link it
   // kept.
   logic qsv_valid_q;

@@ -218,7 +218,7 @@ module txs_queue_state
   } build_t;
 
   localparam int BUILD_BITS = $bits(build_t);
-  localparam int SLOTS = 2;
+  localparam int SLOTS = 4;
   localparam int BW = $clog2(SLOTS);
 
   function automatic logic [8:0] beat_count(
@@ -1289,7 +1289,6 @@ module txs_queue_state
 
   // replies and notes
   logic        cal_reply_q;
-  logic        park_reply_q;
   logic [9:0]  reply_link_q;
   logic        rt_valid_q;
   logic        rt_keep_q;
@@ -1302,12 +1301,10 @@ module txs_queue_state
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       cal_reply_q <= 1'b0;
-      park_reply_q <= 1'b0;
       rt_valid_q <= 1'b0;
       note_q <= 1'b0;
     end else begin
       cal_reply_q <= pop_reply & (p2_op_q.kind == OP_CAL_POP);
-      park_reply_q <= pop_reply & (p2_op_q.kind == OP_PARK_POP);
       rt_valid_q <= retire_reply;
       note_q <= lk_push & w_held;
     end
@@ -1324,8 +1321,10 @@ module txs_queue_state
 
   assign cal_qsv_rvalid = cal_reply_q;
   assign cal_qsv_rlink = reply_link_q;
-  assign park_qsv_rvalid = park_reply_q;
-  assign park_qsv_rlink = reply_link_q;
+  // A parked-list pop answers from P2, so the credit unit's next pop can
+  // issue in the same cycle with the returned link: two cycles a queue.
+  assign park_qsv_rvalid = p2_valid_q & (p2_op_q.kind == OP_PARK_POP);
+  assign park_qsv_rlink = w_link;
   assign rt_valid = rt_valid_q;
   assign rt_keep = rt_keep_q;
   assign rt_entry = rt_entry_q;
@@ -2096,7 +2095,8 @@ module txs_queue_state
   end
 
   // ------------------------------------------------------------------
-  // builder: two slots, retired in order
+  // builder: four slots, retired in order, so that returning queues load
+  // at the walk's two cycles a queue
 
   localparam logic [2:0] B_FREE = 3'd0;
   localparam logic [2:0] B_READ1 = 3'd1;
