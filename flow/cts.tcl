@@ -31,7 +31,11 @@ source $flow_dir/scan_stitch.tcl
 # write it. The macros want 50 ps of hold on every input, and their write-data pins were half of
 # the hold endpoints after the tree. The other macros stay on their leaves, because the context
 # store's refill chain ends on its address pins and has no setup slack to give.
+# The buffer drives one clock pin, so it is a small one. A copy of the leaf's buffer (x24) beside
+# that leaf and the next macro's made the worst static drop of the layout of 4c0d24d (23 mV on VDD
+# at a leaf buffer between two of them, in the channel between staging macros).
 set sram_clock_lift 2
+set sram_clock_master BUFx6f_ASAP7_75t_L
 set early_srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $macro_masters && [string match u_staging.* [$inst getName]]} {
@@ -51,7 +55,7 @@ foreach sram $early_srams {
         }
         set source [[[$driver getInst] findITerm A] getNet]
     }
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_master] "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source

@@ -159,9 +159,11 @@ foreach net_name [expr {$eco_round eq "eco3" ? $detoured_clock_nets : {}}] {
 puts "$eco_round: $split_buffers buffers for far sinks of slow clock nets"
 
 # Repair on extracted parasitics
-# Small margins, because sign-off extracts these wires again and reads the same timing.
+# Small margins, because sign-off extracts these wires again. Its hold at the fast corner read up to
+# 4.6 ps less than the router's on the pass-through input paths of the layout of 4c0d24d (+1.8 ps
+# against +6.4 ps), so hold keeps 6 ps.
 set setup_margin 5
-set hold_margin 3
+set hold_margin 6
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
