@@ -297,6 +297,24 @@ named, and area is the standard-cell area with the instance count.
      - 3,128 edges over adjusted capacity
      - 0
      - 155,882 in the final layout, 64.4% utilization; clock-pin slew 55.5 ps; sign-off +32.2 ps, +8.2 ps
+   * - parked-list walk of two cycles a queue, four-slot entry builder
+     - 4c0d24d
+     - final, GDS
+     - +4.5
+     - 0
+     - +6.4 (fast)
+     - 5,882 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 158,436 in the final layout; clock-pin slew 51.7 ps; sign-off +10.6 ps, +1.8 ps; VDD drop 3.28% failed
+   * - the same with BUFx6f staging-macro clock buffers and 6 ps ECO hold margin
+     - 0764972
+     - final, GDS
+     - +6.6
+     - 0
+     - +8.2 (fast)
+     - 4,998 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 157,371 in the final layout, 64.6% utilization; clock-pin slew 51.4 ps; sign-off +19.3 ps, +7.4 ps; drop 2.60% / 2.21%
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -332,7 +350,9 @@ trees that brought every clock pin under 60 ps of slew),
 `signoff_2712a1d.rst` (the sign-off run of that layout) and
 `signoff_866308c.rst` (the layouts of the scheduler-order fixes, the third
 ECO round for far clock registers, and the sign-off run and own checks of
-the last).
+the last) and `signoff_0764972.rst` (the parked-list walk of two cycles a
+queue, the static drop that smaller staging-macro clock buffers mended, and
+the sign-off run and own checks of that layout).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row
