@@ -6,7 +6,11 @@ This layout carries the parked-list walk of two cycles a queue (commit
 its queue-word pipeline, and the entry builder has four slots), and a
 clock-tree and ECO change (commit 0764972) that the sign-off run of the
 layout before it asked for. The flow ran at four threads from synthesis to
-GDS.
+GDS. The CI dry run of 0764972 in a fresh clone wrote the same final DEF,
+byte for byte, and failed one step of 15, the routed-stage gate, on the
+routed stage's -1.1 ps, which the first ECO round mends; with that miss
+listed (``route_setup``), the CI dry run of b7238cc passed 15 of 15 steps
+in 23 minutes and again wrote the same final DEF.
 
 Two layouts were made. The first, of 4c0d24d, passed every judged check of
 its whole run but the static drop: VDD read 3.28% (23 mV, over the 3%
