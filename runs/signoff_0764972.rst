@@ -207,11 +207,41 @@ pass), and the DRC deck on the 873 windows that the run did not draw.
 Constraint and clock audit
 --------------------------
 
-The audit behind sdc, constrained, exceptions and clocks runs on the same
+The audit behind sdc, constrained, exceptions and clocks ran on the same
 layout in a run of its own, at four cores:
 
 .. code-block:: text
 
    signoff run signoff/tumbes_txs.toml --only sdc,constrained,exceptions,clocks -j 4
 
-It had not finished when this record was written.
+Both modes ran side by side and the run ended after 1 h 56 min (6,960 s).
+Every item passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items
+     - Note
+   * - sdc
+     - 21 of 21
+     - both modes at three corners
+   * - constrained
+     - 19 of 19
+     - no unconstrained endpoint, input or output; ``fab_rst_n`` and ``sched_rst_n`` timed by ``set_max_delay`` alone
+   * - exceptions
+     - 3 of 3
+     - 5 exceptions, matching 8 endpoints
+   * - clocks
+     - 16 of 16
+     - clock-pin slew 39.9 ps at TT (60 allowed); ``sched_clk`` port registers within 27.6 ps of the mean at SS (43.5 allowed), ``fab_clk`` within 13.2 ps (40 allowed)
+
+Verdict line:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL tumbes_txs (not signed off): 4 passed; not run: (every other check)
+
+With the whole run above, every check of the sign-off command but mutants
+has run on this layout, and only bench, coverage, gatesim and goals stand
+open, on listed rows.

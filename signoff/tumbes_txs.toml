@@ -1,7 +1,7 @@
 include = "signoff/tumbes_txs.limits.toml"
 design = "design.json"
 # The RTL check took longer than its 15 minutes on the 110,000-cell netlist, and the constraint and
-# clock audit of a whole run took 1 h 44 min on the final layout, with both modes side by side.
+# clock audit of a whole run took 1 h 44 min and 1 h 56 min on the last two layouts, with both modes side by side.
 patience = 12
 
 [files]

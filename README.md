@@ -20,9 +20,10 @@ three ECO rounds on the routed database (the routed stage alone ends at
 slew. A sign-off run of that layout without mutants passed slack in every
 mode and corner (+19.3 ps func/SS setup, +7.4 ps FF hold), electrical,
 equivalence, RTL check, LVS, crossings, routing and static drop (2.60% VDD,
-2.21% VSS), and DRC with no judged marker. Its constraint and clock audit
-runs apart (see Sign-off below). The scan shift simulation and the
-four-state reset simulation pass on its final netlist.
+2.21% VSS), and DRC with no judged marker, and a second run of its
+constraint and clock audit passed sdc, constrained, exceptions and clocks.
+The scan shift simulation and the four-state reset simulation pass on its
+final netlist.
 
 Open, and listed in `signoff/pending` with their figures: the scheduler's
 grant rate in the calendar bench run and the workload, the order count
@@ -82,11 +83,11 @@ and ir, drew no judged DRC marker, and left bench, coverage, gatesim and
 goals open on the listed runs and workload figures. Mutants and coverage
 need a passing bench and were not judged. The constraint and clock audit
 runs in a run of its own (`--only sdc,constrained,exceptions,clocks`),
-because it searches from each of the 2,443 ports alone. On the layout of
-866308c it took 1 h 44 min at four cores and passed sdc 21 of 21,
-constrained 19 of 19, exceptions 3 of 3 and clocks 16 of 16 items
-(`runs/signoff_866308c.rst`); on this layout it had not finished when this
-was written. The command's early run on the final DEF (`make early-final`,
+because it searches from each of the 2,443 ports alone. On this layout it
+took 1 h 56 min at four cores and passed sdc 21 of 21, constrained 19 of
+19, exceptions 3 of 3 and clocks 16 of 16 items (clock-pin slew 39.9 ps at
+TT, `sched_clk` port registers within 27.6 ps of their clock's mean against
+43.5 ps). The command's early run on the final DEF (`make early-final`,
 six minutes) passed sdc, constrained and exceptions, and `make targets`
 measures the clock-pin slew and the port registers against the clock
 check's bars in minutes.
