@@ -474,7 +474,8 @@ the finish tag F of its last granted command (0 after reset).
    multiples of 2^21 since F was stored) gets S = V.
 3. A grant goes to the backlogged queue of an eligible connection with the
    smallest start tag, compared as max(S, V); ties go to the lower queue
-   number. V then takes the winner's tag, so V never decreases.
+   number, except among queues compared as V (see below). V then takes the
+   winner's tag, so V never decreases.
 4. The winner's head command leaves. F = max(S, V) + tag increment. If the
    queue's next command counts as staged, the queue stays backlogged with
    S = F.
@@ -485,17 +486,20 @@ the finish tag F of its last granted command (0 after reset).
 A command counts as staged once all its payload has arrived and its staged
 event has passed the scheduler. When no other work waits there, that takes
 10 cycles after the last payload beat for a command that starts its queue
-and 7 for one behind a backlogged head. Staged events pass in the order in
-which their packets landed, at most one a cycle, and an event that starts an
-idle queue waits for a cycle of the queue-state pipeline that appends,
-leaves and calendar and parked-list work leave free. Under load the time
-therefore grows with the traffic, and this document gives it no upper
-bound.
+and 7 for one behind a backlogged head. Staged events pass at most one a
+cycle, in the order in which their packets landed, except that the events
+of a queue beyond the 16 that the pending table tracks (see
+``ORDER_COUNT``) can be passed by later events that start queues. An event
+that starts an idle queue waits for a cycle of the queue-state pipeline
+that appends, leaves and calendar and parked-list work leave free, and the
+queue joins the grant order once its table entry is built, about 8 cycles
+after its event on an idle block and later under load. Under load these
+times therefore grow with the traffic, and this document gives them no
+upper bound.
 
 The grant order is exactly this order whenever the backlogged queues number
-no more than ``AFT_ENTRIES``, with one exception. When a queue returning
-from parking (its tag passed by V) is among the queues compared as V, the
-order among those queues is free.
+no more than ``AFT_ENTRIES``, with one exception. The order among queues
+compared as V is free, which covers the queues returning from parking.
 
 With more backlogged queues, those beyond the active-flow table wait in the
 calendar, in buckets of 4,096 tag units. Each bucket holds 4,096

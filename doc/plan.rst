@@ -325,10 +325,12 @@ its beats are in the macros and its context word is written, then in the
 queue state's buffer of six for the context store's unit port. The port
 returns the slot's queue and successor two cycles later into an event
 queue of four, from which the pending table takes at most one event a
-cycle. An event that starts a queue, or one whose queue has no pending
-entry, then waits in a FIFO of four for the queue-word pipeline, which
-serves these last, after the calendar and parked-list services, appends
-and leaves. On an idle block an activation reaches P2 10 cycles after the
+cycle. An event that starts a queue then waits in the activation FIFO of
+four, and one whose queue has no pending entry in the landing FIFO of four.
+The queue-word pipeline serves the activation FIFO ahead of the landing
+FIFO, and both after the calendar and parked-list services, appends and
+leaves, so a landing of an untracked queue can be passed by later events
+that start queues. On an idle block an activation reaches P2 10 cycles after the
 payload's last beat. Under load every buffer on the way can be full, and
 nothing bounds the wait for the pipeline, so the interface gives no upper
 bound.
