@@ -68,9 +68,11 @@
       "+test=resets,resets,mixed +seed=1",
       "+test=calendar",
       "+test=parked_walk",
+      "+test=walk_yield",
       "+test=order_count",
       "+test=blocked_connections",
-      "+test=bucket_order"
+      "+test=bucket_order",
+      "+test=untracked_order"
     ]
   },
   "spec": "doc/plan.rst",

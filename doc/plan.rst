@@ -371,7 +371,9 @@ the table therefore still goes there. The loop is two cycles.
    entries in that bucket or above it are held out of the search, so the
    calendar's queues come in before any larger tag is granted. Entries
    without a first command count as free here, because they hold no
-   backlogged queue. Entries above a queue that is still on its way to the
+   backlogged queue, and so does a winner's entry from the update that
+   grants it without a known second command, so the search right after
+   the backlog comes to fit already holds. Entries above a queue that is still on its way to the
    calendar are held out of the search as well (see Calendar).
 2. Update. V takes the winner's tag (compared as max(S, V)). F = that tag +
    increment. The winner's connection is debited by the command's beats and
@@ -404,8 +406,11 @@ and tail in the two 256x32 macros, the links in the queue state). The
 search finds the lowest occupied bucket at or after V's bucket in the
 512-bit occupancy map, in two registered steps (the group of 16 buckets,
 then the bucket in it), so a newly filled bucket is seen two cycles after
-it fills. A prefetch FIFO of four complete entries (queue, tag
-and the first two commands) lies ready for the table.
+it fills. A prefetch store of four complete entries (queue, tag
+and the first two commands) lies ready for the table. It offers the entry
+in the lowest bucket, the oldest of one bucket first, and not the oldest
+entry, because a pop can come from a bucket that filled below an earlier
+pop's after that pop started. The offer is chosen a cycle ahead.
 
 Inserts and pops run side by side. An insert into an empty bucket is one
 write. An insert into an occupied bucket reads the bucket, writes the new
@@ -424,10 +429,10 @@ that were waiting when the pop engine took its bucket go to the queue
 state before its first pop. No pop starts in the three cycles after an
 insert fills an empty bucket, because the map does not yet show it. The
 lowest bucket given to the table and the queue state also counts the bucket
-being popped, the prefetch FIFO's head and the popped queues whose entries
-are still being built. The buckets of those pops are kept in order, because
-pops can follow each other without a gap, and the oldest one counts until
-its entry arrives.
+being popped, the entry that the prefetch store offers and every popped
+queue whose entry is still being built. The buckets of those pops are kept
+in order, because pops can follow each other without a gap, and each one
+counts until its entry arrives.
 
 A queue sent to the calendar, by a leave of the table or by an activation,
 is in neither the table nor the map from then until some cycles after its
@@ -473,7 +478,8 @@ the second stage of the queue-word pipeline with the link to the next
 queue, and the next pop goes out in the cycle in which that link arrives.
 The first pop goes out seven cycles after the credit return. Each queue
 returns with start tag max(V, old tag). A counter read or an urgent carry
-can take the engine between two pops. The builder of table entries has
+can take the engine between two pops, and the walk then goes on from the
+link it kept. The builder of table entries has
 four slots, so the returned queues are loaded at the rate of the pops.
 The connection becomes eligible when the list is empty and every returned
 queue that went to the table has been loaded, about 14 + 2n cycles after
@@ -857,7 +863,7 @@ about 42,000 flops, nearly twice the first estimate.
      - 1,024 two-bit ages, 4 read registers of 64, pipeline and forwarding
      - 2,700
    * - ``txs_calendar``
-     - 512-bit occupancy map, 2 read registers of 32, prefetch FIFO of 4
+     - 512-bit occupancy map, 2 read registers of 32, prefetch store of 4
        entries of 149
      - 1,270
    * - ``txs_active_flow_table``

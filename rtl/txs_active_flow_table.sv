@@ -1081,7 +1081,14 @@ module txs_active_flow_table
     end
   end
 
-  assign open_spare = (CW + 2)'(open_count) - (CW + 2)'(reserved_q) - (CW + 2)'(ld_reserve) - (CW + 2)'(ls_valid_q);
+  // A winner granted without a known second command gives up its entry's
+  // first command in this update. It counts as room at once, so that the
+  // next search already holds larger tags back when the backlog has just
+  // come to fit the table.
+  logic granted_out;
+
+  assign granted_out = upd_q & ~w_passed_q & ~w_above_q & ~w_c2v_q;
+  assign open_spare = (CW + 2)'(open_count) + (CW + 2)'(granted_out) - (CW + 2)'(reserved_q) - (CW + 2)'(ld_reserve) - (CW + 2)'(ls_valid_q);
   assign roomy_next = ~open_spare[CW+1] & (11'(open_spare) >= cal_count);
   assign rank_time = grant ? w_tag_q : vtime_q;
   assign low_rank = bucket_rank(cal_low_bucket, rank_time);

@@ -3,7 +3,8 @@
 // bank b[0], row b[8:1]) and the links in the queue words. A 512-bit
 // occupancy map finds the lowest bucket, counted from 255 buckets behind
 // V's bucket so that queues V has passed come first. The head of the lowest
-// bucket is popped into a FIFO of complete entries for the table.
+// bucket is popped into a store of four complete entries, which offers the
+// table the entry in the lowest bucket.
 module txs_calendar
   import txs_pkg::*;
 (
@@ -159,24 +160,136 @@ module txs_calendar
     end
   end
 
-  // prefetch FIFO
-  logic [2:0] pf_count;
-  logic [2:0] pops_q;
+  // Prefetch store. Pops can arrive out of bucket order, because a pop takes
+  // the map's lowest bucket as the map shows it and a lower bucket can fill
+  // after an earlier pop. So the table is offered the entry in the lowest
+  // bucket, the oldest among equals, and not the oldest entry. The choice is
+  // made a cycle ahead for the store as it will be, once for each value of
+  // the table's late pop.
+  logic [2:0]             pf_count;
+  logic [2:0]             pops_q;
+  logic [PF_DEPTH-1:0]    pf_live_q;
+  logic [PF_DEPTH-1:0]    pf_older_q [PF_DEPTH];
+  logic [ENTRY_BITS-1:0]  pf_out [PF_DEPTH];
+  logic [1:0]             pf_pick_q;
+  logic                   pf_any_q;
+  logic [2:0]             pf_count_q;
+  logic [PF_DEPTH-1:0]    pf_free_first;
+  logic [PF_DEPTH-1:0]    pf_push_at;
+  logic [PF_DEPTH-1:0]    pf_pop_at;
+  logic [PF_DEPTH-1:0]    pf_kept;
+  logic [PF_DEPTH-1:0]    pf_taken;
+  logic [8:0]             pf_next_rank [PF_DEPTH];
+  logic [PF_DEPTH-1:0]    pf_beats [PF_DEPTH];
+  logic [1:0]             pf_pick_kept;
+  logic [1:0]             pf_pick_taken;
 
-  txs_sched_fifo #(
-    .WIDTH (ENTRY_BITS),
-    .DEPTH (PF_DEPTH)
-  ) u_prefetch (
-    .clk       (sched_clk),
-    .rst_q     (sched_rst_q),
-    .scan_en   (scan_en),
-    .push      (cal_pf_valid),
-    .push_data (cal_pf_entry),
-    .pop       (pf_pop),
-    .not_empty (pf_valid),
-    .head      (pf_entry),
-    .count     (pf_count)
-  );
+  // free slot for a push
+  always_comb begin
+    pf_free_first = '0;
+    for (int k = PF_DEPTH - 1; k >= 0; k--) begin
+      if (!pf_live_q[k]) begin
+        pf_free_first = PF_DEPTH'(1) << k;
+      end
+    end
+  end
+
+  assign pf_push_at = cal_pf_valid ? pf_free_first : '0;
+  assign pf_pop_at = PF_DEPTH'(1) << pf_pick_q;
+  assign pf_kept = pf_live_q | pf_push_at;
+  assign pf_taken = (pf_live_q & ~pf_pop_at) | pf_push_at;
+
+  for (genvar e = 0; e < PF_DEPTH; e++) begin : g_pf
+    logic                  gated_clk;
+    logic [ENTRY_BITS-1:0] data_q;
+
+    txs_clock_gate u_gate (
+      .clk         (sched_clk),
+      .enable      (pf_push_at[e]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= cal_pf_entry;
+    end
+
+    assign pf_out[e] = (pf_pick_q == 2'(e)) ? data_q : '0;
+    assign pf_next_rank[e] = bucket_rank(pf_push_at[e] ? cal_pf_entry[ENTRY_TAG_LSB + 12 +: 9]
+                                                        : data_q[ENTRY_TAG_LSB + 12 +: 9], vtime);
+  end
+
+  // entry i goes ahead of entry j in the store as it will be
+  always_comb begin
+    for (int i = 0; i < PF_DEPTH; i++) begin
+      for (int j = 0; j < PF_DEPTH; j++) begin
+        pf_beats[i][j] = (pf_next_rank[i] < pf_next_rank[j])
+                       | ((pf_next_rank[i] == pf_next_rank[j])
+                          & (pf_push_at[j] | (~pf_push_at[i] & pf_older_q[i][j])));
+      end
+    end
+  end
+
+  // lowest live entry, with and without the one the table takes now
+  always_comb begin
+    pf_pick_kept = '0;
+    pf_pick_taken = '0;
+    for (int i = PF_DEPTH - 1; i >= 0; i--) begin
+      logic wins_kept;
+      logic wins_taken;
+      wins_kept = pf_kept[i];
+      wins_taken = pf_taken[i];
+      for (int j = 0; j < PF_DEPTH; j++) begin
+        if (j != i && !pf_beats[i][j]) begin
+          wins_kept = wins_kept & ~pf_kept[j];
+          wins_taken = wins_taken & ~pf_taken[j];
+        end
+      end
+      if (wins_kept) begin
+        pf_pick_kept = 2'(i);
+      end
+      if (wins_taken) begin
+        pf_pick_taken = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      pf_live_q <= '0;
+      pf_any_q <= 1'b0;
+      pf_count_q <= '0;
+      pf_pick_q <= '0;
+    end else begin
+      pf_live_q <= pf_pop ? pf_taken : pf_kept;
+      pf_any_q <= pf_pop ? (pf_taken != '0) : (pf_kept != '0);
+      pf_count_q <= pf_count_q + 3'(cal_pf_valid) - 3'(pf_pop);
+      pf_pick_q <= pf_pop ? pf_pick_taken : pf_pick_kept;
+    end
+  end
+
+  // a pushed entry is the youngest
+  always_ff @(posedge sched_clk) begin
+    for (int i = 0; i < PF_DEPTH; i++) begin
+      for (int j = 0; j < PF_DEPTH; j++) begin
+        if (pf_push_at[i]) begin
+          pf_older_q[i][j] <= 1'b0;
+        end else if (pf_push_at[j]) begin
+          pf_older_q[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pf_entry = '0;
+    for (int e = 0; e < PF_DEPTH; e++) begin
+      pf_entry = pf_entry | pf_out[e];
+    end
+  end
+
+  assign pf_valid = pf_any_q;
+  assign pf_count = pf_count_q;
 
   // space was reserved when the pop was asked for
   assign cal_pf_ready = 1'b1;
@@ -480,20 +593,44 @@ module txs_calendar
   assign cal_qsv_queue = chain_go ? cal_qsv_rlink : ask_pop ? head_q : link_head[19:10];
   assign cal_qsv_link = link_head[9:0];
 
-  // A popped queue is out of the map and not yet in the FIFO while its
-  // entry is built, so the oldest pop still being built counts as well.
-  // The buckets of the pops under way are kept in order, because pops can
-  // follow each other without a gap and the oldest must still move on when
-  // its entry arrives. A younger pop from a bucket that was filled below the
-  // oldest one in the meantime is not seen.
+  // A popped queue is out of the map and not yet in the store while its
+  // entry is built, so the pops under way count as well, every one of them.
+  // A younger pop can come from a bucket that filled below an older one.
+  // Their lowest bucket is registered. A pop is not in it for two cycles
+  // after its ask, but the pop engine still holds that bucket then.
   logic       flight_valid;
   logic [8:0] flight_bucket_q [PF_DEPTH];
   logic [1:0] flight_write_q;
   logic [1:0] flight_read_q;
-  logic [8:0] flight_bucket;
+  logic [8:0] flight_low;
+  logic [8:0] flight_low_rank;
+  logic       flight_any_q;
+  logic [8:0] flight_low_q;
+  logic [8:0] flight_rank;
 
-  assign flight_valid = pops_q != '0;
-  assign flight_bucket = flight_bucket_q[flight_read_q];
+  // lowest pop under way
+  always_comb begin
+    flight_low = flight_bucket_q[flight_read_q];
+    flight_low_rank = bucket_rank(flight_low, vtime);
+    for (int k = 1; k < PF_DEPTH; k++) begin
+      if (3'(k) < pops_q && bucket_rank(flight_bucket_q[2'(flight_read_q + 2'(k))], vtime) < flight_low_rank) begin
+        flight_low = flight_bucket_q[2'(flight_read_q + 2'(k))];
+        flight_low_rank = bucket_rank(flight_low, vtime);
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      flight_any_q <= 1'b0;
+    end else begin
+      flight_any_q <= pops_q != '0;
+    end
+    flight_low_q <= flight_low;
+  end
+
+  assign flight_valid = flight_any_q;
+  assign flight_rank = bucket_rank(flight_low_q, vtime);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -611,8 +748,8 @@ module txs_calendar
     end
   end
 
-  // lowest bucket over the map, the pop under way, the pop being built and
-  // the FIFO head, and for the table also over the queues on their way
+  // lowest bucket over the map, the pop engine, the pops being built and
+  // the store, and for the table also over the queues on their way
   logic       low_valid_q;
   logic [8:0] low_bucket_q;
   logic       cand_map;
@@ -633,7 +770,6 @@ module txs_calendar
   // the rank compares run side by side and only select
   logic [8:0] map_rank;
   logic [8:0] engine_rank;
-  logic [8:0] flight_rank;
   logic [8:0] pop_rank;
   logic [8:0] pf_rank;
   logic       engine_first;
@@ -643,10 +779,9 @@ module txs_calendar
 
   assign map_rank = bucket_rank(map_low_q, vtime);
   assign engine_rank = bucket_rank(pop_bucket_q, vtime);
-  assign flight_rank = bucket_rank(flight_bucket, vtime);
   assign pf_rank = bucket_rank(pf_bucket, vtime);
   assign engine_first = pop_busy & (~flight_valid | (engine_rank < flight_rank));
-  assign hold_bucket = engine_first ? pop_bucket_q : flight_bucket;
+  assign hold_bucket = engine_first ? pop_bucket_q : flight_low_q;
   assign pop_rank = engine_first ? engine_rank : flight_rank;
   assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
   assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
@@ -696,7 +831,9 @@ module txs_calendar
 
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
-      assert (!(cal_pf_valid && pf_count == 3'(PF_DEPTH) && !pf_pop))
+      assert (!(pf_any_q && !pf_live_q[pf_pick_q]))
+        else $error("calendar prefetch offers an empty slot");
+      assert (!(cal_pf_valid && pf_live_q == '1))
         else $error("calendar prefetch overflow");
       assert (!(pop_busy && ((s1_valid_q && s1_bucket_q == pop_bucket_q) || (s2_valid_q && s2_bucket_q == pop_bucket_q))))
         else $error("calendar bucket held by an insert and the pop engine");

@@ -923,8 +923,10 @@ module txs_credit
     end
   end
 
+  // A counter read or a carry passes E_DATA too, and must not overwrite the
+  // link that a yielded walk goes on from.
   always_ff @(posedge sched_clk) begin
-    if (state_q == E_DATA) begin
+    if (state_q == E_DATA && (kind_q == K_STEP || kind_q == K_INSERT)) begin
       qsv_queue_q <= (kind_q == K_STEP) ? bank_rdata[9:0] : bank_rdata[19:10];
     end else if (state_q == E_REPLY && park_qsv_rvalid) begin
       qsv_queue_q <= park_qsv_rlink;

@@ -2198,9 +2198,10 @@ module txs_queue_state
   // the staged flag lookup. A landing taken in that cycle is in the answer
   // but not in the read data, so it counts as unstaged. One taken in the
   // read's own cycle cannot be of that slot, because the update would have
-  // met the read on its bank. A landing that has not yet been through the
-  // pending table also counts as unstaged, so nothing is granted ahead of
-  // the table's view of its queue.
+  // met the read on its bank. The slot's own landing that has not yet been
+  // through the pending table or the queue word also counts as unstaged, so
+  // the queue is not granted ahead of the word's view of it. Landings of
+  // other slots do not matter.
   // A walk counts only the slot's own landing that is still to be judged by
   // the pending table. The landings that wait for the word lane were judged
   // when they were taken, and a landed command that the walk took as
@@ -2221,10 +2222,18 @@ module txs_queue_state
         rd_slot_late = 1'b1;
       end
     end
-    rd_late = rd_slot_late
-            | stg_fifo_valid
-            | (p1_valid_q & (p1_op_q.kind == OP_STAGED))
-            | (p2_valid_q & (p2_op_q.kind == OP_STAGED));
+    rd_late = rd_slot_late;
+    for (int k = 0; k < 4; k++) begin
+      if (lane_valid_q[k] && lane_slot_q[k] == rd_slot_q[0]) begin
+        rd_late = 1'b1;
+      end
+    end
+    if (p1_valid_q && p1_op_q.kind == OP_STAGED && p1_op_q.slot == rd_slot_q[0]) begin
+      rd_late = 1'b1;
+    end
+    if (p2_valid_q && p2_op_q.kind == OP_STAGED && p2_op_q.slot == rd_slot_q[0]) begin
+      rd_late = 1'b1;
+    end
   end
 
   // The query slot leaves from a register of its own, which can sit on

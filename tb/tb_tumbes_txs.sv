@@ -2491,6 +2491,261 @@ module tb_tumbes_txs;
     end
   endtask
 
+  // Counter reads and urgent carries between the pops of a walk. On the
+  // command link only CONN_TX_BEATS reads take the list engine, since
+  // BALANCE is answered from flops.
+  localparam int YIELD_ENABLE_CYCLES = 60;
+  localparam int YIELD_ELIGIBLE_CYCLES = 200;
+  localparam int YIELD_SEND_CYCLES = 600;
+
+  int yield_cases;
+  int yield_failed;
+  longint yield_longest;
+
+  // A case that went wrong can leave a walk that never ends, and no later
+  // walk starts behind it, so the block is reset before the next case.
+  task automatic yield_recover(int errors_before, string where);
+    yield_cases++;
+    if (errors == errors_before) begin
+      return;
+    end
+    yield_failed++;
+    $display("walk yield: case failed (%s), the block is reset", where);
+    sched_reset(8);
+    wait_ready();
+    te_hold = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      window[c] = 0;
+      conn_used[c] = 0;
+    end
+    credit(0, 2000);
+    wait_cycles(20);
+  endtask
+
+  // fresh queues in ascending order, so the first wins the tie at V
+  task automatic walk_queues(output int queues [$], output int lengths [$], input int n);
+    pick_queues(queues, n);
+    queues.sort();
+    lengths.delete();
+    foreach (queues[i]) begin
+      lengths.push_back(urange(1, 200));
+    end
+  endtask
+
+  // The first queue's 16 KB read takes the window of 289 beats, so its
+  // second read and the other queues' reads park. Lengths are those of
+  // the second read of the first queue and then one read a queue.
+  task automatic walk_park(input int conn, input int queues [$], input int lengths [$], output int ids [$]);
+    int id;
+    int big;
+    longint start;
+    cfg_write_wait(REG_CONTROL, 0);
+    te_hold = 1;
+    credit(conn, ELIGIBLE_BEATS);
+    make_command(queues[0], conn, 16384, 1000, 1, big);
+    post_read(big);
+    ids.delete();
+    ids.push_back(big);
+    foreach (queues[i]) begin
+      make_command(queues[i], conn, lengths[i], urange(100, 5000), 1, id);
+      post_read(id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      stage(ids[i]);
+    end
+    start = cycle;
+    while (!all_staged(ids) && cycle - start < 4000) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(50);
+    cfg_write_wait(REG_CONTROL, 1);
+    wait_started(big, 2000);
+    while (c_state[big] < ST_DONE && cycle - start < 8000) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(100);
+    for (int i = 1; i < ids.size(); i++) begin
+      if (c_state[ids[i]] >= ST_STARTED) begin
+        fail($sformatf("walk yield: command %0d of queue %0d sent on an empty window", ids[i], c_queue[ids[i]]));
+      end
+    end
+  endtask
+
+  task automatic walk_sent(int ids [$], string where);
+    longint start;
+    start = cycle;
+    foreach (ids[i]) begin
+      while (c_state[ids[i]] < ST_DONE && cycle - start < YIELD_SEND_CYCLES) begin
+        @(posedge sched_clk);
+      end
+      if (c_state[ids[i]] < ST_DONE) begin
+        fail($sformatf("walk yield: command %0d of queue %0d not sent %0d cycles after CONTROL was set, %s",
+                       ids[i], c_queue[ids[i]], YIELD_SEND_CYCLES, where));
+        return;
+      end
+    end
+  endtask
+
+  // With CONTROL at 0, a return of 7 x 289 beats starts the walk, and
+  // CONN_TX_BEATS of read_conn is presented `offset` cycles after it. A walk
+  // that loses its link pops the queue named by the read connection's list
+  // word, which is queue 0 for a connection that never parked. With `own`
+  // set, queue 0 holds a staged read and a read whose payload lands only
+  // after the scheduler is enabled again.
+  task automatic walk_read(int conn, int queues [$], int lengths [$], int offset, int read_conn, bit own);
+    int ids [$];
+    int first;
+    int late;
+    int errors_before;
+    longint returned;
+    longint eligible;
+    logic [63:0] value;
+    longint low;
+    longint high;
+    string where;
+    errors_before = errors;
+    where = $sformatf("%0d queues parked on connection %0d, CONN_TX_BEATS[%0d] read %0d cycles from the return",
+                      queues.size(), conn, read_conn, offset);
+    walk_park(conn, queues, lengths, ids);
+    cfg_write_wait(REG_CONTROL, 0);
+    if (own) begin
+      make_command(0, 0, urange(1, 200), urange(100, 5000), 1, first);
+      post_read(first);
+      make_command(0, 0, urange(1, 200), urange(100, 5000), 1, late);
+      post_read(late);
+      stage(first);
+      wait_cycles(40);
+      ids.push_back(first);
+      ids.push_back(late);
+    end
+
+    // the return and the read
+    if (offset < 0) begin
+      fork
+        cfg_check(REG_CONN_TX_BEATS + read_conn);
+      join_none
+      wait_cycles(-offset);
+    end
+    credit(conn, 7 * ELIGIBLE_BEATS);
+    returned = cycle;
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      fork
+        cfg_check(REG_CONN_TX_BEATS + read_conn);
+      join_none
+    end
+    wait_cycles(1);
+    while (cmd_fifo.size() > 0 || cmd_busy || read_tag_fifo.size() > 0) begin
+      @(posedge sched_clk);
+    end
+
+    // eligible once the whole list is back
+    eligible = -1;
+    while (eligible < 0 && cycle - returned < YIELD_ELIGIBLE_CYCLES) begin
+      cfg_read(REG_BALANCE + conn, value, low, high);
+      if (value[16]) begin
+        eligible = cycle - returned;
+      end
+    end
+    if (eligible < 0) begin
+      fail($sformatf("walk yield: connection %0d not eligible %0d cycles after its credit return, %s", conn,
+                     YIELD_ELIGIBLE_CYCLES, where));
+    end
+    yield_longest = (eligible > yield_longest) ? eligible : yield_longest;
+    if (trace) begin
+      $display("%0d: walk yield: eligible in the answer %0d cycles after the return, %s", cycle, eligible, where);
+    end
+
+    while (cycle < returned + YIELD_ENABLE_CYCLES) begin
+      @(posedge sched_clk);
+    end
+    cfg_write(REG_CONTROL, 1);
+    te_hold = 0;
+    if (own) begin
+      c_pay_at[late] = cycle + 150;
+      stage(late);
+    end
+    walk_sent(ids, where);
+    if (errors == errors_before) begin
+      wait_quiet(3000);
+    end
+    yield_recover(errors_before, where);
+  endtask
+
+  // While the walk of many queues runs, another connection's 16 KB read
+  // leaves, and its beat counter wraps `lead` beats after the return. The
+  // carry then waits behind the pops until it is urgent, about 64 cycles,
+  // and takes the engine between two of them.
+  task automatic walk_carry(int conn, int other, int n, int lead);
+    int queues [$];
+    int lengths [$];
+    int ids [$];
+    int id;
+    int errors_before;
+    string where;
+    errors_before = errors;
+    where = $sformatf("%0d queues parked on connection %0d, a carry of connection %0d due %0d beats after the return",
+                      n, conn, other, lead);
+    walk_queues(queues, lengths, n);
+    walk_park(conn, queues, lengths, ids);
+    credit(other, ELIGIBLE_BEATS);
+    send_command(unused_queue(queues[0]), other, 16384, 1000, 1, id);
+    ids.push_back(id);
+    while (c_state[id] < ST_STARTED && c_state[id] != ST_DROPPED) begin
+      @(posedge sched_clk);
+    end
+    while (conn_tx_beats[other] < 256 - lead && c_state[id] < ST_DONE) begin
+      @(posedge sched_clk);
+    end
+    credit(conn, (n + 2) * ELIGIBLE_BEATS);
+    te_hold = 0;
+    walk_sent(ids, where);
+    if (errors == errors_before) begin
+      wait_quiet(3000);
+    end
+    yield_recover(errors_before, where);
+  endtask
+
+  task automatic test_walk_yield();
+    int queues [$];
+    int lengths [$];
+    int conn;
+    int last;
+    int counts [3];
+    max_cycles = cycle + 150000;
+    yield_cases = 0;
+    yield_failed = 0;
+    yield_longest = 0;
+    cfg_write_wait(REG_MAX_PDU, 0);
+    queue_conn[0] = 0;
+    credit(0, 2000);
+
+    // as reported: a read in the cycle of the return
+    walk_read(20, '{45, 122, 856}, '{151, 11, 93}, 0, 0, 0);
+
+    // reads from two cycles before the return to past the end of the walk;
+    // queue 0 with reads of its own, then reads of the walking connection
+    conn = 21;
+    counts = '{3, 6, 10};
+    foreach (counts[k]) begin
+      last = (2 * counts[k] + 2 > 12) ? 2 * counts[k] + 2 : 12;
+      for (int offset = -2; offset <= last; offset++) begin
+        walk_queues(queues, lengths, counts[k]);
+        walk_read(conn, queues, lengths, offset, (k == 2) ? conn : 0, k == 1);
+        conn++;
+      end
+    end
+
+    // urgent carries
+    for (int lead = 4; lead <= 24; lead += 10) begin
+      walk_carry(conn, conn + 1, 48, lead);
+      conn += 2;
+    end
+    $display("walk yield: %0d of %0d cases failed, eligible in the answer at most %0d cycles after a return",
+             yield_failed, yield_cases, yield_longest);
+  endtask
+
   // host reads of the split_flags run, by CID
   logic [31:0] host_offset [int];
   int host_length [int];
@@ -3048,6 +3303,78 @@ module tb_tumbes_txs;
     fair_report("fair order");
   endtask
 
+  // A lower bucket that fills while the calendar's prefetch holds a higher
+  // one. Queues T fill the table at V+100 onwards with second reads 30
+  // buckets up, and four queues H wait in the calendar at V plus 20, 40, 60
+  // and 80 buckets, landing in `order` with `gaps` cycles between them. A
+  // first read of every queue, granted at V, sets those finish tags.
+  int prefetch_failed;
+
+  task automatic prefetch_order(int order [4], int gaps [3]);
+    int low [$];
+    int high [$];
+    int ids [$];
+    int landing [4];
+    int id;
+    int errors_before;
+    longint at;
+    errors_before = errors;
+    pick_queues(low, aft_entries);
+    foreach (low[i]) begin
+      queue_conn[low[i]] = 0;
+      fair_watch(low[i]);
+    end
+    pick_queues(high, 4);
+    foreach (high[i]) begin
+      queue_conn[high[i]] = 0;
+      fair_watch(high[i]);
+    end
+
+    // finish tags
+    cfg_write_wait(REG_CONTROL, 1);
+    foreach (low[i]) begin
+      send_command(low[i], 0, urange(1, 40), 100 + i, 1, id);
+    end
+    foreach (high[i]) begin
+      send_command(high[i], 0, urange(1, 40), 20 * (i + 1) * BUCKET_WIDTH + 5, 1, id);
+    end
+    wait_quiet(3000);
+
+    // T staged first, then H in the given order
+    cfg_write_wait(REG_CONTROL, 0);
+    foreach (low[i]) begin
+      send_command(low[i], 0, urange(1, 40), 30 * BUCKET_WIDTH, 1, id);
+      send_command(low[i], 0, urange(1, 40), 5 * BUCKET_WIDTH, 1, id);
+      send_command(low[i], 0, urange(1, 40), 1, 1, id);
+    end
+    foreach (high[i]) begin
+      make_command(high[i], 0, urange(1, 40), 1, 1, id);
+      post_read(id);
+      ids.push_back(id);
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0 && cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(100);
+    at = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      id = ids[order[k] - 1];
+      c_pay_at[id] = at;
+      stage(id);
+      at += (k < 3) ? gaps[k] : 0;
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    for (int k = 0; k < 4; k++) begin
+      landing[k] = c_t_staged[ids[order[k] - 1]] - c_t_staged[ids[order[0] - 1]];
+    end
+    wait_cycles(SETTLE_CYCLES);
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(6000);
+    if (errors != errors_before) begin
+      prefetch_failed++;
+      $display("bucket order: failed with H%0d H%0d H%0d H%0d landing at %0d, %0d, %0d and %0d cycles", order[0],
+               order[1], order[2], order[3], landing[0], landing[1], landing[2], landing[3]);
+    end
+  endtask
+
   // More backlogged queues than entries, two commands each, all staged
   // while the scheduler is disabled. Each round draws its queues from a
   // pool twice that size, so they start from different finish tags.
@@ -3057,7 +3384,7 @@ module tb_tumbes_txs;
     int count;
     int rounds;
     int id;
-    max_cycles = cycle + 14000;
+    max_cycles = cycle + 24000;
     fair_start();
     fair_exact = 1;
     fair_bucket = 1;
@@ -3083,7 +3410,131 @@ module tb_tumbes_txs;
       cfg_write(REG_CONTROL, 1);
       wait_quiet(6000);
     end
+
+    // the prefetch against a lower bucket, as reported and in other orders
+    prefetch_failed = 0;
+    prefetch_order('{3, 1, 2, 4}, '{4, 2, 2});
+    prefetch_order('{4, 3, 2, 1}, '{1, 1, 1});
+    prefetch_order('{2, 4, 1, 3}, '{6, 3, 1});
+    prefetch_order('{3, 4, 1, 2}, '{2, 5, 6});
+    prefetch_order('{4, 1, 3, 2}, '{3, 6, 2});
+    prefetch_order('{2, 3, 4, 1}, '{5, 1, 4});
+    prefetch_order('{1, 2, 3, 4}, '{1, 4, 6});
+    $display("bucket order: %0d of 7 prefetch cases failed", prefetch_failed);
     fair_report("bucket order");
+  endtask
+
+  // queues with payload held, and the depth of the untracked ones
+  localparam int HELD_TRACKED = 16;
+  localparam int HELD_UNTRACKED = 8;
+  localparam int UNTRACKED_DEPTH = 4;
+
+  // One round: queue 900 is staged deep at increment 10 beside queues 3 to
+  // 5 at 100,000, and is let go while the pending table is full. Landings
+  // of the untracked queues then arrive one every few cycles, so most of
+  // 900's grants find one on its way to the queue word.
+  task automatic untracked_round(int held_queues [$], int depth, int gap_low, int gap_high);
+    int tracked_ids [$];
+    int landing [$];
+    int order [$];
+    int untracked_ids [HELD_UNTRACKED][UNTRACKED_DEPTH];
+    int queue;
+    int id;
+
+    // deep queue and large increments, landed with the scheduler off
+    cfg_write_wait(REG_CONTROL, 0);
+    for (int i = 0; i < depth; i++) begin
+      send_command(900, 0, urange(1, 40), 10, 1, id);
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        send_command(3 + k, 1, urange(1, 40), 100000, 1, id);
+      end
+    end
+    wait (cmd_fifo.size() == 0 && !cmd_busy && pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(20);
+
+    // Payload held. The first 16 queues take every pending entry, so the
+    // rest are untracked and their landings go through the queue words.
+    for (int i = 0; i < HELD_TRACKED; i++) begin
+      queue = held_queues[i];
+      make_command(queue, queue_conn[queue], urange(1, 40), urange(1, 1 << 20), 1, id);
+      post_read(id);
+      tracked_ids.push_back(id);
+    end
+    for (int i = 0; i < HELD_UNTRACKED; i++) begin
+      queue = held_queues[HELD_TRACKED + i];
+      for (int j = 0; j < UNTRACKED_DEPTH; j++) begin
+        make_command(queue, queue_conn[queue], urange(1, 40), urange(50000, 200000), 1, untracked_ids[i][j]);
+        post_read(untracked_ids[i][j]);
+      end
+    end
+    wait (cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(SETTLE_CYCLES);
+
+    // each queue's payload in order, the queues interleaved
+    for (int j = 0; j < UNTRACKED_DEPTH; j++) begin
+      order.delete();
+      for (int i = 0; i < HELD_UNTRACKED; i++) begin
+        order.push_back(i);
+      end
+      shuffle_ints(order);
+      foreach (order[i]) begin
+        landing.push_back(untracked_ids[order[i]][j]);
+      end
+    end
+
+    // untracked landings while queue 900 is granted
+    cfg_write(REG_CONTROL, 1);
+    wait (control_enable);
+    wait_cycles(urange(4, 12));
+    foreach (landing[i]) begin
+      stage(landing[i]);
+      wait_cycles(urange(gap_low, gap_high));
+    end
+
+    // The tracked queues land only once queue 900 has left, so that the
+    // backlog fits the table while its grants are judged.
+    while (queue_list[900].size() > 0) begin
+      @(posedge sched_clk);
+    end
+    foreach (tracked_ids[i]) begin
+      stage(tracked_ids[i]);
+    end
+    wait_quiet(6000);
+  endtask
+
+  // A round with a landing every four cycles, then three with random gaps
+  // and depths, each with its own untracked queues.
+  task automatic test_untracked_order();
+    int held_queues [$];
+    int gap;
+    max_cycles = cycle + 12000;
+    fair_start();
+    fair_exact = 1;
+    queue_conn[900] = 0;
+    fair_watch(900);
+    for (int k = 0; k < 3; k++) begin
+      queue_conn[3 + k] = 1;
+      fair_watch(3 + k);
+    end
+    pick_queues(held_queues, HELD_TRACKED + HELD_UNTRACKED);
+    foreach (held_queues[i]) begin
+      queue_conn[held_queues[i]] = 2 + i % 4;
+      fair_watch(held_queues[i]);
+    end
+    open_windows(0, 6, 60000);
+
+    untracked_round(held_queues, 96, 4, 4);
+    for (int r = 0; r < 3; r++) begin
+      shuffle_ints(held_queues);
+      gap = urange(2, 5);
+      untracked_round(held_queues, urange(64, 112), gap, gap + urange(0, 3));
+    end
+    if (fair_judged < 100) begin
+      fail($sformatf("untracked order: only %0d of %0d grants judged", fair_judged, fair_grants));
+    end
+    fair_report("untracked order");
   endtask
 
   // Payload order breach on one queue: L (1,700 bytes), A and B accepted in
@@ -3206,11 +3657,13 @@ module tb_tumbes_txs;
         "resets": test_resets();
         "mixed": test_mixed();
         "parked_walk": test_parked_walk();
+        "walk_yield": test_walk_yield();
         "split_flags": test_split_flags();
         "order_count": test_order_count();
         "blocked_connections": test_blocked_connections();
         "fair_order": test_fair_order();
         "bucket_order": test_bucket_order();
+        "untracked_order": test_untracked_order();
         "order_breach": test_order_breach();
         default: fail($sformatf("no run named %s", tests[i]));
       endcase
