@@ -67,8 +67,7 @@
       "+test=credit",
       "+test=resets,resets,mixed +seed=1",
       "+test=calendar",
-      "+test=parked_walk",
-      "+test=walk_yield",
+      "+test=parked_walk,walk_yield",
       "+test=order_count",
       "+test=blocked_connections",
       "+test=bucket_order",
