@@ -452,17 +452,14 @@ the table rather than move to the calendar, so the calendar drains instead
 of keeping one or two queues swapping through it.
 
 With more backlogged queues than table entries the rate falls short. The
-testbench's calendar run (48 queues, 16 entries) gives 198 grants per 1,000
-cycles in the whole sign-off run of commit 866308c, against the 490 that it
-asks for, and two things hold it there. The staged answer to the
-scheduler's context reads counts a slot as unstaged while any landing is
-still on its way to the pending table, which in that
-run is so in about two cycles of three, so most entries come in without
-their second command and leave again at their grant. Each such leave, like
-each swap, then costs a leave, a bucket link and a pop on the queue-word
-pipeline beside the append that refills the queue. The pipeline issues in
-about three cycles of four, and the full leave queue stops the search in
-more than half of the cycles.
+testbench's calendar run (48 queues, 16 entries) gives 224 grants per
+1,000 cycles in the whole sign-off run of the layout of commit b31ee30,
+against the 490 that it asks for. Each swap between the table and the
+calendar costs a leave, a bucket link and a pop on the queue-word pipeline
+beside the append that refills the queue, and the pipeline takes one
+operation a cycle. In the rate-counter study of commit 866308c the pipeline
+issued in about three cycles of four, and the full leave queue stopped the
+search in more than half of the cycles.
 
 Credit and parking. Balances and eligibility bits are flops. Each
 connection's macro word holds its parked list (head and tail) and the high
