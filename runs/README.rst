@@ -315,6 +315,15 @@ named, and area is the standard-cell area with the instance count.
      - 4,998 gcell edges over adjusted capacity, all with free tracks
      - 0
      - 157,371 in the final layout, 64.6% utilization; clock-pin slew 51.4 ps; sign-off +19.3 ps, +7.4 ps; drop 2.60% / 2.21%
+   * - scheduler mends: walk link kept across a counter read, refill staged answer, calendar prefetch order, table room at the fit
+     - b31ee30
+     - final, GDS
+     - +19.1
+     - 0
+     - +6.2 (fast)
+     - 6,284 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 154,895 in the final layout, 64.5% utilization; clock-pin slew 55.6 ps; sign-off +26.6 ps, +4.1 ps; drop 2.07% / 2.07%
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -352,7 +361,10 @@ trees that brought every clock pin under 60 ps of slew),
 ECO round for far clock registers, and the sign-off run and own checks of
 the last) and `signoff_0764972.rst` (the parked-list walk of two cycles a
 queue, the static drop that smaller staging-macro clock buffers mended, and
-the sign-off run and own checks of that layout).
+the sign-off run and own checks of that layout), `signoff_b31ee30.rst`
+(the scheduler mends of the walk, the staged answer, the calendar's
+prefetch and the table's room, and the sign-off run and own checks of that
+layout).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

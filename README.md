@@ -12,85 +12,85 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The flow of commit 0764972 places at
-+44.5 ps after its placement repair, routes with no router DRC marker and
-ends at +6.6 ps setup and +8.2 ps hold by the router's estimate, after
-three ECO rounds on the routed database (the routed stage alone ends at
--1.1 ps on one path, listed), with every register clock pin under 60 ps of
-slew. A sign-off run of that layout without mutants passed slack in every
-mode and corner (+19.3 ps func/SS setup, +7.4 ps FF hold), electrical,
-equivalence, RTL check, LVS, crossings, routing and static drop (2.60% VDD,
-2.21% VSS), and DRC with no judged marker, and a second run of its
-constraint and clock audit passed sdc, constrained, exceptions and clocks.
-The scan shift simulation and the four-state reset simulation pass on its
-final netlist.
+GDS run from one make command. The flow of commit b31ee30 places at
++56.2 ps after its placement repair, routes with no router DRC marker at
++34.5 ps, and ends at +19.1 ps setup and +6.2 ps hold by the router's
+estimate after three ECO rounds on the routed database, with every register
+clock pin under 60 ps of slew. A sign-off run of that layout without
+mutants passed slack in every mode and corner (+26.6 ps func/SS setup,
++4.1 ps FF hold), electrical, equivalence, RTL check, LVS, crossings,
+routing and static drop (2.07% on each net), and DRC with no judged marker;
+its constraint and clock audit runs apart and had not finished at this
+commit, and the early run on the final DEF passed its sdc, constrained and
+exceptions checks. The scan
+shift simulation and the four-state reset simulation pass on its final
+netlist.
 
 Open, and listed in `signoff/pending` with their figures: the scheduler's
 grant rate in the calendar bench run and the workload, the order count
 for a queue beyond the 16-entry pending table, and a port that stops when
 two connections without credit hold the staging buffer (the
 blocked_connections run), which needs a change of the ports. The design is
-larger than planned, and only 75.6% of routed nets, against 90%, have their
+larger than planned, and only 74.6% of routed nets, against 90%, have their
 global-route capacitance within 15% of the extraction.
 
 ## Targets and results
 
-The layout figures come from the flow of commit 0764972 at four threads
+The layout figures come from the flow of commit b31ee30 at four threads
 (router estimates at SS 0.63 V 100 C and FF with 5% OCV), which its CI dry
 run in a fresh clone repeats. The sign-off figures come from the run of
 `signoff run` on that layout, and the own checks' figures from `make
 scan-sim reset-x correlation targets early-final` on the same layout, all
-recorded in `runs/signoff_0764972.rst`.
+recorded in `runs/signoff_b31ee30.rst`.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +19.3 ps (func, SS); router +6.6 ps final, -1.1 ps after detailed route (listed; the first ECO round mends it), +4.9 ps after the tree | yes |
-| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +44.5 ps after the placement's setup repair; -44.6 ps before any timing repair | yes |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +129.0 ps; router +125.6 ps final | yes |
-| Scan shift, both clocks | 10 ns | sign-off setup +453.6 ps (shift, SS, the reset bound); router +453.4 ps; shift simulation through all 16 chains passes (`make scan-sim`) | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +7.4 ps at FF, +27.0 ps at SS | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +26.6 ps (func, SS); router +19.1 ps final, +34.5 ps after detailed route, +9.8 ps after the tree | yes |
+| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +56.2 ps after the placement's setup repair; -3.0 ps before any timing repair | yes |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +121.6 ps; router +120.9 ps final | yes |
+| Scan shift, both clocks | 10 ns | sign-off setup +450.9 ps (shift, SS, the reset bound); router +450.1 ps; shift simulation through all 16 chains passes (`make scan-sim`) | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +4.1 ps at FF, +28.2 ps at SS | yes |
 | Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
-| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 51.4 ps at the slow corner, 0 of 39,152 register clock pins over (`make targets`) | yes |
-| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 26.6 ps (slow) and 21.5 ps (fast) against 43.5 ps, `fab_clk` 11.0 ps against 40 ps (`make targets`) | yes |
+| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 55.6 ps, the largest over the corners, 0 of 39,177 register clock pins over (`make targets`) | yes |
+| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 28.8 ps (slow) and 19.5 ps (fast) against 43.5 ps, `fab_clk` 13.6 ps against 40 ps (`make targets`) | yes |
 | Transmit beats per 1,000 cycles | at least 1000 | 946 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 183 with more queues than table entries (calendar run); with 200 queues that each hold one command of 1 to 40 bytes, 260 grants and 521 beats (single_queue run, bench of commit fbd071c) | no |
+| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 224 with more queues than table entries (calendar run); with 200 queues that each hold one command of 1 to 40 bytes, 263 grants and 527 beats (single_queue run at seed 1 on the RTL of b31ee30) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 118,264 instances after synthesis (118,217 standard cells), 157,371 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 11.5% in the final layout (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.6% final | yes |
+| Size | about 82,000 instances, 47 macros | 119,393 instances after synthesis (119,346 standard cells), 154,895 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 12.2% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.5% final | yes |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 2.60% (18.2 mV), VSS 2.21% (15.4 mV) (sign-off, feed points under the 16 um bump pads, 384 mW), both under the 18.9 mV for which the specification sizes the mesh | yes |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (160,920 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
-| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items (17 of 123,016 compare points of the rtl check rest on random cycles, not a proof); own chained proof in CI passes | yes |
-| RTL assertions | hold in every bench run | 11 of 11 runs, two-state from a random start (`make bench-assert`, in CI); the four-state reset simulation passes on the RTL and the final netlist (`make reset-x`) | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 12.7 ps in every scene, no endpoint met at route fails sign-off; capacitance -0.99% in total, 75.6% of nets within 15% | no |
+| Static IR drop | at most 3% per rail | VDD 2.07% (14.5 mV), VSS 2.07% (14.5 mV) (sign-off, feed points under the 16 um bump pads, 386 mW), both under the 18.9 mV for which the specification sizes the mesh | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (154,772 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items (32 of 123,091 compare points of the rtl check rest on random cycles, not a proof); own chained proof in CI passes | yes |
+| RTL assertions | hold in every bench run | 12 of 12 runs, two-state from a random start (`make bench-assert`, in CI); the four-state reset simulation passes on the RTL and the final netlist (`make reset-x`) | yes |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 7.5 ps in every scene, no endpoint met at route fails sign-off; capacitance -0.71% in total, 74.6% of nets within 15% | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
 Bench runs (each sign-off run may hold several tests): workload,
 single_queue with max_pdu and registers, exact_order with stale_tags and
 fair_order, split_reads with split_flags and order_breach, credit, resets
-(two seeds) with mixed, parked_walk and bucket_order pass. Three fail and
-are listed in `signoff/pending`: calendar (183 grants per 1,000 cycles
+(two seeds) with mixed, parked_walk with walk_yield, bucket_order and
+untracked_order pass. Three fail and
+are listed in `signoff/pending`: calendar (224 grants per 1,000 cycles
 against 490), order_count (a breach beyond the pending table uncounted) and
 blocked_connections (the port stops). Flat timing across levels has
 nothing to add, because the block is one flat level.
 
-Sign-off: the run on the layout of 0764972 (`runs/signoff_0764972.rst`)
+Sign-off: the run on the layout of b31ee30 (`runs/signoff_b31ee30.rst`)
 passed lock, size, design, structure, placement, grid, crossings, equiv,
 rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
 and ir, drew no judged DRC marker, and left bench, coverage, gatesim and
 goals open on the listed runs and workload figures. Mutants and coverage
 need a passing bench and were not judged. The constraint and clock audit
 runs in a run of its own (`--only sdc,constrained,exceptions,clocks`),
-because it searches from each of the 2,443 ports alone. On this layout it
-took 1 h 56 min at four cores and passed sdc 21 of 21, constrained 19 of
-19, exceptions 3 of 3 and clocks 16 of 16 items (clock-pin slew 39.9 ps at
-TT, `sched_clk` port registers within 27.6 ps of their clock's mean against
-43.5 ps). The command's early run on the final DEF (`make early-final`,
-six minutes) passed sdc, constrained and exceptions, and `make targets`
-measures the clock-pin slew and the port registers against the clock
-check's bars in minutes.
+because it searches from each of the 2,443 ports alone, in about two hours
+at four cores; on this layout it had not finished at this commit.
+The command's early run on the final DEF (`make early-final`, eight
+minutes) passed sdc, constrained and exceptions,
+and `make targets` measures the clock-pin slew and the port registers
+against the clock check's bars in minutes.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
@@ -103,12 +103,14 @@ state's link order, a hazard found by reasoning and then by a bench seed
 (76206c6), and for the placed paths of the CI flow of 5e3f9ab the queue
 state's registered query and leave head (60e9dfe), the context store's and
 calendar's bank decode (a8b5023) and the transmit unit's landing a cycle
-later (b158a1d). Failing bench runs then brought eight more: the parked-list
-walk (cb29765, and two cycles a queue in 4c0d24d), LAST_PDU only on the last
-part of a split read (cb8bc58),
-the queue state's leave against a walk and against a landing still on its
-way (81844d6, 8bd95b4), the table room after a reservation (72d7a67) and
-the bucket order against the calendar (c429704, af3a147). None changes a
+later (b158a1d). Failing bench runs then brought nine more: the parked-list
+walk (cb29765, two cycles a queue in 4c0d24d, and its link kept across a
+counter read in b31ee30), LAST_PDU only on the last part of a split read
+(cb8bc58), the queue state's leave against a walk and against a landing
+still on its way (81844d6, 8bd95b4), the table room after a reservation
+(72d7a67), the bucket order against the calendar (c429704, af3a147), and
+in b31ee30 the staged answer of a refill, the calendar's prefetch order
+and the table room at the grant that makes the backlog fit. None changes a
 port or its cycle, but LAST_PDU now follows the response flag. The outline is frozen
 from that commit's netlist after the scan swap (37,921 um2 of macros,
 22,064 um2 of cells): the floorplan script's width for 62% utilization with
