@@ -69,7 +69,7 @@ models are described under Verification plan in the specification.
      - The bucket width is the smallest power of two W with 511 W at least
        the largest increment, which is 4,096 for 2^20.
      - calendar (tags near V + 2^20)
-     - open; calendar orders by bucket correctly but reaches 127 grants per 1,000 cycles (listed)
+     - open; calendar orders by bucket correctly but reaches 224 grants per 1,000 cycles in the sign-off run of the layout of b31ee30 (listed)
    * - 6
      - A 40 KB read is split into A, B and C, with the response on C. C's
        payload lands first, and its response leaves before offsets 0 to
@@ -90,7 +90,7 @@ models are described under Verification plan in the specification.
        registered read data, one link every two cycles, with priority over
        every other context reader.
      - single_queue (500 grants per 1,000 cycles)
-     - open; single_queue gives 333 grants per 1,000 cycles (listed)
+     - open; single_queue gives 500 grants per 1,000 cycles at its seed, and 5 of 60 bench seeds give 495 or 496 (listed)
    * - 8
      - Queues A (weight 4) and B (weight 1) park on one connection. B
        returns first and is granted alone, so it takes A's share.
@@ -184,11 +184,12 @@ models are described under Verification plan in the specification.
        takes 4 to 6 cycles of queue-state and context reads with one
        prefetched head, against the 2 cycles of the loop.
      - high
-     - The calendar keeps a prefetch FIFO of four complete entries, filled
-       at one entry every two cycles.
+     - The calendar keeps a prefetch store of four complete entries, filled
+       at one entry every two cycles, which offers the entry in the lowest
+       bucket.
      - calendar (more backlogged queues than table entries, grants per
        1,000 cycles)
-     - open; calendar reaches 127 grants per 1,000 cycles (listed)
+     - open; calendar reaches 224 grants per 1,000 cycles (listed)
    * - 17
      - The sender chooses slots, but no output said when a slot was free.
        Reusing slot 5 while its old command was parked overwrote its

@@ -208,11 +208,24 @@ pass), the DRC deck on the 873 windows that the run did not draw, and the
 Constraint and clock audit
 --------------------------
 
-The audit behind sdc, constrained, exceptions and clocks runs on the same
-layout in a run of its own, at four cores, and had not finished at this
-commit:
+The audit behind sdc, constrained, exceptions and clocks ran on the same
+layout in a run of its own, at four cores, from the end of the whole run:
 
 .. code-block:: text
 
    signoff run signoff/tumbes_txs.toml --only sdc,constrained,exceptions,clocks -j 4
 
+It had not finished when this work landed. After 2 h 12 min its port
+search, which takes each port alone in both modes side by side, had judged
+633 of the 2,443 ports in the functional mode and 442 in the shift mode,
+with no verdict written. On the layout of 0764972 the same run took
+1 h 56 min in all. Here the CI dry run, the own checks and the early run
+shared the machine for its first 40 minutes, and the search had reached
+the 512 ``pay_tdata`` inputs, whose fan-in cones through staging are wide.
+The run was stopped at the landing, so sdc, constrained, exceptions and
+clocks have no verdict from a whole run on this layout. What stands in:
+the early run on the final DEF passed sdc 21 of 21, constrained 19 of 19
+and exceptions 3 of 3, and ``make targets`` measured the clock-pin slew
+(55.6 ps against 60) and the port registers (28.8 ps against 43.5) under
+the clock check's bars. The constraints did not change from the layout of
+0764972, whose audit passed all four checks.

@@ -20,9 +20,9 @@ clock pin under 60 ps of slew. A sign-off run of that layout without
 mutants passed slack in every mode and corner (+26.6 ps func/SS setup,
 +4.1 ps FF hold), electrical, equivalence, RTL check, LVS, crossings,
 routing and static drop (2.07% on each net), and DRC with no judged marker;
-its constraint and clock audit runs apart and had not finished at this
-commit, and the early run on the final DEF passed its sdc, constrained and
-exceptions checks. The scan
+its constraint and clock audit, which runs apart, did not finish before
+this landing (below), and the early run on the final DEF passed its sdc,
+constrained and exceptions checks. The scan
 shift simulation and the four-state reset simulation pass on its final
 netlist.
 
@@ -86,7 +86,11 @@ goals open on the listed runs and workload figures. Mutants and coverage
 need a passing bench and were not judged. The constraint and clock audit
 runs in a run of its own (`--only sdc,constrained,exceptions,clocks`),
 because it searches from each of the 2,443 ports alone, in about two hours
-at four cores; on this layout it had not finished at this commit.
+at four cores (1 h 56 min on the layout of 0764972, where it passed all
+four). On this layout it had judged 633 and 442 ports of the two modes
+after 2 h 12 min, while other runs shared the machine, and was stopped at
+the landing with no verdict, so those four checks have not run to the end
+on this layout.
 The command's early run on the final DEF (`make early-final`, eight
 minutes) passed sdc, constrained and exceptions,
 and `make targets` measures the clock-pin slew and the port registers
