@@ -2845,8 +2845,279 @@ module tb_tumbes_txs;
     end
   endtask
 
+  // random phase of order_count
+  localparam int ORDER_SETTLE = 200;
+
+  // Each command takes one staging unit until it leaves, and a command
+  // behind an unstaged one cannot leave, so we keep at most 240 commands live
+  // to leave units free for the packets that unblock them.
+  localparam int ORDER_LIVE_LIMIT = 240;
+  localparam int ORDER_FILL_LIMIT = 200;
+  localparam int ORDER_MAX_QUEUES = 60;
+
+  int order_queues [$];
+  int order_first_conn;
+  int order_conns;
+  int order_mode [QUEUES];
+  int order_waiting [$];
+  int order_rank [MAX_COMMANDS];
+  int order_unstaged_most;
+  int order_appended;
+  int order_back_to_back;
+  bit order_reader_on;
+  bit order_reader_busy;
+  longint order_reader_drift;
+  int order_reads;
+
+  function automatic int order_unstaged_queues();
+    int count;
+    count = 0;
+    foreach (order_queues[k]) begin
+      foreach (queue_list[order_queues[k]][i]) begin
+        if (c_state[queue_list[order_queues[k]][i]] < ST_STAGED) begin
+          count++;
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // a queue whose head has landed and not yet left
+  function automatic bit order_grantable();
+    foreach (order_queues[k]) begin
+      if (queue_list[order_queues[k]].size() > 0 && c_state[queue_list[order_queues[k]][0]] == ST_STAGED) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic order_new_command(input int queue, input int conn, output int id);
+    make_command(queue, conn, urange(1, 256), urange(1, 1 << 20), chance(500), id);
+    post_read(id);
+    order_waiting.push_back(id);
+  endtask
+
+  // Each queue gets 2 to 8 commands in an interleaved order. A queue's
+  // payload lands in rank order, and the ranks follow its mode: in order,
+  // reversed, shuffled, or head first and the rest shuffled.
+  task automatic order_fill();
+    int depth [ORDER_MAX_QUEUES];
+    int total;
+    int k;
+    int id;
+    int picks [$];
+    int created [$];
+    int ranks [$];
+    total = 0;
+    foreach (order_queues[q]) begin
+      depth[q] = urange(2, 8);
+      total += depth[q];
+    end
+    while (total > ORDER_FILL_LIMIT) begin
+      k = urange(0, order_queues.size() - 1);
+      if (depth[k] > 2) begin
+        depth[k]--;
+        total--;
+      end
+    end
+
+    foreach (order_queues[q]) begin
+      for (int j = 0; j < depth[q]; j++) begin
+        picks.push_back(q);
+      end
+    end
+    shuffle_ints(picks);
+    foreach (picks[i]) begin
+      order_new_command(order_queues[picks[i]], order_first_conn + picks[i] % order_conns, id);
+      created.push_back(id);
+    end
+
+    foreach (order_queues[q]) begin
+      ranks.delete();
+      for (int j = 0; j < depth[q]; j++) begin
+        ranks.push_back(1000 * j);
+      end
+      k = urange(0, 99);
+      order_mode[order_queues[q]] = (k < 20) ? 0 : (k < 35) ? 1 : (k < 65) ? 2 : 3;
+      case (order_mode[order_queues[q]])
+        1: ranks.reverse();
+        2: shuffle_ints(ranks);
+        3: begin
+          k = ranks.pop_front();
+          shuffle_ints(ranks);
+          ranks.push_front(k);
+        end
+        default: ;
+      endcase
+      foreach (created[i]) begin
+        if (c_queue[created[i]] == order_queues[q]) begin
+          order_rank[created[i]] = ranks.pop_front();
+        end
+      end
+    end
+    wait (cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(4);
+  endtask
+
+  // Lands `count` waiting packets, each the lowest ranked of a random
+  // queue, with gaps of 0 to 40 cycles, and appends commands to queues that
+  // still hold unstaged ones.
+  task automatic order_land(int count);
+    int queue;
+    int id;
+    int gap;
+    int best;
+    int unstaged;
+    for (int n = 0; n < count && order_waiting.size() > 0; n++) begin
+
+      // append behind unstaged commands
+      if (chance(150) && n_live < ORDER_LIVE_LIMIT) begin
+        queue = c_queue[order_waiting[urange(0, order_waiting.size() - 1)]];
+        order_new_command(queue, queue_conn[queue], id);
+
+        // last in an in-order queue, anywhere in the others
+        order_rank[id] = (order_mode[queue] == 0) ? (1 << 30) + id : urange(0, 8000);
+        order_appended++;
+      end
+
+      queue = c_queue[order_waiting[urange(0, order_waiting.size() - 1)]];
+      best = -1;
+      foreach (order_waiting[i]) begin
+        if (c_queue[order_waiting[i]] == queue &&
+            (best < 0 || order_rank[order_waiting[i]] < order_rank[order_waiting[best]])) begin
+          best = i;
+        end
+      end
+      id = order_waiting[best];
+      order_waiting.delete(best);
+
+      gap = urange(0, 99);
+      gap = (gap < 35) ? 0 : (gap < 70) ? urange(1, 4) : urange(5, 40);
+      if (gap > 0) begin
+        wait (pay_fifo.size() == 0 && pay_id < 0);
+        wait_cycles(gap);
+      end else if (pay_fifo.size() > 0 || pay_id >= 0) begin
+        order_back_to_back++;
+      end
+      stage(id);
+      unstaged = order_unstaged_queues();
+      order_unstaged_most = (unstaged > order_unstaged_most) ? unstaged : order_unstaged_most;
+    end
+  endtask
+
+  // Reads while packets land may lag the breaches, but never lead them.
+  task automatic order_reader();
+    logic [63:0] value;
+    longint low;
+    longint high;
+    while (order_reader_on) begin
+      wait_cycles(urange(60, 200));
+      if (!order_reader_on) begin
+        break;
+      end
+      cfg_read(REG_ORDER_COUNT, value, low, high);
+      order_reads++;
+      if (longint'(value) - order_reader_drift > high) begin
+        fail($sformatf("ORDER_COUNT reads %0d while packets land, more than the %0d breaches made by its answer",
+                       value, high + order_reader_drift));
+      end
+    end
+    order_reader_busy = 0;
+  endtask
+
+  task automatic order_land_reading(int count, longint drift);
+    order_reader_drift = drift;
+    order_reader_on = 1;
+    order_reader_busy = 1;
+    fork
+      order_reader();
+    join_none
+    order_land(count);
+    order_reader_on = 0;
+    wait (!order_reader_busy);
+  endtask
+
+  // The interface gives no bound on when a landing counts as staged under
+  // load, so every command that can leave goes first, and the staged events
+  // then get ORDER_SETTLE cycles on an idle scheduler.
+  task automatic order_settle();
+    longint start;
+    start = cycle;
+    wait (pay_fifo.size() == 0 && pay_id < 0 && cmd_fifo.size() == 0 && !cmd_busy);
+    while (control_enable && (order_grantable() || tx_cmd >= 0)) begin
+      @(posedge sched_clk);
+      if (cycle - start > 4000) begin
+        fail("random order phase: landed commands still waiting after 4000 cycles");
+        report_outstanding();
+        break;
+      end
+    end
+    wait_cycles(ORDER_SETTLE);
+  endtask
+
+  // Seeded breaches on 30 to 60 queues, far more than the pending table
+  // holds, first with the scheduler granting while packets land, then with
+  // CONTROL at 0 for three quarters of each round's landings.
+  task automatic order_count_random(inout longint drift);
+    longint made_before;
+    longint counted_before;
+    int commands_before;
+    max_cycles = cycle + 30000;
+
+    // Reseeded, so that the draw does not depend on how the phases before
+    // it ran, one of which shuffles with the simulator's own generator.
+    seed_random(seed + 1000);
+    pick_queues(order_queues, urange(30, ORDER_MAX_QUEUES));
+    order_first_conn = 4;
+    order_conns = urange(3, 5);
+    open_windows(order_first_conn, order_conns, 1000);
+    pay_gap_permille = 0;
+    te_ready_permille = 800;
+    order_unstaged_most = 0;
+    order_appended = 0;
+    order_back_to_back = 0;
+    order_reads = 0;
+    made_before = counter[CNT_ORDER];
+    counted_before = counter[CNT_ORDER] + drift;
+    commands_before = n_commands;
+
+    // scheduler on
+    cfg_write_wait(REG_CONTROL, 1);
+    for (int round = 0; round < 2; round++) begin
+      order_fill();
+      order_land_reading(order_waiting.size() / 2, drift);
+      order_settle();
+      check_order_count($sformatf("halfway through round %0d with the scheduler on", round), drift);
+      order_land_reading(MAX_COMMANDS, drift);
+      wait_quiet(8000);
+      check_order_count($sformatf("after round %0d with the scheduler on", round), drift);
+    end
+
+    // scheduler off for most of the landings
+    for (int round = 0; round < 2; round++) begin
+      cfg_write_wait(REG_CONTROL, 0);
+      order_fill();
+      order_land_reading(order_waiting.size() * 3 / 4, drift);
+      order_settle();
+      check_order_count($sformatf("in round %0d with the scheduler off", round), drift);
+      cfg_write(REG_CONTROL, 1);
+      order_land_reading(MAX_COMMANDS, drift);
+      wait_quiet(8000);
+      check_order_count($sformatf("after round %0d with the scheduler off", round), drift);
+    end
+
+    $display("order_count random phase: %0d queues on %0d connections, %0d commands (%0d appended), %0d breaches",
+             order_queues.size(), order_conns, n_commands - commands_before, order_appended,
+             counter[CNT_ORDER] - made_before);
+    $display("  ORDER_COUNT up by %0d, at most %0d queues with unstaged commands, %0d back-to-back packets, %0d reads",
+             counter[CNT_ORDER] + drift - counted_before, order_unstaged_most, order_back_to_back, order_reads);
+  endtask
+
   // Breaches on more queues than the 16-entry pending table, payload landing
-  // one packet at a time, then random traffic that keeps the order rule.
+  // one packet at a time, then random traffic that keeps the order rule, then
+  // the seeded random phase.
   task automatic test_order_count();
     int ids [24][3];
     int perms [6][3];
@@ -2915,6 +3186,8 @@ module tb_tumbes_txs;
     stop_feeder();
     wait_quiet(10000);
     check_order_count("after the traffic", drift);
+
+    order_count_random(drift);
   endtask
 
   // data mover's staging quota for each connection, in 256-byte units
