@@ -316,45 +316,9 @@ pending table keeps, for each queue that has an unstaged command, its first
 unstaged command. It judges each landing for order, counts
 ``ORDER_COUNT``, starts idle queues and decides when a served queue leaves.
 A queue that finds the table full is marked untracked in its word until its
-list is empty. A winner whose second command is not yet loaded keeps its
-entry and re-reads its successor instead of leaving the table.
-
-Untracked queues. These queues are judged for order with 4,096 flops
-instead of a table entry. Each slot has a mark (2,048 flags), which is set
-on the first unstaged command of an untracked queue, and each queue has a
-flag that it has unstaged commands and a flag that a later command has
-landed early. An unstaged command appended to an untracked queue takes the
-mark only when the queue had no unstaged command, and otherwise its stale
-mark is cleared. When the marked command lands, the mark passes to its
-successor, unless a later command has already landed. In that case the
-pending table's walk reads the list from the successor to the first
-unstaged command, which takes the mark, or to the end of the list, which
-clears the queue's flag. Any other landing of the queue while it has
-unstaged commands is a breach, also one that comes before its own append.
-The flags are read when the pending table takes the event, so untracked
-queues are judged in landing order as tracked ones are, and
-``ORDER_COUNT`` is exact for every queue. The breach
-is carried to the queue-word pipeline with the landing and counted in P2,
-where the landing also starts the queue if it is the head of an idle one.
-For example, with commands A, B and C of an untracked queue appended in
-that order, a landing order C, A, B counts one breach. C's landing finds the
-mark on A and sets the early flag, A's landing then walks from B, which is
-still unstaged and takes the mark. The early flag stays set, because a
-walk that stops does not know what lies behind it, so B's landing walks
-again from C, which has landed and is the tail, and clears the queue's
-flag.
-
-Writes to the flags are registered and applied a cycle later, and each
-reader patches in the registered writes. The 2,048-way read of a slot's
-mark is made when its event enters the event queue, and later writes to
-that slot are patched into the waiting event, so the read stays off the
-logic that takes the event. An event of a queue without a pending entry is
-never taken while an append of its queue is in P1 or P2 or taken in the
-same cycle, or while a walk runs, and appends wait for a walk. The flags
-therefore see every append and landing of their queue in order. Scheduler
-reset clears the unstaged flags only. A mark is written by every append that
-can later read it, and an early flag is cleared whenever its queue's
-unstaged flag is set.
+list is empty, and its landings then read the word. A winner whose second
+command is not yet loaded keeps its entry and re-reads its successor
+instead of leaving the table.
 
 Staged events. A landing's event waits in staging's queue of eight until
 its beats are in the macros and its context word is written, then in the

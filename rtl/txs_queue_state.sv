@@ -3,9 +3,8 @@
 // context read of the scheduler. Changes to queue words go through one
 // in-order read-modify-write pipeline with forwarding. Staged events do not
 // use it: a small table of the queues that have unstaged commands holds each
-// one's first unstaged command, and queues beyond it mark that command's
-// slot, so a landing payload is checked for order and starts a queue only
-// when it is the head of an idle one.
+// one's first unstaged command, so a landing payload is checked against it
+// for order and starts a queue only when it is the head of an idle one.
 // Complete table entries are built from context reads in cycles that the
 // table's own reads leave free.
 module txs_queue_state
@@ -547,22 +546,6 @@ module txs_queue_state
   logic [3:0]  ps_valid_q;
   logic [10:0] ps_slot_q  [4];
 
-  // Marks and flags of the untracked queues. Writes are registered and
-  // applied a cycle later, and every reader patches in the registered ones.
-  logic [2047:0] first_unstaged;
-  logic [1023:0] queue_unstaged;
-  logic [1023:0] queue_early;
-  logic          mark_set_q;
-  logic [10:0]   mark_set_slot_q;
-  logic          mark_write_q;
-  logic [10:0]   mark_write_slot_q;
-  logic          mark_write_value_q;
-  logic          open_q;
-  logic [9:0]    open_queue_q;
-  logic          close_q;
-  logic          early_set_q;
-  logic [9:0]    mark_queue_q;
-
   function automatic logic [PW:0] pnd_find(
     input logic [PENDING-1:0] valid,
     input logic [9:0]         queues [PENDING],
@@ -759,8 +742,9 @@ module txs_queue_state
   end
 
   // The lists' services go first, then appends, because landings wait
-  // while an append does, then leaves, activations and landings without a
-  // pending entry.
+  // while an append does. Activations go ahead of landings without a
+  // pending entry, because such a landing in a queue that turned untracked
+  // behind a waiting activation would otherwise count as a breach.
   always_comb begin
     src_pick = '0;
     if (src_ok[0]) begin
@@ -1149,16 +1133,20 @@ module txs_queue_state
         act_head = p2_op_q.slot;
       end
 
-      // A landing in a queue without a pending entry, judged for order when
-      // it was taken. In an untracked queue it starts the queue if it is
-      // the head of an idle one.
+      // A landing in a queue without a pending entry. In an untracked queue
+      // it starts the queue if it is the head of an idle one, and it is a
+      // breach when the head is unstaged. Otherwise its append is still to
+      // come and the pending table has already judged it.
       OP_STAGED: begin
         p2_write = 1'b0;
         p2_breach = p2_op_q.breach;
-        if (w_untracked && w_nonempty && !w_held && w_head == p2_op_q.slot) begin
-          new_word[QW_HELD_BIT] = 1'b1;
-          p2_write = 1'b1;
-          act = 1'b1;
+        if (w_untracked && w_nonempty) begin
+          p2_breach = ~w_held & (w_head != p2_op_q.slot);
+          if (!w_held && w_head == p2_op_q.slot) begin
+            new_word[QW_HELD_BIT] = 1'b1;
+            p2_write = 1'b1;
+            act = 1'b1;
+          end
         end
       end
 
@@ -1662,7 +1650,6 @@ module txs_queue_state
   logic [9:0]  ev_queue_q [4];
   logic        ev_nv_q    [4];
   logic [10:0] ev_next_q  [4];
-  logic        ev_mark_q  [4];
   logic [2:0]  ev_count_q;
   logic [2:0]  ev_push_at;
   logic        ev_push;
@@ -1673,21 +1660,6 @@ module txs_queue_state
   logic        snoop;
   logic        ev_nv_s   [5];
   logic [10:0] ev_next_s [5];
-  logic        ev_in_mark;
-  logic        ev_mark_s [5];
-
-  // a slot's first-unstaged mark with the registered writes patched in
-  function automatic logic mark_patch(input logic [10:0] slot, input logic mark);
-    logic patched;
-    patched = mark;
-    if (mark_write_q && mark_write_slot_q == slot) begin
-      patched = mark_write_value_q;
-    end
-    if (mark_set_q && mark_set_slot_q == slot) begin
-      patched = 1'b1;
-    end
-    return patched;
-  endfunction
 
   assign ev_count = ev_count_q;
   assign ev_any = ev_valid_q[0];
@@ -1708,12 +1680,7 @@ module txs_queue_state
     end
   end
 
-  // The mark is read as the event is pushed, which keeps the 2,048-way
-  // select off the logic that takes it.
-  assign ev_in_mark = mark_patch(ev_in_slot, first_unstaged[ev_in_slot]);
-
-  // successors with this cycle's link filled in, and marks with this
-  // cycle's writes
+  // successors with this cycle's link filled in
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       ev_nv_s[k] = ev_nv_q[k];
@@ -1722,11 +1689,9 @@ module txs_queue_state
         ev_nv_s[k] = 1'b1;
         ev_next_s[k] = p2_op_q.slot;
       end
-      ev_mark_s[k] = mark_patch(ev_slot_q[k], ev_mark_q[k]);
     end
     ev_nv_s[4] = 1'b0;
     ev_next_s[4] = '0;
-    ev_mark_s[4] = 1'b0;
   end
 
   // the head is always entry 0
@@ -1753,17 +1718,14 @@ module txs_queue_state
         ev_queue_q[k] <= ev_in_queue;
         ev_nv_q[k] <= ev_in_nv | (snoop & (w_tail == ev_in_slot));
         ev_next_q[k] <= (snoop & (w_tail == ev_in_slot)) ? p2_op_q.slot : ev_in_next;
-        ev_mark_q[k] <= ev_in_mark;
       end else if (ev_take && k < 3) begin
         ev_slot_q[k] <= ev_slot_q[(k + 1) % 4];
         ev_queue_q[k] <= ev_queue_q[(k + 1) % 4];
         ev_nv_q[k] <= ev_nv_s[k + 1];
         ev_next_q[k] <= ev_next_s[k + 1];
-        ev_mark_q[k] <= ev_mark_s[k + 1];
       end else begin
         ev_nv_q[k] <= ev_nv_s[k];
         ev_next_q[k] <= ev_next_s[k];
-        ev_mark_q[k] <= ev_mark_s[k];
       end
     end
   end
@@ -1839,13 +1801,8 @@ module txs_queue_state
   logic          ev_ps_push;
   logic          ps_free;
   logic [1:0]    ps_free_at;
+  logic          intake_pre;
   logic          p12_append;
-  logic          ev_tracked;
-  logic          ev_unstaged;
-  logic          ev_landed_early;
-  logic          ev_lead;
-  logic          ev_lead_walk;
-  logic          ev_untracked_breach;
 
   assign ev_slot = ev_slot_q[0];
   assign ev_queue = ev_queue_q[0];
@@ -1855,15 +1812,19 @@ module txs_queue_state
   assign ev_first = ev_hit & pnd_fv_q[ev_idx] & (pnd_first_q[ev_idx] == ev_slot);
   assign ev_early = pnd_early_q[ev_idx] != '0;
   assign ev_act = ev_first & pnd_idle_q[ev_idx];
-  assign ev_tracked = ev_hit & pnd_fv_q[ev_idx];
+  assign ev_walk = ev_first & ev_early & ev_nv;
 
   always_comb begin
     ps_free = 1'b0;
     ps_free_at = '0;
+    intake_pre = 1'b0;
     for (int k = 3; k >= 0; k--) begin
       if (!ps_valid_q[k]) begin
         ps_free = 1'b1;
         ps_free_at = 2'(k);
+      end
+      if (ps_valid_q[k] && ps_slot_q[k] == app_slot) begin
+        intake_pre = 1'b1;
       end
     end
   end
@@ -1887,34 +1848,11 @@ module txs_queue_state
   assign ev_at_intake = app_valid & ~app_take & (app_slot == ev_slot);
   assign ev_ps_push = ev_at_intake & ~(ev_hit & pnd_fv_q[ev_idx] & ev_first);
 
-  // An untracked queue's flags with the registered writes patched in. An
-  // event of the queue is never taken while one of its appends is in P1
-  // or P2, or while a walk runs, so no later write can be missing here.
-  always_comb begin
-    ev_unstaged = queue_unstaged[ev_queue];
-    ev_landed_early = queue_early[ev_queue];
-    if (mark_queue_q == ev_queue) begin
-      ev_unstaged = ev_unstaged & ~close_q;
-      ev_landed_early = ev_landed_early | early_set_q;
-    end
-    if (open_q && open_queue_q == ev_queue) begin
-      ev_unstaged = 1'b1;
-      ev_landed_early = 1'b0;
-    end
-  end
-
   // A landing is a breach of the data mover's order while an earlier
-  // command of the queue is unstaged. In a tracked queue that is the
-  // pending entry's first command. In an untracked one it is the marked
-  // command, and a landing that is not yet appended lies behind every
-  // command of the list.
-  assign ev_lead = ~ev_tracked & ev_unstaged & ~ev_at_intake & ev_mark_s[0];
-  assign ev_untracked_breach = ~ev_tracked & ev_unstaged & (ev_at_intake | ~ev_mark_s[0]);
-  assign ev_breach = (ev_tracked & ~ev_first) | ev_untracked_breach;
-
-  // walk from a first unstaged command behind early landings
-  assign ev_lead_walk = ev_lead & ev_landed_early & ev_nv;
-  assign ev_walk = (ev_first & ev_early & ev_nv) | ev_lead_walk;
+  // command of the queue is unstaged: the first unstaged one, or the
+  // command waiting at the head of the intake.
+  assign ev_breach = (ev_hit & pnd_fv_q[ev_idx] & ~ev_first)
+                   | (~(ev_hit & pnd_fv_q[ev_idx]) & app_valid & ~app_take & (app_queue == ev_queue) & (app_slot != ev_slot) & ~intake_pre);
 
   assign p12_append = (p1_valid_q & (p1_op_q.kind == OP_APPEND) & (p1_op_q.queue == ev_queue))
                     | (p2_valid_q & (p2_op_q.kind == OP_APPEND) & (p2_op_q.queue == ev_queue));
@@ -1972,8 +1910,6 @@ module txs_queue_state
 
   logic [PW-1:0] walk_idx_q;
   logic [10:0]   walk_slot_q;
-  logic          walk_untracked_q;
-  logic [9:0]    walk_queue_q;
   logic          walk_issue;
   logic          walk_done;
   logic          walk_pending;
@@ -2008,9 +1944,7 @@ module txs_queue_state
 
   assign walk_staged = stg_query_staged & ~rd_slot_late_q & ~walk_pending;
   assign walk_early = pnd_early_q[walk_idx_q] - EARLY_BITS'(walk_staged);
-  // An untracked queue keeps no count of its early landings, so its walk
-  // goes on to the first unstaged command or the end of the list.
-  assign walk_more = walk_staged & rd_next_valid & (walk_untracked_q | (walk_early != '0));
+  assign walk_more = walk_staged & rd_next_valid & (walk_early != '0);
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -2036,7 +1970,7 @@ module txs_queue_state
       walk_at_q <= '0;
     end else if (ev_take && ev_walk) begin
       for (int e = 0; e < PENDING; e++) begin
-        walk_at_q[e] <= ~ev_lead_walk & (ev_idx == PW'(e));
+        walk_at_q[e] <= ev_idx == PW'(e);
       end
     end else if (walk_done && !walk_more) begin
       walk_at_q <= '0;
@@ -2047,8 +1981,6 @@ module txs_queue_state
     if (ev_take && ev_walk) begin
       walk_idx_q <= ev_idx;
       walk_slot_q <= ev_next;
-      walk_untracked_q <= ev_lead_walk;
-      walk_queue_q <= ev_queue;
     end else if (walk_done && walk_more) begin
       walk_slot_q <= rd_next;
     end
@@ -2061,7 +1993,7 @@ module txs_queue_state
   logic walk_free;
 
   assign ev_free = ev_take & ev_first & ~ev_nv;
-  assign walk_free = walk_done & walk_staged & ~rd_next_valid & ~walk_untracked_q;
+  assign walk_free = walk_done & walk_staged & ~rd_next_valid;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -2122,7 +2054,7 @@ module txs_queue_state
       end
     end
 
-    if (walk_done && !walk_untracked_q) begin
+    if (walk_done) begin
       pnd_early_q[walk_idx_q] <= walk_early;
       if (!walk_staged) begin
         pnd_first_q[walk_idx_q] <= walk_slot_q;
@@ -2138,156 +2070,6 @@ module txs_queue_state
 
   assign act_fifo_push = ev_take & ev_act;
   assign act_fifo_in = {ev_queue, ev_slot};
-
-  // ------------------------------------------------------------------
-  // first unstaged commands of untracked queues
-
-  logic p2_unstaged;
-  logic append_mark;
-  logic ev_mark_next;
-  logic ev_close;
-  logic walk_mark;
-  logic walk_close;
-
-  // An unstaged command appended to an untracked queue is marked when it
-  // is the queue's only unstaged one, and otherwise its stale mark is
-  // cleared. Two appends of one queue can follow each other, so the open
-  // still waiting to be written counts.
-  assign p2_unstaged = queue_unstaged[p2_op_q.queue] | (open_q & (open_queue_q == p2_op_q.queue));
-  assign append_mark = p2_valid_q & (p2_op_q.kind == OP_APPEND) & ~p2_pre & new_word[QW_UNTRACKED_BIT];
-
-  // The marked command's landing passes the mark to its successor when no
-  // later command has landed, and otherwise a walk looks for the next
-  // unstaged one.
-  assign ev_mark_next = ev_take & ev_lead & ~ev_landed_early & ev_nv;
-  assign ev_close = ev_take & ev_lead & ~ev_nv;
-  assign walk_mark = walk_done & walk_untracked_q & ~walk_staged;
-  assign walk_close = walk_done & walk_untracked_q & walk_staged & ~rd_next_valid;
-
-  always_ff @(posedge sched_clk) begin
-    if (!sched_rst_q) begin
-      mark_set_q <= 1'b0;
-      mark_write_q <= 1'b0;
-      open_q <= 1'b0;
-      close_q <= 1'b0;
-      early_set_q <= 1'b0;
-    end else begin
-      mark_set_q <= ev_mark_next | walk_mark;
-      mark_write_q <= append_mark;
-      open_q <= append_mark & ~p2_unstaged;
-      close_q <= ev_close | walk_close;
-      early_set_q <= ev_take & ev_untracked_breach;
-    end
-  end
-
-  always_ff @(posedge sched_clk) begin
-    mark_set_slot_q <= walk_done ? walk_slot_q : ev_next;
-    mark_write_slot_q <= p2_op_q.slot;
-    mark_write_value_q <= ~p2_unstaged;
-    open_queue_q <= p2_op_q.queue;
-    mark_queue_q <= walk_done ? walk_queue_q : ev_queue;
-  end
-
-  // marks, sixteen slots to a gated word
-  logic [15:0] mark_set_bit;
-  logic [15:0] mark_write_bit;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      mark_set_bit[i] = mark_set_slot_q[3:0] == 4'(i);
-      mark_write_bit[i] = mark_write_slot_q[3:0] == 4'(i);
-    end
-  end
-
-  for (genvar w = 0; w < 128; w++) begin : g_mark
-    logic        gated_clk;
-    logic        hit_set;
-    logic        hit_write;
-    logic [15:0] word_q;
-    logic [15:0] word_next;
-
-    assign hit_set = mark_set_q & (mark_set_slot_q[10:4] == 7'(w));
-    assign hit_write = mark_write_q & (mark_write_slot_q[10:4] == 7'(w));
-
-    always_comb begin
-      word_next = word_q;
-      if (hit_write) begin
-        word_next = (word_next & ~mark_write_bit) | (mark_write_bit & {16{mark_write_value_q}});
-      end
-      if (hit_set) begin
-        word_next = word_next | mark_set_bit;
-      end
-    end
-
-    txs_clock_gate u_gate (
-      .clk         (sched_clk),
-      .enable      (hit_set | hit_write),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      word_q <= word_next;
-    end
-
-    assign first_unstaged[16*w +: 16] = word_q;
-  end
-
-  // Queue flags, sixteen queues to a gated word. Only the unstaged flags
-  // are reset, because an early flag is cleared whenever its queue opens.
-  logic [15:0] open_bit;
-  logic [15:0] close_bit;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      open_bit[i] = open_queue_q[3:0] == 4'(i);
-      close_bit[i] = mark_queue_q[3:0] == 4'(i);
-    end
-  end
-
-  for (genvar w = 0; w < 64; w++) begin : g_queue_flag
-    logic        gated_clk;
-    logic        hit_open;
-    logic        hit_mark;
-    logic [15:0] unstaged_q;
-    logic [15:0] early_q;
-    logic [15:0] unstaged_next;
-    logic [15:0] early_next;
-
-    assign hit_open = open_q & (open_queue_q[9:4] == 6'(w));
-    assign hit_mark = (close_q | early_set_q) & (mark_queue_q[9:4] == 6'(w));
-
-    always_comb begin
-      unstaged_next = unstaged_q;
-      early_next = early_q;
-      if (hit_mark) begin
-        unstaged_next = unstaged_next & ~(close_bit & {16{close_q}});
-        early_next = early_next | (close_bit & {16{early_set_q}});
-      end
-      if (hit_open) begin
-        unstaged_next = unstaged_next | open_bit;
-        early_next = early_next & ~open_bit;
-      end
-      if (!sched_rst_q) begin
-        unstaged_next = '0;
-      end
-    end
-
-    txs_clock_gate u_gate (
-      .clk         (sched_clk),
-      .enable      (!sched_rst_q | hit_open | hit_mark),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      unstaged_q <= unstaged_next;
-      early_q <= early_next;
-    end
-
-    assign queue_unstaged[16*w +: 16] = unstaged_q;
-    assign queue_early[16*w +: 16] = early_q;
-  end
 
   // The pending entry of the op in P1 is found against the table as it
   // will stand in P2, taking this cycle's allocation and frees into
@@ -2669,12 +2451,6 @@ module txs_queue_state
         else $error("early landing count overflow");
       assert (!(ev_take && ev_first && !ev_nv && ev_early))
         else $error("early landings left behind the last command");
-      assert (!(ev_take && ev_tracked && ev_unstaged))
-        else $error("queue with a pending entry also flagged as untracked with unstaged commands");
-      assert (!(mark_set_q && mark_write_q && mark_set_slot_q == mark_write_slot_q))
-        else $error("two mark writes to one slot");
-      assert (!(open_q && (close_q || early_set_q) && open_queue_q == mark_queue_q))
-        else $error("untracked queue opened and closed in one cycle");
       assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && p2_pre && p2_hit && !p2_fv))
         else $error("pre-staged append to a queue without a first unstaged command");
       assert (!(p2_valid_q && p2_op_q.kind == OP_ACT && (w_held || w_head != p2_op_q.slot)))
