@@ -324,6 +324,24 @@ named, and area is the standard-cell area with the instance count.
      - 6,284 gcell edges over adjusted capacity, all with free tracks
      - 0
      - 154,895 in the final layout, 64.5% utilization; clock-pin slew 55.6 ps; sign-off +26.6 ps, +4.1 ps; drop 2.07% / 2.07%
+   * - exact ORDER_COUNT with slot marks and queue flags in flops (taken back)
+     - cbea5c7
+     - detailed route, first ECO round
+     - -163.7
+     - -15.7
+     - +2.1 (fast)
+     - 7,853 gcell edges over adjusted capacity in the ECO round; 2,548 router violations left
+     - 2,548
+     - 141,312 after synthesis (21,966 more)
+   * - the same with the arrays held in the context array's channels
+     - cbea5c7 with a region group
+     - global route
+     - +0.6 after the tree
+     -
+     -
+     - overflow on 11% of the die (GRT-0116)
+     -
+     - 141,312 after synthesis
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -363,8 +381,9 @@ the last) and `signoff_0764972.rst` (the parked-list walk of two cycles a
 queue, the static drop that smaller staging-macro clock buffers mended, and
 the sign-off run and own checks of that layout), `signoff_b31ee30.rst`
 (the scheduler mends of the walk, the staged answer, the calendar's
-prefetch and the table's room, and the sign-off run and own checks of that
-layout).
+prefetch and the table's room, the sign-off run and own checks of that
+layout, and its constraint and clock audit) and `order_count_cbea5c7.rst`
+(an exact order count in flops, whose layout did not route).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

@@ -30,7 +30,10 @@ Open, and listed in `signoff/pending` with their figures: the scheduler's
 grant rate in the calendar bench run and the workload, the order count
 for a queue beyond the 16-entry pending table, and a port that stops when
 two connections without credit hold the staging buffer (the
-blocked_connections run), which needs a change of the ports. The design is
+blocked_connections run), which needs a change of the ports. An exact order
+count with its state in flops passed every bench run but added 21,966
+cells, and its layout did not route in the frozen outline, so it was taken
+back (`runs/order_count_cbea5c7.rst`). The design is
 larger than planned, and only 74.6% of routed nets, against 90%, have their
 global-route capacitance within 15% of the extraction.
 
