@@ -215,17 +215,23 @@ layout in a run of its own, at four cores, from the end of the whole run:
 
    signoff run signoff/tumbes_txs.toml --only sdc,constrained,exceptions,clocks -j 4
 
-It had not finished when this work landed. After 2 h 12 min its port
-search, which takes each port alone in both modes side by side, had judged
-633 of the 2,443 ports in the functional mode and 442 in the shift mode,
-with no verdict written. On the layout of 0764972 the same run took
-1 h 56 min in all. Here the CI dry run, the own checks and the early run
-shared the machine for its first 40 minutes, and the search had reached
-the 512 ``pay_tdata`` inputs, whose fan-in cones through staging are wide.
-The run was stopped at the landing, so sdc, constrained, exceptions and
-clocks have no verdict from a whole run on this layout. What stands in:
-the early run on the final DEF passed sdc 21 of 21, constrained 19 of 19
-and exceptions 3 of 3, and ``make targets`` measured the clock-pin slew
-(55.6 ps against 60) and the port registers (28.8 ps against 43.5) under
-the clock check's bars. The constraints did not change from the layout of
-0764972, whose audit passed all four checks.
+A first run was stopped at the landing of 7672646 with no verdict, after
+2 h 12 min in which it had judged 633 of the 2,443 ports in the
+functional mode and 442 in the shift mode, while the CI dry run, the own
+checks and the early run shared the machine. The run was made again from
+the start on the same layout, from 7672646, and ended after 3 h 5 min
+(11,094 s), with the exact order count's trial flows, a bench run and a CI
+dry run beside it for most of that time. All four checks passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 11088 s
+   PASS  clocks       16 of 16 items passed, 11091 s
+   PASS  constrained  19 of 19 items passed, 11092 s
+           note: timed by set_max_delay alone, with no port budget: fab_rst_n, sched_rst_n
+   PASS  sdc          21 of 21 items passed, 11094 s
+   figures: timed_endpoints=2.0991e+05 exceptions=5 excepted_endpoints=8 max_delays_ns=4.305
+
+The clock check read a clock-pin slew of 40.9 ps at TT against 60, with no
+pin over, and port registers within 27.3 ps of the mean arrival for
+``sched_clk`` (SS, against 43.5) and 14.7 ps for ``fab_clk`` (against 40).

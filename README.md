@@ -19,10 +19,9 @@ estimate after three ECO rounds on the routed database, with every register
 clock pin under 60 ps of slew. A sign-off run of that layout without
 mutants passed slack in every mode and corner (+26.6 ps func/SS setup,
 +4.1 ps FF hold), electrical, equivalence, RTL check, LVS, crossings,
-routing and static drop (2.07% on each net), and DRC with no judged marker;
-its constraint and clock audit, which runs apart, did not finish before
-this landing (below), and the early run on the final DEF passed its sdc,
-constrained and exceptions checks. The scan
+routing and static drop (2.07% on each net), and DRC with no judged marker,
+and its constraint and clock audit, which runs apart, passed sdc,
+constrained, exceptions and clocks. The scan
 shift simulation and the four-state reset simulation pass on its final
 netlist.
 
@@ -89,15 +88,14 @@ goals open on the listed runs and workload figures. Mutants and coverage
 need a passing bench and were not judged. The constraint and clock audit
 runs in a run of its own (`--only sdc,constrained,exceptions,clocks`),
 because it searches from each of the 2,443 ports alone, in about two hours
-at four cores (1 h 56 min on the layout of 0764972, where it passed all
-four). On this layout it had judged 633 and 442 ports of the two modes
-after 2 h 12 min, while other runs shared the machine, and was stopped at
-the landing with no verdict, so those four checks have not run to the end
-on this layout.
-The command's early run on the final DEF (`make early-final`, eight
-minutes) passed sdc, constrained and exceptions,
-and `make targets` measures the clock-pin slew and the port registers
-against the clock check's bars in minutes.
+at four cores on an idle machine (1 h 56 min on the layout of 0764972). On
+this layout it passed all four (sdc 21 of 21, constrained 19 of 19,
+exceptions 3 of 3, clocks 16 of 16 items) in 3 h 5 min, with other runs
+beside it. The clock check read 40.9 ps of clock-pin slew at TT and port
+registers within 27.3 ps of the mean for `sched_clk`.
+The command's early run on the final DEF (`make early-final`) passes sdc,
+constrained and exceptions in eight minutes, and `make targets` measures the clock-pin slew and the port registers
+against the clock check's bars in minutes, for every layout.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
