@@ -226,8 +226,7 @@ The data mover sends each command's payload once, as one packet tagged with
 the slot, after the read command has been accepted. It must deliver the
 payload of one queue's commands in the order of their read commands. When
 it does not, the block still sends the queue in order and counts the breach
-in ``ORDER_COUNT``, within the limit given for that register in the
-interface document, but commands behind an unstaged one then hold staging
+in ``ORDER_COUNT``, but commands behind an unstaged one then hold staging
 space.
 
 The data mover must also keep a staging quota for each connection. It

@@ -252,11 +252,8 @@ only by ``sched_rst_n``, count modulo 2^64 and are never cleared by a read.
      - 0
      - payload packets whose last beat arrived while an earlier command of
        the same queue was not yet staged (the data mover's ordering rule was
-       broken). A packet that keeps the rule is never counted. The count is
-       exact while at most 16 queues have unstaged commands at once. A queue
-       that receives an unstaged command while 16 others have them is
-       counted only while its head is unstaged, until its list is empty, so
-       a breach behind its staged head can go uncounted.
+       broken). Each such packet is counted once, however many queues have
+       unstaged commands, and a packet that keeps the rule is never counted.
    * - 0x017
      - ``ILLEGAL_COUNT``
      - RO
@@ -487,9 +484,10 @@ A command counts as staged once all its payload has arrived and its staged
 event has passed the scheduler. When no other work waits there, that takes
 10 cycles after the last payload beat for a command that starts its queue
 and 7 for one behind a backlogged head. Staged events pass at most one a
-cycle, in the order in which their packets landed, except that the events
-of a queue beyond the 16 that the pending table tracks (see
-``ORDER_COUNT``) can be passed by later events that start queues. An event
+cycle, in the order in which their packets landed, with one exception. A
+queue that receives an unstaged command while 16 other queues have them
+stays outside the pending table until its list is empty, and its events
+can be passed by later events that start queues. An event
 that starts an idle queue waits for a cycle of the queue-state pipeline
 that appends, leaves and calendar and parked-list work leave free, and the
 queue joins the grant order once its table entry is built, about 8 cycles

@@ -163,7 +163,10 @@ Context word (128 bits, one for each slot):
    * - [124]
      - length is not zero
      - intake
-   * - [127:125]
+   * - [125]
+     - first unstaged command of an untracked queue
+     - intake (0), queue state, by update
+   * - [127:126]
      - reserved, 0
      - intake
 
@@ -196,22 +199,25 @@ word returned in the same cycle, so that link reaches the bank decode
 inside the context store. The queue state gives a link that is still on its
 way to the link port as ``ctx_rf_fwd_valid`` and ``ctx_rf_fwd_next`` in
 cycle c + 1, and the word returned in cycle c + 2 then carries that link
-with its valid bit set. Two update ports change one field each
-by read-modify-write. The link port (``ctx_link_valid``,
+with its valid bit set. Two update ports change a slot's word by
+read-modify-write. The link port (``ctx_link_valid``,
 ``ctx_link_ready``, ``ctx_link_slot``, ``ctx_link_next``) writes a slot's
-next link and sets its valid bit. The unit port (``ctx_unit_valid``,
+next link and sets its valid bit. With ``ctx_link_mark`` high it also sets
+the slot's mark (bit 125), and with ``ctx_link_mark_only`` also high it sets
+the mark and leaves the link as it is. The unit port (``ctx_unit_valid``,
 ``ctx_unit_ready``, ``ctx_unit_slot``, ``ctx_unit_value``) writes the first
 staging unit and returns the word as it was before the change on
 ``ctx_unit_rvalid`` and ``ctx_unit_rdata`` in cycle c + 2. Each accepted
 update keeps its slot and value in one of four hold entries of its port
 until its word is written, and every read of a held slot returns the word
-with that field changed. A slot is never held by both ports. The unit port
-waits for the refill's bank and the link port does not, and an update whose
-read or write-back loses its bank to the refill is done again from its hold
-entry. Bank priority in each cycle is refill read, the write-back of an
-update whose data has returned, transmit read, intake write, repeated
-update, unit read, link read, except that a unit read that the port can
-take goes ahead of a repeated update. The store decodes a link's bank into
+with that field changed. The mark is not patched into reads, because no
+read that can meet a held mark uses it. A slot is never held by both
+ports. The unit port waits for the refill's bank and the link port does
+not, and an update whose read or write-back loses its bank to the refill is
+done again from its hold entry. Bank priority in each cycle is refill
+read, the write-back of an update whose data has returned, transmit read,
+intake write, repeated update, unit read, link read, except that a unit
+read that the port can take goes ahead of a repeated update. The store decodes a link's bank into
 the macro enables in the cycle it is offered, so the queue state drives the
 link port straight from flops. Inside the store every request is first
 decoded to its bank, and each macro's address is picked by a chain in
@@ -221,12 +227,12 @@ update come from flops loaded a cycle ahead. The repeated update is the
 lowest hold entry that waits for one, found in the cycle before it can go,
 so a lone repeat still goes in the cycle after its loss. A unit or link
 read that its port does not take can still read the macro, and nothing
-uses that data. Links wait in a buffer of 11 entries. The
-queue state picks the next link to offer a cycle ahead, preferring one whose
-bank no recent update holds, and keeps the link in its buffer, where reads
-and staged events still see it, until the port takes it. Appends are held
-while more than 8 links wait, which leaves room for the appends already in
-the queue-word pipeline.
+uses that data. Links and marks wait in a buffer of 11 entries. The
+queue state picks the next request to offer a cycle ahead, preferring one
+whose bank no recent update holds, and keeps it in its buffer, where reads
+and staged events still see it, until the port takes it. Appends and the
+requests of the landing FIFO are held while more than 8 requests wait,
+which leaves room for the ops already in the queue-word pipeline.
 
 A link can wait at the port for many cycles, longer than its command takes
 to be granted, sent and released, so its slot could be given to a new
@@ -316,9 +322,65 @@ pending table keeps, for each queue that has an unstaged command, its first
 unstaged command. It judges each landing for order, counts
 ``ORDER_COUNT``, starts idle queues and decides when a served queue leaves.
 A queue that finds the table full is marked untracked in its word until its
-list is empty, and its landings then read the word. A winner whose second
-command is not yet loaded keeps its entry and re-reads its successor
-instead of leaving the table.
+list is empty. A winner whose second command is not yet loaded keeps its
+entry and re-reads its successor instead of leaving the table.
+
+Untracked queues. These queues are judged for order in the queue-word
+pipeline, with their state in bits that the words have free. Each context
+word has a mark (bit 125), which the intake writes as 0 with the rest of
+the word. Each queue word has three flags (bits 59 to 61). They say that
+the queue has unstaged commands, that a later command has landed early,
+and that the first unstaged command is the tail and not yet marked. An
+unstaged command appended to an untracked queue without unstaged commands
+sets the first and third flags and clears the second. That append has
+already pushed its own link, so the mark waits for the next append, whose
+link to the command is written with the mark set. The first unstaged
+command is therefore the marked one, or the tail while the third flag is
+set.
+
+A landing in a queue without a pending entry goes through the landing FIFO
+to P2, where it reads the queue word. Its mark comes with the word that the
+unit update returns when its event is pushed. When the first unstaged
+command lands, it passes the mark to its successor, unless a later command
+has already landed. In that case the pending table's walk reads the list
+from the successor to the first unstaged command, and the walk's result
+goes back through the pipeline as an op of its own. That op marks the
+command found, or clears the queue's unstaged and early flags at the end of
+the list. A first unstaged command that is the tail clears both flags when
+it lands. Any other landing of the queue while it has unstaged commands is
+a breach and sets the early flag, also one that comes before its own
+append. The breach is counted from P2, where the landing also starts the
+queue if it is the head of an idle one. Landings reach P2 in the order in
+which the pending table took them, so untracked queues are judged in
+landing order as tracked ones are, and ``ORDER_COUNT`` is exact for every
+queue.
+
+For example, with commands A, B and C of an untracked queue appended in
+that order, a landing order C, A, B counts one breach. B's append marks A.
+C's landing is a breach and sets the early flag. A's landing then walks
+from B, which is still unstaged and takes the mark. The early flag stays
+set, because a walk that stops does not know what lies behind it, so B's
+landing walks again from C, which has landed and is the tail, and clears
+both flags.
+
+A mark is set through the link port, alone or with a link, and it can be
+set after the unit update has read the word. The event being pushed
+therefore takes the marks that still wait in the link buffer and the one
+pushed in that cycle, and each later mark is patched into the waiting
+events and the landing FIFO's copy. The store takes no mark for a slot
+while the slot's unit update is held, and no unit update while a mark is
+held, so no mark falls between the two. A landing waits in the FIFO while
+an op of its queue is in P1 or P2, so that a mark set there reaches it. An
+append waits while the FIFO holds a landing of its queue, and an event is
+not taken while an append of its queue is in P1 or P2 or taken in the same
+cycle, so each landing meets the appends of its queue in their order. The
+walk starts in P2 and counts as busy until its result is issued, which
+holds event takes, appends, leaves, unit updates and the landing FIFO. It
+counts the landings in the FIFO as unstaged, because they are judged after
+it. A marked landing is not issued while another one is in P1 or P2, and
+the pending table starts no walk while a marked landing waits at the head
+of the FIFO or is in P1 or P2, so one walk runs at a time.
+Scheduler reset clears the flags with the queue words.
 
 Staged events. A landing's event waits in staging's queue of eight until
 its beats are in the macros and its context word is written, then in the
@@ -330,8 +392,9 @@ four, and one whose queue has no pending entry in the landing FIFO of four.
 The queue-word pipeline serves the activation FIFO ahead of the landing
 FIFO, and both after the calendar and parked-list services, appends and
 leaves, so a landing of an untracked queue can be passed by later events
-that start queues. On an idle block an activation reaches P2 10 cycles after the
-payload's last beat. Under load every buffer on the way can be full, and
+that start queues. An append is held while the landing FIFO holds a
+landing of its queue. On an idle block an activation reaches P2 10 cycles after the payload's
+last beat. Under load every buffer on the way can be full, and
 nothing bounds the wait for the pipeline, so the interface gives no upper
 bound.
 

@@ -102,6 +102,8 @@ module tumbes_txs #(
   logic         ctx_link_ready;
   logic [10:0]  ctx_link_slot;
   logic [10:0]  ctx_link_next;
+  logic         ctx_link_mark;
+  logic         ctx_link_mark_only;
   logic         ctx_unit_valid;
   logic         ctx_unit_ready;
   logic [10:0]  ctx_unit_slot;
@@ -360,6 +362,8 @@ module tumbes_txs #(
     .ctx_link_ready  (ctx_link_ready),
     .ctx_link_slot   (ctx_link_slot),
     .ctx_link_next   (ctx_link_next),
+    .ctx_link_mark   (ctx_link_mark),
+    .ctx_link_mark_only (ctx_link_mark_only),
     .ctx_unit_valid  (ctx_unit_valid),
     .ctx_unit_ready  (ctx_unit_ready),
     .ctx_unit_slot   (ctx_unit_slot),
@@ -481,6 +485,8 @@ module tumbes_txs #(
     .ctx_link_ready    (ctx_link_ready),
     .ctx_link_slot     (ctx_link_slot),
     .ctx_link_next     (ctx_link_next),
+    .ctx_link_mark     (ctx_link_mark),
+    .ctx_link_mark_only (ctx_link_mark_only),
     .ctx_unit_valid    (ctx_unit_valid),
     .ctx_unit_ready    (ctx_unit_ready),
     .ctx_unit_slot     (ctx_unit_slot),

@@ -1,8 +1,9 @@
 // Command contexts, one 128-bit word for each of 2,048 slots in eight banks.
-// Two update ports change one field each by read-modify-write: the link port
-// writes a slot's next link and the unit port its first staging unit. Each
-// update keeps its slot and value in a hold entry until its word is written,
-// and a read that meets a held slot gets that field patched on its way out.
+// Two update ports change a slot's word by read-modify-write: the link port
+// writes its next link, sets its first-unstaged mark, or both, and the unit
+// port writes its first staging unit. Each update keeps its slot and value in
+// a hold entry until its word is written, and a read that meets a held link
+// or unit gets that field patched on its way out.
 // The modified word goes back as the read data returns. When a read takes
 // the bank in that cycle, the update is done again from its hold entry by a
 // retry lane. Each cycle every bank serves one access, by priority: refill
@@ -46,6 +47,8 @@ module txs_context_store
   output logic         ctx_link_ready,
   input  logic [10:0]  ctx_link_slot,
   input  logic [10:0]  ctx_link_next,
+  input  logic         ctx_link_mark,
+  input  logic         ctx_link_mark_only,
 
   // first-unit updates, answered with the word as it was
   input  logic         ctx_unit_valid,
@@ -89,6 +92,8 @@ module txs_context_store
   logic [HOLDS-1:0] hold_retry_q;
   logic [10:0]      hold_slot_q [HOLDS];
   logic [10:0]      hold_value_q [HOLDS];
+  logic [PER_LANE-1:0] hold_mark_q;
+  logic [PER_LANE-1:0] hold_mark_only_q;
   logic [HOLDS-1:0] hold_done;
   logic [HOLDS-1:0] hold_again;
   logic [HOLDS-1:0] tx_match;
@@ -132,6 +137,7 @@ module txs_context_store
   logic [7:0]       other_addr [BANKS];
   logic [10:0]      ret_value [BANKS];
   logic [BANKS-1:0] ret_link;
+  logic [BANKS-1:0] ret_mark;
   logic [BANKS-1:0] ret_unit;
 
   // macro ports
@@ -296,13 +302,15 @@ module txs_context_store
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       ret_link[b] = 1'b0;
+      ret_mark[b] = 1'b0;
       ret_unit[b] = 1'b0;
       ret_value[b] = hold_value_q[upd_entry_q2[RETRY]];
       for (int l = 0; l < LANES; l++) begin
         if (upd_valid_q2[l] && upd_bank_q2[l] == 3'(b)) begin
           ret_value[b] = hold_value_q[upd_entry_q2[l]];
           if (upd_entry_q2[l] < HW'(PER_LANE)) begin
-            ret_link[b] = 1'b1;
+            ret_link[b] = ~hold_mark_only_q[upd_entry_q2[l][HW-2:0]];
+            ret_mark[b] = hold_mark_q[upd_entry_q2[l][HW-2:0]];
           end else begin
             ret_unit[b] = 1'b1;
           end
@@ -349,6 +357,9 @@ module txs_context_store
       bank_wdata[b] = ret_q[b] ? bank_rdata[b] : ctx_wr_data;
       if (ret_link[b]) begin
         bank_wdata[b][CTX_NEXT_LSB +: NEXT_BITS] = {1'b1, ret_value[b]};
+      end
+      if (ret_mark[b]) begin
+        bank_wdata[b][CTX_MARK_BIT] = 1'b1;
       end
       if (ret_unit[b]) begin
         bank_wdata[b][CTX_UNIT_LSB +: UNIT_BITS] = ret_value[b][UNIT_BITS-1:0];
@@ -536,6 +547,12 @@ module txs_context_store
   // The free entry takes every offered update, which keeps the late
   // acceptance off these enables. It is not read until it is busy.
   always_ff @(posedge sched_clk) begin
+    for (int e = 0; e < PER_LANE; e++) begin
+      if (ctx_link_valid & hold_any_free[LINK] & (hold_alloc[LINK] == HW'(e))) begin
+        hold_mark_q[e] <= ctx_link_mark;
+        hold_mark_only_q[e] <= ctx_link_mark_only;
+      end
+    end
     for (int l = 0; l < 2; l++) begin
       for (int e = 0; e < PER_LANE; e++) begin
         if (req_valid[l] & hold_any_free[l] & (hold_alloc[l] == HW'(l * PER_LANE + e))) begin
@@ -583,6 +600,13 @@ module txs_context_store
   logic [10:0] rf_value;
   logic [10:0] tx_value;
   logic        rf_link;
+  logic [PER_LANE-1:0] rf_link_held;
+  logic [PER_LANE-1:0] tx_link_held;
+
+  // The refill and transmit reads do not use the mark, so a held mark alone
+  // patches nothing.
+  assign rf_link_held = rf_match[PER_LANE-1:0] & ~hold_mark_only_q;
+  assign tx_link_held = tx_match_q1[PER_LANE-1:0] & ~hold_mark_only_q;
 
   always_comb begin
     rf_value = '0;
@@ -595,7 +619,7 @@ module txs_context_store
 
   // A link still on its way to the link port is given for the refill read
   // of its slot a cycle after the read, and it is put in ahead of a held one.
-  assign rf_link = ctx_rf_fwd_valid | (|rf_match[PER_LANE-1:0]);
+  assign rf_link = ctx_rf_fwd_valid | (|rf_link_held);
 
   // A read of a held slot takes the bank's word with the held field put in.
   // The bank and the patch of each read are decoded a cycle ahead, so the
@@ -608,7 +632,7 @@ module txs_context_store
     end
     rf_link_q2 <= rf_link;
     rf_unit_q2 <= |rf_match[HOLDS-1:PER_LANE];
-    tx_link_q2 <= |tx_match_q1[PER_LANE-1:0];
+    tx_link_q2 <= |tx_link_held;
     tx_unit_q2 <= |tx_match_q1[HOLDS-1:PER_LANE];
     rf_next_q2 <= ctx_rf_fwd_valid ? ctx_rf_fwd_next : rf_value;
     rf_unit_value_q2 <= rf_value[UNIT_BITS-1:0];

@@ -27,6 +27,7 @@ package txs_pkg;
   localparam int CTX_NEXT_LSB = 103;
   localparam int CTX_NEXT_VALID_BIT = 114;
   localparam int CTX_UNIT_LSB = 115;
+  localparam int CTX_MARK_BIT = 125;
 
   // context update fields
   localparam logic CTX_FIELD_NEXT = 1'b0;

@@ -3,8 +3,10 @@
 // context read of the scheduler. Changes to queue words go through one
 // in-order read-modify-write pipeline with forwarding. Staged events do not
 // use it: a small table of the queues that have unstaged commands holds each
-// one's first unstaged command, so a landing payload is checked against it
-// for order and starts a queue only when it is the head of an idle one.
+// one's first unstaged command, so a landing payload is checked for order and
+// starts a queue only when it is the head of an idle one. Queues beyond the
+// table mark that command in its context word and are judged in the word
+// pipeline.
 // Complete table entries are built from context reads in cycles that the
 // table's own reads leave free.
 module txs_queue_state
@@ -43,6 +45,8 @@ module txs_queue_state
   input  logic                  ctx_link_ready,
   output logic [10:0]           ctx_link_slot,
   output logic [10:0]           ctx_link_next,
+  output logic                  ctx_link_mark,
+  output logic                  ctx_link_mark_only,
   output logic                  ctx_unit_valid,
   input  logic                  ctx_unit_ready,
   output logic [10:0]           ctx_unit_slot,
@@ -158,6 +162,9 @@ module txs_queue_state
   localparam int QW_HELD_BIT = 47;
   localparam int QW_LINK_LSB = 48;
   localparam int QW_UNTRACKED_BIT = 58;
+  localparam int QW_UNSTAGED_BIT = 59;
+  localparam int QW_EARLY_BIT = 60;
+  localparam int QW_TAIL_LEADS_BIT = 61;
 
   // word operations
   localparam logic [3:0] OP_APPEND = 4'd0;
@@ -170,6 +177,7 @@ module txs_queue_state
   localparam logic [3:0] OP_CAL_POP = 4'd7;
   localparam logic [3:0] OP_PARK_POP = 4'd8;
   localparam logic [3:0] OP_STAGED = 4'd9;
+  localparam logic [3:0] OP_WALKED = 4'd10;
 
   // queues with unstaged commands
   localparam int PENDING = 16;
@@ -186,7 +194,8 @@ module txs_queue_state
     logic [7:0]    conn;
     logic [9:0]    qlink;
     logic [6:0]    entry;
-    logic          breach;
+    logic          intake;
+    logic          mark;
   } qop_t;
 
   typedef struct packed {
@@ -359,16 +368,24 @@ module txs_queue_state
     .count     (act_fifo_count)
   );
 
-  // landings in queues without a pending entry, for the word lane
+  // Landings in queues without a pending entry, for the word lane. Their
+  // slots, queues and marks are kept apart from the FIFO, where each can be
+  // compared or patched.
+  logic [3:0]  lane_valid_q;
+  logic [10:0] lane_slot_q  [4];
+  logic [9:0]  lane_queue_q [4];
+  logic [3:0]  lane_mark_q;
+  logic [1:0]  lane_in_q;
+  logic [1:0]  lane_out_q;
   logic        stg_fifo_valid;
-  logic [21:0] stg_fifo_head;
+  logic [12:0] stg_fifo_head;
   logic [2:0]  stg_fifo_count;
   logic        stg_fifo_pop;
   logic        stg_fifo_push;
-  logic [21:0] stg_fifo_in;
+  logic [12:0] stg_fifo_in;
 
   txs_sched_fifo #(
-    .WIDTH (22),
+    .WIDTH (13),
     .DEPTH (4)
   ) u_staged_fifo (
     .clk       (sched_clk),
@@ -467,9 +484,15 @@ module txs_queue_state
   logic [LINKS-1:0] lk_valid_q;
   logic [10:0]      lk_slot_q  [LINKS];
   logic [10:0]      lk_value_q [LINKS];
+  logic [LINKS-1:0] lk_mark_q;
+  logic [LINKS-1:0] lk_mark_only_q;
   logic             lk_push;
   logic [10:0]      lk_push_slot;
   logic [10:0]      lk_push_value;
+  logic             lk_push_mark;
+  logic             lk_push_mark_only;
+  logic             lk_push_link;
+  logic             mark_push;
   logic             lk_pop;
   logic [LW-1:0]    lk_pop_at;
   logic [LW:0]      lk_count;
@@ -513,6 +536,8 @@ module txs_queue_state
       if (lk_push && lk_push_at == LW'(k)) begin
         lk_slot_q[k] <= lk_push_slot;
         lk_value_q[k] <= lk_push_value;
+        lk_mark_q[k] <= lk_push_mark;
+        lk_mark_only_q[k] <= lk_push_mark_only;
       end
     end
   end
@@ -617,6 +642,10 @@ module txs_queue_state
   logic            issue;
   qop_t            issue_op;
   logic            walk_busy_q;
+  logic [10:0]     walk_slot_q;
+  logic [9:0]      walk_queue_q;
+  logic            walk_result_q;
+  logic            walk_found_q;
   logic            lv_query;
   logic            query_free;
   logic            walk_ask_q;
@@ -641,10 +670,20 @@ module txs_queue_state
     src_op[2].entry = lv_fifo_head.entry;
     src_op[2].conn = lv_fifo_head.conn;
     src_op[3] = '0;
-    src_op[3].kind = OP_STAGED;
-    src_op[3].queue = stg_fifo_head[21:12];
-    src_op[3].slot = stg_fifo_head[11:1];
-    src_op[3].breach = stg_fifo_head[0];
+    if (walk_result_q) begin
+      src_op[3].kind = OP_WALKED;
+      src_op[3].queue = walk_queue_q;
+      src_op[3].linkv = walk_found_q;
+      src_op[3].link = walk_slot_q;
+    end else begin
+      src_op[3].kind = OP_STAGED;
+      src_op[3].queue = lane_queue_q[lane_out_q];
+      src_op[3].slot = lane_slot_q[lane_out_q];
+      src_op[3].intake = stg_fifo_head[12];
+      src_op[3].linkv = stg_fifo_head[11];
+      src_op[3].link = stg_fifo_head[10:0];
+      src_op[3].mark = lane_mark_q[lane_out_q];
+    end
     src_op[4] = '0;
     src_op[4].kind = OP_ACT;
     src_op[4].queue = act_fifo_head[20:11];
@@ -699,9 +738,34 @@ module txs_queue_state
   assign src_valid[0] = cal_qsv_valid;
   assign src_valid[1] = park_qsv_valid;
   assign src_valid[2] = lv_fifo_valid & ~walk_busy_q & (~lv_sync | (query_free & lv_synced));
-  assign src_valid[3] = stg_fifo_valid;
+  // A landing without a pending entry waits while an op of its queue is in
+  // P1 or P2, so that a mark set by that op reaches it in the lane. A marked
+  // landing also waits while another one is in P1 or P2, because either may
+  // start a walk. A walk's result takes the lane's place.
+  logic staged_queue_ahead;
+  logic staged_walker_ahead;
+  logic lane_walker;
+
+  assign staged_queue_ahead = (p1_valid_q & (p1_op_q.queue == lane_queue_q[lane_out_q]))
+                            | (p2_valid_q & (p2_op_q.queue == lane_queue_q[lane_out_q]));
+  assign staged_walker_ahead = (p1_valid_q & (p1_op_q.kind == OP_STAGED) & p1_op_q.mark)
+                             | (p2_valid_q & (p2_op_q.kind == OP_STAGED) & p2_op_q.mark);
+  assign lane_walker = lane_mark_q[lane_out_q];
+  assign src_valid[3] = walk_result_q
+                      | (stg_fifo_valid & ~walk_busy_q & ~staged_queue_ahead & ~(lane_walker & staged_walker_ahead));
   assign src_valid[4] = act_fifo_valid;
-  assign src_valid[5] = app_valid & ~walk_busy_q & (probe_leaves_q == '0) & ~probe_leave_in;
+  // An append waits while a landing of its queue waits for the word lane,
+  // so that the landing reaches P2 ahead of it.
+  logic lane_app_queue;
+
+  always_comb begin
+    lane_app_queue = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      lane_app_queue = lane_app_queue | (lane_valid_q[k] & (lane_queue_q[k] == app_queue));
+    end
+  end
+
+  assign src_valid[5] = app_valid & ~walk_busy_q & ~lane_app_queue & (probe_leaves_q == '0) & ~probe_leave_in;
 
   // room downstream for everything that the operations ahead may push
   logic build_room;
@@ -726,7 +790,7 @@ module txs_queue_state
     if (!build_room || !calins_room) begin
       src_ok[1] = src_ok[1] & ~park_qsv_pop;
       src_ok[2] = src_ok[2] & ~(lv_fifo_head.kind == LEAVE_IDLE);
-      src_ok[3] = 1'b0;
+      src_ok[3] = src_ok[3] & walk_result_q;
       src_ok[4] = 1'b0;
       src_ok[5] = 1'b0;
     end
@@ -737,14 +801,14 @@ module txs_queue_state
       src_ok[2] = src_ok[2] & ~(lv_fifo_head.kind == LEAVE_PARK);
     end
     if (!link_room) begin
+      src_ok[3] = 1'b0;
       src_ok[5] = 1'b0;
     end
   end
 
   // The lists' services go first, then appends, because landings wait
-  // while an append does. Activations go ahead of landings without a
-  // pending entry, because such a landing in a queue that turned untracked
-  // behind a waiting activation would otherwise count as a breach.
+  // while an append does, then leaves, activations and landings without a
+  // pending entry.
   always_comb begin
     src_pick = '0;
     if (src_ok[0]) begin
@@ -778,7 +842,7 @@ module txs_queue_state
   assign cal_qsv_ready = src_pick[0];
   assign park_qsv_ready = src_pick[1];
   assign lv_fifo_pop = src_pick[2];
-  assign stg_fifo_pop = src_pick[3];
+  assign stg_fifo_pop = src_pick[3] & ~walk_result_q;
   assign act_fifo_pop = src_pick[4];
   assign app_take = src_pick[5];
   assign app_ready = app_take;
@@ -984,8 +1048,14 @@ module txs_queue_state
   assign w_link = word[QW_LINK_LSB +: QUEUE_BITS];
 
   logic        w_untracked;
+  logic        w_unstaged;
+  logic        w_early;
+  logic        w_tail_leads;
 
   assign w_untracked = word[QW_UNTRACKED_BIT];
+  assign w_unstaged = word[QW_UNSTAGED_BIT];
+  assign w_early = word[QW_EARLY_BIT];
+  assign w_tail_leads = word[QW_TAIL_LEADS_BIT];
 
   // the pending entry of the queue in P2, and a pre-staged slot
   logic [PENDING-1:0] p2_match_q;
@@ -1067,6 +1137,13 @@ module txs_queue_state
   logic        p2_idle;
   logic        p2_ps_pop;
   logic        p2_breach;
+  logic        p2_walk;
+  logic        staged_lead;
+
+  // The first unstaged command of an untracked queue is the tail while the
+  // tail leads, and otherwise the marked command. A landing before its own
+  // append lies behind every command of the list.
+  assign staged_lead = ~p2_op_q.intake & (w_tail_leads ? (w_tail == p2_op_q.slot) : p2_op_q.mark);
 
   always_comb begin
     new_word = word;
@@ -1091,6 +1168,9 @@ module txs_queue_state
     p2_idle = 1'b0;
     p2_ps_pop = 1'b0;
     p2_breach = 1'b0;
+    p2_walk = 1'b0;
+    lk_push_mark = 1'b0;
+    lk_push_mark_only = 1'b0;
 
     case (p2_op_q.kind)
       // An append to an empty list makes the queue idle on its new head,
@@ -1124,6 +1204,19 @@ module txs_queue_state
             end
           end
         end
+
+        // In an untracked queue the first unstaged command is left unmarked
+        // while it is the tail, because its append already pushes a link.
+        // The next append marks it with the link that it writes there.
+        if (w_untracked && w_unstaged && w_tail_leads) begin
+          lk_push_mark = 1'b1;
+          new_word[QW_TAIL_LEADS_BIT] = 1'b0;
+        end
+        if (!p2_pre && new_word[QW_UNTRACKED_BIT] && !(w_untracked && w_unstaged)) begin
+          new_word[QW_UNSTAGED_BIT] = 1'b1;
+          new_word[QW_EARLY_BIT] = 1'b0;
+          new_word[QW_TAIL_LEADS_BIT] = 1'b1;
+        end
       end
 
       // the head of an idle queue has landed
@@ -1134,19 +1227,34 @@ module txs_queue_state
       end
 
       // A landing in a queue without a pending entry. In an untracked queue
-      // it starts the queue if it is the head of an idle one, and it is a
-      // breach when the head is unstaged. Otherwise its append is still to
-      // come and the pending table has already judged it.
+      // with unstaged commands the first unstaged one hands its mark to its
+      // successor, or walks when a later command has landed early, or
+      // closes the queue's unstaged flag when it is the tail. Any other
+      // landing is a breach. The landing also starts the queue if it is
+      // the head of an idle one.
       OP_STAGED: begin
         p2_write = 1'b0;
-        p2_breach = p2_op_q.breach;
-        if (w_untracked && w_nonempty) begin
-          p2_breach = ~w_held & (w_head != p2_op_q.slot);
-          if (!w_held && w_head == p2_op_q.slot) begin
-            new_word[QW_HELD_BIT] = 1'b1;
+        if (w_untracked && w_unstaged) begin
+          if (!staged_lead) begin
+            p2_breach = 1'b1;
+            new_word[QW_EARLY_BIT] = 1'b1;
             p2_write = 1'b1;
-            act = 1'b1;
+          end else if (w_tail_leads || !p2_op_q.linkv) begin
+            new_word[QW_UNSTAGED_BIT] = 1'b0;
+            new_word[QW_EARLY_BIT] = 1'b0;
+            p2_write = 1'b1;
+          end else if (w_early) begin
+            p2_walk = 1'b1;
+          end else begin
+            lk_push = 1'b1;
+            lk_push_mark = 1'b1;
+            lk_push_mark_only = 1'b1;
           end
+        end
+        if (w_untracked && w_nonempty && !w_held && w_head == p2_op_q.slot) begin
+          new_word[QW_HELD_BIT] = 1'b1;
+          p2_write = 1'b1;
+          act = 1'b1;
         end
       end
 
@@ -1211,6 +1319,20 @@ module txs_queue_state
         act = 1'b1;
       end
 
+      // An untracked queue's walk has ended. It marks the unstaged command
+      // that it found, or else closes the queue's unstaged flag.
+      OP_WALKED: begin
+        if (p2_op_q.linkv) begin
+          p2_write = 1'b0;
+          lk_push = 1'b1;
+          lk_push_mark = 1'b1;
+          lk_push_mark_only = 1'b1;
+        end else begin
+          new_word[QW_UNSTAGED_BIT] = 1'b0;
+          new_word[QW_EARLY_BIT] = 1'b0;
+        end
+      end
+
       default: begin
         p2_write = 1'b0;
       end
@@ -1240,11 +1362,14 @@ module txs_queue_state
       p2_idle = 1'b0;
       p2_ps_pop = 1'b0;
       p2_breach = 1'b0;
+      p2_walk = 1'b0;
     end
   end
 
-  assign lk_push_slot = w_tail;
+  assign lk_push_slot = (p2_op_q.kind == OP_APPEND) ? w_tail : p2_op_q.link;
   assign lk_push_value = p2_op_q.slot;
+  assign lk_push_link = lk_push & ~lk_push_mark_only;
+  assign mark_push = lk_push & lk_push_mark;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -1306,7 +1431,7 @@ module txs_queue_state
     end else begin
       cal_reply_q <= pop_reply & (p2_op_q.kind == OP_CAL_POP);
       rt_valid_q <= retire_reply;
-      note_q <= lk_push & w_held;
+      note_q <= lk_push_link & w_held;
     end
   end
 
@@ -1454,6 +1579,7 @@ module txs_queue_state
   logic [10:0] un_slot_q  [2];
   logic [2:0]  un_bank_q  [3];
   logic [2:0]  ln_valid_q;
+  logic        ln_link_q;
   logic [10:0] ln_slot_q;
   logic [10:0] ln_value_q;
   logic [2:0]  ln_bank_q  [3];
@@ -1496,6 +1622,8 @@ module txs_queue_state
   logic [LW-1:0]    lo_at_q;
   logic [10:0]      lo_slot_q;
   logic [10:0]      lo_next_q;
+  logic             lo_mark_q;
+  logic             lo_mark_only_q;
   logic [LINKS-1:0] link_offer;
   logic             link_any_offer;
   logic [LW-1:0]    link_offer_at;
@@ -1557,6 +1685,8 @@ module txs_queue_state
   logic             offer_seen;
   logic [10:0]      lo_pick_slot;
   logic [10:0]      lo_pick_next;
+  logic             lo_pick_mark;
+  logic             lo_pick_mark_only;
 
   always_comb begin
     clear_seen = 1'b0;
@@ -1570,9 +1700,13 @@ module txs_queue_state
     lo_pick_hot = link_any_clear ? clear_first : offer_first;
     lo_pick_slot = '0;
     lo_pick_next = '0;
+    lo_pick_mark = 1'b0;
+    lo_pick_mark_only = 1'b0;
     for (int k = 0; k < LINKS; k++) begin
       lo_pick_slot = lo_pick_slot | (lk_slot_q[k] & {11{lo_pick_hot[k]}});
       lo_pick_next = lo_pick_next | (lk_value_q[k] & {11{lo_pick_hot[k]}});
+      lo_pick_mark = lo_pick_mark | (lk_mark_q[k] & lo_pick_hot[k]);
+      lo_pick_mark_only = lo_pick_mark_only | (lk_mark_only_q[k] & lo_pick_hot[k]);
     end
   end
 
@@ -1604,10 +1738,14 @@ module txs_queue_state
         lo_at_q <= lk_push_at;
         lo_slot_q <= lk_push_slot;
         lo_next_q <= lk_push_value;
+        lo_mark_q <= lk_push_mark;
+        lo_mark_only_q <= lk_push_mark_only;
       end else begin
         lo_at_q <= lo_pick;
         lo_slot_q <= lo_pick_slot;
         lo_next_q <= lo_pick_next;
+        lo_mark_q <= lo_pick_mark;
+        lo_mark_only_q <= lo_pick_mark_only;
       end
     end
   end
@@ -1616,6 +1754,8 @@ module txs_queue_state
   assign ctx_link_valid = lo_valid_q;
   assign ctx_link_slot = lo_slot_q;
   assign ctx_link_next = lo_next_q;
+  assign ctx_link_mark = lo_mark_q;
+  assign ctx_link_mark_only = lo_mark_only_q;
   assign lk_pop = lo_valid_q & ctx_link_ready;
 
   always_ff @(posedge sched_clk) begin
@@ -1633,6 +1773,7 @@ module txs_queue_state
     un_slot_q[1] <= un_slot_q[0];
     ln_slot_q <= ctx_link_slot;
     ln_value_q <= ctx_link_next;
+    ln_link_q <= ~ctx_link_mark_only;
     un_bank_q[0] <= sk_slot_q[0][2:0];
     ln_bank_q[0] <= ctx_link_slot[2:0];
     for (int k = 1; k < 3; k++) begin
@@ -1650,6 +1791,7 @@ module txs_queue_state
   logic [9:0]  ev_queue_q [4];
   logic        ev_nv_q    [4];
   logic [10:0] ev_next_q  [4];
+  logic        ev_mark_q  [4];
   logic [2:0]  ev_count_q;
   logic [2:0]  ev_push_at;
   logic        ev_push;
@@ -1660,6 +1802,8 @@ module txs_queue_state
   logic        snoop;
   logic        ev_nv_s   [5];
   logic [10:0] ev_next_s [5];
+  logic        ev_in_mark;
+  logic        ev_mark_s [5];
 
   assign ev_count = ev_count_q;
   assign ev_any = ev_valid_q[0];
@@ -1669,18 +1813,29 @@ module txs_queue_state
   assign ev_in_queue = ctx_unit_rdata[CTX_QUEUE_LSB +: QUEUE_BITS];
   assign snoop = p2_valid_q & (p2_op_q.kind == OP_APPEND) & w_nonempty;
 
+  // The first-unstaged mark comes with the landed word. A mark still
+  // waiting for the link port is put in here, and one pushed later is
+  // patched into the waiting event. The store takes no mark for a slot
+  // while its unit update is held, so none is missed in between.
   always_comb begin
     ev_in_nv = ctx_unit_rdata[CTX_NEXT_VALID_BIT];
     ev_in_next = ctx_unit_rdata[CTX_NEXT_LSB +: SLOT_BITS];
+    ev_in_mark = ctx_unit_rdata[CTX_MARK_BIT] | (mark_push & (lk_push_slot == ev_in_slot));
     for (int k = 0; k < LINKS; k++) begin
       if (lk_valid_q[k] && lk_slot_q[k] == ev_in_slot) begin
-        ev_in_nv = 1'b1;
-        ev_in_next = lk_value_q[k];
+        if (!lk_mark_only_q[k]) begin
+          ev_in_nv = 1'b1;
+          ev_in_next = lk_value_q[k];
+        end
+        if (lk_mark_q[k]) begin
+          ev_in_mark = 1'b1;
+        end
       end
     end
   end
 
-  // successors with this cycle's link filled in
+  // successors with this cycle's link filled in, and marks with this
+  // cycle's mark
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       ev_nv_s[k] = ev_nv_q[k];
@@ -1689,9 +1844,11 @@ module txs_queue_state
         ev_nv_s[k] = 1'b1;
         ev_next_s[k] = p2_op_q.slot;
       end
+      ev_mark_s[k] = ev_mark_q[k] | (mark_push & (lk_push_slot == ev_slot_q[k]));
     end
     ev_nv_s[4] = 1'b0;
     ev_next_s[4] = '0;
+    ev_mark_s[4] = 1'b0;
   end
 
   // the head is always entry 0
@@ -1718,24 +1875,22 @@ module txs_queue_state
         ev_queue_q[k] <= ev_in_queue;
         ev_nv_q[k] <= ev_in_nv | (snoop & (w_tail == ev_in_slot));
         ev_next_q[k] <= (snoop & (w_tail == ev_in_slot)) ? p2_op_q.slot : ev_in_next;
+        ev_mark_q[k] <= ev_in_mark;
       end else if (ev_take && k < 3) begin
         ev_slot_q[k] <= ev_slot_q[(k + 1) % 4];
         ev_queue_q[k] <= ev_queue_q[(k + 1) % 4];
         ev_nv_q[k] <= ev_nv_s[k + 1];
         ev_next_q[k] <= ev_next_s[k + 1];
+        ev_mark_q[k] <= ev_mark_s[k + 1];
       end else begin
         ev_nv_q[k] <= ev_nv_s[k];
         ev_next_q[k] <= ev_next_s[k];
+        ev_mark_q[k] <= ev_mark_s[k];
       end
     end
   end
 
-  // slots of the landings that wait for the word lane
-  logic [3:0]  lane_valid_q;
-  logic [10:0] lane_slot_q [4];
-  logic [1:0]  lane_in_q;
-  logic [1:0]  lane_out_q;
-
+  // the word lane's copy
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       lane_valid_q <= '0;
@@ -1756,6 +1911,18 @@ module txs_queue_state
   always_ff @(posedge sched_clk) begin
     if (stg_fifo_push) begin
       lane_slot_q[lane_in_q] <= ev_slot_q[0];
+      lane_queue_q[lane_in_q] <= ev_queue_q[0];
+    end
+  end
+
+  // a mark set while the landing waits
+  always_ff @(posedge sched_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (stg_fifo_push && lane_in_q == 2'(k)) begin
+        lane_mark_q[k] <= ev_mark_s[0];
+      end else if (mark_push && lane_slot_q[k] == lk_push_slot) begin
+        lane_mark_q[k] <= 1'b1;
+      end
     end
   end
 
@@ -1801,8 +1968,8 @@ module txs_queue_state
   logic          ev_ps_push;
   logic          ps_free;
   logic [1:0]    ps_free_at;
-  logic          intake_pre;
   logic          p12_append;
+  logic          ev_tracked;
 
   assign ev_slot = ev_slot_q[0];
   assign ev_queue = ev_queue_q[0];
@@ -1812,19 +1979,15 @@ module txs_queue_state
   assign ev_first = ev_hit & pnd_fv_q[ev_idx] & (pnd_first_q[ev_idx] == ev_slot);
   assign ev_early = pnd_early_q[ev_idx] != '0;
   assign ev_act = ev_first & pnd_idle_q[ev_idx];
-  assign ev_walk = ev_first & ev_early & ev_nv;
+  assign ev_tracked = ev_hit & pnd_fv_q[ev_idx];
 
   always_comb begin
     ps_free = 1'b0;
     ps_free_at = '0;
-    intake_pre = 1'b0;
     for (int k = 3; k >= 0; k--) begin
       if (!ps_valid_q[k]) begin
         ps_free = 1'b1;
         ps_free_at = 2'(k);
-      end
-      if (ps_valid_q[k] && ps_slot_q[k] == app_slot) begin
-        intake_pre = 1'b1;
       end
     end
   end
@@ -1848,11 +2011,13 @@ module txs_queue_state
   assign ev_at_intake = app_valid & ~app_take & (app_slot == ev_slot);
   assign ev_ps_push = ev_at_intake & ~(ev_hit & pnd_fv_q[ev_idx] & ev_first);
 
-  // A landing is a breach of the data mover's order while an earlier
-  // command of the queue is unstaged: the first unstaged one, or the
-  // command waiting at the head of the intake.
-  assign ev_breach = (ev_hit & pnd_fv_q[ev_idx] & ~ev_first)
-                   | (~(ev_hit & pnd_fv_q[ev_idx]) & app_valid & ~app_take & (app_queue == ev_queue) & (app_slot != ev_slot) & ~intake_pre);
+  // A landing in a queue with a pending entry is a breach of the data
+  // mover's order unless it is the entry's first command. Landings in other
+  // queues are judged in P2.
+  assign ev_breach = ev_tracked & ~ev_first;
+
+  // walk from a first unstaged command behind early landings
+  assign ev_walk = ev_first & ev_early & ev_nv;
 
   assign p12_append = (p1_valid_q & (p1_op_q.kind == OP_APPEND) & (p1_op_q.queue == ev_queue))
                     | (p2_valid_q & (p2_op_q.kind == OP_APPEND) & (p2_op_q.queue == ev_queue));
@@ -1863,7 +2028,10 @@ module txs_queue_state
   logic ev_stall_taken;
   logic ev_stall_kept;
 
+  // A walk is not started while a landing that may start one of its own
+  // waits at the head of the word lane or is in P1 or P2.
   assign ev_stall_base = walk_busy_q
+                       | (ev_walk & (staged_walker_ahead | (stg_fifo_valid & lane_walker)))
                        | (~(ev_hit & pnd_fv_q[ev_idx]) & p12_append)
                        | (p1_valid_q & (p1_op_q.kind == OP_LV_IDLE) & (p1_op_q.queue == ev_queue))
                        | (p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & (p2_op_q.queue == ev_queue))
@@ -1877,7 +2045,7 @@ module txs_queue_state
 
   // landings without a pending entry read their queue word
   assign stg_fifo_push = ev_take & ~ev_hit;
-  assign stg_fifo_in = {ev_queue, ev_slot, ev_breach};
+  assign stg_fifo_in = {ev_at_intake, ev_nv, ev_next};
 
   // breaches are counted one a cycle
   logic [1:0] order_owed_q;
@@ -1909,7 +2077,8 @@ module txs_queue_state
   // walk over commands that landed early, to find the first unstaged one
 
   logic [PW-1:0] walk_idx_q;
-  logic [10:0]   walk_slot_q;
+  logic          walk_untracked_q;
+  logic          walk_result_taken;
   logic          walk_issue;
   logic          walk_done;
   logic          walk_pending;
@@ -1920,7 +2089,6 @@ module txs_queue_state
   logic rd_done;
   logic [1:0] rd_done_kind;
   logic rd_staged;
-  logic rd_slot_late_q;
   logic rd_next_valid;
   logic [10:0] rd_next;
 
@@ -1942,16 +2110,23 @@ module txs_queue_state
     end
   end
 
-  assign walk_staged = stg_query_staged & ~rd_slot_late_q & ~walk_pending;
+  assign walk_staged = stg_query_staged & ~rd_late_q & ~walk_pending;
   assign walk_early = pnd_early_q[walk_idx_q] - EARLY_BITS'(walk_staged);
-  assign walk_more = walk_staged & rd_next_valid & (walk_early != '0);
+  // An untracked queue keeps no count of its early landings, so its walk
+  // goes on to the first unstaged command or the end of the list.
+  assign walk_more = walk_staged & rd_next_valid & (walk_untracked_q | (walk_early != '0));
+
+  // An untracked queue's walk ends with an op in the word pipeline, and the
+  // walk counts as busy until that op is issued.
+  assign walk_result_taken = src_pick[3] & walk_result_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       walk_busy_q <= 1'b0;
       walk_ask_q <= 1'b0;
+      walk_result_q <= 1'b0;
     end else begin
-      if (ev_take && ev_walk) begin
+      if ((ev_take && ev_walk) || p2_walk) begin
         walk_busy_q <= 1'b1;
         walk_ask_q <= 1'b1;
       end else if (walk_issue) begin
@@ -1959,7 +2134,11 @@ module txs_queue_state
       end else if (walk_done && walk_more) begin
         walk_ask_q <= 1'b1;
       end else if (walk_done) begin
+        walk_busy_q <= walk_untracked_q;
+        walk_result_q <= walk_untracked_q;
+      end else if (walk_result_taken) begin
         walk_busy_q <= 1'b0;
+        walk_result_q <= 1'b0;
       end
     end
   end
@@ -1981,8 +2160,16 @@ module txs_queue_state
     if (ev_take && ev_walk) begin
       walk_idx_q <= ev_idx;
       walk_slot_q <= ev_next;
+      walk_untracked_q <= 1'b0;
+    end else if (p2_walk) begin
+      walk_slot_q <= p2_op_q.link;
+      walk_untracked_q <= 1'b1;
+      walk_queue_q <= p2_op_q.queue;
     end else if (walk_done && walk_more) begin
       walk_slot_q <= rd_next;
+    end
+    if (walk_done && !walk_more) begin
+      walk_found_q <= ~walk_staged;
     end
   end
 
@@ -1993,7 +2180,7 @@ module txs_queue_state
   logic walk_free;
 
   assign ev_free = ev_take & ev_first & ~ev_nv;
-  assign walk_free = walk_done & walk_staged & ~rd_next_valid;
+  assign walk_free = walk_done & walk_staged & ~rd_next_valid & ~walk_untracked_q;
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
@@ -2054,7 +2241,7 @@ module txs_queue_state
       end
     end
 
-    if (walk_done) begin
+    if (walk_done && !walk_untracked_q) begin
       pnd_early_q[walk_idx_q] <= walk_early;
       if (!walk_staged) begin
         pnd_first_q[walk_idx_q] <= walk_slot_q;
@@ -2202,10 +2389,9 @@ module txs_queue_state
   // through the pending table or the queue word also counts as unstaged, so
   // the queue is not granted ahead of the word's view of it. Landings of
   // other slots do not matter.
-  // A walk counts only the slot's own landing that is still to be judged by
-  // the pending table. The landings that wait for the word lane were judged
-  // when they were taken, and a landed command that the walk took as
-  // unstaged would stay first unstaged for good.
+  // A walk counts the same landings as unstaged. Those that wait for the
+  // word lane are judged in P2, after the walk, and only landings of
+  // untracked queues can be walked there.
   logic rd_late_q;
   logic rd_late;
   logic rd_slot_late;
@@ -2266,7 +2452,6 @@ module txs_queue_state
     rd_slot_q[1] <= rd_slot_q[0];
     rd_probe_q <= {rd_probe_q[0], rfq_probe & (rd_kind == RD_REFILL)};
     rd_late_q <= rd_late;
-    rd_slot_late_q <= rd_slot_late;
   end
 
   // read data
@@ -2295,16 +2480,16 @@ module txs_queue_state
   always_comb begin
     rd_fwd = 1'b0;
     rd_fwd_slot = lk_push_value;
-    if (lk_push && lk_push_slot == rd_slot_q[0]) begin
+    if (lk_push_link && lk_push_slot == rd_slot_q[0]) begin
       rd_fwd = 1'b1;
       rd_fwd_slot = lk_push_value;
     end
-    if (ln_valid_q[0] && ln_slot_q == rd_slot_q[0]) begin
+    if (ln_valid_q[0] && ln_link_q && ln_slot_q == rd_slot_q[0]) begin
       rd_fwd = 1'b1;
       rd_fwd_slot = ln_value_q;
     end
     for (int k = 0; k < LINKS; k++) begin
-      if (lk_valid_q[k] && lk_slot_q[k] == rd_slot_q[0]) begin
+      if (lk_valid_q[k] && !lk_mark_only_q[k] && lk_slot_q[k] == rd_slot_q[0]) begin
         rd_fwd = 1'b1;
         rd_fwd_slot = lk_value_q[k];
       end
@@ -2451,6 +2636,16 @@ module txs_queue_state
         else $error("early landing count overflow");
       assert (!(ev_take && ev_first && !ev_nv && ev_early))
         else $error("early landings left behind the last command");
+      assert (!(p2_walk && walk_busy_q))
+        else $error("walk of an untracked queue started while a walk runs");
+      assert (!(p2_valid_q && w_early && !(w_untracked && w_unstaged)))
+        else $error("early flag set in a queue without unstaged commands");
+      assert (!(p2_valid_q && p2_op_q.kind == OP_STAGED && w_untracked && !w_unstaged && p2_op_q.mark))
+        else $error("marked landing in an untracked queue without unstaged commands");
+      assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && w_untracked && w_unstaged && !w_nonempty))
+        else $error("untracked queue with unstaged commands and an empty list");
+      assert (!(p2_valid_q && p2_op_q.kind == OP_LV_IDLE && !p2_op_q.linkv && w_tail == p2_op_q.slot && w_untracked && w_unstaged))
+        else $error("untracked queue emptied with unstaged commands");
       assert (!(p2_valid_q && p2_op_q.kind == OP_APPEND && p2_pre && p2_hit && !p2_fv))
         else $error("pre-staged append to a queue without a first unstaged command");
       assert (!(p2_valid_q && p2_op_q.kind == OP_ACT && (w_held || w_head != p2_op_q.slot)))
@@ -2465,8 +2660,8 @@ module txs_queue_state
         else $error("unit port slot differs from the head of the staged events");
       assert (!((rd_valid_q[0] && stg_query_slot != rd_slot_q[0]) || (lv_query && stg_query_slot != lv_fifo_head.link)))
         else $error("staged-flag query for the wrong slot");
-      assert (3'($countones(lane_valid_q)) == stg_fifo_count && (!stg_fifo_valid || lane_slot_q[lane_out_q] == stg_fifo_head[11:1]))
-        else $error("slots of the word lane's landings differ from its FIFO");
+      assert (3'($countones(lane_valid_q)) == stg_fifo_count && (!stg_fifo_valid || lane_valid_q[lane_out_q]))
+        else $error("the word lane's copy differs from its FIFO");
     end
   end
 
