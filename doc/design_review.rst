@@ -80,7 +80,7 @@ models are described under Verification plan in the specification.
        keeps one queue's payload in command order, and the block counts
        breaches in ``ORDER_COUNT``.
      - split_read
-     - closed; split_reads passes; ORDER_COUNT is exact while at most 16 queues have unstaged commands (listed)
+     - closed; split_reads and order_count pass; ORDER_COUNT is exact for every queue
    * - 7
      - A single queue of one-beat commands waits for each link read before
        the next refill, so it gets 250 grants per 1,000 cycles instead of
