@@ -324,6 +324,15 @@ named, and area is the standard-cell area with the instance count.
      - 6,284 gcell edges over adjusted capacity, all with free tracks
      - 0
      - 154,895 in the final layout, 64.5% utilization; clock-pin slew 55.6 ps; sign-off +26.6 ps, +4.1 ps; drop 2.07% / 2.07%
+   * - exact ORDER_COUNT with its state in the context and queue words' free bits
+     - c9372fc
+     - final, GDS
+     - +4.1
+     - 0
+     - +5.6 (fast)
+     - 3,810 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 159,092 in the final layout, 64.8% utilization; clock-pin slew 55.5 ps; sign-off +20.0 ps, +2.4 ps; drop 2.10% / 2.46%
    * - exact ORDER_COUNT with slot marks and queue flags in flops (taken back)
      - cbea5c7
      - detailed route, first ECO round
@@ -382,8 +391,10 @@ queue, the static drop that smaller staging-macro clock buffers mended, and
 the sign-off run and own checks of that layout), `signoff_b31ee30.rst`
 (the scheduler mends of the walk, the staged answer, the calendar's
 prefetch and the table's room, the sign-off run and own checks of that
-layout, and its constraint and clock audit) and `order_count_cbea5c7.rst`
-(an exact order count in flops, whose layout did not route).
+layout, and its constraint and clock audit), `order_count_cbea5c7.rst`
+(an exact order count in flops, whose layout did not route) and
+`signoff_c9372fc.rst` (the exact order count in the words' free bits, and
+the sign-off run and own checks of that layout).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row
