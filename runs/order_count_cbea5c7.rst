@@ -81,9 +81,8 @@ queue-state row, made it worse. Global routing overflowed on 11% of the
 die, up to 476% near (79.8, 237.1) um, with 9,650 nets crossing the strip
 west of x = 92 um.
 
-The change was taken back in aff9c2a. ``ORDER_COUNT`` keeps its documented
-limit, and the order_count run stays a listed miss. An exact count that
-fits needs its state in bits that the macros already have. The context
-word has 5 free bits a slot and the queue word 5 a queue, but their writes
-go through the context store's update lanes and the queue-word pipeline,
-and that design was not made.
+The change was taken back in aff9c2a, and the order_count run stayed a
+listed miss until c9372fc, which keeps the same rules with the state in
+bits that the context and queue words had free, written through the
+context store's link port and the queue-word pipeline. It added 448 cells
+and routed (``runs/signoff_c9372fc.rst``).

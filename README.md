@@ -34,8 +34,9 @@ blocked_connections run), which needs a change of the ports.
 the context and queue words had free. A first form with that state in
 flops added 21,966 cells and did not route in the frozen outline, so it was
 taken back (`runs/order_count_cbea5c7.rst`). The design is
-larger than planned, and only 74.6% of routed nets, against 90%, have their
-global-route capacitance within 15% of the extraction.
+larger than planned, and only 74.6% of routed nets, against 90%, had their
+global-route capacitance within 15% of the extraction on the layout of
+b31ee30.
 
 ## Targets and results
 
