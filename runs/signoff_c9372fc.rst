@@ -155,5 +155,9 @@ Not run or not judged: mutants and coverage (they need every bench run to
 pass), the constraint and clock audit, ``make correlation`` and ``make
 early-final`` on this layout (the constraints are those of b31ee30, whose
 audit passed all four checks after 3 h 5 min, and the session's time ran
-out), a CI dry run in a fresh clone (``make test`` ran in the working tree
-instead, with the flow's stages up to date), and the 80-entry build.
+out), and the 80-entry build. The CI dry run of e8436a0 in a fresh clone
+passed its steps up to placement and was stopped by mistake. Its flow was
+resumed there from the clock tree and repeated the routed stage's figures
+(+17.6 ps, hold +19.6 and +7.0 ps) and the final ones given above, and
+its final DEF is byte for byte the one from which the layout picture was
+drawn.
