@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", nargs="*", default=[], help="test names to run, all when empty")
+    parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE",
+                        help="a parameter of the bench's top, such as AFT_ENTRIES=80")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -59,7 +61,7 @@ def main():
         name, words = item
         log = arguments.out / f"{name}.log"
         command = ["poppy", "sim", "-f", str(file_list), "-v", str(arguments.cells.resolve()),
-                   "--top", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"), "--threads", "1",
+                   "--top", bench["top"], *[f"-G{param}" for param in arguments.param], "--timescale", bench.get("timescale", "1ns/1ps"), "--threads", "1",
                    "--cache", str(cache), f"--two-state=random:{arguments.seed}", "--two-state-module", design["top"],
                    *words, f"+period_ns={arguments.period_ns}"]
         start = time.time()
