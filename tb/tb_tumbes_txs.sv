@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of Tumbes-TXS
-module tb_tumbes_txs;
+module tb_tumbes_txs #(
+  parameter int AFT_ENTRIES = 16
+);
   import txs_tb_pkg::*;
 
   // command life
@@ -63,7 +65,9 @@ module tb_tumbes_txs;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  tumbes_txs dut (
+  tumbes_txs #(
+    .AFT_ENTRIES (AFT_ENTRIES)
+  ) dut (
     .sched_clk   (sched_clk),
     .sched_rst_n (sched_rst_n),
     .fab_clk     (fab_clk),
@@ -3648,6 +3652,184 @@ module tb_tumbes_txs;
     end
   endtask
 
+  // Held traffic in chains of rounds, with the finish tags carried from
+  // round to round. Each round reseeds the generator from +seed, its kind
+  // and its number, so that a chain can be run alone with +held_kinds,
+  // +held_first and +held_rounds.
+  localparam int HELD_KINDS = 3;
+  localparam int HELD_WINDOW = 30000;
+
+  int held_run [HELD_KINDS];
+  int held_failed [HELD_KINDS];
+
+  task automatic held_round(int kind, int round, bit fresh, ref int pool [$]);
+    int queues [$];
+    int ids [$];
+    int landing [$];
+    int next_read [$];
+    int count;
+    int reads;
+    int length_max;
+    int inc;
+    int id;
+    int errors_before;
+
+    // a chain starts from a fresh block and bench state
+    wait_quiet(6000);
+    if (fresh) begin
+      sched_reset(8);
+      wait_ready();
+      for (int c = 0; c < CONNS; c++) begin
+        window[c] = 0;
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_conn[q] = -1;
+        finish_tag[q] = 0;
+        fair_member[q] = 0;
+      end
+      fair_queues.delete();
+      virtual_time = 0;
+      open_windows(0, 4, HELD_WINDOW);
+    end
+    max_cycles = cycle + 20000;
+    errors_before = errors;
+    seed_random(seed * 4096 + kind * 1024 + round);
+
+    case (kind)
+      0, 1: begin
+        count = aft_entries + 8;
+        reads = 2;
+        length_max = 200;
+      end
+      default: begin
+        count = aft_entries + 24;
+        reads = (count * 3 <= 200) ? 3 : 2;
+        length_max = 128;
+      end
+    endcase
+    if (fresh) begin
+      pick_queues(pool, 2 * count);
+      foreach (pool[i]) begin
+        queue_conn[pool[i]] = i % 4;
+        fair_watch(pool[i]);
+      end
+    end
+    queues = pool;
+    shuffle_ints(queues);
+    queues = queues[0:count - 1];
+
+    // b starts 8 queues one level of 1,000 above V and the rest two
+    if (kind == 1) begin
+      cfg_write_wait(REG_CONTROL, 1);
+      foreach (queues[i]) begin
+        send_command(queues[i], queue_conn[queues[i]], urange(1, 40), (i < count - aft_entries) ? 1000 : 2000, 1, id);
+      end
+      wait_quiet(6000);
+    end
+    cfg_write_wait(REG_CONTROL, 0);
+
+    // reads, landed at once for a and b
+    foreach (queues[i]) begin
+      for (int j = 0; j < reads; j++) begin
+        case (kind)
+          0: inc = urange(1, 1 << 20);
+          1: inc = 1000;
+          default: inc = urange(1, 100000);
+        endcase
+        make_command(queues[i], queue_conn[queues[i]], urange(1, length_max), inc, 1, id);
+        post_read(id);
+        if (kind < 2) begin
+          stage(id);
+        end
+        ids.push_back(id);
+      end
+    end
+
+    // c lands once every read is taken, each queue in its own order
+    if (kind == 2) begin
+      wait (cmd_fifo.size() == 0 && !cmd_busy);
+      foreach (queues[i]) begin
+        next_read.push_back(0);
+        for (int j = 0; j < reads; j++) begin
+          landing.push_back(i);
+        end
+      end
+      shuffle_ints(landing);
+      foreach (landing[k]) begin
+        stage(ids[landing[k] * reads + next_read[landing[k]]]);
+        next_read[landing[k]]++;
+      end
+    end
+
+    wait (pay_fifo.size() == 0 && pay_id < 0);
+    wait_cycles(SETTLE_CYCLES);
+    cfg_write(REG_CONTROL, 1);
+    wait_quiet(6000);
+    held_run[kind]++;
+    if (errors != errors_before) begin
+      held_failed[kind]++;
+      $display("bucket order: case %s round %0d failed (seed %0d, %0d entries)", (kind == 0) ? "a" : (kind == 1) ? "b" : "c",
+               round, seed, aft_entries);
+    end
+  endtask
+
+  // Chains that the run takes, as first round and length. A chain starts
+  // from a scheduler reset and its rounds carry their finish tags on, which
+  // the faults need. Rounds 1293 to 1309 of kind c at 16 entries and 10000
+  // to 10046 of kind a at 80 entries held a round that failed on the RTL of
+  // 267ce9b at +seed=1. The others found none, and run a few rounds.
+  task automatic held_chains(input int kind, output int firsts [$], output int lengths [$]);
+    firsts = '{0};
+    lengths = '{(aft_entries > 16) ? 3 : 6};
+    if (kind == 2 && aft_entries == 16) begin
+      firsts = '{1293};
+      lengths = '{17};
+    end
+    if (kind == 0 && aft_entries == 80) begin
+      firsts = '{10000};
+      lengths = '{47};
+    end
+  endtask
+
+  task automatic held_rounds();
+    int firsts [$];
+    int lengths [$];
+    int first;
+    int count;
+    int pool [$];
+    string kinds;
+    kinds = "abc";
+    void'($value$plusargs("held_kinds=%s", kinds));
+    for (int k = 0; k < HELD_KINDS; k++) begin
+      held_run[k] = 0;
+      held_failed[k] = 0;
+    end
+    for (int n = 0; n < kinds.len(); n++) begin
+      int kind;
+      kind = int'(kinds[n]) - int'("a");
+      if (kind < 0 || kind >= HELD_KINDS) begin
+        continue;
+      end
+
+      // one chain from the plusargs, else the build's own list
+      if ($value$plusargs("held_rounds=%d", count)) begin
+        first = 0;
+        void'($value$plusargs("held_first=%d", first));
+        firsts = '{first};
+        lengths = '{count};
+      end else begin
+        held_chains(kind, firsts, lengths);
+      end
+      foreach (firsts[c]) begin
+        for (int r = 0; r < lengths[c]; r++) begin
+          held_round(kind, firsts[c] + r, r == 0, pool);
+        end
+      end
+    end
+    $display("bucket order: held rounds failed: a %0d of %0d, b %0d of %0d, c %0d of %0d", held_failed[0], held_run[0],
+             held_failed[1], held_run[1], held_failed[2], held_run[2]);
+  endtask
+
   // More backlogged queues than entries, two commands each, all staged
   // while the scheduler is disabled. Each round draws its queues from a
   // pool twice that size, so they start from different finish tags.
@@ -3694,6 +3876,8 @@ module tb_tumbes_txs;
     prefetch_order('{2, 3, 4, 1}, '{5, 1, 4});
     prefetch_order('{1, 2, 3, 4}, '{1, 4, 6});
     $display("bucket order: %0d of 7 prefetch cases failed", prefetch_failed);
+
+    held_rounds();
     fair_report("bucket order");
   endtask
 
