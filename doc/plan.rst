@@ -427,17 +427,29 @@ the table therefore still goes there. The loop is two cycles.
    the valid, eligible entry whose row shows no valid, eligible entry before
    it. An entry whose tag V has passed keeps its rank by that tag. When it
    wins it is not granted but takes V as its tag and competes again in the
-   next search. Each entry also keeps flops that place its tag against the
-   calendar's lowest bucket, ranked against the V of the next cycle
-   because a winner's new tag can lie more than 2^20 beyond the V it
-   replaces. While the table has a free entry for every calendar queue,
-   entries in that bucket or above it are held out of the search, so the
-   calendar's queues come in before any larger tag is granted. Entries
+   next search. Every backlogged queue that is outside the table's
+   entries is counted in the buckets that the table holds against, but
+   for the queue in the table's load register, which is compared by its
+   key (below). Each entry keeps flops that place its tag against two
+   lowest buckets from the calendar, ranked against the V of the next
+   cycle because a winner's new tag can lie more than 2^20 beyond the V
+   it replaces. The first
+   bucket covers the calendar's own queues, and an entry above it is not
+   granted (see Update). The second also covers the queues on their way
+   to the calendar and those that left the table with a known successor
+   and have not yet come back (see Calendar). Entries above the second
+   bucket are held out of the search. While the table has a free entry
+   for every calendar queue, entries in that bucket are held out as well,
+   so these queues come in before any larger tag is granted. Entries
    without a first command count as free here, because they hold no
    backlogged queue, and so does a winner's entry from the update that
    grants it without a known second command, so the search right after
-   the backlog comes to fit already holds. Entries above a queue that is still on its way to the
-   calendar are held out of the search as well (see Calendar).
+   the backlog comes to fit already holds. The queue in the load
+   register waits there for a cycle without an update or a landing
+   refill, and every search compares its winner with that queue's key
+   through the order matrix's key compare. A winner whose key (tag, queue)
+   lies behind that queue's is not granted in its update, and the next
+   search sees the loaded queue in the order matrix.
 2. Update. V takes the winner's tag (compared as max(S, V)). F = that tag +
    increment. The winner's connection is debited by the command's beats and
    its eligibility bit recomputed before the next search. If the second
@@ -506,8 +518,18 @@ order, and the insert FIFO marks which kind each insert is, so the queues
 under way are kept in two batches with the lowest bucket of each. The
 older batch takes the first arrivals of each kind and the newer one takes
 its place once it is empty, so a bucket is dropped at most one batch after
-its queue arrived. A second lowest bucket, over these queues as well, goes
-to the table.
+its queue arrived.
+
+A winner that leaves the table with a known successor stays backlogged
+when that successor counts as staged, although the leave can wait many
+cycles in the leave queue. The queue state counts such a leave from the
+leave bus unless its pending table holds the successor as unstaged. The
+count ends when the activation is among the calendar's queues under way,
+when the queue's entry reaches the table's load register, or when the
+successor turns out to be unstaged. The lowest bucket is kept over every
+leave since the count was last empty. The second lowest bucket given to
+the table covers the calendar's queues, the queues under way and these
+leaves.
 
 The calendar counts the queues it holds, from the insert to the table's
 load. While the table has a free entry for each of them, a winner stays in

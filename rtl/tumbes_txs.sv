@@ -211,6 +211,8 @@ module tumbes_txs #(
   logic                                  cal_ins_leave;
   logic                                  cal_act_valid;
   logic [8:0]                            cal_act_bucket;
+  logic                                  resume_low_valid;
+  logic [8:0]                            resume_low_bucket;
   logic                                  cal_qsv_valid;
   logic                                  cal_qsv_ready;
   logic                                  cal_qsv_pop;
@@ -551,6 +553,8 @@ module tumbes_txs #(
     .cal_ins_leave     (cal_ins_leave),
     .cal_act_valid     (cal_act_valid),
     .cal_act_bucket    (cal_act_bucket),
+    .resume_low_valid  (resume_low_valid),
+    .resume_low_bucket (resume_low_bucket),
     .cal_qsv_valid     (cal_qsv_valid),
     .cal_qsv_ready     (cal_qsv_ready),
     .cal_qsv_pop       (cal_qsv_pop),
@@ -589,6 +593,8 @@ module tumbes_txs #(
     .leave_bucket   (lv_tag[20:12]),
     .act_valid      (cal_act_valid),
     .act_bucket     (cal_act_bucket),
+    .resume_valid   (resume_low_valid),
+    .resume_bucket  (resume_low_bucket),
     .cal_qsv_valid  (cal_qsv_valid),
     .cal_qsv_ready  (cal_qsv_ready),
     .cal_qsv_pop    (cal_qsv_pop),

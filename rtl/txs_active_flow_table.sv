@@ -140,6 +140,7 @@ module txs_active_flow_table
   logic [23:0]          w_ftag_q;
   logic                 w_passed_q;
   logic                 w_above_q;
+  logic                 w_behind_q;
   logic [SCMD_BITS-1:0] w_c1_q;
   logic                 w_c2v_q;
   logic [10:0]          w_c2_slot_q;
@@ -351,9 +352,12 @@ module txs_active_flow_table
   // its tag instead and wins again at the next search, with F = V + inc.
   // A winner whose tag lies above the calendar's lowest bucket is not
   // granted either, and goes to the calendar with its own tag and head to
-  // free an entry for the calendar's queues.
+  // free an entry for the calendar's queues. A winner behind the queue in
+  // the load register is left as it is, and the next search sees that
+  // queue in the table.
   logic        grant;
   logic        evict;
+  logic        skip;
   logic [23:0] f_tag;
   logic        bypass;
   logic        w_pend;
@@ -372,8 +376,9 @@ module txs_active_flow_table
   logic        probe;
   logic        fill;
 
-  assign grant = upd_q & ~w_passed_q & ~w_above_q;
+  assign grant = upd_q & ~w_passed_q & ~w_above_q & ~w_behind_q;
   assign evict = upd_q & ~w_passed_q & w_above_q;
+  assign skip = upd_q & ~w_passed_q & ~w_above_q & w_behind_q;
   assign f_tag = w_ftag_q;
 
   always_comb begin
@@ -634,11 +639,24 @@ module txs_active_flow_table
 
   assign key_tag = upd_q ? (w_passed_q ? vtime_q : f_tag) : load_tag;
   assign key_queue = upd_q ? w_queue_q : load_queue;
-  assign key_row = upd_q ? (evict ? '0 : w_onehot_q) : load_now ? free_pick : '0;
+  assign key_row = upd_q ? ((evict | skip) ? '0 : w_onehot_q) : load_now ? free_pick : '0;
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
       key_lt[j] = key_less(tag_q[j], queue_q[j], key_tag, key_queue);
+    end
+  end
+
+  // The queue in the load register is not yet in the order, so a search
+  // compares its winner with that queue's key, which is the key written in
+  // every search cycle.
+  logic s_behind;
+
+  assign s_behind = ls_valid_q & |(win & ~key_lt);
+
+  always_ff @(posedge sched_clk) begin
+    if (found) begin
+      w_behind_q <= s_behind;
     end
   end
 
@@ -1054,11 +1072,14 @@ module txs_active_flow_table
   // Each entry's place against the calendar's lowest bucket, kept in flops
   // for the search and taken from the new key when one is written. Tags
   // that V has passed count as V. An entry above that bucket is not
-  // granted. While the table has room for every calendar queue, an entry in
-  // that bucket waits as well, so the calendar's queues come in before any
-  // larger tag is granted. An entry above a queue still on its way to the
-  // calendar waits too, but is not sent there, because that queue is about
-  // to show in the calendar's own lowest bucket.
+  // granted. A second lowest bucket counts the calendar's queues and those
+  // on their way to the calendar or resuming after a leave, which covers
+  // every backlogged queue outside the entries but the one in the load
+  // register. An entry above that bucket waits, but is not sent to the
+  // calendar, because those queues are about to show in the calendar's own
+  // lowest bucket. While the table has room for every calendar queue, an
+  // entry in that bucket waits as well, so those queues come in before any
+  // larger tag is granted.
   //
   // The ranks are taken against the V of the next cycle, because a winner's
   // new tag can lie more than 2^20 beyond the V it replaces and would wrap
@@ -1087,7 +1108,7 @@ module txs_active_flow_table
   // come to fit the table.
   logic granted_out;
 
-  assign granted_out = upd_q & ~w_passed_q & ~w_above_q & ~w_c2v_q;
+  assign granted_out = grant & ~w_c2v_q;
   assign open_spare = (CW + 2)'(open_count) + (CW + 2)'(granted_out) - (CW + 2)'(reserved_q) - (CW + 2)'(ld_reserve) - (CW + 2)'(ls_valid_q);
   assign roomy_next = ~open_spare[CW+1] & (11'(open_spare) >= cal_count);
   assign rank_time = grant ? w_tag_q : vtime_q;
@@ -1110,7 +1131,7 @@ module txs_active_flow_table
     end else begin
       for (int i = 0; i < N; i++) begin
         above_q[i] <= cal_low_valid & (entry_rank[i] > cal_rank);
-        wait_cal_q[i] <= cal_low_valid & roomy_next & (entry_rank[i] >= cal_rank);
+        wait_cal_q[i] <= sent_low_valid & roomy_next & (entry_rank[i] >= sent_cal_rank);
         sent_hold_q[i] <= sent_low_valid & (entry_rank[i] > sent_cal_rank);
       end
     end

@@ -26,6 +26,10 @@ module txs_calendar
   input  logic                  act_valid,
   input  logic [8:0]            act_bucket,
 
+  // queues resuming after a leave with a successor
+  input  logic                  resume_valid,
+  input  logic [8:0]            resume_bucket,
+
   // queue-word service
   output logic                  cal_qsv_valid,
   input  logic                  cal_qsv_ready,
@@ -749,7 +753,8 @@ module txs_calendar
   end
 
   // lowest bucket over the map, the pop engine, the pops being built and
-  // the store, and for the table also over the queues on their way
+  // the store, and for the table also over the queues on their way here
+  // and those resuming after a leave
   logic       low_valid_q;
   logic [8:0] low_bucket_q;
   logic       cand_map;
@@ -775,7 +780,6 @@ module txs_calendar
   logic       engine_first;
   logic       pop_first;
   logic       pf_first;
-  logic       transit_first;
 
   assign map_rank = bucket_rank(map_low_q, vtime);
   assign engine_rank = bucket_rank(pop_bucket_q, vtime);
@@ -785,8 +789,22 @@ module txs_calendar
   assign pop_rank = engine_first ? engine_rank : flight_rank;
   assign pop_first = cand_pop & (~cand_map | (pop_rank < map_rank));
   assign pf_first = cand_pf & (~(cand_map | cand_pop) | (pop_first ? (pf_rank < pop_rank) : (pf_rank < map_rank)));
-  assign transit_first = transit_q & (~cand_map | (transit_rank < map_rank)) & (~cand_pop | (transit_rank < pop_rank))
-                         & (~cand_pf | (transit_rank < pf_rank));
+  // lowest of the queues outside the calendar, from flops alone
+  logic [8:0] resume_rank;
+  logic       near_valid;
+  logic       transit_near;
+  logic [8:0] near_bucket;
+  logic [8:0] near_rank;
+  logic       near_first;
+
+  assign resume_rank = bucket_rank(resume_bucket, vtime);
+
+  assign near_valid = transit_q | resume_valid;
+  assign transit_near = transit_q & (~resume_valid | (transit_rank <= resume_rank));
+  assign near_bucket = transit_near ? transit_bucket_q : resume_bucket;
+  assign near_rank = transit_near ? transit_rank : resume_rank;
+  assign near_first = near_valid & (~cand_map | (near_rank < map_rank)) & (~cand_pop | (near_rank < pop_rank))
+                      & (~cand_pf | (near_rank < pf_rank));
 
   always_comb begin
     best_valid = cand_map | cand_pop | cand_pf;
@@ -807,8 +825,8 @@ module txs_calendar
     end else begin
       low_valid_q <= best_valid;
       low_bucket_q <= best;
-      sent_low_valid_q <= best_valid | transit_q;
-      sent_low_bucket_q <= transit_first ? transit_bucket_q : best;
+      sent_low_valid_q <= best_valid | near_valid;
+      sent_low_bucket_q <= near_first ? near_bucket : best;
     end
   end
 

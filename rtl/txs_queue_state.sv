@@ -128,6 +128,8 @@ module txs_queue_state
   output logic                  cal_ins_leave,
   output logic                  cal_act_valid,
   output logic [8:0]            cal_act_bucket,
+  output logic                  resume_low_valid,
+  output logic [8:0]            resume_low_bucket,
   input  logic                  cal_qsv_valid,
   output logic                  cal_qsv_ready,
   input  logic                  cal_qsv_pop,
@@ -196,6 +198,7 @@ module txs_queue_state
     logic [6:0]    entry;
     logic          intake;
     logic          mark;
+    logic          backlogged;
   } qop_t;
 
   typedef struct packed {
@@ -207,6 +210,7 @@ module txs_queue_state
     logic [23:0] tag;
     logic [7:0]  conn;
     logic [6:0]  entry;
+    logic        backlogged;
   } leave_t;
 
   localparam int LEAVE_BITS = $bits(leave_t);
@@ -224,6 +228,7 @@ module txs_queue_state
     logic [10:0] head;
     logic        to_cal;
     logic        returning;
+    logic        resumed;
   } build_t;
 
   localparam int BUILD_BITS = $bits(build_t);
@@ -289,6 +294,7 @@ module txs_queue_state
   logic       lv_fifo_pop;
   leave_t     lv_in;
   logic       lv_space_q;
+  logic       resume_send;
 
   assign lv_in.kind = lv_kind;
   assign lv_in.queue = lv_queue;
@@ -298,6 +304,7 @@ module txs_queue_state
   assign lv_in.tag = lv_tag;
   assign lv_in.conn = lv_conn;
   assign lv_in.entry = lv_entry;
+  assign lv_in.backlogged = resume_send;
 
   txs_sched_fifo #(
     .WIDTH    (LEAVE_BITS),
@@ -669,6 +676,7 @@ module txs_queue_state
     src_op[2].tag = lv_fifo_head.tag;
     src_op[2].entry = lv_fifo_head.entry;
     src_op[2].conn = lv_fifo_head.conn;
+    src_op[2].backlogged = lv_fifo_head.backlogged;
     src_op[3] = '0;
     if (walk_result_q) begin
       src_op[3].kind = OP_WALKED;
@@ -1388,6 +1396,7 @@ module txs_queue_state
   assign build_in.head = act_head;
   assign build_in.to_cal = cal_build;
   assign build_in.returning = p2_op_q.kind == OP_PARK_POP;
+  assign build_in.resumed = (p2_op_q.kind == OP_LV_IDLE) & p2_op_q.backlogged;
 
   // P3 and history
   always_ff @(posedge sched_clk) begin
@@ -2619,6 +2628,56 @@ module txs_queue_state
 
   assign return_pending = returning_q != 4'd0;
 
+  // Queues that left the table with a known successor that the pending
+  // table does not hold as unstaged. Such a queue stays backlogged, so it
+  // is counted from the leave bus until the calendar counts its activation
+  // among its queues under way, a cycle after the insert is queued, or the
+  // table's load register holds its entry. The lowest bucket is kept over
+  // every leave since the count was last empty, which errs on the low side.
+  logic [PENDING-1:0] resume_unstaged;
+  logic       resume_done_load;
+  logic       resume_idle;
+  logic       resume_calendar;
+  logic       resume_calendar_q;
+  logic [4:0] resume_count_q;
+  logic [4:0] resume_kept;
+  logic       resume_any_q;
+  logic [8:0] resume_bucket_q;
+
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      resume_unstaged[e] = pnd_valid_q[e] & pnd_fv_q[e] & ~walk_at_q[e] & (pnd_queue_q[e] == lv_queue) & (pnd_first_q[e] == lv_link);
+    end
+  end
+
+  assign resume_send = lv_valid & (lv_kind == LEAVE_IDLE) & lv_link_valid & ~|resume_unstaged;
+  assign resume_idle = p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & p2_op_q.backlogged & ~act;
+  assign resume_calendar = p2_valid_q & (p2_op_q.kind == OP_LV_IDLE) & p2_op_q.backlogged & act & ~act_to_table;
+  assign resume_done_load = ld_valid & ld_ready & b_out_req.resumed;
+  assign resume_kept = resume_count_q - 5'(resume_idle) - 5'(resume_calendar_q) - 5'(resume_done_load);
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      resume_calendar_q <= 1'b0;
+      resume_count_q <= '0;
+      resume_any_q <= 1'b0;
+    end else begin
+      resume_calendar_q <= resume_calendar;
+      resume_count_q <= resume_kept + 5'(resume_send);
+      resume_any_q <= (resume_kept != '0) | resume_send;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (resume_send && ((resume_kept == '0)
+        || (bucket_rank(lv_tag[20:12], vtime) < bucket_rank(resume_bucket_q, vtime)))) begin
+      resume_bucket_q <= lv_tag[20:12];
+    end
+  end
+
+  assign resume_low_valid = resume_any_q;
+  assign resume_low_bucket = resume_bucket_q;
+
   // checks
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
@@ -2662,6 +2721,8 @@ module txs_queue_state
         else $error("staged-flag query for the wrong slot");
       assert (3'($countones(lane_valid_q)) == stg_fifo_count && (!stg_fifo_valid || lane_valid_q[lane_out_q]))
         else $error("the word lane's copy differs from its FIFO");
+      assert (!((resume_count_q == '1 && resume_send) || (resume_count_q < 5'(resume_idle) + 5'(resume_calendar_q) + 5'(resume_done_load))))
+        else $error("count of queues resuming after a leave out of range");
     end
   end
 
