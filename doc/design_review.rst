@@ -165,7 +165,7 @@ models are described under Verification plan in the specification.
        and a queue that is returning from parking is not parked again.
      - credit (V checked against the model on every grant),
        pipeline model
-     - partly; V never decreases and credit passes; the tie at V is not settled by queue number (listed)
+     - closed; V never decreases and credit passes. The interface leaves the order among queues compared as V free, and the bench accepts it
    * - 15
      - Connection 3 has spent 150 of its 400-beat window when
        ``sched_rst_n`` alone is asserted. The returns that arrive in the
