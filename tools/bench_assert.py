@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
@@ -23,7 +24,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", nargs="*", default=[], help="test names to run, all when empty")
     parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE",
-                        help="a parameter of the bench's top, such as AFT_ENTRIES=80")
+                        help="a parameter default of the design's top, such as AFT_ENTRIES=80, set in a copy of its file")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -38,6 +39,25 @@ def main():
         sys.exit(f"bench_assert: no RTL file named {', '.join(replacements)}")
 
     arguments.out.mkdir(parents=True, exist_ok=True)
+
+    # The bench never overrides the design's parameters, so another build gets a copy of the top's file
+    # with a new default.
+    if arguments.param:
+        top_pattern = re.compile(rf"^\s*module\s+{re.escape(design['top'])}\b", re.MULTILINE)
+        index = next((i for i, source in enumerate(sources) if top_pattern.search(source.read_text())), None)
+        if index is None:
+            sys.exit(f"bench_assert: no file declares module {design['top']}")
+        text = sources[index].read_text()
+        for param in arguments.param:
+            name, _, value = param.partition("=")
+            text, count = re.subn(rf"(parameter\s+int\s+{re.escape(name)}\s*=\s*)\d+", rf"\g<1>{value}", text)
+            if count != 1 or not value.isdigit():
+                sys.exit(f"bench_assert: cannot set {param} in {sources[index].name}")
+        copy = arguments.out / "params" / sources[index].name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(text)
+        sources[index] = copy.resolve()
+
     file_list = arguments.out / "files.f"
     lines = [f"+incdir+{Path(d).resolve()}" for d in design.get("inc", []) + bench.get("inc", []) + ["rtl", "tb"]]
     lines += [str(model.resolve()) for model in arguments.models]
@@ -61,7 +81,7 @@ def main():
         name, words = item
         log = arguments.out / f"{name}.log"
         command = ["poppy", "sim", "-f", str(file_list), "-v", str(arguments.cells.resolve()),
-                   "--top", bench["top"], *[f"-G{param}" for param in arguments.param], "--timescale", bench.get("timescale", "1ns/1ps"), "--threads", "1",
+                   "--top", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"), "--threads", "1",
                    "--cache", str(cache), f"--two-state=random:{arguments.seed}", "--two-state-module", design["top"],
                    *words, f"+period_ns={arguments.period_ns}"]
         start = time.time()
