@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. They worked concrete cases through it and recomputed its budgets, and
 every finding below comes with the case that fails. Findings 1 to 12 came
 from the first review. Findings 13 to 18 came from a second review of the
-revised plan. Every fix is written into the specification (Tumbes-TXS
+revised plan. Findings 19 to 29 came from a review of the fetch credit
+change (finding 13) in the same way, before the change was laid out. Every fix is written into the specification (Tumbes-TXS
 specification and Tumbes-TXS interface), and each finding names the
 testbench run, model or script that must show it closed. The runs and
 models are described under Verification plan in the specification.
@@ -143,16 +144,24 @@ models are described under Verification plan in the specification.
      - Connection 7 has 288 beats of credit and a peer that has stopped
        reading. The data mover sends four 16 KB commands for it, which take
        all 256 units. Its queue parks, nothing can leave staging, and
-       connection 8 stops although it has credit.
+       connection 8 stops although it has credit. With a staging quota of
+       128 units for each connection, connections 7 and 9 hold 128 and 66
+       units, and a 16 KB packet of connection 1 takes the last 62 free
+       units and waits for two more.
      - high
-     - Open. The integration notes require the data mover to keep each
-       connection's staged, unreleased payload under a quota, counted from
-       its own sends and the release words. Reserving credit before the
-       payload is fetched, and announcing it to the data mover, is open
-       work.
-     - max_pdu and registers (one blocked connection, quota kept; without
-       the quota the port stops, which is a known miss)
-     - open, listed; the quota rule is not tested
+     - The block announces fetch credit to the data mover on ``sts_``
+       (kind 4) out of the credit that it holds above 289 beats and has not
+       announced before, and takes a command's charge back when its
+       release word is sent. The data mover starts a payload packet only
+       within its connection's fetch credit, so every fetched command can
+       be granted and leave. This replaces the staging quota of the
+       integration notes, which bounded each connection but not their sum,
+       so that two blocked connections still stopped the port.
+     - blocked_connections (connections 7 and 9 without credit while
+       connections 0 to 2 keep sending), with the bench's data mover
+       keeping the fetch rule
+     - closed; blocked_connections passes with two and with four
+       connections without credit
    * - 14
      - Six queues park on connection A and queue Z on connection B has
        increment 2^20. While A's list is walked Z wins about five grants,
@@ -213,3 +222,121 @@ models are described under Verification plan in the specification.
      - credit (parking at the full grant rate, ``CONN_TX_BEATS``
        read back)
      - closed; credit and registers pass, CONN_TX_BEATS read back (commit 35ec81b)
+   * - 19
+     - One connection sends 16 KB commands with a transport delay of 300
+       cycles. The window of 578 beats plus the round trip that the change
+       first gave keeps only about two thirds of the stream, because a
+       granted command's charge stays in R until its release word while its
+       beats have already left the balance.
+     - high
+     - The window rule in the integration notes now counts the reserve, a
+       charge waiting in the data mover and the charges held between grant
+       and release. Taking the charge back at the grant would save one
+       charge of window but needs the charge in every table and prefetch
+       entry, and was not made.
+     - integration notes, Transport engine
+     - open; the window for a full stream is an estimate and was not measured
+   * - 20
+     - Window 578, a 1-byte read and then a 16 KB read on one queue. Credit
+       that comes back while the connection's announcement is on its way is
+       forgotten, so R and the data mover's balance stop below the 289 that
+       the 16 KB read needs, and no further event comes.
+     - high
+     - Each connection has a candidate bit that every credit return and
+       charge back sets, also while its lookup is under way. Only the lookup
+       clears it.
+     - message model (fault 7 gives the trace), blocked_connections
+       (directed case), and the bench's end check that R reaches the
+       balance above 289 in every rule-keeping run
+     - closed; blocked_connections passes with its stranded-credit phase. At bench seeds 2 and 4 that run misses the bench's own 500-cycle bound of row 23
+   * - 21
+     - Window 1,000, one queue of 16 KB reads and one of 1-byte reads on one
+       connection. A data mover that holds only the later commands of a
+       queue spends every fetch credit word on the small reads, and the
+       16 KB queue is never fetched.
+     - high
+     - The data mover starts the packets of one connection in the order in
+       which their read commands were accepted (Tumbes-TXS interface,
+       Payload).
+     - the bench's data mover keeps that order in every rule-keeping run
+     - closed; the testbench notes name the runs that break the order on purpose
+   * - 22
+     - A scheduler reset alone in mid-traffic. Commands that wait for fetch
+       credit at the data mover outlive the reset and their slots are
+       reused, or a fetch credit word sent before the reset reaches a data
+       mover that has already cleared its balances.
+     - high
+     - From edge 4 of the reset the data mover drops any packet in
+       progress, forgets every command whose packet has not started and
+       clears its balances. No fetch credit word is sent from edge 3 until
+       the first credit return after the recovery time.
+     - resets (data mover keeping the rule)
+     - closed; resets passes, with ten waiting commands forgotten in each of its tests
+   * - 23
+     - 255 connections at windows of 578 with 1-byte reads want about 1.5
+       fetch credit words a cycle, while release words take up to half of
+       the ``sts_`` cycles. With a fixed priority among connections most of
+       them never get a word.
+     - medium
+     - Candidate bits coalesce the events of each connection, one lookup a
+       cycle serves them round robin, and fetch credit words take only the
+       cycles that release words and read answers leave. The interface
+       gives no upper bound under load.
+     - the bench's check that a connection owed 289 beats gets a word
+       within 500 cycles, in every rule-keeping run
+     - open; the bench's bound holds at seed 1 of every run, and blocked_connections misses it at seeds 2 and 4
+   * - 24
+     - Window 578, a 16 KB read A and then a 1-byte read B on one queue. A
+       data mover that breaks the payload order fetches B first, which
+       leaves 279 beats of fetch credit, so A is never fetched and B can
+       never leave.
+     - medium
+     - None in the block. The interface and the integration notes say that
+       a payload-order breach can stop its connection until a scheduler
+       reset.
+     - none; the bench's breach runs use windows that cover the breaches
+       they make
+     - open; stated as a limit of the rule
+   * - 25
+     - The rows of R (256 x 16 bits) and the candidate map are not in the
+       plan's budget, in a design that is already over its cell count and
+       in a frozen outline.
+     - medium
+     - The plan's sizes give the flops. The cell count and the layout show
+       the cost.
+     - the cell count after synthesis, the layout
+     - open; 130,707 cells after synthesis, 10,913 more, and the cell count stays listed
+   * - 26
+     - The change adds a credit protocol to the message exchange, and the
+       message model does not check it.
+     - medium
+     - The message model holds fetch credit words, R, the data mover's
+       balance, the charges and a peer that stops reading, with fault runs
+       for the new rules. It takes the charge back at the grant and leaves
+       out the reset.
+     - message model (``make model``)
+     - closed for what the model holds; its README lists what it leaves out
+   * - 27
+     - The invariant balance - R + U >= 289 is false after a reset, where
+       all three are 0, so a check written from it fires on every reset.
+     - low
+     - The interface states it from the connection's first announcement
+       on.
+     - the bench's check after every fetch credit word
+     - closed
+   * - 28
+     - Windows of 289 to 577 beats were allowed, and on such a connection a
+       16 KB read is never fetched while ``BALANCE`` shows it eligible.
+     - low
+     - The interface and the integration notes give the window as 289
+       beats plus the largest charge, 578 for 16 KB reads.
+     - none; a limit of the rule
+     - closed
+   * - 29
+     - The command parser also reads ``sts_`` and did not expect a fourth
+       kind of word.
+     - low
+     - The integration notes say that the parser and the data mover each
+       ignore the kinds of word that they do not use.
+     - the bench's status monitor
+     - closed

@@ -35,7 +35,7 @@ that the interface document names (Tumbes-TXS interface, Ports).
      - south, west half
      - M5, M7
      - 65
-     - command parser
+     - command parser, data mover
    * - ``scan_``
      - south, west half
      - M5, M7
@@ -191,8 +191,9 @@ Resets). The neighbours must therefore follow these rules:
   credit return that it still owes, and sends each connection's initial
   window only after the recovery time. An earlier return is not allowed,
   because the block may drop it or count it.
-* The data mover drops any payload packet in progress and clears its staging
-  quota counts.
+* The data mover drops any payload packet in progress, forgets every command
+  whose packet has not started and clears its fetch balances, from edge 4
+  of the reset.
 * The command parser treats every slot as free. No release word will come
   for a command sent before the reset.
 
@@ -229,26 +230,37 @@ it does not, the block still sends the queue in order and counts the breach
 in ``ORDER_COUNT``, but commands behind an unstaged one then hold staging
 space.
 
-The data mover must also keep a staging quota for each connection. It
-counts the staging units (256 B each, ceil(length / 256) for a command) of
-every command whose payload it has started to send and whose release word
-has not yet come, and it does not start a packet that would take a
-connection above its quota Q. We need this because the block cannot send a
-staged command whose connection has no credit. Without the quota, one
-connection whose peer has stopped reading can fill all 256 units, after
-which ``pay_tready`` stays low and every other connection stops as well.
-With the quota, staging fills only when at least ceil(256 / Q) connections
-are blocked at once. For example, Q = 128 units (32 KB) needs two blocked
-connections and still lets one connection keep two of the largest commands
-staged.
+The data mover must also keep the fetch rule (Tumbes-TXS interface,
+Payload). It keeps a fetch balance for each connection, adds the amount of
+every fetch credit word on ``sts_`` (kind 4) to it, and starts a command's
+packet only when the balance covers the command's charge of
+9 * ceil(length / 512) + 1 beats, which it then subtracts. The status
+output must therefore reach the data mover as well as the command parser,
+and each of them ignores the kinds of word that it does not use.
 
-The quota also caps one connection's rate at 4Q beats per round trip from
-the start of a packet to its release word. A connection with a round trip
-of 400 cycles needs Q of at least 100 units to fill the stream alone.
+We need this because the block cannot send a staged command whose
+connection has no credit. Payload of connections whose peers have stopped
+reading would otherwise hold staging units, and once they hold all 256 of
+them, ``pay_tready`` stays low and every other connection stops as well.
+Under the rule, the block announces only credit that it holds above 289
+beats and has not announced before, so every command that the data mover
+fetches can be granted and leave, and staging never holds payload that
+cannot leave. A connection without credit then holds no staging space
+beyond the commands that its credit already covers.
 
-The quota mitigates the problem and does not remove it. The fix, in which
-the block reserves a command's credit before its payload is fetched and
-announces the reserved commands to the data mover, is open work.
+For example, the peers of connections 7 and 9 stop reading while
+connections 0 to 2 have windows of 20,000 beats. The data mover fetches
+for 7 and 9 only what their last fetch credit covers, those commands leave,
+and the rest of their commands wait in the data mover, so staging stays
+free for connections 0 to 2.
+
+The data mover starts the packets of one connection in the order in which
+their read commands were accepted. A command whose charge does not fit then
+holds the later commands of its connection, and no other connection. Payload
+sent outside the rule is still taken and sent when its connection has
+credit, and then it can hold staging space as before. A payload-order
+breach can leave a connection without enough fetch credit for its queue's
+head until a scheduler reset (Tumbes-TXS interface, Payload).
 
 Transport engine
 ----------------
@@ -256,23 +268,32 @@ Transport engine
 The transport engine returns credit in beats on ``crd_``, one transfer for
 each return and without back-pressure. A connection is eligible while its
 balance is at least 289 beats, the largest command (16 KB at 512-byte PDUs,
-with its response). Every connection's window must therefore be at least
-289 beats, because a connection with a smaller one is never granted. The
-window must also stay below 65,535 beats, where the balance saturates.
+with its response). The block announces fetch credit only above those 289
+beats, so every connection's window must be at least 289 beats plus the
+charge of its largest command, 578 beats for 16 KB commands. A connection
+with a smaller window gets no fetch credit for its largest command and
+never sends it. The window must also stay below 65,535 beats, where the
+balance saturates.
 
 For one connection to keep the stream full on its own, its window must also
-cover the credit round trip. Let R be the transport engine's own delay in
+cover the credit round trip. Let T be the transport engine's own delay in
 cycles, from a beat's transfer on ``tx_`` to the ``crd_`` transfer that
-returns its credit. The block's own time comes on top of R. Once a grant has
-taken the balance below 289, the connection's queues park. From the ``crd_``
-transfer that brings the balance back to 289 to the first beat of the next
-command then takes up to 25 cycles with one parked queue (the walk of the
-parked list, the queue's load into the table, the grant and the
-grant-to-first-beat time), and 2 cycles more for each further parked queue.
-A window of 289 + R + 32 beats keeps one queue's stream full with a few
-beats to spare, and each further queue of the connection needs 2 beats
-more. For example, R = 300 cycles needs a window of 621 beats (about
-39 KB).
+returns its credit. The block's own time and the data mover's come on top
+of T. The returned credit reaches the data mover as a fetch credit word 6
+cycles after the ``crd_`` transfer when ``sts_`` is otherwise idle. The
+data mover then starts the payload, the packet lands and is staged, and
+the command is granted and sent, so the round trip also holds the data
+mover's delay from the word to the first payload beat, the packet's own
+beats and about 24 cycles from its last beat to the first beat on ``tx_``
+(Tumbes-TXS interface, Scheduling). A command's charge comes
+back only with its release word, while its beats have already left the
+balance at the grant, so the charges of the commands between grant and
+release are counted twice. By our estimate a window of one beat for each
+cycle of that round trip, plus the 289 beats of the reserve, up to one
+charge waiting in the data mover's fetch balance and the charges counted
+twice (about three 16 KB charges, or 867 beats, in all), keeps one
+connection's stream full. Neither the round trip nor this window has been
+measured with a data mover that keeps the rule.
 
 Pass-through
 ------------

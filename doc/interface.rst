@@ -302,23 +302,58 @@ kind.
    * - 3
      - read answer, low half
      - [59:52] request tag, [51:40] address, [31:0] data [31:0]
+   * - 4
+     - fetch credit
+     - [7:0] connection, [23:8] amount in beats, 1 to 65,535. The data
+       mover adds the amount to the connection's fetch balance (see
+       Payload and Credit returns).
 
 Unused bits are 0. Each configuration read gets exactly one high word and
 then one low word, both from one snapshot of the register. Release words
 take priority, so other words may come between the two halves. Release
-words leave in the order the commands left ``tx_``.
+words leave in the order the commands left ``tx_``. Fetch credit words
+come last. One is sent only in a cycle that no release word takes and in
+which no read answer waits, so they never delay either of those.
 
 Payload
 -------
 
-The data mover sends each command's payload once, as one packet on
-``pay_`` of ceil(length / 64) beats, after the command's read command has
-been accepted. ``pay_tuser`` carries the slot and is the same on every
-beat; ``pay_tlast`` marks the last beat. The block ignores ``pay_tkeep``
-(the length in the command rules) and treats the bytes of the last beat
-past the length as don't care. A packet with the wrong number of beats is
-an integration error, and the bytes that the block then sends are
-undefined.
+The data mover sends each command's payload once, as one packet on ``pay_``
+of ceil(length / 64) beats, after the command's read command has been
+accepted and within its connection's fetch credit. ``pay_tuser`` carries the
+slot and is the same on every beat; ``pay_tlast`` marks the last beat. The
+block ignores ``pay_tkeep`` (the length in the command rules) and treats the
+bytes of the last beat past the length as don't care. A packet with the
+wrong number of beats is an integration error, and the bytes that the block
+then sends are undefined.
+
+The data mover keeps a fetch balance for each connection. It is 0 after a
+scheduler reset and grows by the amount of every fetch credit word. A
+command's payload packet is started only when its connection's fetch
+balance is at least the command's charge, and the charge is subtracted
+when the packet starts. The charge of a command of L bytes is
+9 * ceil(L / 512) + 1 beats, so 289 for 16 KB and 10 for one byte. Each PDU
+of up to 512 bytes takes at most 9 beats and the response one, and larger
+PDUs need fewer beats, so the charge is never below the command's beat
+count at any PDU size. The packets of one connection are started in the
+order in which their read commands were accepted, so a command whose charge
+does not fit holds the later commands of its connection, and no other
+connection. Without that order, small commands of one queue could take
+every fetch credit word of their connection, and a larger command of
+another queue of that connection would never be fetched.
+
+A connection whose window is smaller than 289 beats plus a command's charge
+never gets that command fetched, although ``BALANCE`` shows it eligible. A
+payload-order breach can hold a connection in the same way: a later
+command that is fetched ahead of its queue's head spends fetch credit that
+the head then lacks, and because the later command cannot leave before the
+head, its charge never comes back. Such a connection sends nothing more
+until a scheduler reset.
+
+Payload sent outside this rule is an integration error, but the block still
+takes it, stages it and sends the command once its connection has credit.
+Until then the payload holds staging space, and payload of enough
+connections without credit can fill staging and hold ``pay_tready`` low.
 
 Packets of different commands may arrive in any order, with one rule: the
 payload of one queue's commands must arrive in the order of their read
@@ -456,6 +491,31 @@ connection is eligible while its balance is at least 289 beats and none of
 its queues are still returning from parking. The balance therefore never
 goes below zero. Balances start at zero after ``sched_rst_n``.
 
+Fetch credit is announced out of the balance. For each connection the block
+keeps R, the fetch credit that it has announced and not yet charged back, 0
+after ``sched_rst_n``. When a command's release word is sent, the command's
+charge is taken from R, which stops at 0. A connection is considered for an
+announcement after a credit return for it is accepted and after a release
+word of one of its commands. The block then computes A = balance - R - 289
+and, when A is above 0, adds A to R and sends a fetch credit word of A
+beats. The computation and the addition are one step, so no credit is
+announced twice. At most one connection is considered in each cycle, the
+connection of a credit return first and the others in round-robin order.
+When nothing else waits and no other word is due on ``sts_``, ``sts_valid``
+is high with the word at the sixth rising edge after the ``crd_`` transfer
+that led to it, or at the seventh after the release word.
+
+The 289 beats that are never announced are a reserve for the largest
+command. Let U be the sum of the beat counts of the connection's granted
+commands whose release word has not been sent. With a data mover that keeps
+the fetch rule, balance - R + U is at least 289 from the connection's first
+announcement on, and R is at least U plus the data mover's unspent fetch
+balance plus the charges of the connection's fetched commands that are not
+yet granted. So a connection with such a command always holds at least 289
+beats and is eligible, every staged command can leave, and no number of
+connections without credit can stop the others. With such a data mover no
+queue parks.
+
 Scheduling
 ----------
 
@@ -554,6 +614,9 @@ Where requests meet
      - Ordered by tag; the connection's credit covers both.
    * - Credit return in the cycle of a grant on the same connection
      - Both apply; the balance is old + credit - beats.
+   * - Release word and credit return of one connection in one cycle
+     - Both apply. The connection's next announcement uses the R after
+       the charge back and a balance that includes the credit.
    * - Credit return while the connection's queues are parked
      - The parked queues return as above.
    * - Credit return during ``sched_rst_n`` or within the recovery time
@@ -588,12 +651,14 @@ and they stay low until the block is ready again. After it is sampled high,
 the block clears its queue and connection memories for 256 cycles;
 ``cmd_ready`` and ``pay_tready`` rise no later than 270 cycles after the
 reset is released (the recovery time). After a scheduler reset every
-command, staged payload, balance, register and counter is gone. The
-transport engine must be reset with the block, must send no credit return
-from edge 3 of the reset until the recovery time has passed, and must send
-each connection's initial window only after it. The data mover must drop
-any packet in progress. A reset of ``sched_rst_n`` alone does not touch the
-pass-through.
+command, staged payload, balance, announced fetch credit, register and
+counter is gone. The transport engine must be reset with the block, must
+send no credit return from edge 3 of the reset until the recovery time has
+passed, and must send each connection's initial window only after it. The
+data mover must drop any packet in progress from edge 4 of the reset, forget
+every command whose packet has not started, and clear every fetch balance.
+No fetch credit word is sent from edge 3 of the reset until the first credit
+return after the recovery time, because the balances are 0 until then. A reset of ``sched_rst_n`` alone does not touch the pass-through.
 
 ``fab_rst_n``. Hold it low for at least 8 ``fab_clk`` cycles. ``pt_out``
 becomes zero at edge 4 after it goes low, so it is zero as sampled from edge

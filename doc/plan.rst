@@ -98,7 +98,9 @@ Units
    * - ``txs_credit``
      - ``u_credit``
      - 1 x 256x64, balances and eligibility in flops, parked lists,
-       per-connection transmit counters
+       per-connection transmit counters, announced fetch credit in flops,
+       its announcer, a four-entry release queue and a three-word queue
+       of fetch credit words
    * - ``txs_transmit``
      - ``u_transmit``
      - grant queue, context and staging reads, header build, merge,
@@ -289,11 +291,22 @@ one in which ``gnt_space`` was high. The grant pulse also goes to
 
 Transmit to credit and config. ``txc_valid`` and ``txc_conn`` pulse for each
 beat transferred on ``tx_``. ``rel_valid`` and ``rel_slot`` pulse when a
-command's last beat has been transferred and its staging units are free.
+command's last beat has been transferred and its staging units are free,
+with ``rel_blocks``, the command's length in 512-byte blocks rounded up,
+for the credit unit, which takes the connection from ``txc_conn``.
 Counter pulses go to the config unit: ``cnt_tx_beat``, ``cnt_pdu``,
 ``cnt_resp`` (transmit), ``cnt_pay_beat`` (staging), ``cnt_cmd``,
 ``cnt_illegal`` (intake), ``cnt_grant``, ``cnt_order``, ``cnt_credit``
 (scheduler).
+
+Credit to config. The credit unit offers the oldest fetch credit word of
+its queue from flops as ``fetch_valid``, ``fetch_conn`` and
+``fetch_amount``. The status output sends a release word whenever there is
+one, otherwise the next half of a waiting read answer, and otherwise the
+offered word, which it takes with ``fetch_ready``. Every word is
+registered into ``sts_valid`` and ``sts_data``. ``fetch_ready`` follows the
+release pulse from the north band, so it arrives late, and in the credit
+unit it reaches only the queue's pointers.
 
 Config to scheduler. ``cfg_enable`` and ``cfg_max_pdu`` are flops in the
 config unit. Balance and counter reads go to the credit unit as
@@ -583,6 +596,51 @@ and comparing it afterwards missed setup into the table's ``hold_q`` by
 33.6 ps at the slow corner in the sign-off run of the CI layout of commit
 ee3c44f.
 
+Fetch credit. Each connection's announced fetch credit R is a row of 16
+gated flops, and one lane changes the rows. It reads a row in one cycle
+and writes it in the next, with the write of the cycle before forwarded. A
+release takes its charge of 9 x blocks + 1 from the row, held at zero. An
+announcement needs the balance, which it reads through the credit lane of
+the balance rows, with that lane's forwarding, in a cycle without a credit
+return. A credit return's own result, the new balance, is used as well, so
+returns never hold the announcer back. A 256-bit map holds the connections
+that wait for a lookup: those whose release has taken the lane, those whose
+credit return went to the debit lane with a grant, and those whose result
+could not be used. The map is taken round robin, from above the last pick.
+A result with a balance above 289 waits for the lane in one register. The
+lane sets the row to balance - 289 when that is above the row, and queues
+the difference as a fetch credit word.
+
+The lane's owner is chosen a cycle ahead from flops, and so is the row
+select. A release owns the lane in the cycle after its pulse unless a kept
+result has that cycle, and a release that loses waits in a queue of four,
+which the lane serves oldest first. A result that finds the lane with a
+release, or the three-word queue of fetch credit words without room, is
+kept for one more cycle, and in that cycle it goes before every release
+unless the release queue is full. A result that fails again goes back to
+the map, and so does a new result that arrives while one is kept. Results
+and releases thus take the lane by turns. When a losing result went back
+to the map at once, its next lookup came round in step with releases every
+second cycle and lost again, and in the bench's single-queue test a
+connection was owed fetch credit for more than 500 cycles.
+
+The balance that an announcement uses misses only the debits of grants
+made from its read on, because of forwarding, and its row is written three
+cycles after that read, or four when the result was kept. A release word
+comes five cycles after its grant at the earliest and its charge back is
+written two cycles after the word, or later when it queues. The release of
+a command granted after the read is therefore written at least three
+cycles after the announcement, and the stale part of the balance is
+covered by U, as the interface's argument needs. A staler balance would
+not be safe, because the lane sets the row from the balance and not from a
+sum, and for that reason a result is kept at most once. A queued release
+is delayed but never dropped, which only leaves R high for a few cycles.
+It marks its connection in the map when it takes the lane, and the lookup
+that follows sees its charge back. Results reach the lane in the order of
+their reads, and an older balance never overwrites a newer one. The rows
+and the map are cleared with the balances while the list engine clears the
+bank.
+
 Tag ages. A queue's 2-bit age is cleared when its finish tag is stored and
 advances, saturating at 2, each time V crosses a multiple of 2^21. A queue
 whose age is 2 returns with S = V.
@@ -640,6 +698,15 @@ of the skid's valid bit and of the response flag, so that the decision
 does not wait on the copies that serve the output register in the north
 band. The slot, queue and PDU size of a command sit behind a clock gate
 of their own, enabled by the load alone.
+
+Release. Each output beat carries a side word through the output and skid
+registers: the slot, the PDU and response flags, the end of the command,
+and the command's length in 512-byte blocks, which the assembler takes
+from the length when it loads the command, or from the landing registers.
+The event registers take the side word of the beat in the output register,
+and in the cycle after the transfer of a command's last beat they give
+``rel_valid`` with the slot, the blocks and the connection. The config
+unit registers the release word from them, two cycles after the transfer.
 
 The context read request of a granted command goes to the context store
 in the grant's cycle. The slot of the oldest waiting command is held in
@@ -966,6 +1033,11 @@ about 42,000 flops, nearly twice the first estimate.
      -
      - 41,834
 
+The fetch credit came after the outline was frozen. It adds 256 rows of
+16 bits and a 256-bit map to the credit unit, 4,648 flops with its
+pipeline and queues, and 24 flops to the transmit unit, and is not in the
+table.
+
 A table entry holds the queue (10 bits), connection (8), start tag (24), a
 valid bit and two state bits, and for each of two commands the slot (11),
 tag increment (21), beat count (9), PDU size code (3), first unit (8) and a
@@ -1123,10 +1195,9 @@ release word.
    * - ``staging_full_config``
      - Staging fills and ``pay_tready`` holds the data mover back.
        Configuration writes and reads and statistics reads run during
-       traffic, with release words between the halves of an answer. One
-       connection loses its credit while the data mover keeps its quota.
-       The same case without the quota stops the port and is kept as a
-       known miss.
+       traffic, with release words between the halves of an answer. Two
+       connections lose their credit while the data mover keeps the fetch
+       rule, and the other connections keep sending.
    * - ``calendar``
      - 128 backlogged queues on a 64-entry table, and tags near
        V + 2^20. Grants keep one every two cycles, and the order holds to

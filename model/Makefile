@@ -17,6 +17,12 @@ EXPECT_txs_messages.2 := connection returned more queues than it holds
 EXPECT_txs_messages.3 := eligible only with an empty parked list
 EXPECT_txs_messages.4 := credit balance below zero
 EXPECT_txs_messages.5 := deadlock
+EXPECT_txs_messages.6 := balance - R covers the threshold
+EXPECT_txs_messages.7 := deadlock
+EXPECT_txs_messages.8 := R covers the fetch credit held or spent
+EXPECT_txs_messages.9 := a fetched command's connection is eligible
+EXPECT_txs_messages.10 := commands of reading peers are all sent
+EXPECT_txs_messages.11 := every fetched command leaves
 EXPECT_txs_pipeline.1 := credit balance below zero
 EXPECT_txs_pipeline.2 := returning queue's tag below V
 EXPECT_txs_pipeline.3 := backlogged queue is never lost
@@ -26,6 +32,11 @@ EXPECT_txs_pipeline.6 := eligible only with an empty parked list
 EXPECT_txs_pipeline.7 := no grant in the turn after a queue that still has work
 
 FAULT_RUNS := $(patsubst EXPECT_%,%,$(filter EXPECT_%,$(.VARIABLES)))
+
+# These faults hang the model, and they run without the deadlock search so that the
+# liveness pass, which comes after it, reports them.
+FLAGS_txs_messages.10 := --deadlock-detection off
+FLAGS_txs_messages.11 := --deadlock-detection off
 
 .PHONY: all check faults clean
 .NOTPARALLEL:
@@ -41,7 +52,7 @@ $(BUILD_DIR):
 
 # $(call verify,source,name) translates, compiles and runs one model, and keeps its exit status
 define verify
-	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD_DIR)/$(2).c $(1)
+	$(RUMUR) $(RUMUR_FLAGS) $(FLAGS_$(2)) --output $(BUILD_DIR)/$(2).c $(1)
 	$(CC) $(CFLAGS) -o $(BUILD_DIR)/$(2) $(BUILD_DIR)/$(2).c -lpthread
 	timeout $(TIME_LIMIT) $(BUILD_DIR)/$(2) > $(BUILD_DIR)/$(2).log 2>&1; echo $$? > $(BUILD_DIR)/$(2).status
 endef

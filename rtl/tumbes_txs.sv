@@ -147,6 +147,11 @@ module tumbes_txs #(
   logic [7:0]   txc_conn;
   logic         rel_valid;
   logic [10:0]  rel_slot;
+  logic [5:0]   rel_blocks;
+  logic         fetch_valid;
+  logic         fetch_ready;
+  logic [7:0]   fetch_conn;
+  logic [15:0]  fetch_amount;
   logic         sched_ready;
 
   // counter pulses
@@ -325,6 +330,10 @@ module tumbes_txs #(
     .crd_rd_rdata  (crd_rd_rdata),
     .rel_valid     (rel_valid),
     .rel_slot      (rel_slot),
+    .fetch_valid   (fetch_valid),
+    .fetch_ready   (fetch_ready),
+    .fetch_conn    (fetch_conn),
+    .fetch_amount  (fetch_amount),
     .cnt_cmd       (cnt_cmd),
     .cnt_grant     (cnt_grant),
     .cnt_tx_beat   (cnt_tx_beat),
@@ -444,6 +453,7 @@ module tumbes_txs #(
     .txc_conn        (txc_conn),
     .rel_valid       (rel_valid),
     .rel_slot        (rel_slot),
+    .rel_blocks      (rel_blocks),
     .cnt_tx_beat     (cnt_tx_beat),
     .cnt_pdu         (cnt_pdu),
     .cnt_resp        (cnt_resp)
@@ -700,6 +710,12 @@ module tumbes_txs #(
     .elig_hold          (elig_hold),
     .txc_valid          (txc_valid),
     .txc_conn           (txc_conn),
+    .rel_valid          (rel_valid),
+    .rel_blocks         (rel_blocks),
+    .fetch_valid        (fetch_valid),
+    .fetch_ready        (fetch_ready),
+    .fetch_conn         (fetch_conn),
+    .fetch_amount       (fetch_amount),
     .conn_eligible      (conn_eligible),
     .conn_returning     (conn_returning),
     .elig_upd_valid     (elig_upd_valid),

@@ -3,7 +3,8 @@
 // takes one snapshot, from the local registers at once or from the credit
 // unit's balance and counter port, and sends it as a high and a low word.
 // Release words from the transmit unit go out first, so they may fall
-// between the two halves.
+// between the two halves. Fetch credit words from the credit unit's queue
+// take the cycles that neither of the others uses.
 module txs_config
   import txs_pkg::*;
 #(
@@ -33,6 +34,12 @@ module txs_config
   // release of a slot
   input  logic        rel_valid,
   input  logic [10:0] rel_slot,
+
+  // fetch credit words
+  input  logic        fetch_valid,
+  output logic        fetch_ready,
+  input  logic [7:0]  fetch_conn,
+  input  logic [15:0] fetch_amount,
 
   // counter pulses
   input  logic        cnt_cmd,
@@ -80,6 +87,7 @@ module txs_config
   logic [63:0] local_data;
   logic        send_high;
   logic        send_low;
+  logic        send_fetch;
   logic [63:0] sts_word_n_q;
 
   // counters, in address order from 0x010
@@ -211,13 +219,17 @@ module txs_config
   assign crd_rd_valid = read_state_q == READ_REQUEST;
   assign crd_rd_addr = {read_addr_q[9], read_addr_q[7:0]};
 
+  // fetch credit words go last
+  assign fetch_ready = !rel_valid & (read_state_q != READ_HIGH) & (read_state_q != READ_LOW);
+  assign send_fetch = fetch_valid & fetch_ready;
+
   // status output
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       sts_valid <= 1'b0;
       cfg_read_done <= 1'b0;
     end else begin
-      sts_valid <= rel_valid | send_high | send_low;
+      sts_valid <= rel_valid | send_high | send_low | send_fetch;
       cfg_read_done <= send_low;
     end
   end
@@ -230,8 +242,10 @@ module txs_config
       sts_word_n_q <= ~{STS_RELEASE, 49'd0, rel_slot};
     end else if (send_high) begin
       sts_word_n_q <= ~{STS_READ_HIGH, read_tag_q, read_addr_q, 8'd0, snapshot_q[63:32]};
-    end else begin
+    end else if (send_low) begin
       sts_word_n_q <= ~{STS_READ_LOW, read_tag_q, read_addr_q, 8'd0, snapshot_q[31:0]};
+    end else begin
+      sts_word_n_q <= ~{STS_FETCH, 36'd0, fetch_amount, fetch_conn};
     end
   end
 

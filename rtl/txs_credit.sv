@@ -6,6 +6,11 @@
 // The low 8 bits of each beat counter are gated flops behind one common read
 // mux and incrementer, and a wrap leaves a pending carry that the list engine
 // adds to the high bits in the 256x64 bank, next to the parked lists.
+// Fetch credit is announced out of the balances. Each connection's credit
+// announced to the data mover and not yet charged back by a release is a
+// gated flop row, changed by one lane that releases and announcements take
+// by turns. The balances for announcements come from the credit lane, for
+// credit returns and for the connections that wait in a round-robin map.
 module txs_credit
   import txs_pkg::*;
 (
@@ -29,6 +34,14 @@ module txs_credit
   // transmitted beats
   input  logic          txc_valid,
   input  logic [7:0]    txc_conn,
+
+  // releases, and the fetch credit words
+  input  logic          rel_valid,
+  input  logic [5:0]    rel_blocks,
+  output logic          fetch_valid,
+  input  logic          fetch_ready,
+  output logic [7:0]    fetch_conn,
+  output logic [15:0]   fetch_amount,
 
   // eligibility
   output logic [255:0]  conn_eligible,
@@ -95,6 +108,10 @@ module txs_credit
   // with the reset itself.
   assign clearing = state_q == E_CLEAR;
 
+  // fetch credit lookup, which borrows the credit lane's read
+  logic        read_valid_q;
+  logic [7:0]  read_conn_q;
+
   // register read request
   logic        rd_busy_q;
   logic        rd_counter_q;
@@ -151,7 +168,7 @@ module txs_credit
   assign take = gnt_valid;
   assign give = crd_valid & sched_ready;
   assign take_conn = rd_balance ? rd_conn_q : gnt_conn;
-  assign give_conn = crd_data[7:0];
+  assign give_conn = give ? crd_data[7:0] : read_conn_q;
   assign give_amount = crd_data[23:8];
   assign same = take & give & (give_conn == gnt_conn);
   assign take_delta = same ? ({2'b00, give_amount} - {9'd0, gnt_beats}) : (18'd0 - {9'd0, gnt_beats});
@@ -1105,9 +1122,378 @@ module txs_credit
   assign elig_upd_eligible = {eng_state[0], give_state[0], take_state[0]};
   assign elig_upd_returning = {eng_state[1], give_state[1], take_state[1]};
 
+  // ------------------------------------------------------------------
+  // fetch credit
+
+  logic [15:0]  announced_q [256];
+  logic [255:0] candidate_q;
+  logic [7:0]   last_pick_q;
+
+  // A release reaches the lane a cycle after its word, with the charge of
+  // its command, 9 beats for each 512-byte block and 1 for the response.
+  logic       back_valid_q;
+  logic [7:0] back_conn_q;
+  logic [8:0] back_charge_q;
+  logic       lane_release_q;
+  logic [7:0] lane_conn_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      back_valid_q <= 1'b0;
+    end else begin
+      back_valid_q <= rel_valid;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    back_conn_q <= txc_conn;
+    back_charge_q <= 9'd9 * {3'd0, rel_blocks} + 9'd1;
+  end
+
+  // Round-robin pick, from above the last pick first. The connection that
+  // waits for its lookup keeps its bit until the lookup and is left out of
+  // the pick, so the clear needs no decode of the pick.
+  logic [255:0] above_last;
+  logic [255:0] waiting;
+  logic [255:0] open_candidates;
+  logic [255:0] upper_candidates;
+  logic         upper_any;
+  logic         lower_any;
+  logic [7:0]   upper_index;
+  logic [7:0]   lower_index;
+  logic [7:0]   pick_index;
+  logic         pick;
+
+  always_comb begin
+    for (int k = 0; k < 256; k++) begin
+      above_last[k] = 8'(k) > last_pick_q;
+      waiting[k] = read_valid_q & (read_conn_q == 8'(k));
+    end
+  end
+
+  assign open_candidates = candidate_q & ~waiting;
+  assign upper_candidates = open_candidates & above_last;
+
+  txs_first_set #(
+    .WIDTH (256)
+  ) u_upper_pick (
+    .bits  (upper_candidates),
+    .any   (upper_any),
+    .index (upper_index)
+  );
+
+  txs_first_set #(
+    .WIDTH (256)
+  ) u_lower_pick (
+    .bits  (open_candidates),
+    .any   (lower_any),
+    .index (lower_index)
+  );
+
+  assign pick_index = upper_any ? upper_index : lower_index;
+
+  // Announcer stages: the pick, the balance lookup, the result, and the
+  // lane. The lookup borrows the credit lane's row read and forwarding in a
+  // cycle without a credit return, and a credit return's own result is an
+  // announcement candidate as well, so returns never hold the announcer
+  // back. A result that loses the lane to a release is kept for one more
+  // cycle and then has the lane before any release, unless the release
+  // queue is full. A result that loses twice, or arrives while one is kept,
+  // goes back to the map. The balance misses only debits of grants made
+  // from its read on, and its row is written three or four cycles after
+  // that read. A release charges back with no regard to the balance, and
+  // the release of such a command writes its row at least three cycles
+  // after the announcement, because a release word comes five cycles after
+  // its grant at the earliest.
+  logic        lookup;
+  logic        ours_q;
+  logic        read_open;
+  logic        result_valid;
+  logic [15:0] result_balance;
+  logic [16:0] result_excess;
+  logic        result_some;
+  logic        wait_valid_q;
+  logic        wait_kept_q;
+  logic [7:0]  wait_conn_q;
+  logic [15:0] excess_q;
+  logic [1:0]  out_count_q;
+  logic        room;
+  logic        lane_take;
+  logic        keep_result;
+  logic        put_back;
+
+  assign lookup = read_valid_q & ~give;
+  assign read_open = ~read_valid_q | lookup;
+  assign pick = lower_any & read_open;
+
+  assign result_valid = ours_q | w_give_q;
+  assign result_balance = w_give_q ? give_new : w_give_old;
+  assign result_excess = {1'b0, result_balance} - 17'(ELIGIBLE_BEATS);
+  assign result_some = ~result_excess[16] & (result_excess[15:0] != 16'd0);
+
+  assign room = {1'b0, out_count_q} + {2'd0, apply_announce_q} < 3'd3;
+  assign lane_take = wait_valid_q & ~lane_release_q & room;
+  assign keep_result = wait_valid_q & ~lane_take & ~wait_kept_q;
+  assign put_back = wait_valid_q & ~lane_take & wait_kept_q;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      read_valid_q <= 1'b0;
+      ours_q <= 1'b0;
+      wait_valid_q <= 1'b0;
+      wait_kept_q <= 1'b0;
+      last_pick_q <= '0;
+    end else begin
+      if (read_open) begin
+        read_valid_q <= pick;
+      end
+      ours_q <= lookup;
+      if (!keep_result) begin
+        wait_valid_q <= result_valid & result_some;
+      end
+      wait_kept_q <= keep_result;
+      if (pick) begin
+        last_pick_q <= pick_index;
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (read_open) begin
+      read_conn_q <= pick_index;
+    end
+    if (!keep_result) begin
+      wait_conn_q <= w_give_conn_q;
+      excess_q <= result_excess[15:0];
+    end
+  end
+
+  // Releases that lose the lane wait in a queue, oldest at entry 0. A
+  // release joins it only in a cycle that a kept result owns, and releases
+  // go first while it is full, which keeps it from overflowing.
+  localparam int RELEASES = 4;
+
+  logic [RELEASES-1:0][16:0] held_q;
+  logic [RELEASES-1:0][16:0] held_shift;
+  logic [RELEASES-1:0][16:0] held_next;
+  logic [2:0]                held_count_q;
+  logic [2:0]                held_count_next;
+  logic [2:0]                held_free;
+  logic                      held_pop;
+  logic                      held_push;
+  logic [7:0]                release_conn;
+  logic [8:0]                release_charge;
+  logic                      release_next;
+  logic                      lane_release_next;
+
+  assign release_conn = (held_count_q != 3'd0) ? held_q[0][7:0] : back_conn_q;
+  assign release_charge = (held_count_q != 3'd0) ? held_q[0][16:8] : back_charge_q;
+  assign held_pop = lane_release_q & (held_count_q != 3'd0);
+  assign held_push = back_valid_q & ~(lane_release_q & (held_count_q == 3'd0));
+  assign held_free = held_count_q - {2'd0, held_pop};
+  assign held_count_next = held_free + {2'd0, held_push};
+  assign held_shift = held_pop ? (held_q >> 17) : held_q;
+
+  always_comb begin
+    held_next = held_shift;
+    for (int i = 0; i < RELEASES; i++) begin
+      if (held_push && held_free == 3'(i)) begin
+        held_next[i] = {back_charge_q, back_conn_q};
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      held_count_q <= 3'd0;
+    end else begin
+      held_count_q <= held_count_next;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (held_push | held_pop) begin
+      held_q <= held_next;
+    end
+  end
+
+  // The lane's owner and row select are flops of their own, chosen a cycle
+  // ahead from the queue, the release and the result registers, so that
+  // the 256-row read starts at a flop. A release owns the lane unless a
+  // kept result has its turn. A new result takes the lane only when no
+  // release is due.
+  assign release_next = rel_valid | (held_count_next != 3'd0);
+  assign lane_release_next = release_next & ~(keep_result & (held_count_next != 3'(RELEASES)));
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      lane_release_q <= 1'b0;
+    end else begin
+      lane_release_q <= lane_release_next;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (lane_release_next) begin
+      lane_conn_q <= (held_count_next != 3'd0) ? held_next[0][7:0] : txc_conn;
+    end else begin
+      lane_conn_q <= keep_result ? wait_conn_q : w_give_conn_q;
+    end
+  end
+
+  // The lane reads a row in one cycle and writes it in the next, and the
+  // write of the cycle before is forwarded, so no operation misses an
+  // earlier one of its connection. A release takes its charge back, held at
+  // zero. An announcement sends what the balance holds above 289 and the
+  // row, and sets the row to that excess. The row is written back unchanged
+  // when there is nothing to send, so that the compare stays off the clock
+  // gate enables.
+  logic        apply_release_q;
+  logic        apply_announce_q;
+  logic [7:0]  apply_conn_q;
+  logic [8:0]  apply_charge_q;
+  logic [15:0] apply_excess_q;
+  logic [15:0] apply_read_q;
+  logic        written_valid_q;
+  logic [7:0]  written_conn_q;
+  logic [15:0] written_value_q;
+  logic [15:0] lane_row;
+  logic [16:0] lane_rest;
+  logic [15:0] lane_back;
+  logic        lane_grant;
+  logic [15:0] lane_amount;
+  logic        lane_write;
+  logic [15:0] lane_value;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      apply_release_q <= 1'b0;
+      apply_announce_q <= 1'b0;
+      written_valid_q <= 1'b0;
+    end else begin
+      apply_release_q <= lane_release_q;
+      apply_announce_q <= lane_take;
+      written_valid_q <= lane_write;
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    apply_conn_q <= lane_conn_q;
+    apply_charge_q <= release_charge;
+    apply_excess_q <= excess_q;
+    apply_read_q <= announced_q[lane_conn_q];
+    written_conn_q <= apply_conn_q;
+    written_value_q <= lane_value;
+  end
+
+  assign lane_row = (written_valid_q && written_conn_q == apply_conn_q) ? written_value_q : apply_read_q;
+  assign lane_rest = {1'b0, lane_row} - {8'd0, apply_charge_q};
+  assign lane_back = lane_rest[16] ? 16'd0 : lane_rest[15:0];
+  assign lane_grant = apply_announce_q & (apply_excess_q > lane_row);
+  assign lane_amount = apply_excess_q - lane_row;
+  assign lane_write = apply_release_q | apply_announce_q;
+  assign lane_value = clearing ? 16'd0 : apply_release_q ? lane_back : lane_grant ? apply_excess_q : lane_row;
+
+  for (genvar k = 0; k < 256; k++) begin : g_announced
+    logic        gated_clk;
+    logic [15:0] row_q;
+
+    txs_clock_gate u_gate (
+      .clk         (sched_clk),
+      .enable      (clearing | (lane_write & (apply_conn_q == 8'(k)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row_q <= lane_value;
+    end
+
+    assign announced_q[k] = row_q;
+  end
+
+  // A connection becomes a candidate when its release takes the lane, when
+  // its result goes back, and when its credit return went to the debit
+  // lane with a grant and left no result. The lookup clears it. A queued
+  // release marks its connection only when it takes the lane, because a
+  // lookup that passed it would miss its charge back.
+  logic credit_merged;
+  logic result_back;
+
+  assign credit_merged = cnt_credit_q & ~w_give_q;
+  assign result_back = credit_merged | (result_valid & keep_result);
+
+  always_ff @(posedge sched_clk) begin
+    for (int k = 0; k < 256; k++) begin
+      if (clearing) begin
+        candidate_q[k] <= 1'b0;
+      end else if ((lane_release_q && lane_conn_q == 8'(k)) || (put_back && wait_conn_q == 8'(k)) ||
+                   (result_back && w_give_conn_q == 8'(k))) begin
+        candidate_q[k] <= 1'b1;
+      end else if (lookup && waiting[k]) begin
+        candidate_q[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Output queue of three words. An announcement enters the lane only
+  // while the queue has room for it and for the one ahead of it.
+  logic [23:0] out_word_q [3];
+  logic [1:0]  out_head_q;
+  logic [1:0]  out_tail_q;
+  logic        out_pop;
+
+  assign out_pop = fetch_valid & fetch_ready;
+
+  always_ff @(posedge sched_clk) begin
+    if (!sched_rst_q) begin
+      out_count_q <= 2'd0;
+      out_head_q <= 2'd0;
+      out_tail_q <= 2'd0;
+    end else begin
+      out_count_q <= out_count_q + {1'b0, lane_grant} - {1'b0, out_pop};
+      if (out_pop) begin
+        out_head_q <= (out_head_q == 2'd2) ? 2'd0 : out_head_q + 2'd1;
+      end
+      if (lane_grant) begin
+        out_tail_q <= (out_tail_q == 2'd2) ? 2'd0 : out_tail_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge sched_clk) begin
+    if (lane_grant) begin
+      out_word_q[out_tail_q] <= {lane_amount, apply_conn_q};
+    end
+  end
+
+  assign fetch_valid = out_count_q != 2'd0;
+  assign fetch_conn = out_word_q[out_head_q][7:0];
+  assign fetch_amount = out_word_q[out_head_q][23:8];
+
   // checks
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
+      if (lane_release_q | wait_valid_q) begin
+        assert (lane_conn_q == (lane_release_q ? release_conn : wait_conn_q))
+          else $error("fetch credit lane select lost its copy");
+      end
+      if (lane_release_q) begin
+        assert (back_valid_q || held_count_q != 3'd0)
+          else $error("fetch credit lane given to a missing release");
+      end
+      assert (held_count_q <= 3'(RELEASES) && !(held_push && !held_pop && held_count_q == 3'(RELEASES)))
+        else $error("fetch credit release queue overflow");
+      if (apply_release_q) begin
+        assert (lane_back <= lane_row)
+          else $error("fetch credit row wrapped on a release");
+      end
+      if (lane_grant) begin
+        assert (lane_amount != 16'd0 && {1'b0, lane_amount} + {1'b0, lane_row} == {1'b0, apply_excess_q})
+          else $error("fetch credit announced without balance above 289 and the row");
+        assert (apply_excess_q <= 16'(16'hffff - ELIGIBLE_BEATS))
+          else $error("fetch credit row wrapped on an announcement");
+      end
       if (w_take_q) begin
         assert (!w_take_sum[17])
           else $error("credit balance below zero");

@@ -37,6 +37,7 @@ package txs_pkg;
   localparam logic [3:0] STS_RELEASE = 4'd1;
   localparam logic [3:0] STS_READ_HIGH = 4'd2;
   localparam logic [3:0] STS_READ_LOW = 4'd3;
+  localparam logic [3:0] STS_FETCH = 4'd4;
 
   // widths
   localparam int SLOT_BITS = 11;

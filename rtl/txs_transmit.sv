@@ -52,6 +52,7 @@ module txs_transmit
   output logic [7:0]   txc_conn,
   output logic         rel_valid,
   output logic [10:0]  rel_slot,
+  output logic [5:0]   rel_blocks,
   output logic         cnt_tx_beat,
   output logic         cnt_pdu,
   output logic         cnt_resp
@@ -60,7 +61,7 @@ module txs_transmit
   localparam int QUEUE_DEPTH = 8;
   localparam int INDEX_BITS = 3;
   localparam int BUFFER_DEPTH = 4;
-  localparam int SIDE_BITS = 14;
+  localparam int SIDE_BITS = 20;
   localparam int CTX_SHORT_BIT = 123;
   localparam int CTX_DATA_BIT = 124;
   localparam int LANES = 8;
@@ -173,6 +174,7 @@ module txs_transmit
   logic         asm_last_pdu_q;
   logic [31:0]  asm_offset_q;
   logic [14:0]  asm_remain_q;
+  logic [5:0]   asm_blocks_q;
   logic [14:0]  remain_after_q;
   logic [16:0]  offset_low_q;
   logic [13:0]  next_size_q;
@@ -212,6 +214,7 @@ module txs_transmit
   logic         ld_over;
   logic [13:0]  ld_size;
   logic [13:0]  ld_packet;
+  logic [5:0]   ld_blocks;
 
   // context word that landed in its own load cycle, used from flops in the
   // cycle after
@@ -228,9 +231,11 @@ module txs_transmit
   logic [63:24] land_keep;
   logic [13:0]  land_size;
   logic [13:0]  land_packet;
+  logic [5:0]   land_blocks;
 
   // the command and PDU as the output beat sees them
   logic [7:0]   cmd_conn;
+  logic [5:0]   cmd_blocks;
   logic         cmd_resp_flag;
   logic [13:0]  pdu_size;
   logic [13:0]  pdu_packet;
@@ -727,6 +732,9 @@ module txs_transmit
   assign ld_single = ld_length <= 15'd40;
   assign ld_any_data = ld_length != 15'd0;
 
+  // 512-byte blocks of the command, for the charge back of its fetch credit
+  assign ld_blocks = ld_length[14:9] + {5'd0, ld_length[8:0] != 9'd0};
+
   // landing registers
   logic land_clk;
 
@@ -758,8 +766,10 @@ module txs_transmit
   assign land_plus = land_length_q[13:0] + 14'd24;
   assign land_size = land_over ? asm_pdu_bytes_q : land_length_q[13:0];
   assign land_packet = land_over ? (asm_pdu_bytes_q | 14'd24) : land_plus;
+  assign land_blocks = land_length_q[14:9] + {5'd0, land_length_q[8:0] != 9'd0};
 
   assign cmd_conn = land_fresh_q ? land_conn_q : asm_conn_q;
+  assign cmd_blocks = land_fresh_q ? land_blocks : asm_blocks_q;
   assign cmd_resp_flag = land_fresh_q ? land_resp_q : asm_resp_flag_q;
   assign pdu_size = land_fresh_q ? land_size : asm_size_q;
   assign pdu_packet = land_fresh_q ? land_packet : asm_packet_q;
@@ -861,6 +871,7 @@ module txs_transmit
   always_ff @(posedge load_clk) begin
     asm_cid_q <= load ? ld_cid : land_cid_q;
     asm_conn_q <= load ? ld_conn : land_conn_q;
+    asm_blocks_q <= load ? ld_blocks : land_blocks;
     asm_resp_flag_q <= load ? ld_resp : land_resp_q;
   end
 
@@ -1030,7 +1041,7 @@ module txs_transmit
     end
     beat_data = {body, front} & byte_mask;
     keep_code = {beat_resp_q, pdu_end, pdu_packet[5:0]};
-    beat_side = {cmd_end, asm_slot_q, pdu_end & !beat_resp_q, beat_resp_q};
+    beat_side = {cmd_blocks, cmd_end, asm_slot_q, pdu_end & !beat_resp_q, beat_resp_q};
   end
 
   // Output register and skid. The assembler sees only the skid's valid bit,
@@ -1127,6 +1138,7 @@ module txs_transmit
       event_pdu_q <= side_q[1];
       event_resp_q <= side_q[0];
       event_end_q <= side_q[13];
+      rel_blocks <= side_q[19:14];
     end
   end
 

@@ -30,6 +30,7 @@ module tb_tumbes_txs #(
   string test_name;
   int seed;
   bit trace;
+  bit free_mover;
   real period_ns;
   longint max_cycles;
 
@@ -146,6 +147,9 @@ module tb_tumbes_txs #(
   longint c_t_staged [MAX_COMMANDS];
   longint c_t_first [MAX_COMMANDS];
   longint c_pay_at [MAX_COMMANDS];
+  int c_charge [MAX_COMMANDS];
+  bit c_charged [MAX_COMMANDS];
+  bit c_rule_free [MAX_COMMANDS];
 
   bit slot_busy [SLOTS];
   int slots_free;
@@ -182,6 +186,17 @@ module tb_tumbes_txs #(
   int te_ready_permille;
   int balance [CONNS];
   int window [CONNS];
+
+  // fetch credit: the data mover's balance, the block's reserve R and the
+  // beats U of started commands not yet released
+  bit fetch_rule;
+  int fetch_balance [CONNS];
+  int fetch_reserved [CONNS];
+  int fetch_unsent [CONNS];
+  int fetch_words [CONNS];
+  longint fetch_owed_since [CONNS];
+  localparam int FETCH_WAIT = 300;
+  localparam int FETCH_OWED_CYCLES = 500;
 
   // registers as the bench expects them
   bit control_enable;
@@ -283,6 +298,7 @@ module tb_tumbes_txs #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
+    free_mover = $test$plusargs("free_mover");
     sched_clk = 0;
     fab_clk = 0;
     fork
@@ -335,6 +351,10 @@ module tb_tumbes_txs #(
       te_owed[c] = 0;
       balance[c] = 0;
       conn_tx_beats[c] = 0;
+      fetch_balance[c] = 0;
+      fetch_reserved[c] = 0;
+      fetch_unsent[c] = 0;
+      fetch_owed_since[c] = -1;
     end
     control_enable = 0;
     max_pdu_code = 0;
@@ -381,6 +401,7 @@ module tb_tumbes_txs #(
     recovering = 0;
     block_ready = 0;
     grants_started = 0;
+    fetch_rule = 0;
     expect_on = 0;
     expect_free = 0;
     bucket_check = 0;
@@ -460,6 +481,9 @@ module tb_tumbes_txs #(
     c_t_staged[id] = 0;
     c_t_first[id] = 0;
     c_pay_at[id] = 0;
+    c_charge[id] = 9 * ceil_div(length, 512) + 1;
+    c_charged[id] = 0;
+    c_rule_free[id] = 0;
     queue_outstanding[queue]++;
     conn_used[conn] = 1;
     n_live++;
@@ -712,6 +736,7 @@ module tb_tumbes_txs #(
   task automatic drive_payload();
     int id;
     int beats;
+    int k;
     if (sched_in_reset) begin
       pay_tvalid <= 0;
       pay_id = -1;
@@ -734,7 +759,14 @@ module tb_tumbes_txs #(
       // hold the beat until it is taken
       return;
     end
-    if (pay_id < 0 && pay_fifo.size() > 0) begin
+    if (pay_id < 0 && pay_fifo.size() > 0 && fetch_rule) begin
+      k = next_fetch();
+      if (k >= 0) begin
+        pay_id = pay_fifo[k];
+        pay_fifo.delete(k);
+        pay_beat = 0;
+      end
+    end else if (pay_id < 0 && pay_fifo.size() > 0) begin
       id = pay_fifo[0];
       if (c_state[id] >= ST_ACCEPTED && c_state[id] != ST_DROPPED && c_t_accept[id] < cycle &&
           c_pay_at[id] <= cycle) begin
@@ -743,6 +775,12 @@ module tb_tumbes_txs #(
       end else if (c_state[id] == ST_DROPPED) begin
         void'(pay_fifo.pop_front());
       end
+    end
+
+    // the charge, also when the rule is not kept
+    if (pay_id >= 0 && pay_beat == 0 && !c_charged[pay_id]) begin
+      fetch_balance[c_conn[pay_id]] -= c_charge[pay_id];
+      c_charged[pay_id] = 1;
     end
     if (pay_id >= 0) begin
       beats = ceil_div(c_length[pay_id], 64);
@@ -755,6 +793,33 @@ module tb_tumbes_txs #(
       pay_tvalid <= 0;
     end
   endtask
+
+  // The first waiting packet that may start. One without enough fetch credit
+  // holds the later packets of its own queue only. One that is not yet due
+  // holds every packet behind it, as without the rule.
+  function automatic int next_fetch();
+    int id;
+    bit held [int];
+    for (int i = 0; i < pay_fifo.size(); i++) begin
+      id = pay_fifo[i];
+      if (c_state[id] == ST_DROPPED) begin
+        pay_fifo.delete(i);
+        i--;
+        continue;
+      end
+      if (c_state[id] < ST_ACCEPTED || c_t_accept[id] >= cycle || c_pay_at[id] > cycle) begin
+        return -1;
+      end
+      if (held.exists(c_queue[id])) begin
+        continue;
+      end
+      if (c_rule_free[id] || fetch_balance[c_conn[id]] >= c_charge[id]) begin
+        return i;
+      end
+      held[c_queue[id]] = 1;
+    end
+    return -1;
+  endfunction
 
   task automatic on_staged(int id);
     int queue;
@@ -787,6 +852,7 @@ module tb_tumbes_txs #(
       beats = crd_data[23:8];
       balance[conn] = (balance[conn] + beats > BALANCE_MAX) ? BALANCE_MAX : balance[conn] + beats;
       counter[CNT_CREDIT]++;
+      check_fetch_owed(conn);
       if (trace) begin
         $display("%0d: credit %0d to connection %0d, bench balance %0d", cycle, beats, conn, balance[conn]);
       end
@@ -796,6 +862,22 @@ module tb_tumbes_txs #(
       crd_data <= crd_fifo.pop_front();
     end else begin
       crd_valid <= 0;
+    end
+  endtask
+
+  // The interface gives no bound for an announcement under load, so we fail
+  // only a connection that was owed a whole 289 beats of fetch credit, by
+  // the bench's figures, at every credit return and release for
+  // FETCH_OWED_CYCLES cycles without a kind-4 word.
+  task automatic check_fetch_owed(int conn);
+    if (!fetch_rule || balance[conn] - fetch_reserved[conn] < 2 * ELIGIBLE_BEATS) begin
+      fetch_owed_since[conn] = -1;
+    end else if (fetch_owed_since[conn] < 0) begin
+      fetch_owed_since[conn] = cycle;
+    end else if (cycle - fetch_owed_since[conn] > longint'(FETCH_OWED_CYCLES)) begin
+      fail($sformatf("connection %0d: owed %0d beats of fetch credit, no announcement for %0d cycles", conn,
+                     balance[conn] - fetch_reserved[conn] - ELIGIBLE_BEATS, cycle - fetch_owed_since[conn]));
+      fetch_owed_since[conn] = cycle;
     end
   endtask
 
@@ -816,6 +898,8 @@ module tb_tumbes_txs #(
     int id;
     int tag;
     int addr;
+    int conn;
+    int amount;
     logic [63:0] value;
     if (!sts_valid) begin
       return;
@@ -836,6 +920,10 @@ module tb_tumbes_txs #(
             $display("%0d: command %0d slot %0d released", cycle, id, c_slot[id]);
           end
           c_state[id] = ST_RELEASED;
+          conn = c_conn[id];
+          fetch_reserved[conn] = (fetch_reserved[conn] > c_charge[id]) ? fetch_reserved[conn] - c_charge[id] : 0;
+          fetch_unsent[conn] -= c_beats[id];
+          check_fetch_owed(conn);
           slot_busy[c_slot[id]] = 0;
           slots_free++;
           queue_outstanding[c_queue[id]]--;
@@ -872,6 +960,26 @@ module tb_tumbes_txs #(
           read_done[tag] = 1;
           void'(read_tag_fifo.pop_front());
           void'(read_addr_fifo.pop_front());
+        end
+      end
+      4'd4: begin
+        conn = int'(sts_data[7:0]);
+        amount = int'(sts_data[23:8]);
+        if (sts_data[59:24] != 0 || amount == 0) begin
+          fail($sformatf("fetch credit word %016x is malformed", sts_data));
+        end
+        fetch_balance[conn] += amount;
+        fetch_reserved[conn] += amount;
+        fetch_words[conn]++;
+        fetch_owed_since[conn] = -1;
+        if (trace) begin
+          $display("%0d: fetch credit %0d to connection %0d, reserve %0d", cycle, amount, conn, fetch_reserved[conn]);
+        end
+
+        // what the block may announce: balance - R + U stays at least 289
+        if (fetch_rule && balance[conn] - fetch_reserved[conn] + fetch_unsent[conn] < ELIGIBLE_BEATS) begin
+          fail($sformatf("fetch credit %0d to connection %0d: balance %0d, reserve %0d, %0d beats of started commands unreleased",
+                         amount, conn, balance[conn], fetch_reserved[conn], fetch_unsent[conn]));
         end
       end
       default: begin
@@ -949,6 +1057,7 @@ module tb_tumbes_txs #(
                      id, conn, balance[conn]));
     end
     balance[conn] -= c_beats[id];
+    fetch_unsent[conn] += c_beats[id];
 
     if (!control_enable && c_t_staged[id] > control_write_cycle + 4) begin
       fail($sformatf("command %0d granted while CONTROL disables the scheduler", id));
@@ -1160,8 +1269,28 @@ module tb_tumbes_txs #(
 
   // the transport engine's initial windows, once the block is ready
   task automatic open_windows(int first, int count, int beats);
+    int words [$];
+    longint start;
+    bit waiting;
     for (int c = first; c < first + count; c++) begin
+      words.push_back(fetch_words[c]);
       credit(c, beats);
+    end
+
+    // the first fetch credit of every window, so that timed landings start as they did without the rule
+    start = cycle;
+    waiting = fetch_rule;
+    while (waiting) begin
+      @(posedge sched_clk);
+      waiting = 0;
+      for (int c = first; c < first + count; c++) begin
+        waiting |= window[c] > ELIGIBLE_BEATS && fetch_words[c] == words[c - first];
+      end
+      if (waiting && cycle - start > longint'(FETCH_WAIT)) begin
+        fail($sformatf("no fetch credit for connections %0d to %0d within %0d cycles of their windows",
+                       first, first + count - 1, FETCH_WAIT));
+        break;
+      end
     end
   endtask
 
@@ -1185,8 +1314,9 @@ module tb_tumbes_txs #(
     shown = 0;
     for (int i = 0; i < n_commands && shown < 8; i++) begin
       if (c_state[i] < ST_RELEASED) begin
-        $display("  command %0d queue %0d conn %0d length %0d state %0d staged at %0d", i, c_queue[i], c_conn[i],
-                 c_length[i], c_state[i], c_t_staged[i]);
+        $display("  command %0d queue %0d conn %0d length %0d state %0d staged at %0d, fetch balance %0d, charge %0d",
+                 i, c_queue[i], c_conn[i], c_length[i], c_state[i], c_t_staged[i], fetch_balance[c_conn[i]],
+                 c_charge[i]);
         shown++;
       end
     end
@@ -1208,10 +1338,50 @@ module tb_tumbes_txs #(
     end
   endtask
 
+  // Once quiet, the data mover's fetch balance of a connection plus the
+  // charges of its unreleased commands is the reserve R, and R holds all of
+  // the balance above 289 beats. The last announcements may still be on their
+  // way, so they get FETCH_WAIT cycles.
+  task automatic check_fetch();
+    int unreleased [CONNS];
+    int wrong;
+    longint start;
+    if (!fetch_rule) begin
+      return;
+    end
+    start = cycle;
+    do begin
+      @(posedge sched_clk);
+      wrong = 0;
+      for (int c = 0; c < CONNS; c++) begin
+        wrong += fetch_reserved[c] != ((balance[c] > ELIGIBLE_BEATS) ? balance[c] - ELIGIBLE_BEATS : 0);
+      end
+    end while (wrong > 0 && cycle - start < longint'(FETCH_WAIT));
+    for (int c = 0; c < CONNS; c++) begin
+      unreleased[c] = 0;
+    end
+    for (int i = 0; i < n_commands; i++) begin
+      if (c_charged[i] && c_state[i] < ST_RELEASED) begin
+        unreleased[c_conn[i]] += c_charge[i];
+      end
+    end
+    for (int c = 0; c < CONNS; c++) begin
+      if (fetch_balance[c] + unreleased[c] != fetch_reserved[c]) begin
+        fail($sformatf("connection %0d: fetch balance %0d and %0d beats charged to unreleased commands, reserve %0d",
+                       c, fetch_balance[c], unreleased[c], fetch_reserved[c]));
+      end
+      if (fetch_reserved[c] != ((balance[c] > ELIGIBLE_BEATS) ? balance[c] - ELIGIBLE_BEATS : 0)) begin
+        fail($sformatf("connection %0d: fetch credit reserve %0d at the end, balance %0d", c, fetch_reserved[c],
+                       balance[c]));
+      end
+    end
+  endtask
+
   task automatic final_checks();
     te_hold = 0;
     wait_quiet(40000);
     check_statistics();
+    check_fetch();
   endtask
 
   // The next test of a list starts from a scheduler reset, with the bench's
@@ -1631,8 +1801,13 @@ module tb_tumbes_txs #(
     for (int i = 0; i < aft_entries; i++) begin
       send_command(600 + i, i % 4, urange(1, 40), 4096, 1, id);
     end
+
+    // this payload alone is sent without fetch credit, so that the queue parks
     blocked = unused_queue(590);
-    send_command(blocked, 200, 1, 4096, 1, id);
+    make_command(blocked, 200, 1, 4096, 1, id);
+    c_rule_free[id] = 1;
+    post_read(id);
+    stage(id);
     blocked = id;
     for (int i = 0; i < 6; i++) begin
       send_command(598, 598 % 4, urange(1, 40), 300000, 1, id);
@@ -1783,7 +1958,7 @@ module tb_tumbes_txs #(
     te_ready_permille = 850;
     pay_gap_permille = 100;
     cfg_write(REG_CONTROL, 1);
-    open_windows(0, 8, 2048);
+    open_windows(0, 8, 4096);
 
     // the 40 KB read: 16 KB, 16 KB and 8 KB, payload in the order C, B, A
     queue = urange(0, 1023);
@@ -3076,7 +3251,7 @@ module tb_tumbes_txs #(
     pick_queues(order_queues, urange(30, ORDER_MAX_QUEUES));
     order_first_conn = 4;
     order_conns = urange(3, 5);
-    open_windows(order_first_conn, order_conns, 1000);
+    open_windows(order_first_conn, order_conns, 3000);
     pay_gap_permille = 0;
     te_ready_permille = 800;
     order_unstaged_most = 0;
@@ -3135,6 +3310,7 @@ module tb_tumbes_txs #(
 
     // three one-beat commands on each of 24 queues, payload held
     cfg_write_wait(REG_CONTROL, 0);
+    open_windows(0, 4, 2000);
     for (int k = 0; k < 24; k++) begin
       for (int j = 0; j < 3; j++) begin
         make_command(500 + 7 * k, k % 4, urange(1, 64), urange(100, 5000), 1, id);
@@ -3173,7 +3349,6 @@ module tb_tumbes_txs #(
         @(posedge sched_clk);
       end
     end
-    open_windows(0, 4, 2000);
     cfg_write(REG_CONTROL, 1);
     wait_quiet(8000);
     check_order_count("after the landings", drift);
@@ -3194,62 +3369,13 @@ module tb_tumbes_txs #(
     order_count_random(drift);
   endtask
 
-  // data mover's staging quota for each connection, in 256-byte units
-  localparam int STAGING_QUOTA = 128;
   localparam int LEAVE_BOUND = 6000;
   localparam int IDLE_BOUND = 2000;
+  localparam int BLOCKED_PHASE_CYCLES = 10000;
 
-  bit mover_on;
-  int mover_waiting [$];
-  int mover_holding [$];
+  bit blocked_feed_on;
   int blocked_watch [$];
   longint blocked_longest;
-
-  // Starts one packet at a time: the oldest command that is first of its
-  // queue among those waiting and fits its connection's quota.
-  task automatic quota_mover();
-    int units [int];
-    int queues_seen [$];
-    int id;
-    int pick;
-    bit behind;
-    while (mover_on || mover_waiting.size() > 0) begin
-      @(posedge sched_clk);
-      if (sched_in_reset || pay_fifo.size() > 0 || pay_id >= 0) begin
-        continue;
-      end
-      units.delete();
-      for (int i = mover_holding.size() - 1; i >= 0; i--) begin
-        id = mover_holding[i];
-        if (c_state[id] >= ST_RELEASED) begin
-          mover_holding.delete(i);
-        end else begin
-          units[c_conn[id]] = (units.exists(c_conn[id]) ? units[c_conn[id]] : 0) + ceil_div(c_length[id], 256);
-        end
-      end
-      pick = -1;
-      queues_seen.delete();
-      foreach (mover_waiting[i]) begin
-        id = mover_waiting[i];
-        behind = 0;
-        foreach (queues_seen[j]) begin
-          behind |= queues_seen[j] == c_queue[id];
-        end
-        queues_seen.push_back(c_queue[id]);
-        if (!behind && c_state[id] >= ST_ACCEPTED &&
-            (units.exists(c_conn[id]) ? units[c_conn[id]] : 0) + ceil_div(c_length[id], 256) <= STAGING_QUOTA) begin
-          pick = i;
-          break;
-        end
-      end
-      if (pick >= 0) begin
-        id = mover_waiting[pick];
-        mover_waiting.delete(pick);
-        mover_holding.push_back(id);
-        stage(id);
-      end
-    end
-  endtask
 
   // half the commands 16 KB, the rest of random length, all queues of one weight
   task automatic blocked_feeder(int queues [$], int conns [$], int depths [$]);
@@ -3257,7 +3383,7 @@ module tb_tumbes_txs #(
     int pick;
     int k;
     int length;
-    while (mover_on) begin
+    while (blocked_feed_on) begin
       @(posedge sched_clk);
       if (cmd_fifo.size() > 2) begin
         continue;
@@ -3267,9 +3393,7 @@ module tb_tumbes_txs #(
         k = (pick + i) % queues.size();
         if (queue_outstanding[queues[k]] < depths[k]) begin
           length = chance(500) ? 16384 : urange(1, 16384);
-          make_command(queues[k], conns[k], length, ceil_div(length, 16), chance(500), id);
-          post_read(id);
-          mover_waiting.push_back(id);
+          send_command(queues[k], conns[k], length, ceil_div(length, 16), chance(500), id);
           if (conns[k] <= 2) begin
             blocked_watch.push_back(id);
           end
@@ -3314,30 +3438,58 @@ module tb_tumbes_txs #(
     end
   endtask
 
-  // Connections 7 and 9 get no credit until the end, so their payload
-  // stays staged up to the quota while connections 0 to 2 must go on.
+  // one phase and its rate
+  task automatic blocked_phase(int queues [$], int conns [$], int depths [$], string blocked);
+    longint beats;
+    longint start;
+    beats = conn_tx_beats[0] + conn_tx_beats[1] + conn_tx_beats[2];
+    start = cycle;
+    blocked_feed_on = 1;
+    fork
+      blocked_feeder(queues, conns, depths);
+      watch_blocked(cycle + longint'(BLOCKED_PHASE_CYCLES));
+    join_none
+    wait_cycles(BLOCKED_PHASE_CYCLES);
+    blocked_feed_on = 0;
+    wait_cycles(2);
+    beats = conn_tx_beats[0] + conn_tx_beats[1] + conn_tx_beats[2] - beats;
+    $display("blocked connections: %s blocked, connections 0 to 2 send %0d beats per 1000 cycles, longest wait of a sent command %0d cycles",
+             blocked, rounded_rate(beats, cycle - start), blocked_longest);
+  endtask
+
+  // Connections 7 and 9 get no credit until the end, and 11 and 13 join them
+  // halfway, while connections 0 to 2 must go on. With the fetch credit rule
+  // no payload of a blocked connection is staged, however many there are.
   task automatic test_blocked_connections();
     int queues [$];
+    int first [$];
+    int second [$];
     int conns [$];
     int depths [$];
-    max_cycles = cycle + 20000;
+    max_cycles = cycle + 40000;
     te_ready_permille = 1000;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 3, 20000);
-    pick_queues(queues, 8);
+    pick_queues(queues, 10);
+
+    // the first two queues on connections 7 and 9, the last two on 11 and 13, two each on 0 to 2
+    for (int i = 0; i < 8; i++) begin
+      first.push_back(queues[i]);
+    end
     conns = '{7, 9, 0, 0, 1, 1, 2, 2};
     depths = '{8, 8, 2, 2, 2, 2, 2, 2};
-    mover_on = 1;
-    fork
-      quota_mover();
-      blocked_feeder(queues, conns, depths);
-      watch_blocked(cycle + 10000);
-    join_none
-    wait_cycles(10000);
-    $display("blocked connections: longest wait of a sent command of connections 0 to 2 is %0d cycles", blocked_longest);
-    mover_on = 0;
+    blocked_phase(first, conns, depths, "connections 7 and 9");
+
+    second = '{queues[0], queues[1], queues[8], queues[9], queues[2], queues[3], queues[4], queues[5], queues[6],
+               queues[7]};
+    conns = '{7, 9, 11, 13, 0, 0, 1, 1, 2, 2};
+    depths = '{8, 8, 8, 8, 2, 2, 2, 2, 2, 2};
+    blocked_phase(second, conns, depths, "connections 7, 9, 11 and 13");
+
     credit(7, 20000);
     credit(9, 20000);
+    credit(11, 20000);
+    credit(13, 20000);
   endtask
 
   // ---------------------------------------------------------------
@@ -3656,11 +3808,27 @@ module tb_tumbes_txs #(
   // round to round. Each round reseeds the generator from +seed, its kind
   // and its number, so that a chain can be run alone with +held_kinds,
   // +held_first and +held_rounds.
-  localparam int HELD_KINDS = 3;
+  localparam int HELD_KINDS = 5;
   localparam int HELD_WINDOW = 30000;
 
   int held_run [HELD_KINDS];
   int held_failed [HELD_KINDS];
+
+  task automatic held_restart();
+    sched_reset(8);
+    wait_ready();
+    for (int c = 0; c < CONNS; c++) begin
+      window[c] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_conn[q] = -1;
+      finish_tag[q] = 0;
+      fair_member[q] = 0;
+    end
+    fair_queues.delete();
+    virtual_time = 0;
+    open_windows(0, 4, HELD_WINDOW);
+  endtask
 
   task automatic held_round(int kind, int round, bit fresh, ref int pool [$]);
     int queues [$];
@@ -3677,19 +3845,7 @@ module tb_tumbes_txs #(
     // a chain starts from a fresh block and bench state
     wait_quiet(6000);
     if (fresh) begin
-      sched_reset(8);
-      wait_ready();
-      for (int c = 0; c < CONNS; c++) begin
-        window[c] = 0;
-      end
-      for (int q = 0; q < QUEUES; q++) begin
-        queue_conn[q] = -1;
-        finish_tag[q] = 0;
-        fair_member[q] = 0;
-      end
-      fair_queues.delete();
-      virtual_time = 0;
-      open_windows(0, 4, HELD_WINDOW);
+      held_restart();
     end
     max_cycles = cycle + 20000;
     errors_before = errors;
@@ -3773,14 +3929,191 @@ module tb_tumbes_txs #(
     end
   endtask
 
+  // Directed rounds start from a scheduler reset. A lead-in of one command
+  // a queue, all granted at V = 0, leaves each queue's finish tag at its
+  // increment, so the commands staged next start at exactly those tags.
+  task automatic held_lead_in(int queues [$], int tags [$]);
+    int id;
+    foreach (queues[i]) begin
+      queue_conn[queues[i]] = i % 4;
+      fair_watch(queues[i]);
+    end
+    cfg_write_wait(REG_CONTROL, 1);
+    foreach (queues[i]) begin
+      send_command(queues[i], queue_conn[queues[i]], 1, tags[i], 1, id);
+    end
+    wait_quiet(6000);
+    cfg_write_wait(REG_CONTROL, 0);
+  endtask
+
+  // Each queue's commands are taken and landed together, in the order of
+  // the list, with CONTROL at 0, and then the scheduler is let go.
+  task automatic held_let_go(int kind, int round, int queues [$], int depths [$], int incs [$], int length_max,
+                             int noise, int noise_rate);
+    int id;
+    int errors_before;
+    longint stop;
+    errors_before = errors;
+    foreach (queues[i]) begin
+      for (int j = 0; j < depths[i]; j++) begin
+        send_command(queues[i], queue_conn[queues[i]], urange(1, length_max), incs[i], 1, id);
+      end
+    end
+    wait (pay_fifo.size() == 0 && pay_id < 0 && cmd_fifo.size() == 0 && !cmd_busy);
+    wait_cycles(SETTLE_CYCLES);
+    cfg_write(REG_CONTROL, 1);
+
+    // appends that delay the table's refill reads
+    if (noise >= 0) begin
+      stop = cycle + 400;
+      while (cycle < stop) begin
+        @(posedge sched_clk);
+        if (cmd_fifo.size() == 0 && chance(noise_rate)) begin
+          send_command(noise, queue_conn[noise], urange(1, 40), 1, 1, id);
+        end
+      end
+    end
+    wait_quiet(6000);
+    held_run[kind]++;
+    if (errors != errors_before) begin
+      held_failed[kind]++;
+      $display("bucket order: case %s round %0d failed (seed %0d, %0d entries)", (kind == 3) ? "d" : "e", round, seed,
+               aft_entries);
+    end
+  endtask
+
+  // Kind d, a queue of the calendar that waits in the table's load
+  // register. With B = 3 * 4,096, queues L are three to eight commands
+  // deep with small increments below B, and the queues Q that land last
+  // start just above B, so they wait in the calendar. In half the rounds
+  // queues X of one command start lowest, and once they have gone the
+  // backlog fits the table. In the rest the table's other queues start
+  // more than a bucket above Q. A queue Q taken from the prefetch may wait
+  // in the load register while the table grants and refills, and a larger
+  // tag must not be granted meanwhile. Appends on a queue far above the
+  // rest delay the refill reads, which moves their landings.
+  task automatic held_load_wait(int round);
+    int queues [$];
+    int tags [$];
+    int depths [$];
+    int incs [$];
+    int deep;
+    int late;
+    int extra;
+    int lows;
+    int noise;
+    int noise_rate;
+    int base;
+    int length_max;
+    wait_quiet(6000);
+    held_restart();
+    max_cycles = cycle + 20000;
+    seed_random(seed * 4096 + 3 * 1024 + round);
+    deep = urange(1, 4);
+    late = urange(1, 4);
+    extra = urange(8, 16);
+    lows = 0;
+    base = 3 * BUCKET_WIDTH;
+    length_max = 40 << (2 * urange(0, 1));
+
+    // exact order once X has gone
+    if (chance(500)) begin
+      lows = urange(1, 2);
+      deep = urange(2, 6);
+      late = 1;
+      extra = lows;
+    end
+
+    // X, L, the rest of the table, then the calendar's queues
+    pick_queues(queues, aft_entries + extra + 1);
+    noise = queues.pop_back();
+    foreach (queues[i]) begin
+      if (i < lows) begin
+        tags.push_back(base - urange(0, 400));
+        depths.push_back(1);
+        incs.push_back(1);
+      end else if (i < lows + deep) begin
+        tags.push_back(base - urange(100, 3000));
+        depths.push_back(urange(3, 8));
+        incs.push_back(urange(20, 400));
+      end else if (i < aft_entries) begin
+        tags.push_back((lows > 0) ? base + urange(300, 2 * BUCKET_WIDTH) : base + BUCKET_WIDTH + urange(600, BUCKET_WIDTH - 1));
+        depths.push_back(urange(1, 3));
+        incs.push_back(urange(1, BUCKET_WIDTH));
+      end else if (i < queues.size() - late) begin
+        tags.push_back(base + BUCKET_WIDTH + urange(0, BUCKET_WIDTH - 1));
+        depths.push_back(urange(1, 3));
+        incs.push_back(urange(1, BUCKET_WIDTH));
+      end else begin
+        tags.push_back(base + urange(0, 300));
+        depths.push_back(urange(1, 2));
+        incs.push_back(urange(1, 1000));
+      end
+    end
+    noise_rate = 100 * urange(0, 5);
+    if (noise_rate == 0) begin
+      noise = -1;
+    end else begin
+      queues.push_front(noise);
+      tags.push_front(base + 3 * BUCKET_WIDTH);
+      depths.push_front(0);
+      incs.push_front(1);
+    end
+    held_lead_in(queues, tags);
+    held_let_go(3, round, queues, depths, incs, length_max, noise, noise_rate);
+  endtask
+
+  // Kind e, a tie with a queue on its way to the calendar. The table holds
+  // queue A at tag 8,000 - 500 r in round r, B at 9,000 and AFT_ENTRIES - 2
+  // queues from 9,500 up, and C at 150 above A waits in the calendar. A's
+  // grant sends it to the calendar with F = 9,000, a bucket above C, and
+  // leaves the table room for C. Once C's only command has gone, B must
+  // wait for A, which has the lower queue number at the same tag.
+  task automatic held_transit(int round);
+    int queues [$];
+    int tags [$];
+    int depths [$];
+    int incs [$];
+    wait_quiet(6000);
+    held_restart();
+    max_cycles = cycle + 20000;
+    seed_random(seed * 4096 + 4 * 1024 + round);
+    queues = '{100, 200};
+    tags = '{8000 - 500 * round, 9000};
+    depths = '{2, 1};
+    incs = '{1000 + 500 * round, 1000};
+    for (int i = 0; i < aft_entries - 2; i++) begin
+      queues.push_back(400 + i);
+      tags.push_back(9500 + 500 * i);
+      depths.push_back(1);
+      incs.push_back(1000);
+    end
+    queues.push_back(300);
+    tags.push_back(8150 - 500 * round);
+    depths.push_back(1);
+    incs.push_back(1000);
+    held_lead_in(queues, tags);
+    held_let_go(4, round, queues, depths, incs, 40, -1, 0);
+  endtask
+
   // Chains that the run takes, as first round and length. A chain starts
   // from a scheduler reset and its rounds carry their finish tags on, which
   // the faults need. Rounds 1293 to 1309 of kind c at 16 entries and 10000
   // to 10046 of kind a at 80 entries held a round that failed on the RTL of
-  // 267ce9b at +seed=1. The others found none, and run a few rounds.
+  // 267ce9b at +seed=1. The others found none, and run a few rounds. Kinds
+  // d and e start each round from a reset, so they run single rounds. Round
+  // 128 of kind d failed on that RTL at 16 entries, and kind d is not run at
+  // 80 entries, whose depths would not fit the staging buffer.
   task automatic held_chains(input int kind, output int firsts [$], output int lengths [$]);
     firsts = '{0};
     lengths = '{(aft_entries > 16) ? 3 : 6};
+    if (kind == 3) begin
+      firsts = '{128};
+      lengths = '{(aft_entries == 16) ? 1 : 0};
+    end
+    if (kind == 4) begin
+      lengths = '{3};
+    end
     if (kind == 2 && aft_entries == 16) begin
       firsts = '{1293};
       lengths = '{17};
@@ -3798,7 +4131,7 @@ module tb_tumbes_txs #(
     int count;
     int pool [$];
     string kinds;
-    kinds = "abc";
+    kinds = "abcde";
     void'($value$plusargs("held_kinds=%s", kinds));
     for (int k = 0; k < HELD_KINDS; k++) begin
       held_run[k] = 0;
@@ -3822,12 +4155,17 @@ module tb_tumbes_txs #(
       end
       foreach (firsts[c]) begin
         for (int r = 0; r < lengths[c]; r++) begin
-          held_round(kind, firsts[c] + r, r == 0, pool);
+          case (kind)
+            3: held_load_wait(firsts[c] + r);
+            4: held_transit(firsts[c] + r);
+            default: held_round(kind, firsts[c] + r, r == 0, pool);
+          endcase
         end
       end
     end
-    $display("bucket order: held rounds failed: a %0d of %0d, b %0d of %0d, c %0d of %0d", held_failed[0], held_run[0],
-             held_failed[1], held_run[1], held_failed[2], held_run[2]);
+    $display("bucket order: held rounds failed: a %0d of %0d, b %0d of %0d, c %0d of %0d, d %0d of %0d, e %0d of %0d",
+             held_failed[0], held_run[0], held_failed[1], held_run[1], held_failed[2], held_run[2], held_failed[3],
+             held_run[3], held_failed[4], held_run[4]);
   endtask
 
   // More backlogged queues than entries, two commands each, all staged
@@ -4079,6 +4417,16 @@ module tb_tumbes_txs #(
     cfg_check(REG_ORDER_COUNT);
   endtask
 
+  // Tests that must park queues send each payload once its command is
+  // accepted, because a data mover that keeps the fetch credit rule never
+  // lets a queue park.
+  function automatic bit keeps_fetch_rule(string name);
+    case (name)
+      "stale_tags", "credit", "registers", "parked_walk", "walk_yield": return 0;
+      default: return 1;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------
 
   initial begin
@@ -4101,6 +4449,7 @@ module tb_tumbes_txs #(
       if (i > 0) begin
         next_test(i);
       end
+      fetch_rule = !free_mover && keeps_fetch_rule(tests[i]);
       case (tests[i])
         "workload": test_workload();
         "single_queue": test_single_queue();
