@@ -1,7 +1,5 @@
 // Self-checking top-level testbench of Tumbes-TXS
-module tb_tumbes_txs #(
-  parameter int AFT_ENTRIES = 16
-);
+module tb_tumbes_txs;
   import txs_tb_pkg::*;
 
   // command life
@@ -28,6 +26,7 @@ module tb_tumbes_txs #(
 
   // run selection
   string test_name;
+  string current_test;
   int seed;
   bit trace;
   bit free_mover;
@@ -66,9 +65,7 @@ module tb_tumbes_txs #(
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  tumbes_txs #(
-    .AFT_ENTRIES (AFT_ENTRIES)
-  ) dut (
+  tumbes_txs dut (
     .sched_clk   (sched_clk),
     .sched_rst_n (sched_rst_n),
     .fab_clk     (fab_clk),
@@ -182,6 +179,7 @@ module tb_tumbes_txs #(
   int te_conn [$];
   int te_beats [$];
   bit te_hold;
+  bit te_per_beat;
   int te_latency;
   int te_ready_permille;
   int balance [CONNS];
@@ -195,6 +193,13 @@ module tb_tumbes_txs #(
   int fetch_unsent [CONNS];
   int fetch_words [CONNS];
   longint fetch_owed_since [CONNS];
+  int conn_unfetched [CONNS][$];
+  bit conn_credited [CONNS];
+  longint conn_released_at [CONNS];
+  longint conn_fetch_at [CONNS];
+  longint mover_ahead;
+  longint fetch_held_dropped;
+  longint returns_before_word;
   localparam int FETCH_WAIT = 300;
   localparam int FETCH_OWED_CYCLES = 500;
 
@@ -337,6 +342,8 @@ module tb_tumbes_txs #(
       queue_sent[q] = 0;
     end
     by_key.delete();
+
+    fetch_held_dropped += longint'(held_for_fetch());
     cmd_fifo.delete();
     cmd_fifo_id.delete();
     cmd_busy = 0;
@@ -355,6 +362,10 @@ module tb_tumbes_txs #(
       fetch_reserved[c] = 0;
       fetch_unsent[c] = 0;
       fetch_owed_since[c] = -1;
+      conn_unfetched[c].delete();
+      conn_credited[c] = 0;
+      conn_released_at[c] = 0;
+      conn_fetch_at[c] = 0;
     end
     control_enable = 0;
     max_pdu_code = 0;
@@ -395,8 +406,12 @@ module tb_tumbes_txs #(
     cmd_gap_permille = 0;
     pay_gap_permille = 0;
     te_hold = 0;
+    te_per_beat = 0;
     te_latency = 24;
     te_ready_permille = 1000;
+    mover_ahead = 0;
+    fetch_held_dropped = 0;
+    returns_before_word = 0;
     sched_in_reset = 0;
     recovering = 0;
     block_ready = 0;
@@ -666,11 +681,30 @@ module tb_tumbes_txs #(
       if (cmd_ready_seen && pay_ready_seen) begin
         recovering = 0;
         block_ready = 1;
+        check_mover_cleared();
       end else if (cycle > sched_high_edge + RECOVERY_CYCLES + 1) begin
         fail($sformatf("cmd_ready %0d pay_tready %0d still low %0d cycles after reset release",
                        cmd_ready_seen, pay_ready_seen, cycle - sched_high_edge));
         recovering = 0;
         block_ready = 1;
+      end
+    end
+  endtask
+
+  // After a scheduler reset the data mover holds no fetch balance and no
+  // command from before the reset, also none that waited for fetch balance.
+  task automatic check_mover_cleared();
+    for (int c = 0; c < CONNS; c++) begin
+      if (fetch_balance[c] != 0) begin
+        fail($sformatf("data mover: fetch balance %0d of connection %0d kept over the scheduler reset", fetch_balance[c],
+                       c));
+      end
+    end
+    foreach (pay_fifo[i]) begin
+      if (c_state[pay_fifo[i]] == ST_DROPPED || c_t_accept[pay_fifo[i]] > 0 &&
+          c_t_accept[pay_fifo[i]] < sched_low_edge) begin
+        fail($sformatf("data mover: command %0d of connection %0d kept over the scheduler reset", pay_fifo[i],
+                       c_conn[pay_fifo[i]]));
       end
     end
   endtask
@@ -702,6 +736,7 @@ module tb_tumbes_txs #(
         c_state[id] = ST_ACCEPTED;
         c_t_accept[id] = cycle;
         queue_list[c_queue[id]].push_back(id);
+        conn_unfetched[c_conn[id]].push_back(id);
         by_key[{c_cid[id][15:0], c_offset[id]}] = id;
         counter[CNT_CMD]++;
         if (trace) begin
@@ -779,8 +814,7 @@ module tb_tumbes_txs #(
 
     // the charge, also when the rule is not kept
     if (pay_id >= 0 && pay_beat == 0 && !c_charged[pay_id]) begin
-      fetch_balance[c_conn[pay_id]] -= c_charge[pay_id];
-      c_charged[pay_id] = 1;
+      packet_start(pay_id);
     end
     if (pay_id >= 0) begin
       beats = ceil_div(c_length[pay_id], 64);
@@ -794,9 +828,72 @@ module tb_tumbes_txs #(
     end
   endtask
 
+  // A packet starts ahead of an older read command of its connection only
+  // where the test lands payload out of order on purpose, and these are
+  // counted in mover_ahead.
+  task automatic packet_start(int id);
+    int conn;
+    int k;
+    conn = c_conn[id];
+    if (c_state[id] == ST_DROPPED || c_t_accept[id] < sched_low_edge) begin
+      fail($sformatf("data mover: command %0d, accepted at %0d before the scheduler reset at %0d, starts its payload", id,
+                     c_t_accept[id], sched_low_edge));
+    end
+    k = -1;
+    foreach (conn_unfetched[conn][i]) begin
+      if (k < 0 && conn_unfetched[conn][i] == id) begin
+        k = i;
+      end
+    end
+    if (k > 0) begin
+      mover_ahead++;
+      if (trace) begin
+        $display("%0d: payload of command %0d starts ahead of command %0d of connection %0d", cycle, id,
+                 conn_unfetched[conn][0], conn);
+      end
+    end
+    if (k >= 0) begin
+      conn_unfetched[conn].delete(k);
+    end
+    fetch_balance[conn] -= c_charge[id];
+    c_charged[id] = 1;
+  endtask
+
+  // Accepted commands that the data mover holds for fetch balance: those
+  // whose charge does not fit the balance left by the packets ahead of them
+  // and those behind such a command on their connection
+  function automatic int held_for_fetch();
+    int id;
+    int count;
+    int left [int];
+    bit held [int];
+    count = 0;
+    if (!fetch_rule) begin
+      return 0;
+    end
+    foreach (pay_fifo[i]) begin
+      id = pay_fifo[i];
+      if (c_t_accept[id] == 0 || c_rule_free[id]) begin
+        continue;
+      end
+      if (!left.exists(c_conn[id])) begin
+        left[c_conn[id]] = fetch_balance[c_conn[id]];
+      end
+      if (!held.exists(c_conn[id]) && left[c_conn[id]] >= c_charge[id]) begin
+        left[c_conn[id]] -= c_charge[id];
+      end else begin
+        held[c_conn[id]] = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // The first waiting packet that may start. One without enough fetch credit
-  // holds the later packets of its own queue only. One that is not yet due
-  // holds every packet behind it, as without the rule.
+  // holds the later packets of its own connection, so the mover spends each
+  // connection's balance in the order the test lands payload, which is the
+  // order of the read commands unless the test breaks it on purpose. One that
+  // is not yet due holds every packet behind it, as without the rule.
   function automatic int next_fetch();
     int id;
     bit held [int];
@@ -810,13 +907,13 @@ module tb_tumbes_txs #(
       if (c_state[id] < ST_ACCEPTED || c_t_accept[id] >= cycle || c_pay_at[id] > cycle) begin
         return -1;
       end
-      if (held.exists(c_queue[id])) begin
+      if (held.exists(c_conn[id])) begin
         continue;
       end
       if (c_rule_free[id] || fetch_balance[c_conn[id]] >= c_charge[id]) begin
         return i;
       end
-      held[c_queue[id]] = 1;
+      held[c_conn[id]] = 1;
     end
     return -1;
   endfunction
@@ -852,6 +949,8 @@ module tb_tumbes_txs #(
       beats = crd_data[23:8];
       balance[conn] = (balance[conn] + beats > BALANCE_MAX) ? BALANCE_MAX : balance[conn] + beats;
       counter[CNT_CREDIT]++;
+      conn_credited[conn] = 1;
+      returns_before_word += conn_released_at[conn] > conn_fetch_at[conn];
       check_fetch_owed(conn);
       if (trace) begin
         $display("%0d: credit %0d to connection %0d, bench balance %0d", cycle, beats, conn, balance[conn]);
@@ -923,6 +1022,7 @@ module tb_tumbes_txs #(
           conn = c_conn[id];
           fetch_reserved[conn] = (fetch_reserved[conn] > c_charge[id]) ? fetch_reserved[conn] - c_charge[id] : 0;
           fetch_unsent[conn] -= c_beats[id];
+          conn_released_at[conn] = cycle;
           check_fetch_owed(conn);
           slot_busy[c_slot[id]] = 0;
           slots_free++;
@@ -972,6 +1072,11 @@ module tb_tumbes_txs #(
         fetch_reserved[conn] += amount;
         fetch_words[conn]++;
         fetch_owed_since[conn] = -1;
+        conn_fetch_at[conn] = cycle;
+        if (!conn_credited[conn]) begin
+          fail($sformatf("fetch credit %0d to connection %0d before its first credit return since the scheduler reset",
+                         amount, conn));
+        end
         if (trace) begin
           $display("%0d: fetch credit %0d to connection %0d, reserve %0d", cycle, amount, conn, fetch_reserved[conn]);
         end
@@ -1146,6 +1251,12 @@ module tb_tumbes_txs #(
     id = tx_cmd;
     te_owed[c_conn[id]]++;
     conn_tx_beats[c_conn[id]]++;
+    if (te_per_beat) begin
+      te_due.push_back(cycle + longint'(te_latency));
+      te_conn.push_back(c_conn[id]);
+      te_beats.push_back(1);
+      te_owed[c_conn[id]] = 0;
+    end
     if (tx_tuser != c_conn[id][7:0]) begin
       fail($sformatf("command %0d: tx_tuser %0d, connection %0d", id, tx_tuser, c_conn[id]));
     end
@@ -1188,10 +1299,12 @@ module tb_tumbes_txs #(
     end
 
     // end of a packet
-    te_due.push_back(cycle + te_latency);
-    te_conn.push_back(c_conn[id]);
-    te_beats.push_back(te_owed[c_conn[id]]);
-    te_owed[c_conn[id]] = 0;
+    if (te_owed[c_conn[id]] > 0) begin
+      te_due.push_back(cycle + te_latency);
+      te_conn.push_back(c_conn[id]);
+      te_beats.push_back(te_owed[c_conn[id]]);
+      te_owed[c_conn[id]] = 0;
+    end
     tx_beat = 0;
     if (tx_in_response) begin
       counter[CNT_RESP]++;
@@ -1378,10 +1491,21 @@ module tb_tumbes_txs #(
   endtask
 
   task automatic final_checks();
+    string mode;
     te_hold = 0;
     wait_quiet(40000);
     check_statistics();
     check_fetch();
+    mode = "sends at acceptance";
+    if (fetch_rule) begin
+      mode = "keeps the fetch credit rule";
+    end
+    $display("data mover in %s: %s, %0d payloads started ahead of an older read command of their connection",
+             current_test, mode, mover_ahead);
+    if (fetch_rule && mover_ahead > 0 && !lands_out_of_order(current_test)) begin
+      fail($sformatf("data mover: %0d payloads started ahead of an older read command of their connection",
+                     mover_ahead));
+    end
   endtask
 
   // The next test of a list starts from a scheduler reset, with the bench's
@@ -1391,7 +1515,9 @@ module tb_tumbes_txs #(
     final_checks();
     sched_reset(8);
     wait_ready();
+    mover_ahead = 0;
     te_hold = 0;
+    te_per_beat = 0;
     te_latency = 24;
     te_ready_permille = 1000;
     pay_gap_permille = 0;
@@ -2415,6 +2541,9 @@ module tb_tumbes_txs #(
     // a command from the first cycle after release, credit dropped in recovery
     lost_conn = 9;
     queue = urange(0, 1023);
+    while (queue_conn[queue] >= 0 && queue_conn[queue] != queue % 4) begin
+      queue = (queue + 1) % QUEUES;
+    end
     wait (sched_in_reset);
     crd_fifo.push_back({8'h00, 16'd500, 8'(lost_conn)});
     make_command_now(queue, queue % 4, urange(1, 3000), 700, 1, id);
@@ -2434,6 +2563,7 @@ module tb_tumbes_txs #(
       window[c] = 0;
     end
     open_windows(0, 4, 1200);
+    open_windows(HELD_CONN, 1, 600);
     conn_used[lost_conn] = 1;
     cfg_write(REG_CONTROL, 1);
     cfg_check(REG_BALANCE + lost_conn);
@@ -2441,19 +2571,48 @@ module tb_tumbes_txs #(
     cfg_check(REG_GRANT_COUNT);
   endtask
 
+  // Just before a scheduler reset, connection HELD_CONN (600-beat window, so
+  // 311 beats of fetch credit) gets two 16 KB reads on one queue and a
+  // one-byte read on another. Once the first has landed, the second waits
+  // for fetch balance and holds the one-byte read, and the reset must make
+  // the data mover forget both.
+  localparam int HELD_CONN = 5;
+  int reset_held_queues [$];
+
+  task automatic hold_for_fetch();
+    int first;
+    int id;
+    longint start;
+    send_command(reset_held_queues[0], HELD_CONN, 16384, 700, 1, first);
+    send_command(reset_held_queues[0], HELD_CONN, 16384, 700, 1, id);
+    send_command(reset_held_queues[1], HELD_CONN, 1, 700, 1, id);
+    start = cycle;
+    while (c_state[first] < ST_STAGED && cycle - start < 3000) begin
+      @(posedge sched_clk);
+    end
+    wait_cycles(urange(1, 20));
+  endtask
+
   task automatic test_resets();
     int queues [$];
     int where;
-    max_cycles = cycle + 12000;
+    longint held_before;
+    max_cycles = cycle + 16000;
     te_ready_permille = 900;
     pay_gap_permille = 50;
+    held_before = fetch_held_dropped;
     cfg_write(REG_CONTROL, 1);
     open_windows(0, 4, 1200);
-    pick_queues(queues, 12);
+    open_windows(HELD_CONN, 1, 600);
+    pick_queues(queues, 14);
+    reset_held_queues.delete();
+    reset_held_queues.push_back(queues.pop_back());
+    reset_held_queues.push_back(queues.pop_back());
     start_feeder(queues, 3, 1, 2000, 700, 0, 4);
     wait_cycles(urange(200, 500));
 
     // the scheduler reset alone at its minimum length
+    hold_for_fetch();
     fork
       sched_reset(8);
       recover_after_reset();
@@ -2465,6 +2624,7 @@ module tb_tumbes_txs #(
     wait_cycles(urange(100, 300));
 
     // both together, then the scheduler reset at points inside a packet
+    hold_for_fetch();
     fork
       sched_reset(8);
       begin
@@ -2475,6 +2635,7 @@ module tb_tumbes_txs #(
     join
     for (int i = 0; i < 3; i++) begin
       wait_cycles(urange(100, 300));
+      hold_for_fetch();
       where = urange(1, 6);
       for (int t = 0; t < 3000 && !(tx_cmd >= 0 && tx_beat == where); t++) begin
         @(posedge sched_clk);
@@ -2488,6 +2649,11 @@ module tb_tumbes_txs #(
     fab_reset(8 + urange(0, 20));
     wait_cycles(200);
     stop_feeder();
+    $display("resets: %0d commands held for fetch balance forgotten at scheduler resets",
+             fetch_held_dropped - held_before);
+    if (fetch_rule && fetch_held_dropped == held_before) begin
+      fail("resets: no scheduler reset found a command held for fetch balance");
+    end
   endtask
 
   // random traffic: lengths, responses, sizes, stalls, gaps and reads
@@ -3490,6 +3656,69 @@ module tb_tumbes_txs #(
     credit(9, 20000);
     credit(11, 20000);
     credit(13, 20000);
+    wait_quiet(20000);
+    stranded_credit();
+  endtask
+
+  // A one-byte read and then a 16 KB read on one queue of a connection with
+  // a 578-beat window, and credit back one beat at a time. The one-byte
+  // read's release leaves about 8 beats to announce, and its beats come back
+  // while that word is due, so a return lost in that time would leave the
+  // data mover below the 16 KB read's charge of 289 for good.
+  localparam int STRANDED_WINDOW = 578;
+
+  task automatic stranded_round(int conns [$], int queues [$]);
+    int id;
+    foreach (conns[i]) begin
+      send_command(queues[i], conns[i], 1, 64, i % 2 == 0, id);
+      send_command(queues[i], conns[i], 16384, 64, 1, id);
+    end
+    wait_quiet(6000);
+    check_fetch();
+  endtask
+
+  task automatic stranded_credit();
+    int queues [$];
+    int delays [$];
+    int conns [$];
+    int together [$];
+    int one_conn [$];
+    int one_queue [$];
+    longint returns_first;
+    max_cycles = cycle + 30000;
+    returns_first = returns_before_word;
+    te_per_beat = 1;
+    delays = '{24, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16, 20};
+    pick_queues(queues, delays.size() + 8);
+
+    // one connection at a time, at the bench's transport delay and at 1 to 20 cycles
+    foreach (delays[k]) begin
+      te_latency = delays[k];
+      open_windows(32 + k, 1, STRANDED_WINDOW);
+      one_conn = '{32 + k};
+      one_queue = '{queues[k]};
+      stranded_round(one_conn, one_queue);
+    end
+
+    // eight connections together
+    for (int c = 0; c < 8; c++) begin
+      conns.push_back(64 + c);
+      together.push_back(queues[delays.size() + c]);
+    end
+    open_windows(64, 8, STRANDED_WINDOW);
+    foreach (delays[k]) begin
+      if (k % 4 == 0) begin
+        te_latency = delays[k];
+        stranded_round(conns, together);
+      end
+    end
+    te_per_beat = 0;
+    te_latency = 24;
+    $display("stranded credit: %0d credit returns came after a release and before the connection's next fetch credit word",
+             returns_before_word - returns_first);
+    if (returns_before_word == returns_first) begin
+      fail("stranded credit: no credit return came between a release and the next fetch credit word");
+    end
   endtask
 
   // ---------------------------------------------------------------
@@ -4417,6 +4646,15 @@ module tb_tumbes_txs #(
     cfg_check(REG_ORDER_COUNT);
   endtask
 
+  // Tests whose payload lands out of the order of the read commands of a
+  // connection on purpose
+  function automatic bit lands_out_of_order(string name);
+    case (name)
+      "split_reads", "order_breach", "order_count", "bucket_order", "untracked_order": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   // Tests that must park queues send each payload once its command is
   // accepted, because a data mover that keeps the fetch credit rule never
   // lets a queue park.
@@ -4450,6 +4688,7 @@ module tb_tumbes_txs #(
         next_test(i);
       end
       fetch_rule = !free_mover && keeps_fetch_rule(tests[i]);
+      current_test = tests[i];
       case (tests[i])
         "workload": test_workload();
         "single_queue": test_single_queue();
