@@ -185,6 +185,7 @@ module tumbes_txs #(
   logic                                  ld_valid;
   logic                                  ld_ready;
   logic [txs_pkg::ENTRY_BITS-1:0]        ld_entry;
+  logic                                  ld_resumed;
   logic                                  ld_reserve;
   logic                                  aft_room;
   logic                                  note_valid;
@@ -208,6 +209,8 @@ module tumbes_txs #(
   logic [8:0]                            cal_low_bucket;
   logic                                  sent_low_valid;
   logic [8:0]                            sent_low_bucket;
+  logic                                  transit_low_valid;
+  logic [8:0]                            transit_low_bucket;
   logic [10:0]                           cal_count;
   logic                                  cal_ins_valid;
   logic                                  cal_ins_ready;
@@ -535,6 +538,7 @@ module tumbes_txs #(
     .ld_valid          (ld_valid),
     .ld_ready          (ld_ready),
     .ld_entry          (ld_entry),
+    .ld_resumed        (ld_resumed),
     .ld_reserve        (ld_reserve),
     .aft_room          (aft_room),
     .note_valid        (note_valid),
@@ -622,6 +626,8 @@ module tumbes_txs #(
     .cal_low_bucket (cal_low_bucket),
     .sent_low_valid  (sent_low_valid),
     .sent_low_bucket (sent_low_bucket),
+    .transit_low_valid (transit_low_valid),
+    .transit_low_bucket (transit_low_bucket),
     .cal_count      (cal_count)
   );
 
@@ -666,6 +672,7 @@ module tumbes_txs #(
     .ld_valid           (ld_valid),
     .ld_ready           (ld_ready),
     .ld_entry           (ld_entry),
+    .ld_resumed         (ld_resumed),
     .ld_reserve         (ld_reserve),
     .aft_room           (aft_room),
     .note_valid         (note_valid),
@@ -692,6 +699,8 @@ module tumbes_txs #(
     .cal_low_bucket     (cal_low_bucket),
     .sent_low_valid     (sent_low_valid),
     .sent_low_bucket    (sent_low_bucket),
+    .transit_low_valid  (transit_low_valid),
+    .transit_low_bucket (transit_low_bucket),
     .cal_count          (cal_count)
   );
 

@@ -55,6 +55,7 @@ module txs_active_flow_table
   input  logic                  ld_valid,
   output logic                  ld_ready,
   input  logic [ENTRY_BITS-1:0] ld_entry,
+  input  logic                  ld_resumed,
   input  logic                  ld_reserve,
   output logic                  aft_room,
 
@@ -89,6 +90,8 @@ module txs_active_flow_table
   input  logic [8:0]            cal_low_bucket,
   input  logic                  sent_low_valid,
   input  logic [8:0]            sent_low_bucket,
+  input  logic                  transit_low_valid,
+  input  logic [8:0]            transit_low_bucket,
   input  logic [10:0]           cal_count
 );
 
@@ -543,6 +546,7 @@ module txs_active_flow_table
   logic [CW-1:0] free_count;
   logic          ls_valid_q;
   logic [ENTRY_BITS-1:0] ls_entry_q;
+  logic          ls_ordered_q;
   logic          load_now;
   logic          ls_open;
   logic          ld_take;
@@ -601,8 +605,10 @@ module txs_active_flow_table
   always_ff @(posedge sched_clk) begin
     if (ld_take) begin
       ls_entry_q <= ld_entry;
+      ls_ordered_q <= ld_resumed;
     end else if (pf_take) begin
       ls_entry_q <= pf_entry;
+      ls_ordered_q <= 1'b1;
     end
   end
 
@@ -647,12 +653,14 @@ module txs_active_flow_table
     end
   end
 
-  // The queue in the load register is not yet in the order, so a search
-  // compares its winner with that queue's key, which is the key written in
-  // every search cycle.
+  // A queue in the load register that has already joined the grant order,
+  // from the calendar or resuming after a leave, is not yet in the matrix,
+  // so a search compares its winner with that queue's key, which is the key
+  // written in every search cycle. A queue that starts from idle joins the
+  // order only with its entry and holds nothing back.
   logic s_behind;
 
-  assign s_behind = ls_valid_q & |(win & ~key_lt);
+  assign s_behind = ls_valid_q & ls_ordered_q & |(win & ~key_lt);
 
   always_ff @(posedge sched_clk) begin
     if (found) begin
@@ -1091,6 +1099,8 @@ module txs_active_flow_table
   logic [8:0]    cal_rank;
   logic [8:0]    sent_rank;
   logic [8:0]    sent_cal_rank;
+  logic [8:0]    transit_rank;
+  logic [8:0]    transit_cal_rank;
   logic [8:0]    entry_rank [N];
   logic [CW-1:0] open_count;
   logic [CW+1:0] open_spare;
@@ -1116,6 +1126,8 @@ module txs_active_flow_table
   assign cal_rank = (low_rank < 9'd255) ? 9'd255 : low_rank;
   assign sent_rank = bucket_rank(sent_low_bucket, rank_time);
   assign sent_cal_rank = (sent_rank < 9'd255) ? 9'd255 : sent_rank;
+  assign transit_rank = bucket_rank(transit_low_bucket, rank_time);
+  assign transit_cal_rank = (transit_rank < 9'd255) ? 9'd255 : transit_rank;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -1131,7 +1143,7 @@ module txs_active_flow_table
     end else begin
       for (int i = 0; i < N; i++) begin
         above_q[i] <= cal_low_valid & (entry_rank[i] > cal_rank);
-        wait_cal_q[i] <= sent_low_valid & roomy_next & (entry_rank[i] >= sent_cal_rank);
+        wait_cal_q[i] <= transit_low_valid & roomy_next & (entry_rank[i] >= transit_cal_rank);
         sent_hold_q[i] <= sent_low_valid & (entry_rank[i] > sent_cal_rank);
       end
     end

@@ -52,6 +52,8 @@ module txs_calendar
   output logic [8:0]            cal_low_bucket,
   output logic                  sent_low_valid,
   output logic [8:0]            sent_low_bucket,
+  output logic                  transit_low_valid,
+  output logic [8:0]            transit_low_bucket,
   output logic [10:0]           cal_count
 );
 
@@ -766,6 +768,8 @@ module txs_calendar
   logic       best_valid;
   logic       sent_low_valid_q;
   logic [8:0] sent_low_bucket_q;
+  logic       transit_low_valid_q;
+  logic [8:0] transit_low_bucket_q;
 
   assign pf_bucket = pf_entry[ENTRY_TAG_LSB + 12 +: 9];
   assign cand_map = map_any_q;
@@ -806,6 +810,12 @@ module txs_calendar
   assign near_first = near_valid & (~cand_map | (near_rank < map_rank)) & (~cand_pop | (near_rank < pop_rank))
                       & (~cand_pf | (near_rank < pf_rank));
 
+  // the same without the resuming queues
+  logic transit_first;
+
+  assign transit_first = transit_q & (~cand_map | (transit_rank < map_rank)) & (~cand_pop | (transit_rank < pop_rank))
+                         & (~cand_pf | (transit_rank < pf_rank));
+
   always_comb begin
     best_valid = cand_map | cand_pop | cand_pf;
     best = map_low_q;
@@ -822,11 +832,14 @@ module txs_calendar
       low_valid_q <= 1'b0;
       low_bucket_q <= '0;
       sent_low_valid_q <= 1'b0;
+      transit_low_valid_q <= 1'b0;
     end else begin
       low_valid_q <= best_valid;
       low_bucket_q <= best;
       sent_low_valid_q <= best_valid | near_valid;
       sent_low_bucket_q <= near_first ? near_bucket : best;
+      transit_low_valid_q <= best_valid | transit_q;
+      transit_low_bucket_q <= transit_first ? transit_bucket_q : best;
     end
   end
 
@@ -846,6 +859,8 @@ module txs_calendar
   assign cal_low_bucket = low_bucket_q;
   assign sent_low_valid = sent_low_valid_q;
   assign sent_low_bucket = sent_low_bucket_q;
+  assign transit_low_valid = transit_low_valid_q;
+  assign transit_low_bucket = transit_low_bucket_q;
 
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin

@@ -92,6 +92,7 @@ module txs_queue_state
   output logic                  ld_valid,
   input  logic                  ld_ready,
   output logic [ENTRY_BITS-1:0] ld_entry,
+  output logic                  ld_resumed,
   output logic                  ld_reserve,
   input  logic                  aft_room,
 
@@ -2544,6 +2545,7 @@ module txs_queue_state
 
   assign ld_valid = (b_state_q[b_retire_q] == B_DONE) & ~b_out_req.to_cal;
   assign ld_entry = b_out;
+  assign ld_resumed = b_out_req.resumed;
   assign cal_pf_valid = (b_state_q[b_retire_q] == B_DONE) & b_out_req.to_cal;
   assign cal_pf_entry = b_out;
   assign b_retire = (ld_valid & ld_ready) | (cal_pf_valid & cal_pf_ready);
