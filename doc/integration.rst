@@ -279,7 +279,7 @@ For one connection to keep the stream full on its own, its window must also
 cover the credit round trip. Let T be the transport engine's own delay in
 cycles, from a beat's transfer on ``tx_`` to the ``crd_`` transfer that
 returns its credit. The block's own time and the data mover's come on top
-of T. The returned credit reaches the data mover as a fetch credit word 6
+of T. The returned credit reaches the data mover as a fetch credit word 7
 cycles after the ``crd_`` transfer when ``sts_`` is otherwise idle. The
 data mover then starts the payload, the packet lands and is staged, and
 the command is granted and sent, so the round trip also holds the data

@@ -502,8 +502,9 @@ beats. The computation and the addition are one step, so no credit is
 announced twice. At most one connection is considered in each cycle, the
 connection of a credit return first and the others in round-robin order.
 When nothing else waits and no other word is due on ``sts_``, ``sts_valid``
-is high with the word at the sixth rising edge after the ``crd_`` transfer
-that led to it, or at the seventh after the release word.
+is high with the word at the seventh rising edge after the ``crd_`` transfer
+that led to it. Under load the interface gives no bound, because release
+words and read answers go first.
 
 The 289 beats that are never announced are a reserve for the largest
 command. Let U be the sum of the beat counts of the connection's granted

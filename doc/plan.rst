@@ -99,7 +99,7 @@ Units
      - ``u_credit``
      - 1 x 256x64, balances and eligibility in flops, parked lists,
        per-connection transmit counters, announced fetch credit in flops,
-       its announcer, a four-entry release queue and a three-word queue
+       its announcer, a three-entry lane queue and a three-word queue
        of fetch credit words
    * - ``txs_transmit``
      - ``u_transmit``
@@ -452,17 +452,26 @@ the table therefore still goes there. The loop is two cycles.
    to the calendar and those that left the table with a known successor
    and have not yet come back (see Calendar). Entries above the second
    bucket are held out of the search. While the table has a free entry
-   for every calendar queue, entries in that bucket are held out as well,
-   so these queues come in before any larger tag is granted. Entries
+   for every calendar queue, entries at or above a third lowest bucket,
+   over the calendar's queues and those on their way to it, are held out
+   as well, so these queues come in before any larger tag is granted.
+   That third bucket leaves out the queues that left with a known
+   successor, which are held against by bucket only: with them in it, a
+   queue fed a few commands at a time held the table on nearly every
+   leave, and the workload run with a data mover that sends at
+   acceptance fell from 923 to 847 beats per 1,000 cycles. Entries
    without a first command count as free here, because they hold no
    backlogged queue, and so does a winner's entry from the update that
    grants it without a known second command, so the search right after
    the backlog comes to fit already holds. The queue in the load
    register waits there for a cycle without an update or a landing
-   refill, and every search compares its winner with that queue's key
-   through the order matrix's key compare. A winner whose key (tag, queue)
-   lies behind that queue's is not granted in its update, and the next
-   search sees the loaded queue in the order matrix.
+   refill. When it has already joined the grant order, because it comes
+   from the calendar or resumes after a leave, every search compares its
+   winner with that queue's key through the order matrix's key compare. A
+   winner whose key (tag, queue) lies behind that queue's is not granted
+   in its update, and the next search sees the loaded queue in the order
+   matrix. A queue that starts from idle joins the order only with its
+   entry, so it holds nothing back.
 2. Update. V takes the winner's tag (compared as max(S, V)). F = that tag +
    increment. The winner's connection is debited by the command's beats and
    its eligibility bit recomputed before the next search. If the second
@@ -604,42 +613,35 @@ announcement needs the balance, which it reads through the credit lane of
 the balance rows, with that lane's forwarding, in a cycle without a credit
 return. A credit return's own result, the new balance, is used as well, so
 returns never hold the announcer back. A 256-bit map holds the connections
-that wait for a lookup: those whose release has taken the lane, those whose
-credit return went to the debit lane with a grant, and those whose result
-could not be used. The map is taken round robin, from above the last pick.
-A result with a balance above 289 waits for the lane in one register. The
-lane sets the row to balance - 289 when that is above the row, and queues
-the difference as a fetch credit word.
+that wait for a lookup: those whose charge back has reached the row, those
+whose credit return went to the debit lane with a grant, and those whose
+result could not be used. The map is taken round robin, from above the
+last pick. The lane sets the row to balance - 289 when that is above the
+row, and queues the difference as a fetch credit word.
 
-The lane's owner is chosen a cycle ahead from flops, and so is the row
-select. A release owns the lane in the cycle after its pulse unless a kept
-result has that cycle, and a release that loses waits in a queue of four,
-which the lane serves oldest first. A result that finds the lane with a
-release, or the three-word queue of fetch credit words without room, is
-kept for one more cycle, and in that cycle it goes before every release
-unless the release queue is full. A result that fails again goes back to
-the map, and so does a new result that arrives while one is kept. Results
-and releases thus take the lane by turns. When a losing result went back
-to the map at once, its next lookup came round in step with releases every
-second cycle and lost again, and in the bench's single-queue test a
-connection was owed fetch credit for more than 500 cycles.
+Releases and results with a balance above 289 reach the lane through one
+queue of three entries, in the order in which they arrived, one a cycle.
+The oldest of the queue, of the release and of the result of a cycle goes
+to the lane registers, so an idle lane adds no cycle, and the rest join the
+queue. A result joins only while the queue keeps room for one more entry,
+so a release always finds room, and a result that does not join goes back
+to the map. So does an announcement that finds the three-word queue of
+fetch credit words full. A first form gave releases the lane and sent a
+losing result back to the map, where its next lookup came round in step
+with releases every second cycle and lost again. A second one held such a
+result for a cycle, but sent later results back to the map while it was
+held, and the map's lookups wait for cycles without a credit return, so
+the workload run fell to 744 beats per 1,000 cycles.
 
 The balance that an announcement uses misses only the debits of grants
-made from its read on, because of forwarding, and its row is written three
-cycles after that read, or four when the result was kept. A release word
-comes five cycles after its grant at the earliest and its charge back is
-written two cycles after the word, or later when it queues. The release of
-a command granted after the read is therefore written at least three
-cycles after the announcement, and the stale part of the balance is
-covered by U, as the interface's argument needs. A staler balance would
-not be safe, because the lane sets the row from the balance and not from a
-sum, and for that reason a result is kept at most once. A queued release
-is delayed but never dropped, which only leaves R high for a few cycles.
-It marks its connection in the map when it takes the lane, and the lookup
-that follows sees its charge back. Results reach the lane in the order of
-their reads, and an older balance never overwrites a newer one. The rows
-and the map are cleared with the balances while the list engine clears the
-bank.
+made from its read on, because of forwarding. A release word comes five
+cycles after its grant at the earliest, so the release of a command
+granted after the read joins the lane queue behind the result, and its
+charge back is written after the announcement. The stale part of the
+balance is then covered by U, as the interface's argument needs. A release
+marks its connection in the map once its charge back is written, and the
+lookup that follows sees it. The rows and the map are cleared with the
+balances while the list engine clears the bank.
 
 Tag ages. A queue's 2-bit age is cleared when its finish tag is stored and
 advances, saturating at 2, each time V crosses a multiple of 2^21. A queue

@@ -1192,19 +1192,20 @@ module txs_credit
 
   assign pick_index = upper_any ? upper_index : lower_index;
 
-  // Announcer stages: the pick, the balance lookup, the result, and the
-  // lane. The lookup borrows the credit lane's row read and forwarding in a
-  // cycle without a credit return, and a credit return's own result is an
-  // announcement candidate as well, so returns never hold the announcer
-  // back. A result that loses the lane to a release is kept for one more
-  // cycle and then has the lane before any release, unless the release
-  // queue is full. A result that loses twice, or arrives while one is kept,
-  // goes back to the map. The balance misses only debits of grants made
-  // from its read on, and its row is written three or four cycles after
-  // that read. A release charges back with no regard to the balance, and
-  // the release of such a command writes its row at least three cycles
-  // after the announcement, because a release word comes five cycles after
-  // its grant at the earliest.
+  // Announcer stages: the pick, the balance lookup, the result, the lane
+  // queue and the lane. The lookup borrows the credit lane's row read and
+  // forwarding in a cycle without a credit return, and a credit return's own
+  // result is an announcement candidate as well, so returns never hold the
+  // announcer back. Releases and results share one queue in front of the
+  // lane and reach it in the order in which they arrived. A result that
+  // finds the queue too full goes back to the map, and a release always
+  // finds room.
+  //
+  // The order keeps the stale balance safe. A result's balance misses only
+  // debits of grants made from its read on. Such a command's release word
+  // comes five cycles after its grant at the earliest and joins the queue
+  // behind the result, so its charge back reaches the row after the
+  // announcement, and the stale part of the balance stays covered by U.
   logic        lookup;
   logic        ours_q;
   logic        read_open;
@@ -1213,14 +1214,9 @@ module txs_credit
   logic [16:0] result_excess;
   logic        result_some;
   logic        wait_valid_q;
-  logic        wait_kept_q;
   logic [7:0]  wait_conn_q;
   logic [15:0] excess_q;
   logic [1:0]  out_count_q;
-  logic        room;
-  logic        lane_take;
-  logic        keep_result;
-  logic        put_back;
 
   assign lookup = read_valid_q & ~give;
   assign read_open = ~read_valid_q | lookup;
@@ -1231,27 +1227,18 @@ module txs_credit
   assign result_excess = {1'b0, result_balance} - 17'(ELIGIBLE_BEATS);
   assign result_some = ~result_excess[16] & (result_excess[15:0] != 16'd0);
 
-  assign room = {1'b0, out_count_q} + {2'd0, apply_announce_q} < 3'd3;
-  assign lane_take = wait_valid_q & ~lane_release_q & room;
-  assign keep_result = wait_valid_q & ~lane_take & ~wait_kept_q;
-  assign put_back = wait_valid_q & ~lane_take & wait_kept_q;
-
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
       read_valid_q <= 1'b0;
       ours_q <= 1'b0;
       wait_valid_q <= 1'b0;
-      wait_kept_q <= 1'b0;
       last_pick_q <= '0;
     end else begin
       if (read_open) begin
         read_valid_q <= pick;
       end
       ours_q <= lookup;
-      if (!keep_result) begin
-        wait_valid_q <= result_valid & result_some;
-      end
-      wait_kept_q <= keep_result;
+      wait_valid_q <= result_valid & result_some;
       if (pick) begin
         last_pick_q <= pick_index;
       end
@@ -1262,83 +1249,72 @@ module txs_credit
     if (read_open) begin
       read_conn_q <= pick_index;
     end
-    if (!keep_result) begin
-      wait_conn_q <= w_give_conn_q;
-      excess_q <= result_excess[15:0];
-    end
+    wait_conn_q <= w_give_conn_q;
+    excess_q <= result_excess[15:0];
   end
 
-  // Releases that lose the lane wait in a queue, oldest at entry 0. A
-  // release joins it only in a cycle that a kept result owns, and releases
-  // go first while it is full, which keeps it from overflowing.
-  localparam int RELEASES = 4;
+  // Lane queue, oldest at entry 0. Each entry is a release with its charge
+  // or a result with its excess over 289. The oldest of the queue, the
+  // release and the result of this cycle goes to the lane registers and the
+  // rest join the queue in that order. A result joins only while the queue
+  // keeps room for one more, so the release of the next cycle always fits.
+  localparam int LANE_QUEUE = 3;
+  logic [LANE_QUEUE-1:0][24:0] lane_queue_q;
+  logic [LANE_QUEUE-1:0][24:0] lane_queue_shift;
+  logic [LANE_QUEUE-1:0][24:0] lane_queue_next;
+  logic [1:0]                  lane_count_q;
+  logic [1:0]                  lane_kept;
+  logic [2:0]                  lane_count_next;
+  logic                        lane_queued;
+  logic                        result_in;
+  logic                        result_dropped;
+  logic [24:0]                 release_entry;
+  logic [24:0]                 result_entry;
+  logic [24:0]                 lane_entry;
+  logic                        lane_any;
+  logic                        lane_valid_q;
+  logic [8:0]                  lane_charge_q;
+  logic [15:0]                 lane_excess_q;
 
-  logic [RELEASES-1:0][16:0] held_q;
-  logic [RELEASES-1:0][16:0] held_shift;
-  logic [RELEASES-1:0][16:0] held_next;
-  logic [2:0]                held_count_q;
-  logic [2:0]                held_count_next;
-  logic [2:0]                held_free;
-  logic                      held_pop;
-  logic                      held_push;
-  logic [7:0]                release_conn;
-  logic [8:0]                release_charge;
-  logic                      release_next;
-  logic                      lane_release_next;
-
-  assign release_conn = (held_count_q != 3'd0) ? held_q[0][7:0] : back_conn_q;
-  assign release_charge = (held_count_q != 3'd0) ? held_q[0][16:8] : back_charge_q;
-  assign held_pop = lane_release_q & (held_count_q != 3'd0);
-  assign held_push = back_valid_q & ~(lane_release_q & (held_count_q == 3'd0));
-  assign held_free = held_count_q - {2'd0, held_pop};
-  assign held_count_next = held_free + {2'd0, held_push};
-  assign held_shift = held_pop ? (held_q >> 17) : held_q;
+  assign lane_queued = lane_count_q != 2'd0;
+  assign result_in = wait_valid_q & ({1'b0, lane_count_q} + {2'd0, back_valid_q} <= 3'(LANE_QUEUE));
+  assign result_dropped = wait_valid_q & ~result_in;
+  assign release_entry = {1'b1, back_conn_q, 7'd0, back_charge_q};
+  assign result_entry = {1'b0, wait_conn_q, excess_q};
+  assign lane_any = lane_queued | back_valid_q | result_in;
+  assign lane_entry = lane_queued ? lane_queue_q[0] : back_valid_q ? release_entry : result_entry;
+  assign lane_kept = lane_count_q - {1'b0, lane_queued};
+  assign lane_queue_shift = lane_queued ? (lane_queue_q >> 25) : lane_queue_q;
+  assign lane_count_next = {1'b0, lane_kept} + {2'd0, back_valid_q & lane_queued} + {2'd0, result_in & (lane_queued | back_valid_q)};
 
   always_comb begin
-    held_next = held_shift;
-    for (int i = 0; i < RELEASES; i++) begin
-      if (held_push && held_free == 3'(i)) begin
-        held_next[i] = {back_charge_q, back_conn_q};
+    lane_queue_next = lane_queue_shift;
+    for (int i = 0; i < LANE_QUEUE; i++) begin
+      if (back_valid_q && lane_queued && lane_kept == 2'(i)) begin
+        lane_queue_next[i] = release_entry;
+      end
+      if (result_in && (lane_queued | back_valid_q) && ({1'b0, lane_kept} + {2'd0, back_valid_q & lane_queued}) == 3'(i)) begin
+        lane_queue_next[i] = result_entry;
       end
     end
   end
 
   always_ff @(posedge sched_clk) begin
     if (!sched_rst_q) begin
-      held_count_q <= 3'd0;
+      lane_count_q <= 2'd0;
+      lane_valid_q <= 1'b0;
     end else begin
-      held_count_q <= held_count_next;
+      lane_count_q <= lane_count_next[1:0];
+      lane_valid_q <= lane_any;
     end
   end
 
   always_ff @(posedge sched_clk) begin
-    if (held_push | held_pop) begin
-      held_q <= held_next;
-    end
-  end
-
-  // The lane's owner and row select are flops of their own, chosen a cycle
-  // ahead from the queue, the release and the result registers, so that
-  // the 256-row read starts at a flop. A release owns the lane unless a
-  // kept result has its turn. A new result takes the lane only when no
-  // release is due.
-  assign release_next = rel_valid | (held_count_next != 3'd0);
-  assign lane_release_next = release_next & ~(keep_result & (held_count_next != 3'(RELEASES)));
-
-  always_ff @(posedge sched_clk) begin
-    if (!sched_rst_q) begin
-      lane_release_q <= 1'b0;
-    end else begin
-      lane_release_q <= lane_release_next;
-    end
-  end
-
-  always_ff @(posedge sched_clk) begin
-    if (lane_release_next) begin
-      lane_conn_q <= (held_count_next != 3'd0) ? held_next[0][7:0] : txc_conn;
-    end else begin
-      lane_conn_q <= keep_result ? wait_conn_q : w_give_conn_q;
-    end
+    lane_queue_q <= lane_queue_next;
+    lane_release_q <= lane_entry[24];
+    lane_conn_q <= lane_entry[23:16];
+    lane_charge_q <= lane_entry[8:0];
+    lane_excess_q <= lane_entry[15:0];
   end
 
   // The lane reads a row in one cycle and writes it in the next, and the
@@ -1360,6 +1336,7 @@ module txs_credit
   logic [15:0] lane_row;
   logic [16:0] lane_rest;
   logic [15:0] lane_back;
+  logic        out_room;
   logic        lane_grant;
   logic [15:0] lane_amount;
   logic        lane_write;
@@ -1371,16 +1348,16 @@ module txs_credit
       apply_announce_q <= 1'b0;
       written_valid_q <= 1'b0;
     end else begin
-      apply_release_q <= lane_release_q;
-      apply_announce_q <= lane_take;
+      apply_release_q <= lane_valid_q & lane_release_q;
+      apply_announce_q <= lane_valid_q & ~lane_release_q;
       written_valid_q <= lane_write;
     end
   end
 
   always_ff @(posedge sched_clk) begin
     apply_conn_q <= lane_conn_q;
-    apply_charge_q <= release_charge;
-    apply_excess_q <= excess_q;
+    apply_charge_q <= lane_charge_q;
+    apply_excess_q <= lane_excess_q;
     apply_read_q <= announced_q[lane_conn_q];
     written_conn_q <= apply_conn_q;
     written_value_q <= lane_value;
@@ -1389,7 +1366,8 @@ module txs_credit
   assign lane_row = (written_valid_q && written_conn_q == apply_conn_q) ? written_value_q : apply_read_q;
   assign lane_rest = {1'b0, lane_row} - {8'd0, apply_charge_q};
   assign lane_back = lane_rest[16] ? 16'd0 : lane_rest[15:0];
-  assign lane_grant = apply_announce_q & (apply_excess_q > lane_row);
+  assign out_room = out_count_q != 2'd3;
+  assign lane_grant = apply_announce_q & out_room & (apply_excess_q > lane_row);
   assign lane_amount = apply_excess_q - lane_row;
   assign lane_write = apply_release_q | apply_announce_q;
   assign lane_value = clearing ? 16'd0 : apply_release_q ? lane_back : lane_grant ? apply_excess_q : lane_row;
@@ -1412,23 +1390,23 @@ module txs_credit
     assign announced_q[k] = row_q;
   end
 
-  // A connection becomes a candidate when its release takes the lane, when
-  // its result goes back, and when its credit return went to the debit
-  // lane with a grant and left no result. The lookup clears it. A queued
-  // release marks its connection only when it takes the lane, because a
-  // lookup that passed it would miss its charge back.
+  // A connection becomes a candidate when a release has charged back, when
+  // its result found the lane queue or the word queue full, and when its
+  // credit return went to the debit lane with a grant and left no result.
+  // The lookup clears it. A release marks its connection only once its
+  // charge is back in the row, because an earlier lookup would miss it.
   logic credit_merged;
-  logic result_back;
+  logic word_dropped;
 
   assign credit_merged = cnt_credit_q & ~w_give_q;
-  assign result_back = credit_merged | (result_valid & keep_result);
+  assign word_dropped = apply_announce_q & ~out_room;
 
   always_ff @(posedge sched_clk) begin
     for (int k = 0; k < 256; k++) begin
       if (clearing) begin
         candidate_q[k] <= 1'b0;
-      end else if ((lane_release_q && lane_conn_q == 8'(k)) || (put_back && wait_conn_q == 8'(k)) ||
-                   (result_back && w_give_conn_q == 8'(k))) begin
+      end else if (((apply_release_q | word_dropped) && apply_conn_q == 8'(k)) ||
+                   (result_dropped && wait_conn_q == 8'(k)) || (credit_merged && w_give_conn_q == 8'(k))) begin
         candidate_q[k] <= 1'b1;
       end else if (lookup && waiting[k]) begin
         candidate_q[k] <= 1'b0;
@@ -1436,8 +1414,8 @@ module txs_credit
     end
   end
 
-  // Output queue of three words. An announcement enters the lane only
-  // while the queue has room for it and for the one ahead of it.
+  // Output queue of three words. An announcement that finds it full sends
+  // nothing and leaves its row as it was.
   logic [23:0] out_word_q [3];
   logic [1:0]  out_head_q;
   logic [1:0]  out_tail_q;
@@ -1474,16 +1452,8 @@ module txs_credit
   // checks
   always_ff @(posedge sched_clk) begin
     if (sched_rst_q) begin
-      if (lane_release_q | wait_valid_q) begin
-        assert (lane_conn_q == (lane_release_q ? release_conn : wait_conn_q))
-          else $error("fetch credit lane select lost its copy");
-      end
-      if (lane_release_q) begin
-        assert (back_valid_q || held_count_q != 3'd0)
-          else $error("fetch credit lane given to a missing release");
-      end
-      assert (held_count_q <= 3'(RELEASES) && !(held_push && !held_pop && held_count_q == 3'(RELEASES)))
-        else $error("fetch credit release queue overflow");
+      assert (lane_count_next <= 3'(LANE_QUEUE))
+        else $error("fetch credit lane queue overflow");
       if (apply_release_q) begin
         assert (lane_back <= lane_row)
           else $error("fetch credit row wrapped on a release");
