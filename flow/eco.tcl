@@ -170,6 +170,8 @@ repair_timing -setup -setup_margin $setup_margin
 hold_slvt_cap
 repair_timing -hold -hold_margin $hold_margin
 hold_slvt_cap
+source $flow_dir/port_buffers.tcl
+buffer_bare_inputs
 
 # Cells that the repair left alone stay where they are while the new and resized ones are legalized
 set changed {}

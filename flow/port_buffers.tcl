@@ -1,8 +1,10 @@
 # Buffers for the inputs that meet logic directly
 #
 # Setup repair takes out buffers, and in the CI flow of f3d1aa2 the placement's repair took out the
-# one on pt_in[194], which sign-off's port check then failed. Each stage that repairs before routing
-# calls this after its repairs. Inputs held constant in this mode, such as the scan enable, and the
+# one on pt_in[194], which sign-off's port check then failed. On the routed layouts the ECO rounds'
+# repair left pay_tvalid driving gates directly (sign-off's port check on the flow of the fetch
+# credit change). Each stage that repairs calls this after its repairs, and the routed stages route
+# the new buffer's nets with the rest. Inputs held constant in this mode, such as the scan enable, and the
 # clocks are left alone.
 proc buffer_bare_inputs {} {
     set block [ord::get_db_block]

@@ -34,6 +34,8 @@ repair_timing -setup -setup_margin $setup_margin
 hold_slvt_cap
 repair_timing -hold -hold_margin $hold_margin
 hold_slvt_cap
+source $flow_dir/port_buffers.tcl
+buffer_bare_inputs
 detailed_placement
 check_placement
 global_route -end_incremental
