@@ -70,7 +70,7 @@ models are described under Verification plan in the specification.
      - The bucket width is the smallest power of two W with 511 W at least
        the largest increment, which is 4,096 for 2^20.
      - calendar (tags near V + 2^20)
-     - open; calendar orders by bucket correctly but reaches 224 grants per 1,000 cycles in the sign-off run of the layout of b31ee30 (listed)
+     - open; calendar orders by bucket correctly but reaches 194 grants per 1,000 cycles in the sign-off run of the layout of 0870424 (listed)
    * - 6
      - A 40 KB read is split into A, B and C, with the response on C. C's
        payload lands first, and its response leaves before offsets 0 to
@@ -198,7 +198,7 @@ models are described under Verification plan in the specification.
        bucket.
      - calendar (more backlogged queues than table entries, grants per
        1,000 cycles)
-     - open; calendar reaches 224 grants per 1,000 cycles (listed)
+     - open; calendar reaches 194 grants per 1,000 cycles in the same run (listed)
    * - 17
      - The sender chooses slots, but no output said when a slot was free.
        Reusing slot 5 while its old command was parked overwrote its
@@ -305,7 +305,7 @@ models are described under Verification plan in the specification.
      - The plan's sizes give the flops. The cell count and the layout show
        the cost.
      - the cell count after synthesis, the layout
-     - open; 130,707 cells after synthesis, 10,913 more, and the cell count stays listed
+     - open; 132,058 cells after synthesis, 12,264 more than before the change, and 68.2% of the frozen core in the final layout, both listed
    * - 26
      - The change adds a credit protocol to the message exchange, and the
        message model does not check it.

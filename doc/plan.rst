@@ -559,8 +559,8 @@ the table rather than move to the calendar, so the calendar drains instead
 of keeping one or two queues swapping through it.
 
 With more backlogged queues than table entries the rate falls short. The
-testbench's calendar run (48 queues, 16 entries) gives 224 grants per
-1,000 cycles in the whole sign-off run of the layout of commit b31ee30,
+testbench's calendar run (48 queues, 16 entries) gives 194 grants per
+1,000 cycles in the whole sign-off run of the layout of commit 0870424,
 against the 490 that it asks for. Each swap between the table and the
 calendar costs a leave, a bucket link and a pop on the queue-word pipeline
 beside the append that refills the queue, and the pipeline takes one
@@ -1036,9 +1036,10 @@ about 42,000 flops, nearly twice the first estimate.
      - 41,834
 
 The fetch credit came after the outline was frozen. It adds 256 rows of
-16 bits and a 256-bit map to the credit unit, 4,648 flops with its
-pipeline and queues, and 24 flops to the transmit unit, and is not in the
-table.
+16 bits, a 256-bit map and the announcer's queues to the credit unit, which
+holds 12,349 flops in the synthesized netlist of commit 24d208e against
+7,670 before the change, and about 24 flops to the transmit unit. It is not
+in the table.
 
 A table entry holds the queue (10 bits), connection (8), start tag (24), a
 valid bit and two state bits, and for each of two commands the slot (11),

@@ -351,6 +351,33 @@ named, and area is the standard-cell area with the instance count.
      - overflow on 11% of the die (GRT-0116)
      -
      - 141,312 after synthesis
+   * - table holds against queues outside the table, fetch credit first form (a release always won the announcer's lane)
+     - on 556bc64, not committed
+     - final, GDS
+     - +1.7
+     - 0
+     - +7.9 (fast)
+     - 11,964 after the route stage's incremental passes
+     - 0
+     - 180,828 in the final layout, 68.3% utilization; trial sign-off: slack 36 of 36, electrical failed on the bare port pay_tvalid
+   * - the same with a losing result held for a cycle
+     - 37ce647
+     - route stage, stopped
+     - -150.3 after the route stage's repair
+     - -54.0
+     - -73.9 (fast)
+     - 26,635 after the incremental passes, at the north end of the scheduler core
+     -
+     - 130,707 after synthesis
+   * - lane queue in arrival order, holds only against queues in the order, bare inputs buffered after the routed repairs
+     - 0870424
+     - final, GDS
+     - +4.9
+     - 0
+     - +8.9 (fast)
+     - 2,276 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 177,270 in the final layout, 68.2% utilization; clock-pin slew 55.0 ps; sign-off +14.9 ps, +8.7 ps; drop 2.09% / 2.33%
 
 The records beside this table give the cause and the fix of each decision:
 `trial_synthesis.rst` (table size and cell count), `first_route.rst` (the
@@ -394,7 +421,10 @@ prefetch and the table's room, the sign-off run and own checks of that
 layout, and its constraint and clock audit), `order_count_cbea5c7.rst`
 (an exact order count in flops, whose layout did not route) and
 `signoff_c9372fc.rst` (the exact order count in the words' free bits, and
-the sign-off run and own checks of that layout).
+the sign-off run and own checks of that layout) and `signoff_0870424.rst`
+(the table's holds against queues outside it, the fetch credit, the two
+layouts of that change that were not taken, and the sign-off run and own
+checks of the layout that was).
 
 The CI dry run of 35ec81b in a fresh clone took 47 minutes in all
 (2,827 s, 8.9 GB peak): every step passed or stood open on a listed row

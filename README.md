@@ -12,95 +12,87 @@ one flat level on ASAP7 at 1.15 GHz with 47 SRAM macros.
 ![layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow to
-GDS run from one make command. The flow of commit c9372fc places at
-+14.2 ps after its placement repair, routes with no router DRC marker at
-+17.6 ps, and ends at +4.1 ps setup and +5.6 ps hold by the router's
+GDS run from one make command. The flow of commit 0870424 places at
++43.6 ps after its placement repair, routes with no router DRC marker at
++16.1 ps, and ends at +4.9 ps setup and +8.9 ps hold by the router's
 estimate after three ECO rounds on the routed database, with every register
 clock pin under 60 ps of slew. A sign-off run of that layout without
-mutants passed slack in every mode and corner (+20.0 ps func/SS setup,
-+2.4 ps FF hold), electrical, equivalence, RTL check, LVS, crossings,
-routing and static drop (2.10% VDD, 2.46% VSS), and DRC with no judged
-marker. Its constraint and clock audit, which runs apart, was not run on
-this layout. On the layout of b31ee30, with the same constraints, it
-passed sdc, constrained, exceptions and clocks. The scan
-shift simulation and the four-state reset simulation pass on its final
-netlist.
+mutants passed slack in every mode and corner (+14.9 ps func/SS setup,
++8.7 ps FF hold), electrical, equivalence, RTL check, LVS, crossings,
+routing and static drop (2.09% VDD, 2.33% VSS), and DRC with no judged marker. Its constraint and clock audit, which runs apart, was started on this layout and had not finished when this was written (below).
+The scan shift simulation and the four-state reset simulation pass on its
+final netlist.
 
-Open, and listed in `signoff/pending` with their figures: the scheduler's
-grant rate in the calendar bench run and the workload, and a port that
-stops when two connections without credit hold the staging buffer (the
-blocked_connections run), which needs a change of the ports.
-`ORDER_COUNT` is now exact for every queue, with its state in bits that
-the context and queue words had free. A first form with that state in
-flops added 21,966 cells and did not route in the frozen outline, so it was
-taken back (`runs/order_count_cbea5c7.rst`). The design is
-larger than planned, and only 74.6% of routed nets, against 90%, had their
-global-route capacitance within 15% of the extraction on the layout of
-b31ee30.
+This layout carries the active-flow table's holds against every
+backlogged queue outside its entries that has joined the grant order, and
+fetch credit: the block announces to the data mover, on `sts_`, the
+transport credit that it holds above 289 beats, and the data mover starts
+a payload only within it, so connections without credit no longer fill
+the staging buffer and stop the port (the blocked_connections run passes
+with two and with four such connections). Open, and listed in
+`signoff/pending` with their figures: the scheduler's grant rate in the
+calendar run and the workload, the exact order against a queue that
+resumes after a leave while the backlog fits the table, the own
+equivalence proof's first step (inconclusive), the size (132,058 cells
+after synthesis, 177,270 in the final layout, 68.2% of the frozen core),
+and the capacitance correlation (75.4% of routed nets within 15%, against
+90%).
 
 ## Targets and results
 
-The layout figures come from the flow of commit c9372fc at four threads
+The layout figures come from the flow of commit 0870424 at four threads
 (router estimates at SS 0.63 V 100 C and FF with 5% OCV). The sign-off
-figures come from the run of `signoff run` on that layout, and the own
-checks' figures from `make scan-sim reset-x targets route-gate` on the same
-layout, all recorded in `runs/signoff_c9372fc.rst`. The correlation and
-the audit figures are those of the layout of b31ee30
-(`runs/signoff_b31ee30.rst`), since neither ran on this layout.
+figures come from the run of `signoff run` on that layout, the own checks'
+figures from `make scan-sim reset-x targets route-gate correlation` on the
+same layout, all recorded in `runs/signoff_0870424.rst`.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +20.0 ps (func, SS); router +4.1 ps final, +17.6 ps after detailed route, +2.7 ps after the tree | yes |
-| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +14.2 ps after the placement's setup repair; -109.6 ps before any timing repair | yes |
-| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +99.9 ps; router +90.1 ps final | yes |
-| Scan shift, both clocks | 10 ns | sign-off setup +374.9 ps (shift, SS, the reset bound); router +376.7 ps; shift simulation through all 16 chains passes (`make scan-sim`) | yes |
-| Hold, both corners | 8 ps uncertainty | sign-off +2.4 ps at FF (`fab_clk`; `sched_clk` +9.4 ps), +28.0 ps at SS | yes |
+| `sched_clk` setup, slow corner | 869.5 ps, 26 ps uncertainty | sign-off WNS +14.9 ps (func, SS); router +4.9 ps final, +16.1 ps after detailed route, +4.9 ps after the tree | yes |
+| Placed `sched_clk` setup, slow corner, ideal clocks | no worse than -43 ps (5% of the period) | +43.6 ps after the placement's setup repair; -198.5 ps before any timing repair | yes |
+| `fab_clk` setup, slow corner | 800 ps, 24 ps uncertainty | sign-off +85.8 ps; router +89.2 ps final | yes |
+| Scan shift, both clocks | 10 ns | sign-off setup +458.5 ps (shift, SS, the reset bound); router +458.6 ps; shift simulation through all 16 chains passes (`make scan-sim`) | yes |
+| Hold, both corners | 8 ps uncertainty | sign-off +8.7 ps at FF (`fab_clk`; `sched_clk` +9.9 ps), +26.6 ps at SS | yes |
 | Clock and data slew, capacitance, fanout | Liberty limits | sign-off electrical 13 of 13 items | yes |
-| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 55.5 ps, the largest over the corners, 0 of 39,236 register clock pins over (`make targets`) | yes |
-| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 23.7 ps (slow) and 23.0 ps (fast) against 43.5 ps, `fab_clk` 10.5 ps against 40 ps (`make targets`) | yes |
-| Transmit beats per 1,000 cycles | at least 1000 | 946 (workload run) | no |
-| Grants per 1,000 cycles | at least 500 | 473 (workload run; 463 to 499 over bench seeds 1 to 12 at the link-order change), 500 or more in the single-queue run at its seed (5 of 60 seeds give 495 or 496), 196 with more queues than table entries (calendar run; 224 before the exact `ORDER_COUNT`); with 200 queues that each hold one command of 1 to 40 bytes, 263 grants and 527 beats (single_queue run at seed 1 on the RTL of b31ee30) | no |
+| Clock-pin slew | 60 ps (sign-off's clock bar on this kit, at the typical corner) | 55.0 ps, the largest over the corners, 0 of 43,990 register clock pins over (`make targets`) | yes |
+| Port registers against their clock's mean arrival | 5% of the period, 30 ps at least | `sched_clk` 22.0 ps (slow) and 16.4 ps (fast) against 43.5 ps, `fab_clk` 11.6 ps against 40 ps (`make targets`) | yes |
+| Transmit beats per 1,000 cycles | at least 1000 | 920 (workload run, with the data mover keeping the fetch credit rule) | no |
+| Grants per 1,000 cycles | at least 500 | 460 (workload run), 500 in the single-queue run at its seed, 194 with more queues than table entries (calendar run); with 200 queues that each hold one command of 1 to 40 bytes, 261 grants and 522 beats (single_queue run, bench with assertions live, seed 1) | no |
 | Grant to first beat | at most 8 cycles | 4 cycles idle by the pipeline's count; the bench sees only payload to first beat, at most 24 cycles | yes |
-| Size | about 82,000 instances, 47 macros | 119,841 instances after synthesis (119,794 standard cells), 159,092 standard cells in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
-| SLVT share | at most 28% of cells | 12.7% in the final layout (the flow caps it at 28% after every repair) | yes |
-| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 64.8% final | yes |
+| Size | about 82,000 instances, 47 macros | 132,058 standard cells after synthesis, 177,270 in the final layout, 47 macros, `AFT_ENTRIES` = 16 | no |
+| SLVT share | at most 28% of cells | 13.1% in the final layout (the flow caps it at 28% after every repair) | yes |
+| Utilization | 62% at RTL freeze | outline frozen at 61.6% with growth allowance, core 376.11 x 268.65 um; 65.1% placed and 68.2% final, over the band of 59% to 65% that the floorplan check and `make targets` apply (listed) | no |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8 and M9 straps; sign-off routing items pass | yes |
 | Router DRC | none | 0 markers | yes |
-| Static IR drop | at most 3% per rail | VDD 2.10% (14.7 mV), VSS 2.46% (17.2 mV) (sign-off, feed points under the 16 um bump pads, 386 mW), both under the 18.9 mV for which the specification sizes the mesh | yes |
-| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (154,508 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
-| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items (22 of 123,268 compare points of the rtl check rest on random cycles, not a proof); own chained proof in CI passes | yes |
+| Static IR drop | at most 3% per rail | VDD 2.09% (14.6 mV), VSS 2.33% (16.3 mV) (sign-off, feed points under the 16 um bump pads, 391 mW), both under the 18.9 mV for which the specification sizes the mesh | yes |
+| DRC and LVS of the GDS | no error beyond a stock block's | DRC: no judged marker in the 219 windows drawn of 1,092 (160,797 markers in 16 rules that stock blocks break too); LVS 7 of 7 items | yes |
+| Equivalence, RTL to routed netlist | proved | sign-off equiv 6 of 6 and rtl 7 of 7 items (the rtl check's points on random cycles are not a proof); the own chained proof's second step (synthesized to final netlist) is EQUIVALENT, and its first step (RTL to synthesized netlist) ends inconclusive at its 600 s budget (listed) | no |
 | RTL assertions | hold in every bench run | 12 of 12 runs, two-state from a random start (`make bench-assert`, in CI); the four-state reset simulation passes on the RTL and the final netlist (`make reset-x`) | yes |
-| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | on the layout of b31ee30 (not run on this one): WNS within 7.5 ps in every scene, no endpoint met at route fails sign-off; capacitance -0.71% in total, 74.6% of nets within 15% | no |
+| Correlation, routed against sign-off | 25 ps WNS; 5% and 15% capacitance | WNS within 10.0 ps in every scene, no endpoint met at route fails sign-off; capacitance -1.50% in total, 75.4% of 26,485 nets within 15% (listed) | no |
 | Sign-off setup and hold | slack at least 0 in both modes and corners | 36 of 36 items pass | yes |
 
 Bench runs (each sign-off run may hold several tests): workload,
 single_queue with max_pdu and registers, exact_order with stale_tags and
 fair_order, split_reads with split_flags and order_breach, credit, resets
 (two seeds) with mixed, parked_walk with walk_yield, order_count,
-bucket_order and untracked_order pass. Two fail and are listed in
-`signoff/pending`: calendar (196 grants per 1,000 cycles against 490) and
-blocked_connections (the port stops). Flat timing across levels has
+blocked_connections, bucket_order and untracked_order pass. One fails and
+is listed in `signoff/pending`: calendar (194 grants per 1,000 cycles
+against 490). The bench's data mover keeps the fetch credit rule in every
+run but the five that need parked queues. Flat timing across levels has
 nothing to add, because the block is one flat level.
 
-Sign-off: the run on the layout of c9372fc (`runs/signoff_c9372fc.rst`)
-passed lock, size, design, structure, placement, grid, crossings, equiv,
-rtl, lvs, slack, corners, macros, power, parasitics, routing, electrical
-and ir, drew no judged DRC marker, and left coverage and goals open on the
-listed runs and workload figures. Bench and gatesim failed only on the
-order_count pending rows, which the passing run asked to remove, and
-which e38d809 removed, and stand open on the listed runs. Mutants and
-coverage need a passing bench and were not judged. The constraint and clock audit
-runs in a run of its own (`--only sdc,constrained,exceptions,clocks`),
-because it searches from each of the 2,443 ports alone, in about two hours
-at four cores on an idle machine (1 h 56 min on the layout of 0764972). It
-was not run on the layout of c9372fc. On the layout of b31ee30, with the
-same constraints, it passed all four (sdc 21 of 21, constrained 19 of 19,
-exceptions 3 of 3, clocks 16 of 16 items) in 3 h 5 min, with other runs
-beside it. The clock check read 40.9 ps of clock-pin slew at TT and port
-registers within 27.3 ps of the mean for `sched_clk`.
-The command's early run on the final DEF (`make early-final`) passes sdc,
-constrained and exceptions in eight minutes, and `make targets` measures the clock-pin slew and the port registers
-against the clock check's bars in minutes, for every layout.
+Sign-off: the run on the layout of 0870424 (`runs/signoff_0870424.rst`,
+all but the audit and mutants, 50 minutes at ten cores) passed lock, size,
+design, structure, placement, grid, crossings, equiv, rtl, lvs, slack,
+corners, macros, power, parasitics, routing, electrical, ir and drc, and
+left bench, gatesim, coverage and goals open on the listed calendar run and
+workload figures. Mutants and coverage need a passing bench and were not
+judged. The constraint and clock audit runs in a run of its own
+(`--only sdc,constrained,exceptions,clocks`), because it searches from each
+of the 2,443 ports alone. On this layout it was started beside the end of the whole run and had not finished when this was written: its two searches (functional and shift mode at SS) run one thread each, and on the layout of b31ee30 the four checks took 3 h 5 min and passed (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16). The command's early run on the
+final DEF (`make early-final`) passes sdc, constrained and exceptions in
+eight minutes on this layout, and `make targets` measures the clock-pin
+slew and the port registers against the clock check's bars in minutes.
 `runs/signoff.csv` holds the run's recorded figures.
 
 ## RTL freeze
@@ -120,9 +112,14 @@ counter read in b31ee30), LAST_PDU only on the last part of a split read
 still on its way (81844d6, 8bd95b4), the table room after a reservation
 (72d7a67), the bucket order against the calendar (c429704, af3a147), and
 in b31ee30 the staged answer of a refill, the calendar's prefetch order
-and the table room at the grant that makes the backlog fit, and in c9372fc
-the exact `ORDER_COUNT`. None changes a
-port or its cycle, but LAST_PDU now follows the response flag. The outline is frozen
+and the table room at the grant that makes the backlog fit, in c9372fc
+the exact `ORDER_COUNT`, and in 556bc64 and 506204d the table's holds
+against every backlogged queue outside its entries. None changes a port
+or its cycle, but LAST_PDU now follows the response flag. One change of
+the protocol at the ports followed a design review of its own: the fetch
+credit of 37ce647 and 24d208e, a fourth kind of status word on the
+existing `sts_` pins and a rule for the data mover, which mends a port
+that stopped while connections without credit held the staging buffer. The outline is frozen
 from that commit's netlist after the scan swap (37,921 um2 of macros,
 22,064 um2 of cells): the floorplan script's width for 62% utilization with
 10% growth, widened until the scheduler core holds its units at 65%
