@@ -193,8 +193,10 @@ this layout in a run of its own at 19:22, beside the end of the whole run:
 A first start beside the whole run's RTL and slack checks was stopped
 after six minutes, when the machine's free memory fell to 3 GB. Its two
 searches, one for each mode at SS, run one thread each whatever ``-j``
-says, and the run had not finished when this record was written, so it
-gives no verdict here. Its stand-ins on this layout pass: ``make
+says. At 20:22, 42 minutes into the searches, it had judged 417 of the
+2,443 ports in the functional mode and 380 in the shift mode, about ten a
+minute, so it would have needed about three and a half more hours. It had
+not finished when this record was written and gives no verdict here. Its stand-ins on this layout pass: ``make
 early-final`` (sdc, constrained, exceptions) and ``make targets`` (the
 clock check's bars for clock-pin slew and port registers).
 
